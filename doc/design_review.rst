@@ -1,0 +1,217 @@
+Hyvinkaa-L1C design review
+==========================
+
+The plan was reviewed against the specification's requirements before
+design work started, and again after the first fixes. Every finding below
+came with a failing case, and the plan carries its fix. The runs named under
+"covered by" are testbench runs unless marked as a script or a layout run.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - DR1
+     - high
+     - Fill writes took the bank's issue slot ahead of hits. A
+       conflict-free hit that reaches a bank as a fill starts waits out the
+       four chunk writes and is answered after 12 cycles, over the limit of
+       9. Back-to-back fills, prefetch fills included, delay it further.
+     - Fill writes leave the issue slot. The victim's valid bit is cleared
+       before the first chunk, the chunks go to the victim way's own SRAM
+       beside hits to the other ways, the tag follows the last chunk and the
+       valid bit follows the tag.
+     - fill_under_hits
+     - not run yet
+   * - DR2
+     - high
+     - The limiter served hits ahead of forwarded fills without a bound.
+       Four ports streaming hits to banks 0 to 3 keep lane 5's forward
+       waiting for the whole stream. Bank 5's fill buffer stays full,
+       ``l2_fill_ready`` falls and fills to every bank stop.
+     - A forward that waits K cycles makes a gap, one cycle in which no
+       port accepts a request, and the gap's free limiter slot goes to the
+       waiting forwards. K = 2 and the bound of 160 cycles are derived in
+       the specification.
+     - forward_bound
+     - not run yet
+   * - DR3
+     - high
+     - The stall from the limiter reached the bank a cycle late. With lane 5
+       held, response A in the return register and B in the bank output
+       register, the next edge drops one of them and the LSU waits forever
+       on its identifier.
+     - Each lane has a return register and a three-entry skid (the refused
+       response and the stall loop), and the stall stays high while the
+       skid is in use.
+     - conflicts, random (every identifier answered exactly once)
+     - not run yet
+   * - DR4
+     - high
+     - Trim crossed as held data with a toggle and no acknowledge. Two trim
+       writes four core cycles apart fall within one 10 ns sensor period, so
+       the sensor sees no toggle and keeps the old trim while the register
+       reads the new one. A later write can mix bits of both.
+     - Four-phase level handshake with the acknowledge synchronized back.
+       The held data changes only while the handshake is idle, and a trim
+       write is acknowledged only after the sensor domain has taken it.
+     - registers_sensor
+     - not run yet
+   * - DR5
+     - medium
+     - A prefetch could take the last free MSHR of a bank. At degree 4 with
+       16 streams all 32 MSHRs can hold prefetches for a whole L2 round trip
+       while demand misses wait, and prefetch reads shared the L2 channel
+       with demand at equal priority.
+     - A prefetch takes an MSHR only while at least two are free. Prefetch
+       reads yield to demand reads and stores in the bank's L2 request
+       queue.
+     - prefetch_throttle, protocol message model
+     - not run yet
+   * - DR6
+     - medium
+     - Toggle handshakes made a reset of one domain depend on the parity of
+       earlier transfers. A sensor reset published a zero sample that the
+       sensor never produced, and the trim was resent or not by parity.
+     - Level handshakes. Each domain's synchronized reset crosses to the
+       other. While the sensor domain is in reset the core takes no sample
+       and holds trim writes, and it sends the trim again when the sensor
+       domain leaves reset.
+     - reset_core, reset_sensor
+     - not run yet
+   * - DR7
+     - medium
+     - The shadow directory's entry valid bits were in its SRAM, which
+       nothing clears. The first demand miss to an even set after reset
+       reads X, the pollution count and then degree and insertion become X,
+       and the four-state run fails. Entries from before a reset would also
+       count.
+     - Row pointers and the 64 entry valid bits of each bank are flops
+       cleared by reset, and the SRAM holds only the partial tag and the
+       cause. Clock gates are open during reset, and SRAM enables are held
+       off during scan shift.
+     - four-state simulation (script), reset_core (pollution counts after
+       a core reset in mid-traffic)
+     - not run yet
+   * - DR8
+     - medium
+     - The sensor domain's chain mixed edges. As SDFH the falling-edge trim
+       flops lose their half cycle of hold. As SDFL stitched by location,
+       each link from a rising-edge to a falling-edge flop passes a bit
+       through two flops in one cycle, and the chain reads short.
+     - The falling-edge trim flops become SDFL, and the sensor chain runs
+       from ``scan_in`` through them first, then through the rising-edge
+       flops.
+     - scan shift simulation through every chain (script), floorplan and
+       scan check in CI (script)
+     - not run yet
+   * - DR9
+     - medium
+     - The plan counted 7 cycles for the hit path, but edges 0 to 7 are
+       eight register stages and the LSU samples at edge 8. The latency is 8
+       with one cycle spare, and a second register at edge 5 would leave
+       none.
+     - The latency is stated as 8 cycles, from the edge that samples the
+       request to the edge that samples the response, with one register at
+       edge 5.
+     - workload (``FIGURE hit_latency_cycles``, fails on any conflict-free
+       hit at another latency)
+     - not run yet
+   * - DR10
+     - medium
+     - The L2 router could not meet the 455 ps port budget from the far
+       banks. Bank 4's queue head is about 520 um from the ``l2_miss_``
+       pins, about 520 ps with OCV against 427 ps, and a fill to bank 4
+       misses in the same way.
+     - Both L2 channels are registered at their pins: an output register
+       with a two-entry skid on ``l2_miss_``, an input register on
+       ``l2_fill_``, and ready from flops on both.
+     - placed timing of the top at SS with the port budgets (layout run),
+       ``signoff run --early`` on the top
+     - not run yet
+   * - DR11
+     - medium
+     - The bank outline was sized from the synthesized area. Scan flops,
+       SRAM hold buffers and repair add 8 to 24%, so a 17,640 um2 core ends
+       at 55 to 58% against 52%.
+     - The 52% is counted on the routed bank, and the core is sized from
+       1.3 times the synthesized cell area (first estimate 150 x 130 um,
+       die 668 x 322 um), fixed at RTL freeze from the measured figure.
+     - routed-bank utilization script, outline goal on die area at RTL
+       freeze
+     - not run yet
+   * - DR12
+     - medium
+     - The sensor pins' 1% comes from the top grid alone, at the array
+       centre between four banks at about 0.83 W/mm2 of SRAM power. With
+       real feed points the top alone reads 0.8 to 1.7% there, while a grid
+       fed along every strap shows nothing.
+     - A denser grid over the central channel, a feed point over the
+       sensor, and the feed model stated in the specification. IR is
+       analysed with those feed points.
+     - sensor-pin IR script (reads the sign-off voltage map at the sensor's
+       supply pins), top IR run with the stated feed points (layout run)
+     - not run yet
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - DR13
+     - high
+     - A fill chunk write and a load hit to another set meet on the
+       single-port data SRAM of one way, for example a chunk for set 3 in
+       way 2 and a hit in set 9 of way 2 in the same cycle. One of them
+       must give way, and neither may be lost.
+     - Hit reads have priority. The chunk waits in the fill buffer, and
+       after two refused cycles the bank asks for a gap, which frees every
+       data SRAM for one cycle.
+     - fill_under_hits
+     - not run yet
+   * - DR14
+     - high
+     - A load merges into a prefetch whose line read is still queued.
+       Prefetch reads yield to stores, so a later store from the same port
+       reaches L2 first and the load returns the store's data. A stream of
+       stores can also hold the read back for ever.
+     - At the merge the read is promoted to a demand read and takes its
+       place in order with the bank's stores.
+     - stores, prefetch_throttle, protocol message model
+     - not run yet
+   * - DR15
+     - high
+     - Hits waited behind forwarded fills in a lane's one return path, so a
+       forward waiting for a limiter slot delayed every later hit of that
+       lane past its fixed latency. A one-bank hit stream also kept the
+       bank output register busy, so a forward inside the bank never left.
+     - Each lane has its own forward register at the top, so hits never
+       queue behind forwards. Forwards take free cycles, and a forward that
+       waits too long in the bank or at the top makes a gap.
+     - forward_bound, fill_under_hits
+     - not run yet
+   * - DR16
+     - medium
+     - A short core reset alone returns the trim register to 0x80 while the
+       sensor keeps the trim it had. A core reset during a trim transfer can
+       also change the held data while the sensor domain takes it, and the
+       sensor applies a torn value.
+     - The core sends its trim again after its own reset. The held trim
+       data changes only while the handshake is idle, across a core reset
+       too.
+     - reset_core, registers_sensor
+     - not run yet

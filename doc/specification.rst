@@ -1,0 +1,1196 @@
+Hyvinkaa-L1C specification
+==========================
+
+Hyvinkaa-L1C is the 128 KB L1 data cache of one GPU compute unit, built in
+ASAP7 for a 909 ps core clock at the slow corner. It takes up to four 64-bit
+loads or stores a cycle from the LSU and answers each on the response lane
+of the bank that holds its line. A load that hits returns its 16-byte chunk
+8 cycles after it is accepted, unless it waits behind another request to
+its bank. Stores are written through to L2 without
+allocation and invalidate a line that they hit. Missing lines are read from
+L2 in two 256-bit beats. A stride prefetcher runs ahead of demand loads,
+and a throttle sets its degree and insertion position from what its
+prefetches did in the last interval. The block also carries the compute
+unit's thermal and droop sensor and the small clock domain that serves it.
+
+The behaviour at the ports and registers is defined in Hyvinkaa-L1C
+interface, and the bank boundary in Bank partition interface. This document
+gives the structure behind them with its sizes and margins, the floorplan
+and the clocking.
+
+Organization
+------------
+
+The cache is eight banks of 16 KB, interleaved by line on byte address bits
+8 to 6, so that consecutive lines go to consecutive banks. Each bank is
+4-way set associative with 64 sets of 64-byte lines. A bank is one hardened
+partition, ``l1c_bank``, placed eight times as ``u_bank0`` to ``u_bank7``.
+The copies are identical and take no parameter from the top. The top,
+``hyvinkaa_l1c``, holds everything that spans banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - level
+     - contents
+   * - request ports
+     - top
+     - four port registers, each with a two-entry skid
+   * - crossbar
+     - top
+     - 4x8, one request per bank per cycle in rotating order, a credit count
+       per bank, registered below each bank column
+   * - bank
+     - partition
+     - input register, request queue, probe register, tag and data
+       pipeline, four MSHRs, fill buffer, L2 request queue, response buffer,
+       line state and shadow directory
+   * - return path
+     - top
+     - per lane a return register, a hit skid and a forward register, the
+       response limiter and the port output registers
+   * - prefetcher
+     - top
+     - 16 stride streams keyed by 4 KB page
+   * - throttle
+     - top
+     - interval counts, degree and insertion position
+   * - L2 router
+     - top
+     - merges the banks' L2 request queues onto ``l2_miss_`` and steers
+       fills to their banks
+   * - register block
+     - top
+     - register port, throttle and sensor registers
+   * - sensor domain
+     - top
+     - sample capture, trim drive and handshakes on ``sensor_clk``
+   * - sensor
+     - macro
+     - ``thermal_droop_sensor`` as ``u_sensor``
+
+Each bank has seven SRAMs, 56 in the block. They are reached only through
+their wrappers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - wrapper
+     - kit macro
+     - per bank
+     - organization
+   * - data
+     - ``l1c_data_ram``
+     - ``fakeram_256x128``
+     - 4
+     - one per way, a row for each set and chunk, single port
+   * - tags
+     - ``l1c_tag_ram``
+     - ``fakeregfile_64x64``
+     - 2
+     - a row for each set with the 30-bit tags of two ways, one read and
+       one masked write port
+   * - shadow directory
+     - ``l1c_shadow_ram``
+     - ``fakeregfile_32x46``
+     - 1
+     - a row for each even set with two 23-bit entries (22-bit partial tag
+       and eviction cause), written by mask
+
+The valid, prefetched and referenced bits of every line, the 3-bit tree
+pseudo-LRU of every set, and the shadow directory's row pointers and 64
+entry valid bits are flops. A reset therefore clears every piece of state
+that decides a hit or a count, and no SRAM content from before the reset,
+or never written, is ever used.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period in ``func``
+     - period in ``shift``
+     - reaches
+   * - ``core_clk``
+     - 909 ps
+     - 10 ns
+     - the top, all eight banks and every SRAM
+   * - ``sensor_clk``
+     - 10 ns
+     - 10 ns
+     - the sensor macro and the sensor domain
+
+The two clocks are asynchronous. Setup is checked with 27 ps of
+uncertainty and hold with 8 ps, in both modes. Setup is met at the SS
+corner (0.63 V, 100 C) and hold at SS and FF (0.77 V, 0 C), with 5% early
+and late derates on cells and nets. The SRAM views exist at the typical
+corner only, so their arcs take 10%. Power is estimated at TT.
+
+Each raw reset, ``core_rst_n`` and ``sensor_rst_n``, passes a two-stage
+``l1c_sync`` in its own domain, and the synchronized reset is the only reset
+of that domain. Every flop that needs a reset has a synchronous one,
+because no ASAP7 scan flop has an asynchronous reset. A bank registers the
+synchronized core reset once more at its input, as it does every other
+input. Clock gates are open while their domain is in reset, so that the
+synchronous resets take effect behind them.
+
+Only three kinds of signal cross between the domains:
+
+- held data under a four-phase level handshake, whose request and
+  acknowledge each pass an ``l1c_sync``;
+- each domain's synchronized reset, through an ``l1c_sync`` in the other
+  domain;
+- the droop alert, which starts asynchronous.
+
+Every crossing path is bounded by ``set_max_delay -ignore_clock_latency``
+of one core period with the hold check removed. Clock groups are not used,
+because they would remove the bound. One core period is enough for held
+data because the receiver uses it no earlier than two of its own edges
+after the request reaches its synchronizer, which is at least 909 ps.
+
+``func`` holds ``scan_en`` at 0. ``shift`` holds it at 1 and runs both
+clocks at 10 ns.
+
+Load hit pipeline
+-----------------
+
+The table gives the edge at which each stage is clocked for a load hit with
+no bank conflict. The request is sampled at edge 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - level
+     - clocked at this edge
+     - work in the following cycle
+   * - 0
+     - top
+     - port register (two-entry skid)
+     - bank select from the bank bits, rotating priority, credit check
+   * - 1
+     - top
+     - crossbar register below the bank column
+     - wire to the bank
+   * - 2
+     - bank
+     - input register, queue write or bypass when the queue is empty
+     - issue select, tag SRAM read address
+   * - 3
+     - bank
+     - tag SRAM read
+     - compare of four 30-bit tags with the valid bits, way select, data
+       SRAM enable of the hit way
+   * - 4
+     - bank
+     - data SRAM read of the hit way only
+     - way mux
+   * - 5
+     - bank
+     - bank output register (the response buffer sits beside it)
+     - wire to the top
+   * - 6
+     - top
+     - return register of the lane
+     - response limiter
+   * - 7
+     - top
+     - port output register, driving ``lsu_rsp_``
+     - wire to the LSU
+   * - 8
+     - LSU
+     - samples the response
+     -
+
+The latency is 8 cycles, counted from the edge that samples the request to
+the edge that samples the response, against the specification's limit of 9.
+The spare cycle stays unallocated until placed timing asks for it. Every
+bank has the same stage count, so the latency does not depend on where the
+bank is placed. A store takes the same stages and returns its
+acknowledgement at the same edge. Its data stage reads no SRAM, and the
+store goes to the bank's L2 request queue after the lookup.
+
+Only the hit way's data SRAM is enabled, which saves three quarters of the
+read power. This puts the way select into the tag stage, which is the
+block's one-cycle path through two SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tag stage, SS
+     - ps
+   * - period
+     - 909
+   * - setup uncertainty
+     - 27
+   * - tag SRAM clock-to-output, 218 ps with the 10% derate of a typical-only
+       view
+     - 240
+   * - data SRAM setup at ``ce_in``, ``we_in`` and ``addr_in``
+     - 50
+   * - skew between SRAM clock pins on their common branch (allowance)
+     - 15
+   * - left for compare, way select and wire
+     - 577
+   * - the same before the 5% late derate on cells and nets
+     - 549
+
+The compare of a 30-bit tag with its valid bit is about five gate levels,
+roughly 125 ps at SS in LVT cells. The hit way then selects the enable, the
+write enable and the address mux of each data SRAM (about 40 ps), because a
+fill chunk write to a way yields to a hit read of the same SRAM in that
+cycle. The wire from the tag SRAMs in the bank's southern strip to the
+address and enable pins at the south end of the data SRAMs is about 60 um
+(about 40 ps). The stage needs about 205 ps of the 549, which leaves about
+340 ps. The margin also covers a production SRAM whose clock-to-output is up
+to about twice the abstract model's. The tag operand and the valid bits come
+from flops whose clock is later than the SRAMs' (see SRAM clock offset), and
+they arrive well before the SRAM output.
+
+The other stages are not critical. The data stage has the SRAM's 240 ps,
+the way mux and about 80 um of wire in a cycle that the early SRAM clock
+lengthens by the offset. The issue select at edge 2 loses the offset (about
+85 ps at SS) and still has about 650 ps for the queue read mux and the
+select.
+
+Request path
+------------
+
+Port skid
+~~~~~~~~~
+
+``lsu_req_ready`` is a register, so it falls only at the edge after the port
+has taken a request that it cannot pass on. Each port therefore holds two
+entries: the head, which waits for its bank's grant and credit, and the
+request that arrives in the cycle in which ready is still high. Ready is
+loaded high for the next edge only when the port will hold at most one
+entry after this edge, and it is loaded low for one cycle when the top makes
+a gap.
+
+Crossbar and credits
+~~~~~~~~~~~~~~~~~~~~
+
+The crossbar grants at most one request per bank per cycle, choosing among
+the port heads that address the bank in rotating order, and only while it
+holds a credit for the bank. A prefetch probe takes the bank's slot only
+when no demand request won it, and needs no credit. The bank's request
+queue has ``BANK_QUEUE_DEPTH`` entries (8 planned, 4 to 16 accepted), and the
+top holds one credit for each free entry.
+
+A credit spent on a grant comes back four edges later, so four credits
+sustain one grant per cycle to one bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - credit loop
+   * - 1
+     - the crossbar register takes the grant, and the count drops by one
+   * - 2
+     - the bank input register takes the request, which enters the queue or
+       bypasses it
+   * - 3
+     - the request issues to the tag stage, its entry is free, and
+       ``req_credit`` pulses from a register
+   * - 4
+     - the top captures the pulse, and the grant decided in the next cycle
+       may spend it
+   * - 5
+     - the next grant that uses this credit is registered
+
+This needs the crossbar to count the captured pulse in the cycle after it
+captures it, beside the stored count. A credit that is added to the count
+one edge later makes the loop five cycles long, and a depth of 4 then
+passes only four grants in five cycles. With the four-cycle loop every depth
+from 4 to 16 gives one request per bank per cycle, so throughput does not
+depend on ``BANK_QUEUE_DEPTH``. Deeper queues only absorb bank stalls (a
+load waiting for an MSHR, a full L2 request queue, a held response) without
+dropping ready at the ports.
+
+A hit or store that waits in a port for its bank, or in the bank's queue
+behind an earlier request, is answered later than 8 cycles. Every other one
+is answered at 8, apart from the open case listed under Known risks.
+
+Misses, fills and stores
+------------------------
+
+Miss entries
+~~~~~~~~~~~~
+
+Each bank has four MSHRs, 32 in the block, which matches the 5-bit miss
+identifier (bank in bits 4 to 2, entry in bits 1 to 0) and the interface's
+32 outstanding line reads. Each MSHR takes up to four merged load targets,
+one for each request port. A fifth load to a line in flight waits in its
+bank's queue until the fill retires the entry, and then hits.
+
+The fill channel carries one line every two cycles, so it stays busy with
+half a line per cycle of L2 round trip in flight. 32 line reads keep it busy
+for a round trip of up to 64 cycles as seen at the ports. Beyond that the
+MSHRs, not the channel, set the miss bandwidth (four lines per round trip
+per bank). The block adds about 13 cycles of its own to the L2 round trip:
+from the tag read that misses through the MSHR, the bank's L2 queue head,
+the top's capture register and the ``l2_miss_`` output register to the first
+edge at which L2 can take the read, and from the edge that takes a fill
+beat through the router and the bank to the port output register.
+
+A prefetch takes an MSHR only while at least two are free in its bank, so
+at least one entry per bank is always left for demand misses.
+
+L2 request queue
+~~~~~~~~~~~~~~~~
+
+Each bank's L2 request queue holds demand line reads and stores in the order
+of their lookup. Prefetch reads wait in their MSHRs and go to L2 only when
+no demand entry is queued. When a load merges into a prefetch MSHR whose
+read has not been sent, the read is promoted at the merge: it joins the
+demand order behind the stores already queued. The load then returns the
+data from before any later store, and a stream of later stores cannot hold
+the read back. The router takes at most one head a cycle from the eight
+banks in rotating order. It copies the head from the top's capture register
+below the bank column into the ``l2_miss_`` output register, which has a
+two-entry skid.
+
+Stores
+~~~~~~
+
+A store looks up the tags like a load. On a hit it clears the line's valid
+bit. It enters the bank's L2 request queue in order with the bank's misses
+and is acknowledged on its lane at the fixed latency. A store to a line with
+an outstanding read marks that MSHR: its fill is forwarded to the targets
+merged before the store and is not installed, and later loads to the line
+wait until the MSHR retires.
+
+Fills
+~~~~~
+
+The L2 fill channel enters an input register at the pins with
+``l2_fill_ready`` from a flop. Because ready is a register and the bank is
+known only from the fill's identifier, the input holds two beats. A beat is
+sent on to its bank only while the top holds that bank's fill credit, which
+it spends with beat 0. Each bank has one fill buffer, which holds one line.
+
+A fill clears the victim way's valid bit before its first chunk write, so
+no hit can read that way. Its four 128-bit chunks are written into the
+victim way's data SRAM, one per cycle in which that SRAM is not read by a
+hit. Hit reads have priority, because the SRAM has a single port and a hit
+must keep its latency. The new tag is written after the last chunk, and the
+valid bit is set after the tag. A chunk that finds the SRAM taken waits in
+the fill buffer, and after a bounded wait the bank asks for a gap (see
+Gaps). The same holds for the fill's own lookup slot in the tag stage,
+which demand issue takes first.
+
+Each target of a load miss gets its chunk forwarded from the fill buffer.
+Forwards do not use the issue slot. A forward leaves the bank through the
+bank output register in a cycle that no hit or store acknowledgement needs,
+and only while the bank holds its lane's forward credit. The fill buffer is
+free when every chunk is written and every forward has left the bank, and
+the bank then pulses ``fill_credit``.
+
+Response return
+---------------
+
+Limiter
+~~~~~~~
+
+The limiter loads at most four port output registers a cycle, one per lane.
+Within that:
+
+- a hit or store acknowledgement whose request met the conditions for the
+  fixed latency (Hyvinkaa-L1C interface, Ordering and latency) is never
+  refused, and at most four such hits reach the limiter in a cycle because
+  at most four requests are accepted in a cycle;
+- other hits and acknowledgements take the remaining slots, oldest first;
+- forwarded responses take what is left, oldest first, except in a cycle
+  that a gap has emptied, in which forwards go ahead of held hits.
+
+A lane that holds a forward or a refused hit for K = 2 cycles without a
+slot makes the top decide a gap.
+
+Hit skid and stall
+~~~~~~~~~~~~~~~~~~
+
+A refused hit stays in its lane, and the lane loads ``rsp_stall`` high at
+the edge at which it keeps the refused hit. The bank captures the stall one
+edge later and honours it from the edge after that. Until then the bank
+output register is loaded three more times without having seen the stall:
+once in the cycle of the refusal, once in the cycle in which the stall is
+registered, and once in the cycle in which the bank captures it. Up to three
+more responses therefore follow the refused one, and each lane holds up to
+four responses at the top: its return register and a three-entry skid. The
+stall stays high while the skid holds an entry.
+
+While its captured stall is high, the bank puts the hits leaving its data
+stage into a two-entry response buffer beside the output register. Two
+entries cover the requests in the tag and data stages when the stall
+arrives. The bank issues a demand request only while its response buffer is
+empty and its captured stall is low, so the buffer never overflows. The
+response buffer drains ahead of new hits once the stall falls.
+
+Forward register
+~~~~~~~~~~~~~~~~
+
+Forwarded responses never enter the hit path at the top. Each lane has its
+own forward register, so a hit never waits behind a forward. The bank holds
+one forward credit per lane, spends it on a forward, and gets it back by
+``fwd_credit`` when the forward register has been emptied.
+
+Gaps
+~~~~
+
+A gap is one cycle in which no port accepts a request. The crossbar grants
+nothing in the following cycle and sends ``req_gap`` with the empty slot to
+every bank. Each bank issues nothing from its queue in the cycle after it
+captures the marker, so at the same moment in every bank the data SRAMs are
+free for one cycle and then the bank output register is free of hits for
+one cycle. The limiter then sees no new hit for one cycle. A held chunk
+write, fill lookup or forward takes the bank's free cycle, and the limiter's
+free cycle goes to the waiting forwards and then to held hits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - a gap asked for by a bank
+   * - r
+     - ``gap_request`` register in the bank
+   * - r+1
+     - the top captures it and decides the gap
+   * - r+2
+     - ``lsu_req_ready`` low on all four ports
+   * - g = r+3
+     - no port accepts a request (the gap)
+   * - g+1
+     - the crossbar register holds no grant, ``req_gap`` high
+   * - g+2
+     - the bank captures the marker
+   * - g+3
+     - no request enters the tag stage
+   * - g+4
+     - the data SRAMs are free of hit reads
+   * - g+5
+     - the bank output register is free of hits and takes a forward
+   * - g+6
+     - the top's return registers hold no new hit, and the forward is in
+       its forward register
+   * - g+7
+     - the limiter's free slots are loaded into the port output registers
+
+A gap that the top decides for a waiting lane starts at its own decision,
+so its slot reaches the port output registers 9 cycles after the decision.
+A request that was already waiting behind another request to its bank is
+delayed by a gap. Every other accepted request keeps its fixed latency.
+
+The bank asks for a gap when a chunk write, its fill lookup or a forward has
+been refused two cycles in a row. The top makes at most one gap every four
+cycles. One gap serves every bank and up to four lanes, so a lane that a
+decided gap will serve does not ask again, and lanes that it cannot serve
+(more than four waiting) get the next gap four cycles later.
+
+Fill forward bound
+~~~~~~~~~~~~~~~~~~
+
+Every forwarded response must reach its lane within 160 cycles of the edge
+that takes beat 1 of its fill (Hyvinkaa-L1C interface, Ordering and
+latency). Forwards of one lane leave the block one at a time, because the
+lane has one forward credit. In the worst case the LSU keeps all four ports
+busy with hits to other banks, so a forward finds no free slot and every
+forward needs a gap. The time between two forwards of one lane leaving the
+block is then at most c cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - one forward after the previous one
+   * - o
+     - the previous forward is in its port output register, and
+       ``fwd_credit`` pulses
+   * - o+1
+     - the bank captures the credit
+   * - o+3
+     - the next forward is in the bank output register
+   * - o+4
+     - it is in the top's forward register and is refused
+   * - o+4+K
+     - it has waited K cycles, and the top decides a gap
+   * - o+13+K
+     - it is in its port output register
+
+With K = 2, c = 15. A gap every four cycles serves four lanes, so eight
+waiting lanes are each served every eight cycles, which is within c. The
+bank's own path (two refused cycles, then a gap that empties the bank output
+register and the limiter in one pass) takes 14 cycles.
+
+When beat 1 of a fill to bank b is taken, the lane of bank b holds at most
+nine forwards that must leave before the last forward of this fill: one from
+the fill before last, still in the forward register, four of the fill in the
+bank's buffer, and the four of this fill. The fill credit loop (buffer free,
+``fill_credit``, both beats to the bank) takes about five cycles and runs
+while the previous fill's last forward waits at the top, so it adds no
+further wait. The last forward therefore leaves within 9 x 15 = 135 cycles,
+plus a few cycles of pipeline slack, against the limit of 160.
+
+The bound rests on K, on a forward gap every four cycles while forwards
+wait, and on forwards going ahead of held hits in a gap's free cycle. With a
+rule that waits for a gap's slot to pass (9 cycles) before the next forward
+gap, eight lanes share four slots every 9 cycles, c becomes 18, and nine
+forwards take about 162 cycles, which misses the limit.
+
+Cost of gaps
+~~~~~~~~~~~~
+
+A gap costs four request slots, one on each port. At most one gap every four
+cycles costs at most a quarter of the request bandwidth, and only while
+fills or forwards are starved. A fill in a bank that takes a one-bank hit
+stream needs at most eight gaps (four chunk writes and four forwards, some
+served by the same gap). In a workload of conflict-free hits to resident
+lines no fill lands and no gap is made, so the workload's figure of hit
+responses per cycle measures the limiter at four a cycle.
+
+Prefetcher and throttle
+-----------------------
+
+The prefetcher trains on one demand load a cycle and issues at most one
+probe a cycle to the crossbar output of its bank. A probe enters only a
+bank slot that no demand request won, so prefetches never delay demand. The
+bank keeps one probe register, and a new probe replaces one that has not
+issued. A probe that hits, meets a busy MSHR or finds fewer than two free
+MSHRs is dropped. Its fill is installed with the prefetched bit set and the
+referenced bit clear, at the insertion position that ``insert_lru`` gives
+when the fill is written.
+
+Each bank pulses three events to the throttle (used, unused and pollution)
+from its line state and shadow directory. The shadow directory covers the
+even sets: on every eviction from an even set the bank writes the victim's
+22-bit partial tag and cause into the row's next entry by masked write, and
+a demand miss in that set compares its tag against both entries. The
+throttle's counts, interval and decisions are as given in Hyvinkaa-L1C
+interface, Throttle.
+
+Register block and sensor domain
+--------------------------------
+
+The register block sits in the north strip and serves the register port on
+``core_clk`` within four cycles, except for writes of ``SENSOR_TRIM``.
+
+The sensor domain sits beside the sensor in the central channel. It
+captures ``temp_code`` and ``temp_valid`` on the rising edge of
+``sensor_clk``, 1.5 ns after the sensor drives them, and drives the sensor's
+trim inputs from falling-edge flops. Temperature samples cross to the core
+and trim values cross to the sensor domain as held data under four-phase
+level handshakes. The held data changes only while its handshake is idle,
+so the receiver never takes a torn value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trim transfer
+     - ``sensor_clk`` cycles
+   * - request reaches the sensor domain through its two-stage synchronizer
+     - up to 3
+   * - held value taken into the falling-edge trim flops, acknowledge raised
+     - 1
+   * - acknowledge reaches the core through two core stages, ``reg_ack``
+     - under 1
+   * - request falls, reaches the sensor domain, acknowledge falls
+     - up to 4
+   * - acknowledge low seen by the core, handshake idle
+     - under 1
+
+A full trim transfer takes up to about 10 ``sensor_clk`` cycles, and a write
+is acknowledged about 5 cycles after its request rises. A write that finds
+a transfer still returning to idle waits for it, so a trim write is
+acknowledged within about 12 ``sensor_clk`` cycles.
+
+Resets of one domain are handled as follows.
+
+- Core reset alone: the trim register returns to 0x80 while the sensor
+  domain keeps its trim. The held trim data has no reset. The core's copy
+  of the acknowledge resets high, so after its reset the core waits until
+  it has seen the sensor's real acknowledge low, and only then loads the
+  held data and raises its request with the trim register's value. A
+  transfer that the reset cut short can therefore never be taken torn.
+  The applied trim equals the register within about 12 ``sensor_clk``
+  cycles after the core reset ends, against the interface's 40.
+- Sensor reset alone: the trim flops return to 0x80. The core sees the
+  sensor domain in reset through its synchronizer, takes no sample, and
+  holds a trim write without acknowledging it. When the sensor domain
+  leaves reset the core sends the trim register's value again, and a held
+  write then completes.
+
+The droop alert passes a two-stage ``l1c_sync`` on ``core_clk`` placed beside
+the sensor pin and one register in the north strip before
+``sensor_droop_alert``. A change of the alert at time a reaches the first
+stage after the wire delay d and its setup s, and is captured at the first
+edge after that, at most one period later. The second stage and the output
+register add two periods. The output pin therefore changes by
+a + d + s + 3 x 909 ps + the output register's clock-to-output and wire.
+The limit of 4 core cycles holds while d + s and the output stage together
+stay under one period. The first stage sits next to the pin (d of about
+20 ps), so the alert reaches the port about 3.2 cycles after it changes.
+The path from the sensor pin to the first stage must be bounded to 0.5 ns,
+because one period on that wire alone would let the worst case reach 4.2
+cycles.
+
+Partition budgets
+-----------------
+
+Every signal between the top and a bank leaves or enters a top register in
+the south strip below the bank's column, and is captured or launched by a
+register in the bank. The bank's ports carry 500 ps of external delay, so
+the bank has 409 ps of each cycle at each port and the top keeps 500 ps for
+its register and the wire to or from the far row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - top side
+     - bank side
+   * - top register to bank register
+     - clock-to-output and wire, 500 ps
+     - pin to first register with setup, 382 ps after the uncertainty
+   * - bank register to top register
+     - wire and setup, 500 ps
+     - clock-to-output and wire to the pin, 382 ps after the uncertainty
+
+A far-row bank's pins are at its south edge, about 150 um above the south
+strip, and a pin can be up to 75 um sideways from the top register. The
+wire crosses the near-row bank on M7 with no repeater above it (about
+225 um in all, roughly 1 ps per um at SS with derate), so the top side needs
+about 75 ps of clock-to-output, 225 ps of wire and 25 ps of setup, about
+325 ps against 500. Inside the bank a register can sit up to about 130 um
+from its pin, which is about 200 ps against 382.
+
+The top's own ports have these budgets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - external delay
+     - left inside the block after the uncertainty
+   * - ``lsu_``
+     - 364 ps (40%)
+     - 518 ps
+   * - ``l2_``
+     - 455 ps (50%)
+     - 427 ps
+   * - ``reg_``
+     - 500 ps (55%)
+     - 382 ps
+   * - other signal ports in ``func``
+     - 455 ps
+     - 427 ps
+
+Each port is served by a register next to its pin. The L2 channels are
+registered at their pins because the far banks are up to about 520 um from
+them. The router's path from the capture register below column 0 to the
+``l2_miss_`` output register at the east end of the south edge is a full
+internal cycle (about 780 ps for about 520 ps of wire and the 8:1 mux). The
+fill steering has the same structure in the other direction.
+
+Floorplan
+---------
+
+Bank outline
+~~~~~~~~~~~~
+
+The 52% partition utilization is counted on the routed bank, as cells, taps
+and macros over the core area. The core is sized from the placed cell area,
+which is about 1.3 times the synthesized area once scan flops, hold buffers
+at the SRAM inputs, taps and repair are in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank area
+     - um2
+   * - four data SRAMs, 16.72 x 84 um
+     - 5,618
+   * - two tag SRAMs, 8.36 x 28 um
+     - 468
+   * - one shadow SRAM, 6.08 x 16.8 um
+     - 102
+   * - synthesized cells, about 20,000 (estimate)
+     - 3,000
+   * - placed cells at 1.3 times that
+     - 3,900
+   * - macros and placed cells
+     - 10,088
+   * - core at 52%
+     - 19,400
+   * - outline 150 x 130 um (estimate until RTL freeze)
+     - 19,500
+
+The outline is a first estimate and is fixed at RTL freeze from the
+utilization measured on the routed bank.
+
+The four data SRAMs stand along the north edge, flush with it, in the
+orientations R180, MX, R180, MX from west to east. Each mirrored pair faces
+its pin edges across a logic column of about 26 um, with the address and
+enable pins at the south end of each macro and the read data at the north
+end. The two pairs stand back to back in the middle. The SRAMs take the
+northern 84 um, and the southern strip of 46 um holds the request entry, the
+queue, the tag and shadow SRAMs with their pins toward the centre, the
+compare logic, the fill buffer and the L2 request queue. All bank signal
+pins and the clock pin are on the south edge on M5 (665 pins, one every
+0.23 um), with the clock pin at the middle of the edge. The bank routes on
+M1 to M5. Its grid is M1 and M2 rails with M5 straps, which are its supply
+pins.
+
+Die
+~~~
+
+The banks stand in two rows of four. Bank b is in column b mod 4 and row
+b div 4, with the south row holding banks 0 to 3. The column order then
+matches the lane order 0, 4, 1, 5, 2, 6, 3, 7, and each lane runs down its
+own column to the south edge. The far row's signals cross the near row on
+M6 and M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - across, west to east
+     - um
+   * - margin
+     - 6
+   * - column 0
+     - 150
+   * - plain channel
+     - 12
+   * - column 1
+     - 150
+   * - central channel with the sensor
+     - 32
+   * - column 2
+     - 150
+   * - plain channel
+     - 12
+   * - column 3
+     - 150
+   * - margin
+     - 6
+   * - die width
+     - 668
+
+.. list-table::
+   :header-rows: 1
+
+   * - up, south to north
+     - um
+   * - margin
+     - 3
+   * - south strip
+     - 30
+   * - near row (banks 0 to 3)
+     - 130
+   * - plain channel between the rows
+     - 12
+   * - far row (banks 4 to 7)
+     - 130
+   * - north strip
+     - 14
+   * - margin
+     - 3
+   * - die height
+     - 322
+
+The first estimate of the die is therefore 668 x 322 um (0.215 mm2), fixed
+with the bank outline at RTL freeze. Plain channels are 12 um wide. The
+central channel is 32 um wide because it holds the sensor (20 um) with its
+4 um halo on both sides. The sensor's centre is the array's centre, at
+(334, 169) um. The south strip holds the port registers, the crossbar, the
+prefetcher, the throttle, the router and the return path. The north strip
+holds the register block. The sensor domain and the droop synchronizer sit
+in the central channel above and below the sensor.
+
+Pins
+~~~~
+
+The south edge carries 2,032 pins, more than the about 1,730 estimated
+before the interface was fixed. The difference is the 64-bit store data on
+each request port and on the L2 miss channel, which write-through needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins
+   * - LSU request, four ports of 129
+     - 516
+   * - LSU response, eight lanes of 141
+     - 1,128
+   * - L2 miss
+     - 122
+   * - L2 fill
+     - 264
+   * - ``core_clk``, ``core_rst_n``
+     - 2
+   * - south edge
+     - 2,032
+
+Along the south edge the order is the neighbours' order: request ports 0 to
+3, then response lanes 0, 4, 1, 5, 2, 6, 3, 7, then L2 miss, then L2 fill,
+with the two core pins at the centre between lanes 5 and 2. The pins are
+grouped by column so that each lane pair lies below its column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment (x, um)
+     - contents
+     - pins
+     - pitch (um)
+   * - 6 to 162
+     - request ports 0 to 3, lanes 0 and 4
+     - 798
+     - 0.195
+   * - 162 to 333
+     - lanes 1 and 5
+     - 282
+     - 0.61
+   * - 333 to 335
+     - ``core_clk``, ``core_rst_n``
+     - 2
+     -
+   * - 335 to 506
+     - lanes 2 and 6
+     - 282
+     - 0.61
+   * - 506 to 662
+     - lanes 3 and 7, L2 miss, L2 fill
+     - 668
+     - 0.234
+
+South pins are on M5. The densest segment needs one pin every four M5
+tracks (0.192 um).
+
+The north edge carries 172 pins: the register port (75) west of the centre,
+the sensor pins (14) at the centre with ``sensor_clk`` in the middle, and
+scan (83) east of the centre.
+
+Clock distribution
+------------------
+
+``core_clk`` enters at the centre of the south edge and is distributed by a
+designed trunk. Each bank's clock pin is at the middle of its south edge,
+so the pins of the near row are at (x, 33) um and those of the far row at
+(x, 175) um, with x = 81, 243, 425 and 587 um. The plain channels between
+columns 0 and 1 and between columns 2 and 3 lie exactly midway between
+their two columns, which makes the tree symmetric.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - place (um)
+     - drives
+   * - root
+     - south strip, x = 334
+     - two buffers along the south strip on M6, 172 um each way
+   * - 1
+     - south strip, x = 162 and 506
+     - one buffer each, 82 um up its plain channel on M7
+   * - 2
+     - plain channel, (162, 97) and (506, 97)
+     - four branches each, 72 um along the channel and 81 um across, to
+       the south strip and to the channel between the rows
+   * - 3
+     - (81, 25), (243, 25), (425, 25), (587, 25) and the same x at y = 169
+     - one bank clock pin each, 6 to 8 um away
+
+Every bank pin is the same distance from the root, and the trunk buffers are
+placed by the floorplan script, not by the tree builder. The top's own leaf
+clusters (the south strip, the north strip and the core-domain flops beside
+the sensor) hang on the level-2 and level-3 points through local trees whose
+latency equals the trunk latency to a bank pin plus the bank's insertion
+delay, so the top registers at each crossing see the same clock as the bank
+registers. The bank's insertion delay is taken from the routed bank's
+timing view (about 200 ps at SS, an estimate until then).
+
+``sensor_clk`` enters at the centre of the north edge and runs down the
+central channel to the sensor and the few flops of the sensor domain.
+
+SRAM clock offset
+~~~~~~~~~~~~~~~~~
+
+Every SRAM input needs 50 ps of hold at every corner, because the views are
+typical only, while the flops that drive those inputs are fastest at FF. The
+SRAM clock pins therefore hang on a branch of the bank's register tree that
+leaves it early, so that the SRAMs are clocked an offset ahead of the flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - hold at an SRAM input, FF
+     - ps
+   * - SRAM hold requirement
+     - 50
+   * - hold uncertainty
+     - 8
+   * - least flop clock-to-output (SDFHx1, SLVT, light load, 0.95 derate)
+     - minus 24
+   * - derate on the divergent clock branches, 5% of about 50 ps on each
+     - 5
+   * - least offset for zero wire delay
+     - 39
+   * - offset target
+     - 45
+
+The target of 45 ps at FF is about two buffer stages, about 85 ps at SS.
+With it the SRAM inputs meet hold with a few buffers at most instead of
+strings of delay cells. Paths into the SRAMs lose the offset from setup and
+have room for it. Paths out of the SRAMs gain it. The tag stage runs from
+SRAM to SRAM on the same branch and neither gains nor loses. The SRAM clock
+pins are taken off the tree builder's macro tree and connected to the
+branch after the tree is built, because the builder would otherwise put
+them on a tree of their own with an unrelated latency.
+
+Power
+-----
+
+Static IR drop is limited to 3% per rail in all, and the limit is shared
+between the levels because their drops add. The top grid gets 2.5%,
+measured from the feed points to the banks' M5 pins and the top's cell
+rails. A bank gets 0.5%, measured from its M5 pins to its cells and SRAMs.
+The sensor's supply pins must see at most 1%, and that 1% comes from the
+top grid alone.
+
+The top's grid is an M8 and M9 mesh that reaches the banks' M5 straps and
+the top's rails through M7 and M6 straps. Over the central channel the M8
+and M9 straps are twice as dense, because the sensor sits between four
+banks at the block's highest SRAM power density.
+
+Supply feed model
+~~~~~~~~~~~~~~~~~
+
+IR is analysed with the supply entering only at these feed points, not with
+every strap fed along its length:
+
+- VDD feed points on M9 at a 50 um pitch in both directions, aligned so that
+  one lies over the sensor's north half at (334, 176) um (x = 34 to 634 um,
+  y = 26 to 276 um, 78 points);
+- VSS feed points on M9 at the same pitch, offset by 25 um in x and y (x = 59
+  to 609 um, y = 51 to 301 um, 72 points);
+- one more VSS feed point over the sensor's south half at (334, 162) um.
+
+Each feed point is the M9 strap area under a 12 um square bump pad. The
+chip's own bump map replaces this model at integration, and the IR run must
+then be repeated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - power for IR analysis
+     - count
+     - each (mW)
+     - total (mW)
+   * - ``fakeram_256x128``
+     - 32
+     - 3.0
+     - 96.0
+   * - ``fakeregfile_64x64``
+     - 16
+     - 1.0
+     - 16.0
+   * - ``fakeregfile_32x46``
+     - 8
+     - 0.7
+     - 5.6
+   * - ``thermal_droop_sensor``
+     - 1
+     - 1.5
+     - 1.5
+   * - macros in all
+     -
+     -
+     - 119.1
+
+The SRAM figures are estimates. A bank's SRAMs draw 14.7 mW over
+19,500 um2, about 0.75 W/mm2. Cell power comes from the activity of the
+testbench's workload run.
+
+Scan
+----
+
+Scan is mux scan. Flops are swapped for ASAP7 scan flops after synthesis:
+SDFH for rising-edge flops and SDFL for the sensor domain's falling-edge
+trim flops. Chains are stitched by location and never mix clocks, so no
+lockup latch is needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - ``scan_in`` and ``scan_out`` bits
+     - about flops per chain (estimate)
+   * - four per bank, 32 in all
+     - ``core_clk``
+     - 4b+3 to 4b for bank b
+     - 1,200
+   * - eight at the top
+     - ``core_clk``
+     - 39 to 32
+     - 1,600
+   * - one in the sensor domain
+     - ``sensor_clk``
+     - 40
+     - 40
+
+That is 41 chains. The sensor chain starts from ``scan_in`` with the
+falling-edge flops and ends with the rising-edge ones. A link from a
+falling-edge flop to a rising-edge one passes one bit per cycle, while a
+link the other way would pass a bit through two flops in one cycle and the
+chain would read short. No chain ends on the first stage of a synchronizer.
+
+Clock gates take ``scan_en`` as test enable. SRAM enables are held off while
+``scan_en`` is high, so shift never writes a memory. The scan ports are on
+the north edge. Each bank's chain pins are on its south edge with its other
+pins.
+
+Sensor integration
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - footprint
+     - 20 x 30 um, centred at (334, 169) um in the central channel
+   * - halo
+     - 4 um on every side, no cells
+   * - keep-out
+     - no top-level signal below M6 over the macro, from an obstruction
+       on M1 to M5 over its area
+   * - supply
+     - 1.5 mW from core VDD through M5 straps across the macro
+   * - signal pins
+     - on M5 at the north edge of the macro
+   * - ``temp_code[9:0]``, ``temp_valid``
+     - outputs on the rising edge of ``clk``, 1.5 ns clock-to-output
+   * - ``trim[7:0]``
+     - inputs, 0.5 ns of setup and hold to the rising edge of ``clk``
+   * - ``droop_alert``
+     - output, asynchronous
+   * - ``clk``
+     - the sensor reference clock, from ``sensor_clk``
+
+The sample path from the sensor's outputs to the rising-edge capture flops
+has 10 ns less 1.5 ns, the flops' setup and the uncertainty, about 8.4 ns
+of slack. The trim flops change at the falling edge, 5 ns from the sampling
+edge on both sides, which leaves about 4.3 ns of setup slack and 4.5 ns of
+hold slack against the 0.5 ns requirements. The droop alert's latency is
+derived in Register block and sensor domain.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - value
+     - where it is derived
+   * - load hit latency without bank conflicts
+     - at most 9 cycles (8 planned)
+     - Load hit pipeline
+   * - hit responses per cycle in the workload
+     - at least 3.9
+     - Cost of gaps
+   * - port budgets
+     - LSU 364 ps, L2 455 ps, register port 500 ps
+     - Partition budgets
+   * - partition utilization, routed
+     - 52%
+     - Bank outline
+   * - plain top channels
+     - at most 12 um
+     - Die
+   * - SLVT cells
+     - at most 28%
+     - flow settings, counted on the routed design
+   * - static IR drop
+     - 3% per rail, 1% at the sensor supply pins
+     - Power
+   * - droop alert at the north-edge output
+     - within 4 core cycles
+     - Register block and sensor domain
+
+Known risks
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - risk
+     - answer
+   * - The eight return lanes converge on one edge in an order that is not
+       the bank order, so far lanes could cross the channels and skirt the
+       sensor keep-out.
+     - Bank b is placed in column b mod 4, so every lane runs down its own
+       column. The far row crosses the near row on M6 and M7 and never
+       enters the central channel.
+   * - The tag read, the compare of four tags and the way select share one
+       cycle.
+     - About 340 ps of margin at the abstract SRAM's figures, and the SRAM
+       clock offset costs the stage nothing.
+   * - The SRAM views are abstract and typical only.
+     - Their arcs take a 10% derate, their hold is met at FF by the SRAM
+       clock offset, and every figure that rests on them is an estimate.
+   * - Fills and forwards can be starved by a hit stream.
+     - Hit reads and hits keep priority, and the bounded waits end in gaps.
+       The forward bound is derived with K = 2 and a gap every four cycles.
+       Its margin (about 25 cycles) depends on the top's gap spacing.
+   * - A fifth load to a line in flight blocks its bank's queue for a round
+       trip.
+     - Four targets cover one load from each port. A port that reads every
+       word of a missing line relies on the prefetcher.
+   * - The bank outline grows past 52% once scan and hold buffers are in.
+     - The core is sized from 1.3 times the synthesized area and fixed at
+       RTL freeze from the routed utilization.
+   * - The top holds about 13,000 flops in its register stages (port skids,
+       crossbar, return path with four hits and a forward per lane, fill and
+       L2 registers), so it will have well over the 16,000 cells first
+       estimated.
+     - The south strip (about 19,700 um2) holds them at under 60% density.
+       The cell estimate of the top is revised after its first synthesis.
+   * - The sensor's 1% at its supply pins between four banks.
+     - A denser grid over the central channel and feed points over the
+       sensor.
+   * - A hit whose bank queue is empty meets the fixed-latency conditions
+       while its lane's skid still holds an earlier refused hit. The bank
+       holds every hit while its captured stall is high, so that hit would
+       be late.
+     - Open. The limiter alone cannot tell such a hit from a delayed one at
+       the bank boundary as it stands. Either the bank sends a hit that
+       bypassed an empty queue whatever the stall, marked so that the limiter
+       passes it first, or the fixed-latency condition of the interface
+       also requires that no earlier response of the bank is still held.
+
+Estimates
+---------
+
+These figures are estimates and are replaced by measured ones as the work
+proceeds:
+
+- cell counts (about 20,000 per bank, the top's revised after synthesis)
+  and the synthesized bank area of 3,000 um2 with the factor of 1.3;
+- the bank outline of 150 x 130 um and the die of 668 x 322 um, until RTL
+  freeze;
+- every figure that rests on the abstract SRAM models: the 218 ps
+  clock-to-output, the 50 ps setup and hold, the tag-stage margin and the
+  SRAM clock offset;
+- the SRAM power of 3.0, 1.0 and 0.7 mW per macro, and any IR figure that
+  uses it;
+- the bank's clock insertion delay of about 200 ps, until the routed bank's
+  view;
+- the gate and wire delays quoted for the tag stage and the far-row wire;
+- scan chain lengths.

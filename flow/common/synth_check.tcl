@@ -1,0 +1,22 @@
+# After synthesis every register is a plain rising-edge flop that the scan swap knows,
+# and every clock gate is still the wrapper's ICGx1_ASAP7_75t_R.
+set block [ord::get_db_block]
+set counts [dict create]
+foreach inst [$block getInsts] {
+  dict incr counts [[$inst getMaster] getName]
+}
+
+foreach register [all_registers -cells] {
+  if {[[[sta::sta_to_db_inst $register] getMaster] isBlock]} {
+    continue
+  }
+  set cell_name [get_property [get_property $register liberty_cell] name]
+  if {![string match DFFHQNx* $cell_name] && $cell_name ne "ICGx1_ASAP7_75t_R"} {
+    error "synth_check.tcl: [get_full_name $register] is a $cell_name"
+  }
+}
+dict for {name count} $counts {
+  if {[string match ICG* $name] && $name ne "ICGx1_ASAP7_75t_R"} {
+    error "synth_check.tcl: $count clock gates became $name"
+  }
+}

@@ -1,0 +1,54 @@
+export PLATFORM = asap7
+export DESIGN_NAME = hyvinkaa_l1c
+export DESIGN_NICKNAME = hyvinkaa_l1c
+
+flow_dir := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+project := $(abspath $(flow_dir)/../..)
+
+# sources, with the banks and the sensor as black boxes
+TOP_VERILOG ?= $(sort $(wildcard $(project)/rtl/top/*.v))
+export VERILOG_FILES = $(TOP_VERILOG) $(project)/rtl/common/l1c_clock_gate.v $(project)/rtl/common/l1c_sync.v
+export SDC_FILE = $(project)/constraints/hyvinkaa_l1c.func.sdc
+export SYNTH_BLACKBOXES = l1c_bank thermal_droop_sensor
+
+# macro views: the bank abstract from the bank flow, the sensor's own
+BANK_VIEWS ?= $(project)/build/l1c_bank/results/asap7/l1c_bank/base
+BANK_LEF ?= $(BANK_VIEWS)/l1c_bank.lef
+BANK_SLOW_LIB ?= $(BANK_VIEWS)/l1c_bank_slow.lib
+BANK_FAST_LIB ?= $(BANK_VIEWS)/l1c_bank_fast.lib
+sensor_views := $(project)/views/thermal_droop_sensor
+export ADDITIONAL_LEFS = $(BANK_LEF) $(sensor_views).lef
+export ADDITIONAL_LIBS = $(BANK_SLOW_LIB) $(sensor_views)_SS.lib
+
+# libraries: synthesis at SS, placement and repair at SS and FF
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_SLOW_LIB) $(sensor_views)_SS.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_FAST_LIB) $(sensor_views)_FF.lib
+
+# synthesis as in the bank; DONT_USE_CELLS comes from make's command line
+# (flow/common/orfs.mk)
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export ADDER_MAP_FILE =
+
+# floorplan: outline from the bank abstract, own pins, macros and grid
+export DIE_AREA := $(shell tclsh $(flow_dir)/outline.tcl die $(BANK_LEF))
+export CORE_AREA := $(shell tclsh $(flow_dir)/outline.tcl core $(BANK_LEF))
+export FOOTPRINT_TCL = $(flow_dir)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(flow_dir)/macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(flow_dir)/pdn.tcl
+export POST_PDN_TCL = $(flow_dir)/bumps.tcl
+
+# placement
+export PLACE_DENSITY = 0.55
+export TNS_END_PERCENT = 100
+
+# routing layers: signals on M2 to M7, supply up to M9
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

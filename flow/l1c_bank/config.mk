@@ -1,0 +1,59 @@
+export PLATFORM = asap7
+export DESIGN_NAME = l1c_bank
+export DESIGN_NICKNAME = l1c_bank
+
+L1C_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+export L1C_ROOT
+
+export VERILOG_FILES = $(sort $(wildcard $(L1C_ROOT)/rtl/bank/*.v)) \
+                        $(L1C_ROOT)/rtl/common/l1c_clock_gate.v \
+                        $(L1C_ROOT)/rtl/common/l1c_sync.v
+export SDC_FILE = $(L1C_ROOT)/constraints/l1c_bank.func.sdc
+export L1C_SDC_FILE = $(SDC_FILE)
+export L1C_SCAN_EN_FREE = 1
+
+# srams
+SRAM_CELLS = fakeram_256x128 fakeregfile_64x64 fakeregfile_32x46
+export ADDITIONAL_LEFS = $(foreach cell,$(SRAM_CELLS),$(PLATFORM_DIR)/lef/$(cell).lef)
+export ADDITIONAL_LIBS = $(foreach cell,$(SRAM_CELLS),$(PLATFORM_DIR)/lib/NLDM/$(cell).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export ADDER_MAP_FILE =
+export POST_SYNTH_TCL = $(L1C_ROOT)/flow/common/synth_check.tcl
+
+# floorplan
+# The core is 150 um wide and 129.87 um high (481 rows). See the floorplan notes in the
+# bank partition documentation for the derivation from the synthesized area.
+export DIE_AREA = 0 0 150.012 129.87
+export CORE_AREA = 0 0 150.012 129.87
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+export FOOTPRINT_TCL = $(L1C_ROOT)/flow/l1c_bank/pins.tcl
+export POST_FLOORPLAN_TCL = $(L1C_ROOT)/flow/common/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(L1C_ROOT)/flow/l1c_bank/macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(L1C_ROOT)/flow/l1c_bank/pdn.tcl
+
+# supply straps on M5, shared by the grid and the pin placement
+export L1C_STRAP_WIDTH = 0.12
+export L1C_STRAP_SPACING = 0.072
+export L1C_STRAP_PITCH = 5.4
+export L1C_STRAP_OFFSET = 2.4
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(L1C_ROOT)/flow/common/scan_stitch.tcl
+export L1C_SCAN_CHAINS = 4

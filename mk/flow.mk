@@ -1,0 +1,30 @@
+include flow/common/orfs.mk
+
+BANK_RESULTS = $(call orfs_results,l1c_bank)
+
+.PHONY: bank-synth bank-floorplan bank-place-gp bank-place bank-check bank-picture bank-clean
+
+bank-synth:
+	$(call orfs,l1c_bank,synth)
+	$(call orfs_run,l1c_bank,flow/common/cell_report.tcl,REPORT_ODB=1_synth.odb)
+
+bank-floorplan:
+	$(call orfs,l1c_bank,floorplan)
+
+# CI: the flow through global placement, then the gate and the floorplan check
+bank-place-gp:
+	$(call orfs,l1c_bank,3_3_place_gp)
+	$(call orfs_run,l1c_bank,flow/common/gate.tcl,GATE_ODB=3_3_place_gp.odb)
+	$(call orfs_run,l1c_bank,scripts/floorplan_check.tcl,CHECK_ODB=3_3_place_gp.odb)
+
+bank-place:
+	$(call orfs,l1c_bank,place)
+	$(call orfs_run,l1c_bank,flow/common/gate.tcl,GATE_ODB=3_place.odb)
+	$(call orfs_run,l1c_bank,scripts/floorplan_check.tcl,CHECK_ODB=3_place.odb)
+	$(call orfs_run,l1c_bank,flow/common/cell_report.tcl,REPORT_ODB=3_place.odb)
+
+bank-check:
+	$(call orfs_run,l1c_bank,scripts/floorplan_check.tcl,CHECK_ODB=$(or $(CHECK_ODB),3_place.odb))
+
+bank-clean:
+	rm -rf build/l1c_bank

@@ -1,0 +1,40 @@
+module l1c_gap_control (
+  input  wire       clk,
+  input  wire       rst_n,
+  input  wire [7:0] bank_gap_request,
+  input  wire       forward_gap_request,
+  output wire       gap_decide,
+  output reg        gap_slot,
+  output wire       hole_next
+);
+
+  reg [7:0] bank_request;
+  reg       ready_off;
+  reg       marker;
+  reg [4:0] hole_line;
+
+  // a bank request captured within five cycles of a decision predates the
+  // bank's sight of that gap's marker, so it is not served again
+  wire bank_blocked = ready_off | gap_slot | marker | hole_line[0] | hole_line[1];
+  wire in_flight = bank_blocked | hole_line[2] | hole_line[3] | hole_line[4];
+
+  assign gap_decide = ((|bank_request) & ~bank_blocked) | (forward_gap_request & ~in_flight);
+  assign hole_next = hole_line[3];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      bank_request <= 8'h00;
+      ready_off <= 1'b0;
+      gap_slot <= 1'b0;
+      marker <= 1'b0;
+      hole_line <= 5'b00000;
+    end else begin
+      bank_request <= bank_gap_request;
+      ready_off <= gap_decide;
+      gap_slot <= ready_off;
+      marker <= gap_slot;
+      hole_line <= {hole_line[3:0], marker};
+    end
+  end
+
+endmodule

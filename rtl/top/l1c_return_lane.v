@@ -1,0 +1,129 @@
+module l1c_return_lane (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         scan_en,
+  input  wire         bank_rsp_valid,
+  input  wire         bank_rsp_forward,
+  input  wire [11:0]  bank_rsp_id,
+  input  wire [127:0] bank_rsp_data,
+  output reg          rsp_stall,
+  output reg          fwd_credit,
+  input  wire         demand_sent,
+  output wire         on_time_next,
+  output wire         hit_next,
+  output reg          fwd_valid,
+  output wire         fwd_arrive,
+  input  wire         take_hit,
+  input  wire         take_fwd,
+  output reg          lsu_valid,
+  output reg  [11:0]  lsu_id,
+  output reg  [127:0] lsu_data
+);
+
+  wire [139:0] incoming = {bank_rsp_id, bank_rsp_data};
+  wire         push = bank_rsp_valid & ~bank_rsp_forward;
+
+  // return register and hit skid as one four-entry queue
+  reg  [1:0]   write_pointer;
+  reg  [1:0]   read_pointer;
+  reg  [2:0]   count;
+  wire [559:0] entries;
+  wire [2:0]   count_next = count + {2'b00, push} - {2'b00, take_hit};
+
+  assign hit_next = (count_next != 3'd0);
+
+  genvar slot;
+  generate
+    for (slot = 0; slot < 4; slot = slot + 1) begin : g_entry
+      reg  [139:0] data;
+      wire         entry_clk;
+
+      l1c_clock_gate u_gate (
+        .clk         (clk),
+        .enable      ((push & (write_pointer == slot)) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        data <= incoming;
+      end
+
+      assign entries[140*slot+139:140*slot] = data;
+    end
+  endgenerate
+
+  reg [139:0] head;
+
+  always @(*) begin
+    case (read_pointer)
+      2'd0: head = entries[139:0];
+      2'd1: head = entries[279:140];
+      2'd2: head = entries[419:280];
+      default: head = entries[559:420];
+    endcase
+  end
+
+  // demand requests sent to this bank, aligned with the return register
+  // for the limiter, which decides one cycle ahead
+  reg [3:0] sent_line;
+
+  assign on_time_next = sent_line[3];
+
+  // forward register
+  reg [139:0] forward;
+  wire        forward_clk;
+
+  assign fwd_arrive = bank_rsp_valid & bank_rsp_forward;
+
+  l1c_clock_gate u_forward_gate (
+    .clk         (clk),
+    .enable      (fwd_arrive | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (forward_clk)
+  );
+
+  always @(posedge forward_clk) begin
+    forward <= incoming;
+  end
+
+  // the stall is raised while more than the return register is held; two
+  // more hits can reach the queue before the bank obeys it
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= 2'd0;
+      read_pointer <= 2'd0;
+      count <= 3'd0;
+      rsp_stall <= 1'b0;
+      fwd_valid <= 1'b0;
+      fwd_credit <= 1'b0;
+      sent_line <= 4'b0000;
+      lsu_valid <= 1'b0;
+    end else begin
+      write_pointer <= write_pointer + {1'b0, push};
+      read_pointer <= read_pointer + {1'b0, take_hit};
+      count <= count_next;
+      rsp_stall <= (count_next >= 3'd2);
+      fwd_valid <= fwd_arrive | (fwd_valid & ~take_fwd);
+      fwd_credit <= take_fwd;
+      sent_line <= {sent_line[2:0], demand_sent};
+      lsu_valid <= take_hit | take_fwd;
+    end
+  end
+
+  // port output register
+  wire output_clk;
+
+  l1c_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (take_hit | take_fwd | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always @(posedge output_clk) begin
+    lsu_id <= take_fwd ? forward[139:128] : head[139:128];
+    lsu_data <= take_fwd ? forward[127:0] : head[127:0];
+  end
+
+endmodule

@@ -1,0 +1,271 @@
+`timescale 1ns/1ps
+
+module l1c_sensor_monitor (
+  input wire [9:0] temp_code,
+  input wire       temp_valid,
+  input wire       droop_alert
+);
+
+  import l1c_tb_pkg::*;
+  import l1c_sensor_pkg::*;
+
+  localparam realtime SENSOR_PERIOD = 10.0ns;
+  localparam int      SAMPLE_LIMIT = 12;
+  localparam int      DROOP_LIMIT = 4;
+
+  realtime core_period = 0.909ns;
+
+  // samples
+  int        next_sample;
+  int        samples_shown;
+  bit [9:0]  last_code;
+  bit        any_sample;
+  longint    first_sample_edge;
+  realtime   excuse_start [$];
+  realtime   excuse_end [$];
+  bit [9:0]  code_at [longint];
+
+  // droop
+  realtime   alert_time [$];
+  bit        alert_value [$];
+  int        droop_first;
+  int        alert_first;
+  int        droop_worst;
+  int        droop_measured;
+  bit        watching = 1'b0;
+
+  // trim values the sensor must receive, in order; optional ones may be skipped
+  bit [7:0]  trim_expect [$];
+  bit        trim_optional [$];
+  int        trim_first;
+
+  initial begin
+    next_sample = 0;
+    samples_shown = 0;
+    last_code = 10'd0;
+    any_sample = 1'b0;
+    first_sample_edge = -1;
+    droop_first = 0;
+    alert_first = 0;
+    droop_worst = 0;
+    droop_measured = 0;
+    trim_first = 0;
+  end
+
+  always @(droop_alert) begin
+    if (watching) begin
+      alert_time.push_back($realtime);
+      alert_value.push_back(droop_alert);
+    end
+  end
+
+  // a sample produced in this window may be lost
+  function automatic void excuse(realtime from, realtime until);
+    excuse_start.push_back(from);
+    excuse_end.push_back(until);
+  endfunction
+
+  function automatic bit excused(realtime when);
+    foreach (excuse_start[i]) begin
+      if (when >= excuse_start[i] && when <= excuse_end[i]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void core_reset();
+    last_code = 10'd0;
+    any_sample = 1'b0;
+    first_sample_edge = -1;
+  endfunction
+
+  function automatic void sample(longint edge, bit checks_on, bit quiet);
+    realtime now;
+    int      found;
+    now = $realtime;
+    if (!checks_on) begin
+      return;
+    end
+    if ($isunknown(temp_valid) || $isunknown(droop_alert)) begin
+      fail($sformatf("sensor_temp_valid or sensor_droop_alert unknown at edge %0d", edge));
+      return;
+    end
+    code_at[edge] = temp_code;
+    if (quiet) begin
+      if (temp_valid !== 1'b0 || temp_code !== 10'd0 || droop_alert !== 1'b0) begin
+        fail($sformatf("sensor outputs not at reset values at edge %0d", edge));
+      end
+      last_code = 10'd0;
+      return;
+    end
+    if (temp_valid !== 1'b1) begin
+      if (temp_code !== last_code) begin
+        fail($sformatf("sensor_temp_code changed from %h to %h without sensor_temp_valid at edge %0d",
+                       last_code, temp_code, edge));
+        last_code = temp_code;
+      end
+      return;
+    end
+    found = -1;
+    for (int k = next_sample; k < sample_code.size() && sample_time[k] < now; k++) begin
+      if (sample_code[k] == temp_code) begin
+        found = k;
+        break;
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("sensor_temp_code %h at edge %0d is no sample the sensor produced since the last one shown",
+                     temp_code, edge));
+    end else begin
+      if (now - sample_time[found] > SAMPLE_LIMIT * SENSOR_PERIOD) begin
+        fail($sformatf("sample %h reached the port %0.1f ns after the sensor produced it (limit %0d sensor cycles)",
+                       temp_code, (now - sample_time[found]) / 1.0ns, SAMPLE_LIMIT));
+      end
+      for (int k = next_sample; k < found; k++) begin
+        if (!excused(sample_time[k]) && sample_interval >= 16) begin
+          fail($sformatf("sample %h produced at %0t was lost", sample_code[k], sample_time[k]));
+        end
+      end
+      next_sample = found + 1;
+    end
+    samples_shown++;
+    last_code = temp_code;
+    if (!any_sample) begin
+      first_sample_edge = edge;
+    end
+    any_sample = 1'b1;
+  endfunction
+
+  // every sample old enough to have arrived was shown
+  function automatic void samples_final();
+    realtime now;
+    now = $realtime;
+    for (int k = next_sample; k < sample_code.size(); k++) begin
+      if (now - sample_time[k] > (SAMPLE_LIMIT + 1) * SENSOR_PERIOD && !excused(sample_time[k])
+          && sample_interval >= 16) begin
+        fail($sformatf("sample %h produced at %0t never reached the port", sample_code[k], sample_time[k]));
+        next_sample = k + 1;
+      end
+    end
+  endfunction
+
+  // a register read of SENSOR_TEMP returns the code shown at some edge of the transfer
+  function automatic string temp_read(longint start_edge, longint end_edge, bit [31:0] value);
+    if (value[31:17] != 0 || value[15:10] != 0) begin
+      return $sformatf("SENSOR_TEMP reads %h, unused bits set", value);
+    end
+    if (value[16] != (first_sample_edge >= 0 && first_sample_edge < start_edge - 2)
+        && !(first_sample_edge >= start_edge - 2 && first_sample_edge <= end_edge + 1)) begin
+      return $sformatf("SENSOR_TEMP bit 16 is %b, first sample since reset at edge %0d", value[16], first_sample_edge);
+    end
+    for (longint e = start_edge - 2; e <= end_edge + 1; e++) begin
+      if (code_at.exists(e) && code_at[e] == value[9:0]) begin
+        return "";
+      end
+    end
+    return $sformatf("SENSOR_TEMP reads code %h, never shown on sensor_temp_code between edges %0d and %0d",
+                     value[9:0], start_edge, end_edge);
+  endfunction
+
+  // droop alert: pair each change of the sensor pin with the next change of the port
+  function automatic void droop_restart();
+    droop_first = droop_time.size();
+    alert_first = alert_time.size();
+    watching = 1'b1;
+  endfunction
+
+  function automatic void droop_stop();
+    watching = 1'b0;
+  endfunction
+
+  function automatic void droop_check(bit final_check);
+    realtime now;
+    int      latency;
+    now = $realtime;
+    while (droop_first < droop_time.size()) begin
+      if (alert_first >= alert_time.size()) begin
+        if (final_check || now - droop_time[droop_first] > (DROOP_LIMIT + 2) * core_period) begin
+          fail($sformatf("droop alert change at %0t never reached sensor_droop_alert", droop_time[droop_first]));
+          droop_first++;
+          continue;
+        end
+        return;
+      end
+      if (alert_value[alert_first] != droop_value[droop_first] || alert_time[alert_first] < droop_time[droop_first]) begin
+        fail($sformatf("sensor_droop_alert changed to %b at %0t with no matching change of the sensor pin",
+                       alert_value[alert_first], alert_time[alert_first]));
+        alert_first++;
+        continue;
+      end
+      latency = int'($ceil((alert_time[alert_first] - droop_time[droop_first]) / core_period));
+      if (latency > droop_worst) begin
+        droop_worst = latency;
+      end
+      droop_measured++;
+      if (latency > DROOP_LIMIT) begin
+        fail($sformatf("droop alert change at %0t reached sensor_droop_alert after %0d core cycles (limit %0d)",
+                       droop_time[droop_first], latency, DROOP_LIMIT));
+      end
+      droop_first++;
+      alert_first++;
+    end
+    if (alert_first < alert_time.size() && droop_first >= droop_time.size()) begin
+      fail($sformatf("sensor_droop_alert changed to %b at %0t with no change of the sensor pin",
+                     alert_value[alert_first], alert_time[alert_first]));
+      alert_first++;
+    end
+  endfunction
+
+  // trim
+  function automatic void trim_expected(bit [7:0] value, bit optional);
+    trim_expect.push_back(value);
+    trim_optional.push_back(optional);
+  endfunction
+
+  // the value applied once both resets have acted is where the check starts
+  function automatic void trim_start();
+    trim_first = trim_value.size() - 1;
+    if (trim_first < 0 || trim_value[trim_first] != 8'h80) begin
+      fail($sformatf("trim at the sensor after reset is %h, expected 80", trim_pins));
+      trim_first = trim_value.size();
+    end
+  endfunction
+
+  function automatic void trim_final();
+    bit [7:0] current;
+    int       j;
+    bit       ok;
+    string    applied;
+    string    wanted;
+    ok = 1'b1;
+    current = 8'h80;
+    j = trim_first + 1;
+    if (trim_violations != 0) begin
+      fail($sformatf("%0d trim setup or hold violations at the sensor", trim_violations));
+    end
+    foreach (trim_expect[i]) begin
+      if (trim_expect[i] == current) begin
+        continue;
+      end
+      if (j < trim_value.size() && trim_value[j] == trim_expect[i]) begin
+        current = trim_value[j];
+        j++;
+      end else if (!trim_optional[i]) begin
+        ok = 1'b0;
+      end
+    end
+    if (!ok || j != trim_value.size()) begin
+      applied = "";
+      wanted = "";
+      for (int i = trim_first; i < trim_value.size(); i++) begin
+        applied = {applied, $sformatf(" %h", trim_value[i])};
+      end
+      foreach (trim_expect[i]) begin
+        wanted = {wanted, $sformatf(" %h%s", trim_expect[i], trim_optional[i] ? "?" : "")};
+      end
+      fail($sformatf("trim values at the sensor {%s } do not follow the writes {%s }", applied, wanted));
+    end
+  endfunction
+
+endmodule
