@@ -69,6 +69,11 @@ set_input_delay {*}$sensor_outside -min 0 $sensor_inputs
 set_output_delay {*}$sensor_outside -max 455 $sensor_outputs
 set_output_delay {*}$sensor_outside -min 0 $sensor_outputs
 
+# scan_out is undefined while scan_en is 0 (Hyvinkaa-L1C interface, Scan),
+# so nothing samples it in this mode and its paths are not timed here. The
+# shift mode times every chain output.
+set_false_path -to [get_ports {scan_out[*]}]
+
 # sensor macro
 # temp_code and temp_valid leave the sensor 1.5 ns after the rising edge of
 # its clk and are captured on rising sensor_clk edges. The trim inputs are

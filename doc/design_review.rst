@@ -38,8 +38,10 @@ First review
        ``l2_fill_ready`` falls and fills to every bank stop.
      - A forward that waits K cycles makes a gap, one cycle in which no
        port accepts a request, and the gap's free limiter slot goes to the
-       waiting forwards. K = 2 and the bound of 160 cycles are derived in
-       the specification.
+       waiting forwards. Beat 1 of a fill is taken only when its bank's
+       fill credit is held, so no fill waits behind the forwards of the
+       one before. K = 4 and the bound of 160 cycles are derived in the
+       specification.
      - forward_bound
      - not run yet
    * - DR3

@@ -585,11 +585,15 @@ enabled, so shift never writes a memory. In functional operation
 Ordering and latency
 --------------------
 
-A load hit or a store, accepted when its bank holds no earlier request
-that is still waiting to be looked up, and when no other port sends a
-request to the same bank in the same cycle, is answered exactly 8 cycles
-after it is accepted: a request accepted at edge 0 is on its lane at edge
-8. The block withholds ``lsu_req_ready`` on all four ports for single
+A load hit or a store is answered exactly 8 cycles after it is accepted
+(a request accepted at edge 0 is on its lane at edge 8) when it meets no
+conflict. A request meets a conflict when another port sends a request to
+the same bank in the same cycle, when an earlier request of its own port
+is still waiting in the port, when its bank holds an earlier request that
+is still waiting to be looked up, or when an earlier response of its bank
+is still held back from its lane.
+
+The block withholds ``lsu_req_ready`` on all four ports for single
 cycles to make room for fill writes and forwarded responses, so an
 accepted request keeps that latency while fills land in its bank. A
 request that waits behind another request to its bank is answered later.

@@ -298,15 +298,16 @@ sustain one grant per cycle to one bank.
      - the request issues to the tag stage, its entry is free, and
        ``req_credit`` pulses from a register
    * - 4
-     - the top captures the pulse, and the grant decided in the next cycle
-       may spend it
+     - the top's credit flag takes the pulse, and the grant decided in the
+       next cycle may spend it
    * - 5
      - the next grant that uses this credit is registered
 
-This needs the crossbar to count the captured pulse in the cycle after it
-captures it, beside the stored count. A credit that is added to the count
-one edge later makes the loop five cycles long, and a depth of 4 then
-passes only four grants in five cycles. With the four-cycle loop every depth
+The flag that the arbiter reads (count not zero) must therefore be loaded at
+edge 4 from the count and the pulse that arrives at that edge. A capture
+register for the pulse ahead of the count and the flag adds an edge, makes
+the loop five cycles long, and a depth of 4 then passes only four grants in
+five cycles to one bank. With the four-cycle loop every depth
 from 4 to 16 gives one request per bank per cycle, so throughput does not
 depend on ``BANK_QUEUE_DEPTH``. Deeper queues only absorb bank stalls (a
 load waiting for an MSHR, a full L2 request queue, a held response) without
@@ -325,8 +326,9 @@ Miss entries
 Each bank has four MSHRs, 32 in the block, which matches the 5-bit miss
 identifier (bank in bits 4 to 2, entry in bits 1 to 0) and the interface's
 32 outstanding line reads. Each MSHR takes up to four merged load targets,
-one for each request port. A fifth load to a line in flight waits in its
-bank's queue until the fill retires the entry, and then hits.
+one for each request port. A load that finds the entry full, or its fill
+already started, waits at the head of its bank's queue until the entry
+retires, and then hits the installed line or misses again.
 
 The fill channel carries one line every two cycles, so it stays busy with
 half a line per cycle of L2 round trip in flight. 32 line reads keep it busy
@@ -334,9 +336,9 @@ for a round trip of up to 64 cycles as seen at the ports. Beyond that the
 MSHRs, not the channel, set the miss bandwidth (four lines per round trip
 per bank). The block adds about 13 cycles of its own to the L2 round trip:
 from the tag read that misses through the MSHR, the bank's L2 queue head,
-the top's capture register and the ``l2_miss_`` output register to the first
-edge at which L2 can take the read, and from the edge that takes a fill
-beat through the router and the bank to the port output register.
+the grant and the ``l2_miss_`` output register to the first edge at which L2
+can take the read, and from the edge that takes a fill beat through the
+fill bus and the bank to the port output register.
 
 A prefetch takes an MSHR only while at least two are free in its bank, so
 at least one entry per bank is always left for demand misses.
@@ -350,10 +352,9 @@ no demand entry is queued. When a load merges into a prefetch MSHR whose
 read has not been sent, the read is promoted at the merge: it joins the
 demand order behind the stores already queued. The load then returns the
 data from before any later store, and a stream of later stores cannot hold
-the read back. The router takes at most one head a cycle from the eight
-banks in rotating order. It copies the head from the top's capture register
-below the bank column into the ``l2_miss_`` output register, which has a
-two-entry skid.
+the read back. The router grants at most one bank's head a cycle in
+rotating order and copies it, in the cycle after the grant, into an output
+queue of the ``l2_miss_`` output register and two skid entries.
 
 Stores
 ~~~~~~
@@ -368,11 +369,12 @@ wait until the MSHR retires.
 Fills
 ~~~~~
 
-The L2 fill channel enters an input register at the pins with
-``l2_fill_ready`` from a flop. Because ready is a register and the bank is
-known only from the fill's identifier, the input holds two beats. A beat is
-sent on to its bank only while the top holds that bank's fill credit, which
-it spends with beat 0. Each bank has one fill buffer, which holds one line.
+The L2 fill channel enters an input register with one skid register, and
+``l2_fill_ready`` comes from a flop. Beat 0 at the head leaves for its bank
+only while the top holds that bank's fill credit, and spends it, and beat 1
+follows to the same bank. Each bank has one fill buffer, which holds one
+line. Beat 1 is taken only when its fill holds the credit (see Fill forward
+bound).
 
 A fill clears the victim way's valid bit before its first chunk write, so
 no hit can read that way. Its four 128-bit chunks are written into the
@@ -381,15 +383,17 @@ hit. Hit reads have priority, because the SRAM has a single port and a hit
 must keep its latency. The new tag is written after the last chunk, and the
 valid bit is set after the tag. A chunk that finds the SRAM taken waits in
 the fill buffer, and after a bounded wait the bank asks for a gap (see
-Gaps). The same holds for the fill's own lookup slot in the tag stage,
-which demand issue takes first.
+Gaps). The same holds for the read of the victim's tag for the shadow
+directory, which needs an issue cycle that demand issue takes first.
 
 Each target of a load miss gets its chunk forwarded from the fill buffer.
-Forwards do not use the issue slot. A forward leaves the bank through the
-bank output register in a cycle that no hit or store acknowledgement needs,
-and only while the bank holds its lane's forward credit. The fill buffer is
-free when every chunk is written and every forward has left the bank, and
-the bank then pulses ``fill_credit``.
+The fill writer moves the targets one at a time into the bank's own
+forward register. Forwards do not use the issue slot. A forward leaves the
+bank through the bank output register in a cycle that no hit or store
+acknowledgement needs, and only while the bank holds its lane's forward
+credit. The fill buffer is free when the install is done and the last
+target is in the bank's forward register, and the bank then pulses
+``fill_credit``.
 
 Response return
 ---------------
@@ -398,31 +402,30 @@ Limiter
 ~~~~~~~
 
 The limiter loads at most four port output registers a cycle, one per lane.
-Within that:
+It chooses one cycle ahead and registers its choice. Within the four slots:
 
-- a hit or store acknowledgement whose request met the conditions for the
-  fixed latency (Hyvinkaa-L1C interface, Ordering and latency) is never
-  refused, and at most four such hits reach the limiter in a cycle because
-  at most four requests are accepted in a cycle;
-- other hits and acknowledgements take the remaining slots, oldest first;
-- forwarded responses take what is left, oldest first, except in a cycle
-  that a gap has emptied, in which forwards go ahead of held hits.
+- a lane whose bank was sent a demand request five cycles earlier is on
+  time, and its hit or store acknowledgement is never refused; at most four
+  lanes are on time in a cycle, because the crossbar sends at most four
+  demand requests a cycle and none in a gap slot;
+- other hits and acknowledgements follow in rotating order;
+- forwarded responses take what is left, oldest first, except in a hole
+  (the cycle that a gap has emptied), in which forwards go first.
 
-A lane that holds a forward or a refused hit for K = 2 cycles without a
-slot makes the top decide a gap.
+A lane whose oldest hit or whose forward has waited K = 4 cycles without a
+slot makes the limiter ask for a gap. A smaller K would make gaps during
+short bursts of four hits a cycle.
 
 Hit skid and stall
 ~~~~~~~~~~~~~~~~~~
 
-A refused hit stays in its lane, and the lane loads ``rsp_stall`` high at
-the edge at which it keeps the refused hit. The bank captures the stall one
-edge later and honours it from the edge after that. Until then the bank
-output register is loaded three more times without having seen the stall:
-once in the cycle of the refusal, once in the cycle in which the stall is
-registered, and once in the cycle in which the bank captures it. Up to three
-more responses therefore follow the refused one, and each lane holds up to
-four responses at the top: its return register and a three-entry skid. The
-stall stays high while the skid holds an entry.
+Each lane keeps its hits and store acknowledgements in a four-entry queue:
+the return register and a three-entry skid. ``rsp_stall`` is a register that
+is high while the queue holds more than one hit. A stall registered at edge
+t is captured by the bank at t+1, and the bank output register loaded at
+t+2 already holds no hit, so two more hits can arrive after the stall is
+raised. The skid therefore needs one entry for the hit that raised the
+stall plus two for the stall loop, and the queue never holds more than four.
 
 While its captured stall is high, the bank puts the hits leaving its data
 stage into a two-entry response buffer beside the output register. Two
@@ -434,62 +437,62 @@ response buffer drains ahead of new hits once the stall falls.
 Forward register
 ~~~~~~~~~~~~~~~~
 
-Forwarded responses never enter the hit path at the top. Each lane has its
-own forward register, so a hit never waits behind a forward. The bank holds
-one forward credit per lane, spends it on a forward, and gets it back by
-``fwd_credit`` when the forward register has been emptied.
+Forwarded responses never enter the hit queue at the top. Each lane has its
+own one-entry forward register, so a hit never waits behind a forward. The
+bank holds one forward credit per lane and spends it on a forward. The top
+pulses ``fwd_credit`` at the edge at which the forward leaves its register
+for the port output register.
 
 Gaps
 ~~~~
 
-A gap is one cycle in which no port accepts a request. The crossbar grants
+A gap is one cycle in which no port accepts a request. The crossbar sends
 nothing in the following cycle and sends ``req_gap`` with the empty slot to
 every bank. Each bank issues nothing from its queue in the cycle after it
-captures the marker, so at the same moment in every bank the data SRAMs are
-free for one cycle and then the bank output register is free of hits for
-one cycle. The limiter then sees no new hit for one cycle. A held chunk
-write, fill lookup or forward takes the bank's free cycle, and the limiter's
-free cycle goes to the waiting forwards and then to held hits.
+captures the marker, so in every bank the data SRAMs are free for one
+cycle and then the bank output register is free of hits for one cycle. A
+held chunk write, victim-tag read or forward takes the bank's free cycle.
+Two edges later the limiter sees no new hit for one cycle, the hole.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
      - a gap asked for by a bank
-   * - r
+   * - r-2
      - ``gap_request`` register in the bank
+   * - r-1
+     - the top captures the request
+   * - r
+     - the top registers the decision, and ``lsu_req_ready`` falls on all
+       four ports
    * - r+1
-     - the top captures it and decides the gap
-   * - r+2
-     - ``lsu_req_ready`` low on all four ports
-   * - g = r+3
      - no port accepts a request (the gap)
-   * - g+1
-     - the crossbar register holds no grant, ``req_gap`` high
-   * - g+2
-     - the bank captures the marker
-   * - g+3
+   * - r+2
+     - the crossbar registers hold no request, and ``req_gap`` is high
+   * - r+3
+     - the banks capture the marker
+   * - r+4
      - no request enters the tag stage
-   * - g+4
+   * - r+5
      - the data SRAMs are free of hit reads
-   * - g+5
-     - the bank output register is free of hits and takes a forward
-   * - g+6
-     - the top's return registers hold no new hit, and the forward is in
-       its forward register
-   * - g+7
-     - the limiter's free slots are loaded into the port output registers
+   * - r+6
+     - the bank output registers hold no hit and take held forwards
+   * - r+7
+     - the return queues and forward registers capture, and the limiter
+       chooses for the hole
+   * - r+8
+     - the port output registers hold the hole's responses
 
-A gap that the top decides for a waiting lane starts at its own decision,
-so its slot reaches the port output registers 9 cycles after the decision.
 A request that was already waiting behind another request to its bank is
 delayed by a gap. Every other accepted request keeps its fixed latency.
 
-The bank asks for a gap when a chunk write, its fill lookup or a forward has
-been refused two cycles in a row. The top makes at most one gap every four
-cycles. One gap serves every bank and up to four lanes, so a lane that a
-decided gap will serve does not ask again, and lanes that it cannot serve
-(more than four waiting) get the next gap four cycles later.
+The bank asks for a gap when a chunk write, the victim-tag read or a forward
+has been refused two cycles in a row. The top does not act on a bank request
+in the five cycles after a decision, because the captured request then still
+predates the bank's sight of the marker, so gaps for banks are at least six
+cycles apart. A limiter request is served only while no gap is in flight
+between its decision and its hole.
 
 Fill forward bound
 ~~~~~~~~~~~~~~~~~~
@@ -497,10 +500,16 @@ Fill forward bound
 Every forwarded response must reach its lane within 160 cycles of the edge
 that takes beat 1 of its fill (Hyvinkaa-L1C interface, Ordering and
 latency). Forwards of one lane leave the block one at a time, because the
-lane has one forward credit. In the worst case the LSU keeps all four ports
-busy with hits to other banks, so a forward finds no free slot and every
-forward needs a gap. The time between two forwards of one lane leaving the
-block is then at most c cycles:
+lane has one forward credit. A forward waits at most K + 18 = 22 cycles in
+its forward register: a hole follows a ripe request within K + 9 cycles,
+each hole passes the four oldest forwards, and at most seven are older, so
+a second hole nine cycles later passes it at the latest. Between one
+forward of a lane leaving and the next, the credit loop adds four cycles
+when the bank's output register is free. When it is taken by hits, the bank
+asks for a gap after two refused cycles, and the hole that frees the bank
+output register frees the limiter two edges later, so that wait overlaps
+the one at the top. Each forward of a lane therefore leaves at most c = 26
+cycles after the one before it.
 
 .. list-table::
    :header-rows: 1
@@ -513,44 +522,59 @@ block is then at most c cycles:
    * - o+1
      - the bank captures the credit
    * - o+3
-     - the next forward is in the bank output register
+     - the next forward is in the bank output register, if it is free
    * - o+4
-     - it is in the top's forward register and is refused
-   * - o+4+K
-     - it has waited K cycles, and the top decides a gap
-   * - o+13+K
+     - it is in the top's forward register
+   * - o+26 at the latest
      - it is in its port output register
 
-With K = 2, c = 15. A gap every four cycles serves four lanes, so eight
-waiting lanes are each served every eight cycles, which is within c. The
-bank's own path (two refused cycles, then a gap that empties the bank output
-register and the limiter in one pass) takes 14 cycles.
+A bank has one fill buffer, which it releases when its install is done and
+the last target has moved into the bank's own forward register. At that
+point up to two forwards of the previous fill are still ahead in the lane:
+one in the top's forward register, holding the credit, and the last one in
+the bank's forward register. If beat 1 of a fill could be taken while the
+previous fill still held the buffer, all four of the previous fill's
+forwards would come first as well, ten forwards in series and about 256
+cycles. The fill router therefore takes beat 1 only when the fill's bank
+credit is held for it. At the edge at which it takes a beat 0 whose bank
+has no credit left for it, it loads ``l2_fill_ready`` low, and it raises it
+again when that beat 0 has left for the bank.
 
-When beat 1 of a fill to bank b is taken, the lane of bank b holds at most
-nine forwards that must leave before the last forward of this fill: one from
-the fill before last, still in the forward register, four of the fill in the
-bank's buffer, and the four of this fill. The fill credit loop (buffer free,
-``fill_credit``, both beats to the bank) takes about five cycles and runs
-while the previous fill's last forward waits at the top, so it adds no
-further wait. The last forward therefore leaves within 9 x 15 = 135 cycles,
-plus a few cycles of pipeline slack, against the limit of 160.
+.. list-table::
+   :header-rows: 1
 
-The bound rests on K, on a forward gap every four cycles while forwards
-wait, and on forwards going ahead of held hits in a gap's free cycle. With a
-rule that waits for a gap's slot to pass (9 cycles) before the next forward
-gap, eight lanes share four slots every 9 cycles, c becomes 18, and nine
-forwards take about 162 cycles, which misses the limit.
+   * - from the edge that takes beat 1
+     - cycles
+   * - the previous fill's forward in the top's forward register leaves
+     - 22
+   * - the previous fill's last forward, in the bank's forward register,
+       leaves
+     - 26
+   * - the four forwards of this fill, c each
+     - 104
+   * - last forward on its lane, at the latest
+     - 152
+
+Beat 1 reaches the bank two cycles after it is taken and its first target
+is staged a cycle later, well within the first two rows. The bound is met
+with 8 cycles to spare on these conservative figures. Releasing the fill
+buffer only when the last forward has left the bank would remove the second
+row and leave 34 cycles, at the cost of starting the next fill a little
+later. Holding ``l2_fill_ready`` low while a beat 0 waits for its bank stops
+fills to every bank, but only for as long as that bank's previous fill
+takes, which the same bound limits.
 
 Cost of gaps
 ~~~~~~~~~~~~
 
-A gap costs four request slots, one on each port. At most one gap every four
-cycles costs at most a quarter of the request bandwidth, and only while
-fills or forwards are starved. A fill in a bank that takes a one-bank hit
-stream needs at most eight gaps (four chunk writes and four forwards, some
-served by the same gap). In a workload of conflict-free hits to resident
-lines no fill lands and no gap is made, so the workload's figure of hit
-responses per cycle measures the limiter at four a cycle.
+A gap costs four request slots, one on each port, and only while fills or
+forwards are starved. Under a sustained stream of four hits a cycle a
+forward leaves only in a hole, so each hole passes up to four forwards for
+the cost of one gap. A fill in a bank that takes a one-bank hit stream needs
+at most eight gaps (four chunk writes and four forwards, some served by the
+same gap). In a workload of conflict-free hits to resident lines no fill
+lands and no gap is made, so the workload's figure of hit responses per
+cycle measures the limiter at four a cycle.
 
 Prefetcher and throttle
 -----------------------
@@ -607,29 +631,37 @@ is acknowledged about 5 cycles after its request rises. A write that finds
 a transfer still returning to idle waits for it, so a trim write is
 acknowledged within about 12 ``sensor_clk`` cycles.
 
-Resets of one domain are handled as follows.
+The core and the sensor domain also keep a link: a level from the core that
+the sensor domain echoes back. The sensor domain drops its echo and its
+acknowledges while it sees the link low, and the core takes part in
+transfers only while it sees the link up and the sensor domain out of
+reset. The core's copy of the echo resets high, so after a core reset of
+any length the core waits until the sensor domain has seen the link fall
+before it raises the link again. The held trim data has no reset and
+changes only in the cycle that raises a trim request, so a transfer that a
+reset cuts short is never taken torn. Resets of one domain are then
+handled as follows.
 
 - Core reset alone: the trim register returns to 0x80 while the sensor
-  domain keeps its trim. The held trim data has no reset. The core's copy
-  of the acknowledge resets high, so after its reset the core waits until
-  it has seen the sensor's real acknowledge low, and only then loads the
-  held data and raises its request with the trim register's value. A
-  transfer that the reset cut short can therefore never be taken torn.
-  The applied trim equals the register within about 12 ``sensor_clk``
-  cycles after the core reset ends, against the interface's 40.
+  domain keeps its trim. Once the link is up again the core sends the trim
+  register's value ahead of any held write. The link's fall and rise and
+  the transfer take about 10 ``sensor_clk`` cycles, against the interface's
+  40 for the applied trim to equal the register.
 - Sensor reset alone: the trim flops return to 0x80. The core sees the
   sensor domain in reset through its synchronizer, takes no sample, and
   holds a trim write without acknowledging it. When the sensor domain
-  leaves reset the core sends the trim register's value again, and a held
-  write then completes.
+  leaves reset and the link is up, the core sends the trim register's value
+  again, and the held write then completes, about 16 ``sensor_clk`` cycles
+  after the sensor reset ends.
 
 The droop alert passes a two-stage ``l1c_sync`` on ``core_clk`` placed beside
 the sensor pin and one register in the north strip before
 ``sensor_droop_alert``. A change of the alert at time a reaches the first
 stage after the wire delay d and its setup s, and is captured at the first
 edge after that, at most one period later. The second stage and the output
-register add two periods. The output pin therefore changes by
-a + d + s + 3 x 909 ps + the output register's clock-to-output and wire.
+register add two periods. The output pin therefore changes at the latest
+at a + d + s + 3 x 909 ps, plus the output register's clock-to-output and
+its wire to the pin.
 The limit of 4 core cycles holds while d + s and the output stage together
 stay under one period. The first stage sits next to the pin (d of about
 20 ps), so the alert reaches the port about 3.2 cycles after it changes.
@@ -641,10 +673,10 @@ Partition budgets
 -----------------
 
 Every signal between the top and a bank leaves or enters a top register in
-the south strip below the bank's column, and is captured or launched by a
-register in the bank. The bank's ports carry 500 ps of external delay, so
-the bank has 409 ps of each cycle at each port and the top keeps 500 ps for
-its register and the wire to or from the far row.
+the south strip, most of them below the bank's column, and is captured or
+launched by a register in the bank. The bank's ports carry 500 ps of
+external delay, so the bank has 409 ps of each cycle at each port and the
+top keeps 500 ps for its register and the wire to or from the far row.
 
 .. list-table::
    :header-rows: 1
@@ -663,8 +695,8 @@ A far-row bank's pins are at its south edge, about 150 um above the south
 strip, and a pin can be up to 75 um sideways from the top register. The
 wire crosses the near-row bank on M7 with no repeater above it (about
 225 um in all, roughly 1 ps per um at SS with derate), so the top side needs
-about 75 ps of clock-to-output, 225 ps of wire and 25 ps of setup, about
-325 ps against 500. Inside the bank a register can sit up to about 130 um
+about 75 ps of clock-to-output and 225 ps of wire, about 300 ps against
+500. Inside the bank a register can sit up to about 130 um
 from its pin, which is about 200 ps against 382.
 
 The top's own ports have these budgets:
@@ -688,12 +720,17 @@ The top's own ports have these budgets:
      - 455 ps
      - 427 ps
 
-Each port is served by a register next to its pin. The L2 channels are
-registered at their pins because the far banks are up to about 520 um from
-them. The router's path from the capture register below column 0 to the
-``l2_miss_`` output register at the east end of the south edge is a full
-internal cycle (about 780 ps for about 520 ps of wire and the 8:1 mux). The
-fill steering has the same structure in the other direction.
+Each port is served by a register near its pin. The L2 channels are
+registered on their way to and from the pins, because the far banks are up
+to about 520 um from them. The ``l2_miss_`` output queue and the shared fill
+bus register therefore sit at the centre of the south strip, about 410 um
+from the L2 pins of the farthest banks (bank 4 and bank 7) and about 250 um
+from the L2 pins of the block. From a bank's L2 head through the 8:1 mux to
+the output queue takes about 410 ps of wire, 40 ps of mux and 25 ps of
+setup, about 475 of the top's 500 ps, and the fill bus to a far bank about
+485. These are the tightest crossings of the boundary. If placed timing
+misses them, a register per bank column takes the far banks' heads and
+beats a cycle earlier, which costs one cycle of miss latency and no limit.
 
 Floorplan
 ---------
@@ -717,7 +754,8 @@ at the SRAM inputs, taps and repair are in.
      - 468
    * - one shadow SRAM, 6.08 x 16.8 um
      - 102
-   * - synthesized cells, about 20,000 (estimate)
+   * - synthesized cells, about 17,000 at the planned queue depth
+       (estimate)
      - 3,000
    * - placed cells at 1.3 times that
      - 3,900
@@ -729,7 +767,10 @@ at the SRAM inputs, taps and repair are in.
      - 19,500
 
 The outline is a first estimate and is fixed at RTL freeze from the
-utilization measured on the routed bank.
+utilization measured on the routed bank. The bank's flow already sizes the
+core from the first synthesis of the bank RTL (3,075 um2, which gives
+19,588 um2 of core) as 151.146 x 129.6 um, inside a die of 151.254 x
+130.14 um with one site and one row of margin.
 
 The four data SRAMs stand along the north edge, flush with it, in the
 orientations R180, MX, R180, MX from west to east. Each mirrored pair faces
@@ -801,10 +842,13 @@ M6 and M7.
    * - die height
      - 322
 
-The first estimate of the die is therefore 668 x 322 um (0.215 mm2), fixed
-with the bank outline at RTL freeze. Plain channels are 12 um wide. The
-central channel is 32 um wide because it holds the sensor (20 um) with its
-4 um halo on both sides. The sensor's centre is the array's centre, at
+The first estimate of the die is therefore 668 x 322 um (0.215 mm2). With
+the bank's present outline, snapped to the top's grid, the same layout gives
+673.2 x 322.4 um. Both are fixed with the bank outline at RTL freeze.
+Coordinates in this document follow the first estimate, and the flow scripts
+compute their own from the bank's abstract. Plain channels are 12 um wide.
+The central channel is 32 um wide because it holds the sensor (20 um) with
+its 4 um halo on both sides. The sensor's centre is the array's centre, at
 (334, 169) um. The south strip holds the port registers, the crossbar, the
 prefetcher, the throttle, the router and the return path. The north strip
 holds the register block. The sensor domain and the droop synchronizer sit
@@ -836,44 +880,20 @@ each request port and on the L2 miss channel, which write-through needs.
      - 2,032
 
 Along the south edge the order is the neighbours' order: request ports 0 to
-3, then response lanes 0, 4, 1, 5, 2, 6, 3, 7, then L2 miss, then L2 fill,
-with the two core pins at the centre between lanes 5 and 2. The pins are
-grouped by column so that each lane pair lies below its column.
+3, then response lanes 0, 4, 1, 5, 2, 6, 3, 7, then L2 miss, then L2 fill.
+The two core pins take a 4 um gap at the centre, among the pins of lane 5.
+The other pins are on M5 at one pitch of whole M5 tracks over the edge
+less 6 um at each corner, six tracks (0.288 um) on the first outline. The
+lanes therefore do not lie exactly below their columns. Each lane runs down
+its own column to the south strip, and the strip carries it sideways (at
+most about 150 um) from its return queue to its port output register next
+to its pins.
 
-.. list-table::
-   :header-rows: 1
-
-   * - segment (x, um)
-     - contents
-     - pins
-     - pitch (um)
-   * - 6 to 162
-     - request ports 0 to 3, lanes 0 and 4
-     - 798
-     - 0.195
-   * - 162 to 333
-     - lanes 1 and 5
-     - 282
-     - 0.61
-   * - 333 to 335
-     - ``core_clk``, ``core_rst_n``
-     - 2
-     -
-   * - 335 to 506
-     - lanes 2 and 6
-     - 282
-     - 0.61
-   * - 506 to 662
-     - lanes 3 and 7, L2 miss, L2 fill
-     - 668
-     - 0.234
-
-South pins are on M5. The densest segment needs one pin every four M5
-tracks (0.192 um).
-
-The north edge carries 172 pins: the register port (75) west of the centre,
-the sensor pins (14) at the centre with ``sensor_clk`` in the middle, and
-scan (83) east of the centre.
+The north edge carries 172 pins: the register port (75), the sensor pins
+(14) and scan (83). The chain pins of each column's two
+banks stand above that column, the register port west of the centre, the
+sensor pins with ``scan_en`` and the sensor chain at the centre, and the
+top's own chains east of it.
 
 Clock distribution
 ------------------
@@ -962,27 +982,26 @@ rails. A bank gets 0.5%, measured from its M5 pins to its cells and SRAMs.
 The sensor's supply pins must see at most 1%, and that 1% comes from the
 top grid alone.
 
-The top's grid is an M8 and M9 mesh that reaches the banks' M5 straps and
-the top's rails through M7 and M6 straps. Over the central channel the M8
-and M9 straps are twice as dense, because the sensor sits between four
-banks at the block's highest SRAM power density.
+The top's grid is an M8 and M9 mesh of 1.6 um straps on a 10 um pitch. It
+reaches the M5 straps of the banks and the sensor through M7 and M6
+straps, and the top's rows through M5 straps and M1 and M2 rails. Over the
+central channel the M7 straps stand on a 2.5 um pitch instead of 10 um,
+because the sensor and the corners of four banks draw from the same few M8
+straps there.
 
 Supply feed model
 ~~~~~~~~~~~~~~~~~
 
-IR is analysed with the supply entering only at these feed points, not with
-every strap fed along its length:
-
-- VDD feed points on M9 at a 50 um pitch in both directions, aligned so that
-  one lies over the sensor's north half at (334, 176) um (x = 34 to 634 um,
-  y = 26 to 276 um, 78 points);
-- VSS feed points on M9 at the same pitch, offset by 25 um in x and y (x = 59
-  to 609 um, y = 51 to 301 um, 72 points);
-- one more VSS feed point over the sensor's south half at (334, 162) um.
-
-Each feed point is the M9 strap area under a 12 um square bump pad. The
-chip's own bump map replaces this model at integration, and the IR run must
-then be repeated.
+IR is analysed with the supply entering only at flip-chip bumps, not with
+every strap fed along its length. The bumps are 16 um square on a 50 um
+pitch for each rail. Their rows alternate between VDD and VSS every 25 um,
+and the bumps of both rails stand in the same columns. The array is
+anchored on the sensor, so that a VDD bump lies 12.5 um south of the
+sensor's centre and a VSS bump 12.5 um north of it, both over the macro. A
+bump feeds the M9 straps of its net that pass under it, and those landings
+are the block's supply pins. On the first outline that gives 78 bumps per
+rail. The chip's own bump map replaces this model at integration, and the
+IR run must then be repeated.
 
 .. list-table::
    :header-rows: 1
@@ -1034,11 +1053,11 @@ lockup latch is needed.
    * - four per bank, 32 in all
      - ``core_clk``
      - 4b+3 to 4b for bank b
-     - 1,200
+     - 1,150
    * - eight at the top
      - ``core_clk``
      - 39 to 32
-     - 1,600
+     - 1,450
    * - one in the sensor domain
      - ``sensor_clk``
      - 40
@@ -1136,8 +1155,9 @@ Known risks
        the bank order, so far lanes could cross the channels and skirt the
        sensor keep-out.
      - Bank b is placed in column b mod 4, so every lane runs down its own
-       column. The far row crosses the near row on M6 and M7 and never
-       enters the central channel.
+       column, and the far row crosses the near row on M6 and M7. No lane
+       enters the central channel, and the sideways run to the pins stays
+       in the south strip.
    * - The tag read, the compare of four tags and the way select share one
        cycle.
      - About 340 ps of margin at the abstract SRAM's figures, and the SRAM
@@ -1147,8 +1167,10 @@ Known risks
        clock offset, and every figure that rests on them is an estimate.
    * - Fills and forwards can be starved by a hit stream.
      - Hit reads and hits keep priority, and the bounded waits end in gaps.
-       The forward bound is derived with K = 2 and a gap every four cycles.
-       Its margin (about 25 cycles) depends on the top's gap spacing.
+       The forward bound of 160 cycles holds with 8 to spare, provided that
+       beat 1 of a fill is taken only when its bank's fill credit is held.
+       The margin is thin on conservative figures, and releasing the fill
+       buffer after the last forward has left the bank would widen it.
    * - A fifth load to a line in flight blocks its bank's queue for a round
        trip.
      - Four targets cover one load from each port. A port that reads every
@@ -1156,24 +1178,24 @@ Known risks
    * - The bank outline grows past 52% once scan and hold buffers are in.
      - The core is sized from 1.3 times the synthesized area and fixed at
        RTL freeze from the routed utilization.
-   * - The top holds about 13,000 flops in its register stages (port skids,
-       crossbar, return path with four hits and a forward per lane, fill and
-       L2 registers), so it will have well over the 16,000 cells first
-       estimated.
-     - The south strip (about 19,700 um2) holds them at under 60% density.
-       The cell estimate of the top is revised after its first synthesis.
+   * - The top holds about 11,600 flops in its register stages (port skids,
+       crossbar, return path with four hits, a forward and an output register
+       per lane, fill and L2 registers), and a first synthesis gives about
+       28,000 cells, well over the 16,000 first estimated.
+     - The south strip (about 19,700 um2) holds the flops at about 25% of
+       its area. The top's outline and strip widths are checked at its first
+       placement.
    * - The sensor's 1% at its supply pins between four banks.
      - A denser grid over the central channel and feed points over the
        sensor.
    * - A hit whose bank queue is empty meets the fixed-latency conditions
-       while its lane's skid still holds an earlier refused hit. The bank
-       holds every hit while its captured stall is high, so that hit would
-       be late.
-     - Open. The limiter alone cannot tell such a hit from a delayed one at
-       the bank boundary as it stands. Either the bank sends a hit that
-       bypassed an empty queue whatever the stall, marked so that the limiter
-       passes it first, or the fixed-latency condition of the interface
-       also requires that no earlier response of the bank is still held.
+       while its lane still holds an earlier refused hit. The lane serves
+       its hits in order and the bank holds every hit while its captured
+       stall is high, so that hit is late although its lane is on time.
+     - Open. Either the bank sends a hit that bypassed an empty queue
+       whatever the stall and the lane lets it pass its held hits, or the
+       fixed-latency condition of the interface also requires that no
+       earlier response of the bank is still held in the block.
 
 Estimates
 ---------
@@ -1181,8 +1203,10 @@ Estimates
 These figures are estimates and are replaced by measured ones as the work
 proceeds:
 
-- cell counts (about 20,000 per bank, the top's revised after synthesis)
-  and the synthesized bank area of 3,000 um2 with the factor of 1.3;
+- cell counts (about 17,000 per bank at the planned queue depth and about
+  28,000 in the top, from quick synthesis), the synthesized bank area
+  (3,000 um2 first estimated, 3,075 um2 at the first synthesis) and the
+  factor of 1.3;
 - the bank outline of 150 x 130 um and the die of 668 x 322 um, until RTL
   freeze;
 - every figure that rests on the abstract SRAM models: the 218 ps

@@ -2,7 +2,7 @@ include flow/common/orfs.mk
 
 BANK_RESULTS = $(call orfs_results,l1c_bank)
 
-.PHONY: bank-synth bank-floorplan bank-place-gp bank-place bank-check bank-picture bank-clean
+.PHONY: bank-synth bank-floorplan bank-place-gp bank-place bank-check bank-gate bank-rotate-sram bank-shift-sram bank-check-test bank-clean
 
 bank-synth:
 	$(call orfs,l1c_bank,synth)
@@ -28,3 +28,17 @@ bank-check:
 
 bank-clean:
 	rm -rf build/l1c_bank
+
+bank-gate:
+	$(call orfs_run,l1c_bank,flow/common/gate.tcl,GATE_ODB=$(or $(GATE_ODB),3_3_place_gp.odb))
+
+# bad inputs for the checks, made from the placed bank
+bank-rotate-sram:
+	$(call orfs_run,l1c_bank,tests/cases/rotate_data_sram.tcl,SOURCE_ODB=3_place.odb BAD_ODB=3_place_rotated.odb)
+
+bank-shift-sram:
+	$(call orfs_run,l1c_bank,tests/cases/shift_tag_sram.tcl,SOURCE_ODB=3_3_place_gp.odb BAD_ODB=3_3_place_gp_shifted.odb)
+
+bank-check-test:
+	tests/cases/floorplan_check.sh
+	tests/cases/gate.sh

@@ -201,6 +201,29 @@ begin
   return s < issued[p] & !answered[p][s];
 end;
 
+-- where an accepted request is held until its response
+function copies(p : port_t; s : seq_t) : 0..BANK_QUEUE+MSHRS*TARGETS;
+var n : 0..BANK_QUEUE+MSHRS*TARGETS;
+begin
+  n := 0;
+  for i := 0 to BANK_QUEUE-1 do
+    if i < queue_count & queue[i].port = p & queue[i].seq = s then
+      n := n + 1;
+    endif;
+  endfor;
+  for m : mshr_t do
+    if mshrs[m].valid then
+      for t : target_t do
+        if t >= mshrs[m].forwarded & t < mshrs[m].count
+           & mshrs[m].targets[t].port = p & mshrs[m].targets[t].seq = s then
+          n := n + 1;
+        endif;
+      endfor;
+    endif;
+  endfor;
+  return n;
+end;
+
 -- message receipt
 
 procedure lsu_receive(p : port_t; s : seq_t; data : value_t; expected : value_t; is_load : boolean);
@@ -315,6 +338,7 @@ end;
 
 procedure remove_line(w : way_t);
 begin
+  cover "a prefetched line leaves unreferenced" ways[w].prefetched & !ways[w].referenced;
   if ways[w].prefetched & !ways[w].referenced then
     count_event(w);
   endif;
@@ -428,6 +452,7 @@ rule "load merges into a miss entry"
 var m : mshr_t;
 begin
   m := find_mshr(queue[0].line);
+  cover "a load merges into a prefetch whose read is not sent" mshrs[m].prefetch & !mshrs[m].sent;
   if mshrs[m].prefetch & !mshrs[m].demand then
     if PROMOTE_READ & !mshrs[m].sent then
       promote(m);
@@ -495,6 +520,8 @@ rule "probe"
 var m : mshr_t;
 var entry : l2_entry_t;
 begin
+  cover "a probe is dropped to keep a miss entry for demand"
+    find_way(probe.line) = WAYS & find_mshr(probe.line) = MSHRS & free_mshrs() = 1;
   if find_way(probe.line) = WAYS & find_mshr(probe.line) = MSHRS
      & free_mshrs() >= PREFETCH_RESERVE & free_mshrs() > 0
      & prefetch_count < PREFETCH_QUEUE then
@@ -571,6 +598,8 @@ ruleset w : way_t do
   var m : mshr_t;
   begin
     m := fill.mshr;
+    cover "a poisoned fill is forwarded and dropped" mshrs[m].poisoned & mshrs[m].count > 0;
+    cover "a prefetch fill is installed" !mshrs[m].poisoned & mshrs[m].prefetch;
     if !mshrs[m].poisoned then
       assert fill.data = version[mshrs[m].line] "line installed with data older than a performed store";
       if ways[w].valid then
@@ -603,6 +632,18 @@ begin
 endrule;
 
 -- properties
+
+cover "a load waits for a poisoned miss entry"
+  head_is(load) & find_mshr(queue[0].line) < MSHRS & mshrs[find_mshr(queue[0].line)].poisoned;
+
+cover "a load waits for a full miss entry"
+  head_is(load) & find_mshr(queue[0].line) < MSHRS
+  & mshrs[find_mshr(queue[0].line)].count = TARGETS;
+
+invariant "every outstanding request is held exactly once"
+  forall p : port_t do forall s : seq_t do
+    copies(p, s) = (outstanding(p, s) ? 1 : 0)
+  endforall endforall;
 
 invariant "prefetches leave a miss entry for demand"
   (exists m : mshr_t do !mshrs[m].valid | mshrs[m].demand | !mshrs[m].prefetch endexists);

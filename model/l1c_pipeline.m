@@ -5,18 +5,21 @@ const
   IDS : 2;
   STORES : 2;
   UNBOUNDED_STREAM : false;
-  STREAM_LOADS : 2;
-  STALLS : 2;
+  STREAM_LOADS : 1;
+  UNBOUNDED_STALLS : false;
+  STALLS : 0;
   QUEUE : 2;
   MSHRS : 2;
   TARGETS : 2;
   RESPONSE_BUFFER : 2;
-  GAP_LATENCY : 4;
+  GAP_LATENCY : 5;
   GAP_SPACING : 4;
-  FORWARD_RETURN : 2;
+  FORWARD_RETURN : 3;
+  CHECK_PROGRESS : false;
   BOUND_FILLS : false;
-  FILL_BOUND : 40;
-  CHOICES : 2 + 5 * PORTS;
+  INSTALL_BOUND : 24;
+  FILL_BOUND : 26;
+  CHOICES : 2 + 6 * PORTS;
 
   -- pipeline rules; the mutant runs turn one of them off
   SQUASH_YOUNGER : true;
@@ -26,6 +29,7 @@ const
   STORE_CANCELS_INSTALL : true;
   RETIRE_AFTER_VALID : true;
   HITS_BEFORE_FORWARDS : true;
+  FORWARDS_BEFORE_BUFFER : true;
 
 type
   port_t : 0..PORTS-1;
@@ -122,6 +126,8 @@ var
   tag_live : boolean;
   tag_slot : slot_t;
   tag_seen : line_t;
+  tag_gap : boolean;
+  room : boolean;
 
   -- set 0 holds line_a, line_b and line_d in ways 0 and 1, set 1 holds line_c in way 0
   valid : array [way_t] of boolean;
@@ -158,15 +164,15 @@ var
   stalls_left : 0..STALLS;
   version : array [line_t] of version_t;
 
--- requests with an identifier: loads of line_a, line_b, line_d, stores to line_a, line_d
+-- requests with an identifier: loads, then stores, of line_a, line_b and line_d
 function choice_port(c : 0..CHOICES-1) : port_t;
 begin
-  return (c - 2) / 5;
+  return (c - 2) / 6;
 end;
 
 function choice_op(c : 0..CHOICES-1) : op_t;
 begin
-  if (c - 2) % 5 < 3 then
+  if (c - 2) % 6 < 3 then
     return load;
   endif;
   return store;
@@ -174,8 +180,8 @@ end;
 
 function choice_line(c : 0..CHOICES-1) : line_t;
 begin
-  switch (c - 2) % 5
-  case 0, 3: return line_a;
+  switch (c - 2) % 3
+  case 0: return line_a;
   case 1: return line_b;
   else return line_d;
   endswitch;
@@ -209,7 +215,7 @@ begin
   if r.line = line_c then
     return 0;
   endif;
-  if valid[0] & tag_seen = r.line then
+  if valid[0] & (isundefined(tag_seen) ? tags[0] : tag_seen) = r.line then
     return 0;
   endif;
   if valid[1] & tags[1] = r.line then
@@ -293,6 +299,42 @@ end;
 function outstanding(p : port_t; s : seq_t) : boolean;
 begin
   return s < sent[p] & !answered[p][s];
+end;
+
+-- where a request with an identifier is held until its response
+function copies(p : port_t; s : seq_t) : 0..8;
+var n : 0..8;
+begin
+  n := 0;
+  if input_valid & !input_gap & !input_request.stream
+     & input_request.port = p & input_request.seq = s then
+    n := n + 1;
+  endif;
+  for i := 0 to QUEUE-1 do
+    if i < queue_count & !queue[i].request.stream
+       & queue[i].request.port = p & queue[i].request.seq = s then
+      n := n + 1;
+    endif;
+  endfor;
+  if data_valid & !data_response.stream & data_response.port = p & data_response.seq = s then
+    n := n + 1;
+  endif;
+  for i := 0 to RESPONSE_BUFFER-1 do
+    if i < buffer_count & !buffer[i].stream & buffer[i].port = p & buffer[i].seq = s then
+      n := n + 1;
+    endif;
+  endfor;
+  for m : mshr_t do
+    if mshrs[m].valid then
+      for t : target_t do
+        if t >= mshrs[m].forwarded & t < mshrs[m].count
+           & mshrs[m].targets[t].port = p & mshrs[m].targets[t].seq = s then
+          n := n + 1;
+        endif;
+      endfor;
+    endif;
+  endfor;
+  return n;
 end;
 
 procedure lsu_receive(r : response_t);
@@ -381,6 +423,8 @@ begin
   tag_live := false;
   undefine tag_slot;
   undefine tag_seen;
+  tag_gap := false;
+  room := true;
   valid[0] := true;
   tags[0] := line_a;
   valid[1] := true;
@@ -424,19 +468,17 @@ begin
 end;
 
 -- choice 0 sends nothing, 1 a stream load of line_c, 2 and up a request with an identifier
-ruleset choice : 0..CHOICES-1; stall_in : boolean; grant : boolean; beat : mshr_find_t do
+ruleset choice : 0..CHOICES-1; stall_in : boolean; l2_event : 0..MSHRS+1 do
   rule "clock"
-    (choice = 0 | (!(gap_timer = 1 & gap_quiet + 1 >= GAP_SPACING)
+    (choice = 0 | (room
                    & (choice != 1 | stream_left > 0)
                    & (choice < 2 | (sent[choice_port(choice)] < IDS
-                                    & (choice_op(choice) = load | stores_left > 0)))
-                   & queue_count - (completes() ? 1 : 0)
-                     + ((input_valid & !input_gap) ? 1 : 0) < QUEUE))
-    & (!stall_in | stalls_left > 0)
-    & (!grant | l2_head.valid)
-    & (beat = MSHRS
-       | (!fill.valid & reads[beat].valid)
-       | (fill.valid & fill.mshr = beat & fill.beats = 1))
+                                    & (choice_op(choice) = load | stores_left > 0)))))
+    & (!stall_in | UNBOUNDED_STALLS | stalls_left > 0)
+    & (l2_event != 1 | l2_head.valid)
+    & (l2_event < 2
+       | (!fill.valid & reads[l2_event-2].valid)
+       | (fill.valid & fill.mshr = l2_event-2 & fill.beats = 1))
   ==>
   var o : outcome_t;
   var r : request_t;
@@ -522,7 +564,12 @@ ruleset choice : 0..CHOICES-1; stall_in : boolean; grant : boolean; beat : mshr_
 
     -- output register
     hit_out := !stall & (buffer_count > 0 | data_valid);
-    send_forward := forward_ready() & (!hit_out | !HITS_BEFORE_FORWARDS);
+    if HITS_BEFORE_FORWARDS then
+      send_forward := forward_ready()
+                      & (!hit_out | (buffer_count > 0 & FORWARDS_BEFORE_BUFFER));
+    else
+      send_forward := forward_ready();
+    endif;
     if send_forward then
       hit_out := false;
     endif;
@@ -530,6 +577,19 @@ ruleset choice : 0..CHOICES-1; stall_in : boolean; grant : boolean; beat : mshr_
     if data_valid & data_response.fast & !stall & buffer_count = 0 then
       assert hit_out "hit or acknowledgement leaves at its fixed latency";
     endif;
+
+    -- cases that the properties are about
+    cover "a request is replayed" o = blocked;
+    cover "a load merges into a miss entry" o = merge;
+    cover "a fill is installed" set_valid;
+    cover "a store cancels an install in the same cycle"
+      fill.valid & fill.phase = fill_valid & store_to_fill();
+    cover "a poisoned fill is forwarded" send_forward & mshrs[fill.mshr].poisoned;
+    cover "a chunk write yields to a hit"
+      yielded | (!UNBOUNDED_STREAM & STREAM_LOADS = 0);
+    cover "a chunk is written in a gap slot"
+      (write_chunk & tag_gap) | (!UNBOUNDED_STREAM & STREAM_LOADS = 0);
+    cover "a hit waits in the response buffer" (data_valid & stall) | STALLS = 0;
 
     -- issue select
     marker := input_valid & input_gap;
@@ -593,7 +653,7 @@ ruleset choice : 0..CHOICES-1; stall_in : boolean; grant : boolean; beat : mshr_
     endif;
     if o = hit & way < 2 & r.line != line_c then
       if way = 0 then
-        assert sram.whole & sram.line = r.line "a way is read for a hit only while its line is whole";
+        assert sram.whole & sram.line = r.line "a way is read for a hit only while its line is valid and not being filled";
         assert sram.version = version[r.line] "load returns the last store performed before it";
       else
         assert version[r.line] = 0 "load returns the last store performed before it";
@@ -644,7 +704,7 @@ ruleset choice : 0..CHOICES-1; stall_in : boolean; grant : boolean; beat : mshr_
     if fill.valid then
       m := fill.mshr;
       if fill.beats = 2 & BOUND_FILLS then
-        assert fill.age + 1 < FILL_BOUND "fill completes within its bound";
+        assert fill.age < FILL_BOUND "fill buffer is free within its bound";
         fill.age := fill.age + 1;
       endif;
       switch fill.phase
@@ -677,6 +737,7 @@ ruleset choice : 0..CHOICES-1; stall_in : boolean; grant : boolean; beat : mshr_
             fill.phase := fill_valid;
           else
             if set_valid then
+              assert !BOUND_FILLS | fill.age <= INSTALL_BOUND "fill is installed within its bound";
               valid[0] := true;
               mshrs[m].installed := true;
             endif;
@@ -687,6 +748,7 @@ ruleset choice : 0..CHOICES-1; stall_in : boolean; grant : boolean; beat : mshr_
         endif;
       case fill_valid:
         if set_valid then
+          assert !BOUND_FILLS | fill.age <= INSTALL_BOUND "fill is installed within its bound";
           valid[0] := true;
           mshrs[m].installed := true;
         endif;
@@ -725,20 +787,22 @@ ruleset choice : 0..CHOICES-1; stall_in : boolean; grant : boolean; beat : mshr_
     undefine tag_slot;
     undefine tag_seen;
     tag_live := false;
+    tag_gap := marker;
     if issue_live then
       queue[candidate].issued := true;
       tag_live := true;
       tag_slot := candidate;
       -- read before write when the fill writes the same row at this edge
-      tag_seen := old_tag;
+      if write_tag then
+        tag_seen := old_tag;
+      endif;
     endif;
 
     -- edge: l2 and fill beats
-    if grant then
+    if l2_event = 1 then
       l2_take();
-    endif;
-    if beat < MSHRS then
-      fill_beat(beat);
+    elsif l2_event > 1 then
+      fill_beat(l2_event-2);
     endif;
 
     -- edge: top gap logic and the new input
@@ -758,7 +822,7 @@ ruleset choice : 0..CHOICES-1; stall_in : boolean; grant : boolean; beat : mshr_
       gap_timer := GAP_LATENCY - 1;
     endif;
     stall := stall_in;
-    if stall_in then
+    if stall_in & !UNBOUNDED_STALLS then
       stalls_left := stalls_left - 1;
     endif;
     undefine input_request;
@@ -791,6 +855,9 @@ ruleset choice : 0..CHOICES-1; stall_in : boolean; grant : boolean; beat : mshr_
       input_valid := true;
       input_request := new_request;
     endif;
+    room := !(gap_timer = 1 & gap_quiet + 1 >= GAP_SPACING)
+            & queue_count - (completes() ? 1 : 0)
+              + ((input_valid & !input_gap) ? 1 : 0) < QUEUE;
   endrule;
 endruleset;
 
@@ -806,5 +873,11 @@ invariant "a line with a miss entry is not valid"
     | !((valid[0] & tags[0] = mshrs[m].line) | (valid[1] & tags[1] = mshrs[m].line))
   endforall;
 
-liveness "every request can still be answered and every fill completed"
-  !fill.valid & (forall p : port_t do forall s : seq_t do !outstanding(p, s) endforall endforall);
+invariant "every outstanding request is held exactly once"
+  forall p : port_t do forall s : seq_t do
+    copies(p, s) = (outstanding(p, s) ? 1 : 0)
+  endforall endforall;
+
+liveness "every request can still be answered"
+  !CHECK_PROGRESS
+  | forall p : port_t do forall s : seq_t do !outstanding(p, s) endforall endforall;

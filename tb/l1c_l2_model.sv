@@ -54,7 +54,7 @@ module l1c_l2_model (
   int        fills_total;
   int        fill_ready_low_cycles;
 
-  // miss channel state at the previous edge
+  // miss channel state at the previous clock_edge
   bit        held;
   bit        held_write;
   bit [41:0] held_addr;
@@ -117,19 +117,19 @@ module l1c_l2_model (
   function automatic int reads_of(bit [41:0] line, longint since);
     int count = 0;
     foreach (read_log[i]) begin
-      if (read_log[i].line == line && read_log[i].edge >= since) begin
+      if (read_log[i].line == line && read_log[i].clock_edge >= since) begin
         count++;
       end
     end
     return count;
   endfunction
 
-  // latest edge that took beat 1 of a fill of this line, inside (after, before)
-  function automatic longint last_fill(bit [41:0] line, longint after, longint before);
+  // latest clock_edge that took beat 1 of a fill of this line, inside (after, before)
+  function automatic longint last_fill(bit [41:0] line, longint from_edge, longint until_edge);
     longint found = -1;
     if (fill_done.exists(line)) begin
       foreach (fill_done[line][i]) begin
-        if (fill_done[line][i] > after && fill_done[line][i] < before) begin
+        if (fill_done[line][i] > from_edge && fill_done[line][i] < until_edge) begin
           found = fill_done[line][i];
         end
       end
@@ -137,7 +137,7 @@ module l1c_l2_model (
     return found;
   endfunction
 
-  function automatic void sample(longint edge);
+  function automatic void sample(longint clock_edge);
     bit [63:0] word;
 
     // a transfer that L2 did not take keeps valid and its fields
@@ -162,7 +162,7 @@ module l1c_l2_model (
           end
         end
         mem[miss_addr] = word;
-        store_log.push_back('{addr: miss_addr, byte_en: miss_byte_en, wdata: miss_wdata, edge: edge});
+        store_log.push_back('{addr: miss_addr, byte_en: miss_byte_en, wdata: miss_wdata, clock_edge: clock_edge});
         stores_total++;
       end else begin
         if (miss_addr[2:0] != 3'd0 || miss_byte_en != 8'd0 || miss_wdata != 64'd0) begin
@@ -180,11 +180,11 @@ module l1c_l2_model (
           for (int i = 0; i < 8; i++) begin
             read_data[miss_id][64*i +: 64] = read_word(miss_addr + 42'(i));
           end
-          read_due[miss_id] = edge + longint'($urandom_range(latency_max, latency_min));
+          read_due[miss_id] = clock_edge + longint'($urandom_range(latency_max, latency_min));
           read_serial[miss_id] = serial_count;
           serial_count++;
         end
-        read_log.push_back('{line: miss_addr, id: miss_id, edge: edge});
+        read_log.push_back('{line: miss_addr, id: miss_id, clock_edge: clock_edge});
         reads_total++;
       end
     end
@@ -208,15 +208,15 @@ module l1c_l2_model (
       presenting = 1'b0;
       if (!fill_beat) begin
         in_fill = 1'b1;
-        beat0_edge[read_line[fill_slot]] = edge;
-        beat1_not_before = edge + 1 + beat_gap;
-        while ($urandom_range(99, 0) < beat_gap_percent && beat1_not_before < edge + 12) begin
+        beat0_edge[read_line[fill_slot]] = clock_edge;
+        beat1_not_before = clock_edge + 1 + beat_gap;
+        while ($urandom_range(99, 0) < beat_gap_percent && beat1_not_before < clock_edge + 12) begin
           beat1_not_before++;
         end
       end else begin
         in_fill = 1'b0;
         busy[fill_slot] = 1'b0;
-        fill_done[read_line[fill_slot]].push_back(edge);
+        fill_done[read_line[fill_slot]].push_back(clock_edge);
         fills_total++;
       end
     end else if (presenting) begin
@@ -232,7 +232,7 @@ module l1c_l2_model (
     presenting = 1'b1;
   endfunction
 
-  // next_edge is the edge that samples what is driven now
+  // next_edge is the clock_edge that samples what is driven now
   function automatic void drive(longint next_edge);
     int choice;
     int candidates [$];

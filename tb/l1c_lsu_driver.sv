@@ -17,7 +17,7 @@ module l1c_lsu_driver (
   bit       held_back [4];
   int       idle_percent = 0;
 
-  // port fields at the last edge, for the conflict check
+  // port fields at the last clock_edge, for the conflict check
   bit        shown_valid [4];
   bit [41:0] shown_addr [4];
 
@@ -64,10 +64,10 @@ module l1c_lsu_driver (
   endfunction
 
   // idle ports show random fields, so nothing may depend on them
-  function automatic void drive(longint edge);
+  function automatic void drive(longint clock_edge);
     for (int p = 0; p < 4; p++) begin
       presenting[p] = 1'b0;
-      if (queue[p].size() != 0 && !held_back[p] && queue[p][0].not_before <= edge
+      if (queue[p].size() != 0 && !held_back[p] && queue[p][0].not_before <= clock_edge
           && $urandom_range(99, 0) >= idle_percent) begin
         presenting[p] = 1'b1;
       end
@@ -89,20 +89,20 @@ module l1c_lsu_driver (
     end
   endfunction
 
-  // requests taken at this edge, in port order
-  function automatic void sample(longint edge, bit in_reset, ref request_t accepted [$]);
+  // requests taken at this clock_edge, in port order
+  function automatic void sample(longint clock_edge, bit in_reset, ref request_t accepted [$]);
     for (int p = 0; p < 4; p++) begin
       shown_valid[p] = presenting[p];
       shown_addr[p] = req_addr[42*p +: 42];
     end
     for (int p = 0; p < 4; p++) begin
       if (!in_reset && $isunknown(req_ready[p])) begin
-        fail($sformatf("lsu_req_ready[%0d] is unknown at edge %0d", p, edge));
+        fail($sformatf("lsu_req_ready[%0d] is unknown at edge %0d", p, clock_edge));
       end
       if (presenting[p] && req_ready[p] === 1'b1) begin
         request_t request;
         request = queue[p].pop_front();
-        request.accept_edge = edge;
+        request.accept_edge = clock_edge;
         request.conflict_free = 1'b1;
         for (int q = 0; q < 4; q++) begin
           if (q != p && shown_valid[q] && bank_of(shown_addr[q]) == bank_of(request.addr)) begin

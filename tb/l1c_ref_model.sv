@@ -72,13 +72,13 @@ module l1c_ref_model;
   endfunction
 
   function automatic void store_accepted(int unsigned serial, int port, bit [41:0] addr, bit [7:0] byte_en,
-                                         bit [63:0] wdata, longint edge);
+                                         bit [63:0] wdata, longint clock_edge);
     store_record record = new();
     record.serial = serial;
     record.port = port;
     record.value = wdata;
     record.byte_en = byte_en;
-    record.accept_edge = edge;
+    record.accept_edge = clock_edge;
     record.known_edge = NEVER;
     for (int i = 0; i < 8; i++) begin
       record.superseded_edge[i] = NEVER;
@@ -87,10 +87,10 @@ module l1c_ref_model;
     by_serial[serial] = record;
   endfunction
 
-  function automatic void store_acknowledged(int unsigned serial, longint edge);
+  function automatic void store_acknowledged(int unsigned serial, longint clock_edge);
     if (by_serial.exists(serial)) begin
-      if (edge < by_serial[serial].known_edge) begin
-        by_serial[serial].known_edge = edge;
+      if (clock_edge < by_serial[serial].known_edge) begin
+        by_serial[serial].known_edge = clock_edge;
       end
       by_serial.delete(serial);
     end
@@ -133,13 +133,13 @@ module l1c_ref_model;
         bit          any_before;
         bit          base_allowed;
         bit          dominated;
-        int          matches;
+        int          match_count;
         store_record matched;
         store_record candidates [$];
         string       allowed;
         seen = data[64*half + 8*i +: 8];
         any_before = 1'b0;
-        matches = 0;
+        match_count = 0;
         matched = null;
         candidates.delete();
         foreach (list[k]) begin
@@ -166,18 +166,18 @@ module l1c_ref_model;
         base_allowed = !any_before;
         foreach (candidates[k]) begin
           if (candidates[k].value[8*i +: 8] == seen) begin
-            matches++;
+            match_count++;
             matched = candidates[k];
           end
         end
-        if (matches == 0 && !(base_allowed && start[8*i +: 8] == seen)) begin
+        if (match_count == 0 && !(base_allowed && start[8*i +: 8] == seen)) begin
           allowed = base_allowed ? $sformatf("%02h", start[8*i +: 8]) : "";
           foreach (candidates[k]) begin
             allowed = {allowed, $sformatf(" %02h", candidates[k].value[8*i +: 8])};
           end
           return $sformatf("word %h byte %0d is %02h, allowed {%s}", word, i, seen, allowed);
         end
-        if (matches == 1 && !(base_allowed && start[8*i +: 8] == seen)) begin
+        if (match_count == 1 && !(base_allowed && start[8*i +: 8] == seen)) begin
           if (response_edge < matched.known_edge) begin
             matched.known_edge = response_edge;
           end
@@ -286,8 +286,8 @@ module l1c_ref_model;
     exact_pollution = pollution;
   endfunction
 
-  // demand accesses accepted at one edge; returns 1 when an interval ends there
-  function automatic bit demand(int count, longint edge);
+  // demand accesses accepted at one clock_edge; returns 1 when an interval ends there
+  function automatic bit demand(int count, longint clock_edge);
     if (count == 0) begin
       return 1'b0;
     end
@@ -299,7 +299,7 @@ module l1c_ref_model;
     interval_length = pf_interval;
     intervals++;
     ends_since_check++;
-    last_end_edge = edge;
+    last_end_edge = clock_edge;
     end_up_threshold = up_threshold;
     end_pollution_threshold = pollution_threshold;
     ended_exact_valid = exact_valid;

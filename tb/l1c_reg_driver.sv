@@ -44,9 +44,9 @@ module l1c_reg_driver (
     ended_now = 1'b0;
   endfunction
 
-  // A transfer keeps its fields until the edge that ends it, and the next one
+  // A transfer keeps its fields until the clock_edge that ends it, and the next one
   // may follow with req still high.
-  function automatic void drive(longint edge);
+  function automatic void drive(longint clock_edge);
     if (active) begin
       return;
     end
@@ -66,12 +66,12 @@ module l1c_reg_driver (
     end
   endfunction
 
-  // returns 1 when a transfer ends at this edge
-  function automatic bit sample(longint edge, bit checks_on, bit in_reset, output reg_op_t finished);
+  // returns 1 when a transfer ends at this clock_edge
+  function automatic bit sample(longint clock_edge, bit checks_on, bit in_reset, output reg_op_t finished);
     bit ends;
     ends = 1'b0;
     if (checks_on && $isunknown(ack)) begin
-      fail($sformatf("reg_ack is unknown at edge %0d", edge));
+      fail($sformatf("reg_ack is unknown at edge %0d", clock_edge));
       return 1'b0;
     end
     // a core reset cancels the transfer in progress
@@ -85,21 +85,21 @@ module l1c_reg_driver (
     end
     if (ack === 1'b1) begin
       if (!active || current.start_edge < 0) begin
-        fail($sformatf("reg_ack at edge %0d with no transfer in progress", edge));
+        fail($sformatf("reg_ack at edge %0d with no transfer in progress", clock_edge));
       end else begin
         ends = 1'b1;
-        current.end_edge = edge;
+        current.end_edge = clock_edge;
         current.rdata = rdata;
         if ($isunknown(rdata)) begin
-          fail($sformatf("reg_rdata unknown at edge %0d, register %h", edge, current.addr));
+          fail($sformatf("reg_rdata unknown at edge %0d, register %h", clock_edge, current.addr));
         end
         if (current.write && rdata !== 32'd0) begin
           fail($sformatf("reg_rdata is %h for a write of register %h", rdata, current.addr));
         end
         if (current.addr != 8'h11 || !current.write) begin
-          if (edge - current.start_edge > ACK_LIMIT) begin
+          if (clock_edge - current.start_edge > ACK_LIMIT) begin
             fail($sformatf("register %h %s acknowledged after %0d cycles (limit %0d)", current.addr,
-                           current.write ? "write" : "read", edge - current.start_edge, ACK_LIMIT));
+                           current.write ? "write" : "read", clock_edge - current.start_edge, ACK_LIMIT));
           end
         end
         finished = current;
@@ -107,8 +107,8 @@ module l1c_reg_driver (
         active = 1'b0;
       end
     end else if (active && current.start_edge < 0 && req) begin
-      current.start_edge = edge;
-    end else if (active && edge - current.start_edge > trim_ack_limit) begin
+      current.start_edge = clock_edge;
+    end else if (active && clock_edge - current.start_edge > trim_ack_limit) begin
       fail($sformatf("register %h transfer not acknowledged after %0d cycles", current.addr, trim_ack_limit));
       active = 1'b0;
     end

@@ -84,11 +84,11 @@ module l1c_scoreboard (
     by_id.delete();
   endfunction
 
-  function automatic void sample(longint edge, bit checks_on, bit quiet);
+  function automatic void sample(longint clock_edge, bit checks_on, bit quiet);
     int lanes;
     lanes = 0;
     if (checks_on && $isunknown(rsp_valid)) begin
-      fail($sformatf("lsu_rsp_valid is unknown (%b) at edge %0d", rsp_valid, edge));
+      fail($sformatf("lsu_rsp_valid is unknown (%b) at edge %0d", rsp_valid, clock_edge));
       return;
     end
     for (int b = 0; b < 8; b++) begin
@@ -100,60 +100,60 @@ module l1c_scoreboard (
       most_lanes = lanes;
     end
     if (lanes > 4) begin
-      fail($sformatf("%0d response lanes valid at edge %0d (at most 4)", lanes, edge));
+      fail($sformatf("%0d response lanes valid at edge %0d (at most 4)", lanes, clock_edge));
     end
     if (quiet && lanes != 0) begin
-      fail($sformatf("response lanes %b valid at edge %0d while the core is in reset", rsp_valid, edge));
+      fail($sformatf("response lanes %b valid at edge %0d while the core is in reset", rsp_valid, clock_edge));
       return;
     end
     for (int b = 0; b < 8; b++) begin
       if (rsp_valid[b] === 1'b1) begin
-        lane(b, rsp_id[12*b +: 12], rsp_data[128*b +: 128], edge);
+        lane(b, rsp_id[12*b +: 12], rsp_data[128*b +: 128], clock_edge);
       end
     end
 
     // every request is answered in bounded time
     foreach (outstanding[serial]) begin
-      if (edge - outstanding[serial].accept_edge == answer_limit) begin
+      if (clock_edge - outstanding[serial].accept_edge == answer_limit) begin
         fail($sformatf("no response after %0d cycles: %s", answer_limit, describe(outstanding[serial])));
       end
     end
   endfunction
 
-  function automatic void lane(int b, bit [11:0] id, bit [127:0] data, longint edge);
+  function automatic void lane(int b, bit [11:0] id, bit [127:0] data, longint clock_edge);
     request_t request;
     int unsigned serial;
     int latency;
     string message;
     longint fill_edge;
     if ($isunknown(id)) begin
-      fail($sformatf("lane %0d identifier unknown at edge %0d", b, edge));
+      fail($sformatf("lane %0d identifier unknown at edge %0d", b, clock_edge));
       return;
     end
     if (!by_id.exists(id)) begin
-      fail($sformatf("lane %0d response with identifier %h at edge %0d matches no outstanding request", b, id, edge));
+      fail($sformatf("lane %0d response with identifier %h at edge %0d matches no outstanding request", b, id, clock_edge));
       return;
     end
     serial = by_id[id];
     request = outstanding[serial];
     outstanding.delete(serial);
     by_id.delete(id);
-    answered[serial] = edge;
+    answered[serial] = clock_edge;
     responses_total++;
     lane_responses[b]++;
     if (log_lanes) begin
       lane_ports[b].push_back(request.port);
-      lane_edges[b].push_back(edge);
+      lane_edges[b].push_back(clock_edge);
     end
     l1c_tb.lsu.release_port(request.port);
-    latency = int'(edge - request.accept_edge);
+    latency = int'(clock_edge - request.accept_edge);
 
     if (bank_of(request.addr) != b) begin
-      fail($sformatf("response on lane %0d at edge %0d for %s", b, edge, describe(request)));
+      fail($sformatf("response on lane %0d at edge %0d for %s", b, clock_edge, describe(request)));
       return;
     end
     if (latency < FIXED_LATENCY) begin
-      fail($sformatf("response after %0d cycles at edge %0d, earlier than a hit, for %s", latency, edge,
+      fail($sformatf("response after %0d cycles at edge %0d, earlier than a hit, for %s", latency, clock_edge,
                      describe(request)));
     end
     if (request.expect_fixed && request.conflict_free) begin
@@ -174,32 +174,32 @@ module l1c_scoreboard (
 
     if (request.write) begin
       if (data !== 128'd0) begin
-        fail($sformatf("store acknowledgement carries data %h at edge %0d: %s", data, edge, describe(request)));
+        fail($sformatf("store acknowledgement carries data %h at edge %0d: %s", data, clock_edge, describe(request)));
       end
-      l1c_tb.ref_model.store_acknowledged(request.serial, edge);
+      l1c_tb.ref_model.store_acknowledged(request.serial, clock_edge);
       return;
     end
 
     if ($isunknown(data)) begin
-      fail($sformatf("load data unknown at edge %0d: %s", edge, describe(request)));
+      fail($sformatf("load data unknown at edge %0d: %s", clock_edge, describe(request)));
       return;
     end
-    message = l1c_tb.ref_model.check_load(request.port, request.addr, request.accept_edge, edge, data);
+    message = l1c_tb.ref_model.check_load(request.port, request.addr, request.accept_edge, clock_edge, data);
     if (message != "") begin
-      fail($sformatf("wrong data at edge %0d for %s: %s (data %h, ordered value %h)", edge, describe(request),
+      fail($sformatf("wrong data at edge %0d for %s: %s (data %h, ordered value %h)", clock_edge, describe(request),
                      message, data, l1c_tb.ref_model.ordered_chunk(request.addr)));
     end
 
     // forwards from a fill that ended after the request was accepted
-    fill_edge = l1c_tb.l2.last_fill(line_of(request.addr), request.accept_edge, edge);
+    fill_edge = l1c_tb.l2.last_fill(line_of(request.addr), request.accept_edge, clock_edge);
     if (fill_edge >= 0) begin
       forwards_checked++;
-      if (edge - fill_edge > forward_latency_max) begin
-        forward_latency_max = int'(edge - fill_edge);
+      if (clock_edge - fill_edge > forward_latency_max) begin
+        forward_latency_max = int'(clock_edge - fill_edge);
       end
-      if (edge - fill_edge > FORWARD_BOUND) begin
-        fail($sformatf("forward at edge %0d, %0d cycles after beat 1 of its fill (bound %0d): %s", edge,
-                       edge - fill_edge, FORWARD_BOUND, describe(request)));
+      if (clock_edge - fill_edge > FORWARD_BOUND) begin
+        fail($sformatf("forward at edge %0d, %0d cycles after beat 1 of its fill (bound %0d): %s", clock_edge,
+                       clock_edge - fill_edge, FORWARD_BOUND, describe(request)));
       end
     end
   endfunction

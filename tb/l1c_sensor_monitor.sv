@@ -60,9 +60,9 @@ module l1c_sensor_monitor (
   end
 
   // a sample produced in this window may be lost
-  function automatic void excuse(realtime from, realtime until);
-    excuse_start.push_back(from);
-    excuse_end.push_back(until);
+  function automatic void excuse(realtime from_time, realtime until_time);
+    excuse_start.push_back(from_time);
+    excuse_end.push_back(until_time);
   endfunction
 
   function automatic bit excused(realtime when);
@@ -80,7 +80,7 @@ module l1c_sensor_monitor (
     first_sample_edge = -1;
   endfunction
 
-  function automatic void sample(longint edge, bit checks_on, bit quiet);
+  function automatic void sample(longint clock_edge, bit checks_on, bit quiet);
     realtime now;
     int      found;
     now = $realtime;
@@ -88,13 +88,13 @@ module l1c_sensor_monitor (
       return;
     end
     if ($isunknown(temp_valid) || $isunknown(droop_alert)) begin
-      fail($sformatf("sensor_temp_valid or sensor_droop_alert unknown at edge %0d", edge));
+      fail($sformatf("sensor_temp_valid or sensor_droop_alert unknown at edge %0d", clock_edge));
       return;
     end
-    code_at[edge] = temp_code;
+    code_at[clock_edge] = temp_code;
     if (quiet) begin
       if (temp_valid !== 1'b0 || temp_code !== 10'd0 || droop_alert !== 1'b0) begin
-        fail($sformatf("sensor outputs not at reset values at edge %0d", edge));
+        fail($sformatf("sensor outputs not at reset values at edge %0d", clock_edge));
       end
       last_code = 10'd0;
       return;
@@ -102,7 +102,7 @@ module l1c_sensor_monitor (
     if (temp_valid !== 1'b1) begin
       if (temp_code !== last_code) begin
         fail($sformatf("sensor_temp_code changed from %h to %h without sensor_temp_valid at edge %0d",
-                       last_code, temp_code, edge));
+                       last_code, temp_code, clock_edge));
         last_code = temp_code;
       end
       return;
@@ -116,7 +116,7 @@ module l1c_sensor_monitor (
     end
     if (found < 0) begin
       fail($sformatf("sensor_temp_code %h at edge %0d is no sample the sensor produced since the last one shown",
-                     temp_code, edge));
+                     temp_code, clock_edge));
     end else begin
       if (now - sample_time[found] > SAMPLE_LIMIT * SENSOR_PERIOD) begin
         fail($sformatf("sample %h reached the port %0.1f ns after the sensor produced it (limit %0d sensor cycles)",
@@ -132,7 +132,7 @@ module l1c_sensor_monitor (
     samples_shown++;
     last_code = temp_code;
     if (!any_sample) begin
-      first_sample_edge = edge;
+      first_sample_edge = clock_edge;
     end
     any_sample = 1'b1;
   endfunction
@@ -150,7 +150,7 @@ module l1c_sensor_monitor (
     end
   endfunction
 
-  // a register read of SENSOR_TEMP returns the code shown at some edge of the transfer
+  // a register read of SENSOR_TEMP returns the code shown at some clock_edge of the transfer
   function automatic string temp_read(longint start_edge, longint end_edge, bit [31:0] value);
     if (value[31:17] != 0 || value[15:10] != 0) begin
       return $sformatf("SENSOR_TEMP reads %h, unused bits set", value);
@@ -183,6 +183,9 @@ module l1c_sensor_monitor (
     realtime now;
     int      latency;
     now = $realtime;
+    if (!watching) begin
+      return;
+    end
     while (droop_first < droop_time.size()) begin
       if (alert_first >= alert_time.size()) begin
         if (final_check || now - droop_time[droop_first] > (DROOP_LIMIT + 2) * core_period) begin

@@ -33,14 +33,14 @@ package l1c_tb_pkg;
   typedef struct {
     bit [41:0] line;
     bit [4:0]  id;
-    longint    edge;
+    longint    clock_edge;
   } l2_read_t;
 
   typedef struct {
     bit [41:0] addr;
     bit [7:0]  byte_en;
     bit [63:0] wdata;
-    longint    edge;
+    longint    clock_edge;
   } l2_store_t;
 
   class store_record;

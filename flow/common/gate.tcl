@@ -1,6 +1,7 @@
 # Stops the flow on an unconstrained endpoint, a constraint that matches nothing, an
 # illegal macro or an unconnected supply. Runs under the flow's environment on
 # GATE_ODB from the results folder.
+source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(GATE_ODB)
 set block [ord::get_db_block]
@@ -22,11 +23,18 @@ foreach line [split $sdc_log "\n"] {
 utl::redirectStringBegin
 check_setup -verbose
 set setup_log [string trim [utl::redirectStringEnd]]
-if {$setup_log ne ""} {
-  lappend failures "check_setup: [join [split $setup_log \n] {; }]"
+set items 0
+foreach line [split $setup_log "\n"] {
+  if {![string is space [string index $line 0]]} {
+    lappend failures "check_setup: $line"
+    set items 0
+  } elseif {[incr items] <= 3} {
+    lappend failures "check_setup:   [string trim $line]"
+  }
 }
 
-# macros, with the standard cells set aside so that only fixed objects are judged
+# macros, judged with the fixed cells only, since the others are not legalized yet.
+# The session writes nothing back.
 set macro_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -36,20 +44,44 @@ foreach inst [$block getInsts] {
       lappend failures "macro [$inst getName] is [$inst getPlacementStatus], not fixed"
     }
   } elseif {![$inst isFixed]} {
-    $inst setPlacementStatus UNPLACED
+    odb::dbInst_destroy $inst
   }
 }
 if {$macro_count == 0} {
   lappend failures "no macro found"
 }
+set core [$block getCoreArea]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend failures "macro [$inst getName] is not inside the core"
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    lappend failures "macro [$inst getName] is off the manufacturing grid"
+  }
+  foreach {other other_box} $boxes {
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      lappend failures "macro [$inst getName] overlaps [$other getName]"
+    }
+  }
+  lappend boxes $inst $box
+}
 utl::redirectStringBegin
 set placement_error [catch {check_placement -verbose} message]
 set placement_log [utl::redirectStringEnd]
 if {$placement_error} {
-  lappend failures "check_placement: $message [join [split [string trim $placement_log] \n] {; }]"
+  lappend failures "check_placement: $message [join [lrange [split [string trim $placement_log] \n] 0 9] {; }]"
 }
 
 # supplies
+# Buffers added since the grid was built join their nets only in the flow's final
+# report, so the stored connection rules are applied here first.
+global_connect
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
@@ -62,7 +94,7 @@ foreach net {VDD VSS} {
   set grid_error [catch {check_power_grid -net $net -floorplanning} message]
   set grid_log [utl::redirectStringEnd]
   if {$grid_error || [regexp {WARNING|ERROR} $grid_log]} {
-    lappend failures "check_power_grid $net: $message [join [split [string trim $grid_log] \n] {; }]"
+    lappend failures "check_power_grid $net: $message [join [lrange [split [string trim $grid_log] \n] 0 9] {; }]"
   }
 }
 

@@ -41,8 +41,11 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# bank and sensor supply pins are M5 straps, reached from the M6 straps
-define_pdn_grid -name banks -macro -cells l1c_bank -voltage_domains CORE -halo {2 2 2 2}
+# Bank and sensor supply pins are M5 straps, reached from the M6 straps.
+# Each macro grid halo is 1 um inside the row cut (2 um at the banks, 4 um
+# at the sensor), so that the top's M5 straps still reach the rails of the
+# rows next to a macro.
+define_pdn_grid -name banks -macro -cells l1c_bank -voltage_domains CORE -halo {1 1 1 1}
 add_pdn_connect -grid banks -layers {M5 M6}
-define_pdn_grid -name sensor -macro -cells thermal_droop_sensor -voltage_domains CORE -halo {4 4 4 4}
+define_pdn_grid -name sensor -macro -cells thermal_droop_sensor -voltage_domains CORE -halo {3 3 3 3}
 add_pdn_connect -grid sensor -layers {M5 M6}

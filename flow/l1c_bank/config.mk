@@ -34,15 +34,18 @@ export ADDER_MAP_FILE =
 export POST_SYNTH_TCL = $(L1C_ROOT)/flow/common/synth_check.tcl
 
 # floorplan
-# The core is 150 um wide and 129.87 um high (481 rows). See the floorplan notes in the
-# bank partition documentation for the derivation from the synthesized area.
-export DIE_AREA = 0 0 150.012 129.87
-export CORE_AREA = 0 0 150.012 129.87
+# Core 151.146 x 129.6 um (2,799 sites by 480 rows) for 52% counted on the routed bank:
+# 6,188 um2 of SRAMs and 1.3 times 3,075 um2 of synthesized cells over 19,588 um2.
+# A margin of one site and one row keeps the rails inside the die, so that they get their
+# vias and only the M5 straps become supply pins.
+export DIE_AREA = 0 0 151.254 130.14
+export CORE_AREA = 0.054 0.27 151.2 129.87
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export FOOTPRINT_TCL = $(L1C_ROOT)/flow/l1c_bank/pins.tcl
 export POST_FLOORPLAN_TCL = $(L1C_ROOT)/flow/common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(L1C_ROOT)/flow/l1c_bank/macros.tcl
+export L1C_DATA_COLUMN = 26
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(L1C_ROOT)/flow/l1c_bank/pdn.tcl
@@ -52,6 +55,9 @@ export L1C_STRAP_WIDTH = 0.12
 export L1C_STRAP_SPACING = 0.072
 export L1C_STRAP_PITCH = 5.4
 export L1C_STRAP_OFFSET = 2.4
+
+# The specification's partition utilization, counted on the routed bank.
+export L1C_UTILIZATION = 52
 
 # placement
 export PLACE_DENSITY = 0.60

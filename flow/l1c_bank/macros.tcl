@@ -46,7 +46,7 @@ proc place {inst x y orientation} {
 # bring the address and enable pins to the south end of the macro.
 set data [srams fakeram_256x128 4]
 lassign [size_of [lindex $data 0]] data_width data_height
-set column 26.0
+set column $::env(L1C_DATA_COLUMN)
 set data_y [on_grid [expr {$core_top - $data_height}] $row_height $core_bottom]
 set data_x [list \
   [on_grid $core_left $site_width $core_left] \

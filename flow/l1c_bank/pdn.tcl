@@ -17,7 +17,5 @@ add_pdn_connect -grid core -layers {M2 M5}
 # srams
 # The macros carry their supply as M4 stripes. The core straps cross them on M5.
 define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeregfile_64x64 fakeregfile_32x46} \
-  -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
+  -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid sram -layers {M4 M5}
-
-pdngen

@@ -3,7 +3,7 @@ set pin_order {
   req_valid req_prefetch req_write req_tag req_set req_offset req_byte_en req_wdata req_id
   req_gap req_credit
   rsp_valid rsp_forward rsp_id rsp_data rsp_stall fwd_credit gap_request
-  core_clk core_rst_n scan_en scan_in scan_out
+  core_rst_n scan_en scan_in scan_out
   l2_valid l2_write l2_tag l2_set l2_offset l2_byte_en l2_wdata l2_mshr l2_grant
   fill_valid fill_mshr fill_beat fill_data fill_credit
   ev_used ev_unused ev_pollution insert_lru
@@ -40,8 +40,8 @@ foreach bterm [$block getBTerms] {
     incr signal_count
   }
 }
-if {[llength $pins] != $signal_count} {
-  error "pins.tcl: the order names [llength $pins] pins, the bank has $signal_count"
+if {[llength $pins] + 1 != $signal_count} {
+  error "pins.tcl: the order names [llength $pins] pins and the clock, the bank has $signal_count"
 }
 
 # M5 tracks clear of the supply straps
@@ -70,17 +70,28 @@ foreach x $tracks {
   lappend slots $x
 }
 
-# spread the pins evenly over the free tracks
+# clock at the middle of the edge, the others spread evenly over the free tracks
+set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+set clock_slot 0
+foreach x $slots {
+  if {abs($x - $middle) < abs([lindex $slots $clock_slot] - $middle)} {
+    set clock_slot [lsearch -exact $slots $x]
+  }
+}
+set pin_length 0.24
+set y [expr {[$die yMin] / double($dbu) + $pin_length / 2}]
+place_pin -pin_name core_clk -layer M5 -location [list [expr {[lindex $slots $clock_slot] / double($dbu)}] $y] \
+  -pin_size [list 0.024 $pin_length]
+set slots [lreplace $slots [expr {$clock_slot - 1}] [expr {$clock_slot + 1}]]
+
 set step [expr {double([llength $slots]) / [llength $pins]}]
 if {$step < 2.0} {
   error "pins.tcl: [llength $pins] pins need at least [expr {2 * [llength $pins]}] free M5 tracks, the south edge has [llength $slots]"
 }
-set pin_length 0.24
-set y [expr {[$die yMin] / double($dbu) + $pin_length / 2}]
 set slot 0.0
 foreach name $pins {
   set x [expr {[lindex $slots [expr {int($slot + $step / 2)}]] / double($dbu)}]
   place_pin -pin_name $name -layer M5 -location [list $x $y] -pin_size [list 0.024 $pin_length]
   set slot [expr {$slot + $step}]
 }
-puts "pins.tcl: [llength $pins] pins on the south edge, M5, one every [format %.2f $step] free tracks"
+puts "pins.tcl: core_clk at the middle and [llength $pins] pins on the south edge, M5, one every [format %.2f $step] free tracks"

@@ -57,10 +57,11 @@ module l1c_bank #(
   assign scan_out = 4'd0;
 
   // bank reset
-  reg reset;
+  reg  reset_n;
+  wire reset = ~reset_n;
 
   always @(posedge clk) begin
-    reset <= ~core_rst_n;
+    reset_n <= core_rst_n;
   end
 
   // request entry
@@ -302,6 +303,7 @@ module l1c_bank #(
 
   // line state
   wire [5:0] state_set;
+  wire [5:0] state_next_set;
   wire [3:0] state_valid;
   wire [3:0] state_prefetched;
   wire [3:0] state_referenced;
@@ -322,6 +324,7 @@ module l1c_bank #(
     .hit_way            (hit_way),
     .invalidate_way     (invalidate_way),
     .fill_set           (state_set),
+    .fill_next_set      (state_next_set),
     .fill_valid         (state_valid),
     .fill_prefetched    (state_prefetched),
     .fill_referenced    (state_referenced),
@@ -452,6 +455,7 @@ module l1c_bank #(
     .prefetch           (mshr_prefetch),
     .poison_now         (poison ? mshr_match : 4'd0),
     .state_set          (state_set),
+    .state_next_set     (state_next_set),
     .state_valid        (state_valid),
     .state_prefetched   (state_prefetched),
     .state_referenced   (state_referenced),

@@ -23,6 +23,7 @@ module l1c_bank_fill (
   input  wire [3:0]   poison_now,
 
   output wire [5:0]   state_set,
+  output wire [5:0]   state_next_set,
   input  wire [3:0]   state_valid,
   input  wire [3:0]   state_prefetched,
   input  wire [3:0]   state_referenced,
@@ -118,28 +119,29 @@ module l1c_bank_fill (
   assign begin_fill = beat0;
   assign begin_entry = in_mshr;
 
-  // line address, taken at beat 0
-  reg [1:0]  entry;
-  reg [5:0]  line_index;
-  reg [29:0] line_address;
+  // line address and miss entry, taken at beat 0
+  reg [1:0]  fill_line_entry;
+  reg [5:0]  fill_line_set;
+  reg [29:0] fill_line_tag;
 
   always @(posedge clk) begin
     if (reset) begin
-      entry <= 2'd0;
-      line_index <= 6'd0;
+      fill_line_entry <= 2'd0;
+      fill_line_set <= 6'd0;
     end else if (beat0) begin
-      entry <= in_mshr;
-      line_index <= line_set[in_mshr*6 +: 6];
+      fill_line_entry <= in_mshr;
+      fill_line_set <= line_set[in_mshr*6 +: 6];
     end
   end
 
   always @(posedge clk) begin
     if (beat0) begin
-      line_address <= line_tag[in_mshr*30 +: 30];
+      fill_line_tag <= line_tag[in_mshr*30 +: 30];
     end
   end
 
-  assign state_set = line_index;
+  assign state_set = fill_line_set;
+  assign state_next_set = beat0 ? line_set[in_mshr*6 +: 6] : fill_line_set;
 
   // victim: the lowest invalid way, else the pseudo-lru way
   reg [1:0] victim_select;
@@ -160,15 +162,15 @@ module l1c_bank_fill (
     end
   end
 
-  // a store hit or a load hit on the victim at the tag stage in the same cycle counts as done before the eviction
-  wire same_set = (lookup_set == line_index);
+  // tag-stage hits on the victim in the same cycle count as done before the eviction
+  wire same_set = (lookup_set == fill_line_set);
   wire victim_invalidated = same_set & invalidate_way[victim_select];
   wire victim_hit = same_set & hit_way[victim_select];
   wire victim_valid = state_valid[victim_select] & ~victim_invalidated;
   wire victim_unused = victim_valid & state_prefetched[victim_select] & ~state_referenced[victim_select] & ~victim_hit;
 
-  wire start_install = start & ~poisoned[entry];
-  wire start_shadow = start_install & ~line_index[0] & victim_valid;
+  wire start_install = start & ~poisoned[fill_line_entry];
+  wire start_shadow = start_install & ~fill_line_set[0] & victim_valid;
 
   assign evict_way = start_install ? (4'd1 << victim_select) : 4'd0;
 
@@ -190,11 +192,11 @@ module l1c_bank_fill (
   wire chunk_written = chunk_request & ~hit_way[victim];
 
   assign chunk_way = victim;
-  assign chunk_row = {line_index, chunk_count[1:0]};
+  assign chunk_row = {fill_line_set, chunk_count[1:0]};
   assign chunk_data = line[chunk_count[1:0]*128 +: 128];
 
   assign tag_read_request = read_pending;
-  assign tag_read_set = line_index;
+  assign tag_read_set = fill_line_set;
 
   reg [21:0] read_tag;
 
@@ -209,22 +211,22 @@ module l1c_bank_fill (
 
   wire tag_step = installing & (chunk_count == 3'd4) & ~read_pending & ~read_capture & ~tag_written;
   wire done_step = installing & tag_written;
-  wire keep = ~poisoned[entry] & ~poison_now[entry];
+  wire keep = ~poisoned[fill_line_entry] & ~poison_now[fill_line_entry];
 
-  assign tag_write_way = (tag_step & ~poisoned[entry]) ? (4'd1 << victim) : 4'd0;
-  assign tag_write_row = line_index;
-  assign tag_write_data = line_address;
+  assign tag_write_way = (tag_step & ~poisoned[fill_line_entry]) ? (4'd1 << victim) : 4'd0;
+  assign tag_write_row = fill_line_set;
+  assign tag_write_data = fill_line_tag;
 
   assign shadow_write = tag_step & shadow_needed;
-  assign shadow_row = line_index[5:1];
+  assign shadow_row = fill_line_set[5:1];
   assign shadow_data = {line_prefetch, victim_tag};
 
   assign install_way = (done_step & keep) ? (4'd1 << victim) : 4'd0;
   assign install_prefetched = line_prefetch;
   assign install_lru = line_prefetch & lru_insert;
 
-  assign retire = (start & poisoned[entry]) | done_step;
-  assign retire_entry = entry;
+  assign retire = (start & poisoned[fill_line_entry]) | done_step;
+  assign retire_entry = fill_line_entry;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -258,7 +260,7 @@ module l1c_bank_fill (
       victim <= victim_select;
       chunk_count <= 3'd0;
       shadow_needed <= start_shadow;
-      line_prefetch <= prefetch[entry];
+      line_prefetch <= prefetch[fill_line_entry];
     end else if (chunk_written) begin
       chunk_count <= chunk_count + 3'd1;
     end
@@ -270,42 +272,59 @@ module l1c_bank_fill (
     end
   end
 
-  // forwards to the merged loads
-  reg  [55:0] target_list;
-  reg  [2:0]  target_total;
-  reg  [1:0]  forward_index;
-  reg         forwarding;
-  wire [13:0] target = target_list[forward_index*14 +: 14];
+  // forwards to the merged loads, each staged in the forward register for one cycle or more
+  reg  [55:0]  target_list;
+  reg  [2:0]   target_total;
+  reg  [2:0]   staged_count;
+  reg          stage_valid;
+  reg  [11:0]  stage_id;
+  reg  [127:0] stage_data;
+  wire [13:0]  target = target_list[staged_count[1:0]*14 +: 14];
+  wire         unstaged = (staged_count != target_total);
+  wire         stage_load = unstaged & (~stage_valid | forward_take);
+  wire         stage_clk;
 
-  assign forward_valid = forwarding;
-  assign forward_id = target[13:2];
-  assign forward_data = line[target[1:0]*128 +: 128];
-
-  wire last_forward = ({1'b0, forward_index} == target_total - 3'd1);
-
-  always @(posedge clk) begin
-    if (reset) begin
-      forwarding <= 1'b0;
-    end else if (start) begin
-      forwarding <= (target_count[entry*3 +: 3] != 3'd0);
-    end else if (forward_take & last_forward) begin
-      forwarding <= 1'b0;
-    end
-  end
+  assign forward_valid = stage_valid;
+  assign forward_id = stage_id;
+  assign forward_data = stage_data;
 
   always @(posedge clk) begin
     if (start) begin
-      target_list <= targets[entry*56 +: 56];
-      target_total <= target_count[entry*3 +: 3];
-      forward_index <= 2'd0;
-    end else if (forward_take) begin
-      forward_index <= forward_index + 2'd1;
+      target_list <= targets[fill_line_entry*56 +: 56];
     end
   end
 
-  // buffer release
+  always @(posedge clk) begin
+    if (reset) begin
+      target_total <= 3'd0;
+      staged_count <= 3'd0;
+      stage_valid <= 1'b0;
+    end else begin
+      if (start) begin
+        target_total <= target_count[fill_line_entry*3 +: 3];
+        staged_count <= 3'd0;
+      end else if (stage_load) begin
+        staged_count <= staged_count + 3'd1;
+      end
+      stage_valid <= stage_load | (stage_valid & ~forward_take);
+    end
+  end
+
+  l1c_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (stage_load | reset),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always @(posedge stage_clk) begin
+    stage_id <= target[13:2];
+    stage_data <= line[target[1:0]*128 +: 128];
+  end
+
+  // the buffer is free once every target has moved to the forward register
   reg  initial_credit;
-  wire release_buffer = holding & ~installing & ~forwarding;
+  wire release_buffer = holding & ~installing & ~unstaged;
 
   always @(posedge clk) begin
     if (reset) begin

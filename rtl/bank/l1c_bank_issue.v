@@ -42,7 +42,7 @@ module l1c_bank_issue (
   output reg  [11:0] s1_id
 );
 
-  // replay_pending: the replay register holds a blocked request that waits to be issued again
+  // replay_pending marks a blocked request in the replay register that waits to be issued again
   reg replay_pending;
   reg s1_replayed;
 
@@ -91,7 +91,7 @@ module l1c_bank_issue (
   assign shadow_read_enable = replay_even_load | new_even_load;
   assign shadow_read_row = replay_issue ? replay_set[5:1] : demand_set[5:1];
 
-  // tag-stage register, loaded on every issue; blocked only decides whether it counts
+  // the tag-stage register loads on every issue, and blocked only decides whether the entry counts
   wire stage_load = demand_slot | probe_issue;
   wire stage_clk;
 

@@ -11,6 +11,7 @@ module l1c_bank_line_state (
   input  wire [3:0] invalidate_way,
 
   input  wire [5:0] fill_set,
+  input  wire [5:0] fill_next_set,
   output wire [3:0] fill_valid,
   output wire [3:0] fill_prefetched,
   output wire [3:0] fill_referenced,
@@ -28,25 +29,61 @@ module l1c_bank_line_state (
   wire [255:0] referenced;
   wire [191:0] lru;
 
-  // the tag stage reads a copy taken in the issue cycle, so only the updates made at the edge
-  // between issue and tag stage are applied to it here
+  // an install is applied first and a hit second, so a hit in the same cycle ends as most recent
+  function [2:0] lru_update;
+    input [2:0] current;
+    input [3:0] touched;
+    input [3:0] inserted;
+    input       at_lru;
+    begin
+      lru_update = current;
+      if (inserted[0] | inserted[1]) begin
+        lru_update[0] = ~at_lru;
+        lru_update[1] = at_lru ? inserted[1] : inserted[0];
+      end
+      if (inserted[2] | inserted[3]) begin
+        lru_update[0] = at_lru;
+        lru_update[2] = at_lru ? inserted[3] : inserted[2];
+      end
+      if (touched[0] | touched[1]) begin
+        lru_update[0] = 1'b1;
+        lru_update[1] = touched[0];
+      end
+      if (touched[2] | touched[3]) begin
+        lru_update[0] = 1'b0;
+        lru_update[2] = touched[2];
+      end
+    end
+  endfunction
+
+  // both read ports work from copies taken one cycle ahead, with the updates of the edge in between
   reg [3:0] issue_valid;
   reg [3:0] issue_prefetched;
   reg [3:0] issue_referenced;
-  reg [5:0] last_lookup_set;
+  reg       issue_again;
+  reg       issue_fill_again;
+  reg [3:0] fill_copy_valid;
+  reg [3:0] fill_copy_prefetched;
+  reg [3:0] fill_copy_referenced;
+  reg [2:0] fill_copy_lru;
+  reg       fill_again;
+  reg       last_install_prefetched;
   reg [3:0] last_hit;
   reg [3:0] last_invalidate;
-  reg [5:0] last_fill_set;
   reg [3:0] last_evict;
   reg [3:0] last_install;
-  reg       last_install_prefetched;
 
   always @(posedge clk) begin
     issue_valid <= valid[issue_set*4 +: 4];
     issue_prefetched <= prefetched[issue_set*4 +: 4];
     issue_referenced <= referenced[issue_set*4 +: 4];
-    last_lookup_set <= lookup_set;
-    last_fill_set <= fill_set;
+    issue_again <= (issue_set == lookup_set);
+    issue_fill_again <= (issue_set == fill_set);
+    fill_copy_valid <= valid[fill_next_set*4 +: 4];
+    fill_copy_prefetched <= prefetched[fill_next_set*4 +: 4];
+    fill_copy_referenced <= referenced[fill_next_set*4 +: 4];
+    fill_copy_lru <= lru[fill_next_set*3 +: 3];
+    fill_again <= (fill_next_set == lookup_set);
     last_install_prefetched <= install_prefetched;
   end
 
@@ -64,26 +101,24 @@ module l1c_bank_line_state (
     end
   end
 
-  wire       lookup_again = (last_lookup_set == lookup_set);
-  wire       fill_again = (last_fill_set == lookup_set);
-  wire [3:0] recent_hit = lookup_again ? last_hit : 4'd0;
-  wire [3:0] recent_clear = (lookup_again ? last_invalidate : 4'd0) | (fill_again ? last_evict : 4'd0);
-  wire [3:0] recent_install = fill_again ? last_install : 4'd0;
+  // tag-stage port
+  wire [3:0] recent_hit = issue_again ? last_hit : 4'd0;
+  wire [3:0] recent_clear = (issue_again ? last_invalidate : 4'd0) | (issue_fill_again ? last_evict : 4'd0);
+  wire [3:0] recent_install = issue_fill_again ? last_install : 4'd0;
 
   assign lookup_valid = (issue_valid & ~recent_clear) | recent_install;
   assign lookup_referenced = (issue_referenced | recent_hit) & ~recent_install;
   assign lookup_prefetched = (issue_prefetched & ~recent_install) | (last_install_prefetched ? recent_install : 4'd0);
 
-  assign fill_valid = valid[fill_set*4 +: 4];
-  assign fill_prefetched = prefetched[fill_set*4 +: 4];
-  assign fill_referenced = referenced[fill_set*4 +: 4];
-  assign fill_lru = lru[fill_set*3 +: 3];
+  // fill port, corrected for the tag stage alone because the previous fill ends several
+  // cycles before the next one can start
+  wire [3:0] fill_port_hit = fill_again ? last_hit : 4'd0;
+  wire [3:0] fill_port_clear = fill_again ? last_invalidate : 4'd0;
 
-  wire hit_low = hit_way[0] | hit_way[1];
-  wire hit_high = hit_way[2] | hit_way[3];
-  wire install_low = install_way[0] | install_way[1];
-  wire install_high = install_way[2] | install_way[3];
-  wire install_mru = ~install_lru;
+  assign fill_valid = fill_copy_valid & ~fill_port_clear;
+  assign fill_prefetched = fill_copy_prefetched;
+  assign fill_referenced = fill_copy_referenced | fill_port_hit;
+  assign fill_lru = lru_update(fill_copy_lru, fill_port_hit, 4'd0, 1'b0);
 
   genvar s;
   generate
@@ -110,33 +145,7 @@ module l1c_bank_line_state (
       wire [3:0] referenced_next = (referenced_bits | lookup_hit) & ~fill_install;
       wire [3:0] prefetched_next = (prefetched_bits & ~fill_install) | (install_prefetched ? fill_install : 4'd0);
 
-      // the install is applied first and the hit second, so a hit in the same cycle ends as most recent
-      wire touch_low = at_lookup & hit_low;
-      wire touch_high = at_lookup & hit_high;
-      wire insert_low = at_fill & install_low;
-      wire insert_high = at_fill & install_high;
-
-      reg [2:0] lru_next;
-
-      always @(*) begin
-        lru_next = lru_bits;
-        if (insert_low) begin
-          lru_next[0] = install_mru;
-          lru_next[1] = install_mru ? install_way[0] : install_way[1];
-        end
-        if (insert_high) begin
-          lru_next[0] = install_lru;
-          lru_next[2] = install_mru ? install_way[2] : install_way[3];
-        end
-        if (touch_low) begin
-          lru_next[0] = 1'b1;
-          lru_next[1] = hit_way[0];
-        end
-        if (touch_high) begin
-          lru_next[0] = 1'b0;
-          lru_next[2] = hit_way[2];
-        end
-      end
+      wire [2:0] lru_next = lru_update(lru_bits, lookup_hit, fill_install, install_lru);
 
       always @(posedge clk) begin
         if (reset) begin

@@ -53,7 +53,7 @@ module l1c_bank_mshr (
 
   wire new_entry = allocate | probe_allocate;
 
-  // entry named in a line read: the matched entry for a merge, else the one an allocation takes
+  // entry named in a line read, the matched one for a merge and the lowest free one otherwise
   wire [1:0] match_index = {match[3] | match[2], match[3] | match[1]};
   wire [1:0] candidate_index = {candidate[3] | candidate[2], candidate[3] | candidate[1]};
 

@@ -64,11 +64,13 @@ module l1c_bank_request #(
   wire in_demand = in_valid & ~in_prefetch;
   wire in_probe = in_valid & in_prefetch;
 
-  // queue entries
-  reg  [3:0]             head;
-  reg  [3:0]             tail;
-  reg  [4:0]             count;
-  wire [WIDTH*DEPTH-1:0] entries;
+  // queue entries, stored by field so that each read is a plain multiplexer
+  reg  [3:0]        head;
+  reg  [3:0]        tail;
+  reg  [4:0]        count;
+  wire [31*DEPTH-1:0] entry_upper;
+  wire [6*DEPTH-1:0]  entry_set;
+  wire [87*DEPTH-1:0] entry_lower;
 
   genvar i;
   generate
@@ -88,26 +90,43 @@ module l1c_bank_request #(
         data <= in_entry;
       end
 
-      assign entries[i*WIDTH +: WIDTH] = data;
+      assign entry_upper[i*31 +: 31] = data[123:93];
+      assign entry_set[i*6 +: 6] = data[92:87];
+      assign entry_lower[i*87 +: 87] = data[86:0];
     end
   endgenerate
 
   // head or bypass
   wire             empty = (count == 5'd0);
-  wire [WIDTH-1:0] head_entry = entries[head*WIDTH +: WIDTH];
-  wire [WIDTH-1:0] selected = empty ? in_entry : head_entry;
-
-  assign demand_valid = ~empty | in_demand;
-  assign demand_write = selected[123];
-  assign demand_tag = selected[122:93];
-  assign demand_set = selected[92:87];
-  assign demand_offset = selected[86:84];
-  assign demand_byte_en = selected[83:76];
-  assign demand_wdata = selected[75:12];
-  assign demand_id = selected[11:0];
+  wire [30:0]      selected_high = empty ? in_entry[123:93] : entry_upper[head*31 +: 31];
+  wire [86:0]      selected_low = empty ? in_entry[86:0] : entry_lower[head*87 +: 87];
 
   wire [3:0] head_next = (head == LAST) ? 4'd0 : head + 4'd1;
   wire [3:0] tail_next = (tail == LAST) ? 4'd0 : tail + 4'd1;
+
+  // the set of the head entry is kept in its own register, so the issue select and the
+  // line-state read behind it start from a flop instead of the wide head multiplexer
+  reg  [5:0] head_set;
+  wire [5:0] in_set = in_entry[92:87];
+  wire [5:0] stay_set = (in_demand & (head == tail)) ? in_set : entry_set[head*6 +: 6];
+  wire [5:0] move_set = (in_demand & (head_next == tail)) ? in_set : entry_set[head_next*6 +: 6];
+
+  always @(posedge clk) begin
+    head_set <= demand_take ? move_set : stay_set;
+  end
+
+  assign demand_valid = ~empty | in_demand;
+  assign demand_write = selected_high[30];
+  assign demand_tag = selected_high[29:0];
+  assign demand_set = empty ? in_set : head_set;
+  assign demand_offset = selected_low[86:84];
+  assign demand_byte_en = selected_low[83:76];
+  assign demand_wdata = selected_low[75:12];
+  assign demand_id = selected_low[11:0];
+
+  // demand_take comes late in the cycle, so it only picks between precomputed values
+  wire [4:0] count_keep = count + {4'd0, in_demand};
+  wire [4:0] count_take = count_keep - 5'd1;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -121,22 +140,22 @@ module l1c_bank_request #(
       if (demand_take) begin
         head <= head_next;
       end
-      count <= count + {4'd0, in_demand} - {4'd0, demand_take};
+      count <= demand_take ? count_take : count_keep;
     end
   end
 
   // credits, one per entry after reset and one per request that leaves
   reg  [4:0] credit_backlog;
-  wire [4:0] credit_sum = credit_backlog + {4'd0, demand_take};
-  wire       credit_pulse = (credit_sum != 5'd0);
+  wire       backlog = (credit_backlog != 5'd0);
+  wire [4:0] backlog_spent = backlog ? credit_backlog - 5'd1 : 5'd0;
 
   always @(posedge clk) begin
     if (reset) begin
       credit_backlog <= CREDITS;
       req_credit <= 1'b0;
     end else begin
-      credit_backlog <= credit_sum - {4'd0, credit_pulse};
-      req_credit <= credit_pulse;
+      credit_backlog <= demand_take ? credit_backlog : backlog_spent;
+      req_credit <= backlog | demand_take;
     end
   end
 

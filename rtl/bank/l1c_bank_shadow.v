@@ -12,7 +12,7 @@ module l1c_bank_shadow (
   input  wire       commit
 );
 
-  // entry valid bits and the replacement pointer of every row; the sram itself is never cleared
+  // entry valid bits and row pointers are flops because nothing clears the sram
   wire [63:0] valid;
   wire [31:0] pointer;
 

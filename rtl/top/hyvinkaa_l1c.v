@@ -35,7 +35,9 @@ module hyvinkaa_l1c (
   output wire          sensor_temp_valid,
   output wire          sensor_droop_alert,
   input  wire          scan_en,
+  // verilator lint_off UNUSEDSIGNAL
   input  wire [40:0]   scan_in,
+  // verilator lint_on UNUSEDSIGNAL
   output wire [40:0]   scan_out
 );
 
@@ -51,6 +53,7 @@ module hyvinkaa_l1c (
 
   // request ports
   wire         gap_decide;
+  wire         ports_open;
   wire [3:0]   port_accept;
   wire [3:0]   head_valid;
   wire [3:0]   head_write;
@@ -70,6 +73,7 @@ module hyvinkaa_l1c (
         .clk          (core_clk),
         .rst_n        (core_reset_n),
         .scan_en      (scan_en),
+        .open         (ports_open),
         .withhold     (gap_decide),
         .lsu_valid    (lsu_req_valid[port]),
         .lsu_ready    (lsu_req_ready[port]),
@@ -96,14 +100,14 @@ module hyvinkaa_l1c (
   // gaps
   wire       gap_slot;
   wire       hole_next;
-  wire       forward_gap_request;
+  wire       limiter_gap_request;
   wire [7:0] gap_request;
 
   l1c_gap_control u_gap_control (
     .clk                 (core_clk),
     .rst_n               (core_reset_n),
     .bank_gap_request    (gap_request),
-    .forward_gap_request (forward_gap_request),
+    .limiter_gap_request (limiter_gap_request),
     .gap_decide          (gap_decide),
     .gap_slot            (gap_slot),
     .hole_next           (hole_next)
@@ -175,7 +179,8 @@ module hyvinkaa_l1c (
     .req_wdata       (req_wdata),
     .req_id          (req_id),
     .req_gap         (req_gap),
-    .demand_sent     (demand_sent)
+    .demand_sent     (demand_sent),
+    .open            (ports_open)
   );
 
   // return path
@@ -186,6 +191,7 @@ module hyvinkaa_l1c (
   wire [7:0]    rsp_stall;
   wire [7:0]    fwd_credit;
   wire [7:0]    on_time_next;
+  wire [7:0]    hit_valid;
   wire [7:0]    hit_next;
   wire [7:0]    fwd_valid;
   wire [7:0]    fwd_arrive;
@@ -207,6 +213,7 @@ module hyvinkaa_l1c (
         .fwd_credit       (fwd_credit[lane]),
         .demand_sent      (demand_sent[lane]),
         .on_time_next     (on_time_next[lane]),
+        .hit_valid        (hit_valid[lane]),
         .hit_next         (hit_next[lane]),
         .fwd_valid        (fwd_valid[lane]),
         .fwd_arrive       (fwd_arrive[lane]),
@@ -223,13 +230,14 @@ module hyvinkaa_l1c (
     .clk                 (core_clk),
     .rst_n               (core_reset_n),
     .hole_next           (hole_next),
+    .hit_valid           (hit_valid),
     .hit_next            (hit_next),
     .on_time_next        (on_time_next),
     .fwd_valid           (fwd_valid),
     .fwd_arrive          (fwd_arrive),
     .take_hit            (take_hit),
     .take_fwd            (take_fwd),
-    .forward_gap_request (forward_gap_request)
+    .gap_wanted          (limiter_gap_request)
   );
 
   // L2 miss and fill

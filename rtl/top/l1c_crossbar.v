@@ -5,7 +5,9 @@ module l1c_crossbar (
   input  wire         gap_slot,
   input  wire [3:0]   head_valid,
   input  wire [3:0]   head_write,
+  // verilator lint_off UNUSEDSIGNAL
   input  wire [167:0] head_addr,
+  // verilator lint_on UNUSEDSIGNAL
   input  wire [31:0]  head_byte_en,
   input  wire [255:0] head_wdata,
   input  wire [47:0]  head_id,
@@ -27,7 +29,8 @@ module l1c_crossbar (
   output wire [511:0] req_wdata,
   output wire [95:0]  req_id,
   output wire [7:0]   req_gap,
-  output wire [7:0]   demand_sent
+  output wire [7:0]   demand_sent,
+  output reg          open
 );
 
   function [3:0] rotate_pick;
@@ -69,6 +72,7 @@ module l1c_crossbar (
 
   wire [3:0] grant [0:7];
   wire [7:0] probe_here;
+  wire [7:0] started;
 
   genvar bank;
   generate
@@ -76,6 +80,7 @@ module l1c_crossbar (
       reg  [4:0]   credits;
       reg          has_credit;
       reg          credit_in;
+      reg          first_credit;
       reg  [1:0]   pointer;
       reg          valid;
       reg          prefetch;
@@ -93,11 +98,11 @@ module l1c_crossbar (
       assign wanted[2] = head_valid[2] & head_bank[16+bank];
       assign wanted[3] = head_valid[3] & head_bank[24+bank];
 
-      // demand needs a credit; a probe takes the slot only when no demand won it
+      // a demand request needs a credit, and a probe takes the slot only
+      // when no port wins it
       wire [4:0] credits_next = credits + {4'd0, credit_in} - {4'd0, won};
 
       assign grant[bank] = (gap_slot || !has_credit) ? 4'b0000 : rotate_pick(wanted, pointer);
-      // someone wins whenever a port wants the bank and a credit is held
       assign won = (|wanted) & has_credit & ~gap_slot;
       assign probe_here[bank] = probe_valid & (probe_bank == bank) & ~gap_slot & ~won;
       assign load = won | probe_here[bank];
@@ -116,6 +121,7 @@ module l1c_crossbar (
           credits <= 5'd0;
           has_credit <= 1'b0;
           credit_in <= 1'b0;
+          first_credit <= 1'b0;
           pointer <= 2'd0;
           valid <= 1'b0;
           prefetch <= 1'b0;
@@ -124,6 +130,7 @@ module l1c_crossbar (
           credit_in <= bank_req_credit[bank];
           credits <= credits_next;
           has_credit <= (credits_next != 5'd0);
+          first_credit <= first_credit | credit_in;
           if (grant[bank][0]) begin
             pointer <= 2'd1;
           end
@@ -160,6 +167,7 @@ module l1c_crossbar (
       assign req_byte_en[8*bank+7:8*bank] = request[83:76];
       assign req_wdata[64*bank+63:64*bank] = request[75:12];
       assign req_id[12*bank+11:12*bank] = request[11:0];
+      assign started[bank] = first_credit;
       assign req_valid[bank] = valid;
       assign req_prefetch[bank] = prefetch;
       assign req_gap[bank] = gap;
@@ -172,5 +180,15 @@ module l1c_crossbar (
   assign head_pop[2] = grant[0][2] | grant[1][2] | grant[2][2] | grant[3][2] | grant[4][2] | grant[5][2] | grant[6][2] | grant[7][2];
   assign head_pop[3] = grant[0][3] | grant[1][3] | grant[2][3] | grant[3][3] | grant[4][3] | grant[5][3] | grant[6][3] | grant[7][3];
   assign probe_accept = |probe_here;
+
+  // the ports open once every bank has returned its first credit, so that
+  // the first request after a reset finds a credit in its bank
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      open <= 1'b0;
+    end else begin
+      open <= &started;
+    end
+  end
 
 endmodule

@@ -23,7 +23,7 @@ module l1c_fill_router (
   wire [261:0] incoming = {l2_fill_id, l2_fill_beat, l2_fill_data};
   wire         accept = l2_fill_valid & l2_fill_ready;
 
-  // beat 0 waits for its bank's credit; beat 1 follows it
+  // beat 0 waits for its bank's credit and beat 1 follows it
   reg  [7:0] credit;
   reg  [7:0] credit_in;
   wire [2:0] head_bank = main_entry[261:259];
@@ -82,7 +82,7 @@ module l1c_fill_router (
     skid_entry <= incoming;
   end
 
-  // fill bus shared by every bank, with a valid for each
+  // one fill bus for every bank, with a valid for each
   reg  [258:0] route;
   wire         route_clk;
 

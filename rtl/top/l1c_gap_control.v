@@ -2,7 +2,7 @@ module l1c_gap_control (
   input  wire       clk,
   input  wire       rst_n,
   input  wire [7:0] bank_gap_request,
-  input  wire       forward_gap_request,
+  input  wire       limiter_gap_request,
   output wire       gap_decide,
   output reg        gap_slot,
   output wire       hole_next
@@ -18,7 +18,7 @@ module l1c_gap_control (
   wire bank_blocked = ready_off | gap_slot | marker | hole_line[0] | hole_line[1];
   wire in_flight = bank_blocked | hole_line[2] | hole_line[3] | hole_line[4];
 
-  assign gap_decide = ((|bank_request) & ~bank_blocked) | (forward_gap_request & ~in_flight);
+  assign gap_decide = ((|bank_request) & ~bank_blocked) | (limiter_gap_request & ~in_flight);
   assign hole_next = hole_line[3];
 
   always @(posedge clk) begin

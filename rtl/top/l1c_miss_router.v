@@ -20,26 +20,30 @@ module l1c_miss_router (
   output wire [4:0]   l2_miss_id
 );
 
-  // first request at or after start
-  function [7:0] rotate_pick;
+  // lowest set bit
+  function [7:0] first_one;
     input [7:0] request;
-    input [2:0] start;
     integer k;
-    integer j;
-    reg [2:0] rank_k;
-    reg [2:0] rank_j;
-    reg blocked;
+    reg seen;
     begin
+      seen = 1'b0;
       for (k = 0; k < 8; k = k + 1) begin
-        rank_k = k[2:0] - start;
-        blocked = 1'b0;
-        for (j = 0; j < 8; j = j + 1) begin
-          rank_j = j[2:0] - start;
-          if (request[j] && rank_j < rank_k) begin
-            blocked = 1'b1;
-          end
-        end
-        rotate_pick[k] = request[k] & ~blocked;
+        first_one[k] = request[k] & ~seen;
+        seen = seen | request[k];
+      end
+    end
+  endfunction
+
+  // bits above the one set
+  function [7:0] above;
+    input [7:0] one_hot;
+    integer k;
+    reg seen;
+    begin
+      seen = 1'b0;
+      for (k = 0; k < 8; k = k + 1) begin
+        above[k] = seen;
+        seen = seen | one_hot[k];
       end
     end
   endfunction
@@ -59,29 +63,32 @@ module l1c_miss_router (
 
   reg  [7:0] granted_last;
   reg        copying;
-  reg  [2:0] pointer;
+  reg  [7:0] after_last;
   reg  [2:0] grant_bank;
   reg  [1:0] count;
 
-  // arbitration: a granted head is stale until the bank has shown the next
-  // one, and the queue must hold everything already granted
+  // arbitration from the bank after the last one granted, where a granted
+  // head is stale until the bank shows the next one and the queue must hold
+  // everything already granted
   wire       room = ({1'b0, count} + {2'b00, copying}) <= 3'd2;
   wire [7:0] eligible = bank_l2_valid & ~bank_l2_grant & ~granted_last;
-  wire [7:0] grant = room ? rotate_pick(eligible, pointer) : 8'h00;
+  wire [7:0] later = eligible & after_last;
+  wire [7:0] pick = (|later) ? first_one(later) : first_one(eligible);
+  wire [7:0] grant = room ? pick : 8'h00;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       bank_l2_grant <= 8'h00;
       granted_last <= 8'h00;
       copying <= 1'b0;
-      pointer <= 3'd0;
+      after_last <= 8'h00;
       grant_bank <= 3'd0;
     end else begin
       bank_l2_grant <= grant;
       granted_last <= bank_l2_grant;
       copying <= |grant;
       if (|grant) begin
-        pointer <= encode(grant) + 3'd1;
+        after_last <= above(grant);
         grant_bank <= encode(grant);
       end
     end

@@ -32,8 +32,8 @@ module l1c_prefetcher (
     end
   endfunction
 
-  // training pick: first load taken at the last edge at or after a pointer
-  // that moves every cycle
+  // training pick of the first load taken at the last edge, at or after a
+  // pointer that moves every cycle
   reg  [1:0]  train_pointer;
   reg         train_valid;
   reg  [32:0] train_page;
@@ -66,8 +66,8 @@ module l1c_prefetcher (
     train_line <= picked[5:0];
   end
 
-  // stream table, fully associative by page; the page compare is one stage
-  // ahead of the stream update
+  // stream table, fully associative by page, with the page compare one
+  // stage ahead of the stream update
   reg  [3:0]   victim;
   wire [15:0]  match;
   wire [95:0]  last_lines;
@@ -167,7 +167,7 @@ module l1c_prefetcher (
     end
   end
 
-  // issue: the next lines at the stride, inside the page
+  // issue of the next lines at the stride, inside the page
   reg  [32:0] issue_page;
   reg  [5:0]  issue_line;
   reg  [6:0]  issue_stride;

@@ -4,7 +4,9 @@ module l1c_reg_block (
   input  wire        reg_req,
   input  wire        reg_write,
   input  wire [7:0]  reg_addr,
+  // verilator lint_off UNUSEDSIGNAL
   input  wire [31:0] reg_wdata,
+  // verilator lint_on UNUSEDSIGNAL
   output reg         reg_ack,
   output reg  [31:0] reg_rdata,
   input  wire [2:0]  throttle_degree,
@@ -64,7 +66,7 @@ module l1c_reg_block (
   assign trim_write = (state == TRIM_WAIT);
   assign trim_wdata = wdata[7:0];
 
-  // transfer sequence; reg_req is not sampled at the edge that ends a transfer
+  // reg_req is not sampled at the edge that ends a transfer
   always @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;

@@ -2,6 +2,7 @@ module l1c_req_port (
   input  wire        clk,
   input  wire        rst_n,
   input  wire        scan_en,
+  input  wire        open,
   input  wire        withhold,
   input  wire        lsu_valid,
   output reg         lsu_ready,
@@ -26,7 +27,6 @@ module l1c_req_port (
   reg  [134:0] main_entry;
   reg  [134:0] skid_entry;
   reg          skid_valid;
-  reg          started;
   reg          into_skid;
 
   // the bank is decoded on entry to keep it off the crossbar path
@@ -41,22 +41,19 @@ module l1c_req_port (
   wire main_valid_next = main_load | (head_valid & ~head_pop);
   wire skid_valid_next = skid_load | (skid_valid & ~head_pop);
 
-  // ready stays low for one edge after reset so that it rises on the third edge
   always @(posedge clk) begin
     if (!rst_n) begin
-      started <= 1'b0;
       load_accepted <= 1'b0;
       into_skid <= 1'b0;
       head_valid <= 1'b0;
       skid_valid <= 1'b0;
       lsu_ready <= 1'b0;
     end else begin
-      started <= 1'b1;
       load_accepted <= accept & ~lsu_write;
       into_skid <= skid_load;
       head_valid <= main_valid_next;
       skid_valid <= skid_valid_next;
-      lsu_ready <= started & ~withhold & ~(main_valid_next & skid_valid_next);
+      lsu_ready <= open & ~withhold & ~(main_valid_next & skid_valid_next);
     end
   end
 

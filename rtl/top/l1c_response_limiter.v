@@ -2,17 +2,18 @@ module l1c_response_limiter (
   input  wire       clk,
   input  wire       rst_n,
   input  wire       hole_next,
+  input  wire [7:0] hit_valid,
   input  wire [7:0] hit_next,
   input  wire [7:0] on_time_next,
   input  wire [7:0] fwd_valid,
   input  wire [7:0] fwd_arrive,
   output reg  [7:0] take_hit,
   output reg  [7:0] take_fwd,
-  output reg        forward_gap_request
+  output reg        gap_wanted
 );
 
-  // cycles a forward may wait before it asks for a gap
-  localparam [2:0] FORWARD_PATIENCE = 3'd4;
+  // cycles a response may wait before it asks for a gap
+  localparam [2:0] PATIENCE = 3'd4;
 
   function [3:0] ones;
     input [7:0] value;
@@ -33,21 +34,23 @@ module l1c_response_limiter (
   wire [7:0]  fwd_next = fwd_arrive | staying;
   wire [7:0]  ripe;
 
-  // hits: every on-time lane, of which there are at most four because the
-  // crossbar sends at most four demand requests a cycle, then late ones from
-  // a rotating start; none in a hole
-  wire [7:0] hit_request = hit_next & {8{~hole_next}};
+  // outside a hole hits go first and a lane with a hit offers no forward, and
+  // in a hole forwards go first and hits take the slots that the forwards
+  // present in this cycle leave, which keeps the hole off the forward loop
+  wire [7:0] forward_present = fwd_valid | fwd_arrive;
+  wire [7:0] hit_request = hole_next ? hit_next & ~forward_present : hit_next;
+  wire [7:0] forward_request = hole_next ? fwd_next : fwd_next & ~hit_next;
+  wire [3:0] hit_count = ones(hit_request);
+  wire [3:0] present_count = ones(forward_present);
+  wire [3:0] hit_reserved = !hole_next ? 4'd0 : (present_count > 4'd4) ? 4'd4 : present_count;
+  wire [3:0] forward_reserved = hole_next ? 4'd0 : (hit_count > 4'd4) ? 4'd4 : hit_count;
+
+  // every on-time hit is taken, of which there are at most four because the
+  // crossbar sends at most four demand requests a cycle and none before a
+  // hole, and late hits follow from a rotating start
   wire [7:0] on_time_hits = hit_request & on_time_next;
   wire [7:0] late_hits = hit_request & ~on_time_next;
   wire [7:0] hit_choice;
-
-  // forwards: oldest first in the slots that hits leave; hits fill up to four
-  // slots, so the free slots follow from the requests alone. A forward that
-  // arrives now is younger than every one already held. Forwards held now
-  // count ahead even if they leave in this cycle or are blocked by a hit in
-  // their own lane, which keeps the order off the critical loop; the four
-  // oldest still leave within a cycle and its hole.
-  wire [3:0] hit_count = ones(hit_request);
   wire [7:0] forward_choice;
 
   genvar lane;
@@ -56,14 +59,11 @@ module l1c_response_limiter (
     for (lane = 0; lane < 8; lane = lane + 1) begin : g_lane
       localparam [2:0] LANE = lane;
 
-      reg  [2:0] age;
+      reg  [2:0] hit_age;
+      reg  [2:0] forward_age;
       reg  [7:0] ahead_of_lane;
       reg  [2:0] rank;
       wire [2:0] lane_rank = LANE - pointer;
-      wire [3:0] hits_ahead = ones(on_time_hits | (late_hits & ahead_of_lane));
-      wire [7:0] held_ahead = fwd_arrive[lane] ? fwd_valid : older[8*lane+7:8*lane] & fwd_valid;
-      wire [7:0] arrived_ahead = fwd_arrive[lane] ? fwd_arrive & ((8'h01 << lane) - 8'h01) : 8'h00;
-      wire [3:0] forwards_ahead = ones(held_ahead | arrived_ahead);
       integer    step;
 
       // lanes that come before this one from the pointer on
@@ -74,17 +74,40 @@ module l1c_response_limiter (
         end
       end
 
-      assign hit_choice[lane] = on_time_hits[lane] | (late_hits[lane] & (hits_ahead < 4'd4));
-      assign forward_choice[lane] = fwd_next[lane] & ~hit_request[lane] & ((hit_count + forwards_ahead) < 4'd4);
-      assign ripe[lane] = staying[lane] & (age >= FORWARD_PATIENCE - 3'd1);
+      wire [3:0] hits_ahead = ones(on_time_hits | (late_hits & ahead_of_lane));
+
+      // forwards go oldest first, and one that arrives now is younger than
+      // every one already held, while held forwards count ahead even if they leave
+      // in this cycle or a hit blocks their lane, which keeps the order off
+      // the critical loop and still lets the four oldest leave within a
+      // cycle and the hole after it
+      wire [7:0] held_ahead = fwd_arrive[lane] ? fwd_valid : older[8*lane+7:8*lane] & fwd_valid;
+      wire [7:0] arrived_ahead = fwd_arrive[lane] ? fwd_arrive & ((8'h01 << lane) - 8'h01) : 8'h00;
+      wire [3:0] forwards_ahead = ones(held_ahead | arrived_ahead);
+
+      assign hit_choice[lane] = on_time_hits[lane] | (late_hits[lane] & ((hits_ahead + hit_reserved) < 4'd4));
+      assign forward_choice[lane] = forward_request[lane] & ((forwards_ahead + forward_reserved) < 4'd4);
+
+      // waiting time of the lane's oldest hit and of its forward
+      wire hit_waits = hit_valid[lane] & ~take_hit[lane];
+
+      assign ripe[lane] = (hit_waits & (hit_age >= PATIENCE - 3'd1)) | (staying[lane] & (forward_age >= PATIENCE - 3'd1));
 
       always @(posedge clk) begin
         if (!rst_n) begin
-          age <= 3'd0;
-        end else if (fwd_arrive[lane]) begin
-          age <= 3'd0;
-        end else if (staying[lane] && age != FORWARD_PATIENCE) begin
-          age <= age + 3'd1;
+          hit_age <= 3'd0;
+          forward_age <= 3'd0;
+        end else begin
+          if (!hit_waits) begin
+            hit_age <= 3'd0;
+          end else if (hit_age != PATIENCE) begin
+            hit_age <= hit_age + 3'd1;
+          end
+          if (fwd_arrive[lane]) begin
+            forward_age <= 3'd0;
+          end else if (staying[lane] && forward_age != PATIENCE) begin
+            forward_age <= forward_age + 3'd1;
+          end
         end
       end
 
@@ -116,12 +139,12 @@ module l1c_response_limiter (
       pointer <= 3'd0;
       take_hit <= 8'h00;
       take_fwd <= 8'h00;
-      forward_gap_request <= 1'b0;
+      gap_wanted <= 1'b0;
     end else begin
       pointer <= pointer + 3'd1;
       take_hit <= hit_choice;
       take_fwd <= forward_choice;
-      forward_gap_request <= |ripe;
+      gap_wanted <= |ripe;
     end
   end
 

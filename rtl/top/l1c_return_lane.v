@@ -10,6 +10,7 @@ module l1c_return_lane (
   output reg          fwd_credit,
   input  wire         demand_sent,
   output wire         on_time_next,
+  output wire         hit_valid,
   output wire         hit_next,
   output reg          fwd_valid,
   output wire         fwd_arrive,
@@ -30,6 +31,7 @@ module l1c_return_lane (
   wire [559:0] entries;
   wire [2:0]   count_next = count + {2'b00, push} - {2'b00, take_hit};
 
+  assign hit_valid = (count != 3'd0);
   assign hit_next = (count_next != 3'd0);
 
   genvar slot;
@@ -87,8 +89,8 @@ module l1c_return_lane (
     forward <= incoming;
   end
 
-  // the stall is raised while more than the return register is held; two
-  // more hits can reach the queue before the bank obeys it
+  // the stall is raised while more than the return register is held,
+  // because two more hits can reach the queue before the bank obeys it
   always @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= 2'd0;

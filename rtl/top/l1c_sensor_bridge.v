@@ -22,8 +22,8 @@ module l1c_sensor_bridge (
   output wire       sensor_reset
 );
 
-  // levels from the sensor domain; the echo resets high so that the link
-  // waits for the sensor domain to answer a core reset, however short
+  // the echo resets high so that the link waits for the sensor domain to
+  // answer a core reset, however short
   wire sensor_up;
   wire echo;
   wire ack_seen;
@@ -60,7 +60,7 @@ module l1c_sensor_bridge (
 
   assign sensor_reset = ~sensor_up;
 
-  // link: drop, wait for the echo to fall, raise, wait for it to rise
+  // link sequence
   localparam [1:0] LINK_DOWN = 2'd0;
   localparam [1:0] LINK_RAISE = 2'd1;
   localparam [1:0] LINK_UP = 2'd2;
@@ -95,8 +95,8 @@ module l1c_sensor_bridge (
     end
   end
 
-  // trim transfers: the current trim is sent again after every link loss,
-  // ahead of a held register write
+  // the current trim is sent again after every link loss, ahead of a held
+  // register write
   localparam [1:0] TRIM_IDLE = 2'd0;
   localparam [1:0] TRIM_SEND = 2'd1;
   localparam [1:0] TRIM_RETURN = 2'd2;
@@ -151,7 +151,7 @@ module l1c_sensor_bridge (
     end
   end
 
-  // held trim; it changes only in the cycle that raises the request
+  // the held trim changes only in the cycle that raises the request
   wire trim_start = link_up & (trim_state == TRIM_IDLE) & ~ack_seen & (resend | (trim_write & ~loaded));
 
   always @(posedge clk) begin

@@ -34,8 +34,8 @@ module l1c_sensor_domain (
     .q     ({link, trim_seen, ack_seen})
   );
 
-  // trim: taken at the falling edge inside the cycle that sees the request,
-  // acknowledged at the next rising edge
+  // the trim is taken at the falling edge inside the cycle that sees the
+  // request and acknowledged at the next rising edge
   wire take = link & trim_seen & ~trim_ack;
 
   always @(posedge sensor_clk) begin
@@ -56,7 +56,7 @@ module l1c_sensor_domain (
     end
   end
 
-  // samples: a newer one replaces one still waiting to be sent
+  // a newer sample replaces one still waiting to be sent
   reg [9:0] pending_code;
   reg       pending;
   wire      idle = ~sample_request & ~ack_seen;

@@ -58,7 +58,7 @@ module l1c_throttle (
     end
   end
 
-  // interval counts; the length of an interval is taken when it starts
+  // the length of an interval is taken when it starts
   reg  [14:0] remaining;
   reg  [15:0] used;
   reg  [15:0] unused;

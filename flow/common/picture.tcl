@@ -1,0 +1,42 @@
+# Writes the outline of every macro, cell and signal pin of PICTURE_ODB, one box a line
+# in um, for picture.py to draw.
+read_db $::env(RESULTS_DIR)/$::env(PICTURE_ODB)
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set out [open $::env(REPORTS_DIR)/[file rootname $::env(PICTURE_ODB)]_boxes.txt w]
+
+proc box_line {kind box} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [format "%s %.3f %.3f %.3f %.3f" $kind [expr {[$box xMin] / double($dbu)}] \
+    [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+
+puts $out [box_line die [$block getDieArea]]
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock]} {
+    set kind macro
+  } elseif {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+    continue
+  } elseif {[regexp {^(SDF|DFF)} $name]} {
+    set kind flop
+  } elseif {[regexp {^(BUF|HB)} $name]} {
+    set kind buffer
+  } else {
+    set kind cell
+  }
+  puts $out [box_line $kind [$inst getBBox]]
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    set kind strap
+  } else {
+    set kind pin
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      puts $out [box_line $kind $box]
+    }
+  }
+}
+close $out

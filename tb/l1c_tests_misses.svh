@@ -1,0 +1,140 @@
+  function automatic bit [41:0] line_at(int tag, int set, int bank);
+    return word_address(tag, set, bank, 0, 0);
+  endfunction
+
+  function automatic void expect_reads(bit [41:0] line, longint since, int count, string what);
+    if (l2.reads_of(line, since) != count) begin
+      fail($sformatf("%s: %0d line reads of %h, expected %0d", what, l2.reads_of(line, since), line, count));
+    end
+  endfunction
+
+  // loads from all four ports merge into one miss; a fifth waits for the fill
+  task automatic merge_case(bit [41:0] line);
+    longint      since;
+    longint      fill;
+    int unsigned serials [5];
+    since = edge_number;
+    for (int p = 0; p < 4; p++) begin
+      serials[p] = load(p, {line[41:3], 2'(p), 1'(p % 2)});
+    end
+    serials[4] = load(0, {line[41:3], 3'd5});
+    wait_quiet();
+    expect_reads(line, since, 1, "four merged loads and a fifth");
+    fill = l2.last_fill(line, since, NEVER);
+    for (int i = 0; i < 5; i++) begin
+      if (answer_edge(serials[i]) <= fill) begin
+        fail($sformatf("load %0d to missing line %h answered at edge %0d, before its fill ended at %0d", i, line,
+                       answer_edge(serials[i]), fill));
+      end
+    end
+  endtask
+
+  task automatic test_misses_fills();
+    bit [41:0]   lines [$];
+    longint      since;
+    int          first_read;
+    int          inversions;
+    int          low_before;
+    longint      fill_edge [$];
+
+    write_register(REG_PF_CTRL, PF_OFF);
+
+    // one miss in every bank
+    since = edge_number;
+    for (int b = 0; b < 8; b++) begin
+      lines.push_back(line_at(30'h0_2000 + b, 5, b));
+      void'(load(b % 4, {lines[b][41:3], 2'(b % 4), 1'(b % 2)}));
+    end
+    wait_quiet();
+    foreach (lines[i]) begin
+      expect_reads(lines[i], since, 1, "single miss");
+    end
+
+    // the filled lines hit
+    foreach (lines[i]) begin
+      void'(load(i % 4, {lines[i][41:3], 3'($urandom)}, 1'b1));
+    end
+    wait_quiet();
+    foreach (lines[i]) begin
+      expect_reads(lines[i], since, 1, "hit after the fill");
+    end
+
+    // merged loads, with a round trip long enough for all five to meet the miss
+    l2.latency_min = 60;
+    l2.latency_max = 60;
+    merge_case(line_at(30'h0_2100, 9, 0));
+    merge_case(line_at(30'h0_2101, 17, 3));
+    merge_case(line_at(30'h0_2102, 40, 6));
+
+    // fills out of order, all 32 miss entries busy
+    l2.latency_min = 10;
+    l2.latency_max = 90;
+    l2.reorder = 1'b1;
+    first_read = l2.read_log.size();
+    lines.delete();
+    for (int b = 0; b < 8; b++) begin
+      for (int k = 0; k < 4; k++) begin
+        lines.push_back(line_at(30'h0_2200 + k, 20 + k, b));
+      end
+    end
+    lines.shuffle();
+    foreach (lines[i]) begin
+      void'(load(i % 4, {lines[i][41:3], 3'($urandom)}));
+    end
+    wait_quiet();
+    inversions = 0;
+    for (int i = first_read; i < l2.read_log.size(); i++) begin
+      fill_edge.push_back(l2.last_fill(l2.read_log[i].line, l2.read_log[i].clock_edge, NEVER));
+    end
+    for (int i = 1; i < fill_edge.size(); i++) begin
+      if (fill_edge[i] < fill_edge[i - 1]) begin
+        inversions++;
+      end
+    end
+    if (l2.read_log.size() - first_read != 32 || inversions == 0) begin
+      fail($sformatf("out-of-order phase: %0d line reads, %0d fills out of order", l2.read_log.size() - first_read,
+                     inversions));
+    end
+
+    // back-to-back fills into two banks, with idle cycles between beats
+    l2.reorder = 1'b0;
+    l2.latency_min = 2;
+    l2.latency_max = 4;
+    l2.beat_gap_percent = 50;
+    low_before = l2.fill_ready_low_cycles;
+    lines.delete();
+    for (int k = 0; k < 8; k++) begin
+      lines.push_back(line_at(30'h0_2300 + k, 30 + k, 0));
+      lines.push_back(line_at(30'h0_2300 + k, 30 + k, 5));
+    end
+    foreach (lines[i]) begin
+      void'(load(i % 4, {lines[i][41:3], 3'($urandom)}));
+    end
+    wait_quiet();
+    if (l2.fill_ready_low_cycles == low_before) begin
+      fail("back-to-back fills never met a low l2_fill_ready");
+    end
+
+    // the miss channel held off most cycles
+    l2.beat_gap_percent = 0;
+    l2.miss_ready_percent = 25;
+    l2.latency_min = 8;
+    l2.latency_max = 30;
+    since = edge_number;
+    lines.delete();
+    for (int k = 0; k < 24; k++) begin
+      lines.push_back(line_at(30'h0_2400 + k, 48 + k % 8, k % 8));
+    end
+    foreach (lines[i]) begin
+      void'(load($urandom_range(3, 0), {lines[i][41:3], 3'($urandom)}));
+    end
+    wait_quiet();
+    foreach (lines[i]) begin
+      expect_reads(lines[i], since, 1, "miss under L2 back-pressure");
+    end
+    l2.miss_ready_percent = 100;
+  endtask
+
+  task automatic test_conflicts();
+    fail("conflicts is not written");
+  endtask

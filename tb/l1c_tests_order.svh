@@ -1,0 +1,3 @@
+  task automatic test_stores();
+    fail("stores is not written");
+  endtask

@@ -1,0 +1,3 @@
+  task automatic test_prefetch_throttle();
+    fail("prefetch_throttle is not written");
+  endtask

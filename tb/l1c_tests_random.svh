@@ -1,0 +1,3 @@
+  task automatic test_random();
+    fail("random is not written");
+  endtask
