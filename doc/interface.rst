@@ -487,8 +487,11 @@ that a prefetch fill caused (pollution). Each count saturates at 65535.
 An interval ends at the first cycle in which the demand access count
 reaches or passes ``PF_INTERVAL``. The accesses of that cycle belong to
 the ending interval, and the next interval starts from zero. An event is
-counted in the interval in which it reaches the throttle, at most 6
-cycles after the access that caused it.
+counted in the interval in which it reaches the throttle, one cycle
+after its bank registers it. The events of an access that nothing
+delays (a used event of a conflict-free hit, or the pollution event of a
+conflict-free miss) reach the throttle at most 6 cycles after the access
+is accepted. An unused event comes from the fill that evicts the line.
 
 At the end of an interval, with ``U`` used, ``N`` unused and ``P``
 pollution:

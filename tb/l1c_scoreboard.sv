@@ -14,6 +14,7 @@ module l1c_scoreboard (
   request_t outstanding [int unsigned];
   int unsigned by_id [bit [11:0]];
   longint      answered [int unsigned];
+  bit [127:0]  answered_data [int unsigned];
 
   // limits, set by the tests
   int answer_limit = 2000;
@@ -139,6 +140,7 @@ module l1c_scoreboard (
     outstanding.delete(serial);
     by_id.delete(id);
     answered[serial] = clock_edge;
+    answered_data[serial] = data;
     responses_total++;
     lane_responses[b]++;
     if (log_lanes) begin

@@ -164,7 +164,6 @@ module l1c_tb;
     high_ps = period_ps / 2;
     guard_ps = period_ps / 4;
     sensor_monitor.core_period = period_ps * 1ps;
-    $display("debug period %0d %0d %0d", period_ps, high_ps, guard_ps);
     forever begin
       #((period_ps - high_ps - guard_ps) * 1ps);
       sample_edge(edge_number);

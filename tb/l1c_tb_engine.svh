@@ -33,7 +33,6 @@
     bit       quiet;
     int       demand_count;
 
-    if (clock_edge % 500 == 0) $display("debug edge %0d time %0t", clock_edge, $realtime);
     // reset episodes
     if (core_rst_n === 1'b0 && core_reset_high_edge >= core_reset_low_edge) begin
       core_reset_low_edge = clock_edge;

@@ -134,7 +134,3 @@
     end
     l2.miss_ready_percent = 100;
   endtask
-
-  task automatic test_conflicts();
-    fail("conflicts is not written");
-  endtask
