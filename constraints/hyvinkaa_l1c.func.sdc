@@ -85,6 +85,7 @@ set_false_path -to [get_ports {scan_out[*]}]
 # stage of its core_clk synchronizer, and one core period on that wire keeps
 # the alert within 4 core cycles of the north-edge output (wire, two
 # stages, one output register).
+set_input_delay 0 [get_pins u_sensor/droop_alert]
 set_max_delay 909 -ignore_clock_latency -through [get_pins u_sensor/droop_alert]
 set_false_path -hold -through [get_pins u_sensor/droop_alert]
 

@@ -40,6 +40,7 @@ set_output_delay {*}$sensor_outside -min 0 $sensor_outputs
 # of zero makes the sensor pin a startpoint. It keeps the functional bound
 # to the first stage of its synchronizer, so the wire is the same in both
 # modes.
+set_input_delay 0 [get_pins u_sensor/droop_alert]
 set_max_delay 909 -ignore_clock_latency -through [get_pins u_sensor/droop_alert]
 set_false_path -hold -through [get_pins u_sensor/droop_alert]
 

@@ -31,7 +31,7 @@ pipeline-stream:
 	@$(RUN) pipeline-stream $(PIPELINE) pass $(STREAM) UNBOUNDED_STALLS=true BOUND_FILLS=true
 
 pipeline-stream-progress:
-	@$(RUN) pipeline-stream-progress $(PIPELINE) pass $(STREAM) CHECK_PROGRESS=true
+	@$(RUN) pipeline-stream-progress $(PIPELINE) pass $(STREAM) STALLS=1 CHECK_PROGRESS=true
 
 # each mutant turns off one protocol rule and must fail on the property that the rule protects
 mutants:

@@ -589,7 +589,8 @@ ruleset choice : 0..CHOICES-1; stall_in : boolean; l2_event : 0..MSHRS+1 do
       yielded | (!UNBOUNDED_STREAM & STREAM_LOADS = 0);
     cover "a chunk is written in a gap slot"
       (write_chunk & tag_gap) | (!UNBOUNDED_STREAM & STREAM_LOADS = 0);
-    cover "a hit waits in the response buffer" (data_valid & stall) | STALLS = 0;
+    cover "a hit waits in the response buffer"
+      (data_valid & stall) | (!UNBOUNDED_STALLS & STALLS = 0);
 
     -- issue select
     marker := input_valid & input_gap;

@@ -61,8 +61,8 @@ fi
 # a mutant must fail, and for the expected reason
 if [ "$status" = 1 ] && grep -q "1 error(s) found" "$work/$name.log" \
    && grep -q -F "$expect" "$work/$name.log"; then
-  echo "mutant $name: fails as expected ($expect) after $states states"
+  echo "$name: fails as expected ($expect) after $states states"
   exit 0
 fi
-echo "mutant $name: FAIL, exit $status without \"$expect\", see $work/$name.log"
+echo "$name: FAIL, exit $status without \"$expect\", see $work/$name.log"
 exit 1

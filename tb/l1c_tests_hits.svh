@@ -91,10 +91,213 @@
     $display("FIGURE droop_alert_latency_cycles %0d", sensor_monitor.droop_worst);
   endtask
 
+  function automatic void expect_all_fixed(int unsigned checked_before, int issued, string what);
+    if (scoreboard.fixed_checked - checked_before != issued) begin
+      fail($sformatf("%s: %0d of %0d hits were checked at the fixed latency", what,
+                     scoreboard.fixed_checked - checked_before, issued));
+    end
+  endfunction
+
+  // every cycle one hit to bank 0, the other ports on three other banks;
+  // misses and stride triggers take bank 0's slot now and then
   task automatic test_fill_under_hits();
-    fail("fill_under_hits is not written");
+    bit [41:0]   lines [$];
+    bit [41:0]   filled [$];
+    bit [41:0]   line;
+    bit [41:0]   trigger;
+    int          hits;
+    int          misses;
+    int          prefetches;
+    int          first_read;
+    int unsigned checked;
+    longint      start;
+    bit          demanded [bit [41:0]];
+
+    write_register(REG_PF_CTRL, PF_OFF);
+    resident_pages(30'h0_5000, 0, lines);
+    warm_lines(lines);
+    l2.latency_min = 14;
+    l2.latency_max = 40;
+
+    // demand fills under a one-bank hit stream
+    checked = scoreboard.fixed_checked;
+    hits = 0;
+    misses = 0;
+    start = edge_number + 10;
+    for (int step = 0; step < 600; step++) begin
+      while (lsu.pending() > 64) begin
+        @(sampled);
+      end
+      if (step % 37 == 5) begin
+        line = line_at(30'h0_5100 + misses, 8 + misses % 8, 0);
+        filled.push_back(line);
+        demanded[line] = 1'b1;
+        void'(load(step % 4, {line[41:3], 3'($urandom)}, 1'b0, start + step));
+        misses++;
+      end else begin
+        void'(load(step % 4, resident_in_bank(30'h0_5000, 0, 0), 1'b1, start + step));
+        hits++;
+      end
+      for (int k = 1; k < 4; k++) begin
+        void'(load((step + k) % 4, resident_in_bank(30'h0_5000, 0, (step + 2 * k) % 7 + 1), 1'b1, start + step));
+        hits++;
+      end
+    end
+    wait_quiet();
+    expect_all_fixed(checked, hits, "hits beside demand fills");
+
+    // prefetch fills: a trigger load alone in its cycle trains the prefetcher
+    // on a stride of eight lines, which stays in bank 0
+    write_register(REG_PF_CTRL, 32'h0000_0009);
+    first_read = l2.read_log.size();
+    checked = scoreboard.fixed_checked;
+    hits = 0;
+    start = edge_number + 10;
+    for (int step = 0; step < 600; step++) begin
+      while (lsu.pending() > 64) begin
+        @(sampled);
+      end
+      if (step % 50 < 3 && step / 50 < 4) begin
+        trigger = page_line(30'h0_5200 + step / 50, 2, 8 * (step % 50));
+        demanded[trigger] = 1'b1;
+        filled.push_back(trigger);
+        void'(load(step % 4, trigger, 1'b0, start + step));
+        continue;
+      end
+      if (step % 4 != 3) begin
+        void'(load(step % 4, resident_in_bank(30'h0_5000, 0, 0), 1'b1, start + step));
+        hits++;
+      end
+      for (int k = 1; k < 4; k++) begin
+        void'(load((step + k) % 4, resident_in_bank(30'h0_5000, 0, (step + 2 * k) % 7 + 1), 1'b1, start + step));
+        hits++;
+      end
+    end
+    wait_quiet();
+    expect_all_fixed(checked, hits, "hits beside prefetch fills");
+    prefetches = 0;
+    for (int i = first_read; i < l2.read_log.size(); i++) begin
+      if (!demanded.exists(l2.read_log[i].line)) begin
+        prefetches++;
+        filled.push_back(l2.read_log[i].line);
+        if (bank_of(l2.read_log[i].line) != 0) begin
+          fail($sformatf("prefetch of %h outside bank 0", l2.read_log[i].line));
+        end
+      end
+    end
+    if (prefetches < 4) begin
+      fail($sformatf("only %0d prefetch fills landed under the hit stream", prefetches));
+    end
+    write_register(REG_PF_CTRL, PF_OFF);
+
+    // every filled line is installed with its data
+    first_read = l2.read_log.size();
+    checked = scoreboard.fixed_checked;
+    foreach (filled[i]) begin
+      void'(load(i % 4, {filled[i][41:3], 3'($urandom)}, 1'b1, edge_number + 2 + i));
+    end
+    wait_quiet();
+    expect_all_fixed(checked, filled.size(), "loads of filled lines");
+    if (l2.read_log.size() != first_read) begin
+      fail($sformatf("%0d filled lines were not installed", l2.read_log.size() - first_read));
+    end
+  endtask
+
+  // four ports hitting banks 0 to 3 every cycle, one of them sending a miss
+  // to banks 4 to 7 now and then
+  task automatic hits_low_banks(int length, int miss_every, int miss_tag, ref int hits);
+    longint start;
+    bit [41:0] line;
+    int misses;
+    start = edge_number + 4;
+    misses = 0;
+    for (int step = 0; step < length; step++) begin
+      while (lsu.pending() > 64) begin
+        @(sampled);
+      end
+      for (int p = 0; p < 4; p++) begin
+        if (miss_every != 0 && step % miss_every == 0 && p == step / miss_every % 4) begin
+          line = line_at(miss_tag + misses / 32, 8 + misses % 8, 4 + misses / 8 % 4);
+          void'(load(p, {line[41:3], 3'($urandom)}, 1'b0, start + step));
+          misses++;
+        end else begin
+          void'(load(p, resident_in_bank(30'h0_6000, 0, (p + step) % 4), 1'b1, start + step));
+          hits++;
+        end
+      end
+    end
+  endtask
+
+  // four lines in flight in one bank, each with a load from every port
+  task automatic forward_burst(int bank, int tag, int first_set);
+    bit [41:0] line;
+    for (int k = 0; k < 4; k++) begin
+      line = line_at(tag + k, first_set + k, bank);
+      for (int p = 0; p < 4; p++) begin
+        void'(load(p, {line[41:3], 2'(p), 1'(k % 2)}));
+      end
+    end
   endtask
 
   task automatic test_forward_bound();
-    fail("forward_bound is not written");
+    bit [41:0]   lines [$];
+    int          hits;
+    int unsigned checked;
+    int          gaps;
+    longint      start;
+
+    write_register(REG_PF_CTRL, PF_OFF);
+    resident_pages(30'h0_6000, 0, lines);
+    warm_lines(lines);
+
+    // misses in idle banks under a full-rate hit stream
+    l2.latency_min = 20;
+    l2.latency_max = 40;
+    checked = scoreboard.fixed_checked;
+    hits = 0;
+    hits_low_banks(800, 16, 30'h0_6100, hits);
+    wait_quiet();
+    expect_all_fixed(checked, hits, "hits beside forwards of other banks");
+
+    // eight lanes backed up: 128 forwards from every bank, then the hit stream
+    l2.latency_min = 40;
+    l2.latency_max = 90;
+    l2.reorder = 1'b1;
+    for (int b = 0; b < 8; b++) begin
+      forward_burst(b, 30'h0_6200 + 4 * b, 16);
+    end
+    checked = scoreboard.fixed_checked;
+    hits = 0;
+    gaps = 0;
+    fork
+      hits_low_banks(700, 0, 0, hits);
+      for (int i = 0; i < 900; i++) begin
+        cycles(1);
+        if (lsu_req_ready == 4'h0) begin
+          gaps++;
+        end
+      end
+    join
+    wait_quiet();
+    expect_all_fixed(checked, hits, "hits to banks whose forwards wait");
+    if (gaps == 0) begin
+      fail("no gap was made for the eight-lane backlog");
+    end
+    $display("eight-lane backlog: %0d cycles with lsu_req_ready low on all ports", gaps);
+
+    // one port hitting bank 2 every cycle while bank 2 has forwards to send
+    l2.reorder = 1'b0;
+    l2.latency_min = 20;
+    l2.latency_max = 30;
+    forward_burst(2, 30'h0_6300, 24);
+    checked = scoreboard.fixed_checked;
+    start = edge_number + 20;
+    for (int step = 0; step < 500; step++) begin
+      while (lsu.pending() > 64) begin
+        @(sampled);
+      end
+      void'(load(0, resident_in_bank(30'h0_6000, 0, 2), 1'b1, start + step));
+    end
+    wait_quiet();
+    expect_all_fixed(checked, 500, "one port hitting a bank with forwards");
   endtask

@@ -12,7 +12,7 @@ define_pdn_grid -name top -voltage_domains CORE -pins {}
 # rails of the top's rows and sparse M5 straps over them
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 2.0
 
 # M6 over the whole die, crossing the bank and sensor M5 straps, with its
 # offset chosen so that no strap covers the rows of macro signal pins

@@ -1,5 +1,5 @@
 module l1c_bank #(
-  parameter BANK_QUEUE_DEPTH = 8
+  parameter BANK_QUEUE_DEPTH = 4
 ) (
   input  wire         core_clk,
   input  wire         core_rst_n,
