@@ -80,14 +80,12 @@ set_false_path -to [get_ports {scan_out[*]}]
 # driven from falling-edge flops, which gives half a period against the
 # sensor's 0.5 ns setup and hold. Both are timed by the sensor's Liberty.
 
-# The droop alert is asynchronous and has no arc, so an unclocked arrival
-# of zero makes the sensor pin a startpoint. Its only load is the first
-# stage of its core_clk synchronizer, and one core period on that wire keeps
-# the alert within 4 core cycles of the north-edge output (wire, two
-# stages, one output register).
-set_input_delay 0 [get_pins u_sensor/droop_alert]
-set_max_delay 909 -ignore_clock_latency -through [get_pins u_sensor/droop_alert]
-set_false_path -hold -through [get_pins u_sensor/droop_alert]
+# The droop alert is asynchronous and has no arc. Its only load is the
+# first stage of its core_clk synchronizer, and one core period on that
+# wire keeps the alert within 4 core cycles of the north-edge output (wire,
+# two stages, one output register).
+set_max_delay 909 -ignore_clock_latency -from [get_pins u_sensor/droop_alert]
+set_false_path -hold -from [get_pins u_sensor/droop_alert]
 
 # clock-domain crossings
 # core_clk and sensor_clk are asynchronous. Their crossings are level

@@ -36,13 +36,11 @@ set_output_delay {*}$sensor_outside -max 5000 $sensor_outputs
 set_output_delay {*}$sensor_outside -min 0 $sensor_outputs
 
 # sensor macro
-# The droop alert is asynchronous and has no arc, so an unclocked arrival
-# of zero makes the sensor pin a startpoint. It keeps the functional bound
-# to the first stage of its synchronizer, so the wire is the same in both
-# modes.
-set_input_delay 0 [get_pins u_sensor/droop_alert]
-set_max_delay 909 -ignore_clock_latency -through [get_pins u_sensor/droop_alert]
-set_false_path -hold -through [get_pins u_sensor/droop_alert]
+# The droop alert is asynchronous and has no arc. It keeps the functional
+# bound to the first stage of its synchronizer, so that the wire is the
+# same in both modes.
+set_max_delay 909 -ignore_clock_latency -from [get_pins u_sensor/droop_alert]
+set_false_path -hold -from [get_pins u_sensor/droop_alert]
 
 # clock-domain crossings
 # The clocks stay asynchronous in shift. No chain crosses between them, and

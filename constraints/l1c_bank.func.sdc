@@ -20,7 +20,8 @@ if {![info exists ::env(L1C_SCAN_EN_FREE)]} {
 }
 
 # ports
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports core_clk]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl

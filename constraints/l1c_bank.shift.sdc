@@ -17,7 +17,8 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 set_case_analysis 1 [get_ports scan_en]
 
 # ports
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports core_clk]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -4,7 +4,8 @@ Hyvinkaa-L1C design review
 The plan was reviewed against the specification's requirements before
 design work started, and again after the first fixes. Every finding below
 came with a failing case, and the plan carries its fix. The runs named under
-"covered by" are testbench runs unless marked as a script or a layout run.
+"covered by" are testbench runs unless marked as a script, a layout run or
+a protocol model. A status says what has been run so far.
 
 First review
 ------------
@@ -28,8 +29,8 @@ First review
        before the first chunk, the chunks go to the victim way's own SRAM
        beside hits to the other ways, the tag follows the last chunk and the
        valid bit follows the tag.
-     - fill_under_hits
-     - not run yet
+     - fill_under_hits, protocol pipeline model
+     - pipeline model passes (``make model``), bench not run yet
    * - DR2
      - high
      - The limiter served hits ahead of forwarded fills without a bound.
@@ -76,7 +77,7 @@ First review
        reads yield to demand reads and stores in the bank's L2 request
        queue.
      - prefetch_throttle, protocol message model
-     - not run yet
+     - message model passes (``make model``), bench not run yet
    * - DR6
      - medium
      - Toggle handshakes made a reset of one domain depend on the parity of
@@ -183,8 +184,8 @@ Second review
      - Hit reads have priority. The chunk waits in the fill buffer, and
        after two refused cycles the bank asks for a gap, which frees every
        data SRAM for one cycle.
-     - fill_under_hits
-     - not run yet
+     - fill_under_hits, protocol pipeline model
+     - pipeline model passes (``make model``), bench not run yet
    * - DR14
      - high
      - A load merges into a prefetch whose line read is still queued.
@@ -194,7 +195,7 @@ Second review
      - At the merge the read is promoted to a demand read and takes its
        place in order with the bank's stores.
      - stores, prefetch_throttle, protocol message model
-     - not run yet
+     - message model passes (``make model``), bench not run yet
    * - DR15
      - high
      - Hits waited behind forwarded fills in a lane's one return path, so a
@@ -204,8 +205,8 @@ Second review
      - Each lane has its own forward register at the top, so hits never
        queue behind forwards. Forwards take free cycles, and a forward that
        waits too long in the bank or at the top makes a gap.
-     - forward_bound, fill_under_hits
-     - not run yet
+     - forward_bound, fill_under_hits, protocol pipeline model
+     - pipeline model passes (``make model``), bench not run yet
    * - DR16
      - medium
      - A short core reset alone returns the trim register to 0x80 while the

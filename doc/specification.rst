@@ -313,9 +313,11 @@ depend on ``BANK_QUEUE_DEPTH``. Deeper queues only absorb bank stalls (a
 load waiting for an MSHR, a full L2 request queue, a held response) without
 dropping ready at the ports.
 
-A hit or store that waits in a port for its bank, or in the bank's queue
-behind an earlier request, is answered later than 8 cycles. Every other one
-is answered at 8, apart from the open case listed under Known risks.
+A hit or store that meets a conflict as defined in Hyvinkaa-L1C interface,
+Ordering and latency (a same-cycle request to its bank, an earlier request
+still waiting in its port or its bank, or an earlier response of its bank
+still held back) is answered later than 8 cycles. Every other one is
+answered at 8.
 
 Misses, fills and stores
 ------------------------
@@ -596,6 +598,70 @@ a demand miss in that set compares its tag against both entries. The
 throttle's counts, interval and decisions are as given in Hyvinkaa-L1C
 interface, Throttle.
 
+Protocol models
+---------------
+
+The ordering rules between the LSU, a bank and L2 were model-checked in
+Murphi before the bank RTL was written, in a message model of the three
+agents and a cycle model of the bank pipeline (Hyvinkaa-L1C protocol
+models, which also gives their sizes, what they leave out, and the
+counterexample that each rule answers). The rules that the models had to
+decide are part of this specification:
+
+#. A request is performed when it looks up the tags. A store is performed
+   at its lookup, and there it invalidates a hit, poisons the miss entry of
+   its line, enters the bank's L2 request queue and is acknowledged.
+#. A bank performs its demand requests in queue order. A request that
+   cannot proceed waits, and no later request passes it. The bank holds a
+   blocked request in its replay register and issues it again from there,
+   and the request issued behind it in the same cycle is squashed and stays
+   at the head of the queue.
+#. Every demand request takes a queue entry, also when it bypasses the
+   queue, and frees it (``req_credit``) when it enters the tag stage.
+#. A request blocks when a load finds the miss entry of its line poisoned,
+   filling or full, when a load misses and no entry is free or the L2
+   request queue is full, and when a store finds the L2 request queue full.
+   A load that blocks on an entry looks up again after the entry retires.
+#. Prefetch reads are held apart from the demand L2 request queue, and the
+   bank offers its demand head whenever it has one. This order is needed
+   for correctness, because a prefetch read that passed a store could
+   install stale data, so it must not become an age or round-robin choice.
+   A read counts as sent once it is the bank's L2 head.
+#. A load that merges into a prefetch entry whose read has not been sent
+   moves the read to the tail of the demand queue, behind the stores
+   already there, and waits if that queue is full.
+#. A store poisons the miss entry of its line until the entry retires,
+   including while its fill is in the fill buffer.
+#. A probe is dropped when its line is present or has a miss entry, or when
+   fewer than two entries are free.
+#. A load that merges into a prefetch entry is that prefetch's one use and
+   pulses ``ev_used`` once. A prefetched line that is evicted unreferenced
+   pulses ``ev_unused`` once, and a poisoned prefetch that is never
+   installed pulses neither.
+#. The bank output register takes a hit or acknowledgement from the data
+   stage when the response buffer is empty and the captured stall is low,
+   else a forward when the bank holds the forward credit, else the head of
+   the response buffer when the stall is low. The stall never holds
+   forwards.
+#. The fill writer clears the victim's valid bit before its first chunk and
+   writes each chunk at an edge at which no hit reads the victim's SRAM,
+   chunks 2 and 3 only after beat 1. It writes the tag after the last chunk
+   and sets the valid bit after the tag, but not when the entry is poisoned
+   or a store to the line is in the tag stage in that cycle. The entry
+   retires at an edge after the valid bit was set or the install was given
+   up.
+#. A tag SRAM read at the edge that writes the same row returns the old
+   row.
+
+Rule 10 keeps a forward from losing the cycle of every gap to hits that a
+stall left in the response buffer. Rule 11 keeps a store that looks up the
+line in the cycle of its install from being lost, and keeps a load that
+misses in that cycle from merging into an entry that has just retired. The
+pipeline model proves at its size (two targets) that a fill is installed
+within 24 edges of beat 1 and frees its buffer within 26, while hits stream
+at one a cycle. For four targets and the top's timing the bound that counts
+is the forward bound derived under Response return.
+
 Register block and sensor domain
 --------------------------------
 
@@ -754,7 +820,7 @@ at the SRAM inputs, taps and repair are in.
      - 468
    * - one shadow SRAM, 6.08 x 16.8 um
      - 102
-   * - synthesized cells, about 17,000 at the planned queue depth
+   * - synthesized cells, about 21,400 to 23,300 at queue depths of 4 to 8
        (estimate)
      - 3,000
    * - placed cells at 1.3 times that
@@ -1053,7 +1119,7 @@ lockup latch is needed.
    * - four per bank, 32 in all
      - ``core_clk``
      - 4b+3 to 4b for bank b
-     - 1,150
+     - 1,000 to 1,150
    * - eight at the top
      - ``core_clk``
      - 39 to 32
@@ -1188,14 +1254,6 @@ Known risks
    * - The sensor's 1% at its supply pins between four banks.
      - A denser grid over the central channel and feed points over the
        sensor.
-   * - A hit whose bank queue is empty meets the fixed-latency conditions
-       while its lane still holds an earlier refused hit. The lane serves
-       its hits in order and the bank holds every hit while its captured
-       stall is high, so that hit is late although its lane is on time.
-     - Open. Either the bank sends a hit that bypassed an empty queue
-       whatever the stall and the lane lets it pass its held hits, or the
-       fixed-latency condition of the interface also requires that no
-       earlier response of the bank is still held in the block.
 
 Estimates
 ---------
@@ -1203,8 +1261,9 @@ Estimates
 These figures are estimates and are replaced by measured ones as the work
 proceeds:
 
-- cell counts (about 17,000 per bank at the planned queue depth and about
-  28,000 in the top, from quick synthesis), the synthesized bank area
+- cell counts (about 21,400 to 23,300 per bank at queue depths of 4 to 8,
+  and about 28,000 in the top, from first syntheses), the synthesized bank
+  area
   (3,000 um2 first estimated, 3,075 um2 at the first synthesis) and the
   factor of 1.3;
 - the bank outline of 150 x 130 um and the die of 668 x 322 um, until RTL

@@ -130,9 +130,14 @@ one port are sent in order. The grant steers a multiplexer into the
 crossbar register of the bank, which drives the ``req_`` pins.
 
 The credit counter of a bank starts at zero, counts ``req_credit`` pulses
-through a capture register and counts down for every demand request sent.
+in the cycle they arrive and counts down for every demand request sent.
 A registered flag says that the counter is not zero, so the arbiter reads
-a flop.
+a flop. The credit loop is four cycles (crossbar register at edge 1, bank
+input register at edge 2, tag stage and ``req_credit`` at edge 3, counter
+at edge 4, next grant into the crossbar register at edge 5), so four queue
+entries keep one request a cycle flowing into a bank. A capture register
+on ``req_credit`` would make the loop five cycles, and a four-entry queue
+would then carry only four requests in five cycles.
 
 The prefetcher offers one probe a cycle for one bank. The probe enters
 that bank's crossbar register when no port wants the bank with a credit in

@@ -1,8 +1,9 @@
 include flow/common/orfs.mk
 
-BANK_RESULTS = $(call orfs_results,l1c_bank)
+BANK_REPORTS = build/l1c_bank/reports/asap7/l1c_bank/base
 
-.PHONY: bank-synth bank-floorplan bank-place-gp bank-place bank-check bank-gate bank-rotate-sram bank-shift-sram bank-check-test bank-clean
+.PHONY: bank-synth bank-floorplan bank-place-gp bank-place bank-check bank-gate bank-picture
+.PHONY: bank-rotate-sram bank-shift-sram bank-check-test bank-clean
 
 bank-synth:
 	$(call orfs,l1c_bank,synth)
@@ -26,11 +27,15 @@ bank-place:
 bank-check:
 	$(call orfs_run,l1c_bank,scripts/floorplan_check.tcl,CHECK_ODB=$(or $(CHECK_ODB),3_place.odb))
 
-bank-clean:
-	rm -rf build/l1c_bank
-
 bank-gate:
 	$(call orfs_run,l1c_bank,flow/common/gate.tcl,GATE_ODB=$(or $(GATE_ODB),3_3_place_gp.odb))
+
+bank-picture:
+	$(call orfs_run,l1c_bank,flow/common/picture.tcl,PICTURE_ODB=3_place.odb)
+	$(PYTHON_EXE) flow/common/picture.py $(BANK_REPORTS)/3_place_boxes.txt build/l1c_bank/l1c_bank_placed.png
+
+bank-clean:
+	rm -rf build/l1c_bank
 
 # bad inputs for the checks, made from the placed bank
 bank-rotate-sram:

@@ -4,10 +4,14 @@ MESSAGE := l1c_message.m
 PIPELINE := l1c_pipeline.m
 
 STREAM := IDS=1 STORES=1 UNBOUNDED_STREAM=true
+BANK := ISSUE_WAITS_FOR_RESPONSES=true MERGE_WHILE_FILLING=false FILL_AFTER_BEAT1=true \
+  GAP_DENIALS=2 RETIRE_AFTER_VALID=false FORWARDS_BEFORE_BUFFER=false
+BANK_BOUNDS := INSTALL_BOUND=35 FILL_BOUND=35
 
 .NOTPARALLEL:
 .PHONY: all model proofs mutants version
 .PHONY: message pipeline pipeline-progress pipeline-stream pipeline-stream-progress
+.PHONY: bank bank-progress bank-stream bank-stream-progress
 
 all: model
 
@@ -16,7 +20,8 @@ model: version proofs mutants
 version:
 	@rumur --version
 
-proofs: message pipeline pipeline-progress pipeline-stream pipeline-stream-progress
+proofs: message pipeline pipeline-progress pipeline-stream pipeline-stream-progress \
+  bank bank-progress bank-stream bank-stream-progress
 
 message:
 	@$(RUN) message $(MESSAGE) pass
@@ -33,7 +38,23 @@ pipeline-stream:
 pipeline-stream-progress:
 	@$(RUN) pipeline-stream-progress $(PIPELINE) pass $(STREAM) STALLS=1 CHECK_PROGRESS=true
 
-# each mutant turns off one protocol rule and must fail on the property that the rule protects
+# the pipeline with the rules that the bank design takes where the model differs
+
+bank:
+	@$(RUN) bank $(PIPELINE) pass $(BANK)
+
+bank-progress:
+	@$(RUN) bank-progress $(PIPELINE) pass $(BANK) STORES=1 STREAM_LOADS=0 CHECK_PROGRESS=true
+
+bank-stream:
+	@$(RUN) bank-stream $(PIPELINE) pass $(BANK) $(STREAM) UNBOUNDED_STALLS=true BOUND_FILLS=true \
+	  $(BANK_BOUNDS)
+
+bank-stream-progress:
+	@$(RUN) bank-stream-progress $(PIPELINE) pass $(BANK) $(STREAM) STALLS=1 CHECK_PROGRESS=true
+
+# each mutant turns off one rule and must fail on the property that the rule protects
+# the bound runs take one edge off each fill bound and must fail
 mutants:
 	@$(RUN) mutant-promote-read $(MESSAGE) \
 	  "load merged into an unsent prefetch sees a later store" PROMOTE_READ=false
@@ -66,3 +87,15 @@ mutants:
 	@$(RUN) mutant-forwards-before-buffer $(PIPELINE) \
 	  "fill buffer is free within its bound" $(STREAM) UNBOUNDED_STALLS=true BOUND_FILLS=true \
 	  FORWARDS_BEFORE_BUFFER=false
+	@$(RUN) bound-install-minus-one $(PIPELINE) \
+	  "fill is installed within its bound" $(STREAM) UNBOUNDED_STALLS=true BOUND_FILLS=true \
+	  INSTALL_BOUND=23
+	@$(RUN) bound-fill-minus-one $(PIPELINE) \
+	  "fill buffer is free within its bound" $(STREAM) UNBOUNDED_STALLS=true BOUND_FILLS=true \
+	  FILL_BOUND=25
+	@$(RUN) bank-bound-install-minus-one $(PIPELINE) \
+	  "fill is installed within its bound" $(BANK) $(STREAM) UNBOUNDED_STALLS=true \
+	  BOUND_FILLS=true INSTALL_BOUND=34 FILL_BOUND=35
+	@$(RUN) bank-bound-fill-minus-one $(PIPELINE) \
+	  "fill buffer is free within its bound" $(BANK) $(STREAM) UNBOUNDED_STALLS=true \
+	  BOUND_FILLS=true INSTALL_BOUND=35 FILL_BOUND=34

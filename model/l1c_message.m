@@ -15,7 +15,7 @@ const
   PROBES : 2;
   VERSIONS : 5;
 
-  -- protocol rules; the mutant runs turn one of them off
+  -- protocol rules, each turned off by one mutant run
   PROMOTE_READ : true;
   PROMOTE_IN_ORDER : true;
   POISON_ON_STORE : true;
@@ -120,7 +120,7 @@ var
   memory : array [line_t] of value_t;
   reads : array [mshr_t] of read_entry_t;
 
-  -- reference: last store performed by the bank, and per-port progress
+  -- reference values and per-port progress
   version : array [line_t] of value_t;
   performed : array [port_t] of issued_t;
 
@@ -259,7 +259,7 @@ begin
   endif;
 end;
 
--- bank helpers
+-- bank queues and tables
 
 procedure pop_request();
 begin
@@ -336,10 +336,12 @@ begin
   ways[w].counted := true;
 end;
 
-procedure remove_line(w : way_t);
+-- only an eviction counts an unreferenced prefetch as unused, a store invalidation does not
+procedure remove_line(w : way_t; evicted : boolean);
 begin
-  cover "a prefetched line leaves unreferenced" ways[w].prefetched & !ways[w].referenced;
-  if ways[w].prefetched & !ways[w].referenced then
+  cover "a prefetched line is evicted unreferenced"
+    evicted & ways[w].prefetched & !ways[w].referenced;
+  if evicted & ways[w].prefetched & !ways[w].referenced then
     count_event(w);
   endif;
   ways[w].valid := false;
@@ -499,7 +501,7 @@ begin
   version[queue[0].line] := version[queue[0].line] + 1;
   w := find_way(queue[0].line);
   if w < WAYS then
-    remove_line(w);
+    remove_line(w, false);
   endif;
   m := find_mshr(queue[0].line);
   if m < MSHRS & POISON_ON_STORE then
@@ -546,7 +548,7 @@ begin
   probe.valid := false;
 endrule;
 
--- l2 request queues to l2
+-- l2 request queues
 
 rule "l2 takes the demand head"
   demand_count > 0
@@ -603,7 +605,7 @@ ruleset w : way_t do
     if !mshrs[m].poisoned then
       assert fill.data = version[mshrs[m].line] "line installed with data older than a performed store";
       if ways[w].valid then
-        remove_line(w);
+        remove_line(w, true);
       endif;
       ways[w].valid := true;
       ways[w].line := mshrs[m].line;

@@ -21,7 +21,7 @@ const
   FILL_BOUND : 26;
   CHOICES : 2 + 6 * PORTS;
 
-  -- pipeline rules; the mutant runs turn one of them off
+  -- pipeline rules, each turned off by one mutant run
   SQUASH_YOUNGER : true;
   FILL_YIELDS : true;
   GAPS : true;
@@ -30,6 +30,12 @@ const
   RETIRE_AFTER_VALID : true;
   HITS_BEFORE_FORWARDS : true;
   FORWARDS_BEFORE_BUFFER : true;
+
+  -- alternatives that the bank design takes instead
+  ISSUE_WAITS_FOR_RESPONSES : false;
+  MERGE_WHILE_FILLING : true;
+  FILL_AFTER_BEAT1 : false;
+  GAP_DENIALS : 1;
 
 type
   port_t : 0..PORTS-1;
@@ -143,6 +149,7 @@ var
   forward_credit : boolean;
   forward_timer : 0..FORWARD_RETURN;
   gap_request : boolean;
+  denials : 0..GAP_DENIALS;
 
   -- misses and fills
   mshrs : array [mshr_t] of mshr_entry_t;
@@ -207,7 +214,7 @@ begin
   return MSHRS;
 end;
 
--- way 2 is a miss; line_c always hits way 0 of its own set
+-- way 2 is a miss, and line_c always hits way 0 of its own set
 function hit_way() : hit_t;
 var r : request_t;
 begin
@@ -227,6 +234,9 @@ end;
 -- a hit or an acknowledgement needs a place that no stall can take away
 function response_room() : boolean;
 begin
+  if ISSUE_WAITS_FOR_RESPONSES then
+    return true;
+  endif;
   if data_valid then
     return buffer_count + 1 < RESPONSE_BUFFER;
   endif;
@@ -255,7 +265,8 @@ begin
   endif;
   m := find_mshr(r.line);
   if m < MSHRS then
-    if mshrs[m].poisoned | mshrs[m].count = TARGETS then
+    if mshrs[m].poisoned | mshrs[m].count = TARGETS
+       | (!MERGE_WHILE_FILLING & fill.valid & fill.mshr = m) then
       return blocked;
     endif;
     return merge;
@@ -440,6 +451,7 @@ begin
   forward_credit := true;
   forward_timer := 0;
   gap_request := false;
+  denials := 0;
   for m : mshr_t do
     clear_mshr(m);
     undefine reads[m];
@@ -528,7 +540,7 @@ ruleset choice : 0..CHOICES-1; stall_in : boolean; l2_event : 0..MSHRS+1 do
       m := fill.mshr;
       switch fill.phase
       case fill_clear:
-        if !mshrs[m].poisoned then
+        if (fill.beats = 2 | !FILL_AFTER_BEAT1) & !mshrs[m].poisoned then
           clear_victim := true;
         endif;
       case fill_write:
@@ -596,7 +608,7 @@ ruleset choice : 0..CHOICES-1; stall_in : boolean; l2_event : 0..MSHRS+1 do
     marker := input_valid & input_gap;
     candidate := QUEUE;
     bypass := false;
-    if !marker then
+    if !marker & !(ISSUE_WAITS_FOR_RESPONSES & (stall | buffer_count > 0)) then
       candidate := first_waiting();
       if candidate = QUEUE & input_valid then
         bypass := true;
@@ -713,7 +725,7 @@ ruleset choice : 0..CHOICES-1; stall_in : boolean; l2_event : 0..MSHRS+1 do
         if clear_victim then
           valid[0] := false;
           fill.phase := fill_write;
-        else
+        elsif fill.beats = 2 | !FILL_AFTER_BEAT1 then
           fill.phase := fill_done;
         endif;
       case fill_write:
@@ -762,7 +774,14 @@ ruleset choice : 0..CHOICES-1; stall_in : boolean; l2_event : 0..MSHRS+1 do
         fill.valid := false;
       endif;
     endif;
-    gap_request := GAPS & (yielded | forward_waits);
+    if (yielded | forward_waits) & !marker then
+      if denials < GAP_DENIALS then
+        denials := denials + 1;
+      endif;
+    else
+      denials := 0;
+    endif;
+    gap_request := GAPS & denials = GAP_DENIALS;
 
     -- edge: queue, issue and tag SRAM read
     if o = blocked then
@@ -815,7 +834,7 @@ ruleset choice : 0..CHOICES-1; stall_in : boolean; l2_event : 0..MSHRS+1 do
       if gap_quiet >= GAP_SPACING then
         marker := true;
         gap_timer := 0;
-        gap_quiet := 1;
+        gap_quiet := 0;
       endif;
     elsif gap_timer > 1 then
       gap_timer := gap_timer - 1;

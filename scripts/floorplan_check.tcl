@@ -174,11 +174,18 @@ foreach inst $data orientation {R180 MX R180 MX} {
   }
   set strip_top [expr {min($strip_top, [$box yMin])}]
 }
-set column [expr {round($::env(L1C_DATA_COLUMN) * $dbu)}]
-foreach {west east} $data {
-  set gap [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]
-  if {abs($gap - $column) > $site_width} {
-    fail "the column between [$west getName] and [$east getName] is [um $gap] um, not $::env(L1C_DATA_COLUMN)"
+if {[llength $data] == 4} {
+  lassign [lmap inst $data {$inst getBBox}] first second third fourth
+  if {[$first xMin] - [$core xMin] >= $site_width || [$core xMax] - [$fourth xMax] >= $site_width} {
+    fail "the outer data SRAMs are not flush with the west and east edges"
+  }
+  if {[$third xMin] - [$second xMax] >= $site_width} {
+    fail "the data SRAM pairs do not stand back to back ([um [expr {[$third xMin] - [$second xMax]}]] um apart)"
+  }
+  set west_column [expr {[$second xMin] - [$first xMax]}]
+  set east_column [expr {[$fourth xMin] - [$third xMax]}]
+  if {abs($west_column - $east_column) > $site_width} {
+    fail "the logic columns are [um $west_column] and [um $east_column] um wide"
   }
 }
 

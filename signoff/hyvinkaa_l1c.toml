@@ -39,11 +39,6 @@ lef = "views/thermal_droop_sensor.lef"
 lib = { slow = "views/thermal_droop_sensor_SS.lib", typical = "views/thermal_droop_sensor_TT.lib", fast = "views/thermal_droop_sensor_FF.lib" }
 model = ["tb/l1c_sensor_pkg.sv", "tb/thermal_droop_sensor_model.v"]
 
-[[crossing]]
-scheme = "synchroniser"
-from = ["sensor_droop_alert_raw"]
-reason = "the sensor's droop alert is asynchronous"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -54,7 +54,7 @@ module l1c_l2_model (
   int        fills_total;
   int        fill_ready_low_cycles;
 
-  // miss channel state at the previous clock_edge
+  // miss channel state at the previous edge
   bit        held;
   bit        held_write;
   bit [41:0] held_addr;
@@ -124,7 +124,7 @@ module l1c_l2_model (
     return count;
   endfunction
 
-  // latest clock_edge that took beat 1 of a fill of this line, inside (after, before)
+  // latest edge that took beat 1 of a fill of this line, inside (after, before)
   function automatic longint last_fill(bit [41:0] line, longint from_edge, longint until_edge);
     longint found = -1;
     if (fill_done.exists(line)) begin
@@ -232,7 +232,7 @@ module l1c_l2_model (
     presenting = 1'b1;
   endfunction
 
-  // next_edge is the clock_edge that samples what is driven now
+  // next_edge is the edge that samples what is driven now
   function automatic void drive(longint next_edge);
     int choice;
     int candidates [$];

@@ -17,9 +17,14 @@ module l1c_lsu_driver (
   bit       held_back [4];
   int       idle_percent = 0;
 
-  // port fields at the last clock_edge, for the conflict check
+  // port fields at the last edge, for the conflict check
   bit        shown_valid [4];
   bit [41:0] shown_addr [4];
+
+  // The crossbar passes one request per bank a cycle. A request can only be
+  // conflict-free when every earlier request to its bank has had its turn,
+  // and a gap cycle pushes the turns still waiting back by one.
+  longint    last_turn [8];
 
   initial begin
     req_valid = 4'd0;
@@ -31,6 +36,9 @@ module l1c_lsu_driver (
     for (int p = 0; p < 4; p++) begin
       presenting[p] = 1'b0;
       held_back[p] = 1'b0;
+    end
+    for (int b = 0; b < 8; b++) begin
+      last_turn[b] = -1;
     end
   end
 
@@ -89,7 +97,7 @@ module l1c_lsu_driver (
     end
   endfunction
 
-  // requests taken at this clock_edge, in port order
+  // requests taken at this edge, in port order
   function automatic void sample(longint clock_edge, bit in_reset, ref request_t accepted [$]);
     for (int p = 0; p < 4; p++) begin
       shown_valid[p] = presenting[p];
@@ -103,7 +111,9 @@ module l1c_lsu_driver (
         request_t request;
         request = queue[p].pop_front();
         request.accept_edge = clock_edge;
-        request.conflict_free = 1'b1;
+        request.conflict_free = last_turn[bank_of(request.addr)] < clock_edge;
+        last_turn[bank_of(request.addr)] = (last_turn[bank_of(request.addr)] < clock_edge)
+                                           ? clock_edge : last_turn[bank_of(request.addr)] + 1;
         for (int q = 0; q < 4; q++) begin
           if (q != p && shown_valid[q] && bank_of(shown_addr[q]) == bank_of(request.addr)) begin
             request.conflict_free = 1'b0;

@@ -61,7 +61,12 @@ module l1c_ref_model;
     ends_since_check = 0;
     last_end_edge = -1;
     exact_valid = 1'b0;
-    ended_exact_valid = 1'b0;
+
+    // the counts read zero until the first interval ends
+    ended_exact_valid = 1'b1;
+    ended_used = 0;
+    ended_unused = 0;
+    ended_pollution = 0;
   endfunction
 
   function automatic bit [63:0] base_word(bit [41:0] addr);
@@ -286,7 +291,7 @@ module l1c_ref_model;
     exact_pollution = pollution;
   endfunction
 
-  // demand accesses accepted at one clock_edge; returns 1 when an interval ends there
+  // demand accesses accepted at one edge; returns 1 when an interval ends there
   function automatic bit demand(int count, longint clock_edge);
     if (count == 0) begin
       return 1'b0;

@@ -44,7 +44,7 @@ module l1c_reg_driver (
     ended_now = 1'b0;
   endfunction
 
-  // A transfer keeps its fields until the clock_edge that ends it, and the next one
+  // A transfer keeps its fields until the edge that ends it, and the next one
   // may follow with req still high.
   function automatic void drive(longint clock_edge);
     if (active) begin
@@ -66,7 +66,7 @@ module l1c_reg_driver (
     end
   endfunction
 
-  // returns 1 when a transfer ends at this clock_edge
+  // returns 1 when a transfer ends at this edge
   function automatic bit sample(longint clock_edge, bit checks_on, bit in_reset, output reg_op_t finished);
     bit ends;
     ends = 1'b0;

@@ -14,6 +14,7 @@ module l1c_scoreboard (
   request_t outstanding [int unsigned];
   int unsigned by_id [bit [11:0]];
   longint      answered [int unsigned];
+  longint      taken [int unsigned];
   bit [127:0]  answered_data [int unsigned];
 
   // limits, set by the tests
@@ -61,6 +62,7 @@ module l1c_scoreboard (
       fail($sformatf("bench issued identifier %h twice", request.id));
     end
     outstanding[request.serial] = request;
+    taken[request.serial] = request.accept_edge;
     by_id[request.id] = request.serial;
   endfunction
 
@@ -73,8 +75,13 @@ module l1c_scoreboard (
   endfunction
 
   function automatic string describe(request_t request);
+    string kind;
+    kind = "load";
+    if (request.write) begin
+      kind = "store";
+    end
     return $sformatf("%s port %0d addr %h (bank %0d set %0d tag %h) id %h accepted at edge %0d",
-                     request.write ? "store" : "load", request.port, request.addr, bank_of(request.addr),
+                     kind, request.port, request.addr, bank_of(request.addr),
                      int'(request.addr[11:6]), request.addr[41:12], request.id, request.accept_edge);
   endfunction
 
@@ -167,8 +174,8 @@ module l1c_scoreboard (
         fixed_latency_max = latency;
       end
       if (latency != FIXED_LATENCY) begin
-        fail($sformatf("conflict-free %s answered after %0d cycles, expected %0d: %s",
-                       request.write ? "store" : "hit", latency, FIXED_LATENCY, describe(request)));
+        fail($sformatf("conflict-free request answered after %0d cycles, expected %0d: %s",
+                       latency, FIXED_LATENCY, describe(request)));
       end
     end else if (latency > FIXED_LATENCY) begin
       late_responses++;

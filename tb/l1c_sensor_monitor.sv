@@ -34,9 +34,8 @@ module l1c_sensor_monitor (
   int        droop_measured;
   bit        watching = 1'b0;
 
-  // trim values the sensor must receive, in order; optional ones may be skipped
+  // trim values that may reach the sensor, in the order of their writes
   bit [7:0]  trim_expect [$];
-  bit        trim_optional [$];
   int        trim_first;
 
   initial begin
@@ -150,7 +149,7 @@ module l1c_sensor_monitor (
     end
   endfunction
 
-  // a register read of SENSOR_TEMP returns the code shown at some clock_edge of the transfer
+  // a register read of SENSOR_TEMP returns the code shown at some edge of the transfer
   function automatic string temp_read(longint start_edge, longint end_edge, bit [31:0] value);
     if (value[31:17] != 0 || value[15:10] != 0) begin
       return $sformatf("SENSOR_TEMP reads %h, unused bits set", value);
@@ -221,9 +220,8 @@ module l1c_sensor_monitor (
   endfunction
 
   // trim
-  function automatic void trim_expected(bit [7:0] value, bit optional);
+  function automatic void trim_expected(bit [7:0] value);
     trim_expect.push_back(value);
-    trim_optional.push_back(optional);
   endfunction
 
   // the value applied once both resets have acted is where the check starts
@@ -235,39 +233,41 @@ module l1c_sensor_monitor (
     end
   endfunction
 
+  // Every value the sensor takes is the reset value or a value written to
+  // SENSOR_TRIM, in the order of the writes; a torn value matches none. That
+  // no write is lost is checked at its acknowledgement.
   function automatic void trim_final();
-    bit [7:0] current;
-    int       j;
-    bit       ok;
-    string    applied;
-    string    wanted;
-    ok = 1'b1;
-    current = 8'h80;
-    j = trim_first + 1;
+    int    k;
+    int    position;
+    string applied;
+    string wanted;
     if (trim_violations != 0) begin
       fail($sformatf("%0d trim setup or hold violations at the sensor", trim_violations));
     end
-    foreach (trim_expect[i]) begin
-      if (trim_expect[i] == current) begin
+    position = 0;
+    for (int i = trim_first + 1; i < trim_value.size(); i++) begin
+      if (trim_value[i] == 8'h80) begin
         continue;
       end
-      if (j < trim_value.size() && trim_value[j] == trim_expect[i]) begin
-        current = trim_value[j];
-        j++;
-      end else if (!trim_optional[i]) begin
-        ok = 1'b0;
+      k = position;
+      while (k < trim_expect.size() && trim_expect[k] != trim_value[i]) begin
+        k++;
       end
-    end
-    if (!ok || j != trim_value.size()) begin
+      if (k < trim_expect.size()) begin
+        position = k;
+        continue;
+      end
       applied = "";
       wanted = "";
-      for (int i = trim_first; i < trim_value.size(); i++) begin
-        applied = {applied, $sformatf(" %h", trim_value[i])};
+      for (int n = trim_first; n < trim_value.size(); n++) begin
+        applied = {applied, $sformatf(" %h", trim_value[n])};
       end
-      foreach (trim_expect[i]) begin
-        wanted = {wanted, $sformatf(" %h%s", trim_expect[i], trim_optional[i] ? "?" : "")};
+      foreach (trim_expect[n]) begin
+        wanted = {wanted, $sformatf(" %h", trim_expect[n])};
       end
-      fail($sformatf("trim values at the sensor {%s } do not follow the writes {%s }", applied, wanted));
+      fail($sformatf("trim %h taken by the sensor at %0t is out of order or torn: taken {%s }, written {%s }",
+                     trim_value[i], trim_time[i], applied, wanted));
+      return;
     end
   endfunction
 

@@ -19,7 +19,7 @@ module l1c_tb;
   event   sampled;
   string  test_name;
 
-  // reset episodes, as clock_edge numbers of the core clock
+  // reset episodes, as edge numbers of the core clock
   longint core_reset_low_edge = -100;
   longint core_reset_high_edge = -100;
   bit     core_in_reset = 1'b1;
@@ -154,7 +154,7 @@ module l1c_tb;
   l1c_ref_model ref_model ();
 
   // core clock from +period_ns; sampling a quarter period before each rising
-  // clock_edge and driving at the falling clock_edge keeps every input change away from
+  // edge and driving at the falling edge keeps every input change away from
   // the edges of the gated clocks
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) begin

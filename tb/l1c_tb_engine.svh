@@ -85,7 +85,7 @@
     // responses, L2, registers, sensor
     scoreboard.sample(clock_edge, checks_on, quiet);
     l2.sample(clock_edge);
-    if (regs.sample(clock_edge, checks_on, core_in_reset, finished)) begin
+    if (regs.sample(clock_edge, checks_on, quiet, finished)) begin
       register_done(finished);
     end
     sensor_monitor.sample(clock_edge, checks_on, quiet);
@@ -93,9 +93,9 @@
     if (clock_edge % 16 == 0) begin
       sensor_monitor.droop_check(1'b0);
     end
-    if (trim_deadline >= 0 && $realtime >= trim_deadline_time) begin
+    if (trim_deadline >= 0 && $realtime >= trim_deadline_time && !trim_write_active) begin
       trim_deadline = -1;
-      if (!trim_write_active && l1c_sensor_pkg::trim_pins != ref_model.trim) begin
+      if (l1c_sensor_pkg::trim_pins != ref_model.trim) begin
         fail($sformatf("trim at the sensor is %h, 40 sensor cycles after a reset ended; the register holds %h",
                        l1c_sensor_pkg::trim_pins, ref_model.trim));
       end
@@ -115,17 +115,16 @@
     l2.drive(clock_edge);
   endfunction
 
-  // the clock_edge from which every output is at its reset value
+  // the edge from which every output is at its reset value
   function automatic void core_reset_acted();
     if (trim_write_active) begin
-      sensor_monitor.trim_expected(regs.current.data[7:0], 1'b1);
+      sensor_monitor.trim_expected(regs.current.data[7:0]);
       trim_write_active = 1'b0;
     end
     scoreboard.cancel_all();
     ref_model.core_reset();
     sensor_monitor.core_reset();
     sensor_monitor.excuse(core_reset_low_time - 120ns, core_reset_low_time + 1000us);
-    sensor_monitor.trim_expected(8'h80, 1'b0);
     stores_accepted.delete();
     droop_seen_expected = 1'b0;
     if (checks_on) begin
@@ -148,26 +147,32 @@
     string     message;
     if (op.write) begin
       ref_model.register_written(op.addr, op.data);
-      if (op.addr == 8'h11) begin
+      if (op.addr == REG_SENSOR_TRIM) begin
         trim_write_active = 1'b0;
         if (l1c_sensor_pkg::trim_pins != op.data[7:0]) begin
           fail($sformatf("SENSOR_TRIM write of %h acknowledged at edge %0d while the sensor has %h", op.data[7:0],
                          op.end_edge, l1c_sensor_pkg::trim_pins));
         end
-        sensor_monitor.trim_expected(op.data[7:0], 1'b0);
+        sensor_monitor.trim_expected(op.data[7:0]);
       end
-      if (op.addr == 8'h12 && op.data[1]) begin
+      if (op.addr == REG_SENSOR_STATUS && op.data[1]) begin
         droop_clear_edge = op.end_edge;
         droop_seen_expected = 1'b0;
       end
       return;
     end
     case (op.addr)
-      8'h10: message = sensor_monitor.temp_read(op.start_edge, op.end_edge, op.rdata);
-      8'h12: message = status_read(op);
+      REG_SENSOR_TEMP: message = sensor_monitor.temp_read(op.start_edge, op.end_edge, op.rdata);
+      REG_SENSOR_STATUS: message = status_read(op);
       default: begin
         expected = ref_model.register_value(op.addr, known);
         message = "";
+
+        // the throttle registers change a few cycles after an interval ends
+        if (op.addr >= REG_PF_STATUS && op.addr <= REG_PF_INTERVALS
+            && ref_model.last_end_edge >= op.start_edge - 10) begin
+          known = 1'b0;
+        end
         if (known && op.rdata != expected) begin
           message = $sformatf("register %h reads %h, expected %h", op.addr, op.rdata, expected);
         end

@@ -53,6 +53,25 @@ package l1c_tb_pkg;
     longint      superseded_edge [8];
   endclass
 
+  // register numbers
+  localparam bit [7:0] REG_ID = 8'h00;
+  localparam bit [7:0] REG_PF_CTRL = 8'h01;
+  localparam bit [7:0] REG_PF_INTERVAL = 8'h02;
+  localparam bit [7:0] REG_PF_UP_THRESHOLD = 8'h03;
+  localparam bit [7:0] REG_PF_POLLUTION_THRESHOLD = 8'h04;
+  localparam bit [7:0] REG_PF_STATUS = 8'h05;
+  localparam bit [7:0] REG_PF_USED = 8'h06;
+  localparam bit [7:0] REG_PF_UNUSED = 8'h07;
+  localparam bit [7:0] REG_PF_POLLUTION = 8'h08;
+  localparam bit [7:0] REG_PF_INTERVALS = 8'h09;
+  localparam bit [7:0] REG_SENSOR_TEMP = 8'h10;
+  localparam bit [7:0] REG_SENSOR_TRIM = 8'h11;
+  localparam bit [7:0] REG_SENSOR_STATUS = 8'h12;
+
+  // PF_CTRL: enable, throttle, degree 2
+  localparam bit [31:0] PF_OFF = 32'h0000_000A;
+  localparam bit [31:0] PF_ON = 32'h0000_000B;
+
   // failures from every part of the bench
   int unsigned error_count = 0;
   int unsigned error_limit = 40;

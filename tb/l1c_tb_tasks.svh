@@ -1,21 +1,3 @@
-  localparam bit [7:0] REG_ID = 8'h00;
-  localparam bit [7:0] REG_PF_CTRL = 8'h01;
-  localparam bit [7:0] REG_PF_INTERVAL = 8'h02;
-  localparam bit [7:0] REG_PF_UP_THRESHOLD = 8'h03;
-  localparam bit [7:0] REG_PF_POLLUTION_THRESHOLD = 8'h04;
-  localparam bit [7:0] REG_PF_STATUS = 8'h05;
-  localparam bit [7:0] REG_PF_USED = 8'h06;
-  localparam bit [7:0] REG_PF_UNUSED = 8'h07;
-  localparam bit [7:0] REG_PF_POLLUTION = 8'h08;
-  localparam bit [7:0] REG_PF_INTERVALS = 8'h09;
-  localparam bit [7:0] REG_SENSOR_TEMP = 8'h10;
-  localparam bit [7:0] REG_SENSOR_TRIM = 8'h11;
-  localparam bit [7:0] REG_SENSOR_STATUS = 8'h12;
-
-  // PF_CTRL values
-  localparam bit [31:0] PF_OFF = 32'h0000_000A;
-  localparam bit [31:0] PF_ON = 32'h0000_000B;
-
   task automatic cycles(int count);
     repeat (count) @(sampled);
   endtask
@@ -147,17 +129,15 @@
   endtask
 
   task automatic sensor_reset_pulse(int length, bit wait_end = 1'b1);
-    bit held;
     want_sensor_reset = 1'b1;
     @(negedge sensor_rst_n);
     sensor_monitor.excuse($realtime - 120ns, $realtime + 1000us);
-    held = trim_write_active;
-    sensor_monitor.trim_expected(8'h80, 1'b0);
+    trim_deadline = -1;
+
     repeat (length) @(posedge sensor_clk);
     want_sensor_reset = 1'b0;
     @(posedge sensor_rst_n);
     sensor_monitor.excuse_end[sensor_monitor.excuse_end.size() - 1] = $realtime + 80ns;
-    sensor_monitor.trim_expected(ref_model.trim, trim_write_active);
     trim_deadline = 1;
     trim_deadline_time = $realtime + 400ns;
     if (wait_end) begin
@@ -209,7 +189,6 @@
     #200ns;
     @(sampled);
     sensor_monitor.trim_start();
-    sensor_monitor.trim_expected(8'h80, 1'b0);
     sensor_monitor.droop_restart();
   endtask
 

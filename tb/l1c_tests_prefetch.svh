@@ -1,3 +1,311 @@
+  // PF_CTRL with the throttle off
+  function automatic bit [31:0] pf_fixed(int degree, bit insert_lru);
+    return {26'd0, insert_lru, 3'(degree), 1'b0, 1'b1};
+  endfunction
+
+  // loads of one page, each alone in its cycle so that the prefetcher trains on it
+  task automatic train(int tag, int set_group, int indices [$]);
+    int unsigned serial;
+    foreach (indices[i]) begin
+      serial = issue(i % 4, 1'b0, page_line(tag, set_group, indices[i]), 8'h00, 64'd0, 1'b0, 0, 1'b1);
+      wait_answer(serial);
+      cycles(2);
+    end
+  endtask
+
+  // line reads since a point that no demand load asked for
+  function automatic void prefetch_reads(int first_read, bit [41:0] demanded [$], ref bit [41:0] found [$]);
+    bit asked;
+    found.delete();
+    for (int i = first_read; i < l2.read_log.size(); i++) begin
+      asked = 1'b0;
+      foreach (demanded[k]) begin
+        if (line_of(demanded[k]) == l2.read_log[i].line) begin
+          asked = 1'b1;
+        end
+      end
+      if (!asked) begin
+        found.push_back(l2.read_log[i].line);
+      end
+    end
+  endfunction
+
+  // a stride through one page with a fixed degree prefetches exactly the
+  // lines that follow the trigger inside the page
+  task automatic stride_case(int degree, int tag, int set_group, int indices [$], int expected [$], string what);
+    bit [41:0] demanded [$];
+    bit [41:0] found [$];
+    bit [41:0] wanted [$];
+    int        first_read;
+    write_register(REG_PF_CTRL, pf_fixed(degree, 1'b0));
+    first_read = l2.read_log.size();
+    foreach (indices[i]) begin
+      demanded.push_back(page_line(tag, set_group, indices[i]));
+    end
+    train(tag, set_group, indices);
+    wait_quiet();
+    prefetch_reads(first_read, demanded, found);
+    foreach (expected[i]) begin
+      wanted.push_back(page_line(tag, set_group, expected[i]));
+    end
+    found.sort();
+    wanted.sort();
+    if (found != wanted) begin
+      fail($sformatf("%s: %0d prefetches, expected %0d (lines %p, expected %p)", what, found.size(), wanted.size(),
+                     found, wanted));
+    end
+  endtask
+
+  // insertion: three demand lines and one prefetched line fill a set, and the
+  // next demand miss in that set evicts the prefetched line only at LRU
+  task automatic insertion_case(bit insert_lru, int tag, int bank);
+    bit [41:0]   prefetched;
+    longint      since;
+    int          set;
+    int unsigned serial;
+    set = 8 * 5 + 3;
+    write_register(REG_PF_CTRL, PF_OFF);
+    for (int t = 0; t < 3; t++) begin
+      serial = load(t, line_at(tag + t, set, bank));
+      wait_answer(serial);
+    end
+    wait_quiet();
+    write_register(REG_PF_CTRL, pf_fixed(1, insert_lru));
+    train(tag + 8, 5, '{bank, bank + 8, bank + 16});
+    wait_quiet();
+    cycles(50);
+    write_register(REG_PF_CTRL, PF_OFF);
+    prefetched = page_line(tag + 8, 5, bank + 24);
+    if (l2.reads_of(prefetched, 0) != 1) begin
+      fail($sformatf("insertion case: %h was not prefetched", prefetched));
+      return;
+    end
+    void'(load(3, line_at(tag + 3, set, bank)));
+    wait_quiet();
+    since = edge_number;
+    void'(load(0, prefetched));
+    wait_quiet();
+    if (insert_lru && l2.reads_of(prefetched, since) != 1) begin
+      fail("a prefetched line inserted at LRU was kept by the next demand miss in its set");
+    end
+    if (!insert_lru && l2.reads_of(prefetched, since) != 0) begin
+      fail("a prefetched line inserted at MRU was evicted by the next demand miss in its set");
+    end
+  endtask
+
+  // The most prefetch reads of one bank outstanding at once, and the longest
+  // wait from a demand miss to its line read.
+  function automatic void miss_entries(int first_read, longint since, int unsigned serials [$],
+                                       bit [41:0] demanded [$], ref int most, ref int longest);
+    int     busy [8];
+    bit     asked [int];
+    longint fill;
+    most = 0;
+    longest = 0;
+    for (int i = first_read; i < l2.read_log.size(); i++) begin
+      foreach (demanded[k]) begin
+        if (line_of(demanded[k]) == l2.read_log[i].line) begin
+          asked[i] = 1'b1;
+          if (int'(l2.read_log[i].clock_edge - scoreboard.taken[serials[k]]) > longest) begin
+            longest = int'(l2.read_log[i].clock_edge - scoreboard.taken[serials[k]]);
+          end
+        end
+      end
+    end
+    for (longint e = since; e < edge_number; e++) begin
+      for (int b = 0; b < 8; b++) begin
+        busy[b] = 0;
+      end
+      for (int i = first_read; i < l2.read_log.size(); i++) begin
+        fill = l2.last_fill(l2.read_log[i].line, l2.read_log[i].clock_edge, NEVER);
+        if (!asked.exists(i) && l2.read_log[i].clock_edge <= e && (fill < 0 || fill > e)) begin
+          busy[bank_of(l2.read_log[i].line)]++;
+        end
+      end
+      for (int b = 0; b < 8; b++) begin
+        if (busy[b] > most) begin
+          most = busy[b];
+        end
+      end
+    end
+  endfunction
+
+  // one interval with exactly known events, between two checked interval ends
+  task automatic exact_interval_start(bit [41:0] filler [$], string what);
+    finish_interval(filler);
+    check_throttle(what);
+  endtask
+
   task automatic test_prefetch_throttle();
-    fail("prefetch_throttle is not written");
+    bit [41:0]   filler [$];
+    bit [41:0]   victims [$];
+    bit [41:0]   lines [$];
+    bit [41:0]   line;
+    bit [41:0]   word;
+    bit [63:0]   old_value;
+    int unsigned serials [$];
+    int unsigned serial;
+    int unsigned merged;
+    longint      since;
+    int          first_read;
+    int          most;
+    int          longest;
+    bit          kept;
+
+    write_register(REG_PF_CTRL, PF_OFF);
+    resident_pages(30'h0_9000, 0, filler);
+    warm_lines(filler);
+    write_register(REG_PF_INTERVAL, 32'd1024);
+    ref_model.expect_events(0, 0, 0);
+    finish_interval(filler);
+    check_throttle("first interval, no prefetches");
+
+    // degree and stride with the throttle off
+    stride_case(0, 30'h0_9100, 2, '{0, 1, 2}, '{}, "degree 0");
+    stride_case(1, 30'h0_9101, 3, '{0, 1, 2}, '{3}, "degree 1");
+    stride_case(2, 30'h0_9102, 4, '{0, 1, 2}, '{3, 4}, "degree 2");
+    stride_case(3, 30'h0_9103, 2, '{40, 37, 34}, '{31, 28, 25}, "degree 3, negative stride");
+    stride_case(4, 30'h0_9104, 3, '{8, 9, 10}, '{11, 12, 13, 14}, "degree 4");
+    stride_case(7, 30'h0_9105, 4, '{56, 58, 60}, '{62}, "degree field 7 at the end of a page");
+    lines.delete();
+    for (int i = 3; i < 7; i++) begin
+      lines.push_back(page_line(30'h0_9106, 2, i));
+    end
+    write_register(REG_PF_CTRL, PF_OFF);
+    warm_lines(lines);
+    stride_case(4, 30'h0_9106, 2, '{0, 1, 2}, '{}, "lines already present");
+
+    // insertion position of a prefetch fill
+    insertion_case(1'b0, 30'h0_9110, 1);
+    insertion_case(1'b1, 30'h0_9120, 6);
+
+    // used: two prefetched lines referenced
+    write_register(REG_PF_CTRL, pf_fixed(2, 1'b0));
+    exact_interval_start(filler, "before the used interval");
+    ref_model.expect_events(2, 0, 0);
+    train(30'h0_9200, 6, '{0, 1, 2});
+    wait_quiet();
+    train(30'h0_9200, 6, '{3, 4});
+    wait_quiet();
+    finish_interval(filler);
+    check_throttle("two prefetched lines used");
+
+    // pollution: a prefetch fill evicted a demand line that misses again
+    finish_interval(filler);
+    check_throttle("before the pollution interval");
+    shadow_setup(30'h0_9300, victims);
+    write_register(REG_PF_CTRL, pf_fixed(2, 1'b0));
+    foreach (victims[i]) begin
+      serial = load(0, victims[i]);
+      wait_answer(serial);
+    end
+    line = page_line(30'h0_9310, 1, 35);
+    since = edge_number;
+    serial = load(0, line);
+    wait_answer(serial);
+    wait_quiet();
+    kept = l2.reads_of(line, since) == 0;
+    $display("pollution interval: the prefetched line was %s", kept ? "kept" : "evicted");
+    ref_model.expect_events(kept ? 1 : 0, kept ? 0 : 1, 1);
+    finish_interval(filler);
+    check_throttle("one polluting prefetch");
+
+    // unused: the prefetched line in odd set 11 of bank 3 is evicted unreferenced
+    line = page_line(30'h0_9310, 1, 27);
+    if (l2.reads_of(line, 0) != 1) begin
+      fail($sformatf("%h was not prefetched", line));
+    end
+    ref_model.expect_events(0, 1, 0);
+    for (int t = 0; t < 8; t++) begin
+      serial = load(t % 4, line_at(30'h0_9400 + t, 11, 3));
+      wait_answer(serial);
+    end
+    finish_interval(filler);
+    check_throttle("one prefetched line evicted unused");
+
+    // the throttle in force: degree falls to 0, rises from 0, rises with a zero
+    // up threshold and stops at 4
+    write_register(REG_PF_CTRL, PF_ON);
+    write_register(REG_PF_POLLUTION_THRESHOLD, 32'd0);
+    for (int i = 0; i < 4; i++) begin
+      ref_model.expect_events(0, 0, 0);
+      finish_interval(filler);
+      check_throttle("pollution threshold 0");
+    end
+    write_register(REG_PF_POLLUTION_THRESHOLD, 32'd16);
+    ref_model.expect_events(0, 0, 0);
+    finish_interval(filler);
+    check_throttle("rise from degree 0");
+    write_register(REG_PF_UP_THRESHOLD, 32'd0);
+    for (int i = 0; i < 4; i++) begin
+      ref_model.expect_events(0, 0, 0);
+      finish_interval(filler);
+      check_throttle("up threshold 0");
+    end
+    write_register(REG_PF_UP_THRESHOLD, 32'd16);
+
+    // degree 4 with a long L2 round trip: prefetches hold at most three miss
+    // entries of a bank, and a demand miss still gets its line read at once
+    write_register(REG_PF_CTRL, PF_OFF);
+    lines.delete();
+    for (int k = 0; k < 16; k++) begin
+      for (int i = 0; i < 3; i++) begin
+        lines.push_back(page_line(30'h0_9500 + k, 7, 8 * (k % 8) + i));
+      end
+    end
+    warm_lines(lines);
+    write_register(REG_PF_CTRL, pf_fixed(4, 1'b0));
+    l2.latency_min = 200;
+    l2.latency_max = 240;
+    first_read = l2.read_log.size();
+    since = edge_number;
+    for (int k = 0; k < 16; k++) begin
+      train(30'h0_9500 + k, 7, '{8 * (k % 8), 8 * (k % 8) + 1, 8 * (k % 8) + 2});
+    end
+    lines.delete();
+    serials.delete();
+    for (int b = 3; b < 7; b++) begin
+      lines.push_back(line_at(30'h0_9600 + b, 60, b));
+      serials.push_back(load(b % 4, lines[$]));
+    end
+    wait_quiet();
+    miss_entries(first_read, since, serials, lines, most, longest);
+    if (most != 3) begin
+      fail($sformatf("degree 4 with a long round trip: at most %0d prefetch reads of one bank outstanding, expected 3",
+                     most));
+    end
+    if (longest > 40) begin
+      fail($sformatf("a demand miss waited %0d cycles for its line read behind prefetches", longest));
+    end
+
+    // A load merges into a prefetch whose read waits behind a store, and
+    // stores to that line follow: the load returns the data from before them.
+    l2.latency_min = 12;
+    l2.latency_max = 20;
+    write_register(REG_PF_CTRL, PF_OFF);
+    lines.delete();
+    for (int i = 0; i < 3; i++) begin
+      lines.push_back(page_line(30'h0_9700, 5, 4 + 8 * i));
+    end
+    warm_lines(lines);
+    write_register(REG_PF_CTRL, pf_fixed(1, 1'b0));
+    l2.miss_block = 1'b1;
+    void'(store(1, line_at(30'h0_9701, 44, 4), 8'hFF, 64'h5555_AAAA_5555_AAAA));
+    train(30'h0_9700, 5, '{4, 12, 20});
+    line = page_line(30'h0_9700, 5, 28);
+    word = line + 42'd5;
+    old_value = initial_word(word);
+    merged = load(0, word);
+    cycles(12);
+    for (int i = 0; i < 3; i++) begin
+      void'(store(0, word, 8'hFF, {$urandom, $urandom}));
+      void'(store(2, word, 8'h0F, {$urandom, $urandom}));
+    end
+    serial = load(0, word);
+    cycles(30);
+    l2.miss_block = 1'b0;
+    wait_quiet();
+    expect_word(merged, word, old_value, "load merged into a queued prefetch, stores after it");
+    expect_reads(line, 0, 2, "load merged into a queued prefetch, stores after it");
+    write_register(REG_PF_CTRL, PF_ON);
   endtask

@@ -35,7 +35,7 @@ module thermal_droop_sensor (
     droop_value.push_back(droop_alert);
   end
 
-  // trim hold after the rising clock_edge
+  // trim hold after the rising edge
   always @(trim) begin
     if ($realtime - last_rise < 0.5ns) begin
       trim_violations++;
@@ -46,7 +46,7 @@ module thermal_droop_sensor (
   end
 
   always @(posedge clk) begin
-    // trim setup before the rising clock_edge
+    // trim setup before the rising edge
     if ($realtime - last_trim_change < 0.5ns) begin
       trim_violations++;
       $display("sensor model: trim changed %0t before the clock edge", $realtime - last_trim_change);

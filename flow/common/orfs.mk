@@ -14,4 +14,4 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # $(call orfs_run,LEVEL,SCRIPT,VARIABLES): one OpenROAD session in that level's flow environment
 orfs_run = $(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(basename $(notdir $(2))) $(3))
 
-orfs_results = build/$(1)/results/asap7/$(1)/base
+PYTHON_EXE ?= python3

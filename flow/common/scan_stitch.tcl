@@ -6,7 +6,6 @@ set db [ord::get_db]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set chain_count $::env(L1C_SCAN_CHAINS)
 set band_height [expr {round(5.4 * $dbu)}]
-set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 
 proc center {inst} {
   set box [$inst getBBox]
@@ -83,7 +82,8 @@ proc pin_location {bterm} {
 }
 
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
-puts $report "# chain scan_in scan_out length inverted"
+puts $report "# chain, scan_in, scan_out, length, 1 if scan_out is the inverse of the bit shifted in"
+puts $report "#   position, flop, 1 if the flop holds the inverse of the bit shifted in"
 for {set k 0} {$k < $chain_count} {incr k} {
   set chain [lrange $order [lindex $cuts $k] [expr {[lindex $cuts [expr {$k + 1}]] - 1}]]
   set in_port [$block findBTerm "scan_in\[$k\]"]
@@ -116,10 +116,7 @@ for {set k 0} {$k < $chain_count} {incr k} {
     if {![string match TIE* [[$driver getMaster] getName]]} {
       error "scan_stitch.tcl: scan_out\[$k\] is driven by [$driver getName], not by a tie cell"
     }
-    $iterm disconnect
-    if {![llength [[$driver findITerm [[$iterm getMTerm] getName]] getNet]]} {
-      odb::dbInst_destroy $driver
-    }
+    odb::dbInst_destroy $driver
   }
   set out_buffer [port_buffer "scan_out_buffer_$k" [pin_location $out_port]]
   [$out_buffer findITerm A] connect $link

@@ -1,11 +1,5 @@
 # After synthesis every register is a plain rising-edge flop that the scan swap knows,
 # and every clock gate is still the wrapper's ICGx1_ASAP7_75t_R.
-set block [ord::get_db_block]
-set counts [dict create]
-foreach inst [$block getInsts] {
-  dict incr counts [[$inst getMaster] getName]
-}
-
 foreach register [all_registers -cells] {
   if {[[[sta::sta_to_db_inst $register] getMaster] isBlock]} {
     continue
@@ -15,8 +9,9 @@ foreach register [all_registers -cells] {
     error "synth_check.tcl: [get_full_name $register] is a $cell_name"
   }
 }
-dict for {name count} $counts {
-  if {[string match ICG* $name] && $name ne "ICGx1_ASAP7_75t_R"} {
-    error "synth_check.tcl: $count clock gates became $name"
+foreach inst [[ord::get_db_block] getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[string match ICG* $master_name] && $master_name ne "ICGx1_ASAP7_75t_R"} {
+    error "synth_check.tcl: the clock gate [$inst getName] became $master_name"
   }
 }

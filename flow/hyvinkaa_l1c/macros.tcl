@@ -38,7 +38,7 @@ for {set number 0} {$number < 8} {incr number} {
   lassign [lrange $origins [expr {2 * $number}] [expr {2 * $number + 1}]] x y
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
   $inst setPlacementStatus FIRM
-  puts "placed [$inst getName] at $x $y"
+  puts [format "placed %s at %.3f %.3f" [$inst getName] $x $y]
 }
 
 # sensor at the array centre
@@ -48,7 +48,7 @@ set sensor_height [microns [$sensor_master getHeight]]
 lassign [outline::sensor_origin $bank_width $bank_height $sensor_width $sensor_height] x y
 place_macro -macro_name [$sensor getName] -location [list $x $y] -orientation R0 -exact
 $sensor setPlacementStatus FIRM
-puts "placed [$sensor getName] at $x $y"
+puts [format "placed %s at %.3f %.3f" [$sensor getName] $x $y]
 
 # No cell may stand in the sensor's 4 um halo: the instance halo cuts the
 # rows, and a blockage keeps the placer out.

@@ -1,6 +1,5 @@
-# Outline of the top from the bank abstract. Sourced by the floorplan
-# scripts, and run by make to give DIE_AREA and CORE_AREA:
-#   tclsh outline.tcl die|core BANK_LEF
+# Sourced by the floorplan scripts; make runs it as
+# tclsh outline.tcl die|core BANK_LEF for DIE_AREA and CORE_AREA.
 
 namespace eval outline {
   variable channel 12.0

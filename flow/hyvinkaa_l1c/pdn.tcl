@@ -9,7 +9,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # after the grid is built, so the grid itself makes no pins.
 define_pdn_grid -name top -voltage_domains CORE -pins {}
 
-# rails of the top's rows and sparse M5 straps over them
+# rails of the top's rows and M5 straps over them; the 2.7 um pitch keeps
+# the drop under the register clusters in the channels within budget
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 2.0
@@ -27,11 +28,13 @@ add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 \
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 \
   -offset [supply::strap_offset x 10.0 -2.5 1.6 3.4]
 
-# denser M7 over the central channel, where the sensor and the corners of
-# four banks draw from the same few M8 straps
-set dense_first [expr {$supply::sensor_x - 3.75 - 2.5 * floor((16.0 - 3.75 - 0.544) / 2.5)}]
-set dense_count [expr {int(floor(($supply::sensor_x + $supply::centre_channel_half - 1.3 - $dense_first) / 2.5)) + 1}]
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 2.5 \
+# M7 pairs every 2.5 um across the central channel, which feeds the sensor
+# and the corners of four banks, on the tracks of the 10 um set
+set dense_pitch 2.5
+set dense_first [expr {$supply::sensor_x - 3.75 - $dense_pitch * floor(($supply::centre_channel_half - 3.75 - 0.272) / $dense_pitch)}]
+set dense_last [expr {$supply::sensor_x + $supply::centre_channel_half - 1.296}]
+set dense_count [expr {int(floor(($dense_last - $dense_first) / $dense_pitch)) + 1}]
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch $dense_pitch \
   -offset [format %.3f [expr {$dense_first - 0.272 - $supply::core_left}]] -number_of_straps $dense_count
 
 add_pdn_connect -grid top -layers {M1 M2}

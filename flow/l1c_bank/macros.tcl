@@ -43,15 +43,19 @@ proc place {inst x y orientation} {
 
 # data srams along the north edge
 # Each mirrored pair faces its pin edges across one logic column, and R180 and MX both
-# bring the address and enable pins to the south end of the macro.
+# bring the address and enable pins to the south end of the macro. The pairs stand back
+# to back in the middle and the outer macros flush with the core, so that all the free
+# width goes to the two columns. Nothing above the SRAMs routes east and west, so a gap
+# between the backs would be reachable only from the south.
 set data [srams fakeram_256x128 4]
 lassign [size_of [lindex $data 0]] data_width data_height
-set column $::env(L1C_DATA_COLUMN)
+set middle [expr {($core_left + $core_right) / 2}]
 set data_y [on_grid [expr {$core_top - $data_height}] $row_height $core_bottom]
+set west_back [on_grid [expr {$middle - $data_width}] $site_width $core_left]
 set data_x [list \
   [on_grid $core_left $site_width $core_left] \
-  [on_grid [expr {$core_left + $data_width + $column}] $site_width $core_left] \
-  [on_grid [expr {$core_right - 2 * $data_width - $column}] $site_width $core_left] \
+  $west_back \
+  [on_grid [expr {$west_back + $data_width + $site_width}] $site_width $core_left] \
   [on_grid [expr {$core_right - $data_width}] $site_width $core_left]]
 foreach inst $data x $data_x orientation {R180 MX R180 MX} {
   place $inst $x $data_y $orientation
@@ -64,7 +68,6 @@ set tags [srams fakeregfile_64x64 2]
 set shadow [srams fakeregfile_32x46 1]
 lassign [size_of [lindex $tags 0]] tag_width tag_height
 lassign [size_of $shadow] shadow_width shadow_height
-set middle [expr {($core_left + $core_right) / 2}]
 set compare_column 26.0
 set shadow_column 14.0
 set strip_height [expr {$data_y - $core_bottom}]

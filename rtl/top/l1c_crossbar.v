@@ -79,7 +79,6 @@ module l1c_crossbar (
     for (bank = 0; bank < 8; bank = bank + 1) begin : g_bank
       reg  [4:0]   credits;
       reg          has_credit;
-      reg          credit_in;
       reg          first_credit;
       reg  [1:0]   pointer;
       reg          valid;
@@ -99,8 +98,10 @@ module l1c_crossbar (
       assign wanted[3] = head_valid[3] & head_bank[24+bank];
 
       // a demand request needs a credit, and a probe takes the slot only
-      // when no port wins it
-      wire [4:0] credits_next = credits + {4'd0, credit_in} - {4'd0, won};
+      // when no port wins it. The returned credit is used in the cycle it
+      // arrives, because a register here would make the loop five cycles
+      // and a four-entry bank queue could no longer take one request a cycle.
+      wire [4:0] credits_next = credits + {4'd0, bank_req_credit[bank]} - {4'd0, won};
 
       assign grant[bank] = (gap_slot || !has_credit) ? 4'b0000 : rotate_pick(wanted, pointer);
       assign won = (|wanted) & has_credit & ~gap_slot;
@@ -120,17 +121,15 @@ module l1c_crossbar (
         if (!rst_n) begin
           credits <= 5'd0;
           has_credit <= 1'b0;
-          credit_in <= 1'b0;
           first_credit <= 1'b0;
           pointer <= 2'd0;
           valid <= 1'b0;
           prefetch <= 1'b0;
           gap <= 1'b0;
         end else begin
-          credit_in <= bank_req_credit[bank];
           credits <= credits_next;
           has_credit <= (credits_next != 5'd0);
-          first_credit <= first_credit | credit_in;
+          first_credit <= first_credit | bank_req_credit[bank];
           if (grant[bank][0]) begin
             pointer <= 2'd1;
           end
