@@ -5,9 +5,12 @@ include mk/flow.mk
 -include flow/hyvinkaa_l1c/top.mk
 
 SIGNOFF = signoff run
+BANK_RESULTS = build/l1c_bank/results/asap7/l1c_bank/base
+TOP_RESULTS = build/hyvinkaa_l1c/results/asap7/hyvinkaa_l1c/base
 LEVELS = l1c_bank hyvinkaa_l1c
 
 .PHONY: help ci bench mutants early model signoff clean
+.PHONY: ci-top-function ci-bank-function ci-bank-flow ci-top-early
 
 help:
 	@echo "make ci        checks that run on every landing (README, Testing)"
@@ -25,6 +28,42 @@ mutants:
 
 model:
 	$(MAKE) -C model
+
+# every landing: lock, design, bench and mutants at both levels; the bank
+# through global placement with its gate, floorplan check and early
+# sign-off; the top's early sign-off on its synthesized netlist
+CI_LOGS = build/ci
+CI_JOBS = ci-top-function ci-bank-function ci-bank-flow ci-top-early
+
+ci:
+	@mkdir -p $(CI_LOGS)
+	@rm -f $(CI_LOGS)/*.status
+	-@$(MAKE) --no-print-directory -j4 $(CI_JOBS)
+	@passed=0; failed=0; \
+	for job in $(CI_JOBS); do \
+	  if [ "$$(cat $(CI_LOGS)/$$job.status 2>/dev/null)" = 0 ]; then \
+	    passed=$$((passed + 1)); echo "PASS $$job"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$job (log: $(CI_LOGS)/$$job.log)"; tail -30 $(CI_LOGS)/$$job.log; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed = 0 ]
+
+# $(call ci_step,JOB,COMMANDS): runs the commands, keeps their log and exit status
+ci_step = ( set -o pipefail; ( $(2) ) > $(CI_LOGS)/$(1).log 2>&1; echo $$? > $(CI_LOGS)/$(1).status )
+
+ci-top-function:
+	@$(call ci_step,$@,$(SIGNOFF) signoff/hyvinkaa_l1c.toml -j 3 --only lock,design,bench,mutants --out build/signoff/hyvinkaa_l1c.function)
+
+ci-bank-function:
+	@$(call ci_step,$@,$(SIGNOFF) signoff/l1c_bank.toml -j 3 --only lock,design,bench,mutants --out build/signoff/l1c_bank.function)
+
+ci-bank-flow:
+	@$(call ci_step,$@,$(MAKE) --no-print-directory bank-place-gp && $(MAKE) --no-print-directory bank-check-test && $(SIGNOFF) signoff/l1c_bank.toml -j 2 --early $(BANK_RESULTS)/3_3_place_gp.odb --out build/signoff/l1c_bank.early)
+
+ci-top-early:
+	@$(call ci_step,$@,$(call orfs,hyvinkaa_l1c,synth) && $(SIGNOFF) signoff/hyvinkaa_l1c.toml -j 2 --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/hyvinkaa_l1c.early)
 
 clean:
 	rm -rf build/l1c_bank build/hyvinkaa_l1c build/signoff

@@ -5,7 +5,7 @@ PIPELINE := l1c_pipeline.m
 
 STREAM := IDS=1 STORES=1 UNBOUNDED_STREAM=true
 BANK := ISSUE_WAITS_FOR_RESPONSES=true MERGE_WHILE_FILLING=false FILL_AFTER_BEAT1=true \
-  GAP_DENIALS=2 RETIRE_AFTER_VALID=false FORWARDS_BEFORE_BUFFER=false
+  GAP_DENIALS=2 GAP_WINDOW=3 RETIRE_AFTER_VALID=false FORWARDS_BEFORE_BUFFER=false
 BANK_BOUNDS := INSTALL_BOUND=35 FILL_BOUND=35
 
 .NOTPARALLEL:

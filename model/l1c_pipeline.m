@@ -36,6 +36,7 @@ const
   MERGE_WHILE_FILLING : true;
   FILL_AFTER_BEAT1 : false;
   GAP_DENIALS : 1;
+  GAP_WINDOW : 0;
 
 type
   port_t : 0..PORTS-1;
@@ -774,7 +775,7 @@ ruleset choice : 0..CHOICES-1; stall_in : boolean; l2_event : 0..MSHRS+1 do
         fill.valid := false;
       endif;
     endif;
-    if (yielded | forward_waits) & !marker then
+    if (yielded | forward_waits) & gap_quiet >= GAP_WINDOW then
       if denials < GAP_DENIALS then
         denials := denials + 1;
       endif;
