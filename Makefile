@@ -63,7 +63,7 @@ ci-bank-flow:
 	@$(call ci_step,$@,$(MAKE) --no-print-directory bank-place-gp && $(MAKE) --no-print-directory bank-check-test && $(SIGNOFF) signoff/l1c_bank.toml -j 2 --early $(BANK_RESULTS)/3_3_place_gp.odb --out build/signoff/l1c_bank.early)
 
 ci-top-early:
-	@$(call ci_step,$@,$(call orfs,hyvinkaa_l1c,synth) && $(SIGNOFF) signoff/hyvinkaa_l1c.toml -j 2 --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/hyvinkaa_l1c.early)
+	@$(call ci_step,$@,$(call orfs,hyvinkaa_l1c,$(CURDIR)/$(TOP_RESULTS)/1_2_yosys.v) && $(SIGNOFF) signoff/hyvinkaa_l1c.toml -j 2 --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/hyvinkaa_l1c.early)
 
 clean:
 	rm -rf build/l1c_bank build/hyvinkaa_l1c build/signoff

@@ -197,7 +197,7 @@ Properties
      - yes
    * - a fill is installed, and its buffer is free, within a bound counted
        from the edge that takes beat 1, while hits stream at one a cycle
-       (24 and 26 edges with the model rules, 35 and 35 with the bank design
+       (24 and 26 edges with the model rules, 39 and 39 with the bank design
        rules)
      - no
      - stream runs
@@ -279,10 +279,9 @@ output register.
 
 The bank design rules are modelled as listed under Decisions. The model
 leaves out the victim-tag read for the shadow directory, which can delay the
-tag write, the copy of the targets into the fill writer at the start of the
-fill, which lets the bank design free the miss entry and the fill buffer
-before the forwards are done, and the denials that the bank design does not
-count after a gap marker. The same-cycle case in which a load merges into a
+tag write, and the copy of the targets into the fill writer at the start of
+the fill, which lets the bank design free the miss entry and the fill buffer
+before the forwards are done. The same-cycle case in which a load merges into a
 prefetch entry while the head register takes its read is in neither model.
 
 The sizes were cut to finish within five minutes. A message model with three
@@ -375,7 +374,8 @@ with all of them together.
 #. ``gap_request`` is raised at the edge after a chunk write has yielded to a
    hit or a forwarded response has lost the output register to one, and it
    falls when neither waits. The bank design raises it after two denied
-   cycles in a row (``GAP_DENIALS`` 2).
+   cycles in a row (``GAP_DENIALS`` 2) and counts no denial in the cycle of a
+   captured marker or the two cycles after it (``GAP_WINDOW`` 3).
 #. A tag SRAM read at the edge that writes the same row returns the old row,
    as in the simulation model of ``fakeregfile_64x64`` in ``tb/models``.
 
@@ -500,7 +500,7 @@ the model takes is given, with the way the bank design covers it, and the
   and the gap of the partition contract bounds the delay. With a gap latency
   of 5 edges, the model rules install a fill within 24 edges of the edge that
   takes beat 1 and free its buffer within 26. The bank design rules install
-  it within 35 edges and free the buffer within 35, inside the bound of
+  it within 39 edges and free the buffer within 39, inside the bound of
   3 + 4 × (G + 6) = 47 cycles that the bank design states for G = 5. The
   bound grows with the gap latency of the top and with the number of
   targets, so the specification must restate it for four targets and the

@@ -407,9 +407,9 @@ The limiter loads at most four port output registers a cycle, one per lane.
 It chooses one cycle ahead and registers its choice. Within the four slots:
 
 - a lane whose bank was sent a demand request five cycles earlier is on
-  time, and its hit or store acknowledgement is never refused; at most four
+  time, and its hit or store acknowledgement is never refused (at most four
   lanes are on time in a cycle, because the crossbar sends at most four
-  demand requests a cycle and none in a gap slot;
+  demand requests a cycle and none in a gap slot);
 - other hits and acknowledgements follow in rotating order;
 - forwarded responses take what is left, oldest first, except in a hole
   (the cycle that a gap has emptied), in which forwards go first.
@@ -638,29 +638,33 @@ decide are part of this specification:
    pulses ``ev_used`` once. A prefetched line that is evicted unreferenced
    pulses ``ev_unused`` once, and a poisoned prefetch that is never
    installed pulses neither.
-#. The bank output register takes a hit or acknowledgement from the data
-   stage when the response buffer is empty and the captured stall is low,
-   else a forward when the bank holds the forward credit, else the head of
-   the response buffer when the stall is low. The stall never holds
-   forwards.
-#. The fill writer clears the victim's valid bit before its first chunk and
-   writes each chunk at an edge at which no hit reads the victim's SRAM,
-   chunks 2 and 3 only after beat 1. It writes the tag after the last chunk
-   and sets the valid bit after the tag, but not when the entry is poisoned
-   or a store to the line is in the tag stage in that cycle. The entry
-   retires at an edge after the valid bit was set or the install was given
-   up.
+#. No demand request issues while the captured stall is high or the
+   response buffer holds a response. The bank output register takes the
+   head of the response buffer, or else a hit or acknowledgement from the
+   data stage, while the captured stall is low, and otherwise a forward
+   when the bank holds the forward credit. The stall never holds forwards.
+#. A merge into a miss entry is refused once beat 0 of its fill has
+   arrived. The fill starts after beat 1, clears the victim's valid bit
+   before its first chunk, and writes each chunk at an edge at which no hit
+   reads the victim's SRAM. It writes the tag after the last chunk and sets
+   the valid bit after the tag, but not when the entry is poisoned or a
+   store to the line is in the tag stage in that cycle. The entry retires at
+   the edge that sets the valid bit.
 #. A tag SRAM read at the edge that writes the same row returns the old
    row.
 
-Rule 10 keeps a forward from losing the cycle of every gap to hits that a
-stall left in the response buffer. Rule 11 keeps a store that looks up the
-line in the cycle of its install from being lost, and keeps a load that
-misses in that cycle from merging into an entry that has just retired. The
-pipeline model proves at its size (two targets) that a fill is installed
-within 24 edges of beat 1 and frees its buffer within 26, while hits stream
-at one a cycle. For four targets and the top's timing the bound that counts
-is the forward bound derived under Response return.
+The two halves of rule 10 belong together. Forwards wait behind buffered
+hits, which is safe only because issue stops until the buffer has drained,
+so a forward cannot lose the cycle of every gap to hits that a stall left
+behind. The halves of rule 11 belong together too. A store that looks up the
+line in the cycle of its install keeps the valid bit clear, and a load that
+misses in that cycle cannot merge into the entry that retires at that edge,
+because merges stopped at beat 0. With the bank's rules, two targets and a
+gap latency of 5 edges, the pipeline model proves that a fill is installed
+and frees its buffer within 35 edges of beat 1 while hits stream at one a
+cycle, inside the bank's own bound of 3 + 4 x (G + 6) = 47 for G = 5 (Bank
+partition, Gap requests and bounds). For four targets and the top's timing
+the bound that counts is the forward bound derived under Response return.
 
 Register block and sensor domain
 --------------------------------

@@ -6,7 +6,7 @@ PIPELINE := l1c_pipeline.m
 STREAM := IDS=1 STORES=1 UNBOUNDED_STREAM=true
 BANK := ISSUE_WAITS_FOR_RESPONSES=true MERGE_WHILE_FILLING=false FILL_AFTER_BEAT1=true \
   GAP_DENIALS=2 GAP_WINDOW=3 RETIRE_AFTER_VALID=false FORWARDS_BEFORE_BUFFER=false
-BANK_BOUNDS := INSTALL_BOUND=35 FILL_BOUND=35
+BANK_BOUNDS := INSTALL_BOUND=39 FILL_BOUND=39
 
 .NOTPARALLEL:
 .PHONY: all model proofs mutants version
@@ -95,7 +95,7 @@ mutants:
 	  FILL_BOUND=25
 	@$(RUN) bank-bound-install-minus-one $(PIPELINE) \
 	  "fill is installed within its bound" $(BANK) $(STREAM) UNBOUNDED_STALLS=true \
-	  BOUND_FILLS=true INSTALL_BOUND=34 FILL_BOUND=35
+	  BOUND_FILLS=true INSTALL_BOUND=38 FILL_BOUND=39
 	@$(RUN) bank-bound-fill-minus-one $(PIPELINE) \
 	  "fill buffer is free within its bound" $(BANK) $(STREAM) UNBOUNDED_STALLS=true \
-	  BOUND_FILLS=true INSTALL_BOUND=35 FILL_BOUND=34
+	  BOUND_FILLS=true INSTALL_BOUND=39 FILL_BOUND=38

@@ -104,16 +104,6 @@ module l1c_l2_model (
     return 1'b1;
   endfunction
 
-  function automatic int outstanding_in_bank(int bank);
-    int count = 0;
-    for (int i = 0; i < 4; i++) begin
-      if (busy[bank * 4 + i]) begin
-        count++;
-      end
-    end
-    return count;
-  endfunction
-
   function automatic int reads_of(bit [41:0] line, longint since);
     int count = 0;
     foreach (read_log[i]) begin

@@ -54,10 +54,6 @@ module l1c_lsu_driver (
     return count;
   endfunction
 
-  function automatic int pending_on(int port);
-    return queue[port].size();
-  endfunction
-
   // a blocking request keeps the rest of its port back until it is answered
   function automatic void release_port(int port);
     held_back[port] = 1'b0;

@@ -315,10 +315,6 @@ module l1c_ref_model;
     return 1'b1;
   endfunction
 
-  function automatic int remaining_in_interval();
-    return int'(interval_length - access_count);
-  endfunction
-
   // the throttle rule at the end of an interval
   function automatic void throttle_rule(int degree, int used, int unused, int pollution, int up, int limit,
                                         output int next_degree, output bit next_lru);

@@ -17,7 +17,6 @@ module l1c_reg_driver (
   reg_op_t done [int unsigned];
   bit      active;
   reg_op_t current;
-  bit      ended_now;
   int      idle_percent = 0;
   int      trim_ack_limit = 400;
 
@@ -27,7 +26,6 @@ module l1c_reg_driver (
     addr = 8'd0;
     wdata = 32'd0;
     active = 1'b0;
-    ended_now = 1'b0;
   end
 
   function automatic void send(reg_op_t op);
@@ -41,7 +39,6 @@ module l1c_reg_driver (
   function automatic void flush();
     queue.delete();
     active = 1'b0;
-    ended_now = 1'b0;
   endfunction
 
   // A transfer keeps its fields until the edge that ends it, and the next one

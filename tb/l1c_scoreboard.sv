@@ -22,14 +22,11 @@ module l1c_scoreboard (
 
   // counts
   int unsigned responses_total;
-  int unsigned lane_responses [8];
   int unsigned fixed_checked;
   int          fixed_latency_min;
   int          fixed_latency_max;
   int          forward_latency_max;
   int unsigned forwards_checked;
-  int unsigned late_responses;
-  int unsigned cancelled;
   int          most_lanes;
 
   // responses of one lane, by port, for the rotation check
@@ -48,10 +45,8 @@ module l1c_scoreboard (
     fixed_latency_max = 0;
     forward_latency_max = 0;
     forwards_checked = 0;
-    late_responses = 0;
     most_lanes = 0;
     for (int b = 0; b < 8; b++) begin
-      lane_responses[b] = 0;
       lane_ports[b].delete();
       lane_edges[b].delete();
     end
@@ -87,7 +82,6 @@ module l1c_scoreboard (
 
   // a core reset cancels every accepted request
   function automatic void cancel_all();
-    cancelled += outstanding.size();
     outstanding.delete();
     by_id.delete();
   endfunction
@@ -149,7 +143,6 @@ module l1c_scoreboard (
     answered[serial] = clock_edge;
     answered_data[serial] = data;
     responses_total++;
-    lane_responses[b]++;
     if (log_lanes) begin
       lane_ports[b].push_back(request.port);
       lane_edges[b].push_back(clock_edge);
@@ -177,8 +170,6 @@ module l1c_scoreboard (
         fail($sformatf("conflict-free request answered after %0d cycles, expected %0d: %s",
                        latency, FIXED_LATENCY, describe(request)));
       end
-    end else if (latency > FIXED_LATENCY) begin
-      late_responses++;
     end
 
     if (request.write) begin

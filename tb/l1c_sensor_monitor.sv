@@ -174,10 +174,6 @@ module l1c_sensor_monitor (
     watching = 1'b1;
   endfunction
 
-  function automatic void droop_stop();
-    watching = 1'b0;
-  endfunction
-
   function automatic void droop_check(bit final_check);
     realtime now;
     int      latency;

@@ -7,13 +7,10 @@
   request_t    stores_accepted [$];
   int          store_log_first = 0;
 
-  // counts of this run
-  int unsigned accepted_total = 0;
-  int unsigned accepted_at [longint];
+  // trim check after a reset
   longint      trim_deadline = -1;
   realtime     trim_deadline_time;
   bit          trim_write_active = 1'b0;
-  bit          trim_held_by_reset = 1'b0;
 
   // droop_seen as the bench expects it: set when the port shows the alert
   bit          droop_seen_expected = 1'b0;
@@ -75,10 +72,6 @@
         stores_accepted.push_back(accepted[i]);
       end
       demand_count++;
-    end
-    accepted_total += demand_count;
-    if (demand_count != 0) begin
-      accepted_at[clock_edge] = demand_count;
     end
     void'(ref_model.demand(demand_count, clock_edge));
 

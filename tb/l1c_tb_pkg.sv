@@ -12,7 +12,6 @@ package l1c_tb_pkg;
     bit [63:0]   wdata;
     bit [11:0]   id;
     bit          expect_fixed;
-    bit          may_wait;
     longint      not_before;
     longint      accept_edge;
     bit          conflict_free;

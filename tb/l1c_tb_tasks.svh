@@ -21,7 +21,6 @@
     request.wdata = write ? wdata : {$urandom, $urandom};
     request.id = next_id;
     request.expect_fixed = fixed;
-    request.may_wait = 1'b0;
     request.not_before = not_before;
     request.accept_edge = -1;
     request.conflict_free = 1'b0;
@@ -77,7 +76,9 @@
       fail($sformatf("not quiet after %0d cycles: %0d requests queued, %0d outstanding, L2 %s", limit,
                      lsu.pending(), scoreboard.pending(), l2.idle() ? "idle" : "busy"));
     end
-    cycles(4);
+
+    // time for the last fill to be installed
+    cycles(20);
   endtask
 
   task automatic register_transfer(bit write, bit [7:0] addr, bit [31:0] data, output reg_op_t result);
@@ -152,11 +153,6 @@
       join_none
     end
   endtask
-
-  // resident lines: page k of a group covers 8 sets of every bank
-  function automatic bit [41:0] group_line(int tag, int set_group, int index);
-    return page_line(tag, set_group, index);
-  endfunction
 
   task automatic warm_lines(bit [41:0] lines [$]);
     int port;

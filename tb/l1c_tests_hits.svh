@@ -3,7 +3,7 @@
     lines.delete();
     for (int page = 0; page < 4; page++) begin
       for (int index = 0; index < 64; index++) begin
-        lines.push_back(group_line(first_tag + page, set_group, index));
+        lines.push_back(page_line(first_tag + page, set_group, index));
       end
     end
   endfunction

@@ -178,8 +178,10 @@
     int unsigned serial;
     victims.delete();
     write_register(REG_PF_CTRL, 32'h0000_0009);
+    // the tags differ in their lowest and in their highest bits, whichever
+    // 22 of the 30 bits the shadow directory keeps
     for (int t = 0; t < 4; t++) begin
-      victims.push_back(line_at(tag + t, 12, 3));
+      victims.push_back(line_at(tag + t + (t << 23), 12, 3));
       serial = load(t, victims[t]);
       wait_answer(serial);
     end

@@ -17,14 +17,23 @@ BANK_LEF ?= $(BANK_VIEWS)/l1c_bank.lef
 BANK_SLOW_LIB ?= $(BANK_VIEWS)/l1c_bank_slow.lib
 BANK_FAST_LIB ?= $(BANK_VIEWS)/l1c_bank_fast.lib
 sensor_views := $(project)/views/thermal_droop_sensor
-export ADDITIONAL_LEFS = $(BANK_LEF) $(sensor_views).lef
-export ADDITIONAL_LIBS = $(BANK_SLOW_LIB) $(sensor_views)_SS.lib
+
+# Synthesis alone takes the bank as a black box and runs before the bank
+# abstract exists (as on a clean checkout), so the bank views are named
+# only once the bank flow has written them.
+# Without them the bank RTL and its SRAM views are read only to resolve the
+# hierarchy, and the bank is then made a black box.
+bank_built := $(wildcard $(BANK_LEF))
+bank_sram_libs = $(foreach cell,fakeram_256x128 fakeregfile_64x64 fakeregfile_32x46,$(PLATFORM_DIR)/lib/NLDM/$(cell).lib)
+export VERILOG_FILES += $(if $(bank_built),,$(sort $(wildcard $(project)/rtl/bank/*.v)))
+export ADDITIONAL_LEFS = $(if $(bank_built),$(BANK_LEF)) $(sensor_views).lef
+export ADDITIONAL_LIBS = $(if $(bank_built),$(BANK_SLOW_LIB),$(bank_sram_libs)) $(sensor_views)_SS.lib
 
 # libraries: synthesis at SS, placement and repair at SS and FF
 export CORNER = WC
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_SLOW_LIB) $(sensor_views)_SS.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_FAST_LIB) $(sensor_views)_FF.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(if $(bank_built),$(BANK_SLOW_LIB)) $(sensor_views)_SS.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(if $(bank_built),$(BANK_FAST_LIB)) $(sensor_views)_FF.lib
 
 # synthesis as in the bank; DONT_USE_CELLS comes from make's command line
 # (flow/common/orfs.mk)
@@ -36,8 +45,8 @@ export ABC_AREA = 0
 export ADDER_MAP_FILE =
 
 # floorplan: outline from the bank abstract, own pins, macros and grid
-export DIE_AREA := $(shell tclsh $(flow_dir)/outline.tcl die $(BANK_LEF))
-export CORE_AREA := $(shell tclsh $(flow_dir)/outline.tcl core $(BANK_LEF))
+export DIE_AREA := $(if $(bank_built),$(shell tclsh $(flow_dir)/outline.tcl die $(BANK_LEF)))
+export CORE_AREA := $(if $(bank_built),$(shell tclsh $(flow_dir)/outline.tcl core $(BANK_LEF)))
 export FOOTPRINT_TCL = $(flow_dir)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(flow_dir)/macros.tcl
 export MACRO_ROWS_HALO_X = 2

@@ -29,17 +29,17 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_ARGS = -noabc
-export ABC_AREA = 0
+export ABC_AREA = 1
 export ADDER_MAP_FILE =
 export POST_SYNTH_TCL = $(L1C_ROOT)/flow/common/synth_check.tcl
 
 # floorplan
-# Core 146.502 x 129.6 um (2,713 sites by 480 rows) for 52% counted on the routed bank:
-# 6,188 um2 of SRAMs and 1.3 times 2,834 um2 of synthesized cells over 18,987 um2.
+# Core 151.092 x 129.6 um (2,798 sites by 480 rows) for 52% counted on the routed bank:
+# 6,188 um2 of SRAMs and 1.3 times 3,072 um2 of synthesized cells over 19,581 um2.
 # A margin of one site and one row keeps the rails inside the die, so that they get their
 # vias and only the M5 straps become supply pins.
-export DIE_AREA = 0 0 146.61 130.14
-export CORE_AREA = 0.054 0.27 146.556 129.87
+export DIE_AREA = 0 0 151.2 130.14
+export CORE_AREA = 0.054 0.27 151.146 129.87
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export FOOTPRINT_TCL = $(L1C_ROOT)/flow/l1c_bank/pins.tcl

@@ -1,0 +1,362 @@
+Hyvinkaa-L1C verification
+=========================
+
+The block is verified at its ports by one self-checking testbench, ``l1c_tb``,
+written from Hyvinkaa-L1C interface and Hyvinkaa-L1C specification without
+reference to the RTL. The design stands once in it as ``dut``. Every
+response, L2 transfer, register read and sensor output is checked against a
+reference model of the cache, an L2 model and a behavioural model of the
+thermal and droop sensor. The bench runs under Verilator (``--binary
+--timing``), once for each test named by ``+test=NAME``. A run passes when
+its last line is ``BENCH PASS``. Every failed check prints a line that begins
+with ``BENCH FAIL`` and names the edge, the request and the expected value.
+
+The bank partition has no bench of its own. It is tested where it stands,
+as ``dut.u_bank0`` to ``dut.u_bank7``, and every run that sends cache
+traffic sends some of it to bank 0.
+
+Testbench structure
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``tb/l1c_tb_pkg.sv``
+     - request and register transfer types, register numbers, the address
+       fields, the L2 content of unwritten words, and the failure count
+   * - ``tb/l1c_sensor_pkg.sv``
+     - stimulus of the sensor model and its records of samples, trim values
+       and droop changes
+   * - ``tb/thermal_droop_sensor_model.v``
+     - behavioural ``thermal_droop_sensor``, which replaces the stub among
+       the RTL files
+   * - ``tb/l1c_ref_model.sv``
+     - reference model: memory image, store histories and ordering rules,
+       register fields and the throttle rule
+   * - ``tb/l1c_l2_model.sv``
+     - L2: line reads, write-through stores, fills and their protocol checks
+   * - ``tb/l1c_lsu_driver.sv``
+     - the four request ports and the conflict-free condition
+   * - ``tb/l1c_scoreboard.sv``
+     - the eight response lanes: identifiers, data, latency, forward bound
+   * - ``tb/l1c_reg_driver.sv``
+     - the register port and its acknowledge rules
+   * - ``tb/l1c_sensor_monitor.sv``
+     - samples, trim values and droop latency
+   * - ``tb/l1c_tb.sv``
+     - clocks, resets, the design, the watchdog and the choice of test
+   * - ``tb/l1c_tb_engine.svh``, ``tb/l1c_tb_tasks.svh``
+     - the per-cycle sample and drive steps, reset handling, and the tasks
+       that the tests use
+   * - ``tb/l1c_tests_*.svh``
+     - the tests, by group
+
+The files are compiled in the order of the table, after the RTL and the SRAM
+models in ``tb/models``, with ``tb`` on the include path and a timescale of
+1 ns / 1 ps.
+
+Clocks and sampling
+~~~~~~~~~~~~~~~~~~~
+
+``core_clk`` takes its period from ``+period_ns``. ``sensor_clk`` runs at
+10 ns with its first rising edge at 3.137 ns, so that its edges drift
+against the core clock. Every input is driven at the falling edge of its
+clock, and the outputs are sampled a quarter period before the rising edge
+of ``core_clk``. This keeps input changes away from the edges of the gated
+clocks inside the design, which Verilator otherwise orders wrongly.
+
+Core edges are numbered. A request is accepted at the edge that samples
+``lsu_req_valid`` and ``lsu_req_ready`` high, and a response is counted at
+the edge that samples it on its lane. The latency of a response is the
+difference of the two edge numbers, so a request accepted at edge 0 and
+answered at edge 8 has a latency of 8.
+
+Reference model
+---------------
+
+The memory image holds the L2 content at the last core reset and, for every
+word, the history of accepted stores with their port and accepting edge.
+A word that no store has written has a fixed pseudo-random value derived
+from its address, which the L2 model also uses.
+
+A load is checked byte by byte against the set of values that the ordering
+rules of Hyvinkaa-L1C interface, Ordering and latency, allow:
+
+- a store from the same port accepted before the load comes before it;
+- a store that was acknowledged, or whose value a load has already
+  returned, before the load was accepted comes before it;
+- a store accepted after the load from the same port, or at or after the
+  edge of the load's response, comes after it;
+- any other store may fall on either side.
+
+The load must return, for each byte, the value of a store that can be the
+last one before it, or the L2 value when no store must precede it. When only
+one store explains the returned byte, that store is taken as performed
+before every later access, so that later loads from any port must return
+it or a newer value. This covers the cross-port races, a load merged into a
+line read before a store, and a load after a store to a line in flight.
+
+The register model holds every field of the register map with its reset
+value and clamping. The throttle model counts demand accesses at the ports
+to find each interval end, applies the rule of Hyvinkaa-L1C interface,
+Throttle, to the counts read from ``PF_USED``, ``PF_UNUSED`` and
+``PF_POLLUTION``, and predicts ``PF_STATUS`` and ``PF_INTERVALS``. A test
+that creates an exactly known set of events also states the three counts,
+which are then compared as well.
+
+L2 model
+~~~~~~~~
+
+The L2 model performs transfers in the order it takes them, takes a
+snapshot of the line at the edge that takes a line read, and answers it
+after a latency chosen per read from a range that the test sets. It can
+return fills in random order, leave idle cycles between the beats of a
+fill, hold beat 1 of a chosen line, hold ``l2_miss_ready`` low for a share
+of cycles, or block the miss channel. It checks that ``l2_miss_valid`` and
+the fields stay unchanged until the transfer, that a line read is aligned
+with zero byte enables and data, that the identifier names the bank of the
+address, that no identifier is reused before its fill, and that a store
+carries the bank and zero entry bits. It drops every line read and every
+half-sent fill when ``core_rst_n`` is low.
+
+Sensor model
+~~~~~~~~~~~~
+
+The sensor model drives ``temp_code`` and ``temp_valid`` 1.5 ns after the
+rising edge of its clock, marks a sample valid every ``sample_interval``
+cycles, and between samples keeps changing the code, so that only the
+marked values are meaningful. Consecutive sample codes are close to each
+other's complement, so a code torn between two samples matches neither. It
+records every trim value it takes at a rising edge, with its time, and
+counts trim changes within 0.5 ns of a rising edge as setup or hold
+violations. ``droop_alert`` follows a package variable that the tests
+change at arbitrary times.
+
+Checks in every run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule
+   * - control outputs known
+     - ``lsu_req_ready``, ``lsu_rsp_valid``, ``l2_miss_valid``,
+       ``l2_fill_ready``, ``reg_ack``, ``sensor_temp_valid`` and
+       ``sensor_droop_alert`` are never unknown after the first reset
+   * - response lanes
+     - at most four valid at once; each identifier matches an outstanding
+       request of the lane's bank; every request is answered exactly once,
+       within 2,000 cycles, and never earlier than 8 cycles
+   * - data
+     - loads against the reference model; store acknowledgements are zero
+   * - fixed latency
+     - a request that the test marks as a hit or store and that meets the
+       conflict-free condition below is answered after exactly 8 cycles
+   * - forward bound
+     - a load whose line's fill took beat 1 after the load was accepted is
+       answered within 160 cycles of that edge
+   * - L2 protocol
+     - as listed for the L2 model
+   * - stores at L2
+     - every accepted store reaches L2 exactly once with its address, byte
+       enables and data, and the stores of one port to one bank in order
+   * - register port
+     - ``reg_ack`` only during a transfer, one cycle each; reads known, and
+       zero for writes; every transfer but a ``SENSOR_TRIM`` write
+       acknowledged within 4 cycles; read values against the register model
+   * - trim
+     - a ``SENSOR_TRIM`` write is acknowledged only when the sensor's trim
+       pins hold its value; every value that the sensor takes is the reset
+       value or a written value, in the order of the writes; no setup or
+       hold violation; 40 ``sensor_clk`` cycles after a reset of either
+       domain the sensor's trim equals the register
+   * - samples
+     - every ``sensor_temp_valid`` pulse shows a code that the sensor
+       produced since the last one shown, within 12 ``sensor_clk`` cycles;
+       none is lost outside a reset while samples come at most every 16
+       cycles; the code never changes without a pulse
+   * - droop alert
+     - each change of the sensor pin reaches ``sensor_droop_alert`` within
+       4 core cycles, rounded up, and the port never changes otherwise
+   * - core reset
+     - from the third edge after the one that first samples ``core_rst_n``
+       low until the second edge after the one that first samples it high,
+       ``lsu_req_ready``, ``lsu_rsp_valid``, ``l2_miss_valid``,
+       ``l2_fill_ready``, ``reg_ack``, ``sensor_temp_valid`` and
+       ``sensor_droop_alert`` are low and ``sensor_temp_code`` is zero
+   * - watchdog
+     - a run that has not finished after 400 us of simulated time fails
+
+Conflict-free condition
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench applies the condition of Hyvinkaa-L1C interface, Ordering and
+latency, as follows. A request is conflict-free when no other port
+presents a request to the same bank at the accepting edge, and when every
+earlier request to that bank has had its turn at the crossbar. The bench
+gives each bank one turn a cycle, in acceptance order, and moves the turns
+still waiting back by one in a cycle in which ``lsu_req_ready`` is low on
+all four ports. The tests that mark hits for the fixed latency send only
+hits to resident lines, and misses only as the single request to their
+bank in that cycle, so no bank stall enters the condition.
+
+Runs
+----
+
+Each run prints the number of responses, the worst forward latency, the
+most lanes valid in one cycle, and the L2, sample and droop counts. Together
+the eleven runs take about 4 s of wall time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - traffic and checks
+     - covers
+   * - ``workload``
+     - 256 lines made resident (all four ways of eight sets in every bank),
+       then 3,000 cycles of four conflict-free load hits a cycle, port ``p``
+       on bank (cycle + 2p) mod 8, so every bank and SRAM is busy; every hit
+       at 8 cycles; 12 droop alert changes at random phases. Prints the
+       figures below.
+     - DR9, the specification's throughput and droop targets; power
+       activity
+   * - ``misses_fills``
+     - a miss in every bank; hits after the fill; four loads from four ports
+       merged into one miss and a fifth that waits for the fill (one line
+       read, no answer before beat 1); all 32 miss entries busy with fills
+       out of order; back-to-back fills into two banks with idle cycles
+       between beats, where ``l2_fill_ready`` must fall; misses while L2
+       holds ``l2_miss_ready`` low three cycles in four
+     - fills in and out of order, fill back-pressure
+   * - ``stores``
+     - a store hit invalidates the line (the next load reads it again); a
+       store miss allocates nothing; a store to a line with an outstanding
+       read (merged loads get the old data, a load after the store the new
+       data, two line reads); the same with a fill whose beat 1 is held;
+       store, load, store, load on one port; six rounds of cross-port races
+       on one word in every bank; 200 stores at full rate with L2
+       back-pressure
+     - the store cases of the ordering table, DR14 in part
+   * - ``conflicts``
+     - four ports streaming hits to bank 3 and then to bank 0: every port
+       gets a turn in every 8 responses and the lane answers one request a
+       cycle; two pairs of ports on two banks with stores among the loads;
+       a bank stalled by a fifth miss fills its queue and ``lsu_req_ready``
+       falls; every identifier answered once
+     - rotating order, queue back-pressure, DR3
+   * - ``fill_under_hits``
+     - a hit to bank 0 every cycle over all four ways of eight sets, the
+       other ports on three other banks, while 17 demand fills land in
+       other sets of bank 0; then the same at three hits in four cycles
+       while a stride of eight lines prefetches into bank 0; every hit at
+       exactly 8 cycles; afterwards every filled line hits at 8 cycles with
+       its data and no new line read
+     - DR1, a fill chunk write meeting a hit on the same way (DR13), DR15
+       in part
+   * - ``forward_bound``
+     - four ports hitting banks 0 to 3 every cycle with a miss to banks 4
+       to 7 every 16 cycles; then 128 forwards queued in all eight lanes
+       (four lines with four loads in every bank) under the same hit
+       stream, with gaps observed; then port 0 hitting bank 2 every cycle
+       while bank 2 has 16 forwards to send; every hit at 8 cycles, every
+       forward within 160 cycles, at most four lanes valid, every
+       identifier answered once
+     - DR2, DR3, hits behind forwards and a forward starved by a one-bank
+       hit stream (DR15)
+   * - ``prefetch_throttle``
+     - degrees 0 to 4 with the throttle off, a negative stride, the page
+       end, the degree field clamped from 7, lines already present; MRU and
+       LRU insertion, seen through the next demand miss in the set;
+       intervals of 1,024 accesses with exactly known used, unused and
+       pollution counts; the throttle in force driven down to 0 and up to 4
+       by its thresholds, ``PF_*`` checked at every interval end; 16
+       streams at degree 4 with a 200-cycle L2 latency (at most three
+       prefetch reads per bank outstanding, demand reads within 40
+       cycles); a load merged into a prefetch whose read waits behind a
+       store, with stores to that line after it
+     - DR5, a load merged into a queued prefetch followed by stores (DR14),
+       DR7 positive case
+   * - ``registers_sensor``
+     - every register's reset value, read and write with unused bits set,
+       degree and interval clamping, writes to read-only and unlisted
+       registers; one trim write, eight and then three back-to-back trim
+       writes with ``reg_req`` held high, trim writes between other reads;
+       300 reads of ``SENSOR_TEMP`` while samples arrive every 16 cycles;
+       droop, ``droop_seen`` and its write-one-to-clear, also while the
+       alert is high
+     - DR4
+   * - ``reset_core``
+     - prefetch-caused shadow entries made in bank 3, then a 4-cycle core
+       reset during misses, stores and a trim transfer; requests presented
+       through the reset are accepted at the first edge with
+       ``lsu_req_ready`` high and answered; registers at reset values; the
+       first interval after the reset counts no pollution; a longer reset
+       with a fill cut between its beats, then normal traffic
+     - DR6, DR7, a short core reset during a trim transfer (DR16)
+   * - ``reset_sensor``
+     - core hits throughout; sensor resets after one, two and three trim
+       transfers, with ``SENSOR_STATUS.sensor_reset`` read during the
+       reset and samples seen afterwards; a reset in the middle of a trim
+       transfer, which is held and completes after it; a trim write started
+       during a reset, acknowledged only after it; a trim write in the
+       first core cycle after a reset ends
+     - DR6
+   * - ``random``
+     - 3,200 loads and stores from random ports to a small pool of words in
+       all banks, with evictions, prefetching at degree 3 with LRU
+       insertion, L2 fills out of order with random latency, idle beats and
+       ``l2_miss_ready`` low three cycles in ten, idle cycles at the ports,
+       random register reads, trim writes and droop changes
+     - all of the above together, DR3
+
+Figures
+~~~~~~~
+
+The ``workload`` run prints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - meaning
+     - bound
+   * - ``hit_responses_per_cycle``
+     - responses of the measured stream on its lanes in the 3,000 cycles
+       that start 8 cycles after its first accepting edge, per cycle
+     - at least 3.9
+   * - ``hit_latency_cycles``
+     - the largest latency of the stream's hits; the run fails on any hit
+       at another latency than 8
+     - at most 9 (8 expected)
+   * - ``droop_alert_latency_cycles``
+     - the worst latency over 12 alert changes, from the sensor pin to
+       ``sensor_droop_alert``, in core cycles rounded up
+     - at most 4
+   * - ``workload_start_ns``, ``workload_end_ns``
+     - the time window of the stream, for the power analysis
+     -
+
+Not covered
+-----------
+
+- Identifiers are unique among outstanding requests in every run, although
+  the block does not need them to be.
+- ``BANK_QUEUE_DEPTH`` is run at its planned value only, because the bench
+  sets no parameter.
+- Scan is held off. The scan chains and DR8 are covered by the scan shift
+  simulation, not by this bench.
+- The rotating order is checked as every port getting a turn within 8
+  responses of a lane, not as a strict sequence.
+- That a new stride trigger replaces prefetches not yet issued is not
+  checked.
+- The open case of Hyvinkaa-L1C specification, Known risks (a hit with an
+  empty bank queue while its lane still holds a refused hit), is not
+  created by any run that checks the fixed latency.
+- ``SENSOR_STATUS.droop`` and ``droop_seen`` are compared only when the
+  port has not changed for 4 cycles before the read, and
+  ``SENSOR_STATUS.sensor_reset`` only more than 40 ns away from a change
+  of ``sensor_rst_n``.
