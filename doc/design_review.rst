@@ -5,7 +5,8 @@ The plan was reviewed against the specification's requirements before
 design work started, and again after the first fixes. Every finding below
 came with a failing case, and the plan carries its fix. The runs named under
 "covered by" are testbench runs unless marked as a script, a layout run or
-a protocol model. A status says what has been run so far.
+a protocol model. A status gives the result recorded so far, and "not run
+yet" means that no sign-off or recorded run of it exists.
 
 First review
 ------------
@@ -54,7 +55,8 @@ First review
      - Each lane has a return register and a three-entry skid (the refused
        response and the stall loop), and the stall stays high while the
        skid is in use.
-     - conflicts, random (every identifier answered exactly once)
+     - conflicts, forward_bound, random (every identifier answered exactly
+       once)
      - not run yet
    * - DR4
      - high
@@ -101,7 +103,8 @@ First review
        cause. Clock gates are open during reset, and SRAM enables are held
        off during scan shift.
      - four-state simulation (script), reset_core (pollution counts after
-       a core reset in mid-traffic)
+       a core reset in mid-traffic), prefetch_throttle (exact pollution
+       counts)
      - not run yet
    * - DR8
      - medium
@@ -216,5 +219,5 @@ Second review
      - The core sends its trim again after its own reset. The held trim
        data changes only while the handshake is idle, across a core reset
        too.
-     - reset_core, registers_sensor
+     - reset_core
      - not run yet

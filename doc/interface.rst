@@ -491,7 +491,8 @@ counted in the interval in which it reaches the throttle, one cycle
 after its bank registers it. The events of an access that nothing
 delays (a used event of a conflict-free hit, or the pollution event of a
 conflict-free miss) reach the throttle at most 6 cycles after the access
-is accepted. An unused event comes from the fill that evicts the line.
+is accepted. An unused event comes from the fill that evicts the line. A store that
+invalidates an unreferenced prefetched line gives no event.
 
 At the end of an interval, with ``U`` used, ``N`` unused and ``P``
 pollution:

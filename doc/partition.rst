@@ -234,4 +234,6 @@ Gaps
   cycles later and the bank output register is free of hits three cycles
   later, and a held fill write or forwarded response takes that cycle.
   Only requests that were already waiting behind an earlier request to
-  their bank are delayed by a gap.
+  their bank are delayed by a gap. The free output cycle reaches the
+  forward only because the bank issues nothing while its response buffer
+  holds a hit, so buffered hits cannot take the cycle that the gap made.

@@ -226,18 +226,18 @@ while other jobs ran, and they vary with its load.
    * - ``message``
      - as above
      - 6,537,743
-     - 124
+     - 132
      - pass
    * - ``pipeline``
      - 2 + 2 requests, 2 stores, 1 stream load, no stall
      - 5,399,525
-     - 79
+     - 72
      - pass
    * - ``pipeline-progress``
      - 2 + 2 requests, 1 store, no stream, no stall, with the progress
        property
      - 391,070
-     - 30
+     - 26
      - pass
    * - ``pipeline-stream``
      - 1 + 1 requests, 1 store, unbounded stream and stalls, fill bounds
@@ -250,11 +250,31 @@ while other jobs ran, and they vary with its load.
      - 298,089
      - 11
      - pass
+   * - ``bank``
+     - as ``pipeline``, with the bank design rules
+     - 1,665,508
+     - 23
+     - pass
+   * - ``bank-progress``
+     - as ``pipeline-progress``, with the bank design rules
+     - 168,712
+     - 11
+     - pass
+   * - ``bank-stream``
+     - as ``pipeline-stream``, with the bank design rules and their bounds
+     - 1,367,826
+     - 17
+     - pass
+   * - ``bank-stream-progress``
+     - as ``pipeline-stream-progress``, with the bank design rules
+     - 177,083
+     - 5
+     - pass
 
-The fifteen mutant runs and the two bound runs (the fill bounds less one
+The fifteen mutant runs and the four bound runs (each fill bound less one
 edge) each failed on the expected property. They stop at the first error, so
 their state counts depend on the thread schedule, and in the last run they
-ranged from 706 to 3,077,814. The whole target took 7 minutes 49 seconds.
+ranged from 614 to 2,472,504. The whole target took 9 minutes 24 seconds.
 
 What the models leave out
 -------------------------
@@ -500,10 +520,10 @@ the model takes is given, with the way the bank design covers it, and the
   and the gap of the partition contract bounds the delay. With a gap latency
   of 5 edges, the model rules install a fill within 24 edges of the edge that
   takes beat 1 and free its buffer within 26. The bank design rules install
-  it within 39 edges and free the buffer within 39, inside the bound of
-  3 + 4 × (G + 6) = 47 cycles that the bank design states for G = 5. The
-  bound grows with the gap latency of the top and with the number of
-  targets, so the specification must restate it for four targets and the
+  it within 39 edges and free the buffer of the model within 39, inside the
+  bound of 3 + 4 × (G + 6) = 47 cycles that the bank design states for
+  G = 5. The bound grows with the gap latency of the top and with the number
+  of targets, so the specification must restate it for four targets and the
   final timing of the top.
 - The fixed hit latency holds only while the captured ``rsp_stall`` of the
   bank is low and its response buffer is empty. The interface (Ordering and
@@ -516,10 +536,10 @@ Running the models
 ``make -C model`` translates each model with Rumur, compiles the verifier with
 ``cc -O2 -mcx16`` and runs it under ``timeout``. The targets ``proofs`` and
 ``mutants`` run the two halves. A run passes only when the verifier exits with
-status 0, reports no error and prints its state count, and a mutant passes only
-when the verifier reports exactly one error naming the expected property. A
-missing tool, a constant that does not match its model, a time-out or any other
+status 0, reports no error and prints its state count, and a mutant passes
+only when the verifier reports the expected property as failed. A missing
+tool, a constant that does not match its model, a time-out or any other
 outcome fails the target. The logs and counterexample traces are kept in
-``build/model/``. ``THREADS`` and ``TIME_LIMIT`` override the thread count
-(4) and the limit (300 s). Rumur is installed from the Debian package
-``rumur``, and the target installs nothing.
+``build/model/``. ``THREADS`` and ``TIME_LIMIT`` override the thread count (4)
+and the limit (300 s). Rumur is installed from the Debian package ``rumur``,
+and the target installs nothing.

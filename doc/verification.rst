@@ -53,8 +53,9 @@ Testbench structure
    * - ``tb/l1c_tests_*.svh``
      - the tests, by group
 
-The files are compiled in the order of the table, after the RTL and the SRAM
-models in ``tb/models``, with ``tb`` on the include path and a timescale of
+The ``.sv`` and ``.v`` files are compiled in the order of the table, after
+the RTL and the SRAM models in ``tb/models``. ``l1c_tb.sv`` includes the
+``.svh`` files, so ``tb`` must be on the include path. The timescale is
 1 ns / 1 ps.
 
 Clocks and sampling
@@ -207,8 +208,8 @@ Runs
 ----
 
 Each run prints the number of responses, the worst forward latency, the
-most lanes valid in one cycle, and the L2, sample and droop counts. Together
-the eleven runs take about 4 s of wall time.
+most lanes valid in one cycle, and the L2, sample and droop counts. The
+eleven runs together take about 4 s of simulation.
 
 .. list-table::
    :header-rows: 1
@@ -345,8 +346,8 @@ Not covered
 
 - Identifiers are unique among outstanding requests in every run, although
   the block does not need them to be.
-- ``BANK_QUEUE_DEPTH`` is run at its planned value only, because the bench
-  sets no parameter.
+- ``BANK_QUEUE_DEPTH`` is run only at the value that the RTL sets, because
+  the bench overrides no parameter.
 - Scan is held off. The scan chains and DR8 are covered by the scan shift
   simulation, not by this bench.
 - The rotating order is checked as every port getting a turn within 8

@@ -58,9 +58,11 @@ if [ "$expect" = pass ]; then
   exit 1
 fi
 
-# a mutant must fail, and for the expected reason
-if [ "$status" = 1 ] && grep -q "1 error(s) found" "$work/$name.log" \
-   && grep -q -F "$expect" "$work/$name.log"; then
+# a mutant must fail, and for the expected reason; covers that its short search
+# did not reach are counted as further errors
+if [ "$status" = 1 ] && grep -q "error(s) found" "$work/$name.log" \
+   && grep -E "Assertion failed|invariant .* failed|liveness .* violated" "$work/$name.log" \
+      | grep -q -F "$expect"; then
   echo "$name: fails as expected ($expect) after $states states"
   exit 0
 fi

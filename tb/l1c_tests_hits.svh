@@ -44,7 +44,6 @@
     longint      start;
     int          length;
     int          in_window;
-    int          latency_max;
     real         rate;
 
     write_register(REG_PF_CTRL, PF_OFF);
@@ -61,10 +60,10 @@
     $display("FIGURE workload_start_ns %0d", int'($realtime / 1ns) + 20 * period_ps / 1000);
     hit_stream(30'h0_1000, 1, length, start, serials);
     wait_quiet();
-    $display("FIGURE workload_end_ns %0d", int'($realtime / 1ns));
+    $display("FIGURE workload_end_ns %0d",
+             int'($realtime / 1ns) - int'(edge_number - start - length - 8) * period_ps / 1000);
 
     in_window = 0;
-    latency_max = 0;
     foreach (serials[i]) begin
       if (answer_edge(serials[i]) >= start + 8 && answer_edge(serials[i]) < start + 8 + length) begin
         in_window++;
