@@ -53,3 +53,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis"
+
+[[macro]]
+name = "thermal_droop_sensor"
+model = ["tb/l1c_sensor_pkg.sv", "tb/thermal_droop_sensor_model.v"]
