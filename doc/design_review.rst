@@ -5,8 +5,9 @@ The plan was reviewed against the specification's requirements before
 design work started, and again after the first fixes. Every finding below
 came with a failing case, and the plan carries its fix. The runs named under
 "covered by" are testbench runs unless marked as a script, a layout run or
-a protocol model. A status gives the result recorded so far, and "not run
-yet" means that no sign-off or recorded run of it exists.
+a protocol model. A status gives the latest result of the testbench and
+the models, and the misses stand in ``tb/pending``. "Not run yet" means that
+the run or script does not exist yet or has not been run.
 
 First review
 ------------
@@ -31,7 +32,8 @@ First review
        beside hits to the other ways, the tag follows the last chunk and the
        valid bit follows the tag.
      - fill_under_hits, protocol pipeline model
-     - pipeline model passes (``make model``), bench not run yet
+     - fill_under_hits fails (hits at 9 to 10 cycles, in ``tb/pending``),
+       pipeline model passes
    * - DR2
      - high
      - The limiter served hits ahead of forwarded fills without a bound.
@@ -45,7 +47,8 @@ First review
        one before. K = 4 and the bound of 160 cycles are derived in the
        specification.
      - forward_bound
-     - not run yet
+     - forward_bound fails (a forward 165 cycles after beat 1, in
+       ``tb/pending``)
    * - DR3
      - high
      - The stall from the limiter reached the bank a cycle late. With lane 5
@@ -57,7 +60,7 @@ First review
        skid is in use.
      - conflicts, forward_bound, random (every identifier answered exactly
        once)
-     - not run yet
+     - conflicts and random pass, forward_bound fails on other checks
    * - DR4
      - high
      - Trim crossed as held data with a toggle and no acknowledge. Two trim
@@ -68,7 +71,7 @@ First review
        The held data changes only while the handshake is idle, and a trim
        write is acknowledged only after the sensor domain has taken it.
      - registers_sensor
-     - not run yet
+     - passes
    * - DR5
      - medium
      - A prefetch could take the last free MSHR of a bank. At degree 4 with
@@ -79,7 +82,7 @@ First review
        reads yield to demand reads and stores in the bank's L2 request
        queue.
      - prefetch_throttle, protocol message model
-     - message model passes (``make model``), bench not run yet
+     - prefetch_throttle and message model pass
    * - DR6
      - medium
      - Toggle handshakes made a reset of one domain depend on the parity of
@@ -90,7 +93,7 @@ First review
        and holds trim writes, and it sends the trim again when the sensor
        domain leaves reset.
      - reset_core, reset_sensor
-     - not run yet
+     - both pass
    * - DR7
      - medium
      - The shadow directory's entry valid bits were in its SRAM, which
@@ -105,7 +108,8 @@ First review
      - four-state simulation (script), reset_core (pollution counts after
        a core reset in mid-traffic), prefetch_throttle (exact pollution
        counts)
-     - not run yet
+     - reset_core and prefetch_throttle pass, four-state simulation not run
+       yet
    * - DR8
      - medium
      - The sensor domain's chain mixed edges. As SDFH the falling-edge trim
@@ -129,7 +133,7 @@ First review
        edge 5.
      - workload (``FIGURE hit_latency_cycles``, fails on any conflict-free
        hit at another latency)
-     - not run yet
+     - passes (8 cycles, 4.000 hit responses a cycle)
    * - DR10
      - medium
      - The L2 router could not meet the 455 ps port budget from the far
@@ -141,7 +145,7 @@ First review
        ``l2_fill_``, and ready from flops on both.
      - placed timing of the top at SS with the port budgets (layout run),
        ``signoff run --early`` on the top
-     - not run yet
+     - early run of the top passes its checks, placed timing not run yet
    * - DR11
      - medium
      - The bank outline was sized from the synthesized area. Scan flops,
@@ -188,7 +192,7 @@ Second review
        after two refused cycles the bank asks for a gap, which frees every
        data SRAM for one cycle.
      - fill_under_hits, protocol pipeline model
-     - pipeline model passes (``make model``), bench not run yet
+     - fill_under_hits fails (in ``tb/pending``), pipeline model passes
    * - DR14
      - high
      - A load merges into a prefetch whose line read is still queued.
@@ -198,7 +202,7 @@ Second review
      - At the merge the read is promoted to a demand read and takes its
        place in order with the bank's stores.
      - stores, prefetch_throttle, protocol message model
-     - message model passes (``make model``), bench not run yet
+     - stores, prefetch_throttle and message model pass
    * - DR15
      - high
      - Hits waited behind forwarded fills in a lane's one return path, so a
@@ -209,7 +213,8 @@ Second review
        queue behind forwards. Forwards take free cycles, and a forward that
        waits too long in the bank or at the top makes a gap.
      - forward_bound, fill_under_hits, protocol pipeline model
-     - pipeline model passes (``make model``), bench not run yet
+     - forward_bound and fill_under_hits fail (in ``tb/pending``), pipeline
+       model passes
    * - DR16
      - medium
      - A short core reset alone returns the trim register to 0x80 while the
@@ -220,4 +225,4 @@ Second review
        data changes only while the handshake is idle, across a core reset
        too.
      - reset_core
-     - not run yet
+     - passes

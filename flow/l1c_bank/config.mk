@@ -50,10 +50,12 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(L1C_ROOT)/flow/l1c_bank/pdn.tcl
 
 # supply straps on M5, shared by the grid and the pin placement
+# At a 5.4 um pitch the static drop at the shadow SRAM's pins reached 2.5%, against the
+# 0.5% that the bank may take.
 export L1C_STRAP_WIDTH = 0.12
 export L1C_STRAP_SPACING = 0.072
-export L1C_STRAP_PITCH = 5.4
-export L1C_STRAP_OFFSET = 2.4
+export L1C_STRAP_PITCH = 2.7
+export L1C_STRAP_OFFSET = 1.2
 
 # The specification's partition utilization, counted on the routed bank.
 export L1C_UTILIZATION = 52

@@ -45,6 +45,8 @@ if {[llength $pins] + 1 != $signal_count} {
 }
 
 # M5 tracks clear of the supply straps
+# The grid trims a strap end that comes closer than its spacing to a pin, and the trimmed
+# strap loses its via to the edge rail, so pins keep four tracks from every strap.
 set grid [$block findTrackGrid $layer]
 set tracks [lsort -integer [$grid getGridX]]
 set die [$block getDieArea]
@@ -53,7 +55,7 @@ set strap_width [expr {round($::env(L1C_STRAP_WIDTH) * $dbu)}]
 set strap_spacing [expr {round($::env(L1C_STRAP_SPACING) * $dbu)}]
 set strap_pitch [expr {round($::env(L1C_STRAP_PITCH) * $dbu)}]
 set strap_offset [expr {round($::env(L1C_STRAP_OFFSET) * $dbu)}]
-set clearance [expr {round(0.096 * $dbu)}]
+set clearance [expr {round(0.192 * $dbu)}]
 set pair_width [expr {2 * $strap_width + $strap_spacing}]
 set slots {}
 foreach x $tracks {
