@@ -279,7 +279,11 @@ the port heads that address the bank in rotating order, and only while it
 holds a credit for the bank. A prefetch probe takes the bank's slot only
 when no demand request won it, and needs no credit. The bank's request
 queue has ``BANK_QUEUE_DEPTH`` entries (8 planned, 4 to 16 accepted), and the
-top holds one credit for each free entry.
+top holds one credit for each free entry. The depth is set to 4, the value
+in the accepted range that comes nearest the planned bank size of about
+20,000 cells at the first synthesis: 21,430 cells (19,226 without buffers
+and ties) at depth 4 against 23,299 (20,808) at depth 8. These are
+estimates from the flow's synthesis at the slow corner.
 
 A credit spent on a grant comes back four edges later, so four credits
 sustain one grant per cycle to one bank.

@@ -1,12 +1,10 @@
 #!/usr/bin/env bash
-# Four-state reset check of hyvinkaa_l1c in Icarus Verilog.
-#   scripts/four_state.sh rtl|netlist
-#   scripts/four_state.sh rtl --case tests/cases/NAME.sed   passes only when the check fails
 set -u
 cd "$(dirname "$0")/.."
 
 usage() {
-  echo "usage: $0 rtl|netlist [--case FILE]" >&2
+  echo "usage: $0 rtl|netlist" >&2
+  echo "       $0 rtl --case FILE   (exits 0 only when the case fails the check)" >&2
   exit 2
 }
 
@@ -115,7 +113,10 @@ echo "$last"
 
 if [ -n "$case_file" ]; then
   case $last in
-    "FOUR-STATE FAIL") echo "four_state.sh: $case_file fails the check, as it must"; exit 0 ;;
+    "FOUR-STATE FAIL")
+      grep -q "^four-state: .* unknown at" $work/sim.log || fail "$case_file fails the check, but not on an unknown value"
+      echo "four_state.sh: $case_file fails the check, as it must"
+      exit 0 ;;
     "FOUR-STATE PASS") fail "$case_file passes the check, which therefore misses it" ;;
   esac
 else
