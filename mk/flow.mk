@@ -37,9 +37,9 @@ bank-picture:
 bank-clean:
 	rm -rf build/l1c_bank
 
-# bad inputs for the checks, made from the placed bank
+# bad inputs for the checks, made from the bank after global placement
 bank-rotate-sram:
-	$(call orfs_run,l1c_bank,tests/cases/rotate_data_sram.tcl,SOURCE_ODB=3_place.odb BAD_ODB=3_place_rotated.odb)
+	$(call orfs_run,l1c_bank,tests/cases/rotate_data_sram.tcl,SOURCE_ODB=3_3_place_gp.odb BAD_ODB=3_3_place_gp_rotated.odb)
 
 bank-shift-sram:
 	$(call orfs_run,l1c_bank,tests/cases/shift_tag_sram.tcl,SOURCE_ODB=3_3_place_gp.odb BAD_ODB=3_3_place_gp_shifted.odb)

@@ -62,9 +62,14 @@ else
   top=build/hyvinkaa_l1c/results/asap7/hyvinkaa_l1c/base/1_2_yosys.v
   [ -f $bank ] || fail "no bank netlist $bank"
   [ -f $top ] || fail "no top netlist $top"
+  for file in $(jq -r '.files[]' design.json); do
+    for netlist in $bank $top; do
+      [ $file -nt $netlist ] && echo "four_state.sh: note: $netlist is older than $file"
+    done
+  done
 
-  # Both netlists define the clock gate wrapper, and Icarus has no libraries,
-  # so the bank's copies of shared modules are renamed.
+  # both netlists define the clock gate wrapper, and Icarus has no libraries,
+  # so the bank copies of shared modules are renamed
   cp $bank $work/l1c_bank.v
   for name in $(comm -12 <(sed -n 's/^module \([A-Za-z_][A-Za-z0-9_]*\)(.*/\1/p' $bank | sort) \
                          <(sed -n 's/^module \([A-Za-z_][A-Za-z0-9_]*\)(.*/\1/p' $top | sort)); do
@@ -72,8 +77,8 @@ else
   done
   sources+=($top $work/l1c_bank.v)
 
-  # The kit models only the RVT cells. The LVT and SLVT cells have the same
-  # functions, so run-time copies under their names stand in for them.
+  # the kit models only the RVT cells, and the LVT and SLVT cells have the same
+  # functions, so run-time copies under their names stand in for them
   kit=($cells/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_RVT_TT_*.v)
   for file in "${kit[@]}"; do
     [ -f "$file" ] || fail "missing $file"
@@ -85,7 +90,7 @@ else
   done
 fi
 
-# The bench goes first so that its timescale holds for the files without one.
+# the bench goes first so that its timescale holds for the files without one
 files=(tests/four_state/l1c_four_state_tb.v "${sources[@]}" tb/models/fakeram_256x128.v
        tb/models/fakeregfile_64x64.v tb/models/fakeregfile_32x46.v tests/four_state/thermal_droop_sensor.v)
 for file in "${files[@]}"; do

@@ -2,7 +2,6 @@
 # a serpentine over the core and the order is cut into equal chains from scan_in[k] to
 # scan_out[k]. SDFH has only QN, so every link inverts.
 set block [ord::get_db_block]
-set db [ord::get_db]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set chain_count $::env(L1C_SCAN_CHAINS)
 set band_height [expr {round(5.4 * $dbu)}]

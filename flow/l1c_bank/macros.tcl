@@ -32,6 +32,7 @@ proc on_grid {value pitch origin} {
   return [expr {$origin + floor(($value - $origin) / $pitch + 1e-6) * $pitch}]
 }
 
+# place_macro moves a macro by less than one M4 pitch so that its pins land on the tracks.
 proc place {inst x y orientation} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus FIRM
@@ -67,7 +68,7 @@ foreach inst $data x $data_x orientation {R180 MX R180 MX} {
 set tags [srams fakeregfile_64x64 2]
 set shadow [srams fakeregfile_32x46 1]
 lassign [size_of [lindex $tags 0]] tag_width tag_height
-lassign [size_of $shadow] shadow_width shadow_height
+set shadow_height [lindex [size_of $shadow] 1]
 set compare_column 26.0
 set shadow_column 14.0
 set strip_height [expr {$data_y - $core_bottom}]

@@ -90,8 +90,8 @@ module l1c_four_state_tb;
     .scan_out           (scan_out)
   );
 
-  // Inputs change at the falling edge and outputs are read a quarter period
-  // before the rising edge, away from the edges of the gated clocks.
+  // inputs change at the falling edge and outputs are read a quarter period
+  // before the rising edge, away from the edges of the gated clocks
   initial begin
     forever begin
       #0.228;
@@ -116,25 +116,25 @@ module l1c_four_state_tb;
   end
 
   // each reset for its minimum of four edges of its own clock, from power-up
-  integer core_release_edge = 0;
-  integer sensor_release_edge = 0;
+  realtime core_release = 0;
+  realtime sensor_release = 0;
 
   initial begin
     repeat (4) @(posedge core_clk);
     @(negedge core_clk);
     core_rst_n = 1'b1;
-    core_release_edge = core_edge;
+    core_release = $realtime;
   end
 
   initial begin
     repeat (4) @(posedge sensor_clk);
     @(negedge sensor_clk);
     sensor_rst_n = 1'b1;
-    sensor_release_edge = sensor_edge;
+    sensor_release = $realtime;
   end
 
-  // Checks start with the value sampled at the third edge after edge 1, the
-  // first that samples core_rst_n low.
+  // checks start with the value sampled at the third edge after edge 1, the
+  // first that samples core_rst_n low
   localparam CHECK_FROM_EDGE = 4;
 
   reg         failed = 1'b0;
@@ -191,10 +191,10 @@ module l1c_four_state_tb;
     end
   end
 
-  // The sensor applies its trim at every rising edge. It must be known once
-  // both resets have been over for 40 sensor cycles.
+  // the sensor applies its trim at every rising edge, and the trim must be
+  // known once both resets have been over for 40 sensor cycles
   always @(posedge sensor_clk) begin
-    if (sensor_release_edge != 0 && core_release_edge != 0 && sensor_edge > sensor_release_edge + 40) begin
+    if (core_release > 0 && sensor_release > 0 && $realtime > core_release + 400 && $realtime > sensor_release + 400) begin
       if (^dut.u_sensor.trim === 1'bx) begin
         $display("four-state: trim at the sensor unknown at %0.3f ns, sensor edge %0d", $realtime, sensor_edge);
         $display("FOUR-STATE FAIL");
@@ -211,19 +211,20 @@ module l1c_four_state_tb;
   integer fills_sent = 0;
   integer samples_seen = 0;
   integer droop_seen = 0;
-  integer k;
+  integer id_index;
+  integer response_lane;
 
   initial begin
-    for (k = 0; k < 4096; k = k + 1) begin
-      pending[k] = 0;
+    for (id_index = 0; id_index < 4096; id_index = id_index + 1) begin
+      pending[id_index] = 0;
     end
   end
 
   always @(sample) begin
-    for (k = 0; k < 8; k = k + 1) begin
-      if (lsu_rsp_valid[k] === 1'b1) begin
+    for (response_lane = 0; response_lane < 8; response_lane = response_lane + 1) begin
+      if (lsu_rsp_valid[response_lane] === 1'b1) begin
         responses = responses + 1;
-        pending[lsu_rsp_id[12*k +: 12]] = pending[lsu_rsp_id[12*k +: 12]] - 1;
+        pending[lsu_rsp_id[12*response_lane +: 12]] = pending[lsu_rsp_id[12*response_lane +: 12]] - 1;
       end
     end
     if (sensor_temp_valid === 1'b1) begin
@@ -234,7 +235,7 @@ module l1c_four_state_tb;
     end
   end
 
-  // L2: takes every transfer and answers line reads in order, two beats each
+  // l2, taking every transfer and answering line reads in order with two beats
   reg [4:0] read_id [0:63];
   integer   read_head = 0;
   integer   read_tail = 0;
@@ -289,7 +290,7 @@ module l1c_four_state_tb;
     end
   end
 
-  // LSU requests; each task starts and ends at a falling edge
+  // lsu requests, each task starting and ending at a falling edge
   function [41:0] word_address;
     input [29:0] tag;
     input [5:0]  set;
@@ -471,9 +472,9 @@ module l1c_four_state_tb;
 
     // drain
     repeat (200) @(negedge core_clk);
-    for (k = 0; k < 4096; k = k + 1) begin
-      if (pending[k] != 0) begin
-        $sformat(name, "identifier %h has %0d responses missing", k[11:0], pending[k]);
+    for (id_index = 0; id_index < 4096; id_index = id_index + 1) begin
+      if (pending[id_index] != 0) begin
+        $sformat(name, "identifier %h has %0d responses missing", id_index[11:0], pending[id_index]);
         finish_fail(name);
       end
     end
