@@ -10,7 +10,8 @@ TOP_RESULTS = build/hyvinkaa_l1c/results/asap7/hyvinkaa_l1c/base
 LEVELS = l1c_bank hyvinkaa_l1c
 
 .PHONY: help ci bench mutants early model signoff clean
-.PHONY: ci-top-function ci-bank-function ci-bank-flow ci-top-early
+.PHONY: ci-top-function ci-bank-function ci-bank-flow ci-top-early ci-four-state
+.PHONY: four-state four-state-netlist four-state-cases
 
 help:
 	@echo "make ci        checks that run on every landing (README, Testing)"
@@ -29,11 +30,22 @@ mutants:
 model:
 	$(MAKE) -C model
 
+# four-state reset check (Icarus); the cases must each make it fail
+four-state:
+	scripts/four_state.sh rtl
+
+four-state-netlist:
+	scripts/four_state.sh netlist
+
+four-state-cases:
+	scripts/four_state.sh rtl --case tests/cases/four_state_shadow_reset.sed
+	scripts/four_state.sh rtl --case tests/cases/four_state_fill_skid_reset.sed
+
 # every landing: lock, design, bench and mutants at both levels; the bank
 # through global placement with its gate, floorplan check and early
 # sign-off; the top's early sign-off on its synthesized netlist
 CI_LOGS = build/ci
-CI_JOBS = ci-top-function ci-bank-function ci-bank-flow ci-top-early
+CI_JOBS = ci-top-function ci-bank-function ci-bank-flow ci-top-early ci-four-state
 
 ci:
 	@mkdir -p $(CI_LOGS)
@@ -61,6 +73,9 @@ ci-bank-function:
 
 ci-bank-flow:
 	@$(call ci_step,$@,$(MAKE) --no-print-directory bank-place-gp && $(MAKE) --no-print-directory bank-check-test && $(SIGNOFF) signoff/l1c_bank.toml -j 2 --early $(BANK_RESULTS)/3_3_place_gp.odb --out build/signoff/l1c_bank.early)
+
+ci-four-state:
+	@$(call ci_step,$@,$(MAKE) --no-print-directory four-state four-state-cases)
 
 ci-top-early:
 	@$(call ci_step,$@,$(call orfs,hyvinkaa_l1c,$(CURDIR)/$(TOP_RESULTS)/1_2_yosys.v) && $(SIGNOFF) signoff/hyvinkaa_l1c.toml -j 2 --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/hyvinkaa_l1c.early)

@@ -34,7 +34,11 @@ Clocks and resets
 
 Each raw reset passes a two-stage synchronizer in its own domain. A reset
 must be held low for at least four cycles of its own clock, and both
-clocks must run while a reset is low.
+clocks must run while a reset is low. At power-up both resets must be low
+from the start, and ``core_rst_n`` must stay low until four rising edges of
+``sensor_clk`` have passed. Until the sensor domain has been reset once,
+its flops hold random values, and a core domain that left reset first
+could take a false sample from them.
 
 Core reset
 ~~~~~~~~~~

@@ -115,12 +115,14 @@ module l1c_four_state_tb;
     end
   end
 
-  // each reset for its minimum of four edges of its own clock, from power-up
+  // each reset for its minimum of four edges of its own clock; at power-up
+  // the core reset also waits for four sensor_clk edges
   realtime core_release = 0;
   realtime sensor_release = 0;
 
   initial begin
     repeat (4) @(posedge core_clk);
+    wait (sensor_edge >= 4);
     @(negedge core_clk);
     core_rst_n = 1'b1;
     core_release = $realtime;
