@@ -3,7 +3,7 @@ include flow/common/orfs.mk
 BANK_REPORTS = build/l1c_bank/reports/asap7/l1c_bank/base
 
 .PHONY: bank-synth bank-floorplan bank-place-gp bank-place bank-check bank-gate bank-picture
-.PHONY: bank-rotate-sram bank-shift-sram bank-check-test bank-clean
+.PHONY: bank-rotate-sram bank-shift-sram bank-check-test bank-clean bank-views
 
 bank-synth:
 	$(call orfs,l1c_bank,synth)
@@ -33,6 +33,15 @@ bank-gate:
 bank-picture:
 	$(call orfs_run,l1c_bank,flow/common/picture.tcl,PICTURE_ODB=3_place.odb)
 	$(PYTHON_EXE) flow/common/picture.py $(BANK_REPORTS)/3_place_boxes.txt build/l1c_bank/l1c_bank_placed.png
+
+# LEF and Liberty of the bank for the top, each corner in a session of its own
+BANK_VIEW_SOURCE ?= 3_place.odb
+bank_views = $(call orfs,l1c_bank,run RUN_SCRIPT=$(CURDIR)/flow/l1c_bank_views/write_views.tcl \
+  RUN_LOG_NAME_STEM=write_views_$(1) L1C_VIEW_CORNER=$(1) L1C_VIEW_SOURCE=$(BANK_VIEW_SOURCE))
+
+bank-views:
+	$(call bank_views,slow)
+	$(call bank_views,fast)
 
 bank-clean:
 	rm -rf build/l1c_bank

@@ -1,0 +1,25 @@
+# One corner a session: with both corners loaded, the fast view takes the slow
+# clock-to-output.
+set corner $::env(L1C_VIEW_CORNER)
+set source $::env(L1C_VIEW_SOURCE)
+set name $::env(DESIGN_NAME)
+
+define_corners $corner
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty -corner $corner $lib
+}
+read_db $::env(RESULTS_DIR)/$source
+read_sdc $::env(L1C_ROOT)/flow/l1c_bank_views/views.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# The placed bank has no clock tree yet, so its clock stays ideal and the arcs
+# leave out the insertion delay.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -scene $corner -library_name ${name}_$corner $::env(RESULTS_DIR)/${name}_$corner.lib
+puts "write_views.tcl: $name from $source at the $corner corner"
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$name.lef
+  puts "write_views.tcl: $name.lef from $source"
+}

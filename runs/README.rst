@@ -1,0 +1,77 @@
+Runs
+====
+
+Each row is one flow run that reached the stage named. Timing is at the
+slow corner (SS, 0.63 V, 100 C) with 5% derate and 27 ps setup
+uncertainty, before the clock tree (ideal clocks), with scan flops and
+clock gates in. Hold is at the fast corner. Area is standard-cell area
+without taps. A dash means that the figure was not measured in that run.
+Records of the runs that decided something are beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - B1
+     - l1c_bank, depth 8, stock ABC script
+     - detailed placement
+     - -22.4
+     - -427
+     - \-
+     - \-
+     - \-
+     - \-
+     - `bank_placement`_
+   * - B2
+     - l1c_bank, depth 8, ABC_AREA 1
+     - detailed placement
+     - -2.45
+     - -4.99
+     - \-
+     - \-
+     - \-
+     - 3,454
+     - `bank_placement`_
+   * - B3
+     - l1c_bank, depth 8, 5.4 um straps
+     - global route (trial)
+     - -542
+     - \-
+     - \-
+     - 14,128
+     - \-
+     - \-
+     - `bank_global_route`_
+   * - B4
+     - l1c_bank, depth 4, 2.7 um straps
+     - detailed placement
+     - -4.18
+     - -5.83
+     - \-
+     - \-
+     - \-
+     - 3,397
+     - `bank_placement`_
+   * - T1
+     - hyvinkaa_l1c, stand-in bank views, no top scan
+     - detailed placement
+     - -69.2
+     - -162.5
+     - -7.6
+     - 1,074 (trial global route)
+     - \-
+     - 6,604
+     - `top_placement`_
+
+.. _bank_placement: bank_placement.rst
+.. _bank_global_route: bank_global_route.rst
+.. _top_placement: top_placement.rst
