@@ -31,7 +31,7 @@ model = ["tb/models/fakeregfile_32x46.v"]
 name = "l1c_bank"
 lef = "build/l1c_bank/results/asap7/l1c_bank/base/l1c_bank.lef"
 gds = "build/l1c_bank/results/asap7/l1c_bank/base/6_final.gds"
-lib = { slow = "build/l1c_bank/results/asap7/l1c_bank/base/l1c_bank_slow.lib", fast = "build/l1c_bank/results/asap7/l1c_bank/base/l1c_bank_fast.lib" }
+lib = { slow = "build/l1c_bank/results/asap7/l1c_bank/base/l1c_bank_slow.lib", typical = "build/l1c_bank/results/asap7/l1c_bank/base/l1c_bank_typical.lib", fast = "build/l1c_bank/results/asap7/l1c_bank/base/l1c_bank_fast.lib" }
 
 [[macro]]
 name = "thermal_droop_sensor"
