@@ -45,6 +45,8 @@ four-state-cases:
 # through global placement with its gate, floorplan check and early
 # sign-off; the top's early sign-off on its synthesized netlist
 CI_LOGS = build/ci
+# a comma inside $(call) arguments would split them, hence the variable
+FUNCTION_CHECKS = lock,design,bench,mutants
 CI_JOBS = ci-top-function ci-bank-function ci-bank-flow ci-top-early ci-four-state
 
 ci:
@@ -66,10 +68,10 @@ ci:
 ci_step = ( set -o pipefail; ( $(2) ) > $(CI_LOGS)/$(1).log 2>&1; echo $$? > $(CI_LOGS)/$(1).status )
 
 ci-top-function:
-	@$(call ci_step,$@,$(SIGNOFF) signoff/hyvinkaa_l1c.toml -j 3 --only lock,design,bench,mutants --out build/signoff/hyvinkaa_l1c.function)
+	@$(call ci_step,$@,$(SIGNOFF) signoff/hyvinkaa_l1c.toml -j 3 --only $(FUNCTION_CHECKS) --out build/signoff/hyvinkaa_l1c.function)
 
 ci-bank-function:
-	@$(call ci_step,$@,$(SIGNOFF) signoff/l1c_bank.toml -j 3 --only lock,design,bench,mutants --out build/signoff/l1c_bank.function)
+	@$(call ci_step,$@,$(SIGNOFF) signoff/l1c_bank.toml -j 3 --only $(FUNCTION_CHECKS) --out build/signoff/l1c_bank.function)
 
 ci-bank-flow:
 	@$(call ci_step,$@,$(MAKE) --no-print-directory bank-place-gp && $(MAKE) --no-print-directory bank-check-test && $(SIGNOFF) signoff/l1c_bank.toml -j 2 --early $(BANK_RESULTS)/3_3_place_gp.odb --out build/signoff/l1c_bank.early)
