@@ -50,7 +50,7 @@ detailed placement with its CI gate and floorplan check.
 
 Open:
 - Two testbench runs fail on RTL faults and stay in as listed misses
-  (`tb/pending`): `fill_under_hits` and `forward_bound` answer some
+  (`signoff/pending`): `fill_under_hits` and `forward_bound` answer some
   conflict-free hits after 9 to 15 cycles, and one forward arrives 165
   cycles after its fill against the 160-cycle bound. Mutants and coverage
   wait on a passing bench.
