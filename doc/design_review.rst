@@ -6,7 +6,7 @@ design work started, and again after the first fixes. Every finding below
 came with a failing case, and the plan carries its fix. The runs named under
 "covered by" are testbench runs unless marked as a script, a layout run or
 a protocol model. A status gives the latest result of the testbench and
-the models, and the misses stand in ``tb/pending``. "Not run yet" means that
+the models, and the misses stand in ``signoff/pending``. "Not run yet" means that
 the run or script does not exist yet or has not been run.
 
 First review
@@ -32,7 +32,7 @@ First review
        beside hits to the other ways, the tag follows the last chunk and the
        valid bit follows the tag.
      - fill_under_hits, protocol pipeline model
-     - fill_under_hits fails (hits at 9 to 10 cycles, in ``tb/pending``),
+     - fill_under_hits fails (hits at 9 to 10 cycles, in ``signoff/pending``),
        pipeline model passes
    * - DR2
      - high
@@ -48,7 +48,7 @@ First review
        specification.
      - forward_bound
      - forward_bound fails (a forward 165 cycles after beat 1, in
-       ``tb/pending``)
+       ``signoff/pending``)
    * - DR3
      - high
      - The stall from the limiter reached the bank a cycle late. With lane 5
@@ -192,7 +192,7 @@ Second review
        after two refused cycles the bank asks for a gap, which frees every
        data SRAM for one cycle.
      - fill_under_hits, protocol pipeline model
-     - fill_under_hits fails (in ``tb/pending``), pipeline model passes
+     - fill_under_hits fails (in ``signoff/pending``), pipeline model passes
    * - DR14
      - high
      - A load merges into a prefetch whose line read is still queued.
@@ -213,7 +213,7 @@ Second review
        queue behind forwards. Forwards take free cycles, and a forward that
        waits too long in the bank or at the top makes a gap.
      - forward_bound, fill_under_hits, protocol pipeline model
-     - forward_bound and fill_under_hits fail (in ``tb/pending``), pipeline
+     - forward_bound and fill_under_hits fail (in ``signoff/pending``), pipeline
        model passes
    * - DR16
      - medium
