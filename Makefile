@@ -11,7 +11,11 @@ LEVELS = l1c_bank hyvinkaa_l1c
 
 .PHONY: help ci bench mutants early model signoff clean
 .PHONY: ci-top-function ci-bank-function ci-bank-flow ci-top-early ci-four-state
-.PHONY: four-state four-state-netlist four-state-cases
+.PHONY: four-state four-state-netlist four-state-cases top-netlist
+
+# the top's synthesized netlist alone, which needs no bank views
+top-netlist:
+	$(call orfs,hyvinkaa_l1c,$(CURDIR)/$(TOP_RESULTS)/1_2_yosys.v)
 
 help:
 	@echo "make ci        checks that run on every landing (README, Testing)"
@@ -73,14 +77,16 @@ ci-top-function:
 ci-bank-function:
 	@$(call ci_step,$@,$(SIGNOFF) signoff/l1c_bank.toml -j 3 --only $(FUNCTION_CHECKS) --out build/signoff/l1c_bank.function)
 
+# ORFS is run one job at a time: its stage targets are not safe under the
+# parallel make that runs the CI jobs side by side
 ci-bank-flow:
-	@$(call ci_step,$@,$(MAKE) --no-print-directory bank-place-gp && $(MAKE) --no-print-directory bank-check-test && $(SIGNOFF) signoff/l1c_bank.toml -j 2 --early $(BANK_RESULTS)/3_3_place_gp.odb --out build/signoff/l1c_bank.early)
+	@$(call ci_step,$@,$(MAKE) --no-print-directory -j1 bank-place-gp && $(MAKE) --no-print-directory -j1 bank-check-test && $(SIGNOFF) signoff/l1c_bank.toml -j 2 --early $(BANK_RESULTS)/3_3_place_gp.odb --out build/signoff/l1c_bank.early)
 
 ci-four-state:
 	@$(call ci_step,$@,$(MAKE) --no-print-directory four-state four-state-cases)
 
 ci-top-early:
-	@$(call ci_step,$@,$(call orfs,hyvinkaa_l1c,$(CURDIR)/$(TOP_RESULTS)/1_2_yosys.v) && $(SIGNOFF) signoff/hyvinkaa_l1c.toml -j 2 --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/hyvinkaa_l1c.early)
+	@$(call ci_step,$@,$(MAKE) --no-print-directory -j1 top-netlist && $(SIGNOFF) signoff/hyvinkaa_l1c.toml -j 2 --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/hyvinkaa_l1c.early)
 
 clean:
 	rm -rf build/l1c_bank build/hyvinkaa_l1c build/signoff

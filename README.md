@@ -18,8 +18,10 @@ edge. Picture made by `make bank-picture` and reduced to 500 pixels.
 
 ## Targets and results
 
-Figures come from commit 5f0c1e8 and the runs named, listed in
-[runs/README.rst](runs/README.rst). Timing before the clock tree is with
+Flow figures come from the runs named in [runs/README.rst](runs/README.rst),
+made on commit 9afdc1d. Run T1 used stand-in bank views and the top RTL
+from before commit d0f2bfb.
+Testbench figures come from commit 940314f. Timing before the clock tree is with
 ideal clocks. Figures that rest on the abstract SRAM models or on
 stand-in bank views are estimates.
 
