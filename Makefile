@@ -43,7 +43,7 @@ four-state-netlist:
 
 four-state-cases:
 	scripts/four_state.sh rtl --case tests/cases/four_state_shadow_reset.sed
-	scripts/four_state.sh rtl --case tests/cases/four_state_fill_skid_reset.sed
+	scripts/four_state.sh rtl --case tests/cases/four_state_fill_entry_reset.sed
 
 # every landing: lock, design, bench and mutants at both levels; the bank
 # through global placement with its gate, floorplan check and early

@@ -391,6 +391,19 @@ becomes valid and the pointer moves to the other entry one edge later, so
 that a tag-stage read at the write edge sees the old entry with its old
 valid bit.
 
+The victim's valid bit is cleared at edge F + 1, but its entry can be read
+only from the edge after it is made valid. In between, the tag SRAM still
+returns the victim's old tag, because the new tag is written at the tag
+step and a read at that edge sees the old row. While the fill writer is
+installing over a valid victim of an even set, the tag stage therefore
+also compares a load that misses in that set against the victim way, with
+the full tag compare of the hit. A load that allocates a miss entry on
+such a match counts as a match of the pending entry. It raises
+``ev_pollution`` when the fill is a prefetch fill, and the entry is made
+invalid again at the edge after it became valid, so the eviction is still
+counted once. In that one cycle a load of the same line merges into the
+miss entry of the first one and is not checked.
+
 .. list-table::
    :header-rows: 1
 
@@ -405,7 +418,9 @@ valid bit.
        store invalidation and a poisoned fill evict nothing
    * - ``ev_pollution``
      - a load allocates a miss entry in an even set while a valid shadow
-       entry of that set with a prefetch cause holds the load's partial tag
+       entry of that set with a prefetch cause holds the load's partial tag,
+       or while a prefetch fill of that set is installing over the load's
+       line
 
 A load that allocates a miss entry clears every shadow entry of its set
 that holds its partial tag, so one eviction is counted at most once.

@@ -279,9 +279,9 @@ from beat 1 of a fill to its last forwarded response, the top uses:
 
 The remaining 66 cycles belong to the bank: from beat 1 to its first
 forward, the output slots for four forwards and the reuse of each forward
-credit. When beat 0 of the fill still waits for the bank's fill credit as
-beat 1 is taken, the wait for the ``fill_credit`` pulse is also the bank's,
-and the top adds three cycles from the pulse to the capture of beat 0.
+credit. Beat 1 is never taken while its beat 0 waits for the bank's fill
+credit (see Fill routing), so the wait for the previous fill of the bank
+never falls inside the bound.
 
 L2 miss router
 --------------
@@ -303,14 +303,22 @@ most two, so the queue never overflows whatever ``l2_miss_ready`` does.
 Fill routing
 ------------
 
-``l2_fill_`` enters an input register with one skid register, and
-``l2_fill_ready`` is a register that is high while they will not both be
-full. Beat 0 at the head leaves for the bank named by ``l2_fill_id[4:2]``
-only while the top holds that bank's fill credit, and spends it. Beat 1
-follows to the same bank. A one-bit credit per bank is set by the captured
-``fill_credit`` pulse. The fill bus (``fill_mshr``, ``fill_beat``,
-``fill_data``) is one register that drives all banks, with ``fill_valid``
-one-hot.
+``l2_fill_`` enters an input register. Beat 0 in the register leaves for
+the bank named by ``l2_fill_id[4:2]`` only while the top holds that bank's
+fill credit, and spends it. Beat 1 follows to the same bank. A one-bit
+credit per bank is set by the captured ``fill_credit`` pulse. The fill bus
+(``fill_mshr``, ``fill_beat``, ``fill_data``) is one register that drives
+all banks, with ``fill_valid`` one-hot.
+
+``l2_fill_ready`` is a register. It is loaded low at an edge that leaves a
+beat 0 in the input register without its bank's credit, and high at every
+other edge. Beat 1 is therefore taken only when its fill holds the credit,
+as the specification's Fill forward bound requires. Every other beat leaves
+the register in the cycle after it is taken, so the register is empty or
+leaving whenever a beat arrives and needs no skid. Fills to every bank stop
+while a beat 0 waits, for as long as the previous fill of its bank holds
+the bank's fill buffer. With credits in hand the channel takes one beat a
+cycle.
 
 Prefetcher
 ----------
@@ -529,9 +537,9 @@ forced open while the core reset is asserted.
    * - L2 miss queue
      - 3
      - entry load
-   * - fill input, skid and bus
-     - 3
-     - entry load, beat sent
+   * - fill input and bus
+     - 2
+     - beat taken, beat sent
    * - prefetch table
      - 16
      - stream allocated or stepped
@@ -548,7 +556,7 @@ Size
 
 A synthesis of the top with the banks and the sensor as black boxes,
 mapped to the ASAP7 RVT cells at the SS corner without buffering, gives
-about 28,000 cells, of which 11,600 are flops (estimate). The return path
+about 27,000 cells, of which 11,300 are flops (estimate). The return path
 holds most of it: each lane stores 4 queue entries, a forward register and
 a port output register of 140 bits.
 
@@ -566,7 +574,7 @@ a port output register of 140 bits.
    * - prefetcher
      - 2,600
    * - fill router
-     - 1,700
+     - 650
    * - L2 miss router
      - 1,600
    * - response limiter

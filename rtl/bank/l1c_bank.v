@@ -211,6 +211,7 @@ module l1c_bank #(
   wire [4:0]  shadow_write_row;
   wire [22:0] shadow_write_data;
   wire        shadow_commit;
+  wire        shadow_drop;
 
   l1c_shadow_ram u_shadow_ram (
     .clk         (clk),
@@ -230,6 +231,10 @@ module l1c_bank #(
   wire [3:0]   line_referenced;
   wire [1:0]   shadow_valid;
   wire [1:0]   shadow_clear;
+  wire [3:0]   pending_way;
+  wire         lookup_in_fill_set;
+  wire         install_prefetched;
+  wire         reclaim;
   wire [3:0]   mshr_match;
   wire [3:0]   mshr_filling;
   wire [3:0]   mshr_poisoned;
@@ -268,6 +273,8 @@ module l1c_bank #(
     .shadow_entry0     (shadow_entry0),
     .shadow_entry1     (shadow_entry1),
     .shadow_valid      (shadow_valid),
+    .pending_way       (pending_way),
+    .pending_prefetch  (install_prefetched),
     .mshr_match        (mshr_match),
     .mshr_filling      (mshr_filling),
     .mshr_poisoned     (mshr_poisoned),
@@ -288,7 +295,8 @@ module l1c_bank #(
     .response          (response),
     .used              (used),
     .pollution         (pollution),
-    .shadow_clear      (shadow_clear)
+    .shadow_clear      (shadow_clear),
+    .reclaim           (reclaim)
   );
 
   always @(posedge clk) begin
@@ -310,7 +318,6 @@ module l1c_bank #(
   wire [2:0] state_lru;
   wire [3:0] evict_way;
   wire [3:0] install_way;
-  wire       install_prefetched;
   wire       install_lru;
 
   l1c_bank_line_state u_line_state (
@@ -321,6 +328,7 @@ module l1c_bank #(
     .lookup_valid       (line_valid),
     .lookup_prefetched  (line_prefetched),
     .lookup_referenced  (line_referenced),
+    .lookup_in_fill_set (lookup_in_fill_set),
     .hit_way            (hit_way),
     .invalidate_way     (invalidate_way),
     .fill_set           (state_set),
@@ -344,7 +352,8 @@ module l1c_bank #(
     .write_row    (shadow_write_row),
     .write_entry  (shadow_write_entry),
     .write        (shadow_write),
-    .commit       (shadow_commit)
+    .commit       (shadow_commit),
+    .drop         (shadow_drop)
   );
 
   // miss entries
@@ -465,6 +474,7 @@ module l1c_bank #(
     .install_prefetched (install_prefetched),
     .install_lru        (install_lru),
     .lookup_set         (s1_set),
+    .lookup_in_fill_set (lookup_in_fill_set),
     .hit_way            (hit_way),
     .invalidate_way     (invalidate_way),
     .ev_unused          (ev_unused),
@@ -487,6 +497,9 @@ module l1c_bank #(
     .shadow_row         (shadow_write_row),
     .shadow_data        (shadow_write_data),
     .shadow_commit      (shadow_commit),
+    .shadow_drop        (shadow_drop),
+    .pending_way        (pending_way),
+    .reclaim            (reclaim),
     .forward_valid      (forward_valid),
     .forward_id         (forward_id),
     .forward_data       (forward_data),

@@ -34,6 +34,7 @@ module l1c_bank_fill (
   output wire         install_lru,
 
   input  wire [5:0]   lookup_set,
+  input  wire         lookup_in_fill_set,
   input  wire [3:0]   hit_way,
   input  wire [3:0]   invalidate_way,
   output reg          ev_unused,
@@ -59,6 +60,9 @@ module l1c_bank_fill (
   output wire [4:0]   shadow_row,
   output wire [22:0]  shadow_data,
   output reg          shadow_commit,
+  output wire         shadow_drop,
+  output wire [3:0]   pending_way,
+  input  wire         reclaim,
 
   output wire         forward_valid,
   output wire [11:0]  forward_id,
@@ -269,6 +273,29 @@ module l1c_bank_fill (
   always @(posedge clk) begin
     if (read_capture) begin
       victim_tag <= read_tag;
+    end
+  end
+
+  // the evicted line's tag stays readable in the tag sram until its shadow entry can be
+  // read, so the tag stage matches a demand miss on it against the victim way, and the
+  // entry of an eviction counted that way is dropped at the edge after its commit
+  reg reclaimed;
+  reg committed;
+
+  assign pending_way = (installing & shadow_needed & lookup_in_fill_set) ? (4'd1 << victim) : 4'd0;
+  assign shadow_drop = reclaimed & committed;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reclaimed <= 1'b0;
+      committed <= 1'b0;
+    end else begin
+      committed <= shadow_commit;
+      if (start) begin
+        reclaimed <= 1'b0;
+      end else if (reclaim) begin
+        reclaimed <= 1'b1;
+      end
     end
   end
 

@@ -7,6 +7,7 @@ module l1c_bank_line_state (
   output wire [3:0] lookup_valid,
   output wire [3:0] lookup_prefetched,
   output wire [3:0] lookup_referenced,
+  output wire       lookup_in_fill_set,
   input  wire [3:0] hit_way,
   input  wire [3:0] invalidate_way,
 
@@ -107,6 +108,7 @@ module l1c_bank_line_state (
   wire [3:0] recent_install = issue_fill_again ? last_install : 4'd0;
 
   assign lookup_valid = (issue_valid & ~recent_clear) | recent_install;
+  assign lookup_in_fill_set = issue_fill_again;
   assign lookup_referenced = (issue_referenced | recent_hit) & ~recent_install;
   assign lookup_prefetched = (issue_prefetched & ~recent_install) | (last_install_prefetched ? recent_install : 4'd0);
 

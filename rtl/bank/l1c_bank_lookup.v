@@ -16,6 +16,8 @@ module l1c_bank_lookup (
   input  wire [22:0] shadow_entry0,
   input  wire [22:0] shadow_entry1,
   input  wire [1:0]  shadow_valid,
+  input  wire [3:0]  pending_way,
+  input  wire        pending_prefetch,
 
   input  wire [3:0]  mshr_match,
   input  wire [3:0]  mshr_filling,
@@ -38,7 +40,8 @@ module l1c_bank_lookup (
   output wire        response,
   output wire        used,
   output wire        pollution,
-  output wire [1:0]  shadow_clear
+  output wire [1:0]  shadow_clear,
+  output wire        reclaim
 );
 
   // tag compare
@@ -98,7 +101,12 @@ module l1c_bank_lookup (
   wire       shadow_check = allocate & ~s1_odd_set;
   wire [1:0] shadow_cause = {shadow_entry1[22], shadow_entry0[22]};
 
+  // a victim that the fill writer is installing over has no readable shadow entry yet,
+  // but its old tag is still in the tag sram, so a miss on it is matched here instead
+  wire pending_match = |(tag_equal & pending_way);
+
   assign shadow_clear = shadow_check ? shadow_match : 2'd0;
-  assign pollution = shadow_check & (|(shadow_match & shadow_cause));
+  assign reclaim = shadow_check & pending_match;
+  assign pollution = shadow_check & ((|(shadow_match & shadow_cause)) | (pending_match & pending_prefetch));
 
 endmodule

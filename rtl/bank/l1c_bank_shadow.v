@@ -9,7 +9,8 @@ module l1c_bank_shadow (
   input  wire [4:0] write_row,
   output wire [1:0] write_entry,
   input  wire       write,
-  input  wire       commit
+  input  wire       commit,
+  input  wire       drop
 );
 
   // entry valid bits and row pointers are flops because nothing clears the sram
@@ -28,6 +29,8 @@ module l1c_bank_shadow (
       wire       at_commit = commit & (write_row == r);
       wire [1:0] cleared = at_lookup ? clear : 2'b00;
       wire [1:0] written = at_commit ? (pointer_bit ? 2'b10 : 2'b01) : 2'b00;
+      wire       at_drop = drop & (write_row == r);
+      wire [1:0] dropped = at_drop ? (pointer_bit ? 2'b01 : 2'b10) : 2'b00;
 
       assign valid[r*2 +: 2] = valid_bits;
       assign pointer[r] = pointer_bit;
@@ -37,7 +40,7 @@ module l1c_bank_shadow (
           valid_bits <= 2'b00;
           pointer_bit <= 1'b0;
         end else begin
-          valid_bits <= (valid_bits & ~cleared) | written;
+          valid_bits <= (valid_bits & ~cleared & ~dropped) | written;
           pointer_bit <= pointer_bit ^ at_commit;
         end
       end

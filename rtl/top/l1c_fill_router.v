@@ -14,11 +14,9 @@ module l1c_fill_router (
   output wire [255:0] fill_data
 );
 
-  // input register and skid
-  reg  [261:0] main_entry;
-  reg  [261:0] skid_entry;
-  reg          main_valid;
-  reg          skid_valid;
+  // input register
+  reg  [261:0] entry;
+  reg          entry_valid;
   reg          started;
   wire [261:0] incoming = {l2_fill_id, l2_fill_beat, l2_fill_data};
   wire         accept = l2_fill_valid & l2_fill_ready;
@@ -26,60 +24,52 @@ module l1c_fill_router (
   // beat 0 waits for its bank's credit and beat 1 follows it
   reg  [7:0] credit;
   reg  [7:0] credit_in;
-  wire [2:0] head_bank = main_entry[261:259];
-  wire       head_beat = main_entry[256];
-  wire       send = main_valid & (head_beat | credit[head_bank]);
+  wire [2:0] head_bank = entry[261:259];
+  wire       head_beat = entry[256];
+  wire       send = entry_valid & (head_beat | credit[head_bank]);
   wire [7:0] target = send ? (8'h01 << head_bank) : 8'h00;
   wire [7:0] spent = head_beat ? 8'h00 : target;
+  wire [7:0] credit_next = (credit | credit_in) & ~spent;
 
-  wire main_load = (~main_valid | send) & (accept | skid_valid);
-  wire skid_load = accept & main_valid & (~send | skid_valid);
-  wire main_valid_next = main_load | (main_valid & ~send);
-  wire skid_valid_next = skid_load | (skid_valid & ~send);
+  // ready is low while the register holds a beat 0 without its bank's credit, so beat 1
+  // is taken only when its fill holds the credit, and the forward bound, which counts
+  // from beat 1, never takes in the wait for the previous fill of that bank. The taken
+  // beat and the held one are judged apart and picked last, to keep the port path short.
+  wire entry_valid_next = accept | (entry_valid & ~send);
+  wire waiting_taken = ~l2_fill_beat & ~credit_next[l2_fill_id[4:2]];
+  wire waiting_held = entry_valid & ~send & ~head_beat & ~credit_next[head_bank];
+  wire waiting = accept ? waiting_taken : waiting_held;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       started <= 1'b0;
-      main_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      entry_valid <= 1'b0;
       l2_fill_ready <= 1'b0;
       credit <= 8'h00;
       credit_in <= 8'h00;
       fill_valid <= 8'h00;
     end else begin
       started <= 1'b1;
-      main_valid <= main_valid_next;
-      skid_valid <= skid_valid_next;
-      l2_fill_ready <= started & ~(main_valid_next & skid_valid_next);
+      entry_valid <= entry_valid_next;
+      l2_fill_ready <= started & ~waiting;
       credit_in <= bank_fill_credit;
-      credit <= (credit | credit_in) & ~spent;
+      credit <= credit_next;
       fill_valid <= target;
     end
   end
 
-  wire main_clk;
-  wire skid_clk;
+  // a beat is taken only while the register is empty or leaving
+  wire entry_clk;
 
-  l1c_clock_gate u_main_gate (
+  l1c_clock_gate u_entry_gate (
     .clk         (clk),
-    .enable      (main_load | ~rst_n),
+    .enable      (accept | ~rst_n),
     .test_enable (scan_en),
-    .gated_clk   (main_clk)
+    .gated_clk   (entry_clk)
   );
 
-  l1c_clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (skid_load | ~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clk)
-  );
-
-  always @(posedge main_clk) begin
-    main_entry <= skid_valid ? skid_entry : incoming;
-  end
-
-  always @(posedge skid_clk) begin
-    skid_entry <= incoming;
+  always @(posedge entry_clk) begin
+    entry <= incoming;
   end
 
   // one fill bus for every bank, with a valid for each
@@ -94,7 +84,7 @@ module l1c_fill_router (
   );
 
   always @(posedge route_clk) begin
-    route <= main_entry[258:0];
+    route <= entry[258:0];
   end
 
   assign fill_mshr = route[258:257];
