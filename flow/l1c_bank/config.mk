@@ -34,12 +34,14 @@ export ADDER_MAP_FILE =
 export POST_SYNTH_TCL = $(L1C_ROOT)/flow/common/synth_check.tcl
 
 # floorplan
-# Core 151.092 x 129.6 um (2,798 sites by 480 rows) for 52% counted on the routed bank:
-# 6,188 um2 of SRAMs and 1.3 times 3,072 um2 of synthesized cells over 19,581 um2.
-# A margin of one site and one row keeps the rails inside the die, so that they get their
-# vias and only the M5 straps become supply pins.
-export DIE_AREA = 0 0 151.2 130.14
-export CORE_AREA = 0.054 0.27 151.146 129.87
+# Core 151.092 x 133.38 um (2,798 sites by 494 rows), 20,153 um2. On the first core of
+# 480 rows, sized from 1.3 times the synthesized cells, the cells, taps and SRAMs took
+# 52.4% at global route, once the clock tree and hold buffers were in. Fourteen more rows
+# bring that to 51.1% of the specification's 52%, which leaves about one point for
+# routing repair. A margin of one site and one row keeps the rails inside the die, so
+# that they get their vias and only the M5 straps become supply pins.
+export DIE_AREA = 0 0 151.2 133.92
+export CORE_AREA = 0.054 0.27 151.146 133.65
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export FOOTPRINT_TCL = $(L1C_ROOT)/flow/l1c_bank/pins.tcl
@@ -50,11 +52,12 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(L1C_ROOT)/flow/l1c_bank/pdn.tcl
 
 # supply straps on M5, shared by the grid and the pin placement
-# At a 5.4 um pitch the static drop at the shadow SRAM's pins reached 2.5%, against the
-# 0.5% that the bank may take.
+# At a 2.7 um pitch the rails at the ends of rows cut by the SRAM halos reached 0.51% of
+# static drop, against the 0.5% that the bank may take, and the tag and shadow SRAMs
+# need the dense straps of pdn.tcl as well (ir.tcl gives 0.32% with both).
 export L1C_STRAP_WIDTH = 0.12
 export L1C_STRAP_SPACING = 0.072
-export L1C_STRAP_PITCH = 2.7
+export L1C_STRAP_PITCH = 1.8
 export L1C_STRAP_OFFSET = 1.2
 
 # The specification's partition utilization, counted on the routed bank.

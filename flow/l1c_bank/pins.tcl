@@ -1,12 +1,14 @@
-# South edge, west to east, in the order of the top's lanes. Buses run from bit 0.
+# South edge, west to east. The response pins stand below the middle pair of data SRAMs,
+# where the two halves of the way multiplexer meet, and the fill pins below the east
+# column. Buses run from bit 0.
 set pin_order {
   req_valid req_prefetch req_write req_tag req_set req_offset req_byte_en req_wdata req_id
   req_gap req_credit
-  rsp_valid rsp_forward rsp_id rsp_data rsp_stall fwd_credit gap_request
-  core_rst_n scan_en scan_in scan_out
   l2_valid l2_write l2_tag l2_set l2_offset l2_byte_en l2_wdata l2_mshr l2_grant
-  fill_valid fill_mshr fill_beat fill_data fill_credit
+  core_rst_n scan_en scan_in scan_out
+  rsp_valid rsp_forward rsp_id rsp_data rsp_stall fwd_credit gap_request
   ev_used ev_unused ev_pollution insert_lru
+  fill_valid fill_mshr fill_beat fill_data fill_credit
 }
 
 set block [ord::get_db_block]
@@ -57,12 +59,16 @@ set strap_pitch [expr {round($::env(L1C_STRAP_PITCH) * $dbu)}]
 set strap_offset [expr {round($::env(L1C_STRAP_OFFSET) * $dbu)}]
 set clearance [expr {round(0.192 * $dbu)}]
 set pair_width [expr {2 * $strap_width + $strap_spacing}]
+
+# The tag and shadow SRAMs stand at the two ends of the edge, under the dense straps of
+# pdn.tcl, so the pins keep to the span between them.
+set end_width [expr {[[[ord::get_db] findMaster fakeregfile_64x64] getWidth] + round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
 set slots {}
 foreach x $tracks {
-  if {$x < [$die xMin] + $clearance || $x > [$die xMax] - $clearance} {
+  if {$x < [$core xMin] + $end_width || $x > [$core xMax] - $end_width} {
     continue
   }
-  set phase [expr {($x - [$core xMin] - $strap_offset) % $strap_pitch}]
+  set phase [expr {($x - [$core xMin] - $strap_offset + $strap_width / 2) % $strap_pitch}]
   if {$phase < 0} {
     incr phase $strap_pitch
   }
