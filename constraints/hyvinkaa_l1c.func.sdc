@@ -14,9 +14,13 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 4 [all_outputs]
 
 # scan_en is 0 in functional operation (Hyvinkaa-L1C interface, Scan).
-# The flow leaves it free, so that hold is repaired on the shift paths too.
+# The flow leaves it free, so that hold is repaired on the shift paths too,
+# and bounds its setup paths by half the 10 ns shift period instead of the
+# core period, since scan_en changes only in scan shift.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  set_max_delay 5000 -from [get_ports scan_en]
 }
 
 source /opt/signoff/sdc.tcl
@@ -73,6 +77,11 @@ set_output_delay {*}$sensor_outside -min 0 $sensor_outputs
 # so nothing samples it in this mode and its paths are not timed here. The
 # shift mode times every chain output.
 set_false_path -to [get_ports {scan_out[*]}]
+
+# scan_in feeds only scan inputs (SI of a flop, a bank's scan_in), as the
+# floorplan check verifies, and a flop ignores SI while scan_en is 0, so
+# its setup is timed in shift alone. Hold stays timed in both modes.
+set_false_path -setup -from [get_ports {scan_in[*]}]
 
 # sensor macro
 # temp_code and temp_valid leave the sensor 1.5 ns after the rising edge of

@@ -8,6 +8,9 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
+# Shift holds scan_en high, so every flop takes SI and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {core_clk sensor_clk}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]

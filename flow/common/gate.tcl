@@ -15,6 +15,14 @@ if {$read_error} {
   lappend failures "sdc: $message"
 }
 foreach line [split $sdc_log "\n"] {
+  # OpenSTA warns on -from a macro pin that has no arc, such as an asynchronous output,
+  # and still starts the path there. Such a line passes once a path from the pin is found.
+  if {[regexp {STA-1554.*'([^']+)' is not a valid start point} $line -> pin]} {
+    set pins [get_pins -quiet $pin]
+    if {[llength $pins] && [llength [find_timing_paths -from $pins -path_delay max]]} {
+      continue
+    }
+  }
   if {[regexp {WARNING|ERROR} $line]} {
     lappend failures "sdc: $line"
   }

@@ -2,9 +2,9 @@ FLOW_HOME ?= /opt/orfs/flow
 ORFS_CORES ?= 4
 
 # The platform sets DONT_USE_CELLS itself, so the list must come from make's command line.
-# Yosys maps every flop to DFFHQx4, which has no scan twin. ICG stays out so that the
-# clock gate wrapper keeps its ICGx1.
-ORFS_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*
+# Yosys maps every flop to DFFHQx4 or DFFLQx4, which have no scan twin. ICG stays out so
+# that the clock gate wrapper keeps its ICGx1.
+ORFS_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
 # $(call orfs,LEVEL,TARGETS): runs ORFS with flow/LEVEL/config.mk in build/LEVEL
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

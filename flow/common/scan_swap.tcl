@@ -1,5 +1,6 @@
-# Every rising-edge flop becomes the mux-scan flop of the same drive and threshold, with
-# its scan enable on scan_en. SI stays open until the chains are stitched after placement.
+# Every flop becomes the mux-scan flop of the same edge, drive and threshold (SDFH for
+# rising-edge DFFHQN, SDFL for falling-edge DFFLQN), with its scan enable on scan_en.
+# SI stays open until the chains are stitched after placement.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [$block findNet scan_en]
@@ -7,15 +8,16 @@ if {$scan_enable eq "NULL"} {
   error "scan_swap.tcl: no scan_en net"
 }
 
-set swapped 0
+set swapped [dict create SDFH 0 SDFL 0]
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {![regexp {^DFFHQN(x[0-9]+)_ASAP7_75t_([A-Z]+)$} $master_name -> drive flavor]} {
+  if {![regexp {^DFF([HL])QN(x[0-9]+)_ASAP7_75t_([A-Z]+)$} $master_name -> edge drive flavor]} {
     continue
   }
-  set scan_master [$db findMaster SDFH${drive}_ASAP7_75t_$flavor]
+  set scan_name SDF${edge}${drive}_ASAP7_75t_$flavor
+  set scan_master [$db findMaster $scan_name]
   if {$scan_master eq "NULL"} {
-    error "scan_swap.tcl: no SDFH${drive}_ASAP7_75t_$flavor for [$inst getName]"
+    error "scan_swap.tcl: no $scan_name for [$inst getName]"
   }
   set name [$inst getName]
   set nets {}
@@ -39,7 +41,7 @@ foreach inst [$block getInsts] {
     $scan_inst setLocation $x $y
     $scan_inst setPlacementStatus PLACED
   }
-  incr swapped
+  dict incr swapped SDF$edge
 }
 
 # Nothing else may hold state: no other flop or latch.
@@ -48,8 +50,8 @@ foreach register [all_registers -cells] {
     continue
   }
   set cell_name [get_property [get_property $register liberty_cell] name]
-  if {![string match SDFH* $cell_name] && ![string match ICG* $cell_name]} {
+  if {![regexp {^(SDF[HL]|ICG)} $cell_name]} {
     error "scan_swap.tcl: [get_full_name $register] is a $cell_name, which has no scan twin here"
   }
 }
-puts "scan_swap.tcl: $swapped flops swapped to SDFH, SE on scan_en"
+puts "scan_swap.tcl: [dict get $swapped SDFH] flops swapped to SDFH and [dict get $swapped SDFL] to SDFL, SE on scan_en"

@@ -1,11 +1,12 @@
-# After synthesis every register is a plain rising-edge flop that the scan swap knows,
-# and every clock gate is still the wrapper's ICGx1_ASAP7_75t_R.
+# After synthesis every register is a plain flop that the scan swap knows (DFFHQN on
+# the rising edge, DFFLQN on the falling edge), and every clock gate is still the
+# wrapper's ICGx1_ASAP7_75t_R.
 foreach register [all_registers -cells] {
   if {[[[sta::sta_to_db_inst $register] getMaster] isBlock]} {
     continue
   }
   set cell_name [get_property [get_property $register liberty_cell] name]
-  if {![string match DFFHQNx* $cell_name] && $cell_name ne "ICGx1_ASAP7_75t_R"} {
+  if {![regexp {^DFF[HL]QNx[0-9]+_} $cell_name] && $cell_name ne "ICGx1_ASAP7_75t_R"} {
     error "synth_check.tcl: [get_full_name $register] is a $cell_name"
   }
 }

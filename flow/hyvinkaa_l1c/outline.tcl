@@ -24,6 +24,12 @@ proc outline::snap_up {value grid} {
   return [expr {ceil($value / $grid - 1e-9) * $grid}]
 }
 
+proc outline::snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-9) * $grid}]
+}
+
+# Each column and row starts one channel after the last, rounded down to the
+# grid, so that no channel is wider than planned.
 proc outline::bank_origins {bank_width bank_height} {
   variable channel
   variable centre_channel
@@ -31,16 +37,15 @@ proc outline::bank_origins {bank_width bank_height} {
   variable south_strip
   variable grid_x
   variable grid_y
+  set columns [list [snap_up $side_margin $grid_x]]
+  foreach gap [list $channel $centre_channel $channel] {
+    lappend columns [snap_down [expr {[lindex $columns end] + $bank_width + $gap}] $grid_x]
+  }
+  set rows [list [snap_up $south_strip $grid_y]]
+  lappend rows [snap_down [expr {[lindex $rows end] + $bank_height + $channel}] $grid_y]
   set origins {}
   for {set bank 0} {$bank < 8} {incr bank} {
-    set column [expr {$bank % 4}]
-    set row [expr {$bank / 4}]
-    set x [expr {$side_margin + $column * ($bank_width + $channel)}]
-    if {$column >= 2} {
-      set x [expr {$x + $centre_channel - $channel}]
-    }
-    set y [expr {$south_strip + $row * ($bank_height + $channel)}]
-    lappend origins [snap_up $x $grid_x] [snap_up $y $grid_y]
+    lappend origins [lindex $columns [expr {$bank % 4}]] [lindex $rows [expr {$bank / 4}]]
   }
   return $origins
 }

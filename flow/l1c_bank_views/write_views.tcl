@@ -1,11 +1,18 @@
-# One corner a session: with both corners loaded, the fast view takes the slow
+# One corner a session: with several corners loaded, the fast view takes the slow
 # clock-to-output.
 set corner $::env(L1C_VIEW_CORNER)
 set source $::env(L1C_VIEW_SOURCE)
 set name $::env(DESIGN_NAME)
 
+# The typical corner has no list of its own in the bank flow: the kit's TT cells
+# and the SRAM views, which exist at that corner only.
+if {$corner eq "typical"} {
+  set libs [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
+} else {
+  set libs $::env([string toupper $corner]_LIB_FILES)
+}
 define_corners $corner
-foreach lib $::env([string toupper $corner]_LIB_FILES) {
+foreach lib $libs {
   read_liberty -corner $corner $lib
 }
 read_db $::env(RESULTS_DIR)/$source
