@@ -1,0 +1,47 @@
+TOP_REPORTS = build/hyvinkaa_l1c/reports/asap7/hyvinkaa_l1c/base
+BANK_VIEW_DIR = build/l1c_bank/results/asap7/l1c_bank/base
+
+.PHONY: top-synth top-floorplan top-place top-check top-gate top-picture top-trial-route top-clean
+
+# The top is built on the bank views, which follow the placed bank.
+$(BANK_VIEW_DIR)/l1c_bank.lef: $(BANK_VIEW_DIR)/$(BANK_VIEW_SOURCE)
+	$(MAKE) --no-print-directory bank-views
+
+top-synth: $(BANK_VIEW_DIR)/l1c_bank.lef
+	$(call orfs,hyvinkaa_l1c,synth)
+	$(call orfs_run,hyvinkaa_l1c,flow/common/cell_report.tcl,REPORT_ODB=1_synth.odb)
+
+top-floorplan: top-synth
+	$(call orfs,hyvinkaa_l1c,floorplan)
+
+top-place: top-floorplan
+	$(call orfs,hyvinkaa_l1c,place)
+	$(call orfs_run,hyvinkaa_l1c,flow/common/gate.tcl,GATE_ODB=3_place.odb)
+	$(call orfs_run,hyvinkaa_l1c,scripts/floorplan_check.tcl,CHECK_ODB=3_place.odb)
+	$(call orfs_run,hyvinkaa_l1c,flow/common/cell_report.tcl,REPORT_ODB=3_place.odb)
+
+top-check:
+	$(call orfs_run,hyvinkaa_l1c,scripts/floorplan_check.tcl,CHECK_ODB=$(or $(CHECK_ODB),3_place.odb))
+
+top-gate:
+	$(call orfs_run,hyvinkaa_l1c,flow/common/gate.tcl,GATE_ODB=$(or $(GATE_ODB),3_place.odb))
+
+top-picture:
+	$(call orfs_run,hyvinkaa_l1c,flow/common/picture.tcl,PICTURE_ODB=3_place.odb)
+	$(PYTHON_EXE) flow/common/picture.py $(TOP_REPORTS)/3_place_boxes.txt build/hyvinkaa_l1c/hyvinkaa_l1c_placed.png
+
+top-clean:
+	rm -rf $(addprefix build/hyvinkaa_l1c/,logs objects reports results)
+
+# trial global route of the placed top: congestion and timing from its parasitics
+top-trial-route:
+	$(call orfs_run,hyvinkaa_l1c,flow/hyvinkaa_l1c/trial_route.tcl,TRIAL_ODB=$(or $(TRIAL_ODB),3_place.odb))
+
+# bad inputs for the top's floorplan check, made from the placed top
+.PHONY: top-misplace top-check-test
+
+top-misplace:
+	$(call orfs_run,hyvinkaa_l1c,tests/cases/top_misplace.tcl,SOURCE_ODB=3_place.odb BAD_ODB=3_place_misplaced.odb)
+
+top-check-test:
+	tests/cases/top_floorplan_check.sh
