@@ -841,22 +841,37 @@ at the SRAM inputs, taps and repair are in.
      - 19,500
 
 The outline is a first estimate and is fixed at RTL freeze from the
-utilization measured on the routed bank. The bank's flow already sizes the
+utilization measured on the routed bank. The bank's flow first sized the
 core from the first synthesis of the bank RTL (3,075 um2, which gives
-19,588 um2 of core) as 151.146 x 129.6 um, inside a die of 151.254 x
-130.14 um with one site and one row of margin.
+19,588 um2 of core) as 151.146 x 129.6 um. On that core the cells, taps
+and SRAMs took 52.4% at global route once the clock tree and the hold
+buffers were in, so the core was made 14 rows taller. It is now
+151.092 x 133.38 um (20,153 um2), inside a die of 151.2 x 133.92 um with
+one site and one row of margin, which gave 51.1% at global route and leaves
+about one point for routing repair.
 
 The four data SRAMs stand along the north edge, flush with it, in the
 orientations R180, MX, R180, MX from west to east. Each mirrored pair faces
 its pin edges across a logic column of about 26 um, with the address and
 enable pins at the south end of each macro and the read data at the north
 end. The two pairs stand back to back in the middle. The SRAMs take the
-northern 84 um, and the southern strip of 46 um holds the request entry, the
-queue, the tag and shadow SRAMs with their pins toward the centre, the
-compare logic, the fill buffer and the L2 request queue. All bank signal
-pins and the clock pin are on the south edge on M5 (665 pins, one every
-0.23 um), with the clock pin at the middle of the edge. The bank routes on
-M1 to M5. Its grid is M1 and M2 rails with M5 straps, which are its supply
+northern 84 um, and the southern strip holds the request entry, the queue,
+the compare logic, the fill buffer and the L2 request queue.
+
+Only M5 crosses the SRAMs, so every net between the two logic columns must
+pass through the southern strip below the middle pair, and that part of
+the strip is kept free of macros. Each tag SRAM stands at one end of the
+strip, below the outer data SRAM of its own two ways and as high as the
+strip allows, with its pins toward the middle. The shadow SRAM stands below
+the east tag SRAM on the south edge, where no pin is placed. With the tag
+SRAMs in the middle of the strip, global routing overflowed by about 15,000
+(run B3). The response logic is held in a region below the middle pair,
+next to the response pins, so that the way multiplexer of each column comes
+down its own column and no read wire crosses the middle pair.
+
+All bank signal pins and the clock pin are on the south edge on M5 (665
+pins), with the clock pin at the middle of the edge. The bank routes on M1
+to M5. Its grid is M1 and M2 rails with M5 straps, which are its supply
 pins.
 
 Die
@@ -917,10 +932,12 @@ M6 and M7.
      - 322
 
 The first estimate of the die is therefore 668 x 322 um (0.215 mm2). With
-the bank's present outline, snapped to the top's grid, the same layout gives
-673.2 x 322.4 um. Both are fixed with the bank outline at RTL freeze.
-Coordinates in this document follow the first estimate, and the flow scripts
-compute their own from the bank's abstract. Plain channels are 12 um wide.
+the bank's present outline of 151.2 x 133.92 um, snapped to the top's grid
+(0.432 um across, one 0.27 um row up), the same layout gives 672.2 x
+329.9 um, with plain channels of 11.66 um. Both are fixed with the bank
+outline at RTL freeze. Coordinates in this document follow the first
+estimate, and the flow scripts compute their own from the bank's abstract.
+Plain channels are at most 12 um wide.
 The central channel is 32 um wide because it holds the sensor (20 um) with
 its 4 um halo on both sides. The sensor's centre is the array's centre, at
 (334, 169) um. The south strip holds the port registers, the crossbar, the
