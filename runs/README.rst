@@ -61,6 +61,16 @@ Records of the runs that decided something are beside this table.
      - \-
      - 3,397
      - `bank_placement`_
+   * - B5
+     - l1c_bank, depth 4, reworked floorplan
+     - detailed route (trial)
+     - +74.6 (routed)
+     - 0
+     - -32.4 (611)
+     - 0
+     - 0
+     - \-
+     - `bank_route_trial`_
    * - T1
      - hyvinkaa_l1c, stand-in bank views, no top scan
      - detailed placement
@@ -75,3 +85,4 @@ Records of the runs that decided something are beside this table.
 .. _bank_placement: bank_placement.rst
 .. _bank_global_route: bank_global_route.rst
 .. _top_placement: top_placement.rst
+.. _bank_route_trial: bank_route_trial.rst
