@@ -1,0 +1,80 @@
+# Flat timing of the top with its eight banks in place, one mode at one corner: both
+# netlists, the top's parasitics, and the bank's parasitics read onto each copy.
+# Runs in OpenSTA with the bank's library lists.
+proc fail {message} {
+  puts "flat_timing: FAIL $message"
+  exit 1
+}
+
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+switch $corner {
+  slow {
+    set libs [concat $::env(SLOW_LIB_FILES) $::env(L1C_ROOT)/views/thermal_droop_sensor_SS.lib]
+  }
+  fast {
+    set libs [concat $::env(FAST_LIB_FILES) $::env(L1C_ROOT)/views/thermal_droop_sensor_FF.lib]
+  }
+  default {
+    fail "FLAT_CORNER is $corner, not slow or fast"
+  }
+}
+set sdc $::env(L1C_ROOT)/constraints/hyvinkaa_l1c.$mode.sdc
+set top_netlist $::env(FLAT_TOP_NETLIST)
+set bank_netlist $::env(FLAT_BANK_NETLIST)
+set top_spef $::env(FLAT_TOP_SPEF)
+set bank_spef $::env(FLAT_BANK_SPEF)
+foreach file [concat $libs $sdc $top_netlist $bank_netlist $top_spef $bank_spef] {
+  if {![file exists $file]} {
+    fail "missing $file"
+  }
+}
+
+foreach lib $libs {
+  read_liberty $lib
+}
+read_verilog $bank_netlist
+read_verilog $top_netlist
+link_design hyvinkaa_l1c
+
+# SIGNOFF_MODE holds scan_en as signoff does in each mode.
+set ::env(SIGNOFF_MODE) $mode
+read_sdc $sdc
+
+# The SRAM views exist at the typical corner only, so their arcs take 10% as in the
+# bank's own constraints.
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64 */fakeregfile_32x46}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+set_propagated_clock [all_clocks]
+read_spef $top_spef
+set banks [lsort [lmap cell [get_cells u_bank*] {get_full_name $cell}]]
+if {[llength $banks] != 8} {
+  fail "[llength $banks] bank instances, the top holds 8"
+}
+foreach bank $banks {
+  read_spef -path $bank $bank_spef
+}
+report_parasitic_annotation -report_unannotated
+
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
+
+set failed 0
+foreach {kind delay} {setup max hold min} {
+  set ends [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]
+  if {![llength $ends]} {
+    fail "no $kind path timed"
+  }
+  set end [lindex $ends 0]
+  set slack [expr {[$end slack] * 1e12}]
+  set line [format "%-5s %-4s %-5s worst slack %8.1f ps at %s" $mode $corner $kind $slack [get_full_name [$end pin]]]
+  if {$slack < 0} {
+    puts "flat_timing: FAIL $line"
+    set failed 1
+  } else {
+    puts "flat_timing: $line"
+  }
+}
+exit $failed
