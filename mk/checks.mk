@@ -105,3 +105,8 @@ routed-check-bank:
 
 routed-check-top:
 	$(MAKE) --no-print-directory top-check CHECK_ODB=$(TOP_STAGE).odb
+
+# a bad database for a case: tests/cases/CASE_SCRIPT on CASE_SOURCE, written as CASE_BAD
+.PHONY: own-case-odb
+own-case-odb:
+	$(call orfs_run,$(CASE_LEVEL),tests/cases/$(CASE_SCRIPT),SOURCE_ODB=$(CASE_SOURCE) BAD_ODB=$(CASE_BAD) $(CASE_ARGS))
