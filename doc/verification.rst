@@ -361,3 +361,148 @@ Not covered
   port has not changed for 4 cycles before the read, and
   ``SENSOR_STATUS.sensor_reset`` only more than 40 ns away from a change
   of ``sensor_rst_n``.
+
+Own checks
+----------
+
+Sign-off does not trace scan chains, time the two levels flat or measure
+some of the specification's targets. Short scripts of the project cover
+them on the built databases of both levels. ``make own-checks`` runs them
+all on the routed databases (``6_final``) and fails when one fails, and
+``OWN_STAGE=3_place`` runs them on the placed ones. ``make
+own-checks-cases`` runs the bad inputs in ``tests/cases`` and passes only
+when each of them makes its check fail for the stated reason. A check that
+cannot run, for a missing file, tool or report line, fails as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - reads
+     - checks
+     - seen to fail on
+   * - ``scan-shift-bank``, ``scan-shift-top``
+     - ``scan_shift.sh``
+     - netlists written from the stitched databases, the stitch reports
+       ``scan_chains.txt`` of both levels
+     - length and inversion of all 41 chains, 4 on the bank netlist and
+       41 on the top netlist with the bank netlist in place
+     - a link swapped between bank chains 1 and 2, a cut link in bank
+       chain 0, the ``sensor_clk`` chain with a rising-edge flop ahead of
+       the last falling-edge one
+   * - ``flat-timing-MODE-CORNER``
+     - ``flat_timing.tcl``
+     - both netlists (``6_final.v``), the top's SPEF and the bank's SPEF
+       read onto each copy, the constraints of each mode
+     - worst setup and hold slack in ``func`` and ``shift`` at the slow
+       and fast corners, none negative
+     - missing parasitics, the bank's SPEF with every capacitance
+       multiplied by 30
+   * - ``slvt-check-bank``, ``slvt-check-top``
+     - ``slvt_check.tcl``
+     - the database of each level
+     - SLVT cells at most 28% of the standard cells, without taps, fill,
+       decap and macros
+     - a bank with cells swapped to SLVT up to 30%
+   * - ``sensor-ir``
+     - ``sensor_ir.tcl``
+     - the voltage maps of the top's sign-off run
+       (``build/signoff/hyvinkaa_l1c/ir/NET.voltage.csv``)
+     - static drop at every supply pin of ``u_sensor`` at most 1% of the
+       typical corner's supply
+     - a map with 9.8 mV (1.4%) at the sensor's VDD pin
+   * - ``droop-latency``
+     - ``droop_latency.tcl``
+     - the top's database and SPEF with the bank views, slow corner
+     - latency from ``u_sensor/droop_alert`` to ``sensor_droop_alert`` at
+       most 4 core cycles
+     - the first stage and the output register moved to the west edge
+   * - ``sensor-timing-slow``, ``sensor-timing-fast``
+     - ``sensor_timing.tcl``
+     - the top's database and SPEF with the bank views
+     - setup and hold slack of the sample and trim paths at the sensor
+     - trim flops made rising-edge flops
+   * - ``routed-check-bank``, ``routed-check-top``
+     - ``floorplan_check.tcl``
+     - the routed database of each level
+     - partition utilization at most 52% and plain top channels at most
+       12 um, with the rest of the floorplan check
+     - an overfull bank (54%) and a top with a 21.7 um channel, both
+       named as routed databases
+
+Scan shift
+~~~~~~~~~~
+
+The netlists are written by ``write_netlist.tcl`` from the stitched
+database without taps, fill and decap. Verilator runs them with cell models
+that Yosys writes from the kit's typical Liberty files, a latch model for
+the ICG cells, whose Liberty gives no function, and the SRAM models of the
+testbench. ``scan_en`` is held high and the other inputs are left open.
+``core_clk`` runs at 10 ns and ``sensor_clk`` at 14 ns, so a flop on the
+wrong clock breaks its chain.
+
+Each chain gets its own pseudo-random sequence. A bit is driven a quarter
+period after the falling edge of the chain's clock and ``scan_out`` is
+sampled an eighth of a period before the rising edge, so a chain of n flops
+shows at cycle t the bit driven at cycle t - n, with its falling-edge flops
+first as stitched. A run lasts twice the longest chain plus 64 cycles. The
+measured length is the smallest delay at which ``scan_out`` repeats
+``scan_in`` or its inverse over every remaining cycle.
+
+The expected length of a chain is its count in the stitch report of its
+level, and chain 4b+j at the top is chain j of the bank. Every SDFH and
+SDFL link takes QN, so a chain of odd length inverts. The check fails when
+the report's chain positions do not add up to the scan flops of the
+netlist, which catches a report from another run.
+
+Flat timing
+~~~~~~~~~~~
+
+OpenSTA reads the cell and SRAM libraries of one corner, the sensor view,
+both netlists and the top's constraints of one mode, with
+``SIGNOFF_MODE`` set so that ``scan_en`` is held as in sign-off. The SRAM
+arcs take the 10% derate of the bank's constraints, because their views
+exist at the typical corner only. Clocks are propagated. The top's SPEF is
+read once and the bank's SPEF once for each of ``u_bank0`` to ``u_bank7``
+with ``-path``. Nets left without parasitics are listed in the log. Note
+that hold inside a bank reads a few picoseconds worse flat than in the
+bank's own sign-off.
+
+Droop alert latency
+~~~~~~~~~~~~~~~~~~~
+
+The latency is counted from the stages that Hyvinkaa-L1C specification,
+Register block and sensor domain, describes. A change of the alert reaches
+the first stage after the wire delay d and its setup s, and is taken at
+most one period T later. The second stage and the output register add 2T.
+The output then needs q, which is the output register's clock arrival,
+clock-to-output and wire to the pin, less the first stage's clock arrival.
+The check computes d + s + 3T + q at the slow corner and divides it by T.
+
+The sensor's Liberty gives ``droop_alert`` no arc, so OpenSTA takes it as
+no startpoint and ignores the ``set_max_delay`` of the constraints on it.
+The check sets an input delay of 0 on the pin to measure d, requires that
+its only endpoint is a synchronizer's first stage, finds the second stage
+beside it and the register that drives ``sensor_droop_alert``, and requires
+a path from each stage to the next.
+
+Sensor interface
+~~~~~~~~~~~~~~~~
+
+Every pin of ``temp_code`` and ``temp_valid`` must reach a rising-edge
+flop, and every ``trim`` pin must be driven from a falling-edge flop. The
+setup and hold slack of each pin comes from the sensor's Liberty arcs
+(1.5 ns clock-to-output, 0.5 ns setup and hold) and the top's parasitics,
+at the slow and the fast corner. For a placed top, ``TIMING_SPEF=placement``
+estimates the parasitics and keeps the clocks ideal. These figures are
+estimates.
+
+IR drop at the sensor
+~~~~~~~~~~~~~~~~~~~~~
+
+The check reads every ``NET.voltage.csv`` that sign-off's ``ir`` check
+leaves for the top. A map whose voltages lie below half the supply is a
+ground map. The drop of a pin is the supply less its voltage on a power
+net, and its voltage on a ground net. The supply is the nominal voltage of
+the kit's typical Liberty, the corner of sign-off's IR run.

@@ -23,7 +23,7 @@ own-checks:
 	  else \
 	    failed=$$((failed + 1)); echo "FAIL $$check (log: $(OWN_LOGS)/$$check.log)"; \
 	  fi; \
-	  grep -hE "^(scan_shift|flat_timing|slvt_check|sensor_ir|droop_latency|sensor_timing|floorplan_check):" $(OWN_LOGS)/$$check.log | tail -4; \
+	  grep -hE "^(scan_shift.sh|flat_timing|slvt_check|sensor_ir|droop_latency|sensor_timing|floorplan_check):" $(OWN_LOGS)/$$check.log | tail -4; \
 	done; \
 	echo "$$failed of $(words $(OWN_CHECKS)) own checks failed"; \
 	[ $$failed = 0 ]

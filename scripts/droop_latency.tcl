@@ -1,9 +1,5 @@
-# Worst latency from a change of the sensor's droop_alert to the north-edge output
-# sensor_droop_alert. The change reaches the first synchronizer stage after the wire d
-# and its setup s, and is taken at most one period T later. The second stage and the
-# output register add 2T, and the output then needs q, its clock arrival less that of
-# the first stage, its clock-to-output and the wire to the pin:
-#   latency = d + s + 3T + q, at most 4 core cycles.
+# Worst latency from a change of u_sensor/droop_alert to the output sensor_droop_alert,
+# d + s + 3T + q as Hyvinkaa-L1C verification, Droop alert latency, counts it.
 set check droop_latency
 source [file join [file dirname [info script]] top_session.tcl]
 set period [get_property [get_clocks core_clk] period]
