@@ -55,13 +55,14 @@ FLAT_TOP_NETLIST ?= $(CURDIR)/$(TOP_RESULTS)/$(TOP_STAGE).v
 FLAT_BANK_NETLIST ?= $(CURDIR)/$(BANK_RESULTS)/$(BANK_STAGE).v
 FLAT_TOP_SPEF ?= $(CURDIR)/$(TOP_RESULTS)/$(TOP_STAGE).spef
 FLAT_BANK_SPEF ?= $(CURDIR)/$(BANK_RESULTS)/$(BANK_STAGE).spef
+FLAT_CLOCKS ?= propagated
 
 $(FLAT_RUNS): flat-timing-%:
 	$(call orfs,l1c_bank,run RUN_SCRIPT=$(CURDIR)/scripts/flat_timing.tcl RUN_LOG_NAME_STEM=flat_timing_$* \
 	  OPENROAD_CMD='sta -no_init -exit -threads $(ORFS_CORES)' \
 	  FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) \
-	  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_BANK_SPEF=$(FLAT_BANK_SPEF))
+	  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_BANK_SPEF=$(FLAT_BANK_SPEF) FLAT_CLOCKS=$(FLAT_CLOCKS))
 
 flat-timing: $(FLAT_RUNS)
 

@@ -47,7 +47,10 @@ set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64 */fakeregfi
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
-set_propagated_clock [all_clocks]
+# A placed database has no clock tree, so FLAT_CLOCKS=ideal keeps its clocks ideal.
+if {$::env(FLAT_CLOCKS) ne "ideal"} {
+  set_propagated_clock [all_clocks]
+}
 read_spef $top_spef
 set banks [lsort [lmap cell [get_cells u_bank*] {get_full_name $cell}]]
 if {[llength $banks] != 8} {
@@ -69,7 +72,8 @@ foreach {kind delay} {setup max hold min} {
   }
   set end [lindex $ends 0]
   set slack [expr {[$end slack] * 1e12}]
-  set line [format "%-5s %-4s %-5s worst slack %8.1f ps at %s" $mode $corner $kind $slack [get_full_name [$end pin]]]
+  set line [format "%-5s %-4s %-5s worst slack %8.1f ps at %s (%s clocks)" $mode $corner $kind $slack \
+    [get_full_name [$end pin]] $::env(FLAT_CLOCKS)]
   if {$slack < 0} {
     puts "flat_timing: FAIL $line"
     set failed 1
