@@ -397,8 +397,8 @@ cannot run, for a missing file, tool or report line, fails as well.
        read onto each copy, the constraints of each mode
      - worst setup and hold slack in ``func`` and ``shift`` at the slow
        and fast corners, none negative
-     - missing parasitics, the bank's SPEF with every capacitance
-       multiplied by 30
+     - missing parasitics. The second case, the routed bank's SPEF with
+       every capacitance multiplied by 30, needs the routed bank.
    * - ``slvt-check-bank``, ``slvt-check-top``
      - ``slvt_check.tcl``
      - the database of each level
@@ -506,3 +506,36 @@ leaves for the top. A map whose voltages lie below half the supply is a
 ground map. The drop of a pin is the supply less its voltage on a power
 net, and its voltage on a ground net. The supply is the nominal voltage of
 the kit's typical Liberty, the corner of sign-off's IR run.
+
+State of the checks
+~~~~~~~~~~~~~~~~~~~
+
+Every check and every bad input but the heavy SPEF has been run on the
+placed levels, with parasitics estimated from placement where timing is
+read. These figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - placed levels
+   * - scan shift
+     - bank 4 chains (1,067 to 1,068 flops) and top 41 chains (bank chains
+       through the top, 1,412 to 1,413 flops in the top chains, 40 in the
+       ``sensor_clk`` chain) pass
+   * - flat timing, ideal clocks
+     - setup -209 ps (``func``, slow), hold -5.9 ps at a tag SRAM input
+       of ``u_bank0`` (fast), and -127 ps of shift setup from
+       ``scan_in[40]`` to the first falling-edge flop of the
+       ``sensor_clk`` chain
+   * - SLVT share
+     - bank 23.1%, top 22.3%
+   * - droop alert latency
+     - 3.27 core cycles at the slow corner
+   * - sensor interface
+     - worst slack 694 ps (sample hold, fast corner)
+   * - IR drop at the sensor
+     - not run, no sign-off voltage maps yet
+
+The checks judge the design only on the routed databases of both levels,
+with their SPEF and the top's sign-off run, which are still to come.
