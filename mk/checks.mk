@@ -5,6 +5,7 @@ BANK_STAGE ?= $(OWN_STAGE)
 TOP_STAGE ?= $(OWN_STAGE)
 OWN_LOGS = build/own_checks
 SCAN_WORK = build/scan_shift
+FLAT_RUNS = flat-timing-func-slow flat-timing-func-fast flat-timing-shift-slow flat-timing-shift-fast
 
 OWN_CHECKS = scan-shift-bank scan-shift-top $(FLAT_RUNS) slvt-check-bank slvt-check-top sensor-ir \
   droop-latency sensor-timing-slow sensor-timing-fast routed-check-bank routed-check-top
@@ -50,7 +51,6 @@ scan-shift: scan-shift-bank scan-shift-top
 
 # Flat timing of both levels in OpenSTA, one run for each mode and corner. It runs in
 # the bank's flow environment for the cell and SRAM libraries.
-FLAT_RUNS = flat-timing-func-slow flat-timing-func-fast flat-timing-shift-slow flat-timing-shift-fast
 FLAT_TOP_NETLIST ?= $(CURDIR)/$(TOP_RESULTS)/$(TOP_STAGE).v
 FLAT_BANK_NETLIST ?= $(CURDIR)/$(BANK_RESULTS)/$(BANK_STAGE).v
 FLAT_TOP_SPEF ?= $(CURDIR)/$(TOP_RESULTS)/$(TOP_STAGE).spef
