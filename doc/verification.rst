@@ -397,8 +397,9 @@ cannot run, for a missing file, tool or report line, fails as well.
        read onto each copy, the constraints of each mode
      - worst setup and hold slack in ``func`` and ``shift`` at the slow
        and fast corners, none negative
-     - missing parasitics. The second case, the routed bank's SPEF with
-       every capacitance multiplied by 30, needs the routed bank.
+     - missing parasitics, and the bank's SPEF with every capacitance
+       multiplied by 30 (fast setup from 213 to -6,240 ps on the placed
+       levels)
    * - ``slvt-check-bank``, ``slvt-check-top``
      - ``slvt_check.tcl``
      - the database of each level
@@ -510,9 +511,10 @@ the kit's typical Liberty, the corner of sign-off's IR run.
 State of the checks
 ~~~~~~~~~~~~~~~~~~~
 
-Every check and every bad input but the heavy SPEF has been run on the
-placed levels, with parasitics estimated from placement where timing is
-read. These figures are estimates.
+Every check and every bad input has been run on the placed levels, with
+parasitics estimated from placement where timing is read. The case runner
+takes the heavy SPEF from the routed bank, so on the placed levels it was
+made by hand from the estimated parasitics. These figures are estimates.
 
 .. list-table::
    :header-rows: 1
