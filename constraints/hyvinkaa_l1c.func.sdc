@@ -89,12 +89,11 @@ set_false_path -setup -from [get_ports {scan_in[*]}]
 # driven from falling-edge flops, which gives half a period against the
 # sensor's 0.5 ns setup and hold. Both are timed by the sensor's Liberty.
 
-# The droop alert is asynchronous and has no arc. Its only load is the
-# first stage of its core_clk synchronizer, and one core period on that
-# wire keeps the alert within 4 core cycles of the north-edge output (wire,
-# two stages, one output register).
-set_max_delay 909 -ignore_clock_latency -from [get_pins u_sensor/droop_alert]
-set_false_path -hold -from [get_pins u_sensor/droop_alert]
+# The droop alert is asynchronous and has no arc in the sensor's Liberty,
+# so no path starts at its pin and no constraint here can bound its wire.
+# Its only load is the first stage of the core_clk synchronizer, which the
+# placer keeps beside the pin, and the droop-latency check measures the
+# routed wire within the 4-cycle latency.
 
 # clock-domain crossings
 # core_clk and sensor_clk are asynchronous. Their crossings are level

@@ -23,9 +23,10 @@ set sensor_outside [at_mean_arrival sensor_clk]
 # every port on core_clk but the sensor_clk chain and the sensor reset
 set core_inputs [all_inputs -no_clocks]
 set core_outputs [all_outputs]
-set sensor_inputs [get_ports {sensor_rst_n scan_in[40]}]
+set sensor_inputs [get_ports {sensor_rst_n}]
+set sensor_chain_input [get_ports {scan_in[40]}]
 set sensor_outputs [get_ports {scan_out[40]}]
-foreach port [concat $sensor_inputs $sensor_outputs] {
+foreach port [concat $sensor_inputs $sensor_chain_input $sensor_outputs] {
   set core_inputs [lsearch -all -inline -not -exact $core_inputs $port]
   set core_outputs [lsearch -all -inline -not -exact $core_outputs $port]
 }
@@ -35,15 +36,21 @@ set_output_delay {*}$core_outside -max 5000 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 set_input_delay {*}$sensor_outside -max 5000 $sensor_inputs
 set_input_delay {*}$sensor_outside -min 0 $sensor_inputs
+
+# The sensor chain starts with its falling-edge flops, so the tester
+# launches scan_in[40] on the falling edge of sensor_clk. Timed from the
+# rising edge, its 5 ns would leave no time before the first capture.
+set_input_delay {*}$sensor_outside -clock_fall -max 5000 $sensor_chain_input
+set_input_delay {*}$sensor_outside -clock_fall -min 0 $sensor_chain_input
 set_output_delay {*}$sensor_outside -max 5000 $sensor_outputs
 set_output_delay {*}$sensor_outside -min 0 $sensor_outputs
 
 # sensor macro
-# The droop alert is asynchronous and has no arc. It keeps the functional
-# bound to the first stage of its synchronizer, so that the wire is the
-# same in both modes.
-set_max_delay 909 -ignore_clock_latency -from [get_pins u_sensor/droop_alert]
-set_false_path -hold -from [get_pins u_sensor/droop_alert]
+# The droop alert is asynchronous and has no arc in the sensor's Liberty,
+# so no path starts at its pin and no constraint here can bound its wire.
+# Its only load is the first stage of the core_clk synchronizer, which the
+# placer keeps beside the pin, and the droop-latency check measures the
+# routed wire within the 4-cycle latency.
 
 # clock-domain crossings
 # The clocks stay asynchronous in shift. No chain crosses between them, and

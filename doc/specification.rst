@@ -739,9 +739,12 @@ its wire to the pin.
 The limit of 4 core cycles holds while d + s and the output stage together
 stay under one period. The first stage sits next to the pin (d of about
 20 ps), so the alert reaches the port about 3.2 cycles after it changes.
-The path from the sensor pin to the first stage must be bounded to 0.5 ns,
+The path from the sensor pin to the first stage must stay under 0.5 ns,
 because one period on that wire alone would let the worst case reach 4.2
-cycles.
+cycles. The sensor's Liberty gives ``droop_alert`` no arc, so no path
+starts at the pin and the SDC cannot bound it. The first stage is the
+pin's only load and is placed beside it, and the droop-latency check
+measures the routed wire (Hyvinkaa-L1C verification, Droop alert latency).
 
 Partition budgets
 -----------------
