@@ -121,7 +121,9 @@ First review
        flops.
      - scan shift simulation through every chain (script), floorplan and
        scan check in CI (script)
-     - not run yet
+     - On the placed top the sensor chain shifts 40 flops exactly, falling
+       edge first, and a chain with a rising-edge flop ahead of the last
+       falling-edge one reads 39 and fails. Not yet run on the routed top.
    * - DR9
      - medium
      - The plan counted 7 cycles for the hit path, but edges 0 to 7 are
