@@ -49,6 +49,9 @@ module l1c_l2_model (
   l2_store_t store_log [$];
   longint    fill_done [bit [41:0]][$];
   longint    beat0_edge [bit [41:0]];
+  l2_fill_t  fills [$];
+  int        fill_record [32];
+  int        stores_of_bank [8];
   int        reads_total;
   int        stores_total;
   int        fills_total;
@@ -82,6 +85,9 @@ module l1c_l2_model (
     fill_ready_low_cycles = 0;
     for (int i = 0; i < 32; i++) begin
       busy[i] = 1'b0;
+    end
+    for (int b = 0; b < 8; b++) begin
+      stores_of_bank[b] = 0;
     end
   end
 
@@ -153,6 +159,7 @@ module l1c_l2_model (
         end
         mem[miss_addr] = word;
         store_log.push_back('{addr: miss_addr, byte_en: miss_byte_en, wdata: miss_wdata, clock_edge: clock_edge});
+        stores_of_bank[miss_addr[5:3]]++;
         stores_total++;
       end else begin
         if (miss_addr[2:0] != 3'd0 || miss_byte_en != 8'd0 || miss_wdata != 64'd0) begin
@@ -173,6 +180,8 @@ module l1c_l2_model (
           read_due[miss_id] = clock_edge + longint'($urandom_range(latency_max, latency_min));
           read_serial[miss_id] = serial_count;
           serial_count++;
+          fill_record[miss_id] = fills.size();
+          fills.push_back('{line: miss_addr, id: miss_id, read_edge: clock_edge, beat0_edge: -1, beat1_edge: -1});
         end
         read_log.push_back('{line: miss_addr, id: miss_id, clock_edge: clock_edge});
         reads_total++;
@@ -199,6 +208,7 @@ module l1c_l2_model (
       if (!fill_beat) begin
         in_fill = 1'b1;
         beat0_edge[read_line[fill_slot]] = clock_edge;
+        fills[fill_record[fill_slot]].beat0_edge = clock_edge;
         beat1_not_before = clock_edge + 1 + beat_gap;
         while ($urandom_range(99, 0) < beat_gap_percent && beat1_not_before < clock_edge + 12) begin
           beat1_not_before++;
@@ -207,6 +217,7 @@ module l1c_l2_model (
         in_fill = 1'b0;
         busy[fill_slot] = 1'b0;
         fill_done[read_line[fill_slot]].push_back(clock_edge);
+        fills[fill_record[fill_slot]].beat1_edge = clock_edge;
         fills_total++;
       end
     end else if (presenting) begin

@@ -17,14 +17,18 @@ module l1c_lsu_driver (
   bit       held_back [4];
   int       idle_percent = 0;
 
-  // port fields at the last edge, for the conflict check
-  bit        shown_valid [4];
-  bit [41:0] shown_addr [4];
-
-  // The crossbar passes one request per bank a cycle. A request can only be
-  // conflict-free when every earlier request to its bank has had its turn,
-  // and a gap cycle pushes the turns still waiting back by one.
-  longint    last_turn [8];
+  // Crossbar model: the requests that each port holds, oldest first, and a
+  // rotating pointer per bank as the crossbar keeps it. It gives every
+  // request the edge at which the crossbar register takes it, on the
+  // assumption that no bank stalls. The scoreboard judges the stalls.
+  int unsigned waiting [4][$];
+  int          waiting_bank [4][$];
+  int          pointer [8];
+  int          held_count [4];
+  longint      grant_edge [int unsigned];
+  bit          turn_unknown [int unsigned];
+  int unsigned gaps_seen = 0;
+  int unsigned gaps_unsure = 0;
 
   initial begin
     req_valid = 4'd0;
@@ -37,10 +41,19 @@ module l1c_lsu_driver (
       presenting[p] = 1'b0;
       held_back[p] = 1'b0;
     end
-    for (int b = 0; b < 8; b++) begin
-      last_turn[b] = -1;
-    end
+    clear_model();
   end
+
+  function automatic void clear_model();
+    for (int p = 0; p < 4; p++) begin
+      waiting[p].delete();
+      waiting_bank[p].delete();
+      held_count[p] = 0;
+    end
+    for (int b = 0; b < 8; b++) begin
+      pointer[b] = 0;
+    end
+  endfunction
 
   function automatic void send(request_t request);
     queue[request.port].push_back(request);
@@ -65,6 +78,13 @@ module l1c_lsu_driver (
       held_back[p] = 1'b0;
       presenting[p] = 1'b0;
     end
+  endfunction
+
+  // a core reset cancels what the ports hold
+  function automatic void cancel_all();
+    clear_model();
+    grant_edge.delete();
+    turn_unknown.delete();
   endfunction
 
   // idle ports show random fields, so nothing may depend on them
@@ -95,10 +115,7 @@ module l1c_lsu_driver (
 
   // requests taken at this edge, in port order
   function automatic void sample(longint clock_edge, bit in_reset, ref request_t accepted [$]);
-    for (int p = 0; p < 4; p++) begin
-      shown_valid[p] = presenting[p];
-      shown_addr[p] = req_addr[42*p +: 42];
-    end
+    bit gap;
     for (int p = 0; p < 4; p++) begin
       if (!in_reset && $isunknown(req_ready[p])) begin
         fail($sformatf("lsu_req_ready[%0d] is unknown at edge %0d", p, clock_edge));
@@ -107,18 +124,83 @@ module l1c_lsu_driver (
         request_t request;
         request = queue[p].pop_front();
         request.accept_edge = clock_edge;
-        request.conflict_free = last_turn[bank_of(request.addr)] < clock_edge;
-        last_turn[bank_of(request.addr)] = (last_turn[bank_of(request.addr)] < clock_edge)
-                                           ? clock_edge : last_turn[bank_of(request.addr)] + 1;
-        for (int q = 0; q < 4; q++) begin
-          if (q != p && shown_valid[q] && bank_of(shown_addr[q]) == bank_of(request.addr)) begin
-            request.conflict_free = 1'b0;
-          end
-        end
+        request.grant_edge = NEVER;
+        request.shared_bank = 1'b0;
+        request.turn_unknown = 1'b0;
+        request.may_block = 1'b0;
         if (request.blocking) begin
           held_back[p] = 1'b1;
         end
         accepted.push_back(request);
+      end
+    end
+
+    // another port sending to the same bank in the same cycle
+    foreach (accepted[i]) begin
+      foreach (accepted[j]) begin
+        if (i != j && bank_of(accepted[i].addr) == bank_of(accepted[j].addr)) begin
+          accepted[i].shared_bank = 1'b1;
+        end
+      end
+    end
+
+    // A gap is a cycle with ready low on all four ports although a port
+    // had room. The crossbar then passes nothing in the next cycle. With
+    // every port full the bench cannot tell a gap, so the turns of the
+    // requests still waiting become unknown.
+    gap = 1'b0;
+    if (!in_reset && req_ready === 4'd0) begin
+      for (int p = 0; p < 4; p++) begin
+        if (held_count[p] < 2) begin
+          gap = 1'b1;
+        end
+      end
+      if (gap) begin
+        gaps_seen++;
+      end else begin
+        gaps_unsure++;
+        for (int p = 0; p < 4; p++) begin
+          foreach (waiting[p][k]) begin
+            turn_unknown[waiting[p][k]] = 1'b1;
+          end
+        end
+      end
+    end
+
+    foreach (accepted[i]) begin
+      waiting[accepted[i].port].push_back(accepted[i].serial);
+      waiting_bank[accepted[i].port].push_back(bank_of(accepted[i].addr));
+      turn_unknown[accepted[i].serial] = 1'b0;
+    end
+    for (int p = 0; p < 4; p++) begin
+      held_count[p] = waiting[p].size();
+    end
+
+    // one grant per bank among the port heads, in rotating order
+    if (!gap) begin
+      int  head_bank [4];
+      bit  granted [4];
+      for (int p = 0; p < 4; p++) begin
+        head_bank[p] = (waiting[p].size() != 0) ? waiting_bank[p][0] : -1;
+        granted[p] = 1'b0;
+      end
+      for (int b = 0; b < 8; b++) begin
+        for (int step = 0; step < 4; step++) begin
+          int p;
+          p = (pointer[b] + step) % 4;
+          if (head_bank[p] == b) begin
+            granted[p] = 1'b1;
+            pointer[b] = (p + 1) % 4;
+            break;
+          end
+        end
+      end
+      for (int p = 0; p < 4; p++) begin
+        if (granted[p]) begin
+          grant_edge[waiting[p][0]] = clock_edge + 1;
+          void'(waiting[p].pop_front());
+          void'(waiting_bank[p].pop_front());
+        end
       end
     end
   endfunction

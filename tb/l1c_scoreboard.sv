@@ -10,8 +10,19 @@ module l1c_scoreboard (
 
   localparam int FIXED_LATENCY = 8;
   localparam int FORWARD_BOUND = 160;
+  localparam int SCAN = 160;
+  localparam int MERGE_LIMIT = 4;
 
   request_t outstanding [int unsigned];
+  request_t taken_request [int unsigned];
+  int unsigned bank_list [8][$];
+  int          bank_index [int unsigned];
+  int unsigned port_previous [int unsigned];
+  int unsigned port_last [4];
+  bit          port_used [4];
+  bit          disturbed_memo [int unsigned];
+  bit          settled [int unsigned];
+
   int unsigned by_id [bit [11:0]];
   longint      answered [int unsigned];
   longint      taken [int unsigned];
@@ -23,6 +34,7 @@ module l1c_scoreboard (
   // counts
   int unsigned responses_total;
   int unsigned fixed_checked;
+  int unsigned fixed_excused;
   int          fixed_latency_min;
   int          fixed_latency_max;
   int          forward_latency_max;
@@ -41,6 +53,7 @@ module l1c_scoreboard (
   function automatic void clear_counts();
     responses_total = 0;
     fixed_checked = 0;
+    fixed_excused = 0;
     fixed_latency_min = 1 << 30;
     fixed_latency_max = 0;
     forward_latency_max = 0;
@@ -58,6 +71,15 @@ module l1c_scoreboard (
     end
     outstanding[request.serial] = request;
     taken[request.serial] = request.accept_edge;
+    taken_request[request.serial] = request;
+
+    bank_index[request.serial] = bank_list[bank_of(request.addr)].size();
+    bank_list[bank_of(request.addr)].push_back(request.serial);
+    if (port_used[request.port]) begin
+      port_previous[request.serial] = port_last[request.port];
+    end
+    port_last[request.port] = request.serial;
+    port_used[request.port] = 1'b1;
     by_id[request.id] = request.serial;
   endfunction
 
@@ -84,6 +106,15 @@ module l1c_scoreboard (
   function automatic void cancel_all();
     outstanding.delete();
     by_id.delete();
+    for (int b = 0; b < 8; b++) begin
+      bank_list[b].delete();
+    end
+    for (int b = 0; b < 8; b++) begin
+      judged_edge[b] = -1;
+    end
+    for (int p = 0; p < 4; p++) begin
+      port_used[p] = 1'b0;
+    end
   endfunction
 
   function automatic void sample(longint clock_edge, bit checks_on, bit quiet);
@@ -122,12 +153,341 @@ module l1c_scoreboard (
     end
   endfunction
 
+
+  // Conflict rule of Hyvinkaa-L1C interface, Ordering and latency. The
+  // crossbar model in the LSU driver gives each request its turn. A bank
+  // stall cannot be seen at the ports, so a request ahead in the bank that
+  // may have waited, or whose late answer may have been held back, counts
+  // as a conflict unless an answer shows that it had gone.
+  function automatic bit on_time(int unsigned serial);
+    return answered.exists(serial) && answered[serial] == taken_request[serial].accept_edge + FIXED_LATENCY;
+  endfunction
+
+  function automatic longint turn_of(int unsigned serial);
+    if (l1c_tb.lsu.grant_edge.exists(serial) && !l1c_tb.lsu.turn_unknown[serial]) begin
+      return l1c_tb.lsu.grant_edge[serial];
+    end
+    return NEVER;
+  endfunction
+
+  // a hit or a store acknowledgement: no fill of the line came between
+  function automatic bit plain_answer(int unsigned serial);
+    request_t request;
+    request = taken_request[serial];
+    return request.write || l1c_tb.l2.last_fill(line_of(request.addr), request.accept_edge, answered[serial] + 1) < 0;
+  endfunction
+
+  // a load whose line was read from L2 after it was taken, or was in flight
+  function automatic bit missed(int unsigned serial);
+    request_t request;
+    request = taken_request[serial];
+    if (request.write) begin
+      return 1'b0;
+    end
+    for (int i = l1c_tb.l2.fills.size() - 1; i >= 0; i--) begin
+      if (l1c_tb.l2.fills[i].line == line_of(request.addr)
+          && (l1c_tb.l2.fills[i].beat1_edge < 0 || l1c_tb.l2.fills[i].beat1_edge > request.accept_edge)) begin
+        return 1'b1;
+      end
+      if (l1c_tb.l2.fills[i].read_edge < request.accept_edge - 2000) begin
+        break;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // The edge of the first read of a load's line after the load was taken,
+  // when no earlier load to the line was still unanswered then, so that the
+  // read was allocated by this load.
+  function automatic longint allocated_read(int unsigned serial);
+    request_t  request;
+    request_t  other;
+    int        found;
+    int        bank;
+    bit [41:0] line;
+    request = taken_request[serial];
+    if (request.write) begin
+      return NEVER;
+    end
+    line = line_of(request.addr);
+    bank = bank_of(request.addr);
+    found = -1;
+    for (int i = l1c_tb.l2.fills.size() - 1; i >= 0; i--) begin
+      if (l1c_tb.l2.fills[i].read_edge <= request.accept_edge) begin
+        break;
+      end
+      if (l1c_tb.l2.fills[i].line == line) begin
+        found = i;
+      end
+    end
+    if (found < 0 || (answered.exists(serial) && answered[serial] < l1c_tb.l2.fills[found].read_edge)) begin
+      return NEVER;
+    end
+    for (int k = bank_index[serial] - 1; k >= 0 && k >= bank_index[serial] - SCAN; k--) begin
+      other = taken_request[bank_list[bank][k]];
+      if (line_of(other.addr) == line && (!answered.exists(bank_list[bank][k])
+          || answered[bank_list[bank][k]] >= l1c_tb.l2.fills[found].read_edge)) begin
+        return NEVER;
+      end
+    end
+    return l1c_tb.l2.fills[found].read_edge;
+  endfunction
+
+  // latest edges at which a request can have left its port and its bank's queue
+  function automatic void bounds(int unsigned serial, int depth, output longint turn_bound,
+                                 output longint lookup_bound);
+    request_t request;
+    int       bank;
+    longint   answer;
+    longint   read_edge;
+    request = taken_request[serial];
+    turn_bound = NEVER;
+    lookup_bound = NEVER;
+    if (on_time(serial)) begin
+      turn_bound = request.accept_edge + 1;
+      lookup_bound = request.accept_edge + 3;
+      return;
+    end
+    // A request behind it in the bank that was answered on time shows that
+    // it had been looked up, when its own port had nothing ahead of it.
+    if (!judged(serial)) begin
+      turn_bound = turn_of(serial);
+      if (!request.may_block) begin
+        lookup_bound = turn_bound + 2;
+      end
+    end
+    if (lookup_bound == NEVER && turn_of(serial) != NEVER && !port_judged(serial)) begin
+      bank = bank_of(request.addr);
+      for (int k = bank_index[serial] + 1; k < bank_list[bank].size() && k < bank_index[serial] + SCAN; k++) begin
+        if (on_time(bank_list[bank][k]) && taken_request[bank_list[bank][k]].accept_edge >= turn_of(serial)) begin
+          turn_bound = turn_of(serial);
+          lookup_bound = taken_request[bank_list[bank][k]].accept_edge + 2;
+          break;
+        end
+      end
+    end
+
+    // the load that the line read was allocated for was looked up before it
+    read_edge = allocated_read(serial);
+    if (read_edge != NEVER) begin
+      turn_bound = (read_edge - 3 < turn_bound) ? read_edge - 3 : turn_bound;
+      lookup_bound = (read_edge - 1 < lookup_bound) ? read_edge - 1 : lookup_bound;
+    end
+    if (answered.exists(serial)) begin
+      answer = answered[serial];
+      if (plain_answer(serial)) begin
+        turn_bound = (answer - 7 < turn_bound) ? answer - 7 : turn_bound;
+        lookup_bound = (answer - 5 < lookup_bound) ? answer - 5 : lookup_bound;
+      end else begin
+        turn_bound = (answer - 3 < turn_bound) ? answer - 3 : turn_bound;
+        lookup_bound = (answer - 1 < lookup_bound) ? answer - 1 : lookup_bound;
+      end
+    end
+  endfunction
+
+  // the requests ahead in the bank of one that takes its turn at turn_edge
+  function automatic bit bank_ahead(int unsigned serial, longint turn_edge, int depth);
+    int       bank;
+    longint   turn_bound;
+    longint   lookup_bound;
+    int unsigned other;
+    bit       followed;
+    bank = bank_of(taken_request[serial].addr);
+    followed = answered.exists(serial) && plain_answer(serial);
+    for (int k = bank_index[serial] + 1; k < bank_list[bank].size() && k <= bank_index[serial] + 16 && !followed; k++) begin
+      followed = on_time(bank_list[bank][k]) && taken_request[bank_list[bank][k]].accept_edge >= turn_edge;
+    end
+    for (int k = bank_index[serial] - 1; k >= 0 && k >= bank_index[serial] - SCAN; k--) begin
+      other = bank_list[bank][k];
+      if (on_time(other)) begin
+        if (answered[other] < turn_edge) begin
+          break;
+        end
+        continue;
+      end
+
+      // Taken earlier but passed by this one at the crossbar: it was still
+      // waiting in its port, which is a conflict of the request judged, and
+      // it delays nothing ahead of it.
+      if (turn_of(other) != NEVER && turn_of(other) > turn_edge) begin
+        if (depth == 0 && taken_request[other].accept_edge < taken_request[serial].accept_edge) begin
+          return 1'b1;
+        end
+        continue;
+      end
+
+      // answered before the turn, so neither waiting nor held back then
+      if (answered.exists(other) && answered[other] < turn_edge) begin
+        continue;
+      end
+
+      // still waiting in its port or in the bank
+      bounds(other, depth, turn_bound, lookup_bound);
+      if (turn_bound >= turn_edge || lookup_bound >= turn_edge + 2) begin
+        return 1'b1;
+      end
+
+      // A late hit or acknowledgement held back from its lane. An unanswered
+      // load ahead of a hit that has been answered is no hit, because hits
+      // leave a bank in order.
+      if (answered.exists(other)) begin
+        if (answered[other] >= turn_edge && plain_answer(other)) begin
+          return 1'b1;
+        end
+      end else if (!followed && !missed(other)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // the previous request of the port left it before this one's turn
+  function automatic bit port_ahead(int unsigned serial, longint turn_edge, int depth);
+    longint turn_bound;
+    longint lookup_bound;
+    if (!port_previous.exists(serial)) begin
+      return 1'b0;
+    end
+    bounds(port_previous[serial], depth, turn_bound, lookup_bound);
+    return turn_bound >= turn_edge;
+  endfunction
+
+  // The turn that the crossbar model gives may be late. Requests are judged
+  // in the order in which they were taken, each from the verdicts on the
+  // ones before it, so the judgement needs no recursion.
+  function automatic bit judged(int unsigned serial);
+    if (on_time(serial) || settled.exists(serial)) begin
+      return 1'b0;
+    end
+    if (disturbed_memo.exists(serial)) begin
+      return disturbed_memo[serial];
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit port_judged(int unsigned serial);
+    longint turn_bound;
+    longint lookup_bound;
+    if (!port_previous.exists(serial)) begin
+      return 1'b0;
+    end
+    bounds(port_previous[serial], 0, turn_bound, lookup_bound);
+    return turn_bound >= turn_of(serial);
+  endfunction
+
+  function automatic void judge(int unsigned serial);
+    longint turn;
+    bit     result;
+    if (on_time(serial) || settled.exists(serial)) begin
+      return;
+    end
+    turn = turn_of(serial);
+    result = turn == NEVER || port_ahead(serial, turn, 0) || bank_ahead(serial, turn, 1);
+    disturbed_memo[serial] = result;
+    if (!result && answered.exists(serial)) begin
+      settled[serial] = 1'b1;
+    end
+  endfunction
+
+  // The recent requests of a bank are judged oldest first, at most once an
+  // edge. A request of another bank that has not been judged counts as late.
+  longint judged_edge [8];
+  int     judged_upto [8];
+
+  function automatic void judge_bank(int unsigned serial);
+    int bank;
+    int first;
+    bank = bank_of(taken_request[serial].addr);
+    if (judged_edge[bank] == l1c_tb.edge_number && judged_upto[bank] >= bank_index[serial]) begin
+      return;
+    end
+    first = (bank_index[serial] > 48) ? bank_index[serial] - 48 : 0;
+    for (int k = first; k < bank_index[serial]; k++) begin
+      judge(bank_list[bank][k]);
+    end
+    judged_edge[bank] = l1c_tb.edge_number;
+    judged_upto[bank] = bank_index[serial];
+  endfunction
+
+  function automatic void judge_recent(int unsigned serial);
+    if (port_previous.exists(serial)) begin
+      judge_bank(port_previous[serial]);
+      judge(port_previous[serial]);
+    end
+    judge_bank(serial);
+  endfunction
+
+  function automatic bit conflict(int unsigned serial);
+    request_t request;
+    request = taken_request[serial];
+    judge_recent(serial);
+    if (request.shared_bank || turn_of(serial) != request.accept_edge + 1) begin
+      return 1'b1;
+    end
+    return port_ahead(serial, request.accept_edge + 1, 0) || bank_ahead(serial, request.accept_edge + 1, 0);
+  endfunction
+
+  // The fill that a load was forwarded from. Only a load whose lookup is
+  // known to come before beat 0 of its line's fill, with no store to the
+  // line and room in the miss entry, is known to be one of its targets.
+  function automatic int forward_fill(int unsigned serial);
+    request_t request;
+    longint   turn_bound;
+    longint   lookup_bound;
+    longint   previous_beat0;
+    int       found;
+    int       loads;
+    bit [41:0] line;
+    request = taken_request[serial];
+    line = line_of(request.addr);
+    if (plain_answer(serial)) begin
+      return -1;
+    end
+    judge_recent(serial);
+    judge(serial);
+    bounds(serial, 0, turn_bound, lookup_bound);
+    if (lookup_bound == NEVER) begin
+      return -1;
+    end
+    found = -1;
+    previous_beat0 = -1;
+    foreach (l1c_tb.l2.fills[i]) begin
+      if (l1c_tb.l2.fills[i].line != line || l1c_tb.l2.fills[i].beat0_edge < 0) begin
+        continue;
+      end
+      if (l1c_tb.l2.fills[i].beat0_edge <= lookup_bound) begin
+        previous_beat0 = l1c_tb.l2.fills[i].beat0_edge;
+      end else if (found < 0) begin
+        found = i;
+      end
+    end
+    if (found < 0 || l1c_tb.l2.fills[found].beat1_edge < 0 || l1c_tb.l2.fills[found].beat1_edge >= answered[serial]) begin
+      return -1;
+    end
+    loads = 0;
+    for (int k = bank_list[bank_of(request.addr)].size() - 1; k >= 0; k--) begin
+      request_t other;
+      other = taken_request[bank_list[bank_of(request.addr)][k]];
+      if (other.accept_edge <= previous_beat0 || other.accept_edge < request.accept_edge - 4 * SCAN) begin
+        break;
+      end
+      if (line_of(other.addr) == line && other.accept_edge <= lookup_bound) begin
+        if (other.write) begin
+          return -1;
+        end
+        loads++;
+      end
+    end
+    return (loads <= MERGE_LIMIT) ? found : -1;
+  endfunction
+
   function automatic void lane(int b, bit [11:0] id, bit [127:0] data, longint clock_edge);
     request_t request;
     int unsigned serial;
     int latency;
     string message;
     longint fill_edge;
+    int     fill_index;
     if ($isunknown(id)) begin
       fail($sformatf("lane %0d identifier unknown at edge %0d", b, clock_edge));
       return;
@@ -158,17 +518,21 @@ module l1c_scoreboard (
       fail($sformatf("response after %0d cycles at edge %0d, earlier than a hit, for %s", latency, clock_edge,
                      describe(request)));
     end
-    if (request.expect_fixed && request.conflict_free) begin
-      fixed_checked++;
-      if (latency < fixed_latency_min) begin
-        fixed_latency_min = latency;
-      end
-      if (latency > fixed_latency_max) begin
-        fixed_latency_max = latency;
-      end
-      if (latency != FIXED_LATENCY) begin
-        fail($sformatf("conflict-free request answered after %0d cycles, expected %0d: %s",
-                       latency, FIXED_LATENCY, describe(request)));
+    if (request.expect_fixed) begin
+      if (conflict(serial)) begin
+        fixed_excused++;
+      end else begin
+        fixed_checked++;
+        if (latency < fixed_latency_min) begin
+          fixed_latency_min = latency;
+        end
+        if (latency > fixed_latency_max) begin
+          fixed_latency_max = latency;
+        end
+        if (latency != FIXED_LATENCY) begin
+          fail($sformatf("request with no conflict answered after %0d cycles, expected %0d: %s", latency,
+                         FIXED_LATENCY, describe(request)));
+        end
       end
     end
 
@@ -191,8 +555,9 @@ module l1c_scoreboard (
     end
 
     // forwards from a fill that ended after the request was accepted
-    fill_edge = l1c_tb.l2.last_fill(line_of(request.addr), request.accept_edge, clock_edge);
-    if (fill_edge >= 0) begin
+    fill_index = forward_fill(serial);
+    if (fill_index >= 0) begin
+      fill_edge = l1c_tb.l2.fills[fill_index].beat1_edge;
       forwards_checked++;
       if (clock_edge - fill_edge > forward_latency_max) begin
         forward_latency_max = int'(clock_edge - fill_edge);

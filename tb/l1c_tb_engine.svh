@@ -3,6 +3,17 @@
   bit [11:0]   next_id = 12'd0;
   bit          id_queued [bit [11:0]];
 
+  // bank state that the latency rule needs: stores not yet at L2, the last
+  // store to each line, and whether a prefetch can hold a miss entry
+  int          stores_to_bank [8];
+  longint      last_store_edge [bit [41:0]];
+  bit          prefetch_possible = 1'b0;
+
+  // A miss entry is taken as busy until this many cycles after beat 1 of
+  // its fill. The interface states no retire time, and the forward bound is
+  // the longest wait that it allows after beat 1.
+  localparam int ENTRY_HOLD = 160;
+
   // stores since the last core reset, for the check against the L2 log
   request_t    stores_accepted [$];
   int          store_log_first = 0;
@@ -65,6 +76,13 @@
     demand_count = 0;
     foreach (accepted[i]) begin
       id_queued.delete(accepted[i].id);
+      accepted[i].may_block = may_block(accepted[i], clock_edge);
+      if (accepted[i].write) begin
+        stores_to_bank[bank_of(accepted[i].addr)]++;
+        last_store_edge[line_of(accepted[i].addr)] = clock_edge;
+      end else if (ref_model.pf_enable && (ref_model.pf_throttle || ref_model.pf_degree != 0)) begin
+        prefetch_possible = 1'b1;
+      end
       scoreboard.accepted(accepted[i]);
       if (accepted[i].write) begin
         ref_model.store_accepted(accepted[i].serial, accepted[i].port, accepted[i].addr, accepted[i].byte_en,
@@ -95,6 +113,88 @@
     end
   endfunction
 
+  // Whether a request may wait in its bank before its lookup: a load that
+  // may find no free miss entry, its line's entry filling, poisoned or full,
+  // or no room in the bank's L2 request queue, and a store that may find no
+  // room there. Every count is an upper bound. A prefetch never takes the
+  // last free entry, so it can leave a demand miss without one only when
+  // another demand entry is busy.
+  function automatic bit listed(bit [41:0] lines [$], bit [41:0] line);
+    foreach (lines[i]) begin
+      if (lines[i] == line) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit may_block(request_t request, longint clock_edge);
+    int        bank;
+    bit [41:0] line;
+    bit [41:0] busy_lines [$];
+    bit        line_busy;
+    int        same_line;
+    int        queued;
+    bit        id_seen [4];
+    bank = bank_of(request.addr);
+    id_seen = '{4{1'b0}};
+    line = line_of(request.addr);
+    line_busy = 1'b0;
+    same_line = 0;
+
+    // reads seen at L2 whose entry may still be busy; a read that reuses an
+    // identifier shows that the entry's earlier read has retired
+    for (int i = l2.fills.size() - 1; i >= 0; i--) begin
+      if (l2.fills[i].read_edge < clock_edge - 4000) begin
+        break;
+      end
+      if (bank_of(l2.fills[i].line) != bank || id_seen[l2.fills[i].id[1:0]]) begin
+        continue;
+      end
+      id_seen[l2.fills[i].id[1:0]] = 1'b1;
+      if (l2.fills[i].beat1_edge >= 0 && clock_edge - l2.fills[i].beat1_edge > ENTRY_HOLD) begin
+        continue;
+      end
+      if (l2.fills[i].line == line) begin
+        line_busy = 1'b1;
+        if (!request.write && l2.fills[i].beat0_edge >= 0) begin
+          return 1'b1;
+        end
+      end else if (!listed(busy_lines, l2.fills[i].line)) begin
+        busy_lines.push_back(l2.fills[i].line);
+      end
+    end
+
+    // loads in flight, each of which may hold an entry whose read is not out yet
+    queued = stores_to_bank[bank] - l2.stores_of_bank[bank];
+    foreach (scoreboard.outstanding[serial]) begin
+      if (bank_of(scoreboard.outstanding[serial].addr) != bank || scoreboard.outstanding[serial].write) begin
+        continue;
+      end
+      if (line_of(scoreboard.outstanding[serial].addr) == line) begin
+        same_line++;
+        line_busy = 1'b1;
+      end else if (!listed(busy_lines, line_of(scoreboard.outstanding[serial].addr))) begin
+        busy_lines.push_back(line_of(scoreboard.outstanding[serial].addr));
+        queued++;
+      end
+    end
+
+    if (queued >= 4) begin
+      return 1'b1;
+    end
+    if (request.write) begin
+      return 1'b0;
+    end
+    if (same_line >= 4) begin
+      return 1'b1;
+    end
+    if (line_busy && last_store_edge.exists(line) && clock_edge - last_store_edge[line] < 4 * ENTRY_HOLD) begin
+      return 1'b1;
+    end
+    return busy_lines.size() >= (prefetch_possible ? 1 : 4);
+  endfunction
+
   function automatic void drive_edge(longint clock_edge);
     core_rst_n = !want_core_reset;
     lsu.drive(clock_edge);
@@ -115,6 +215,13 @@
       trim_write_active = 1'b0;
     end
     scoreboard.cancel_all();
+    lsu.cancel_all();
+    l2.fills.delete();
+    for (int b = 0; b < 8; b++) begin
+      stores_to_bank[b] = l2.stores_of_bank[b];
+    end
+    last_store_edge.delete();
+    prefetch_possible = 1'b0;
     ref_model.core_reset();
     sensor_monitor.core_reset();
     sensor_monitor.excuse(core_reset_low_time - 120ns, core_reset_low_time + 1000us);

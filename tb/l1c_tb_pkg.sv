@@ -14,10 +14,23 @@ package l1c_tb_pkg;
     bit          expect_fixed;
     longint      not_before;
     longint      accept_edge;
-    bit          conflict_free;
     bit          blocking;
     int unsigned serial;
+
+    // crossbar turn and bank state as the bench works them out
+    longint      grant_edge;
+    bit          shared_bank;
+    bit          turn_unknown;
+    bit          may_block;
   } request_t;
+
+  typedef struct {
+    bit [41:0] line;
+    bit [4:0]  id;
+    longint    read_edge;
+    longint    beat0_edge;
+    longint    beat1_edge;
+  } l2_fill_t;
 
   typedef struct {
     bit          write;

@@ -23,7 +23,6 @@
     request.expect_fixed = fixed;
     request.not_before = not_before;
     request.accept_edge = -1;
-    request.conflict_free = 1'b0;
     request.blocking = blocking;
     request.serial = serial_count;
     serial_count++;
@@ -196,9 +195,11 @@
     sensor_monitor.droop_check(1'b1);
     sensor_monitor.trim_final();
     if (scoreboard.fixed_checked != 0) begin
-      $display("conflict-free hits checked %0d, latency %0d to %0d cycles", scoreboard.fixed_checked,
-               scoreboard.fixed_latency_min, scoreboard.fixed_latency_max);
+      $display("hits and stores with no conflict %0d, latency %0d to %0d cycles; %0d met a conflict",
+               scoreboard.fixed_checked, scoreboard.fixed_latency_min, scoreboard.fixed_latency_max,
+               scoreboard.fixed_excused);
     end
+    $display("gaps seen %0d, cycles with every port full and ready low %0d", lsu.gaps_seen, lsu.gaps_unsure);
     $display("responses %0d, forwards checked %0d (worst %0d cycles after the fill), most lanes valid %0d",
              scoreboard.responses_total, scoreboard.forwards_checked, scoreboard.forward_latency_max,
              scoreboard.most_lanes);

@@ -145,31 +145,47 @@
     wait_quiet();
     expect_all_fixed(checked, hits, "hits beside demand fills");
 
-    // prefetch fills: a trigger load alone in its cycle trains the prefetcher
-    // on a stride of eight lines, which stays in bank 0
+    // prefetch fills: three trigger loads, each alone in its cycle, train the
+    // prefetcher on a stride of eight lines, which stays in bank 0. The
+    // trigger lines are made resident first, because three trigger misses
+    // would leave one free miss entry and the bank drops a prefetch then.
+    // The hit stream starts once the last trigger is answered.
+    lines.delete();
+    for (int group = 0; group < 4; group++) begin
+      for (int step = 0; step < 3; step++) begin
+        lines.push_back(page_line(30'h0_5200 + group, 2, 8 * step));
+      end
+    end
+    warm_lines(lines);
     write_register(REG_PF_CTRL, 32'h0000_0009);
     first_read = l2.read_log.size();
     checked = scoreboard.fixed_checked;
     hits = 0;
-    start = edge_number + 10;
-    for (int step = 0; step < 600; step++) begin
-      while (lsu.pending() > 64) begin
+    for (int group = 0; group < 4; group++) begin
+      int unsigned last_trigger;
+      while (lsu.pending() != 0) begin
         @(sampled);
       end
-      if (step % 50 < 3 && step / 50 < 4) begin
-        trigger = page_line(30'h0_5200 + step / 50, 2, 8 * (step % 50));
+      start = edge_number + 4;
+      for (int step = 0; step < 3; step++) begin
+        trigger = page_line(30'h0_5200 + group, 2, 8 * step);
         demanded[trigger] = 1'b1;
-        filled.push_back(trigger);
-        void'(load(step % 4, trigger, 1'b0, start + step));
-        continue;
+        last_trigger = load(step % 4, trigger, 1'b0, start + step);
       end
-      if (step % 4 != 3) begin
-        void'(load(step % 4, resident_in_bank(30'h0_5000, 0, 0), 1'b1, start + step));
-        hits++;
-      end
-      for (int k = 1; k < 4; k++) begin
-        void'(load((step + k) % 4, resident_in_bank(30'h0_5000, 0, (step + 2 * k) % 7 + 1), 1'b1, start + step));
-        hits++;
+      wait_answer(last_trigger);
+      start = edge_number + 4;
+      for (int step = 0; step < 150; step++) begin
+        while (lsu.pending() > 64) begin
+          @(sampled);
+        end
+        if (step % 4 != 3) begin
+          void'(load(step % 4, resident_in_bank(30'h0_5000, 0, 0), 1'b1, start + step));
+          hits++;
+        end
+        for (int k = 1; k < 4; k++) begin
+          void'(load((step + k) % 4, resident_in_bank(30'h0_5000, 0, (step + 2 * k) % 7 + 1), 1'b1, start + step));
+          hits++;
+        end
       end
     end
     wait_quiet();
@@ -227,6 +243,16 @@
     end
   endtask
 
+  // The bursts have left the ports, so the hits behind them queue behind
+  // nothing, and their line reads are out, so the bench knows them as misses.
+  task automatic ports_drained();
+    while (lsu.pending() != 0 || lsu.waiting[0].size() + lsu.waiting[1].size() + lsu.waiting[2].size()
+           + lsu.waiting[3].size() != 0) begin
+      @(sampled);
+    end
+    cycles(60);
+  endtask
+
   // four lines in flight in one bank, each with a load from every port
   task automatic forward_burst(int bank, int tag, int first_set);
     bit [41:0] line;
@@ -265,6 +291,7 @@
     for (int b = 0; b < 8; b++) begin
       forward_burst(b, 30'h0_6200 + 4 * b, 16);
     end
+    ports_drained();
     checked = scoreboard.fixed_checked;
     hits = 0;
     gaps = 0;
@@ -289,6 +316,7 @@
     l2.latency_min = 20;
     l2.latency_max = 30;
     forward_burst(2, 30'h0_6300, 24);
+    ports_drained();
     checked = scoreboard.fixed_checked;
     start = edge_number + 20;
     for (int step = 0; step < 500; step++) begin
