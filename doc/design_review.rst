@@ -32,8 +32,8 @@ First review
        beside hits to the other ways, the tag follows the last chunk and the
        valid bit follows the tag.
      - fill_under_hits, protocol pipeline model
-     - fill_under_hits fails (hits at 9 to 10 cycles, in ``signoff/pending``),
-       pipeline model passes
+     - fill_under_hits passes (every hit with no conflict at 8 cycles, with
+       prefetch fills under the hit stream), pipeline model passes
    * - DR2
      - high
      - The limiter served hits ahead of forwarded fills without a bound.
@@ -47,8 +47,9 @@ First review
        one before. K = 4 and the bound of 160 cycles are derived in the
        specification.
      - forward_bound
-     - forward_bound fails (a forward 165 cycles after beat 1, in
-       ``signoff/pending``)
+     - forward_bound: every forward within the bound (worst 80 cycles) and
+       every hit proven free of conflict at 8 cycles, but the run fails its
+       count of checked hits (2,797 of 2,800, in ``signoff/pending``)
    * - DR3
      - high
      - The stall from the limiter reached the bank a cycle late. With lane 5
@@ -60,7 +61,8 @@ First review
        skid is in use.
      - conflicts, forward_bound, random (every identifier answered exactly
        once)
-     - conflicts and random pass, forward_bound fails on other checks
+     - conflicts and random pass (random on 60 seeds), forward_bound
+       answers every identifier once
    * - DR4
      - high
      - Trim crossed as held data with a toggle and no acknowledge. Two trim
@@ -192,7 +194,7 @@ Second review
        after two refused cycles the bank asks for a gap, which frees every
        data SRAM for one cycle.
      - fill_under_hits, protocol pipeline model
-     - fill_under_hits fails (in ``signoff/pending``), pipeline model passes
+     - fill_under_hits passes, pipeline model passes
    * - DR14
      - high
      - A load merges into a prefetch whose line read is still queued.
@@ -213,8 +215,8 @@ Second review
        queue behind forwards. Forwards take free cycles, and a forward that
        waits too long in the bank or at the top makes a gap.
      - forward_bound, fill_under_hits, protocol pipeline model
-     - forward_bound and fill_under_hits fail (in ``signoff/pending``), pipeline
-       model passes
+     - fill_under_hits passes, forward_bound fails its count of checked hits
+       (in ``signoff/pending``), pipeline model passes
    * - DR16
      - medium
      - A short core reset alone returns the trim register to 0x80 while the

@@ -597,18 +597,32 @@ A load hit or a store is answered exactly 8 cycles after it is accepted
 (a request accepted at edge 0 is on its lane at edge 8) when it meets no
 conflict. A request meets a conflict when another port sends a request to
 the same bank in the same cycle, when an earlier request of its own port
-is still waiting in the port, when its bank holds an earlier request that
-is still waiting to be looked up, or when an earlier response of its bank
-is still held back from its lane.
+is still waiting in the port, when an earlier request to its bank from any
+port is still waiting in that port or in the bank, or when an earlier
+response of its bank is still held back from its lane.
+
+A bank takes one request a cycle, and each port passes its requests on in
+order, so a request waits in its port while an earlier one of the same
+port waits for its bank. A request waits in the bank before its lookup when
+it is a load that finds no free miss entry, finds the miss entry of its
+line full, filling, or marked by a later store, or finds the bank's L2
+request queue full, and when it is a store that finds that queue full.
+Every request behind it in that bank waits too. A prefetch takes a miss
+entry only while at least two are free, so it never takes the last one.
 
 The block withholds ``lsu_req_ready`` on all four ports for single
 cycles to make room for fill writes and forwarded responses, so an
-accepted request keeps that latency while fills land in its bank. A
-request that waits behind another request to its bank is answered later.
+accepted request keeps that latency while fills land in its bank. In the
+cycle after a withheld cycle no request leaves a port, so every request
+that is still waiting in a port or a bank then is answered one cycle
+later.
 
 A load miss is answered with the chunk forwarded from its line's fill.
 Every forwarded response is on its lane within 160 cycles of the edge
-that takes beat 1 of the fill, whatever the other traffic is.
+that takes beat 1 of the fill, whatever the other traffic is. A load that
+waits for a miss entry to retire is not forwarded. It looks up its line
+again afterwards and is answered as a hit or as a new miss, and no bound
+applies to it.
 
 Requests from one port to one bank are performed in the order in which
 they are accepted. Requests from different ports are performed in the

@@ -38,9 +38,10 @@ Testbench structure
    * - ``tb/l1c_l2_model.sv``
      - L2: line reads, write-through stores, fills and their protocol checks
    * - ``tb/l1c_lsu_driver.sv``
-     - the four request ports and the conflict-free condition
+     - the four request ports and the crossbar model
    * - ``tb/l1c_scoreboard.sv``
-     - the eight response lanes: identifiers, data, latency, forward bound
+     - the eight response lanes: identifiers, data, the conflict rule,
+       latency, forward bound
    * - ``tb/l1c_reg_driver.sv``
      - the register port and its acknowledge rules
    * - ``tb/l1c_sensor_monitor.sv``
@@ -154,11 +155,11 @@ Checks in every run
    * - data
      - loads against the reference model; store acknowledgements are zero
    * - fixed latency
-     - a request that the test marks as a hit or store and that meets the
-       conflict-free condition below is answered after exactly 8 cycles
+     - a request that the test marks as a hit or store and that meets no
+       conflict by the rule below is answered after exactly 8 cycles
    * - forward bound
-     - a load whose line's fill took beat 1 after the load was accepted is
-       answered within 160 cycles of that edge
+     - a load known to be a target of its line's fill is answered within
+       160 cycles of the edge that takes beat 1 of that fill
    * - L2 protocol
      - as listed for the L2 model
    * - stores at L2
@@ -191,18 +192,43 @@ Checks in every run
    * - watchdog
      - a run that has not finished after 400 us of simulated time fails
 
-Conflict-free condition
-~~~~~~~~~~~~~~~~~~~~~~~
+Conflict rule
+~~~~~~~~~~~~~
 
-The bench applies the condition of Hyvinkaa-L1C interface, Ordering and
-latency, as follows. A request is conflict-free when no other port
-presents a request to the same bank at the accepting edge, and when every
-earlier request to that bank has had its turn at the crossbar. The bench
-gives each bank one turn a cycle, in acceptance order, and moves the turns
-still waiting back by one in a cycle in which ``lsu_req_ready`` is low on
-all four ports. The tests that mark hits for the fixed latency send only
-hits to resident lines, and misses only as the single request to their
-bank in that cycle, so no bank stall enters the condition.
+The bench applies the rule of Hyvinkaa-L1C interface, Ordering and
+latency, from the ports and the reference model only, so the same bench
+runs on netlists. A crossbar model in the LSU driver holds the requests
+that each port has accepted, in order, and gives each bank one of them a
+cycle in rotating order. It finds the gaps as cycles in which
+``lsu_req_ready`` is low on all four ports although the model has room in
+a port, and passes no request in the cycle after a gap. A cycle in which
+every port is full and ready is low cannot be told apart from a gap, so
+the requests then waiting get no known turn. The model gives every
+request the edge at which it leaves its port, on the assumption that no
+bank stalls.
+
+A request that a test marks as a hit or store is judged when it is
+answered. It meets a conflict when another port sent a request to its
+bank at the same edge, when the model does not pass it on at the next
+edge, or when a request ahead of it in its bank or its own port may have
+been later than the model says. A request ahead counts as on time when it
+was answered after exactly 8 cycles. Otherwise its latest turn and lookup
+come from the model, when nothing ahead of it was late and it cannot
+block, or from evidence: its own answer, the line read that it caused, or
+a later request of its bank answered on time. A load can block when the
+miss entries, the L2 request queue or its line's entry may be taken, by
+upper bounds over the reads seen at L2, the loads and stores in flight,
+and the stores to its line. An entry is taken as busy until 160 cycles
+after beat 1 of its fill or until its identifier is used again, and a
+prefetch as able to take an entry once a load has been accepted with the
+prefetcher on. A late answer of a hit or acknowledgement ahead in the bank
+after the request was accepted counts as held back.
+
+A load is checked against the forward bound only when its lookup is known
+to come before beat 0 of its line's next fill, with at most four loads to
+the line and no store to it since the fill before. Other loads that are
+answered after a fill may have waited for the entry and been answered by
+a later lookup, to which no bound applies.
 
 Runs
 ----
@@ -252,8 +278,9 @@ eleven runs together take about 4 s of simulation.
    * - ``fill_under_hits``
      - a hit to bank 0 every cycle over all four ways of eight sets, the
        other ports on three other banks, while 17 demand fills land in
-       other sets of bank 0; then the same at three hits in four cycles
-       while a stride of eight lines prefetches into bank 0; every hit at
+       other sets of bank 0; then four groups of three resident trigger
+       loads, each followed by 150 cycles of three hits in four to bank 0
+       while a stride of eight lines prefetches into it; every hit at
        exactly 8 cycles; afterwards every filled line hits at 8 cycles with
        its data and no new line read
      - DR1, a fill chunk write meeting a hit on the same way (DR13), DR15
@@ -261,8 +288,8 @@ eleven runs together take about 4 s of simulation.
    * - ``forward_bound``
      - four ports hitting banks 0 to 3 every cycle with a miss to banks 4
        to 7 every 16 cycles; then 128 forwards queued in all eight lanes
-       (four lines with four loads in every bank) under the same hit
-       stream, with gaps observed; then port 0 hitting bank 2 every cycle
+       (four lines with four loads in every bank), and the same hit stream
+       once they have left the ports, with gaps observed; then port 0 hitting bank 2 every cycle
        while bank 2 has 16 forwards to send; every hit at 8 cycles, every
        forward within 160 cycles, at most four lanes valid, every
        identifier answered once
@@ -354,6 +381,16 @@ Not covered
   responses of a lane, not as a strict sequence.
 - That a new stride trigger replaces prefetches not yet issued is not
   checked.
+- Bank stalls are not seen at the ports. A request behind one that may
+  have blocked is excused until an answer shows the blocking request gone,
+  so some conflict-free requests are not checked. In ``forward_bound`` the
+  first hit on three ports after the eight-lane burst is excused this way,
+  which fails the run's count of checked hits.
+- The miss entry hold of 160 cycles after beat 1 is the bench's bound, not
+  the interface's, which states no retire time.
+- The crossbar model assumes the rotating order of the specification. A
+  different order would only change which of the requests that meet a
+  conflict waits longer.
 - The open case of Hyvinkaa-L1C specification, Known risks (a hit with an
   empty bank queue while its lane still holds a refused hit), is not
   created by any run that checks the fixed latency.
