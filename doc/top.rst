@@ -220,8 +220,12 @@ Response limiter
 The limiter passes at most four lanes a cycle into the port output
 registers, one response per lane. It makes its choice one cycle ahead,
 from the lanes' next state, and registers it, so that every lane steers
-its output multiplexer and clock gate from a flop. The rules are, in
-order of priority:
+its output multiplexer and clock gate from a flop. The limiter keeps its
+own copy of the state that the choice reads: each lane's queue count, its
+forward valid bit and the line of demand requests sent to its bank. The
+copies are updated from the bank's ``rsp_valid`` and ``rsp_forward`` and
+from the limiter's own choices, exactly as the lanes update theirs, so the
+choice loop never leaves the limiter. The rules are, in order of priority:
 
 #. Outside a hole, hits and store acknowledgements go first. A lane whose
    crossbar register held a demand request five edges before the return

@@ -190,11 +190,6 @@ module hyvinkaa_l1c (
   wire [1023:0] rsp_data;
   wire [7:0]    rsp_stall;
   wire [7:0]    fwd_credit;
-  wire [7:0]    on_time_next;
-  wire [7:0]    hit_valid;
-  wire [7:0]    hit_next;
-  wire [7:0]    fwd_valid;
-  wire [7:0]    fwd_arrive;
   wire [7:0]    take_hit;
   wire [7:0]    take_fwd;
 
@@ -211,12 +206,6 @@ module hyvinkaa_l1c (
         .bank_rsp_data    (rsp_data[128*lane+127:128*lane]),
         .rsp_stall        (rsp_stall[lane]),
         .fwd_credit       (fwd_credit[lane]),
-        .demand_sent      (demand_sent[lane]),
-        .on_time_next     (on_time_next[lane]),
-        .hit_valid        (hit_valid[lane]),
-        .hit_next         (hit_next[lane]),
-        .fwd_valid        (fwd_valid[lane]),
-        .fwd_arrive       (fwd_arrive[lane]),
         .take_hit         (take_hit[lane]),
         .take_fwd         (take_fwd[lane]),
         .lsu_valid        (lsu_rsp_valid[lane]),
@@ -230,11 +219,9 @@ module hyvinkaa_l1c (
     .clk                 (core_clk),
     .rst_n               (core_reset_n),
     .hole_next           (hole_next),
-    .hit_valid           (hit_valid),
-    .hit_next            (hit_next),
-    .on_time_next        (on_time_next),
-    .fwd_valid           (fwd_valid),
-    .fwd_arrive          (fwd_arrive),
+    .bank_rsp_valid      (rsp_valid),
+    .bank_rsp_forward    (rsp_forward),
+    .demand_sent         (demand_sent),
     .take_hit            (take_hit),
     .take_fwd            (take_fwd),
     .gap_wanted          (limiter_gap_request)

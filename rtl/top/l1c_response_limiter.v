@@ -2,11 +2,9 @@ module l1c_response_limiter (
   input  wire       clk,
   input  wire       rst_n,
   input  wire       hole_next,
-  input  wire [7:0] hit_valid,
-  input  wire [7:0] hit_next,
-  input  wire [7:0] on_time_next,
-  input  wire [7:0] fwd_valid,
-  input  wire [7:0] fwd_arrive,
+  input  wire [7:0] bank_rsp_valid,
+  input  wire [7:0] bank_rsp_forward,
+  input  wire [7:0] demand_sent,
   output reg  [7:0] take_hit,
   output reg  [7:0] take_fwd,
   output reg        gap_wanted
@@ -26,9 +24,18 @@ module l1c_response_limiter (
     end
   endfunction
 
-  // the choice for the next cycle is made from the lanes' next state and
-  // registered, so that the lanes steer their output registers from flops
+  // The choice for the next cycle is made from the lanes' next state and
+  // registered, so that the lanes steer their output registers from flops.
+  // The limiter keeps its own copy of each lane's queue count, forward valid
+  // and demand line, updated from the bank pins and its own choices, so
+  // that the choice loop stays here and does not run out to the lanes and back.
   reg  [2:0]  pointer;
+  wire [7:0]  fwd_valid;
+  wire [7:0]  hit_arrive = bank_rsp_valid & ~bank_rsp_forward;
+  wire [7:0]  fwd_arrive = bank_rsp_valid & bank_rsp_forward;
+  wire [7:0]  hit_valid;
+  wire [7:0]  hit_next;
+  wire [7:0]  on_time_next;
   wire [63:0] older;
   wire [7:0]  staying = fwd_valid & ~take_fwd;
   wire [7:0]  fwd_next = fwd_arrive | staying;
@@ -58,6 +65,29 @@ module l1c_response_limiter (
   generate
     for (lane = 0; lane < 8; lane = lane + 1) begin : g_lane
       localparam [2:0] LANE = lane;
+
+      // lane state, as the lane holds it
+      reg  [2:0] queued;
+      reg  [3:0] sent_line;
+      reg        held;
+      wire [2:0] queued_next = queued + {2'b00, hit_arrive[lane]} - {2'b00, take_hit[lane]};
+
+      assign hit_valid[lane] = (queued != 3'd0);
+      assign hit_next[lane] = (queued_next != 3'd0);
+      assign on_time_next[lane] = sent_line[3];
+      assign fwd_valid[lane] = held;
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          queued <= 3'd0;
+          sent_line <= 4'b0000;
+          held <= 1'b0;
+        end else begin
+          queued <= queued_next;
+          sent_line <= {sent_line[2:0], demand_sent[lane]};
+          held <= fwd_next[lane];
+        end
+      end
 
       reg  [2:0] hit_age;
       reg  [2:0] forward_age;

@@ -8,12 +8,6 @@ module l1c_return_lane (
   input  wire [127:0] bank_rsp_data,
   output reg          rsp_stall,
   output reg          fwd_credit,
-  input  wire         demand_sent,
-  output wire         on_time_next,
-  output wire         hit_valid,
-  output wire         hit_next,
-  output reg          fwd_valid,
-  output wire         fwd_arrive,
   input  wire         take_hit,
   input  wire         take_fwd,
   output reg          lsu_valid,
@@ -30,9 +24,6 @@ module l1c_return_lane (
   reg  [2:0]   count;
   wire [559:0] entries;
   wire [2:0]   count_next = count + {2'b00, push} - {2'b00, take_hit};
-
-  assign hit_valid = (count != 3'd0);
-  assign hit_next = (count_next != 3'd0);
 
   genvar slot;
   generate
@@ -66,17 +57,10 @@ module l1c_return_lane (
     endcase
   end
 
-  // demand requests sent to this bank, aligned with the return register
-  // for the limiter, which decides one cycle ahead
-  reg [3:0] sent_line;
-
-  assign on_time_next = sent_line[3];
-
   // forward register
   reg [139:0] forward;
   wire        forward_clk;
-
-  assign fwd_arrive = bank_rsp_valid & bank_rsp_forward;
+  wire        fwd_arrive = bank_rsp_valid & bank_rsp_forward;
 
   l1c_clock_gate u_forward_gate (
     .clk         (clk),
@@ -97,18 +81,14 @@ module l1c_return_lane (
       read_pointer <= 2'd0;
       count <= 3'd0;
       rsp_stall <= 1'b0;
-      fwd_valid <= 1'b0;
       fwd_credit <= 1'b0;
-      sent_line <= 4'b0000;
       lsu_valid <= 1'b0;
     end else begin
       write_pointer <= write_pointer + {1'b0, push};
       read_pointer <= read_pointer + {1'b0, take_hit};
       count <= count_next;
       rsp_stall <= (count_next >= 3'd2);
-      fwd_valid <= fwd_arrive | (fwd_valid & ~take_fwd);
       fwd_credit <= take_fwd;
-      sent_line <= {sent_line[2:0], demand_sent};
       lsu_valid <= take_hit | take_fwd;
     end
   end
