@@ -340,9 +340,9 @@ The fill channel carries one line every two cycles, so it stays busy with
 half a line per cycle of L2 round trip in flight. 32 line reads keep it busy
 for a round trip of up to 64 cycles as seen at the ports. Beyond that the
 MSHRs, not the channel, set the miss bandwidth (four lines per round trip
-per bank). The block adds about 13 cycles of its own to the L2 round trip:
+per bank). The block adds about 14 cycles of its own to the L2 round trip:
 from the tag read that misses through the MSHR, the bank's L2 queue head,
-the grant and the ``l2_miss_`` output register to the first edge at which L2
+the grant, the bank's miss stage in the top and the ``l2_miss_`` output register to the first edge at which L2
 can take the read, and from the edge that takes a fill beat through the
 fill bus and the bank to the port output register.
 
@@ -802,9 +802,10 @@ from the L2 pins of the farthest banks (bank 4 and bank 7) and about 250 um
 from the L2 pins of the block. From a bank's L2 head through the 8:1 mux to
 the output queue takes about 410 ps of wire, 40 ps of mux and 25 ps of
 setup, about 475 of the top's 500 ps, and the fill bus to a far bank about
-485. These are the tightest crossings of the boundary. If placed timing
-misses them, a register per bank column takes the far banks' heads and
-beats a cycle earlier, which costs one cycle of miss latency and no limit.
+485. These are the tightest crossings of the boundary. The first placement
+of the top missed the miss merge by 90 ps at global route, so each bank's
+head is copied into a stage register of its own in the top before the 8:1
+mux. That costs one cycle of miss latency and no limit.
 
 Floorplan
 ---------

@@ -41,9 +41,12 @@ Modules
    * - ``l1c_response_limiter``
      - ``u_limiter``
      - lane choice for the port output registers, response ages
+   * - ``l1c_miss_stage``
+     - ``g_miss[0..7].u_stage``
+     - one-entry stage of a bank's L2 request head, ``l2_grant``
    * - ``l1c_miss_router``
      - ``u_miss_router``
-     - merge of the bank L2 request heads onto ``l2_miss_``
+     - merge of the bank stages onto ``l2_miss_``
    * - ``l1c_fill_router``
      - ``u_fill_router``
      - ``l2_fill_`` input register, fill credits, fill bus
@@ -290,19 +293,31 @@ never falls inside the bound.
 L2 miss router
 --------------
 
-The router picks at most one bank a cycle from the banks whose
-``l2_valid`` is high, starting after the bank picked last, and pulses
-``l2_grant`` from a register. A granted bank is passed over for the two
-cycles in which its head is stale. In the cycle after the grant, the
-registered one-hot grant selects the bank's head into the output queue,
-with the bank number inserted into address bits 5 to 3 and identifier bits
-4 to 2.
+Each bank has a stage of one entry in the top beside its pins
+(``l1c_miss_stage``). A stage that is empty, or is emptied in the current
+cycle, pulses ``l2_grant`` from a register when its bank's ``l2_valid`` is
+high, and copies the bank's head at the edge that ends the grant cycle. A
+granted bank is passed over for the two cycles in which its head is stale.
+The stage registers keep the wires from the far banks to the router apart
+from the select of the merge, which was the worst path of the first top
+placement (a one-hot grant fanned out to the heads of eight banks across
+the die).
+
+The router picks at most one stage a cycle from the stages that hold an
+entry or copy one at the current edge, starting after the stage picked
+last. In the cycle after the choice, the registered one-hot choice selects
+the stage's entry into the output queue, with the bank number inserted into
+address bits 5 to 3 and identifier bits 4 to 2, and empties the stage. A
+head thus leaves on ``l2_miss_`` three edges after its bank's grant
+decision, one edge later than a router without stages, which lengthens
+only the miss latency.
 
 The output queue is the output register that drives ``l2_miss_`` and two
-skid entries. A head arrives two edges after its grant decision, so with
-one grant in flight and one transfer each cycle the queue holds three. A
-grant is made only when the queue and the grant in flight together hold at
-most two, so the queue never overflows whatever ``l2_miss_ready`` does.
+skid entries. An entry arrives two edges after the choice that takes it,
+so with one choice in flight and one transfer each cycle the queue holds
+three. A choice is made only when the queue and the choice in flight
+together hold at most two, so the queue never overflows whatever
+``l2_miss_ready`` does.
 
 Fill routing
 ------------
@@ -538,6 +553,9 @@ forced open while the core reset is asserted.
    * - port output registers
      - 8
      - lane chosen
+   * - L2 miss stages
+     - 8
+     - head copied from the bank
    * - L2 miss queue
      - 3
      - entry load

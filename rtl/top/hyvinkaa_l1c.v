@@ -238,19 +238,41 @@ module hyvinkaa_l1c (
   wire [15:0]  l2_mshr;
   wire [7:0]   l2_grant;
 
+  wire [7:0]   stage_valid;
+  wire [911:0] stage_entry;
+  wire [7:0]   stage_take;
+
+  genvar bank;
+  generate
+    for (bank = 0; bank < 8; bank = bank + 1) begin : g_miss
+      l1c_miss_stage u_stage (
+        .clk             (core_clk),
+        .rst_n           (core_reset_n),
+        .scan_en         (scan_en),
+        .bank_l2_valid   (l2_valid[bank]),
+        .bank_l2_write   (l2_write[bank]),
+        .bank_l2_tag     (l2_tag[30*bank+29:30*bank]),
+        .bank_l2_set     (l2_set[6*bank+5:6*bank]),
+        .bank_l2_offset  (l2_offset[3*bank+2:3*bank]),
+        .bank_l2_byte_en (l2_byte_en[8*bank+7:8*bank]),
+        .bank_l2_wdata   (l2_wdata[64*bank+63:64*bank]),
+        .bank_l2_mshr    (l2_mshr[2*bank+1:2*bank]),
+        .bank_l2_grant   (l2_grant[bank]),
+        .take            (stage_take[bank]),
+        .entry_valid     (stage_valid[bank]),
+        .entry           (stage_entry[114*bank+113:114*bank])
+      );
+    end
+  endgenerate
+
   l1c_miss_router u_miss_router (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
     .scan_en         (scan_en),
-    .bank_l2_valid   (l2_valid),
-    .bank_l2_write   (l2_write),
-    .bank_l2_tag     (l2_tag),
-    .bank_l2_set     (l2_set),
-    .bank_l2_offset  (l2_offset),
-    .bank_l2_byte_en (l2_byte_en),
-    .bank_l2_wdata   (l2_wdata),
-    .bank_l2_mshr    (l2_mshr),
-    .bank_l2_grant   (l2_grant),
+    .stage_valid     (stage_valid),
+    .stage_loading   (l2_grant),
+    .stage_entry     (stage_entry),
+    .take            (stage_take),
     .l2_miss_valid   (l2_miss_valid),
     .l2_miss_ready   (l2_miss_ready),
     .l2_miss_write   (l2_miss_write),

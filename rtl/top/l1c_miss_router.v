@@ -2,15 +2,10 @@ module l1c_miss_router (
   input  wire         clk,
   input  wire         rst_n,
   input  wire         scan_en,
-  input  wire [7:0]   bank_l2_valid,
-  input  wire [7:0]   bank_l2_write,
-  input  wire [239:0] bank_l2_tag,
-  input  wire [47:0]  bank_l2_set,
-  input  wire [23:0]  bank_l2_offset,
-  input  wire [63:0]  bank_l2_byte_en,
-  input  wire [511:0] bank_l2_wdata,
-  input  wire [15:0]  bank_l2_mshr,
-  output reg  [7:0]   bank_l2_grant,
+  input  wire [7:0]   stage_valid,
+  input  wire [7:0]   stage_loading,
+  input  wire [911:0] stage_entry,
+  output reg  [7:0]   take,
   output reg          l2_miss_valid,
   input  wire         l2_miss_ready,
   output wire         l2_miss_write,
@@ -61,59 +56,50 @@ module l1c_miss_router (
     end
   endfunction
 
-  reg  [7:0] granted_last;
   reg        copying;
   reg  [7:0] after_last;
-  reg  [2:0] grant_bank;
+  reg  [2:0] take_bank;
   reg  [1:0] count;
 
-  // arbitration from the bank after the last one granted, where a granted
-  // head is stale until the bank shows the next one and the queue must hold
-  // everything already granted
+  // Arbitration over the bank stages from the bank after the last one
+  // taken, where the queue must hold everything already taken. A stage that
+  // copies a head at this edge can be taken in the next cycle.
   wire       room = ({1'b0, count} + {2'b00, copying}) <= 3'd2;
-  wire [7:0] eligible = bank_l2_valid & ~bank_l2_grant & ~granted_last;
+  wire [7:0] eligible = (stage_valid & ~take) | stage_loading;
   wire [7:0] later = eligible & after_last;
   wire [7:0] pick = (|later) ? first_one(later) : first_one(eligible);
-  wire [7:0] grant = room ? pick : 8'h00;
+  wire [7:0] take_next = room ? pick : 8'h00;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      bank_l2_grant <= 8'h00;
-      granted_last <= 8'h00;
+      take <= 8'h00;
       copying <= 1'b0;
       after_last <= 8'h00;
-      grant_bank <= 3'd0;
+      take_bank <= 3'd0;
     end else begin
-      bank_l2_grant <= grant;
-      granted_last <= bank_l2_grant;
-      copying <= |grant;
-      if (|grant) begin
-        after_last <= above(grant);
-        grant_bank <= encode(grant);
+      take <= take_next;
+      copying <= |take_next;
+      if (|take_next) begin
+        after_last <= above(take_next);
+        take_bank <= encode(take_next);
       end
     end
   end
 
-  // copy of the granted head, with the bank number inserted
+  // copy of the stage taken, with the bank number inserted
   reg [113:0] head;
   integer     source;
 
   always @(*) begin
     head = 114'd0;
     for (source = 0; source < 8; source = source + 1) begin
-      if (bank_l2_grant[source]) begin
-        head = head | {bank_l2_write[source],
-                       bank_l2_tag[30*source+29 -: 30],
-                       bank_l2_set[6*source+5 -: 6],
-                       bank_l2_offset[3*source+2 -: 3],
-                       bank_l2_byte_en[8*source+7 -: 8],
-                       bank_l2_wdata[64*source+63 -: 64],
-                       bank_l2_mshr[2*source+1 -: 2]};
+      if (take[source]) begin
+        head = head | stage_entry[114*source+113 -: 114];
       end
     end
   end
 
-  wire [119:0] incoming = {head[113:77], grant_bank, head[76:2], grant_bank, head[1:0]};
+  wire [119:0] incoming = {head[113:77], take_bank, head[76:2], take_bank, head[1:0]};
 
   // output register and a two-entry skid
   reg  [119:0] out_entry;
