@@ -382,7 +382,14 @@ follow the rules of Hyvinkaa-L1C interface, Throttle.
 
 The register block registers the degree and insertion in force, from the
 throttle or from ``PF_CTRL``. They drive the prefetcher, ``PF_STATUS`` and
-``insert_lru`` of all banks.
+``insert_lru`` of all banks. The prefetcher registers ``PF_CTRL.enable`` and
+the degree in force once more where they arrive, because the register block
+sits at the north edge and the enable leads into the probe path through the
+crossbar. A change of either therefore reaches the prefetcher one cycle
+after it reaches ``PF_STATUS``. The other outputs of the register block
+(the insertion to the banks, the interval length and the thresholds to the
+throttle) had 195 ps or more to spare at the first placement and are not
+registered again.
 
 Register block
 --------------

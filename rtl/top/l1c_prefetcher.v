@@ -13,6 +13,22 @@ module l1c_prefetcher (
   input  wire         probe_accept
 );
 
+  // The enable and the degree come from the register block near the north
+  // edge and are registered again here, so that the long wire does not
+  // lead into the probe path through the crossbar.
+  reg       enable_copy;
+  reg [2:0] degree_copy;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      enable_copy <= 1'b0;
+      degree_copy <= 3'd0;
+    end else begin
+      enable_copy <= enable;
+      degree_copy <= degree;
+    end
+  end
+
   function [3:0] rotate_pick;
     input [3:0] request;
     input [1:0] start;
@@ -175,7 +191,7 @@ module l1c_prefetcher (
   wire [7:0]  first_line = {1'b0, update_line, 1'b0} - {2'b00, last_line};
   wire [7:0]  next_line = {2'b00, issue_line} + {issue_stride[6], issue_stride};
 
-  assign probe_valid = enable & (remaining != 3'd0);
+  assign probe_valid = enable_copy & (remaining != 3'd0);
   assign probe_bank = issue_line[2:0];
   assign probe_tag = issue_page[32:3];
   assign probe_set = {issue_page[2:0], issue_line[5:3]};
@@ -184,7 +200,7 @@ module l1c_prefetcher (
     if (!rst_n) begin
       remaining <= 3'd0;
     end else if (trigger) begin
-      remaining <= (first_line[7:6] == 2'b00) ? degree : 3'd0;
+      remaining <= (first_line[7:6] == 2'b00) ? degree_copy : 3'd0;
     end else if (probe_accept) begin
       remaining <= (next_line[7:6] == 2'b00) ? remaining - 3'd1 : 3'd0;
     end
