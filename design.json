@@ -19,6 +19,7 @@
     "rtl/bank/l1c_tag_ram.v",
     "rtl/top/hyvinkaa_l1c.v",
     "rtl/top/l1c_crossbar.v",
+    "rtl/top/l1c_crossbar_column.v",
     "rtl/top/l1c_fill_router.v",
     "rtl/top/l1c_gap_control.v",
     "rtl/top/l1c_miss_router.v",

@@ -29,8 +29,10 @@ Modules
      - port register and skid, bank decode, training copy for the prefetcher
    * - ``l1c_crossbar``
      - ``u_crossbar``
-     - arbitration for eight banks, credit counters, prefetch injection,
-       crossbar registers
+     - arbitration for eight banks, credit counters, prefetch injection
+   * - ``l1c_crossbar_column``
+     - ``u_crossbar/g_column[0..3].u_column``
+     - multiplexers and crossbar registers of the two banks of a column
    * - ``l1c_gap_control``
      - ``u_gap_control``
      - gap decisions and the gap timing line
@@ -131,6 +133,16 @@ by rotating priority, starting after the port it granted last, and only
 while it holds a credit. A granted head leaves its port, so requests of
 one port are sent in order. The grant steers a multiplexer into the
 crossbar register of the bank, which drives the ``req_`` pins.
+
+The arbiters stay beside the ports, because the grant returns to them as
+the pop of the head in the same cycle. The multiplexers and the crossbar
+registers of the two banks of a column form one unit
+(``l1c_crossbar_column``), and the flow places its registers beneath the
+request pins of the column's near bank. The four port heads then run once
+along the south strip and drop into each column. In the first top
+placement all eight multiplexers met at the ports, and the south strip
+overflowed there (1,081 global-route overflows, 90% of them within 75 um
+of the channel between columns 0 and 1).
 
 The credit counter of a bank starts at zero, counts ``req_credit`` pulses
 in the cycle they arrive and counts down for every demand request sent.

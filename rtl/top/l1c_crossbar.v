@@ -53,23 +53,24 @@ module l1c_crossbar (
   endfunction
 
   // port heads as bank requests
-  wire [123:0] head_request [0:3];
+  wire [495:0] head_request;
 
   genvar port;
   generate
     for (port = 0; port < 4; port = port + 1) begin : g_head
-      assign head_request[port] = {head_write[port],
-                                   head_addr[42*port+41:42*port+12],
-                                   head_addr[42*port+11:42*port+6],
-                                   head_addr[42*port+2:42*port],
-                                   head_byte_en[8*port+7:8*port],
-                                   head_wdata[64*port+63:64*port],
-                                   head_id[12*port+11:12*port]};
+      assign head_request[124*port+123:124*port] = {head_write[port],
+                                                    head_addr[42*port+41:42*port+12],
+                                                    head_addr[42*port+11:42*port+6],
+                                                    head_addr[42*port+2:42*port],
+                                                    head_byte_en[8*port+7:8*port],
+                                                    head_wdata[64*port+63:64*port],
+                                                    head_id[12*port+11:12*port]};
     end
   endgenerate
 
   wire [123:0] probe_request = {1'b0, probe_tag, probe_set, 3'b000, 8'h00, 64'h0, 12'h000};
 
+  // arbitration and credits of every bank, kept beside the ports
   wire [3:0] grant [0:7];
   wire [7:0] probe_here;
   wire [7:0] started;
@@ -81,16 +82,8 @@ module l1c_crossbar (
       reg          has_credit;
       reg          first_credit;
       reg  [1:0]   pointer;
-      reg          valid;
-      reg          prefetch;
-      reg          gap;
-      reg  [123:0] request;
       wire [3:0]   wanted;
       wire         won;
-      wire         load;
-      wire         request_clk;
-      reg  [123:0] selected;
-      integer      source;
 
       assign wanted[0] = head_valid[0] & head_bank[bank];
       assign wanted[1] = head_valid[1] & head_bank[8+bank];
@@ -106,16 +99,6 @@ module l1c_crossbar (
       assign grant[bank] = (gap_slot || !has_credit) ? 4'b0000 : rotate_pick(wanted, pointer);
       assign won = (|wanted) & has_credit & ~gap_slot;
       assign probe_here[bank] = probe_valid & (probe_bank == bank) & ~gap_slot & ~won;
-      assign load = won | probe_here[bank];
-
-      always @(*) begin
-        selected = probe_here[bank] ? probe_request : 124'd0;
-        for (source = 0; source < 4; source = source + 1) begin
-          if (grant[bank][source]) begin
-            selected = selected | head_request[source];
-          end
-        end
-      end
 
       always @(posedge clk) begin
         if (!rst_n) begin
@@ -123,9 +106,6 @@ module l1c_crossbar (
           has_credit <= 1'b0;
           first_credit <= 1'b0;
           pointer <= 2'd0;
-          valid <= 1'b0;
-          prefetch <= 1'b0;
-          gap <= 1'b0;
         end else begin
           credits <= credits_next;
           has_credit <= (credits_next != 5'd0);
@@ -142,35 +122,43 @@ module l1c_crossbar (
           if (grant[bank][3]) begin
             pointer <= 2'd0;
           end
-          valid <= load;
-          prefetch <= probe_here[bank];
-          gap <= gap_slot;
         end
       end
 
-      l1c_clock_gate u_request_gate (
-        .clk         (clk),
-        .enable      (load | ~rst_n),
-        .test_enable (scan_en),
-        .gated_clk   (request_clk)
-      );
-
-      always @(posedge request_clk) begin
-        request <= selected;
-      end
-
-      assign req_write[bank] = request[123];
-      assign req_tag[30*bank+29:30*bank] = request[122:93];
-      assign req_set[6*bank+5:6*bank] = request[92:87];
-      assign req_offset[3*bank+2:3*bank] = request[86:84];
-      assign req_byte_en[8*bank+7:8*bank] = request[83:76];
-      assign req_wdata[64*bank+63:64*bank] = request[75:12];
-      assign req_id[12*bank+11:12*bank] = request[11:0];
       assign started[bank] = first_credit;
-      assign req_valid[bank] = valid;
-      assign req_prefetch[bank] = prefetch;
-      assign req_gap[bank] = gap;
-      assign demand_sent[bank] = valid & ~prefetch;
+      assign demand_sent[bank] = req_valid[bank] & ~req_prefetch[bank];
+    end
+  endgenerate
+
+  // The multiplexer and the crossbar registers of a column's two banks sit
+  // beneath that column, so the request wiring is spread along the south
+  // strip instead of meeting at the ports.
+  genvar column;
+  generate
+    for (column = 0; column < 4; column = column + 1) begin : g_column
+      localparam NEAR = column;
+      localparam FAR = column + 4;
+
+      l1c_crossbar_column u_column (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .scan_en       (scan_en),
+        .head_request  (head_request),
+        .probe_request (probe_request),
+        .grant         ({grant[FAR], grant[NEAR]}),
+        .probe_here    ({probe_here[FAR], probe_here[NEAR]}),
+        .gap_slot      (gap_slot),
+        .req_valid     ({req_valid[FAR], req_valid[NEAR]}),
+        .req_prefetch  ({req_prefetch[FAR], req_prefetch[NEAR]}),
+        .req_write     ({req_write[FAR], req_write[NEAR]}),
+        .req_tag       ({req_tag[30*FAR+29:30*FAR], req_tag[30*NEAR+29:30*NEAR]}),
+        .req_set       ({req_set[6*FAR+5:6*FAR], req_set[6*NEAR+5:6*NEAR]}),
+        .req_offset    ({req_offset[3*FAR+2:3*FAR], req_offset[3*NEAR+2:3*NEAR]}),
+        .req_byte_en   ({req_byte_en[8*FAR+7:8*FAR], req_byte_en[8*NEAR+7:8*NEAR]}),
+        .req_wdata     ({req_wdata[64*FAR+63:64*FAR], req_wdata[64*NEAR+63:64*NEAR]}),
+        .req_id        ({req_id[12*FAR+11:12*FAR], req_id[12*NEAR+11:12*NEAR]}),
+        .req_gap       ({req_gap[FAR], req_gap[NEAR]})
+      );
     end
   endgenerate
 
