@@ -1,7 +1,11 @@
 TOP_REPORTS = build/hyvinkaa_l1c/reports/asap7/hyvinkaa_l1c/base
+
+# The top's runs repeat exactly only at a fixed thread count.
+top-%: ORFS_CORES = 8
 BANK_VIEW_DIR = build/l1c_bank/results/asap7/l1c_bank/base
 
 .PHONY: top-synth top-floorplan top-place top-check top-gate top-picture top-trial-route top-clean
+.PHONY: top-cts top-route top-final top-clock-report top-picture-final
 
 # The top is built on the bank views, which follow the placed bank.
 $(BANK_VIEW_DIR)/l1c_bank.lef: $(BANK_VIEW_DIR)/$(BANK_VIEW_SOURCE)
@@ -45,3 +49,23 @@ top-misplace:
 
 top-check-test:
 	tests/cases/top_floorplan_check.sh
+
+# clock tree on the placed top, then skew and insertion delay of both clocks
+top-cts: top-place
+	$(call orfs,hyvinkaa_l1c,cts)
+	$(call orfs_run,hyvinkaa_l1c,flow/hyvinkaa_l1c/clock_report.tcl,CLOCK_ODB=4_cts.odb)
+
+top-clock-report:
+	$(call orfs_run,hyvinkaa_l1c,flow/hyvinkaa_l1c/clock_report.tcl,CLOCK_ODB=$(or $(CLOCK_ODB),4_cts.odb))
+
+# global and detailed routing, then fill, the final report and the GDS
+top-route: top-cts
+	$(call orfs,hyvinkaa_l1c,route)
+
+top-final: top-route
+	$(call orfs,hyvinkaa_l1c,finish)
+	$(call orfs_run,hyvinkaa_l1c,flow/common/cell_report.tcl,REPORT_ODB=6_final.odb)
+
+top-picture-final:
+	$(call orfs_run,hyvinkaa_l1c,flow/common/picture.tcl,PICTURE_ODB=6_final.odb)
+	$(PYTHON_EXE) flow/common/picture.py $(TOP_REPORTS)/6_final_boxes.txt build/hyvinkaa_l1c/hyvinkaa_l1c_routed.png

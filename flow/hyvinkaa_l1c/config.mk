@@ -60,10 +60,22 @@ export POST_FLOORPLAN_TCL = $(project)/flow/common/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(project)/flow/common/scan_stitch.tcl
 export L1C_SCAN_CHAINS = core_clk 32 8 sensor_clk 40 1
 
-# placement, with setup repair after detailed placement
+# placement: crossbar registers beneath their columns first, then setup
+# repair after detailed placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(flow_dir)/anchors.tcl
+export PRE_RESIZE_TCL = $(flow_dir)/release_anchors.tcl
 export PLACE_DENSITY = 0.55
 export POST_DETAIL_PLACE_TCL = $(flow_dir)/place_repair.tcl
 export TNS_END_PERCENT = 100
+
+# clock tree: own core_clk trunk, the tree builder below its taps, then the
+# leaf clusters matched to the banks and timing repaired with the tree built
+export PRE_CTS_TCL = $(flow_dir)/clock_trunk.tcl
+export POST_CTS_TCL = $(flow_dir)/clock_balance.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export L1C_SDC = $(SDC_FILE)
+export L1C_BANK_SLOW_LIB = $(BANK_SLOW_LIB)
+export HOLD_SLACK_MARGIN = 5
 
 # routing layers: signals on M2 to M7, supply up to M9
 export MIN_ROUTING_LAYER = M2

@@ -1,0 +1,140 @@
+# The crossbar registers of each column are placed, before global placement,
+# in the rows beneath the request pins of the column's near bank, in the
+# order of the pins that they drive. The near bank's register takes the rows
+# next to the bank, the far bank's the rows below them. The multiplexers then
+# follow their registers, so the request wiring is spread along the south
+# strip instead of meeting at the ports.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# x of the bank pin that a flop drives, through inverters and buffers; a
+# flop that reaches none through them goes after the others
+proc driven_pin_x {flop} {
+  set output [$flop findITerm QN]
+  if {$output eq "NULL"} {
+    return ""
+  }
+  set nets [list [$output getNet]]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+          set box [[lindex [[$iterm getMTerm] getMPins] 0] getBBox]
+          return [expr {[lindex [$inst getLocation] 0] + [$box xMin]}]
+        }
+        if {[regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return ""
+}
+
+# Rows of the strip beneath the near bank, from the bank down, with the
+# instances already in them (taps) as occupied spans.
+proc strip_rows {bank} {
+  set block [ord::get_db_block]
+  set bank_box [$bank getBBox]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= [$bank_box yMin] && [$box xMin] <= [$bank_box xMin] && [$box xMax] >= [$bank_box xMax]} {
+      lappend rows [list [$box yMin] $row]
+    }
+  }
+  set rows [lsort -integer -decreasing -index 0 $rows]
+  set ordered {}
+  foreach entry $rows {
+    lappend ordered [lindex $entry 1]
+  }
+  return $ordered
+}
+
+proc occupied {row} {
+  set block [ord::get_db_block]
+  set box [$row getBBox]
+  set spans {}
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} continue
+    set ibox [$inst getBBox]
+    if {[$ibox yMin] >= [$box yMax] || [$ibox yMax] <= [$box yMin]} continue
+    lappend spans [list [$ibox xMin] [$ibox xMax]]
+  }
+  return $spans
+}
+
+set placed 0
+for {set column 0} {$column < 4} {incr column} {
+  set bank [$block findInst u_bank$column]
+  set left [[$bank getBBox] xMin]
+
+  # flops of the column, near bank first, each in the order of its pin
+  set flops {}
+  foreach row {0 1} {
+    set pattern [format {^u_crossbar/g_column\\?\[%d\\?\]\.u_column/g_row\\?\[%d\\?\]\.} $column $row]
+    set entries {}
+    foreach inst [$block getInsts] {
+      if {![regexp $pattern [$inst getName]]} continue
+      if {![string match SDF* [[$inst getMaster] getName]]} continue
+      set x [driven_pin_x $inst]
+      if {$x eq ""} {
+        set x [[$bank getBBox] xMax]
+      }
+      lappend entries [list $x $inst]
+    }
+    if {![llength $entries]} {
+      error "anchors.tcl: no crossbar flops for column $column row $row"
+    }
+    foreach entry [lsort -integer -index 0 $entries] {
+      lappend flops [lindex $entry 1]
+    }
+  }
+
+  # the span of the near bank's request pins, widened to whole sites
+  set right [expr {$left + round(30.0 * $dbu)}]
+  set rows [strip_rows $bank]
+  set row_index 0
+  set row [lindex $rows 0]
+  set spans [occupied $row]
+  set site [[$row getSite] getWidth]
+  set origin_x [lindex [$row getOrigin] 0]
+  set x [expr {$origin_x + (($left - $origin_x + $site - 1) / $site) * $site}]
+  foreach flop $flops {
+    set width [[$flop getMaster] getWidth]
+    while {1} {
+      set clash 0
+      foreach span $spans {
+        lassign $span low high
+        if {$x < $high && $x + $width > $low} {
+          set x [expr {$origin_x + (($high - $origin_x + $site - 1) / $site) * $site}]
+          set clash 1
+        }
+      }
+      if {$clash} continue
+      if {$x + $width <= $right} break
+      incr row_index
+      if {$row_index >= [llength $rows]} {
+        error "anchors.tcl: no room beneath u_bank$column for its crossbar registers"
+      }
+      set row [lindex $rows $row_index]
+      set spans [occupied $row]
+      set origin_x [lindex [$row getOrigin] 0]
+      set x [expr {$origin_x + (($left - $origin_x + $site - 1) / $site) * $site}]
+    }
+    $flop setOrient [$row getOrient]
+    $flop setLocation $x [lindex [$row getOrigin] 1]
+    $flop setPlacementStatus FIRM
+    lappend spans [list $x [expr {$x + $width}]]
+    set x [expr {$x + $width}]
+    incr placed
+  }
+  puts [format "anchors.tcl: column %d, %d crossbar flops in %d rows beneath u_bank%d" \
+    $column [llength $flops] [expr {$row_index + 1}] $column]
+}
+puts "anchors.tcl: $placed crossbar flops placed"

@@ -1,0 +1,163 @@
+# core_clk trunk from the south-edge pin to a tap beside every bank clock
+# pin, as the specification's Clock distribution lays it out: the root in
+# the south strip, one branch up each plain channel, and from its middle
+# four equal branches to the pins of the column pair. At each tap one buffer
+# drives the bank pin and one drives the top's own registers nearest to it,
+# through a tree that the tree builder makes on that net alone.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set trunk_master [$db findMaster BUFx16f_ASAP7_75t_L]
+set tap_master [$db findMaster BUFx12f_ASAP7_75t_L]
+
+# Estimates of clock wires at the M5 resistance instead of the platform's
+# 51 ohm/um, which the trunk's upper layers do not have.
+set_wire_rc -clock -layer M5
+
+set clock_net [$block findNet core_clk]
+set clock_port [$block findBTerm core_clk]
+set root_x [expr {[[[lindex [$clock_port getBPins] 0] getBBox] xCenter] / double($dbu)}]
+
+# bank clock pins
+set bank_pins {}
+for {set bank 0} {$bank < 8} {incr bank} {
+  set iterm [[$block findInst u_bank$bank] findITerm core_clk]
+  if {[$iterm getNet] ne $clock_net} {
+    error "clock_trunk.tcl: u_bank$bank/core_clk is not on core_clk"
+  }
+  lassign [$iterm getAvgXY] found x y
+  dict set bank_pins $bank [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $iterm]
+}
+
+# level points from the bank pins: the plain channels midway between the
+# two columns of each pair, the taps 6 um below each pin
+set tap_offset 6.0
+set strip_y 12.0
+lassign [dict get $bank_pins 0] x0 low_y
+lassign [dict get $bank_pins 4] x4 high_y
+set low_tap_y [expr {$low_y - $tap_offset}]
+set high_tap_y [expr {$high_y - $tap_offset}]
+set middle_y [expr {($low_tap_y + $high_tap_y) / 2.0}]
+
+# trunk buffers at most this far apart
+set hop 60.0
+set trunk_count 0
+
+proc new_buffer {name master x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $inst
+}
+
+# A straight run from a driving net to a new buffer at (x, y), with
+# repeaters every hop or less; returns the buffer at the end.
+proc run_to {from_net from_x from_y x y name master} {
+  global hop trunk_count
+  set length [expr {abs($x - $from_x) + abs($y - $from_y)}]
+  set steps [expr {max(1, int(ceil($length / $hop)))}]
+  set net $from_net
+  for {set step 1} {$step <= $steps} {incr step} {
+    set fraction [expr {double($step) / $steps}]
+    set point_x [expr {$from_x + ($x - $from_x) * $fraction}]
+    set point_y [expr {$from_y + ($y - $from_y) * $fraction}]
+    set label [expr {$step == $steps ? $name : "${name}_repeater$step"}]
+    set buffer [new_buffer $label $master $point_x $point_y]
+    [$buffer findITerm A] connect $net
+    set net [[$buffer findITerm Y] getNet]
+    incr trunk_count
+  }
+  return $buffer
+}
+
+# The sinks are taken off the port net before the trunk goes in.
+set sinks {}
+foreach iterm [$clock_net getITerms] {
+  lappend sinks $iterm
+  $iterm disconnect
+}
+
+set root [new_buffer clock_trunk_root $trunk_master $root_x $strip_y]
+[$root findITerm A] connect $clock_net
+incr trunk_count
+
+# channel centres of the two column pairs
+set taps {}
+foreach {side pair} {west {0 1} east {2 3}} {
+  lassign [dict get $bank_pins [lindex $pair 0]] near_x
+  lassign [dict get $bank_pins [lindex $pair 1]] far_x
+  set channel_x [expr {($near_x + $far_x) / 2.0}]
+  set level1 [run_to [[$root findITerm Y] getNet] $root_x $strip_y $channel_x $strip_y clock_trunk_${side} $trunk_master]
+  set level2 [run_to [[$level1 findITerm Y] getNet] $channel_x $strip_y $channel_x $middle_y clock_trunk_${side}_middle $trunk_master]
+  foreach {row tap_y} [list 0 $low_tap_y 1 $high_tap_y] {
+    set corner [run_to [[$level2 findITerm Y] getNet] $channel_x $middle_y $channel_x $tap_y clock_trunk_${side}_row$row $trunk_master]
+    foreach column $pair {
+      set bank [expr {$column + 4 * $row}]
+      lassign [dict get $bank_pins $bank] pin_x pin_y pin
+      set tap [run_to [[$corner findITerm Y] getNet] $channel_x $tap_y $pin_x $tap_y clock_tap_bank$bank $trunk_master]
+      dict set taps $bank [list $pin_x $tap_y [[$tap findITerm Y] getNet]]
+    }
+  }
+}
+
+# every tap drives its bank pin and a leaf buffer for the top's registers
+set leaf_nets {}
+dict for {bank tap} $taps {
+  lassign $tap x y net
+  set pin [lindex [dict get $bank_pins $bank] 2]
+  set bank_buffer [new_buffer clock_bank$bank $tap_master $x [expr {$y + 2.0}]]
+  [$bank_buffer findITerm A] connect $net
+  $pin connect [[$bank_buffer findITerm Y] getNet]
+  set leaf_buffer [new_buffer clock_leaf$bank $tap_master $x [expr {$y - 2.0}]]
+  [$leaf_buffer findITerm A] connect $net
+  dict set leaf_nets $bank [[$leaf_buffer findITerm Y] getNet]
+}
+
+# each of the top's clock sinks goes to the nearest tap
+set counts {}
+foreach iterm $sinks {
+  if {[[[$iterm getInst] getMaster] isBlock]} continue
+  lassign [$iterm getAvgXY] found x y
+  set x [expr {$x / double($dbu)}]
+  set y [expr {$y / double($dbu)}]
+  set best ""
+  set best_distance 1e12
+  dict for {bank tap} $taps {
+    lassign $tap tap_x tap_y
+    set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+    if {$distance < $best_distance} {
+      set best $bank
+      set best_distance $distance
+    }
+  }
+  $iterm connect [dict get $leaf_nets $best]
+  dict incr counts $best
+}
+dict for {bank count} $counts {
+  puts "clock_trunk.tcl: leaf $bank takes $count sinks of the top"
+}
+puts "clock_trunk.tcl: $trunk_count trunk buffers, 8 bank taps"
+
+# The tree builder makes a tree on each leaf net, on each clock gate's
+# output and on sensor_clk from the north edge; anything not listed is left
+# as it is, the trunk above all.
+set tree_nets [list sensor_clk]
+dict for {bank net} $leaf_nets {
+  lappend tree_nets [$net getName]
+}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated ne "NULL"} {
+    lappend tree_nets [$gated getName]
+  }
+}
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -clk_nets $tree_nets]
+puts "clock_trunk.tcl: [llength $tree_nets] nets for the tree builder"
