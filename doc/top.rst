@@ -29,8 +29,10 @@ Modules
      - port register and skid, bank decode, training copy for the prefetcher
    * - ``l1c_crossbar``
      - ``u_crossbar``
-     - arbitration for eight banks, credit counters, prefetch injection,
-       crossbar registers
+     - arbitration for eight banks, credit counters, prefetch injection
+   * - ``l1c_crossbar_column``
+     - ``u_crossbar/g_column[0..3].u_column``
+     - multiplexers and crossbar registers of the two banks of a column
    * - ``l1c_gap_control``
      - ``u_gap_control``
      - gap decisions and the gap timing line
@@ -41,9 +43,12 @@ Modules
    * - ``l1c_response_limiter``
      - ``u_limiter``
      - lane choice for the port output registers, response ages
+   * - ``l1c_miss_stage``
+     - ``g_miss[0..7].u_stage``
+     - one-entry stage of a bank's L2 request head, ``l2_grant``
    * - ``l1c_miss_router``
      - ``u_miss_router``
-     - merge of the bank L2 request heads onto ``l2_miss_``
+     - merge of the bank stages onto ``l2_miss_``
    * - ``l1c_fill_router``
      - ``u_fill_router``
      - ``l2_fill_`` input register, fill credits, fill bus
@@ -128,6 +133,16 @@ by rotating priority, starting after the port it granted last, and only
 while it holds a credit. A granted head leaves its port, so requests of
 one port are sent in order. The grant steers a multiplexer into the
 crossbar register of the bank, which drives the ``req_`` pins.
+
+The arbiters stay beside the ports, because the grant returns to them as
+the pop of the head in the same cycle. The multiplexers and the crossbar
+registers of the two banks of a column form one unit
+(``l1c_crossbar_column``), and the flow places its registers beneath the
+request pins of the column's near bank. The four port heads then run once
+along the south strip and drop into each column. In the first top
+placement all eight multiplexers met at the ports, and the south strip
+overflowed there (1,081 global-route overflows, 90% of them within 75 um
+of the channel between columns 0 and 1).
 
 The credit counter of a bank starts at zero, counts ``req_credit`` pulses
 in the cycle they arrive and counts down for every demand request sent.
@@ -220,8 +235,12 @@ Response limiter
 The limiter passes at most four lanes a cycle into the port output
 registers, one response per lane. It makes its choice one cycle ahead,
 from the lanes' next state, and registers it, so that every lane steers
-its output multiplexer and clock gate from a flop. The rules are, in
-order of priority:
+its output multiplexer and clock gate from a flop. The limiter keeps its
+own copy of the state that the choice reads: each lane's queue count, its
+forward valid bit and the line of demand requests sent to its bank. The
+copies are updated from the bank's ``rsp_valid`` and ``rsp_forward`` and
+from the limiter's own choices, exactly as the lanes update theirs, so the
+choice loop never leaves the limiter. The rules are, in order of priority:
 
 #. Outside a hole, hits and store acknowledgements go first. A lane whose
    crossbar register held a demand request five edges before the return
@@ -286,19 +305,31 @@ never falls inside the bound.
 L2 miss router
 --------------
 
-The router picks at most one bank a cycle from the banks whose
-``l2_valid`` is high, starting after the bank picked last, and pulses
-``l2_grant`` from a register. A granted bank is passed over for the two
-cycles in which its head is stale. In the cycle after the grant, the
-registered one-hot grant selects the bank's head into the output queue,
-with the bank number inserted into address bits 5 to 3 and identifier bits
-4 to 2.
+Each bank has a stage of one entry in the top beside its pins
+(``l1c_miss_stage``). A stage that is empty, or is emptied in the current
+cycle, pulses ``l2_grant`` from a register when its bank's ``l2_valid`` is
+high, and copies the bank's head at the edge that ends the grant cycle. A
+granted bank is passed over for the two cycles in which its head is stale.
+The stage registers keep the wires from the far banks to the router apart
+from the select of the merge, which was the worst path of the first top
+placement (a one-hot grant fanned out to the heads of eight banks across
+the die).
+
+The router picks at most one stage a cycle from the stages that hold an
+entry or copy one at the current edge, starting after the stage picked
+last. In the cycle after the choice, the registered one-hot choice selects
+the stage's entry into the output queue, with the bank number inserted into
+address bits 5 to 3 and identifier bits 4 to 2, and empties the stage. A
+head thus leaves on ``l2_miss_`` three edges after its bank's grant
+decision, one edge later than a router without stages, which lengthens
+only the miss latency.
 
 The output queue is the output register that drives ``l2_miss_`` and two
-skid entries. A head arrives two edges after its grant decision, so with
-one grant in flight and one transfer each cycle the queue holds three. A
-grant is made only when the queue and the grant in flight together hold at
-most two, so the queue never overflows whatever ``l2_miss_ready`` does.
+skid entries. An entry arrives two edges after the choice that takes it,
+so with one choice in flight and one transfer each cycle the queue holds
+three. A choice is made only when the queue and the choice in flight
+together hold at most two, so the queue never overflows whatever
+``l2_miss_ready`` does.
 
 Fill routing
 ------------
@@ -363,7 +394,14 @@ follow the rules of Hyvinkaa-L1C interface, Throttle.
 
 The register block registers the degree and insertion in force, from the
 throttle or from ``PF_CTRL``. They drive the prefetcher, ``PF_STATUS`` and
-``insert_lru`` of all banks.
+``insert_lru`` of all banks. The prefetcher registers ``PF_CTRL.enable`` and
+the degree in force once more where they arrive, because the register block
+sits at the north edge and the enable leads into the probe path through the
+crossbar. A change of either therefore reaches the prefetcher one cycle
+after it reaches ``PF_STATUS``. The other outputs of the register block
+(the insertion to the banks, the interval length and the thresholds to the
+throttle) had 195 ps or more to spare at the first placement and are not
+registered again.
 
 Register block
 --------------
@@ -534,6 +572,9 @@ forced open while the core reset is asserted.
    * - port output registers
      - 8
      - lane chosen
+   * - L2 miss stages
+     - 8
+     - head copied from the bank
    * - L2 miss queue
      - 3
      - entry load
