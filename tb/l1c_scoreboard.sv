@@ -233,9 +233,10 @@ module l1c_scoreboard (
     return l1c_tb.l2.fills[found].read_edge;
   endfunction
 
-  // latest edges at which a request can have left its port and its bank's queue
-  function automatic void bounds(int unsigned serial, int depth, output longint turn_bound,
-                                 output longint lookup_bound);
+  // latest edges at which a request can have left its port and its bank's queue,
+  // given whether the previous request of its port left the port late
+  function automatic void bounds_given(int unsigned serial, bit previous_late, output longint turn_bound,
+                                       output longint lookup_bound);
     request_t request;
     int       bank;
     longint   answer;
@@ -246,41 +247,66 @@ module l1c_scoreboard (
     if (on_time(serial)) begin
       turn_bound = request.accept_edge + 1;
       lookup_bound = request.accept_edge + 3;
-      return;
-    end
-    // A request behind it in the bank that was answered on time shows that
-    // it had been looked up, when its own port had nothing ahead of it.
-    if (!judged(serial)) begin
-      turn_bound = turn_of(serial);
-      if (!request.may_block) begin
-        lookup_bound = turn_bound + 2;
+    end else begin
+      // A request behind it in the bank that was answered on time shows that
+      // it had been looked up, when its own port had nothing ahead of it.
+      if (!judged(serial)) begin
+        turn_bound = turn_of(serial);
+        if (!request.may_block) begin
+          lookup_bound = turn_bound + 2;
+        end
       end
-    end
-    if (lookup_bound == NEVER && turn_of(serial) != NEVER && !port_judged(serial)) begin
-      bank = bank_of(request.addr);
-      for (int k = bank_index[serial] + 1; k < bank_list[bank].size() && k < bank_index[serial] + SCAN; k++) begin
-        if (on_time(bank_list[bank][k]) && taken_request[bank_list[bank][k]].accept_edge >= turn_of(serial)) begin
-          turn_bound = turn_of(serial);
-          lookup_bound = taken_request[bank_list[bank][k]].accept_edge + 2;
-          break;
+      if (lookup_bound == NEVER && turn_of(serial) != NEVER && !previous_late) begin
+        bank = bank_of(request.addr);
+        for (int k = bank_index[serial] + 1; k < bank_list[bank].size() && k < bank_index[serial] + SCAN
+             && lookup_bound == NEVER; k++) begin
+          if (on_time(bank_list[bank][k]) && taken_request[bank_list[bank][k]].accept_edge >= turn_of(serial)) begin
+            turn_bound = turn_of(serial);
+            lookup_bound = taken_request[bank_list[bank][k]].accept_edge + 2;
+          end
+        end
+      end
+
+      // the load that the line read was allocated for was looked up before it
+      read_edge = allocated_read(serial);
+      if (read_edge != NEVER) begin
+        turn_bound = (read_edge - 3 < turn_bound) ? read_edge - 3 : turn_bound;
+        lookup_bound = (read_edge - 1 < lookup_bound) ? read_edge - 1 : lookup_bound;
+      end
+      if (answered.exists(serial)) begin
+        answer = answered[serial];
+        if (plain_answer(serial)) begin
+          turn_bound = (answer - 7 < turn_bound) ? answer - 7 : turn_bound;
+          lookup_bound = (answer - 5 < lookup_bound) ? answer - 5 : lookup_bound;
+        end else begin
+          turn_bound = (answer - 3 < turn_bound) ? answer - 3 : turn_bound;
+          lookup_bound = (answer - 1 < lookup_bound) ? answer - 1 : lookup_bound;
         end
       end
     end
+  endfunction
 
-    // the load that the line read was allocated for was looked up before it
-    read_edge = allocated_read(serial);
-    if (read_edge != NEVER) begin
-      turn_bound = (read_edge - 3 < turn_bound) ? read_edge - 3 : turn_bound;
-      lookup_bound = (read_edge - 1 < lookup_bound) ? read_edge - 1 : lookup_bound;
+  // bounds_given needs the bounds of the previous request of the port, whose
+  // own may need the one before it. The chain is walked down as far as it is
+  // needed and evaluated back up, so that no function calls itself.
+  function automatic bit needs_previous(int unsigned serial);
+    return !on_time(serial) && turn_of(serial) != NEVER && port_previous.exists(serial)
+           && (judged(serial) || taken_request[serial].may_block);
+  endfunction
+
+  function automatic void bounds(int unsigned serial, int depth, output longint turn_bound,
+                                 output longint lookup_bound);
+    int unsigned chain [$];
+    bit          late;
+    chain.push_back(serial);
+    while (needs_previous(chain[chain.size() - 1])) begin
+      chain.push_back(port_previous[chain[chain.size() - 1]]);
     end
-    if (answered.exists(serial)) begin
-      answer = answered[serial];
-      if (plain_answer(serial)) begin
-        turn_bound = (answer - 7 < turn_bound) ? answer - 7 : turn_bound;
-        lookup_bound = (answer - 5 < lookup_bound) ? answer - 5 : lookup_bound;
-      end else begin
-        turn_bound = (answer - 3 < turn_bound) ? answer - 3 : turn_bound;
-        lookup_bound = (answer - 1 < lookup_bound) ? answer - 1 : lookup_bound;
+    late = 1'b0;
+    for (int i = chain.size() - 1; i >= 0; i--) begin
+      bounds_given(chain[i], late, turn_bound, lookup_bound);
+      if (i > 0) begin
+        late = turn_bound >= turn_of(chain[i - 1]);
       end
     end
   endfunction
@@ -363,16 +389,6 @@ module l1c_scoreboard (
       return disturbed_memo[serial];
     end
     return 1'b1;
-  endfunction
-
-  function automatic bit port_judged(int unsigned serial);
-    longint turn_bound;
-    longint lookup_bound;
-    if (!port_previous.exists(serial)) begin
-      return 1'b0;
-    end
-    bounds(port_previous[serial], 0, turn_bound, lookup_bound);
-    return turn_bound >= turn_of(serial);
   endfunction
 
   function automatic void judge(int unsigned serial);
