@@ -68,8 +68,6 @@ module l1c_crossbar (
     end
   endgenerate
 
-  wire [123:0] probe_request = {1'b0, probe_tag, probe_set, 3'b000, 8'h00, 64'h0, 12'h000};
-
   // arbitration and credits of every bank, kept beside the ports
   wire [3:0] grant [0:7];
   wire [7:0] probe_here;
@@ -144,7 +142,8 @@ module l1c_crossbar (
         .rst_n         (rst_n),
         .scan_en       (scan_en),
         .head_request  (head_request),
-        .probe_request (probe_request),
+        .probe_tag     (probe_tag),
+        .probe_set     (probe_set),
         .grant         ({grant[FAR], grant[NEAR]}),
         .probe_here    ({probe_here[FAR], probe_here[NEAR]}),
         .gap_slot      (gap_slot),

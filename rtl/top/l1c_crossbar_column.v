@@ -3,7 +3,8 @@ module l1c_crossbar_column (
   input  wire         rst_n,
   input  wire         scan_en,
   input  wire [495:0] head_request,
-  input  wire [123:0] probe_request,
+  input  wire [29:0]  probe_tag,
+  input  wire [5:0]   probe_set,
   input  wire [7:0]   grant,
   input  wire [1:0]   probe_here,
   input  wire         gap_slot,
@@ -18,6 +19,9 @@ module l1c_crossbar_column (
   output wire [23:0]  req_id,
   output wire [1:0]   req_gap
 );
+
+  // a probe is a read of offset zero with no data
+  wire [123:0] probe_request = {1'b0, probe_tag, probe_set, 3'b000, 8'h00, 64'h0, 12'h000};
 
   // the near bank of the column is row 0, the far one row 1
   genvar row;
