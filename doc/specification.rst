@@ -903,7 +903,7 @@ M6 and M7.
    * - margin
      - 3
    * - south strip
-     - 30
+     - 42
    * - near row (banks 0 to 3)
      - 130
    * - plain channel between the rows
@@ -915,11 +915,17 @@ M6 and M7.
    * - margin
      - 3
    * - die height
-     - 322
+     - 334
 
-The first estimate of the die is therefore 668 x 322 um (0.215 mm2). With
-the bank's present outline, snapped to the top's grid, the same layout gives
-673.2 x 322.4 um. Both are fixed with the bank outline at RTL freeze.
+The first estimate of the die is therefore 668 x 334 um (0.223 mm2). With
+the bank's placed outline of 151.2 x 130.14 um, snapped to the top's grid,
+the same layout gives 672.2 x 334.3 um. Both are fixed with the bank outline
+at RTL freeze. The south strip was first 30 um tall. The first placements
+of the top with the bank's views overflowed there at global route (1,081
+and, with the crossbar registers below their columns, 13,608 overflows, all
+horizontal and all within 60 um of the south edge), because every wire
+between the ports, the columns and the L2 pins runs along it. At 42 um it
+gave 913, with the rest of the die unchanged.
 Coordinates in this document follow the first estimate, and the flow scripts
 compute their own from the bank's abstract. Plain channels are 12 um wide.
 The central channel is 32 um wide because it holds the sensor (20 um) with
@@ -975,8 +981,8 @@ Clock distribution
 
 ``core_clk`` enters at the centre of the south edge and is distributed by a
 designed trunk. Each bank's clock pin is at the middle of its south edge,
-so the pins of the near row are at (x, 33) um and those of the far row at
-(x, 175) um, with x = 81, 243, 425 and 587 um. The plain channels between
+so the pins of the near row are at (x, 45) um and those of the far row at
+(x, 187) um, with x = 81, 243, 425 and 587 um. The plain channels between
 columns 0 and 1 and between columns 2 and 3 lie exactly midway between
 their two columns, which makes the tree symmetric.
 

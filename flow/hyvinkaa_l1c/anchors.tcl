@@ -96,8 +96,10 @@ for {set column 0} {$column < 4} {incr column} {
     }
   }
 
-  # the span of the near bank's request pins, widened to whole sites
-  set right [expr {$left + round(30.0 * $dbu)}]
+  # The flops take every other slot over twice the span of the request
+  # pins, which leaves room beside each for its multiplexer and keeps the
+  # pin density of the block at that of the strip around it.
+  set right [expr {$left + round(60.0 * $dbu)}]
   set rows [strip_rows $bank]
   set row_index 0
   set row [lindex $rows 0]
@@ -131,7 +133,7 @@ for {set column 0} {$column < 4} {incr column} {
     $flop setLocation $x [lindex [$row getOrigin] 1]
     $flop setPlacementStatus FIRM
     lappend spans [list $x [expr {$x + $width}]]
-    set x [expr {$x + $width}]
+    set x [expr {$x + 2 * $width}]
     incr placed
   }
   puts [format "anchors.tcl: column %d, %d crossbar flops in %d rows beneath u_bank%d" \

@@ -6,23 +6,24 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 source [file join [file dirname [info script]] clock_common.tcl]
 
-set delay_master [$db findMaster BUFx4_ASAP7_75t_L]
+set delay_master [$db findMaster BUFx4_ASAP7_75t_SL]
 set insertion [clock::bank_insertion_ps $::env(L1C_BANK_SLOW_LIB)]
 puts [format "clock_balance.tcl: bank insertion delay %.1f ps from its slow view" $insertion]
 
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# A leaf cluster or a bank that is early gets buffers in front of its tap
-# buffer, one at a time, until it is within half a buffer of the target.
-proc delay_tap {buffer_name count} {
-  global delay_master
+# A tap whose registers are early gets buffers in front of its buffer,
+# about one for every 20 ps that it lacks, until every tap is within 8 ps
+# of the latest.
+proc delay_tap {buffer_name master} {
   set block [ord::get_db_block]
   set buffer [$block findInst $buffer_name]
   set input [$buffer findITerm A]
   set net [$input getNet]
   lassign [$buffer getLocation] x y
   set name ${buffer_name}_delay[clock::next_index]
-  set delay [odb::dbInst_create $block $delay_master $name]
+  set delay [odb::dbInst_create $block $master $name]
   $delay setLocation $x $y
   $delay setPlacementStatus PLACED
   set out [odb::dbNet_create $block ${name}_out]
@@ -33,7 +34,7 @@ proc delay_tap {buffer_name count} {
   $input connect $out
 }
 
-for {set round 0} {$round < 12} {incr round} {
+for {set round 0} {$round < 10} {incr round} {
   set arrivals [clock::cluster_arrivals $insertion]
   set target 0.0
   dict for {name value} $arrivals {
@@ -41,8 +42,11 @@ for {set round 0} {$round < 12} {incr round} {
   }
   set moved 0
   dict for {name value} $arrivals {
-    if {$target - $value > 12.0} {
-      delay_tap $name 1
+    set lack [expr {$target - $value}]
+    if {$lack > 8.0} {
+      for {set count 0} {$count < max(1, int($lack / 20.0))} {incr count} {
+        delay_tap $name $delay_master
+      }
       incr moved
     }
   }
@@ -58,6 +62,7 @@ detailed_placement
 estimate_parasitics -placement
 set ::clock_tree_built 1
 source $::env(L1C_SDC)
+set_propagated_clock [all_clocks]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

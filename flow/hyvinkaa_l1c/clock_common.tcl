@@ -39,6 +39,8 @@ proc clock::sinks_below {net} {
   while {[llength $nets]} {
     set next {}
     foreach current $nets {
+      # the tree builder's dummy loads drive no net
+      if {$current eq "NULL"} continue
       foreach iterm [$current getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
@@ -66,7 +68,7 @@ proc clock::register_pins {} {
   return $pins
 }
 
-# mean rising arrival at the registers of each leaf cluster, and at each
+# mean rising arrival at the registers below each leaf and gate tap, and at each
 # bank's registers (its clock pin plus its insertion delay), in ps
 proc clock::cluster_arrivals {insertion} {
   variable clusters
@@ -74,13 +76,17 @@ proc clock::cluster_arrivals {insertion} {
   if {![llength $clusters]} {
     set pins [register_pins]
     for {set bank 0} {$bank < 8} {incr bank} {
-      set members {}
-      foreach iterm [sinks_below [[[$block findInst clock_leaf$bank] findITerm Y] getNet]] {
-        if {[dict exists $pins [$iterm getInst]]} {
-          lappend members [dict get $pins [$iterm getInst]]
+      foreach tap [list clock_leaf$bank clock_gate$bank] {
+        set members {}
+        foreach iterm [sinks_below [[[$block findInst $tap] findITerm Y] getNet]] {
+          if {[dict exists $pins [$iterm getInst]]} {
+            lappend members [dict get $pins [$iterm getInst]]
+          }
+        }
+        if {[llength $members]} {
+          dict set clusters $tap $members
         }
       }
-      dict set clusters clock_leaf$bank $members
     }
   }
   set arrivals {}

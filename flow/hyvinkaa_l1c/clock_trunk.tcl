@@ -2,13 +2,17 @@
 # pin, as the specification's Clock distribution lays it out: the root in
 # the south strip, one branch up each plain channel, and from its middle
 # four equal branches to the pins of the column pair. At each tap one buffer
-# drives the bank pin and one drives the top's own registers nearest to it,
-# through a tree that the tree builder makes on that net alone.
+# drives the bank pin, one the clock gates and one the other registers of
+# the top nearest to it, each through a tree that the tree builder makes on
+# that net alone.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set trunk_master [$db findMaster BUFx16f_ASAP7_75t_L]
-set tap_master [$db findMaster BUFx12f_ASAP7_75t_L]
+
+# SLVT buffers keep the trunk short, because every picosecond of it that two
+# registers do not share is derated apart.
+set trunk_master [$db findMaster BUFx16f_ASAP7_75t_SL]
+set tap_master [$db findMaster BUFx12f_ASAP7_75t_SL]
 
 # Estimates of clock wires at the M5 resistance instead of the platform's
 # 51 ohm/um, which the trunk's upper layers do not have.
@@ -39,9 +43,12 @@ set low_tap_y [expr {$low_y - $tap_offset}]
 set high_tap_y [expr {$high_y - $tap_offset}]
 set middle_y [expr {($low_tap_y + $high_tap_y) / 2.0}]
 
-# trunk buffers at most this far apart
-set hop 60.0
-set trunk_count 0
+# trunk buffers at most this far apart; the flow sources this file inside a
+# procedure, so what the procedures share lives in a namespace
+namespace eval trunk {
+  variable hop 100.0
+  variable count 0
+}
 
 proc new_buffer {name master x y} {
   set block [ord::get_db_block]
@@ -58,9 +65,8 @@ proc new_buffer {name master x y} {
 # A straight run from a driving net to a new buffer at (x, y), with
 # repeaters every hop or less; returns the buffer at the end.
 proc run_to {from_net from_x from_y x y name master} {
-  global hop trunk_count
   set length [expr {abs($x - $from_x) + abs($y - $from_y)}]
-  set steps [expr {max(1, int(ceil($length / $hop)))}]
+  set steps [expr {max(1, int(ceil($length / $::trunk::hop)))}]
   set net $from_net
   for {set step 1} {$step <= $steps} {incr step} {
     set fraction [expr {double($step) / $steps}]
@@ -70,7 +76,7 @@ proc run_to {from_net from_x from_y x y name master} {
     set buffer [new_buffer $label $master $point_x $point_y]
     [$buffer findITerm A] connect $net
     set net [[$buffer findITerm Y] getNet]
-    incr trunk_count
+    incr ::trunk::count
   }
   return $buffer
 }
@@ -84,7 +90,7 @@ foreach iterm [$clock_net getITerms] {
 
 set root [new_buffer clock_trunk_root $trunk_master $root_x $strip_y]
 [$root findITerm A] connect $clock_net
-incr trunk_count
+incr ::trunk::count
 
 # channel centres of the two column pairs
 set taps {}
@@ -105,8 +111,10 @@ foreach {side pair} {west {0 1} east {2 3}} {
   }
 }
 
-# every tap drives its bank pin and a leaf buffer for the top's registers
+# every tap drives its bank pin, a buffer for the top's clock gates and one
+# for the top's other registers
 set leaf_nets {}
+set gate_nets {}
 dict for {bank tap} $taps {
   lassign $tap x y net
   set pin [lindex [dict get $bank_pins $bank] 2]
@@ -116,6 +124,9 @@ dict for {bank tap} $taps {
   set leaf_buffer [new_buffer clock_leaf$bank $tap_master $x [expr {$y - 2.0}]]
   [$leaf_buffer findITerm A] connect $net
   dict set leaf_nets $bank [[$leaf_buffer findITerm Y] getNet]
+  set gate_buffer [new_buffer clock_gate$bank $tap_master [expr {$x + 2.0}] [expr {$y - 2.0}]]
+  [$gate_buffer findITerm A] connect $net
+  dict set gate_nets $bank [[$gate_buffer findITerm Y] getNet]
 }
 
 # each of the top's clock sinks goes to the nearest tap
@@ -135,20 +146,24 @@ foreach iterm $sinks {
       set best_distance $distance
     }
   }
-  $iterm connect [dict get $leaf_nets $best]
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    $iterm connect [dict get $gate_nets $best]
+  } else {
+    $iterm connect [dict get $leaf_nets $best]
+  }
   dict incr counts $best
 }
 dict for {bank count} $counts {
   puts "clock_trunk.tcl: leaf $bank takes $count sinks of the top"
 }
-puts "clock_trunk.tcl: $trunk_count trunk buffers, 8 bank taps"
+puts "clock_trunk.tcl: $::trunk::count trunk buffers, 8 bank taps"
 
 # The tree builder makes a tree on each leaf net, on each clock gate's
 # output and on sensor_clk from the north edge; anything not listed is left
 # as it is, the trunk above all.
 set tree_nets [list sensor_clk]
 dict for {bank net} $leaf_nets {
-  lappend tree_nets [$net getName]
+  lappend tree_nets [$net getName] [[dict get $gate_nets $bank] getName]
 }
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -159,5 +174,5 @@ foreach inst [$block getInsts] {
 }
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -clk_nets $tree_nets]
+  -clk_nets [join $tree_nets " "]]
 puts "clock_trunk.tcl: [llength $tree_nets] nets for the tree builder"

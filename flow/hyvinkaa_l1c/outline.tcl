@@ -5,7 +5,7 @@ namespace eval outline {
   variable channel 12.0
   variable centre_channel 32.0
   variable side_margin 6.0
-  variable south_strip 33.0
+  variable south_strip 45.0
   variable north_strip 17.0
   variable core_margin 1.08
 }
