@@ -1007,13 +1007,24 @@ their two columns, which makes the tree symmetric.
      - one bank clock pin each, 6 to 8 um away
 
 Every bank pin is the same distance from the root, and the trunk buffers are
-placed by the floorplan script, not by the tree builder. The top's own leaf
-clusters (the south strip, the north strip and the core-domain flops beside
-the sensor) hang on the level-2 and level-3 points through local trees whose
-latency equals the trunk latency to a bank pin plus the bank's insertion
-delay, so the top registers at each crossing see the same clock as the bank
-registers. The bank's insertion delay is taken from the routed bank's
-timing view (about 200 ps at SS, an estimate until then).
+placed by the clock script, not by the tree builder, with a repeater at
+most every 100 um. The trunk uses SLVT buffers, because the part of it that
+two registers do not share is derated apart by 10%. Each level-3 point is a
+tap of three buffers: one drives the bank pin, one the clock gates of the
+top and one the top's other registers. Every register of the top (the
+south strip, the north strip and the core-domain flops beside the sensor)
+hangs on the nearest tap, through a tree that the tree builder makes on
+that tap's net alone, and each clock gate's output gets a tree of its own.
+After the trees are built, delay buffers go in front of every tap whose
+registers arrive early, until the mean arrival of each tap's registers and
+of each bank's registers (its pin plus the bank's insertion delay) are
+within 8 ps of the latest, so the top registers at each crossing see the
+same clock as the bank registers. The bank's insertion delay is taken from
+the max_clock_tree_path of the bank's slow timing view (about 200 ps at SS,
+an estimate until the routed bank's view exists). A view written before
+the bank has a tree shows its clock pin as the whole unbuffered net (about
+1 pF) and has arcs for an ideal clock, so its insertion delay counts as
+zero.
 
 ``sensor_clk`` enters at the centre of the north edge and runs down the
 central channel to the sensor and the few flops of the sensor domain.

@@ -585,6 +585,17 @@ forced open while the core reset is asserted.
      - 16
      - stream allocated or stepped
 
+Placement
+---------
+
+The crossbar registers of each column are placed by the flow before global
+placement, in the rows of the south strip beneath the request pins of the
+column's near bank, in the order of the pins that they drive. Each takes
+every other slot over twice the span of the pins, the near bank's register
+in the rows next to the bank and the far bank's below them. They are held
+for global placement only and left to legalization once sizing starts. The
+multiplexers follow their registers.
+
 Scan
 ----
 
