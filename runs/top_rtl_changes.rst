@@ -29,34 +29,42 @@ request pins.
      - T2 (before)
      - T3
      - T4
+     - T5
    * - cells after placement
      - 45,183
      - 47,931
      - 47,974
+     - 47,019
    * - utilization
      - 77.3%
      - 77.5%
+     - 74.7%
      - 74.7%
    * - SLVT share
      - 22.3%
      - 21.5%
      - 21.4%
+     - 21.6%
    * - WNS / TNS at SS, placement
      - -37.4 / -239 ps
      - +0.07 / 0 ps
      - +1.87 / 0 ps
+     - +8.68 / 0 ps
    * - hold at FF, placement
      - -0.2 ps
      - +0.67 ps
      - -0.02 ps
+     - -0.19 ps
    * - trial global route overflow
      - 1,081
      - 13,608
      - 913
+     - 485
    * - WNS / TNS, global route
      - -89.9 / -5,104 ps
      - -197.6 / -44,351 ps
      - -197.2 / -17,709 ps
+     - -271.4 / -51,649 ps
 
 T4 still overflows at the ports (x = 150 to 200 um, 836 of the 913). Its
 worst global-route path is the L2 merge again, now from the router's
@@ -67,3 +75,12 @@ does not repair. The flow's own global route repairs after routing, which
 the trial route leaves out. 718 tie cells came from the constant bits of
 the probe request crossing into the column modules; the probe request is
 now built inside the column. Neither run reached the clock tree.
+
+Run T5 is T4 with the probe request built inside the column (14 tie cells
+again). It is the placement that the clock tree runs start from. Its
+overflow (485) still lies at the ports, and its worst global-route path is
+the L2 merge from the router's choice, as in T4 (-271.4 ps). Registering
+the choice in each stage as well, so that each stage gates its own entry
+and only data crosses to the router, passed the testbench but has not been
+placed.
+
