@@ -4,10 +4,13 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(CLOCK_ODB) [file rootname $::env(CLOCK_ODB)].sdc
 source [file join [file dirname [info script]] clock_common.tcl]
+set_propagated_clock [all_clocks]
 set spef [file rootname $::env(RESULTS_DIR)/$::env(CLOCK_ODB)].spef
 if {[file exists $spef]} {
   read_spef $spef
 } else {
+  # clock wires as the trunk script estimates them
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 
@@ -59,15 +62,17 @@ if {![catch {[ord::get_db_block] findInst clock_leaf0}]} {
   set block [ord::get_db_block]
   set pins [clock::register_pins]
   for {set bank 0} {$bank < 8} {incr bank} {
-    set leaf [$block findInst clock_leaf$bank]
-    if {$leaf eq "NULL"} break
-    set members {}
-    foreach iterm [clock::sinks_below [[$leaf findITerm Y] getNet]] {
-      if {[dict exists $pins [$iterm getInst]]} {
-        lappend members [dict get $pins [$iterm getInst]]
+    foreach {tap label} [list clock_leaf$bank "registers $bank" clock_gate$bank "gated $bank"] {
+      set buffer [$block findInst $tap]
+      if {$buffer eq "NULL"} continue
+      set members {}
+      foreach iterm [clock::sinks_below [[$buffer findITerm Y] getNet]] {
+        if {[dict exists $pins [$iterm getInst]]} {
+          lappend members [dict get $pins [$iterm getInst]]
+        }
       }
+      summary $out $label $members 0.0
     }
-    summary $out "leaf $bank" $members 0.0
     summary $out "bank $bank" [list [get_pins u_bank$bank/core_clk]] $insertion
   }
 }
