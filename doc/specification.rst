@@ -921,7 +921,7 @@ M6 and M7.
    * - margin
      - 3
    * - south strip
-     - 30
+     - 42
    * - near row (banks 0 to 3)
      - 130
    * - plain channel between the rows
@@ -933,15 +933,20 @@ M6 and M7.
    * - margin
      - 3
    * - die height
-     - 322
+     - 334
 
-The first estimate of the die is therefore 668 x 322 um (0.215 mm2). With
-the bank's present outline of 151.2 x 133.92 um, snapped to the top's grid
-(0.432 um across, one 0.27 um row up), the same layout gives 672.2 x
-329.9 um, with plain channels of 11.66 um. Both are fixed with the bank
-outline at RTL freeze. Coordinates in this document follow the first
-estimate, and the flow scripts compute their own from the bank's abstract.
-Plain channels are at most 12 um wide.
+The first estimate of the die is therefore 668 x 334 um (0.223 mm2). The
+south strip was first 30 um tall. The first placements of the top with the
+bank's views overflowed there at global route (1,081 and, with the crossbar
+registers below their columns, 13,608 overflows, all horizontal and all
+within 60 um of the south edge), because every wire between the ports, the
+columns and the L2 pins runs along it. At 42 um it gave 913, with the rest
+of the die unchanged. With the bank's present outline of 151.2 x 133.92 um,
+snapped to the top's grid (0.432 um across, one 0.27 um row up), the same
+layout gives 672.2 x 341.8 um, with plain channels of 11.66 um. Both are
+fixed with the bank outline at RTL freeze. Coordinates in this document
+follow the first estimate, and the flow scripts compute their own from the
+bank's abstract. Plain channels are at most 12 um wide.
 The central channel is 32 um wide because it holds the sensor (20 um) with
 its 4 um halo on both sides. The sensor's centre is the array's centre, at
 (334, 169) um. The south strip holds the port registers, the crossbar, the
@@ -995,8 +1000,8 @@ Clock distribution
 
 ``core_clk`` enters at the centre of the south edge and is distributed by a
 designed trunk. Each bank's clock pin is at the middle of its south edge,
-so the pins of the near row are at (x, 33) um and those of the far row at
-(x, 175) um, with x = 81, 243, 425 and 587 um. The plain channels between
+so the pins of the near row are at (x, 45) um and those of the far row at
+(x, 187) um, with x = 81, 243, 425 and 587 um. The plain channels between
 columns 0 and 1 and between columns 2 and 3 lie exactly midway between
 their two columns, which makes the tree symmetric.
 
@@ -1021,13 +1026,24 @@ their two columns, which makes the tree symmetric.
      - one bank clock pin each, 6 to 8 um away
 
 Every bank pin is the same distance from the root, and the trunk buffers are
-placed by the floorplan script, not by the tree builder. The top's own leaf
-clusters (the south strip, the north strip and the core-domain flops beside
-the sensor) hang on the level-2 and level-3 points through local trees whose
-latency equals the trunk latency to a bank pin plus the bank's insertion
-delay, so the top registers at each crossing see the same clock as the bank
-registers. The bank's insertion delay is taken from the routed bank's
-timing view (about 200 ps at SS, an estimate until then).
+placed by the clock script, not by the tree builder, with a repeater at
+most every 100 um. The trunk uses SLVT buffers, because the part of it that
+two registers do not share is derated apart by 10%. Each level-3 point is a
+tap of three buffers: one drives the bank pin, one the clock gates of the
+top and one the top's other registers. Every register of the top (the
+south strip, the north strip and the core-domain flops beside the sensor)
+hangs on the nearest tap, through a tree that the tree builder makes on
+that tap's net alone, and each clock gate's output gets a tree of its own.
+After the trees are built, delay buffers go in front of every tap whose
+registers arrive early, until the mean arrival of each tap's registers and
+of each bank's registers (its pin plus the bank's insertion delay) are
+within 8 ps of the latest, so the top registers at each crossing see the
+same clock as the bank registers. The bank's insertion delay is taken from
+the max_clock_tree_path of the bank's slow timing view (about 200 ps at SS,
+an estimate until the routed bank's view exists). A view written before
+the bank has a tree shows its clock pin as the whole unbuffered net (about
+1 pF) and has arcs for an ideal clock, so its insertion delay counts as
+zero.
 
 ``sensor_clk`` enters at the centre of the north edge and runs down the
 central channel to the sensor and the few flops of the sensor domain.
