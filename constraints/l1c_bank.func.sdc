@@ -17,6 +17,11 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 # and leaves scan_en free, so that shift paths are timed and get hold repair.
 if {![info exists ::env(L1C_SCAN_EN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # Setup from scan_en is not a function-mode path, and the shift constraints time it at
+  # 10 ns. Left in, it reaches the clock gates' SE pins ahead of the tree's mean arrival
+  # and the flow's repair spends itself there. Hold from scan_en stays timed.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # ports

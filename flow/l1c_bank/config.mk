@@ -67,3 +67,20 @@ export L1C_UTILIZATION = 52
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(L1C_ROOT)/flow/common/scan_stitch.tcl
 export L1C_SCAN_CHAINS = 4
+
+# clock tree
+# The SRAM clock pins come off the clock net before the tree is built and go onto the
+# register tree after it, at a tap that clocks them L1C_SRAM_CLOCK_OFFSET ps (fast
+# corner) before the mean register arrival, as derived in the bank notes (Clock tree).
+export PRE_CTS_TCL = $(L1C_ROOT)/flow/l1c_bank/pre_cts.tcl
+export POST_CTS_TCL = $(L1C_ROOT)/flow/l1c_bank/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export L1C_SRAM_CLOCK_OFFSET = 30
+
+# timing repair, after the tree and at global route
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 5
+
+# final report
+export POST_FINAL_REPORT_TCL = $(L1C_ROOT)/flow/l1c_bank/final_report.tcl

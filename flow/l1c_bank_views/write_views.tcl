@@ -18,11 +18,16 @@ foreach lib $libs {
 read_db $::env(RESULTS_DIR)/$source
 read_sdc $::env(L1C_ROOT)/flow/l1c_bank_views/views.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
 
-# The placed bank has no clock tree yet, so its clock stays ideal and the arcs
-# leave out the insertion delay.
-set_clock_latency -source 0 [all_clocks]
+# A routed bank is timed with its extracted parasitics and its built tree, so that the
+# arcs carry the insertion delay. A placed bank has no tree yet: its clock stays ideal.
+if {[string match 6_* $source]} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+  set_clock_latency -source 0 [all_clocks]
+}
 write_timing_model -scene $corner -library_name ${name}_$corner $::env(RESULTS_DIR)/${name}_$corner.lib
 puts "write_views.tcl: $name from $source at the $corner corner"
 
