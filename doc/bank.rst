@@ -463,6 +463,104 @@ fill buffer halves are enabled by ``fill_valid`` and ``fill_beat``
 directly. This is the only bank input that reaches a register through more
 than a synchronous reset.
 
+Clock tree
+----------
+
+``core_clk`` enters on the south edge and drives one tree, built by the tree
+builder after placement from BUFx12 cells in LVT. Clock wires are estimated
+on M5 (19 ohm/um) instead of the platform's 51 ohm/um, because the builder
+sizes its stages from that estimate. The 38 clock gates are sinks of the
+tree with subtrees of their own, and the builder balances the gated and the
+free branches with delay buffers at the root.
+
+The ten SRAM clock pins (one on each data SRAM, a read and a write clock on
+each tag and shadow SRAM, 25 fF each) are taken off the clock net before the
+tree is built. The builder would otherwise put them on the clock gates'
+tree, which lands them later than the flops, and the 50 ps input hold of
+the SRAMs would then need strings of delay cells. After the tree is built
+they hang on two branches of their own, west and east of the middle. Each
+branch has a BUFx24 root at the middle of its SRAM pins and a BUFx12 beside
+the clock pins of each SRAM, and its root is connected to the net of the
+ungated tree whose arrival brings the SRAM pins closest to the offset below.
+The hook measures the result, moves each root once by the remaining error,
+and writes ``cts_sram_clock.rpt`` with every SRAM pin against the registers'
+mean arrival. The constraints are then read again, so that the port budgets
+count from the built tree, and timing is repaired at both corners.
+
+SRAM clock offset
+~~~~~~~~~~~~~~~~~
+
+The offset is the time by which the SRAM clock pins lead the mean arrival
+at the registers, at FF. It is derived from the placed bank, timed with
+ideal clocks at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - hold at an SRAM input, FF
+     - ps
+   * - SRAM hold requirement
+     - 50
+   * - hold uncertainty
+     - 8
+   * - derate on the two divergent clock branches, 5% of about 50 ps each
+     - 5
+   * - least flop clock-to-output (SDFHx1 in LVT, light load, 31 ps with
+       the 0.95 derate)
+     - minus 29.5
+   * - least offset for a flop that drives an SRAM pin directly
+     - 33.5
+   * - least delay after the flop on any SRAM input path of the netlist (an
+       inverter and its wire into a tag SRAM, 19 ps with the derate)
+     - minus 18
+   * - least offset for the paths of the netlist (hold slack at zero
+       offset, minus 8 ps, and the derate above)
+     - 15.5
+   * - hold margin of the flow's repair, which also covers the 4 to 6 ps by
+       which flat timing at the top reads worse than the bank alone
+     - 10
+   * - half the spread of arrivals between the SRAM branches
+     - 5
+   * - offset target
+     - 30
+
+The offset costs setup on the paths into the SRAMs. The part of the tree
+that the branches skip is about twice as slow at SS, so 30 ps at FF is
+about 60 to 70 ps at SS. The worst path into an SRAM (the request tag
+register, through the tag compare, to a data SRAM address) had 55 ps of
+setup slack at placement with ideal clocks. That path is repaired after the
+tree, and the offset cannot grow much further without losing it. Paths out
+of the SRAMs gain the offset, which relieves the tag read into the
+pseudo-LRU bits (59 ps at placement). The tag stage runs from SRAM to SRAM
+on these branches and keeps only the spread between them.
+
+.. list-table:: Clock tree after the timing repair that follows it (run B5)
+   :header-rows: 1
+
+   * - figure
+     - FF
+     - SS
+   * - register insertion delay, mean
+     - 145.7 ps
+     - 250.8 ps
+   * - register insertion delay, range
+     - 121.0 to 161.3 ps
+     - 214.1 to 277.2 ps
+   * - register skew
+     - 40.3 ps
+     - 63.1 ps
+   * - SRAM clock pins, range
+     - 107.9 to 118.1 ps
+     - 179.1 to 192.5 ps
+   * - SRAM offset against the register mean
+     - 27.6 to 37.9 ps
+     - 58.2 to 71.7 ps
+
+No hold buffer was needed at an SRAM input. The scan chains take most of
+the hold buffers: a chain is stitched by location, so neighbouring flops
+can sit on gated branches up to 40 ps apart at FF, and the shift path from
+QN to SI has no logic.
+
 Size
 ----
 

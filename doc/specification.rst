@@ -254,7 +254,7 @@ they arrive well before the SRAM output.
 The other stages are not critical. The data stage has the SRAM's 240 ps,
 the way mux and about 80 um of wire in a cycle that the early SRAM clock
 lengthens by the offset. The issue select at edge 2 loses the offset (about
-85 ps at SS) and still has about 650 ps for the queue read mux and the
+60 ps at SS) and still has about 650 ps for the queue read mux and the
 select.
 
 Request path
@@ -1019,32 +1019,14 @@ typical only, while the flops that drive those inputs are fastest at FF. The
 SRAM clock pins therefore hang on a branch of the bank's register tree that
 leaves it early, so that the SRAMs are clocked an offset ahead of the flops.
 
-.. list-table::
-   :header-rows: 1
-
-   * - hold at an SRAM input, FF
-     - ps
-   * - SRAM hold requirement
-     - 50
-   * - hold uncertainty
-     - 8
-   * - least flop clock-to-output (SDFHx1, SLVT, light load, 0.95 derate)
-     - minus 24
-   * - derate on the divergent clock branches, 5% of about 50 ps on each
-     - 5
-   * - least offset for zero wire delay
-     - 39
-   * - offset target
-     - 45
-
-The target of 45 ps at FF is about two buffer stages, about 85 ps at SS.
-With it the SRAM inputs meet hold with a few buffers at most instead of
-strings of delay cells. Paths into the SRAMs lose the offset from setup and
-have room for it. Paths out of the SRAMs gain it. The tag stage runs from
-SRAM to SRAM on the same branch and neither gains nor loses. The SRAM clock
-pins are taken off the tree builder's macro tree and connected to the
-branch after the tree is built, because the builder would otherwise put
-them on a tree of their own with an unrelated latency.
+The offset is derived from the placed bank's own figures in "Bank
+partition, Clock tree", which also describes the two branches that carry
+it. Paths into the SRAMs lose the offset from setup, and paths out of the
+SRAMs gain it. The tag stage runs from SRAM to SRAM on these branches and
+neither gains nor loses. The SRAM clock pins are taken off the tree
+builder's macro tree and connected to the branches after the tree is
+built, because the builder would otherwise put them on a tree of their own
+with an unrelated latency.
 
 Power
 -----

@@ -29,7 +29,8 @@ bank-keys:
 	  flow/common/scan_stitch.tcl flow/l1c_bank/pins.tcl flow/l1c_bank/macros.tcl flow/l1c_bank/pdn.tcl,^export (?!($(BANK_BACK_END_VARIABLES)) ),1_* 2_* 3_* 4_* 5_* 6_* clock_period.txt mem.json route.guide)
 	@$(call bank_key,cts,flow/l1c_bank/pre_cts.tcl flow/l1c_bank/post_cts.tcl,^export (PRE_CTS_TCL|POST_CTS_TCL|SKIP_CTS_REPAIR_TIMING|CTS_[A-Z_]*|L1C_SRAM_CLOCK_OFFSET|HOLD_SLACK_MARGIN|SETUP_SLACK_MARGIN) ,4_* 5_* 6_* route.guide)
 	@$(call bank_key,grt,/dev/null,^export [A-Z_]*GLOBAL_ROUTE[A-Z_]* ,5_* 6_* route.guide)
-	@$(call bank_key,route,/dev/null,^export ([A-Z_]*DETAIL_ROUTE[A-Z_]*|FILL_CELLS) ,5_2_* 5_3_* 5_route* 6_*)
+	@$(call bank_key,route,/dev/null,^export ([A-Z_]*DETAIL_ROUTE[A-Z_]*) ,5_2_* 5_3_* 5_route* 6_*)
+	@$(call bank_key,fill,/dev/null,^export (FILL_CELLS) ,5_3_* 5_route* 6_*)
 	@$(call bank_key,final,flow/l1c_bank/final_report.tcl,^export [A-Z_]*FINAL_REPORT_TCL ,6_*)
 
 bank-synth: bank-keys
@@ -77,9 +78,12 @@ bank-check:
 bank-gate:
 	$(call orfs_run,l1c_bank,flow/common/gate.tcl,GATE_ODB=$(or $(GATE_ODB),3_3_place_gp.odb))
 
+# picture of the placed (3_place.odb) or the routed bank (6_final.odb)
+BANK_PICTURE_ODB ?= 6_final.odb
 bank-picture:
-	$(call orfs_run,l1c_bank,flow/common/picture.tcl,PICTURE_ODB=3_place.odb)
-	$(PYTHON_EXE) flow/common/picture.py $(BANK_REPORTS)/3_place_boxes.txt build/l1c_bank/l1c_bank_placed.png
+	$(call orfs_run,l1c_bank,flow/common/picture.tcl,PICTURE_ODB=$(BANK_PICTURE_ODB))
+	$(PYTHON_EXE) flow/common/picture.py $(BANK_REPORTS)/$(basename $(BANK_PICTURE_ODB))_boxes.txt \
+	  build/l1c_bank/l1c_bank_$(if $(filter 6_%,$(BANK_PICTURE_ODB)),routed,placed).png
 
 # LEF and Liberty of the bank for the top, each corner in a session of its own;
 # the top's flow takes slow and fast, its sign-off also typical

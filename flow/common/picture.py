@@ -17,6 +17,8 @@ kinds = {
     "buffer": "#ffa726",
     "flop": "#1e88e5",
     "macro": "#757575",
+    "m4": "#8e24aa",
+    "m5": "#00838f",
     "pin": "#d32f2f",
 }
 layout = db.Layout()

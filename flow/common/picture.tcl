@@ -27,6 +27,26 @@ foreach inst [$block getInsts] {
   }
   puts $out [box_line $kind [$inst getBBox]]
 }
+# signal wires on the two top routing layers, once routed
+set itr [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set piece [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net getSigType] in {POWER GROUND} || $wire eq "NULL"} {
+    continue
+  }
+  $itr begin $wire
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $piece]} {
+      set shape [odb::dbWirePathShape_shape_get $piece]
+      if {![$shape isVia] && [[$shape getTechLayer] getName] in {M4 M5}} {
+        puts $out [box_line [string tolower [[$shape getTechLayer] getName]] $shape]
+      }
+    }
+  }
+}
+
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
     set kind strap

@@ -82,5 +82,10 @@ export L1C_SRAM_CLOCK_OFFSET = 30
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 5
 
+# fill
+# Filler cells only. Decap cells, placed after routing, can break the spacing to the
+# routed wires.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+
 # final report
 export POST_FINAL_REPORT_TCL = $(L1C_ROOT)/flow/l1c_bank/final_report.tcl
