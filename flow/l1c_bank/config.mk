@@ -82,6 +82,9 @@ export L1C_SRAM_CLOCK_OFFSET = 30
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 5
 
+# timing repair on the routed database, before the fill
+export PRE_FILLCELL_TCL = $(L1C_ROOT)/flow/l1c_bank/eco.tcl
+
 # fill
 # Filler cells only. Decap cells, placed after routing, can break the spacing to the
 # routed wires.

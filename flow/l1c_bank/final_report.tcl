@@ -2,7 +2,7 @@
 # The stock report reads the SPEF once for every corner. ASAP7 has one set of
 # extraction rules, so each corner reads the same file, but under its own name.
 foreach corner {slow fast} {
-  read_spef -name $corner -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 
 # routed timing by corner
