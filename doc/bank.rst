@@ -534,7 +534,7 @@ of the SRAMs gain the offset, which relieves the tag read into the
 pseudo-LRU bits (59 ps at placement). The tag stage runs from SRAM to SRAM
 on these branches and keeps only the spread between them.
 
-.. list-table:: Clock tree after the timing repair that follows it (run B5)
+.. list-table:: Clock tree after the timing repair that follows it (run B6)
    :header-rows: 1
 
    * - figure

@@ -3,8 +3,8 @@ Runs
 
 Each row is one flow run that reached the stage named. Timing is at the
 slow corner (SS, 0.63 V, 100 C) with 5% derate and 27 ps setup
-uncertainty, before the clock tree (ideal clocks), with scan flops and
-clock gates in. Hold is at the fast corner. Area is standard-cell area
+uncertainty, before the clock tree (ideal clocks) unless the stage is later, with scan
+flops and clock gates in. Hold is at the fast corner. Area is standard-cell area
 without taps. A dash means that the figure was not measured in that run.
 Records of the runs that decided something are beside this table.
 
@@ -71,6 +71,16 @@ Records of the runs that decided something are beside this table.
      - 0
      - \-
      - `bank_route_trial`_
+   * - B6
+     - l1c_bank, depth 4, SRAM clock branches
+     - final report, GDS
+     - +11.7 (routed)
+     - 0
+     - -10.4
+     - 0
+     - 0
+     - \-
+     - `bank_clock_tree`_
    * - T1
      - hyvinkaa_l1c, stand-in bank views, no top scan
      - detailed placement
@@ -81,8 +91,72 @@ Records of the runs that decided something are beside this table.
      - \-
      - 6,604
      - `top_placement`_
+   * - T2
+     - hyvinkaa_l1c, placed-bank views, top scan
+     - detailed placement
+     - -37.4
+     - -239
+     - -0.2
+     - 1,081 (trial global route)
+     - \-
+     - 7,364
+     - `top_bank_views`_
+   * - T3
+     - hyvinkaa_l1c, four RTL changes, 30 um south strip
+     - detailed placement
+     - +0.07
+     - 0
+     - +0.67
+     - 13,608 (trial)
+     - \-
+     - 7,856
+     - `top_rtl_changes`_
+   * - T4
+     - hyvinkaa_l1c, 42 um south strip
+     - detailed placement
+     - +1.87
+     - 0
+     - -0.02
+     - 913 (trial)
+     - \-
+     - 7,801
+     - `top_rtl_changes`_
+   * - T5
+     - hyvinkaa_l1c, probe request in the column
+     - detailed placement
+     - +8.68
+     - 0
+     - -0.19
+     - 485 (trial)
+     - \-
+     - 7,729
+     - `top_rtl_changes`_
+   * - C1
+     - hyvinkaa_l1c T5, clock trunk and trees
+     - clock tree, no repair
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `top_clock_tree`_
+   * - C2
+     - hyvinkaa_l1c T5, taps delayed to the bank pins
+     - clock tree, repair stopped
+     - -391
+     - -128,000
+     - \-
+     - \-
+     - \-
+     - \-
+     - `top_clock_tree`_
 
 .. _bank_placement: bank_placement.rst
 .. _bank_global_route: bank_global_route.rst
 .. _top_placement: top_placement.rst
 .. _bank_route_trial: bank_route_trial.rst
+.. _bank_clock_tree: bank_clock_tree.rst
+.. _top_bank_views: top_bank_views.rst
+.. _top_rtl_changes: top_rtl_changes.rst
+.. _top_clock_tree: top_clock_tree.rst

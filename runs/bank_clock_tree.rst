@@ -8,7 +8,7 @@ routed timing showed 611 hold misses at the SRAM inputs, the worst at
 -32 ps. The clock tree stage now takes the SRAM clock pins off the clock
 net before the tree is built and hangs them on early branches of the
 register tree after it. The trials below were run on the placed database of
-run B5 with the tree builder's own result, and timed at FF and SS with
+run B6 with the tree builder's own result, and timed at FF and SS with
 placement parasitics. They decided the shape of the branches.
 
 One BUFx4 beside each SRAM, fed from a tap of the tree within 25 um, left
@@ -59,7 +59,7 @@ the SRAMs within 10 ps of each other at FF.
      - 30
      - 7 to 26
      - 14.8 with one hold buffer (shadow SRAM)
-   * - two branches with BUFx24 roots (run B5)
+   * - two branches with BUFx24 roots (run B6)
      - 30
      - 27.6 to 37.9
      - above 10 with no hold buffer

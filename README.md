@@ -47,21 +47,29 @@ stand-in bank views are estimates.
 Closed: the specification and interface documents, the protocol models
 (`make model`), the RTL of both levels at full size, the testbench with
 eleven runs and its reference model, the four-state reset check, the
-constraints for both modes at both levels, and the bank flow through
-detailed placement with its CI gate and floorplan check.
+constraints for both modes at both levels, the bank flow through routing,
+fill, GDS and its views, the top placed at the specification's clock with
+the bank views (run T5, WNS +8.7 ps), and the project's own checks
+(`make own-checks`, each seen to fail on its bad input in `tests/cases`).
 
 Open:
-- Two testbench runs fail on RTL faults and stay in as listed misses
-  (`signoff/pending`): `fill_under_hits` and `forward_bound` answer some
-  conflict-free hits after 9 to 15 cycles, and one forward arrives 165
-  cycles after its fill against the 160-cycle bound. Mutants and coverage
-  wait on a passing bench.
-- The bank does not yet route (global-route overflow over the SRAMs), and
-  its IR estimate is above its 0.5% share.
-- The top has not yet been placed with the real bank views and with its
-  own scan chains.
-- Clock trees, routing, GDS, the hand-off views and a whole sign-off run
-  are not done. The design is not signed off.
+- The testbench run `forward_bound` fails on a bench weakness (3 of 2,800
+  hits cannot be proven free of conflict from the ports) and stands in
+  `signoff/pending`. Mutants and coverage wait on it. The runs take about
+  4 minutes together under `signoff`, against the 40 s that it asks for.
+- `signoff` builds a bench with a long test process by moving that process
+  to a file of its own with declarations of the other functions, which is
+  invalid C++ for a function that Verilator keeps out of line. The
+  scoreboard therefore calls no function recursively.
+- The top's trial global route still overflows (485 at the request ports)
+  and is at -271 ps there. Its clock tree is built but not balanced against
+  the banks, and the top is not routed.
+- The whole `signoff` run has not been made at either level, flat timing
+  has not been run on routed databases, and RTL freeze is not declared.
+  The design is not signed off.
+
+Run figures are in [runs/README.rst](runs/README.rst) and the figures in
+the table above predate runs B6 and T2 to T5, made on commit 0e44f25.
 
 ## Use
 
