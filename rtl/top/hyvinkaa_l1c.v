@@ -258,9 +258,9 @@ module hyvinkaa_l1c (
         .bank_l2_wdata   (l2_wdata[64*bank+63:64*bank]),
         .bank_l2_mshr    (l2_mshr[2*bank+1:2*bank]),
         .bank_l2_grant   (l2_grant[bank]),
-        .take            (stage_take[bank]),
+        .take_next       (stage_take[bank]),
         .entry_valid     (stage_valid[bank]),
-        .entry           (stage_entry[114*bank+113:114*bank])
+        .entry_taken     (stage_entry[114*bank+113:114*bank])
       );
     end
   endgenerate
@@ -272,7 +272,7 @@ module hyvinkaa_l1c (
     .stage_valid     (stage_valid),
     .stage_loading   (l2_grant),
     .stage_entry     (stage_entry),
-    .take            (stage_take),
+    .take_next       (stage_take),
     .l2_miss_valid   (l2_miss_valid),
     .l2_miss_ready   (l2_miss_ready),
     .l2_miss_write   (l2_miss_write),

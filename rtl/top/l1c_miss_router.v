@@ -5,7 +5,7 @@ module l1c_miss_router (
   input  wire [7:0]   stage_valid,
   input  wire [7:0]   stage_loading,
   input  wire [911:0] stage_entry,
-  output reg  [7:0]   take,
+  output wire [7:0]   take_next,
   output reg          l2_miss_valid,
   input  wire         l2_miss_ready,
   output wire         l2_miss_write,
@@ -68,7 +68,8 @@ module l1c_miss_router (
   wire [7:0] eligible = (stage_valid & ~take) | stage_loading;
   wire [7:0] later = eligible & after_last;
   wire [7:0] pick = (|later) ? first_one(later) : first_one(eligible);
-  wire [7:0] take_next = room ? pick : 8'h00;
+  reg  [7:0] take;
+  assign take_next = room ? pick : 8'h00;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -86,16 +87,15 @@ module l1c_miss_router (
     end
   end
 
-  // copy of the stage taken, with the bank number inserted
+  // copy of the stage taken, with the bank number inserted; each stage
+  // gives its entry only when it is taken, so the merge is an OR
   reg [113:0] head;
   integer     source;
 
   always @(*) begin
     head = 114'd0;
     for (source = 0; source < 8; source = source + 1) begin
-      if (take[source]) begin
-        head = head | stage_entry[114*source+113 -: 114];
-      end
+      head = head | stage_entry[114*source+113 -: 114];
     end
   end
 

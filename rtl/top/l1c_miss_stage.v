@@ -11,10 +11,17 @@ module l1c_miss_stage (
   input  wire [63:0]  bank_l2_wdata,
   input  wire [1:0]   bank_l2_mshr,
   output reg          bank_l2_grant,
-  input  wire         take,
+  input  wire         take_next,
   output reg          entry_valid,
-  output reg  [113:0] entry
+  output wire [113:0] entry_taken
 );
+
+  // The router's choice is registered here as well as in the router, so
+  // that each stage gates its own entry and only data crosses the die to
+  // the router's merge (run T5: the registered choice fanned out from the
+  // router to all eight stages and the data came back in the same cycle).
+  reg          take;
+  reg  [113:0] entry;
 
   // The bank shows a granted head for two more cycles, so it is not granted
   // again until then. The entry is free for the copy when it is empty or
@@ -28,8 +35,10 @@ module l1c_miss_stage (
       bank_l2_grant <= 1'b0;
       granted_last <= 1'b0;
       entry_valid <= 1'b0;
+      take <= 1'b0;
     end else begin
       bank_l2_grant <= grant_next;
+      take <= take_next;
       granted_last <= bank_l2_grant;
       entry_valid <= bank_l2_grant | (entry_valid & ~take);
     end
@@ -48,5 +57,7 @@ module l1c_miss_stage (
   always @(posedge entry_clk) begin
     entry <= {bank_l2_write, bank_l2_tag, bank_l2_set, bank_l2_offset, bank_l2_byte_en, bank_l2_wdata, bank_l2_mshr};
   end
+
+  assign entry_taken = entry & {114{take}};
 
 endmodule
