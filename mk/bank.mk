@@ -87,7 +87,7 @@ bank-picture:
 
 # LEF and Liberty of the bank for the top, each corner in a session of its own;
 # the top's flow takes slow and fast, its sign-off also typical
-BANK_VIEW_SOURCE ?= 3_place.odb
+BANK_VIEW_SOURCE ?= 6_final.odb
 bank_views = $(call orfs,l1c_bank,run RUN_SCRIPT=$(CURDIR)/flow/l1c_bank_views/write_views.tcl \
   RUN_LOG_NAME_STEM=write_views_$(1) L1C_VIEW_CORNER=$(1) L1C_VIEW_SOURCE=$(BANK_VIEW_SOURCE))
 
