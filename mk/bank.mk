@@ -83,7 +83,7 @@ BANK_PICTURE_ODB ?= 6_final.odb
 bank-picture:
 	$(call orfs_run,l1c_bank,flow/common/picture.tcl,PICTURE_ODB=$(BANK_PICTURE_ODB))
 	$(PYTHON_EXE) flow/common/picture.py $(BANK_REPORTS)/$(basename $(BANK_PICTURE_ODB))_boxes.txt \
-	  build/l1c_bank/l1c_bank_$(if $(filter 6_%,$(BANK_PICTURE_ODB)),routed,placed).png
+	  build/l1c_bank/l1c_bank_$(if $(filter 6_%,$(BANK_PICTURE_ODB)),routed,placed).png $(PICTURE_WIDTH)
 
 # LEF and Liberty of the bank for the top, each corner in a session of its own;
 # the top's flow takes slow and fast, its sign-off also typical

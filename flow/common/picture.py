@@ -1,6 +1,6 @@
 """Draws the boxes that picture.tcl wrote as a PNG.
 
-Usage: picture.py BOXES PNG
+Usage: picture.py BOXES PNG [WIDTH]
 """
 import sys
 
@@ -55,6 +55,6 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.max_hier()
 view.zoom_box(die.enlarged(2, 2))
-width = 1000
+width = int(sys.argv[3]) if len(sys.argv) > 3 else 1000
 view.save_image(png_path, width, int(width * die.height() / die.width()))
 print("picture.py: wrote " + png_path)
