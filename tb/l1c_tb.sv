@@ -156,6 +156,8 @@ module l1c_tb;
   // core clock from +period_ns; sampling a quarter period before each rising
   // edge and driving at the falling edge keeps every input change away from
   // the edges of the gated clocks
+  reg sample_strobe = 1'b0;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 0.909;
@@ -166,15 +168,25 @@ module l1c_tb;
     sensor_monitor.core_period = period_ps * 1ps;
     forever begin
       #((period_ps - high_ps - guard_ps) * 1ps);
-      sample_edge(edge_number);
-      -> sampled;
+      sample_strobe = !sample_strobe;
       #(guard_ps * 1ps);
       core_clk = 1'b1;
       edge_number++;
       #(high_ps * 1ps);
       core_clk = 1'b0;
-      drive_edge(edge_number);
     end
+  end
+
+  // The per-cycle work runs in plain processes, not in the clock's timed
+  // one: Verilator inlines every function into its caller, and a large timed
+  // process is compiled without optimization.
+  always @(sample_strobe) begin
+    sample_edge(edge_number);
+    -> sampled;
+  end
+
+  always @(negedge core_clk) begin
+    drive_edge(edge_number);
   end
 
   // sensor clock, asynchronous to the core clock
