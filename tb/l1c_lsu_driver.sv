@@ -25,8 +25,8 @@ module l1c_lsu_driver (
   int          waiting_bank [4][$];
   int          pointer [8];
   int          held_count [4];
-  longint      grant_edge [int unsigned];
-  bit          turn_unknown [int unsigned];
+  longint      grant_edge [$];
+  bit          turn_unknown [$];
   int unsigned gaps_seen = 0;
   int unsigned gaps_unsure = 0;
 
@@ -83,8 +83,6 @@ module l1c_lsu_driver (
   // a core reset cancels what the ports hold
   function automatic void cancel_all();
     clear_model();
-    grant_edge.delete();
-    turn_unknown.delete();
   endfunction
 
   // idle ports show random fields, so nothing may depend on them
@@ -170,6 +168,10 @@ module l1c_lsu_driver (
     foreach (accepted[i]) begin
       waiting[accepted[i].port].push_back(accepted[i].serial);
       waiting_bank[accepted[i].port].push_back(bank_of(accepted[i].addr));
+      while (grant_edge.size() <= accepted[i].serial) begin
+        grant_edge.push_back(NEVER);
+        turn_unknown.push_back(1'b1);
+      end
       turn_unknown[accepted[i].serial] = 1'b0;
     end
     for (int p = 0; p < 4; p++) begin

@@ -14,14 +14,25 @@ module l1c_scoreboard (
   localparam int MERGE_LIMIT = 4;
 
   request_t outstanding [int unsigned];
-  request_t taken_request [int unsigned];
   int unsigned bank_list [8][$];
-  int          bank_index [int unsigned];
-  int unsigned port_previous [int unsigned];
   int unsigned port_last [4];
   bit          port_used [4];
-  bit          disturbed_memo [int unsigned];
-  bit          settled [int unsigned];
+
+  // Every accepted request by serial number, in flat arrays because the
+  // conflict rule reads them many times a cycle. The serial of the port's
+  // previous request is -1 for the first one, and the verdict is one of
+  // the values below.
+  localparam byte UNJUDGED = 0;
+  localparam byte LATE = 1;
+  localparam byte IN_TURN = 2;
+  localparam byte SETTLED = 3;
+  request_t    taken_request [$];
+  longint      answer_at [$];
+  int          bank_index [$];
+  longint      previous_of [$];
+  byte         verdict [$];
+  int unsigned open_list [$];
+  longint      refreshed_edge = -1;
 
   int unsigned by_id [bit [11:0]];
   longint      answered [int unsigned];
@@ -71,16 +82,24 @@ module l1c_scoreboard (
     end
     outstanding[request.serial] = request;
     taken[request.serial] = request.accept_edge;
+    while (taken_request.size() <= request.serial) begin
+      taken_request.push_back(request);
+      answer_at.push_back(-1);
+      bank_index.push_back(0);
+      previous_of.push_back(-1);
+      verdict.push_back(UNJUDGED);
+    end
     taken_request[request.serial] = request;
 
     bank_index[request.serial] = bank_list[bank_of(request.addr)].size();
     bank_list[bank_of(request.addr)].push_back(request.serial);
     if (port_used[request.port]) begin
-      port_previous[request.serial] = port_last[request.port];
+      previous_of[request.serial] = port_last[request.port];
     end
     port_last[request.port] = request.serial;
     port_used[request.port] = 1'b1;
     by_id[request.id] = request.serial;
+    open_list.push_back(request.serial);
   endfunction
 
   function automatic int pending();
@@ -109,9 +128,7 @@ module l1c_scoreboard (
     for (int b = 0; b < 8; b++) begin
       bank_list[b].delete();
     end
-    for (int b = 0; b < 8; b++) begin
-      judged_edge[b] = -1;
-    end
+    open_list.delete();
     for (int p = 0; p < 4; p++) begin
       port_used[p] = 1'b0;
     end
@@ -139,9 +156,19 @@ module l1c_scoreboard (
       fail($sformatf("response lanes %b valid at edge %0d while the core is in reset", rsp_valid, clock_edge));
       return;
     end
-    for (int b = 0; b < 8; b++) begin
-      if (rsp_valid[b] === 1'b1) begin
-        lane(b, rsp_id[12*b +: 12], rsp_data[128*b +: 128], clock_edge);
+    // every answer of the edge is recorded before any is judged
+    begin
+      int          lanes_taken [$];
+      int unsigned serials [$];
+      int unsigned serial;
+      for (int b = 0; b < 8; b++) begin
+        if (rsp_valid[b] === 1'b1 && take(b, rsp_id[12*b +: 12], rsp_data[128*b +: 128], clock_edge, serial)) begin
+          lanes_taken.push_back(b);
+          serials.push_back(serial);
+        end
+      end
+      foreach (serials[i]) begin
+        lane(lanes_taken[i], serials[i], rsp_data[128*lanes_taken[i] +: 128], clock_edge);
       end
     end
 
@@ -160,21 +187,18 @@ module l1c_scoreboard (
   // may have waited, or whose late answer may have been held back, counts
   // as a conflict unless an answer shows that it had gone.
   function automatic bit on_time(int unsigned serial);
-    return answered.exists(serial) && answered[serial] == taken_request[serial].accept_edge + FIXED_LATENCY;
+    return answer_at[serial] == taken_request[serial].accept_edge + FIXED_LATENCY;
   endfunction
 
   function automatic longint turn_of(int unsigned serial);
-    if (l1c_tb.lsu.grant_edge.exists(serial) && !l1c_tb.lsu.turn_unknown[serial]) begin
-      return l1c_tb.lsu.grant_edge[serial];
-    end
-    return NEVER;
+    return l1c_tb.lsu.turn_unknown[serial] ? NEVER : l1c_tb.lsu.grant_edge[serial];
   endfunction
 
   // a hit or a store acknowledgement: no fill of the line came between
   function automatic bit plain_answer(int unsigned serial);
     request_t request;
     request = taken_request[serial];
-    return request.write || l1c_tb.l2.last_fill(line_of(request.addr), request.accept_edge, answered[serial] + 1) < 0;
+    return request.write || l1c_tb.l2.last_fill(line_of(request.addr), request.accept_edge, answer_at[serial] + 1) < 0;
   endfunction
 
   // a load whose line was read from L2 after it was taken, or was in flight
@@ -220,13 +244,13 @@ module l1c_scoreboard (
         found = i;
       end
     end
-    if (found < 0 || (answered.exists(serial) && answered[serial] < l1c_tb.l2.fills[found].read_edge)) begin
+    if (found < 0 || (answer_at[serial] >= 0 && answer_at[serial] < l1c_tb.l2.fills[found].read_edge)) begin
       return NEVER;
     end
     for (int k = bank_index[serial] - 1; k >= 0 && k >= bank_index[serial] - SCAN; k--) begin
       other = taken_request[bank_list[bank][k]];
-      if (line_of(other.addr) == line && (!answered.exists(bank_list[bank][k])
-          || answered[bank_list[bank][k]] >= l1c_tb.l2.fills[found].read_edge)) begin
+      if (line_of(other.addr) == line && (answer_at[bank_list[bank][k]] < 0
+          || answer_at[bank_list[bank][k]] >= l1c_tb.l2.fills[found].read_edge)) begin
         return NEVER;
       end
     end
@@ -273,8 +297,8 @@ module l1c_scoreboard (
         turn_bound = (read_edge - 3 < turn_bound) ? read_edge - 3 : turn_bound;
         lookup_bound = (read_edge - 1 < lookup_bound) ? read_edge - 1 : lookup_bound;
       end
-      if (answered.exists(serial)) begin
-        answer = answered[serial];
+      if (answer_at[serial] >= 0) begin
+        answer = answer_at[serial];
         if (plain_answer(serial)) begin
           turn_bound = (answer - 7 < turn_bound) ? answer - 7 : turn_bound;
           lookup_bound = (answer - 5 < lookup_bound) ? answer - 5 : lookup_bound;
@@ -290,7 +314,7 @@ module l1c_scoreboard (
   // own may need the one before it. The chain is walked down as far as it is
   // needed and evaluated back up, so that no function calls itself.
   function automatic bit needs_previous(int unsigned serial);
-    return !on_time(serial) && turn_of(serial) != NEVER && port_previous.exists(serial)
+    return !on_time(serial) && turn_of(serial) != NEVER && (previous_of[serial] >= 0)
            && (judged(serial) || taken_request[serial].may_block);
   endfunction
 
@@ -300,7 +324,7 @@ module l1c_scoreboard (
     bit          late;
     chain.push_back(serial);
     while (needs_previous(chain[chain.size() - 1])) begin
-      chain.push_back(port_previous[chain[chain.size() - 1]]);
+      chain.push_back(previous_of[chain[chain.size() - 1]]);
     end
     late = 1'b0;
     for (int i = chain.size() - 1; i >= 0; i--) begin
@@ -319,14 +343,14 @@ module l1c_scoreboard (
     int unsigned other;
     bit       followed;
     bank = bank_of(taken_request[serial].addr);
-    followed = answered.exists(serial) && plain_answer(serial);
+    followed = (answer_at[serial] >= 0) && plain_answer(serial);
     for (int k = bank_index[serial] + 1; k < bank_list[bank].size() && k <= bank_index[serial] + 16 && !followed; k++) begin
       followed = on_time(bank_list[bank][k]) && taken_request[bank_list[bank][k]].accept_edge >= turn_edge;
     end
     for (int k = bank_index[serial] - 1; k >= 0 && k >= bank_index[serial] - SCAN; k--) begin
       other = bank_list[bank][k];
       if (on_time(other)) begin
-        if (answered[other] < turn_edge) begin
+        if (answer_at[other] < turn_edge) begin
           break;
         end
         continue;
@@ -343,7 +367,7 @@ module l1c_scoreboard (
       end
 
       // answered before the turn, so neither waiting nor held back then
-      if (answered.exists(other) && answered[other] < turn_edge) begin
+      if ((answer_at[other] >= 0) && answer_at[other] < turn_edge) begin
         continue;
       end
 
@@ -356,8 +380,8 @@ module l1c_scoreboard (
       // A late hit or acknowledgement held back from its lane. An unanswered
       // load ahead of a hit that has been answered is no hit, because hits
       // leave a bank in order.
-      if (answered.exists(other)) begin
-        if (answered[other] >= turn_edge && plain_answer(other)) begin
+      if (answer_at[other] >= 0) begin
+        if (answer_at[other] >= turn_edge && plain_answer(other)) begin
           return 1'b1;
         end
       end else if (!followed && !missed(other)) begin
@@ -371,10 +395,10 @@ module l1c_scoreboard (
   function automatic bit port_ahead(int unsigned serial, longint turn_edge, int depth);
     longint turn_bound;
     longint lookup_bound;
-    if (!port_previous.exists(serial)) begin
+    if (previous_of[serial] < 0) begin
       return 1'b0;
     end
-    bounds(port_previous[serial], depth, turn_bound, lookup_bound);
+    bounds(previous_of[serial], depth, turn_bound, lookup_bound);
     return turn_bound >= turn_edge;
   endfunction
 
@@ -382,61 +406,46 @@ module l1c_scoreboard (
   // in the order in which they were taken, each from the verdicts on the
   // ones before it, so the judgement needs no recursion.
   function automatic bit judged(int unsigned serial);
-    if (on_time(serial) || settled.exists(serial)) begin
-      return 1'b0;
-    end
-    if (disturbed_memo.exists(serial)) begin
-      return disturbed_memo[serial];
-    end
-    return 1'b1;
+    return !on_time(serial) && verdict[serial] != IN_TURN && verdict[serial] != SETTLED;
   endfunction
 
   function automatic void judge(int unsigned serial);
     longint turn;
     bit     result;
-    if (on_time(serial) || settled.exists(serial)) begin
+    if (on_time(serial) || verdict[serial] == SETTLED) begin
       return;
     end
     turn = turn_of(serial);
     result = turn == NEVER || port_ahead(serial, turn, 0) || bank_ahead(serial, turn, 1);
-    disturbed_memo[serial] = result;
-    if (!result && answered.exists(serial)) begin
-      settled[serial] = 1'b1;
-    end
+    verdict[serial] = result ? LATE : (answer_at[serial] >= 0) ? SETTLED : IN_TURN;
   endfunction
 
-  // The recent requests of a bank are judged oldest first, at most once an
-  // edge. A request of another bank that has not been judged counts as late.
-  longint judged_edge [8];
-  int     judged_upto [8];
-
-  function automatic void judge_bank(int unsigned serial);
-    int bank;
-    int first;
-    bank = bank_of(taken_request[serial].addr);
-    if (judged_edge[bank] == l1c_tb.edge_number && judged_upto[bank] >= bank_index[serial]) begin
+  // A verdict rests on those of the requests taken before, and an answer
+  // can change it, so every open request is judged again once an edge, in
+  // the order in which they were taken. A request answered long ago keeps
+  // its last verdict.
+  function automatic void refresh();
+    int unsigned kept [$];
+    int unsigned serial;
+    if (refreshed_edge == l1c_tb.edge_number) begin
       return;
     end
-    first = (bank_index[serial] > 48) ? bank_index[serial] - 48 : 0;
-    for (int k = first; k < bank_index[serial]; k++) begin
-      judge(bank_list[bank][k]);
+    refreshed_edge = l1c_tb.edge_number;
+    foreach (open_list[i]) begin
+      serial = open_list[i];
+      judge(serial);
+      if (!on_time(serial) && verdict[serial] != SETTLED
+          && (answer_at[serial] < 0 || answer_at[serial] > refreshed_edge - 2 * SCAN)) begin
+        kept.push_back(serial);
+      end
     end
-    judged_edge[bank] = l1c_tb.edge_number;
-    judged_upto[bank] = bank_index[serial];
-  endfunction
-
-  function automatic void judge_recent(int unsigned serial);
-    if (port_previous.exists(serial)) begin
-      judge_bank(port_previous[serial]);
-      judge(port_previous[serial]);
-    end
-    judge_bank(serial);
+    open_list = kept;
   endfunction
 
   function automatic bit conflict(int unsigned serial);
     request_t request;
     request = taken_request[serial];
-    judge_recent(serial);
+    refresh();
     if (request.shared_bank || turn_of(serial) != request.accept_edge + 1) begin
       return 1'b1;
     end
@@ -459,8 +468,7 @@ module l1c_scoreboard (
     if (plain_answer(serial)) begin
       return -1;
     end
-    judge_recent(serial);
-    judge(serial);
+    refresh();
     bounds(serial, 0, turn_bound, lookup_bound);
     if (lookup_bound == NEVER) begin
       return -1;
@@ -477,7 +485,7 @@ module l1c_scoreboard (
         found = i;
       end
     end
-    if (found < 0 || l1c_tb.l2.fills[found].beat1_edge < 0 || l1c_tb.l2.fills[found].beat1_edge >= answered[serial]) begin
+    if (found < 0 || l1c_tb.l2.fills[found].beat1_edge < 0 || l1c_tb.l2.fills[found].beat1_edge >= answer_at[serial]) begin
       return -1;
     end
     loads = 0;
@@ -497,26 +505,23 @@ module l1c_scoreboard (
     return (loads <= MERGE_LIMIT) ? found : -1;
   endfunction
 
-  function automatic void lane(int b, bit [11:0] id, bit [127:0] data, longint clock_edge);
+  function automatic bit take(int b, bit [11:0] id, bit [127:0] data, longint clock_edge, output int unsigned serial);
     request_t request;
-    int unsigned serial;
-    int latency;
-    string message;
-    longint fill_edge;
-    int     fill_index;
+    serial = 0;
     if ($isunknown(id)) begin
       fail($sformatf("lane %0d identifier unknown at edge %0d", b, clock_edge));
-      return;
+      return 1'b0;
     end
     if (!by_id.exists(id)) begin
       fail($sformatf("lane %0d response with identifier %h at edge %0d matches no outstanding request", b, id, clock_edge));
-      return;
+      return 1'b0;
     end
     serial = by_id[id];
     request = outstanding[serial];
     outstanding.delete(serial);
     by_id.delete(id);
     answered[serial] = clock_edge;
+    answer_at[serial] = clock_edge;
     answered_data[serial] = data;
     responses_total++;
     if (log_lanes) begin
@@ -524,6 +529,16 @@ module l1c_scoreboard (
       lane_edges[b].push_back(clock_edge);
     end
     l1c_tb.lsu.release_port(request.port);
+    return 1'b1;
+  endfunction
+
+  function automatic void lane(int b, int unsigned serial, bit [127:0] data, longint clock_edge);
+    request_t request;
+    int latency;
+    string message;
+    longint fill_edge;
+    int     fill_index;
+    request = taken_request[serial];
     latency = int'(clock_edge - request.accept_edge);
 
     if (bank_of(request.addr) != b) begin

@@ -284,6 +284,12 @@
     wait_quiet();
     expect_all_fixed(checked, hits, "hits beside forwards of other banks");
 
+    // The bench takes a miss entry as busy for ENTRY_HOLD cycles after its
+    // fill, so the bursts start once that has passed: no burst load can
+    // then wait for an entry, and the turns of the requests behind the
+    // bursts stay known.
+    cycles(ENTRY_HOLD);
+
     // eight lanes backed up: 128 forwards from every bank, then the hit stream
     l2.latency_min = 40;
     l2.latency_max = 90;
