@@ -31,6 +31,9 @@ module l1c_scoreboard (
   int          bank_index [$];
   longint      previous_of [$];
   byte         verdict [$];
+  longint      bounds_edge [$];
+  longint      turn_memo [$];
+  longint      lookup_memo [$];
   int unsigned open_list [$];
   longint      refreshed_edge = -1;
 
@@ -88,6 +91,9 @@ module l1c_scoreboard (
       bank_index.push_back(0);
       previous_of.push_back(-1);
       verdict.push_back(UNJUDGED);
+      bounds_edge.push_back(-1);
+      turn_memo.push_back(NEVER);
+      lookup_memo.push_back(NEVER);
     end
     taken_request[request.serial] = request;
 
@@ -318,17 +324,29 @@ module l1c_scoreboard (
            && (judged(serial) || taken_request[serial].may_block);
   endfunction
 
+  // Bounds are kept for the rest of the edge in which they were worked out,
+  // so a walk stops at the first request of the chain that has them.
   function automatic void bounds(int unsigned serial, int depth, output longint turn_bound,
                                  output longint lookup_bound);
     int unsigned chain [$];
     bit          late;
+    longint      now;
+    now = l1c_tb.edge_number;
     chain.push_back(serial);
-    while (needs_previous(chain[chain.size() - 1])) begin
+    while (bounds_edge[chain[chain.size() - 1]] != now && needs_previous(chain[chain.size() - 1])) begin
       chain.push_back(previous_of[chain[chain.size() - 1]]);
     end
     late = 1'b0;
     for (int i = chain.size() - 1; i >= 0; i--) begin
-      bounds_given(chain[i], late, turn_bound, lookup_bound);
+      if (bounds_edge[chain[i]] == now) begin
+        turn_bound = turn_memo[chain[i]];
+        lookup_bound = lookup_memo[chain[i]];
+      end else begin
+        bounds_given(chain[i], late, turn_bound, lookup_bound);
+        bounds_edge[chain[i]] = now;
+        turn_memo[chain[i]] = turn_bound;
+        lookup_memo[chain[i]] = lookup_bound;
+      end
       if (i > 0) begin
         late = turn_bound >= turn_of(chain[i - 1]);
       end
@@ -418,6 +436,7 @@ module l1c_scoreboard (
     turn = turn_of(serial);
     result = turn == NEVER || port_ahead(serial, turn, 0) || bank_ahead(serial, turn, 1);
     verdict[serial] = result ? LATE : (answer_at[serial] >= 0) ? SETTLED : IN_TURN;
+    bounds_edge[serial] = -1;
   endfunction
 
   // A verdict rests on those of the requests taken before, and an answer
