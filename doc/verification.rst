@@ -69,6 +69,14 @@ clock, and the outputs are sampled a quarter period before the rising edge
 of ``core_clk``. This keeps input changes away from the edges of the gated
 clocks inside the design, which Verilator otherwise orders wrongly.
 
+The clock process only toggles the clock and a sample strobe. Sampling and
+driving run in two ``always`` blocks without delays. Verilator inlines every
+function into the process that calls it, and the sign-off bench build
+compiles a long timed process without optimization, so the scoreboard must
+not be called from a timed process once a cycle. For the same reason no
+function of the bench may call itself, since Verilator keeps such a
+function out of line and the sign-off build then fails to compile it.
+
 Core edges are numbered. A request is accepted at the edge that samples
 ``lsu_req_valid`` and ``lsu_req_ready`` high, and a response is counted at
 the edge that samples it on its lane. The latency of a response is the
@@ -208,7 +216,8 @@ request the edge at which it leaves its port, on the assumption that no
 bank stalls.
 
 A request that a test marks as a hit or store is judged when it is
-answered. It meets a conflict when another port sent a request to its
+answered. All answers of an edge are recorded before any of them is
+judged. It meets a conflict when another port sent a request to its
 bank at the same edge, when the model does not pass it on at the next
 edge, or when a request ahead of it in its bank or its own port may have
 been later than the model says. A request ahead counts as on time when it
@@ -223,6 +232,15 @@ after beat 1 of its fill or until its identifier is used again, and a
 prefetch as able to take an entry once a load has been accepted with the
 prefetcher on. A late answer of a hit or acknowledgement ahead in the bank
 after the request was accepted counts as held back.
+
+Whether a request may have left its port or its bank late depends on the
+verdicts of the requests taken before it, and an answer can change a
+verdict. Every request that is still open is therefore judged again once
+an edge, in the order in which the requests were taken, whenever a check
+needs a verdict in that edge. A request stays open until it has been found
+on time after its answer, or for 320 cycles after a late answer. The
+bounds of each request are kept for the rest of the edge, so a walk down a
+port's earlier requests stops at the first one already worked out.
 
 A load is checked against the forward bound only when its lookup is known
 to come before beat 0 of its line's next fill, with at most four loads to
@@ -289,8 +307,11 @@ eleven runs together take about 4 s of simulation.
      - four ports hitting banks 0 to 3 every cycle with a miss to banks 4
        to 7 every 16 cycles; then 128 forwards queued in all eight lanes
        (four lines with four loads in every bank), and the same hit stream
-       once they have left the ports, with gaps observed; then port 0 hitting bank 2 every cycle
-       while bank 2 has 16 forwards to send; every hit at 8 cycles, every
+       once they have left the ports, with gaps observed; then port 0
+       hitting bank 2 every cycle while bank 2 has 16 forwards to send.
+       The bursts start 160 cycles after the first phase is quiet, so
+       that no miss entry of that phase can still count as busy and no
+       burst load may wait in its bank; every hit at 8 cycles, every
        forward within 160 cycles, at most four lanes valid, every
        identifier answered once
      - DR2, DR3, hits behind forwards and a forward starved by a one-bank
@@ -383,9 +404,9 @@ Not covered
   checked.
 - Bank stalls are not seen at the ports. A request behind one that may
   have blocked is excused until an answer shows the blocking request gone,
-  so some conflict-free requests are not checked. In ``forward_bound`` the
-  first hit on three ports after the eight-lane burst is excused this way,
-  which fails the run's count of checked hits.
+  so some conflict-free requests are not checked. The runs that count
+  their checked hits (``workload``, ``fill_under_hits``,
+  ``forward_bound``) are built so that none is excused.
 - The miss entry hold of 160 cycles after beat 1 is the bench's bound, not
   the interface's, which states no retire time.
 - The crossbar model assumes the rotating order of the specification. A

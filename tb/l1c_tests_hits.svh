@@ -266,8 +266,10 @@
 
   task automatic test_forward_bound();
     bit [41:0]   lines [$];
+    bit [41:0]   line;
     int          hits;
     int unsigned checked;
+    int unsigned forwards;
     int          gaps;
     longint      start;
 
@@ -333,4 +335,28 @@
     end
     wait_quiet();
     expect_all_fixed(checked, 500, "one port hitting a bank with forwards");
+
+    // Each bank in turn has one forward to send while four hits a cycle to
+    // four other banks fill every lane that may be valid, so the forward
+    // leaves only through a gap that its own bank asks for.
+    cycles(ENTRY_HOLD);
+    forwards = scoreboard.forwards_checked;
+    for (int b = 0; b < 8; b++) begin
+      line = line_at(30'h0_6400 + b, 48, b);
+      void'(load(b % 4, {line[41:3], 3'($urandom)}));
+      start = edge_number + 2;
+      for (int step = 0; step < 240; step++) begin
+        while (lsu.pending() > 64) begin
+          @(sampled);
+        end
+        for (int p = 0; p < 4; p++) begin
+          void'(load(p, resident_in_bank(30'h0_6000, 0, (b + 1 + (p + step) % 4) % 8), 1'b1, start + step));
+        end
+      end
+      wait_quiet();
+    end
+    if (scoreboard.forwards_checked - forwards != 8) begin
+      fail($sformatf("%0d of 8 forwards under a full hit stream were checked against the bound",
+                     scoreboard.forwards_checked - forwards));
+    end
   endtask

@@ -150,7 +150,7 @@
     int          first_read;
     int          most;
     int          longest;
-    bit          kept;
+    int          kept_lines;
 
     write_register(REG_PF_CTRL, PF_OFF);
     resident_pages(30'h0_9000, 0, filler);
@@ -190,28 +190,34 @@
     finish_interval(filler);
     check_throttle("two prefetched lines used");
 
-    // pollution: a prefetch fill evicted a demand line that misses again
+    // pollution: in every bank a prefetch fill evicted a demand line that
+    // misses again, so the count of eight sets bit 3
     finish_interval(filler);
     check_throttle("before the pollution interval");
-    shadow_setup(30'h0_9300, victims);
-    write_register(REG_PF_CTRL, pf_fixed(2, 1'b0));
-    foreach (victims[i]) begin
-      serial = load(0, victims[i]);
+    kept_lines = 0;
+    for (int b = 0; b < 8; b++) begin
+      shadow_setup(30'h0_9300 + 32 * b, b, victims);
+      write_register(REG_PF_CTRL, pf_fixed(2, 1'b0));
+      foreach (victims[i]) begin
+        serial = load(0, victims[i]);
+        wait_answer(serial);
+      end
+      line = page_line(30'h0_9310 + 32 * b, 1, 32 + b);
+      since = edge_number;
+      serial = load(0, line);
       wait_answer(serial);
+      wait_quiet();
+      if (l2.reads_of(line, since) == 0) begin
+        kept_lines++;
+      end
     end
-    line = page_line(30'h0_9310, 1, 35);
-    since = edge_number;
-    serial = load(0, line);
-    wait_answer(serial);
-    wait_quiet();
-    kept = l2.reads_of(line, since) == 0;
-    $display("pollution interval: the prefetched line was %s", kept ? "kept" : "evicted");
-    ref_model.expect_events(kept ? 1 : 0, kept ? 0 : 1, 1);
+    $display("pollution interval: %0d of 8 prefetched lines kept", kept_lines);
+    ref_model.expect_events(kept_lines, 8 - kept_lines, 8);
     finish_interval(filler);
-    check_throttle("one polluting prefetch");
+    check_throttle("a polluting prefetch in every bank");
 
     // unused: the prefetched line in odd set 11 of bank 3 is evicted unreferenced
-    line = page_line(30'h0_9310, 1, 27);
+    line = page_line(30'h0_9310 + 32 * 3, 1, 27);
     if (l2.reads_of(line, 0) != 1) begin
       fail($sformatf("%h was not prefetched", line));
     end

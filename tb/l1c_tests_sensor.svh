@@ -171,9 +171,9 @@
     cycles(10);
   endtask
 
-  // four demand lines in even set 12 of bank 3, then a stride of eight lines
-  // in bank 3 whose prefetch lands in set 12 and evicts one of them
-  task automatic shadow_setup(int tag, ref bit [41:0] victims [$]);
+  // four demand lines in even set 12 of one bank, then a stride of eight
+  // lines in that bank whose prefetch lands in set 12 and evicts one of them
+  task automatic shadow_setup(int tag, int bank, ref bit [41:0] victims [$]);
     bit [41:0] prefetched;
     int unsigned serial;
     victims.delete();
@@ -181,19 +181,19 @@
     // the tags differ in their lowest and in their highest bits, whichever
     // 22 of the 30 bits the shadow directory keeps
     for (int t = 0; t < 4; t++) begin
-      victims.push_back(line_at(tag + t + (t << 23), 12, 3));
+      victims.push_back(line_at(tag + t + (t << 23), 12, bank));
       serial = load(t, victims[t]);
       wait_answer(serial);
     end
     wait_quiet();
     for (int k = 0; k < 3; k++) begin
-      serial = load(0, page_line(tag + 16, 1, 8 * k + 3));
+      serial = load(0, page_line(tag + 16, 1, 8 * k + bank));
       wait_answer(serial);
     end
     wait_quiet();
-    prefetched = page_line(tag + 16, 1, 35);
+    prefetched = page_line(tag + 16, 1, 32 + bank);
     if (l2.reads_of(prefetched, 0) != 1) begin
-      fail($sformatf("the stride in bank 3 did not prefetch %h into set 12", prefetched));
+      fail($sformatf("the stride in bank %0d did not prefetch %h into set 12", bank, prefetched));
     end
     write_register(REG_PF_CTRL, PF_OFF);
   endtask
@@ -207,7 +207,7 @@
     bit [3:0]    ready_ports;
 
     // shadow entries caused by a prefetch, which the reset must clear
-    shadow_setup(30'h0_7000, victims);
+    shadow_setup(30'h0_7000, 3, victims);
 
     // a reset in mid-traffic, during a trim transfer
     write_register(REG_SENSOR_TRIM, 32'h3C);
