@@ -311,7 +311,10 @@ eleven runs together take about 4 s of simulation.
        hitting bank 2 every cycle while bank 2 has 16 forwards to send.
        The bursts start 160 cycles after the first phase is quiet, so
        that no miss entry of that phase can still count as busy and no
-       burst load may wait in its bank; every hit at 8 cycles, every
+       burst load may wait in its bank. Last, each bank in turn has one
+       forward to send while four hits a cycle to four other banks fill
+       the lanes, and all eight forwards must be checked against the
+       bound; every hit at 8 cycles, every
        forward within 160 cycles, at most four lanes valid, every
        identifier answered once
      - DR2, DR3, hits behind forwards and a forward starved by a one-bank
@@ -321,7 +324,8 @@ eleven runs together take about 4 s of simulation.
        end, the degree field clamped from 7, lines already present; MRU and
        LRU insertion, seen through the next demand miss in the set;
        intervals of 1,024 accesses with exactly known used, unused and
-       pollution counts; the throttle in force driven down to 0 and up to 4
+       pollution counts, one of them with a polluting prefetch in every
+       bank (pollution count 8); the throttle in force driven down to 0 and up to 4
        by its thresholds, ``PF_*`` checked at every interval end; 16
        streams at degree 4 with a 200-cycle L2 latency (at most three
        prefetch reads per bank outstanding, demand reads within 40

@@ -336,8 +336,8 @@
     wait_quiet();
     expect_all_fixed(checked, 500, "one port hitting a bank with forwards");
 
-    // Each bank in turn has one forward to send while four hits a cycle to
-    // four other banks fill every lane that may be valid, so the forward
+    // Each bank in turn has one forward to send while it takes a hit every
+    // cycle and three other banks take the other three, so the forward
     // leaves only through a gap that its own bank asks for.
     cycles(ENTRY_HOLD);
     forwards = scoreboard.forwards_checked;
@@ -346,11 +346,18 @@
       void'(load(b % 4, {line[41:3], 3'($urandom)}));
       start = edge_number + 2;
       for (int step = 0; step < 240; step++) begin
+        int other;
         while (lsu.pending() > 64) begin
           @(sampled);
         end
+        other = 0;
         for (int p = 0; p < 4; p++) begin
-          void'(load(p, resident_in_bank(30'h0_6000, 0, (b + 1 + (p + step) % 4) % 8), 1'b1, start + step));
+          if (p == b % 4) begin
+            void'(load(p, resident_in_bank(30'h0_6000, 0, b), 1'b1, start + step));
+          end else begin
+            void'(load(p, resident_in_bank(30'h0_6000, 0, (b + 1 + (other + step) % 3) % 8), 1'b1, start + step));
+            other++;
+          end
         end
       end
       wait_quiet();
