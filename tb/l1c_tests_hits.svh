@@ -266,8 +266,10 @@
 
   task automatic test_forward_bound();
     bit [41:0]   lines [$];
+    bit [41:0]   line;
     int          hits;
     int unsigned checked;
+    int unsigned forwards;
     int          gaps;
     longint      start;
 
@@ -283,6 +285,12 @@
     hits_low_banks(800, 16, 30'h0_6100, hits);
     wait_quiet();
     expect_all_fixed(checked, hits, "hits beside forwards of other banks");
+
+    // The bench takes a miss entry as busy for ENTRY_HOLD cycles after its
+    // fill, so the bursts start once that has passed: no burst load can
+    // then wait for an entry, and the turns of the requests behind the
+    // bursts stay known.
+    cycles(ENTRY_HOLD);
 
     // eight lanes backed up: 128 forwards from every bank, then the hit stream
     l2.latency_min = 40;
@@ -327,4 +335,35 @@
     end
     wait_quiet();
     expect_all_fixed(checked, 500, "one port hitting a bank with forwards");
+
+    // Each bank in turn has one forward to send while it takes a hit every
+    // cycle and three other banks take the other three, so the forward
+    // leaves only through a gap that its own bank asks for.
+    cycles(ENTRY_HOLD);
+    forwards = scoreboard.forwards_checked;
+    for (int b = 0; b < 8; b++) begin
+      line = line_at(30'h0_6400 + b, 48, b);
+      void'(load(b % 4, {line[41:3], 3'($urandom)}));
+      start = edge_number + 2;
+      for (int step = 0; step < 240; step++) begin
+        int other;
+        while (lsu.pending() > 64) begin
+          @(sampled);
+        end
+        other = 0;
+        for (int p = 0; p < 4; p++) begin
+          if (p == b % 4) begin
+            void'(load(p, resident_in_bank(30'h0_6000, 0, b), 1'b1, start + step));
+          end else begin
+            void'(load(p, resident_in_bank(30'h0_6000, 0, (b + 1 + (other + step) % 3) % 8), 1'b1, start + step));
+            other++;
+          end
+        end
+      end
+      wait_quiet();
+    end
+    if (scoreboard.forwards_checked - forwards != 8) begin
+      fail($sformatf("%0d of 8 forwards under a full hit stream were checked against the bound",
+                     scoreboard.forwards_checked - forwards));
+    end
   endtask
