@@ -15,7 +15,7 @@ bank-%: ORFS_CORES = 6
 # configuration lines that it reads. When a key changes, that stage's results and
 # every later one are removed, so that make runs them again.
 BANK_CONFIG = flow/l1c_bank/config.mk
-BANK_BACK_END_VARIABLES = PRE_CTS_TCL|POST_CTS_TCL|SKIP_CTS_REPAIR_TIMING|CTS_[A-Z_]*|L1C_SRAM_CLOCK_OFFSET|HOLD_SLACK_MARGIN|SETUP_SLACK_MARGIN|[A-Z_]*GLOBAL_ROUTE[A-Z_]*|[A-Z_]*DETAIL_ROUTE[A-Z_]*|[A-Z_]*FINAL_REPORT_TCL|FILL_CELLS|PRE_FILLCELL_TCL
+BANK_BACK_END_VARIABLES = PRE_CTS_TCL|POST_CTS_TCL|SKIP_CTS_REPAIR_TIMING|CTS_[A-Z_]*|L1C_SRAM_CLOCK_OFFSET|HOLD_SLACK_MARGIN|SETUP_SLACK_MARGIN|[A-Z_]*GLOBAL_ROUTE[A-Z_]*|[A-Z_]*DETAIL_ROUTE[A-Z_]*|[A-Z_]*FINAL_REPORT_TCL|FILL_CELLS|PRE_FILLCELL_TCL|L1C_ECO_HOLD_MARGIN
 # $(call bank_key,STAGE,FILES,CONFIGURATION LINES,RESULTS)
 bank_key = key=$$( (cat $(2); grep -hP '$(3)' $(BANK_CONFIG)) | sha1sum | cut -c1-40); \
   if [ "$$(cat $(BANK_KEYS)/$(1) 2>/dev/null)" != "$$key" ]; then \
@@ -30,7 +30,7 @@ bank-keys:
 	@$(call bank_key,cts,flow/l1c_bank/pre_cts.tcl flow/l1c_bank/post_cts.tcl,^export (PRE_CTS_TCL|POST_CTS_TCL|SKIP_CTS_REPAIR_TIMING|CTS_[A-Z_]*|L1C_SRAM_CLOCK_OFFSET|HOLD_SLACK_MARGIN|SETUP_SLACK_MARGIN) ,4_* 5_* 6_* route.guide)
 	@$(call bank_key,grt,/dev/null,^export [A-Z_]*GLOBAL_ROUTE[A-Z_]* ,5_* 6_* route.guide)
 	@$(call bank_key,route,/dev/null,^export ([A-Z_]*DETAIL_ROUTE[A-Z_]*) ,5_2_* 5_3_* 5_route* 6_*)
-	@$(call bank_key,fill,flow/l1c_bank/eco.tcl,^export (FILL_CELLS|PRE_FILLCELL_TCL) ,5_3_* 5_route* 6_*)
+	@$(call bank_key,fill,flow/l1c_bank/eco.tcl,^export (FILL_CELLS|PRE_FILLCELL_TCL|L1C_ECO_HOLD_MARGIN) ,5_3_* 5_route* 6_*)
 	@$(call bank_key,final,flow/l1c_bank/final_report.tcl,^export [A-Z_]*FINAL_REPORT_TCL ,6_*)
 
 bank-synth: bank-keys

@@ -65,6 +65,12 @@ export L1C_UTILIZATION = 52
 
 # placement
 export PLACE_DENSITY = 0.60
+
+# Slew repair before routing aims 40% under the limit. Routed with no margin (run B7),
+# 70 pins came out over the 320 ps limit, the worst 480 ps on an address net of a data
+# SRAM and 379 ps on the select nets of the fill buffer, which no repair after routing
+# can mend without routing again.
+export SLEW_MARGIN = 40
 export POST_GLOBAL_PLACE_TCL = $(L1C_ROOT)/flow/common/scan_stitch.tcl
 export L1C_SCAN_CHAINS = 4
 
@@ -84,6 +90,7 @@ export SETUP_SLACK_MARGIN = 5
 
 # timing repair on the routed database, before the fill
 export PRE_FILLCELL_TCL = $(L1C_ROOT)/flow/l1c_bank/eco.tcl
+export L1C_ECO_HOLD_MARGIN = 10
 
 # fill
 # Filler cells only. Decap cells, placed after routing, can break the spacing to the
