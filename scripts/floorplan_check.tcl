@@ -109,11 +109,15 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      set layer [$shape getTechLayer]
-      if {$layer ne "NULL" && [$layer getRoutingLevel] > $signal_level} {
-        fail "[$net getName] is routed on [$layer getName]"
-        break
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+        set layer [$decoder getLayer]
+        if {[$layer getRoutingLevel] > $signal_level} {
+          fail "[$net getName] is routed on [$layer getName]"
+          break
+        }
       }
     }
   }
