@@ -30,7 +30,7 @@ bank-keys:
 	@$(call bank_key,cts,flow/l1c_bank/pre_cts.tcl flow/l1c_bank/post_cts.tcl,^export (PRE_CTS_TCL|POST_CTS_TCL|SKIP_CTS_REPAIR_TIMING|CTS_[A-Z_]*|L1C_SRAM_CLOCK_OFFSET|HOLD_SLACK_MARGIN|SETUP_SLACK_MARGIN) ,4_* 5_* 6_* route.guide)
 	@$(call bank_key,grt,/dev/null,^export [A-Z_]*GLOBAL_ROUTE[A-Z_]* ,5_* 6_* route.guide)
 	@$(call bank_key,route,/dev/null,^export ([A-Z_]*DETAIL_ROUTE[A-Z_]*) ,5_2_* 5_3_* 5_route* 6_*)
-	@$(call bank_key,fill,flow/l1c_bank/eco.tcl,^export (FILL_CELLS|PRE_FILLCELL_TCL|L1C_ECO_HOLD_MARGIN) ,5_3_* 5_route* 6_*)
+	@$(call bank_key,fill,flow/l1c_bank/eco_plan.tcl flow/l1c_bank/eco.tcl,^export (FILL_CELLS|PRE_FILLCELL_TCL|L1C_ECO_HOLD_MARGIN) ,5_2_route_eco.tcl 5_3_* 5_route* 6_*)
 	@$(call bank_key,final,flow/l1c_bank/final_report.tcl,^export [A-Z_]*FINAL_REPORT_TCL ,6_*)
 
 bank-synth: bank-keys
@@ -61,8 +61,12 @@ bank-grt: bank-keys
 bank-route: bank-keys
 	$(call orfs,l1c_bank,route)
 
-# fill, the final report with each corner's parasitics, then the GDS
+# the routed bank, its threshold-swap plan, then the fill with the swaps, the final
+# report with each corner's parasitics and the GDS
 bank-final: bank-keys
+	$(call orfs,l1c_bank,$(CURDIR)/$(BANK_RESULTS_DIR)/5_2_route.odb)
+	[ -f $(BANK_RESULTS_DIR)/5_2_route_eco.tcl ] || \
+	  $(call orfs_run,l1c_bank,flow/l1c_bank/eco_plan.tcl,)
 	$(call orfs,l1c_bank,finish)
 
 bank-gds: bank-final
