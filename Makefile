@@ -45,12 +45,12 @@ four-state-cases:
 	scripts/four_state.sh rtl --case tests/cases/four_state_shadow_reset.sed
 	scripts/four_state.sh rtl --case tests/cases/four_state_fill_entry_reset.sed
 
-# every landing: lock, design, bench and mutants at both levels; the bank
+# every landing: lock, design, bench, coverage and mutants at both levels; the bank
 # through global placement with its gate, floorplan check and early
 # sign-off; the top's early sign-off on its synthesized netlist
 CI_LOGS = build/ci
 # a comma inside $(call) arguments would split them, hence the variable
-FUNCTION_CHECKS = lock,design,bench,mutants
+FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 CI_JOBS = ci-top-function ci-bank-function ci-bank-flow ci-top-early ci-four-state
 
 ci:

@@ -133,4 +133,56 @@
       expect_reads(lines[i], since, 1, "miss under L2 back-pressure");
     end
     l2.miss_ready_percent = 100;
+
+    replacement_sweep();
+  endtask
+
+  // set s of bank s mod 8, so that every set number is filled once
+  function automatic bit [41:0] sweep_line(int tag, int set);
+    return line_at(30'h0_2500 + tag, set, set % 8);
+  endfunction
+
+  task automatic sweep_loads(int tag);
+    for (int set = 0; set < 64; set++) begin
+      void'(load(set % 4, sweep_line(tag, set) + 42'($urandom_range(7, 0))));
+    end
+    wait_quiet();
+  endtask
+
+  // Every set is filled. Then in four rounds the last two lines accessed in a
+  // set must survive the next miss there, which holds for any pseudo-LRU
+  // tree: a line loaded again and a fresh line, and two fresh lines.
+  task automatic replacement_sweep();
+    longint since;
+    int     reads [64];
+    int     tag;
+    for (int way = 0; way < 4; way++) begin
+      sweep_loads(way);
+    end
+    for (int round = 0; round < 4; round++) begin
+      tag = 4 + 5 * round;
+      since = edge_number;
+      sweep_loads(round);
+      for (int set = 0; set < 64; set++) begin
+        reads[set] = l2.reads_of(sweep_line(round, set), since);
+      end
+      sweep_loads(tag);
+      sweep_loads(tag + 1);
+      sweep_loads(round);
+      sweep_loads(tag);
+      for (int set = 0; set < 64; set++) begin
+        expect_reads(sweep_line(round, set), since, reads[set], "a line loaded again, then two misses in its set");
+        expect_reads(sweep_line(tag, set), since, 1, "a fresh line, then a miss in its set");
+      end
+      since = edge_number;
+      sweep_loads(tag + 2);
+      sweep_loads(tag + 3);
+      sweep_loads(tag + 4);
+      sweep_loads(tag + 2);
+      sweep_loads(tag + 3);
+      for (int set = 0; set < 64; set++) begin
+        expect_reads(sweep_line(tag + 2, set), since, 1, "two fresh lines, then a miss in their set");
+        expect_reads(sweep_line(tag + 3, set), since, 1, "two fresh lines, then a miss in their set");
+      end
+    end
   endtask

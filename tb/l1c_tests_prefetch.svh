@@ -190,6 +190,15 @@
     finish_interval(filler);
     check_throttle("two prefetched lines used");
 
+    // the two used lines, in set 48 of banks 3 and 4, are evicted with no event
+    ref_model.expect_events(0, 0, 0);
+    for (int t = 0; t < 16; t++) begin
+      serial = load(t % 4, line_at(30'h0_9250 + t / 2, 48, 3 + t % 2));
+      wait_answer(serial);
+    end
+    finish_interval(filler);
+    check_throttle("two used prefetched lines evicted");
+
     // pollution: in every bank a prefetch fill evicted a demand line that
     // misses again, so the count of eight sets bit 3
     finish_interval(filler);

@@ -53,14 +53,11 @@ the bank views (run T5, WNS +8.7 ps), and the project's own checks
 (`make own-checks`, each seen to fail on its bad input in `tests/cases`).
 
 Open:
-- The testbench run `forward_bound` fails on a bench weakness (3 of 2,800
-  hits cannot be proven free of conflict from the ports) and stands in
-  `signoff/pending`. Mutants and coverage wait on it. The runs take about
-  4 minutes together under `signoff`, against the 40 s that it asks for.
 - `signoff` builds a bench with a long test process by moving that process
   to a file of its own with declarations of the other functions, which is
-  invalid C++ for a function that Verilator keeps out of line. The
-  scoreboard therefore calls no function recursively.
+  invalid C++ for a function that Verilator keeps out of line, and compiles
+  that file without optimization. The bench therefore calls no function
+  recursively and does its per-cycle work outside the timed processes.
 - The top's trial global route still overflows (485 at the request ports)
   and is at -271 ps there. Its clock tree is built but not balanced against
   the banks, and the top is not routed.
@@ -75,7 +72,7 @@ the table above predate runs B6 and T2 to T5, made on commit 0e44f25.
 
 | command | what it does |
 |---|---|
-| `make ci` | the checks of every landing (this is the test command): `signoff` lock, design, bench and mutants at both levels, the bank through global placement with its gate, floorplan check and early sign-off, the top's early sign-off on its synthesized netlist, and the four-state check with its bad inputs |
+| `make ci` | the checks of every landing (this is the test command): `signoff` lock, design, bench, coverage and mutants at both levels, the bank through global placement with its gate, floorplan check and early sign-off, the top's early sign-off on its synthesized netlist, and the four-state check with its bad inputs |
 | `make bench` | the testbench runs of the top through `signoff` |
 | `make model` | the protocol models (needs `rumur`) |
 | `make bank-place` | the bank from RTL through detailed placement |
