@@ -252,8 +252,8 @@ Runs
 ----
 
 Each run prints the number of responses, the worst forward latency, the
-most lanes valid in one cycle, and the L2, sample and droop counts. The
-eleven runs together take about 4 s of simulation.
+most lanes valid in one cycle, and the L2, sample and droop counts. Their
+run times are given under Sign-off results.
 
 .. list-table::
    :header-rows: 1
@@ -275,8 +275,13 @@ eleven runs together take about 4 s of simulation.
        read, no answer before beat 1); all 32 miss entries busy with fills
        out of order; back-to-back fills into two banks with idle cycles
        between beats, where ``l2_fill_ready`` must fall; misses while L2
-       holds ``l2_miss_ready`` low three cycles in four
-     - fills in and out of order, fill back-pressure
+       holds ``l2_miss_ready`` low three cycles in four; every set number
+       filled (set s in bank s mod 8), then four rounds in which the two
+       lines accessed last in a set (a line loaded again and a fresh line,
+       then two fresh lines) must survive the next miss in it, checked by
+       line reads
+     - fills in and out of order, fill back-pressure, the fill and
+       pseudo-LRU update of every set
    * - ``stores``
      - a store hit invalidates the line (the next load reads it again); a
        store miss allocates nothing; a store to a line with an outstanding
@@ -325,7 +330,8 @@ eleven runs together take about 4 s of simulation.
        LRU insertion, seen through the next demand miss in the set;
        intervals of 1,024 accesses with exactly known used, unused and
        pollution counts, one of them with a polluting prefetch in every
-       bank (pollution count 8); the throttle in force driven down to 0 and up to 4
+       bank (pollution count 8) and one in which two used prefetched lines
+       are evicted (no event); the throttle in force driven down to 0 and up to 4
        by its thresholds, ``PF_*`` checked at every interval end; 16
        streams at degree 4 with a 200-cycle L2 latency (at most three
        prefetch reads per bank outstanding, demand reads within 40
