@@ -399,6 +399,163 @@ The ``workload`` run prints:
      - the time window of the stream, for the power analysis
      -
 
+Sign-off results
+----------------
+
+Sign-off builds the bench once with Verilator and runs the eleven runs
+for the bench check, again with coverage, and once for each mutant. The
+figures below come from ``signoff run`` with ``-j 3`` and ``--only
+lock,design,bench,coverage,mutants`` on commit 955375a. The bank is
+tested where it stands, so its bench runs are those of the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top (``hyvinkaa_l1c``)
+     - bank (``l1c_bank``)
+     - bound
+   * - run time of the eleven runs together
+     - 10.3 s
+     - 8.7 s
+     - under 40 s
+   * - lines covered
+     - 995 of 995 (100%)
+     - 414 of 414 (100%)
+     - 90%
+   * - branches covered
+     - 475 of 477 (99.6%)
+     - 224 of 224 (100%)
+     - 90%
+   * - mutants caught, all modules
+     - 27 of 30
+     - 23 of 30 (fails)
+     - 26 of 30
+   * - mutants caught, control logic
+     - 17 of 20
+     - 17 of 20
+     - 14 of 20
+   * - wall time of the five checks
+     - 17 min 21 s
+     - 7 min 27 s
+     -
+
+Before this work the runs took 240 s together under sign-off (commit
+253fd60), almost all of it in the scoreboard, which was compiled without
+optimization as part of the timed clock process. Moving the per-cycle work
+into plain processes gave 25 s (commit 3adbdf4), and flat per-request
+arrays, judging once an edge and bounds kept per edge gave 8.8 s (commit
+805d243). The set sweep and the per-bank forwards added since bring the
+runs to the times below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - seconds
+   * - ``workload``
+     - 0.76
+   * - ``misses_fills``
+     - 2.27
+   * - ``stores``
+     - 0.30
+   * - ``conflicts``
+     - 0.90
+   * - ``fill_under_hits``
+     - 0.59
+   * - ``forward_bound``
+     - 1.69
+   * - ``prefetch_throttle``
+     - 1.85
+   * - ``registers_sensor``
+     - 0.35
+   * - ``reset_core``
+     - 0.32
+   * - ``reset_sensor``
+     - 0.34
+   * - ``random``
+     - 0.97
+
+Most of the wall time of the mutants check goes to surviving mutants,
+which run all eleven runs, and to the proofs that sign-off tries on them.
+
+The two branches that no run reaches at the top are the saturation of a
+16-bit throttle count, which needs more than 65,535 events in one
+interval, and a hit that waits in its lane's queue long enough for its age
+counter to stop. Neither is excluded, since the bound is met without them.
+
+Mutants that survive
+~~~~~~~~~~~~~~~~~~~~
+
+At the top the bench meets both bars. At the bank it catches 23 of the 30
+mutants drawn over all modules, below the 26 that sign-off asks for, and
+``l1c_bank:mutants`` stands in the pending list. A bank mutant changes all
+eight banks at once, so the survivors below are specific to one set, one
+shadow row or one miss entry, or are masked by another path.
+
+The bench was seen to fail on the mutants it now catches. Examples are the
+pollution count of eight read back as zero (bit 3 of ``PF_POLLUTION``), a
+bank that never asks for a gap (a forward answered 211 cycles after beat
+1 of its fill, against the bound of 160), and a fresh line evicted by the
+next miss in its set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, number
+     - change
+     - why no run fails
+   * - top 2
+     - in bank 7, the prefetched bit of way 2 is not corrected for a lookup
+       right after an install in the same set
+     - needs a hit to a prefetched way 2 in the cycle after an install in
+       its set, with exact event counts
+   * - top 17
+     - the hole line of the gap control held at reset
+     - forwards lose their priority in the hole, and banks may ask for a
+       gap again sooner; the interface allows more gaps, and the forwards
+       still meet their bound (worst 67 cycles in ``forward_bound``)
+   * - top 19
+     - the entry pointer of shadow row 26 in bank 2 stuck at 0
+     - needs two prefetch evictions in that row before the first victim is
+       loaded again
+   * - top 91 (control)
+     - bank 7 asks for a gap after one denied cycle instead of two
+     - more gaps, which the interface allows
+   * - top 95 (control)
+     - bank 1 sees two free miss entries less often, so it drops more
+       prefetches
+     - prefetches may be dropped, and no run counts them in that state
+   * - top 106 (control)
+     - the clock gate of bank 4's probe register always enabled
+     - the register only loads values that nothing uses
+   * - bank 3
+     - shadow row 15 held in reset, so its entries are never valid
+     - the polluting prefetches of ``prefetch_throttle`` land in row 6
+   * - bank 4
+     - chunk-write and victim-tag-read denials no longer ask for a gap
+     - the forward of the same fill is denied as well, and its gap lets
+       the chunk writes through
+   * - bank 19, bank 22
+     - the prefetched bit (set 43) or the referenced bit (set 41) of way 2
+       kept wrongly
+     - needs a prefetch fill into way 2 of that set with exact event
+       counts
+   * - bank 20
+     - the entry pointer of shadow row 31 stuck at 0
+     - as top 19
+   * - bank 21
+     - the victim in set 19 stays valid during its fill
+     - needs a load of the victim between the first chunk write and the
+       tag write
+   * - bank 25
+     - miss entry 2 takes a fill of entry 0 as its own
+     - no run has been seen to fail on it; not analysed further
+   * - bank 90, 102, 104 (control)
+     - a response buffer push, a merge into a prefetch entry, the reset
+       value of a response slot pointer
+     - not analysed; the control bar is met
+
 Not covered
 -----------
 

@@ -53,6 +53,13 @@ the bank views (run T5, WNS +8.7 ps), and the project's own checks
 (`make own-checks`, each seen to fail on its bad input in `tests/cases`).
 
 Open:
+- The bench runs pass at both levels in 10 s together under `signoff`,
+  with 100% of the lines and over 99% of the branches covered at each
+  level. Mutants pass at the top (27 of 30, 17 of 20) but not at the bank,
+  where 23 of 30 are caught against 26 needed; `l1c_bank:mutants` stands
+  in `signoff/pending`, and the verification plan lists the survivors. The
+  function checks with coverage and mutants take about 17 minutes at the
+  top and 8 at the bank with `-j 3`.
 - `signoff` builds a bench with a long test process by moving that process
   to a file of its own with declarations of the other functions, which is
   invalid C++ for a function that Verilator keeps out of line, and compiles
