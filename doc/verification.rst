@@ -237,8 +237,9 @@ Whether a request may have left its port or its bank late depends on the
 verdicts of the requests taken before it, and an answer can change a
 verdict. Every request that is still open is therefore judged again once
 an edge, in the order in which the requests were taken, whenever a check
-needs a verdict in that edge. A request stays open until it has been found
-on time after its answer, or for 320 cycles after a late answer. The
+needs a verdict in that edge. A request stays open until it is answered on
+time or found in its turn after its answer, and at most 320 cycles after a
+late answer. The
 bounds of each request are kept for the rest of the edge, so a walk down a
 port's earlier requests stops at the first one already worked out.
 

@@ -177,9 +177,9 @@ module l1c_tb;
     end
   end
 
-  // The per-cycle work runs in plain processes, not in the clock's timed
-  // one: Verilator inlines every function into its caller, and a large timed
-  // process is compiled without optimization.
+  // The per-cycle work runs in plain processes. Verilator inlines every
+  // function into its caller, and sign-off compiles a large timed process
+  // without optimization.
   always @(sample_strobe) begin
     sample_edge(edge_number);
     -> sampled;

@@ -149,9 +149,9 @@
     wait_quiet();
   endtask
 
-  // Every set is filled. Then in four rounds the last two lines accessed in a
-  // set must survive the next miss there, which holds for any pseudo-LRU
-  // tree: a line loaded again and a fresh line, and two fresh lines.
+  // Every set is filled. In four rounds the last two lines accessed in a set
+  // (a line loaded again and a fresh line, then two fresh lines) must
+  // survive the next miss there, which holds for any pseudo-LRU tree.
   task automatic replacement_sweep();
     longint since;
     int     reads [64];
