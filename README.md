@@ -53,14 +53,18 @@ the bank views (run T5, WNS +8.7 ps), and the project's own checks
 (`make own-checks`, each seen to fail on its bad input in `tests/cases`).
 
 Open:
-- The testbench run `forward_bound` fails on a bench weakness (3 of 2,800
-  hits cannot be proven free of conflict from the ports) and stands in
-  `signoff/pending`. Mutants and coverage wait on it. The runs take about
-  4 minutes together under `signoff`, against the 40 s that it asks for.
+- The bench runs pass at both levels in 10 s together under `signoff`,
+  with 100% of the lines and over 99% of the branches covered at each
+  level. Mutants pass at the top (27 of 30, 17 of 20) but not at the bank,
+  where 23 of 30 are caught against 26 needed; `l1c_bank:mutants` stands
+  in `signoff/pending`, and the verification plan lists the survivors. The
+  function checks with coverage and mutants take about 17 minutes at the
+  top and 8 at the bank with `-j 3`.
 - `signoff` builds a bench with a long test process by moving that process
   to a file of its own with declarations of the other functions, which is
-  invalid C++ for a function that Verilator keeps out of line. The
-  scoreboard therefore calls no function recursively.
+  invalid C++ for a function that Verilator keeps out of line, and compiles
+  that file without optimization. The bench therefore calls no function
+  recursively and does its per-cycle work outside the timed processes.
 - The top's trial global route still overflows (485 at the request ports)
   and is at -271 ps there. Its clock tree is built but not balanced against
   the banks, and the top is not routed.
@@ -75,7 +79,7 @@ the table above predate runs B6 and T2 to T5, made on commit 0e44f25.
 
 | command | what it does |
 |---|---|
-| `make ci` | the checks of every landing (this is the test command): `signoff` lock, design, bench and mutants at both levels, the bank through global placement with its gate, floorplan check and early sign-off, the top's early sign-off on its synthesized netlist, and the four-state check with its bad inputs |
+| `make ci` | the checks of every landing (this is the test command): `signoff` lock, design, bench, coverage and mutants at both levels, the bank through global placement with its gate, floorplan check and early sign-off, the top's early sign-off on its synthesized netlist, and the four-state check with its bad inputs |
 | `make bench` | the testbench runs of the top through `signoff` |
 | `make model` | the protocol models (needs `rumur`) |
 | `make bank-place` | the bank from RTL through detailed placement |
