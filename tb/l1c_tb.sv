@@ -24,6 +24,7 @@ module l1c_tb;
   longint core_reset_high_edge = -100;
   bit     core_in_reset = 1'b1;
   bit     checks_on = 1'b0;
+  bit     first_reset_acted = 1'b0;
   realtime core_reset_low_time;
   realtime sensor_reset_low_time;
   realtime sensor_reset_high_time;

@@ -60,6 +60,7 @@
     quiet = output_quiet(clock_edge);
     if (clock_edge == core_reset_low_edge + 3) begin
       core_reset_acted();
+      first_reset_acted = 1'b1;
     end
 
     // control outputs are known, and at their reset values while quiet
@@ -94,10 +95,14 @@
     void'(ref_model.demand(demand_count, clock_edge));
 
     // responses, L2, registers, sensor
-    scoreboard.sample(clock_edge, checks_on, quiet);
-    l2.sample(clock_edge);
-    if (regs.sample(clock_edge, checks_on, quiet, finished)) begin
-      register_done(finished);
+    // Before the first reset has acted the outputs come from the flops' power-up state,
+    // which a gate-level run starts at random, so nothing is taken from them.
+    if (first_reset_acted) begin
+      scoreboard.sample(clock_edge, checks_on, quiet);
+      l2.sample(clock_edge);
+      if (regs.sample(clock_edge, checks_on, quiet, finished)) begin
+        register_done(finished);
+      end
     end
     sensor_monitor.sample(clock_edge, checks_on, quiet);
     droop_follow(clock_edge, quiet);
