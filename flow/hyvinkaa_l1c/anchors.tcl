@@ -140,3 +140,117 @@ for {set column 0} {$column < 4} {incr column} {
     $column [llength $flops] [expr {$row_index + 1}] $column]
 }
 puts "anchors.tcl: $placed crossbar flops placed"
+
+# Flops in every other slot of the given rows between left and right, in
+# the order given; returns the number of rows used.
+proc place_in_rows {flops rows left right} {
+  set used {}
+  set row_index 0
+  set row [lindex $rows 0]
+  set spans [occupied $row]
+  set site [[$row getSite] getWidth]
+  set origin_x [lindex [$row getOrigin] 0]
+  set x [expr {$origin_x + (max(0, $left - $origin_x) + $site - 1) / $site * $site}]
+  foreach flop $flops {
+    set width [[$flop getMaster] getWidth]
+    while {1} {
+      set clash 0
+      foreach span $spans {
+        lassign $span low high
+        if {$x < $high && $x + $width > $low} {
+          set x [expr {$origin_x + (($high - $origin_x + $site - 1) / $site) * $site}]
+          set clash 1
+        }
+      }
+      if {$clash} continue
+      if {$x + $width <= min($right, [[$row getBBox] xMax])} break
+      incr row_index
+      if {$row_index >= [llength $rows]} {
+        error "anchors.tcl: no room for [llength $flops] flops from [[lindex $flops 0] getName]"
+      }
+      set row [lindex $rows $row_index]
+      set spans [occupied $row]
+      set origin_x [lindex [$row getOrigin] 0]
+      set x [expr {$origin_x + (max(0, $left - $origin_x) + $site - 1) / $site * $site}]
+    }
+    $flop setOrient [$row getOrient]
+    $flop setLocation $x [lindex [$row getOrigin] 1]
+    $flop setPlacementStatus FIRM
+    lappend spans [list $x [expr {$x + $width}]]
+    set x [expr {$x + 2 * $width}]
+    dict set used [lindex [$row getOrigin] 1] 1
+  }
+  return [dict size $used]
+}
+
+# rows whose box lies between low_y and high_y and reaches past left, in
+# the order given by direction
+proc rows_between {low_y high_y left direction} {
+  set rows {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $low_y || [$box yMax] > $high_y || [$box xMax] <= $left} continue
+    lappend rows [list [$box yMin] $row]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -$direction -index 0 $rows] {
+    lappend ordered [lindex $entry 1]
+  }
+  return $ordered
+}
+
+# x of the port that a flop drives through inverters and buffers
+proc driven_port_x {flop} {
+  set nets [list [[$flop findITerm QN] getNet]]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach bterm [$net getBTerms] {
+        return [[[lindex [$bterm getBPins] 0] getBBox] xMin]
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  error "anchors.tcl: [$flop getName] drives no port"
+}
+
+# The L2 miss queue is placed in the strip above the l2_miss_ pins, with
+# the three registers of each bit side by side in the order of the pins.
+# l2_miss_ready selects all of them and has 427 ps after its port (run T6:
+# with the queue in the central channel, 200 um from the pin, it missed by
+# 72 ps at placement).
+set pins {}
+foreach bterm [$block getBTerms] {
+  if {![string match l2_miss_* [$bterm getName]]} continue
+  lappend pins [[lindex [$bterm getBPins] 0] getBBox]
+}
+set pins_left [lindex [lsort -integer [lmap box $pins {$box xMin}]] 0]
+set pins_right [lindex [lsort -integer [lmap box $pins {$box xMax}]] end]
+set queue {}
+foreach inst [$block getInsts] {
+  if {![regexp {^u_miss_router/(out_entry|skid_first|skid_second)\\?\[(\d+)\\?\]} [$inst getName] -> kind bit]} continue
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  dict set queue $bit $kind $inst
+}
+set entries {}
+dict for {bit registers} $queue {
+  set x [driven_port_x [dict get $registers out_entry]]
+  dict for {kind inst} $registers {
+    lappend entries [list [expr {$x * 4 + [lsearch {skid_second skid_first out_entry} $kind]}] $inst]
+  }
+}
+set flops {}
+foreach entry [lsort -integer -index 0 $entries] {
+  lappend flops [lindex $entry 1]
+}
+set left [expr {$pins_left - round(15.0 * $dbu)}]
+set rows [rows_between 0 [[[$block findInst u_bank0] getBBox] yMin] $left increasing]
+set count [place_in_rows $flops $rows $left [expr {$pins_right + round(15.0 * $dbu)}]]
+puts "anchors.tcl: [llength $flops] L2 miss queue flops in $count rows above the l2_miss_ pins"

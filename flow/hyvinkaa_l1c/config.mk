@@ -75,13 +75,24 @@ export POST_CTS_TCL = $(flow_dir)/clock_balance.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export L1C_SDC = $(SDC_FILE)
 export L1C_BANK_SLOW_LIB = $(BANK_SLOW_LIB)
+export L1C_BANK_FAST_LIB = $(BANK_FAST_LIB)
 export HOLD_SLACK_MARGIN = 5
 
 # routing layers: signals on M2 to M7, supply up to M9
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(flow_dir)/fastroute.tcl
 
 # Global routing puts the timing-critical nets on the upper layers, which
 # keeps the long buses across the banks on M6 and M7. On the placed top it
 # took the trial route's slack from -304 to -90 ps at the same overflow.
 export ENABLE_RESISTANCE_AWARE = 1
+
+# finish: fill without decaps, drop analysis with resistance on M8 and M9,
+# timing of each corner from its own reading of the SPEF, and the GDS with
+# the bank's own; the sensor is a black box without a layout
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+export PRE_FINAL_REPORT_TCL = $(flow_dir)/final_rc.tcl
+export POST_FINAL_REPORT_TCL = $(flow_dir)/final_report.tcl
+export ADDITIONAL_GDS = $(BANK_VIEWS)/6_final.gds
+export GDS_ALLOW_EMPTY = fake.*|thermal_droop_sensor
