@@ -131,6 +131,36 @@ Records of the runs that decided something are beside this table.
      - \-
      - 7,729
      - `top_rtl_changes`_
+   * - T6
+     - hyvinkaa_l1c, stage choice registered in each L2 miss stage
+     - detailed placement
+     - -72.0
+     - -3,390
+     - +0.30
+     - 1,995 (trial), 34 (trial, reserve 0.10 above M3)
+     - \-
+     - 7,873
+     - `top_south_strip`_
+   * - T7
+     - hyvinkaa_l1c, fill bus between the rows, L2 miss queue at its pins
+     - detailed placement
+     - -10.9
+     - -46.5
+     - +1.79
+     - 1,590 (trial)
+     - \-
+     - 8,085
+     - `top_south_strip`_
+   * - T8
+     - hyvinkaa_l1c, L2 miss queue at its pins
+     - detailed placement
+     - +0.33
+     - 0
+     - +0.33
+     - 22 (trial, reserve 0.10 above M3)
+     - \-
+     - 7,810
+     - `top_south_strip`_
    * - C1
      - hyvinkaa_l1c T5, clock trunk and trees
      - clock tree, no repair
@@ -160,3 +190,4 @@ Records of the runs that decided something are beside this table.
 .. _top_bank_views: top_bank_views.rst
 .. _top_rtl_changes: top_rtl_changes.rst
 .. _top_clock_tree: top_clock_tree.rst
+.. _top_south_strip: top_south_strip.rst
