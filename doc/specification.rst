@@ -799,10 +799,10 @@ The top's own ports have these budgets:
 
 Each port is served by a register near its pin. The L2 channels are
 registered on their way to and from the pins, because the far banks are up
-to about 520 um from them. The ``l2_miss_`` output queue and the shared fill
-bus register therefore sit at the centre of the south strip, about 410 um
-from the L2 pins of the farthest banks (bank 4 and bank 7) and about 250 um
-from the L2 pins of the block. From a bank's L2 head through the 8:1 mux to
+to about 520 um from them. The ``l2_miss_`` output queue sits above its pins,
+because ``l2_miss_ready`` selects all of its entries, and the stage registers
+take the wire from the far banks. The shared fill bus register sits in the
+south strip, about 410 um from the fill pins of the farthest banks. From a bank's L2 head through the 8:1 mux to
 the output queue takes about 410 ps of wire, 40 ps of mux and 25 ps of
 setup, about 475 of the top's 500 ps, and the fill bus to a far bank about
 485. These are the tightest crossings of the boundary. The first placement

@@ -596,6 +596,13 @@ in the rows next to the bank and the far bank's below them. They are held
 for global placement only and left to legalization once sizing starts. The
 multiplexers follow their registers.
 
+The L2 miss output queue and its two skid entries are placed the same way
+in the strip rows above the ``l2_miss_`` pins, the three registers of each
+bit side by side in the order of the pins. ``l2_miss_ready`` selects all of
+them in the cycle it arrives, with 427 ps after its port. Left to the
+placer, the queue followed the eight stages into the central channel, 200
+um from the pin, and the path missed by 72 ps.
+
 Scan
 ----
 
