@@ -67,5 +67,5 @@ top-final: top-route
 	$(call orfs_run,hyvinkaa_l1c,flow/common/cell_report.tcl,REPORT_ODB=6_final.odb)
 
 top-picture-final:
-	$(call orfs_run,hyvinkaa_l1c,flow/common/picture.tcl,PICTURE_ODB=6_final.odb)
-	$(PYTHON_EXE) flow/common/picture.py $(TOP_REPORTS)/6_final_boxes.txt build/hyvinkaa_l1c/hyvinkaa_l1c_routed.png
+	$(call orfs_run,hyvinkaa_l1c,flow/common/picture.tcl,PICTURE_ODB=6_final.odb PICTURE_LAYERS='M6 M7')
+	$(PYTHON_EXE) flow/common/picture.py $(TOP_REPORTS)/6_final_boxes.txt build/hyvinkaa_l1c/hyvinkaa_l1c_routed.png 500

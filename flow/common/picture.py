@@ -1,6 +1,6 @@
 """Draws the boxes that picture.tcl wrote as a PNG.
 
-Usage: picture.py BOXES PNG
+Usage: picture.py BOXES PNG [WIDTH]
 """
 import sys
 
@@ -19,6 +19,8 @@ kinds = {
     "macro": "#757575",
     "m4": "#8e24aa",
     "m5": "#00838f",
+    "m6": "#8e24aa",
+    "m7": "#00838f",
     "pin": "#d32f2f",
 }
 layout = db.Layout()
@@ -55,6 +57,6 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.max_hier()
 view.zoom_box(die.enlarged(2, 2))
-width = 1000
+width = int(sys.argv[3]) if len(sys.argv) > 3 else 1000
 view.save_image(png_path, width, int(width * die.height() / die.width()))
 print("picture.py: wrote " + png_path)

@@ -28,6 +28,7 @@ foreach inst [$block getInsts] {
   puts $out [box_line $kind [$inst getBBox]]
 }
 # signal wires on the two top routing layers, once routed
+set layers [expr {[info exists ::env(PICTURE_LAYERS)] ? $::env(PICTURE_LAYERS) : {M4 M5}}]
 set itr [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set piece [odb::dbWirePathShape]
@@ -40,7 +41,7 @@ foreach net [$block getNets] {
   while {[$itr getNextPath $path]} {
     while {[$itr getNextShape $piece]} {
       set shape [odb::dbWirePathShape_shape_get $piece]
-      if {![$shape isVia] && [[$shape getTechLayer] getName] in {M4 M5}} {
+      if {![$shape isVia] && [[$shape getTechLayer] getName] in $layers} {
         puts $out [box_line [string tolower [[$shape getTechLayer] getName]] $shape]
       }
     }

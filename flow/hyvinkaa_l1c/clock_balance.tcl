@@ -1,60 +1,186 @@
-# After the tree: the top's leaf clusters are matched to the banks, then
-# the constraints are read again with the tree built, and setup and hold are
-# repaired at both corners.
+# After the tree: every cluster of the top's registers (the ungated ones of a
+# tap, the registers of each clock gate) and every bank's registers are
+# brought to one target arrival, then the constraints are read again with
+# the tree built, and setup and hold are repaired at both corners.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 source [file join [file dirname [info script]] clock_common.tcl]
 
-set delay_master [$db findMaster BUFx4_ASAP7_75t_SL]
 set insertion [clock::bank_insertion_ps $::env(L1C_BANK_SLOW_LIB)]
 puts [format "clock_balance.tcl: bank insertion delay %.1f ps from its slow view" $insertion]
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# A tap whose registers are early gets buffers in front of its buffer,
-# about one for every 20 ps that it lacks, until every tap is within 8 ps
-# of the latest.
-proc delay_tap {buffer_name master} {
-  set block [ord::get_db_block]
-  set buffer [$block findInst $buffer_name]
-  set input [$buffer findITerm A]
-  set net [$input getNet]
-  lassign [$buffer getLocation] x y
-  set name ${buffer_name}_delay[clock::next_index]
-  set delay [odb::dbInst_create $block $master $name]
-  $delay setLocation $x $y
-  $delay setPlacementStatus PLACED
-  set out [odb::dbNet_create $block ${name}_out]
-  $out setSigType CLOCK
-  $input disconnect
-  [$delay findITerm A] connect $net
-  [$delay findITerm Y] connect $out
-  $input connect $out
+# clusters
+# Each cluster is adjusted at one input pin: the bank buffer, the leaf
+# buffer or the clock gate. Its arrival is the mean over its registers, the
+# bank's pin plus the insertion delay for a bank.
+set pins [clock::register_pins]
+set clusters {}
+proc members_below {net pins} {
+  set members {}
+  foreach iterm [clock::sinks_below $net] {
+    if {[dict exists $pins [$iterm getInst]]} {
+      lappend members [dict get $pins [$iterm getInst]]
+    }
+  }
+  return $members
 }
 
-for {set round 0} {$round < 10} {incr round} {
-  set arrivals [clock::cluster_arrivals $insertion]
-  set target 0.0
-  dict for {name value} $arrivals {
-    set target [expr {max($target, $value)}]
-  }
-  set moved 0
-  dict for {name value} $arrivals {
-    set lack [expr {$target - $value}]
-    if {$lack > 8.0} {
-      for {set count 0} {$count < max(1, int($lack / 20.0))} {incr count} {
-        delay_tap $name $delay_master
+for {set bank 0} {$bank < 8} {incr bank} {
+  set tap [$block findInst clock_tap_bank$bank]
+  set tap_net [[$tap findITerm Y] getNet]
+  dict set clusters bank$bank [list kind bank tap $bank input [[$block findInst clock_bank$bank] findITerm A] \
+    members [get_pins u_bank$bank/core_clk] offset $insertion]
+  set leaf [$block findInst clock_leaf$bank]
+  dict set clusters leaf$bank [list kind buffer tap $bank input [$leaf findITerm A] \
+    members [members_below [[$leaf findITerm Y] getNet] $pins] offset 0.0]
+
+  # clock gates below the tap's gate buffer, through the builder's buffers
+  set nets [list [[[$block findInst clock_gate$bank] findITerm Y] getNet]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+          set members [members_below [[$inst findITerm GCLK] getNet] $pins]
+          if {[llength $members]} {
+            dict set clusters [$inst getName] [list kind gate tap $bank input [$inst findITerm CLK] \
+              members $members offset 0.0]
+          }
+        } elseif {[regexp {^(BUF|INV)} $master]} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
       }
-      incr moved
     }
+    set nets $next
+  }
+}
+puts "clock_balance.tcl: [dict size $clusters] clusters"
+
+proc cluster_arrival {cluster} {
+  set sum 0.0
+  set members [dict get $cluster members]
+  foreach pin $members {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $members] + [dict get $cluster offset]}]
+}
+
+# The target is the median arrival of the top's registers, so that as few
+# of them as possible are moved.
+set samples {}
+dict for {name cluster} $clusters {
+  if {[dict get $cluster kind] eq "bank"} continue
+  set arrival [cluster_arrival $cluster]
+  foreach pin [dict get $cluster members] {
+    lappend samples $arrival
+  }
+}
+set samples [lsort -real $samples]
+set target [lindex $samples [expr {[llength $samples] / 2}]]
+puts [format "clock_balance.tcl: target %.1f ps, the median of %d registers" $target [llength $samples]]
+
+proc new_buffer {master name x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $inst
+}
+
+# A cluster that is late is fed from an earlier point: a bank or leaf
+# buffer from the trunk net above, one level a round, a clock gate once from
+# its tap's net through a buffer of its own beside it.
+set early_master [$db findMaster BUFx8_ASAP7_75t_SL]
+set tolerance 8.0
+set root_net [[$block findBTerm core_clk] getNet]
+set fed {}
+for {set round 0} {$round < 4} {incr round} {
+  set moved 0
+  dict for {name cluster} $clusters {
+    set arrival [cluster_arrival $cluster]
+    if {$arrival <= $target + $tolerance} continue
+    set input [dict get $cluster input]
+    if {[dict get $cluster kind] ne "gate"} {
+      set driver [[$input getNet] getFirstOutput]
+      if {$driver eq "NULL" || [$driver getNet] eq $root_net} continue
+      set upper [[[$driver getInst] findITerm A] getNet]
+      if {$upper eq $root_net} continue
+      $input disconnect
+      $input connect $upper
+    } elseif {$round == 0} {
+      set tap [$block findInst clock_tap_bank[dict get $cluster tap]]
+      lassign [[$input getInst] getLocation] x y
+      set feed [new_buffer $early_master clock_early[clock::next_index] $x $y]
+      [$feed findITerm A] connect [[$tap findITerm Y] getNet]
+      $input disconnect
+      $input connect [[$feed findITerm Y] getNet]
+    } else {
+      continue
+    }
+    puts [format "clock_balance.tcl: %-55s %6.1f ps, fed earlier" $name $arrival]
+    dict set fed $name 1
+    incr moved
   }
   if {!$moved} break
   estimate_parasitics -placement
 }
-dict for {name value} [clock::cluster_arrivals $insertion] {
-  puts [format "clock_balance.tcl: %-14s %6.1f ps" $name $value]
+
+# The moves load the trunk and the taps, which delays every cluster a
+# little, so the target is taken again.
+set samples {}
+dict for {name cluster} $clusters {
+  if {[dict get $cluster kind] eq "bank"} continue
+  set arrival [cluster_arrival $cluster]
+  foreach pin [dict get $cluster members] {
+    lappend samples $arrival
+  }
+}
+set target [lindex [lsort -real $samples] [expr {[llength $samples] / 2}]]
+puts [format "clock_balance.tcl: target %.1f ps after the moves" $target]
+
+# A cluster that is early and was not fed earlier gets one delay buffer a
+# round in front of its input, an RVT one while it lacks 30 ps or more and an SLVT one below
+# that, until it is within the tolerance. One at a time, because a buffer
+# takes 15 to 40 ps with the load and wire that it finds.
+set long_master [$db findMaster BUFx2_ASAP7_75t_R]
+set short_master [$db findMaster BUFx2_ASAP7_75t_SL]
+proc delay_input {input master} {
+  set net [$input getNet]
+  lassign [[$input getInst] getLocation] x y
+  set delay [new_buffer $master clock_delay[clock::next_index] $x $y]
+  $input disconnect
+  [$delay findITerm A] connect $net
+  $input connect [[$delay findITerm Y] getNet]
+}
+
+set added 0
+for {set round 0} {$round < 12} {incr round} {
+  set moved 0
+  dict for {name cluster} $clusters {
+    if {[dict exists $fed $name]} continue
+    set lack [expr {$target - [cluster_arrival $cluster]}]
+    if {$lack <= $tolerance} continue
+    delay_input [dict get $cluster input] [expr {$lack >= 30.0 ? $long_master : $short_master}]
+    incr added
+    incr moved
+  }
+  if {!$moved} break
+  estimate_parasitics -placement
+}
+puts "clock_balance.tcl: $added delay buffers"
+dict for {name cluster} $clusters {
+  puts [format "clock_balance.tcl: %-55s %6.1f ps" $name [cluster_arrival $cluster]]
 }
 
 # port budgets and repair with the tree built

@@ -9,11 +9,11 @@ proc clock::next_index {} {
   return $index
 }
 
-# Insertion delay of the bank in its slow view: the rising max_clock_tree_path
-# of core_clk. A view written before the bank has a tree shows its clock pin
+# Insertion delay of the bank in one of its views: the rising
+# max_clock_tree_path of core_clk, or min_clock_tree_path. A view written before the bank has a tree shows its clock pin
 # as the whole unbuffered net, over 50 fF, and its arcs are taken with an
 # ideal clock, so the bank's registers are clocked at the pin itself.
-proc clock::bank_insertion_ps {lib} {
+proc clock::bank_insertion_ps {lib {side max}} {
   set channel [open $lib]
   set text [read $channel]
   close $channel
@@ -26,8 +26,9 @@ proc clock::bank_insertion_ps {lib} {
   if {$capacitance > 50.0} {
     return 0.0
   }
-  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $body -> latency]} {
-    error "clock_common.tcl: no max_clock_tree_path for core_clk in $lib"
+  set pattern [string map [list SIDE $side] {SIDE_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}]
+  if {![regexp $pattern $body -> latency]} {
+    error "clock_common.tcl: no ${side}_clock_tree_path for core_clk in $lib"
   }
   return $latency
 }

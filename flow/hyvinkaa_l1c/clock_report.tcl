@@ -15,16 +15,25 @@ if {[file exists $spef]} {
 }
 
 set insertion [clock::bank_insertion_ps $::env(L1C_BANK_SLOW_LIB)]
+set fast_insertion [clock::bank_insertion_ps $::env(L1C_BANK_FAST_LIB) min]
+set bank_offset [list [list $insertion $fast_insertion]]
 set out [open $::env(REPORTS_DIR)/[file rootname $::env(CLOCK_ODB)]_clock.txt w]
-puts $out [format "bank insertion delay from its slow view: %.1f ps" $insertion]
+puts $out [format "bank insertion delay from its views: %.1f ps slow (latest), %.1f ps fast (earliest)" \
+  $insertion $fast_insertion]
 
-proc summary {out label pins late_offset} {
+# an offset is added to every arrival, or given for each pin as a list of
+# late and early pairs
+proc summary {out label pins offsets} {
   if {![llength $pins]} return
+  if {[llength $offsets] == 1 && [llength [lindex $offsets 0]] == 1} {
+    set offsets [lrepeat [llength $pins] [list $offsets 0.0]]
+  }
   set late {}
   set early {}
-  foreach pin $pins {
+  foreach pin $pins offset $offsets {
+    lassign $offset late_offset early_offset
     lappend late [expr {[get_property $pin arrival_max_rise] + $late_offset}]
-    lappend early [get_property $pin arrival_min_rise]
+    lappend early [expr {[get_property $pin arrival_min_rise] + $early_offset}]
   }
   set late [lsort -real $late]
   set early [lsort -real $early]
@@ -54,8 +63,9 @@ set banks {}
 for {set bank 0} {$bank < 8} {incr bank} {
   lappend banks [get_pins u_bank$bank/core_clk]
 }
-summary $out "core_clk, banks" $banks $insertion
-summary $out "core_clk, all" [concat $core $banks] 0.0
+summary $out "core_clk, banks" $banks [lrepeat 8 [lindex $bank_offset 0]]
+summary $out "core_clk, all" [concat $core $banks] \
+  [concat [lrepeat [llength $core] {0.0 0.0}] [lrepeat 8 [lindex $bank_offset 0]]]
 summary $out "sensor_clk" $sensor 0.0
 
 if {![catch {[ord::get_db_block] findInst clock_leaf0}]} {
@@ -73,7 +83,7 @@ if {![catch {[ord::get_db_block] findInst clock_leaf0}]} {
       }
       summary $out $label $members 0.0
     }
-    summary $out "bank $bank" [list [get_pins u_bank$bank/core_clk]] $insertion
+    summary $out "bank $bank" [list [get_pins u_bank$bank/core_clk]] $bank_offset
   }
 }
 close $out
