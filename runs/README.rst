@@ -181,6 +181,26 @@ Records of the runs that decided something are beside this table.
      - \-
      - \-
      - `top_clock_tree`_
+   * - C3
+     - hyvinkaa_l1c T8, clusters balanced, routed bank's views
+     - clock tree and repair
+     - -151.6
+     - -1,831
+     - +4.21
+     - \-
+     - \-
+     - \-
+     - `top_clock_tree`_
+   * - C4
+     - hyvinkaa_l1c T8, no delay after an earlier feed
+     - clock tree and repair
+     - -132.6
+     - -1,523
+     - +1.88
+     - \-
+     - \-
+     - \-
+     - `top_clock_tree`_
 
 .. _bank_placement: bank_placement.rst
 .. _bank_global_route: bank_global_route.rst
