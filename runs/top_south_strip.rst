@@ -92,3 +92,23 @@ overflows, against 1,995.
 The trial route repairs nothing, so its slack is a bound from below. The
 worst T6 path with global-route parasitics runs from the prefetcher's
 enable copy through the crossbar's arbitration into a column 2 register.
+
+Global route after the tree
+---------------------------
+
+The flow's global route of run C4 (reserve 0.10 above M3) overflowed far
+more than the trial route of T8, because the tree and the 5,532 hold
+buffers of the repair after it went into the same part of the strip. The
+congestion report of the fourth extra iteration counted 27,064 overflows,
+and that of the eighth 9,415, of which 5,772 lay between x = 175 and
+225 um and 3,349 at the central channel (x = 350 um)::
+
+  x 200 y 25: u_crossbar, u_crossbar/g_column[1], u_prefetcher, l2_tag[],
+              probe_tag[], the prefetcher's stream clock leaves
+
+With the stock 30 iterations the first attempt still held 4,474 after ten,
+so the route was run again with 12 iterations and allowed to end with
+overflow, to reach detailed routing. Most hold buffers sit on the scan
+shift paths, which are stitched by location without regard to the clock
+branches, so a chain order that follows the clusters would take much of
+that growth out of the strip.
