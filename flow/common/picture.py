@@ -19,6 +19,8 @@ kinds = {
     "macro": "#757575",
     "m4": "#8e24aa",
     "m5": "#00838f",
+    "m6": "#8e24aa",
+    "m7": "#00838f",
     "pin": "#d32f2f",
 }
 layout = db.Layout()
