@@ -57,6 +57,7 @@ module l1c_miss_router (
   endfunction
 
   reg        copying;
+  reg  [7:0] take;
   reg  [7:0] after_last;
   reg  [2:0] take_bank;
   reg  [1:0] count;
@@ -68,7 +69,6 @@ module l1c_miss_router (
   wire [7:0] eligible = (stage_valid & ~take) | stage_loading;
   wire [7:0] later = eligible & after_last;
   wire [7:0] pick = (|later) ? first_one(later) : first_one(eligible);
-  reg  [7:0] take;
   assign take_next = room ? pick : 8'h00;
 
   always @(posedge clk) begin
