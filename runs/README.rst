@@ -81,6 +81,36 @@ Records of the runs that decided something are beside this table.
      - 0
      - \-
      - `bank_clock_tree`_
+   * - B7
+     - l1c_bank B6 rebuilt on a new machine
+     - final report, GDS, signoff
+     - +11.75 (routed)
+     - 0
+     - -10.21
+     - 0
+     - 40 opens (signoff)
+     - \-
+     - `bank_routed_eco`_
+   * - B8
+     - l1c_bank, slew margin 40%, swaps on the database
+     - final report, GDS, signoff
+     - +7.31 (routed)
+     - 0
+     - +6.36
+     - 0
+     - 19,400 (signoff routing)
+     - \-
+     - `bank_routed_eco`_
+   * - B9
+     - l1c_bank, swaps planned in their own session
+     - final report, GDS, signoff
+     - +7.31 (routed)
+     - 0
+     - +6.36
+     - 0
+     - 0 (signoff drc, routing and lvs pass)
+     - \-
+     - `bank_routed_eco`_
    * - T1
      - hyvinkaa_l1c, stand-in bank views, no top scan
      - detailed placement
@@ -207,6 +237,7 @@ Records of the runs that decided something are beside this table.
 .. _top_placement: top_placement.rst
 .. _bank_route_trial: bank_route_trial.rst
 .. _bank_clock_tree: bank_clock_tree.rst
+.. _bank_routed_eco: bank_routed_eco.rst
 .. _top_bank_views: top_bank_views.rst
 .. _top_rtl_changes: top_rtl_changes.rst
 .. _top_clock_tree: top_clock_tree.rst
