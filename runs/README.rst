@@ -201,6 +201,16 @@ Records of the runs that decided something are beside this table.
      - \-
      - \-
      - `top_clock_tree`_
+   * - R1
+     - hyvinkaa_l1c C4, reserve 0.10 above M3
+     - global route, stopped before repair
+     - \-
+     - \-
+     - \-
+     - 9,415 (eighth iteration)
+     - \-
+     - \-
+     - `top_south_strip`_
 
 .. _bank_placement: bank_placement.rst
 .. _bank_global_route: bank_global_route.rst

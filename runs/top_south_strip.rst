@@ -112,3 +112,11 @@ overflow, to reach detailed routing. Most hold buffers sit on the scan
 shift paths, which are stitched by location without regard to the clock
 branches, so a chain order that follows the clusters would take much of
 that growth out of the strip.
+
+The rerun did not finish either. Each time its iterations ended with
+overflow, the router took the non-default rule off one clock net
+(GRT-0273) and began another twelve, and after 57 minutes it was in its
+third such round, with no timing repair done. It was stopped at that
+point, so no routed database of the top exists yet. The clock nets'
+double-spacing rule and the hold buffers of the scan shift paths are the
+next things to take out of the strip.
