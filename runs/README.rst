@@ -7,6 +7,8 @@ uncertainty, before the clock tree (ideal clocks) unless the stage is later, wit
 flops and clock gates in. Hold is at the fast corner. Area is standard-cell area
 without taps. A dash means that the figure was not measured in that run.
 Records of the runs that decided something are beside this table.
+The figures of the last whole `signoff` run of each level are in
+`signoff.csv`, written by `signoff run --record` (bank: run B9).
 
 .. list-table::
    :header-rows: 1
