@@ -160,7 +160,9 @@ First review
        die 668 x 322 um), fixed at RTL freeze from the measured figure.
      - routed-bank utilization script, outline goal on die area at RTL
        freeze
-     - not run yet
+     - 51.3% on the routed bank of run B9 (151.2 x 133.92 um die), by the
+       routed floorplan check; the outline is not fixed, since RTL freeze
+       waits on the top
    * - DR12
      - medium
      - The sensor pins' 1% comes from the top grid alone, at the array
