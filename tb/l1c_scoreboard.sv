@@ -8,7 +8,7 @@ module l1c_scoreboard (
 
   import l1c_tb_pkg::*;
 
-  localparam int FIXED_LATENCY = 8;
+  localparam int FIXED_LATENCY = 9;
   localparam int FORWARD_BOUND = 160;
   localparam int SCAN = 160;
   localparam int MERGE_LIMIT = 4;
@@ -306,11 +306,11 @@ module l1c_scoreboard (
       if (answer_at[serial] >= 0) begin
         answer = answer_at[serial];
         if (plain_answer(serial)) begin
-          turn_bound = (answer - 7 < turn_bound) ? answer - 7 : turn_bound;
-          lookup_bound = (answer - 5 < lookup_bound) ? answer - 5 : lookup_bound;
+          turn_bound = (answer - (FIXED_LATENCY - 1) < turn_bound) ? answer - (FIXED_LATENCY - 1) : turn_bound;
+          lookup_bound = (answer - (FIXED_LATENCY - 3) < lookup_bound) ? answer - (FIXED_LATENCY - 3) : lookup_bound;
         end else begin
-          turn_bound = (answer - 3 < turn_bound) ? answer - 3 : turn_bound;
-          lookup_bound = (answer - 1 < lookup_bound) ? answer - 1 : lookup_bound;
+          turn_bound = (answer - (FIXED_LATENCY - 5) < turn_bound) ? answer - (FIXED_LATENCY - 5) : turn_bound;
+          lookup_bound = (answer - (FIXED_LATENCY - 7) < lookup_bound) ? answer - (FIXED_LATENCY - 7) : lookup_bound;
         end
       end
     end

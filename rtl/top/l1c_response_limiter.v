@@ -29,10 +29,18 @@ module l1c_response_limiter (
   // The limiter keeps its own copy of each lane's queue count, forward valid
   // and demand line, updated from the bank pins and its own choices, so
   // that the choice loop stays here and does not run out to the lanes and back.
+  //
+  // The bank pins are registered here first (the pipeline's spare cycle):
+  // the far banks' rsp_valid crosses half the die, and with the choice in
+  // the same cycle it missed setup by 133 ps after the clock tree. The
+  // limiter therefore sees each arrival one cycle after its lane has taken
+  // it, and its demand line and hole are one cycle longer to match.
   reg  [2:0]  pointer;
+  reg  [7:0]  seen_valid;
+  reg  [7:0]  seen_forward;
   wire [7:0]  fwd_valid;
-  wire [7:0]  hit_arrive = bank_rsp_valid & ~bank_rsp_forward;
-  wire [7:0]  fwd_arrive = bank_rsp_valid & bank_rsp_forward;
+  wire [7:0]  hit_arrive = seen_valid & ~seen_forward;
+  wire [7:0]  fwd_arrive = seen_valid & seen_forward;
   wire [7:0]  hit_valid;
   wire [7:0]  hit_next;
   wire [7:0]  on_time_next;
@@ -68,23 +76,23 @@ module l1c_response_limiter (
 
       // lane state, as the lane holds it
       reg  [2:0] queued;
-      reg  [3:0] sent_line;
+      reg  [4:0] sent_line;
       reg        held;
       wire [2:0] queued_next = queued + {2'b00, hit_arrive[lane]} - {2'b00, take_hit[lane]};
 
       assign hit_valid[lane] = (queued != 3'd0);
       assign hit_next[lane] = (queued_next != 3'd0);
-      assign on_time_next[lane] = sent_line[3];
+      assign on_time_next[lane] = sent_line[4];
       assign fwd_valid[lane] = held;
 
       always @(posedge clk) begin
         if (!rst_n) begin
           queued <= 3'd0;
-          sent_line <= 4'b0000;
+          sent_line <= 5'b00000;
           held <= 1'b0;
         end else begin
           queued <= queued_next;
-          sent_line <= {sent_line[2:0], demand_sent[lane]};
+          sent_line <= {sent_line[3:0], demand_sent[lane]};
           held <= fwd_next[lane];
         end
       end
@@ -167,11 +175,15 @@ module l1c_response_limiter (
   always @(posedge clk) begin
     if (!rst_n) begin
       pointer <= 3'd0;
+      seen_valid <= 8'h00;
+      seen_forward <= 8'h00;
       take_hit <= 8'h00;
       take_fwd <= 8'h00;
       gap_wanted <= 1'b0;
     end else begin
       pointer <= pointer + 3'd1;
+      seen_valid <= bank_rsp_valid;
+      seen_forward <= bank_rsp_forward;
       take_hit <= hit_choice;
       take_fwd <= forward_choice;
       gap_wanted <= |ripe;

@@ -18,16 +18,26 @@ module l1c_return_lane (
   wire [139:0] incoming = {bank_rsp_id, bank_rsp_data};
   wire         push = bank_rsp_valid & ~bank_rsp_forward;
 
-  // return register and hit skid as one four-entry queue
-  reg  [1:0]   write_pointer;
-  reg  [1:0]   read_pointer;
+  // return register and hit skid as one five-entry queue: the limiter
+  // takes a hit two edges after the lane has taken it, so two entries are
+  // held at a sustained hit a cycle, and three more can arrive before the
+  // bank obeys the stall
+  reg  [2:0]   write_pointer;
+  reg  [2:0]   read_pointer;
   reg  [2:0]   count;
-  wire [559:0] entries;
+  wire [699:0] entries;
   wire [2:0]   count_next = count + {2'b00, push} - {2'b00, take_hit};
+
+  function [2:0] after;
+    input [2:0] pointer;
+    begin
+      after = (pointer == 3'd4) ? 3'd0 : pointer + 3'd1;
+    end
+  endfunction
 
   genvar slot;
   generate
-    for (slot = 0; slot < 4; slot = slot + 1) begin : g_entry
+    for (slot = 0; slot < 5; slot = slot + 1) begin : g_entry
       reg  [139:0] data;
       wire         entry_clk;
 
@@ -50,10 +60,11 @@ module l1c_return_lane (
 
   always @(*) begin
     case (read_pointer)
-      2'd0: head = entries[139:0];
-      2'd1: head = entries[279:140];
-      2'd2: head = entries[419:280];
-      default: head = entries[559:420];
+      3'd0: head = entries[139:0];
+      3'd1: head = entries[279:140];
+      3'd2: head = entries[419:280];
+      3'd3: head = entries[559:420];
+      default: head = entries[699:560];
     endcase
   end
 
@@ -73,21 +84,21 @@ module l1c_return_lane (
     forward <= incoming;
   end
 
-  // the stall is raised while more than the return register is held,
-  // because two more hits can reach the queue before the bank obeys it
+  // the stall is raised while three entries are held, because two more
+  // hits can reach the queue before the bank obeys it
   always @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= 2'd0;
-      read_pointer <= 2'd0;
+      write_pointer <= 3'd0;
+      read_pointer <= 3'd0;
       count <= 3'd0;
       rsp_stall <= 1'b0;
       fwd_credit <= 1'b0;
       lsu_valid <= 1'b0;
     end else begin
-      write_pointer <= write_pointer + {1'b0, push};
-      read_pointer <= read_pointer + {1'b0, take_hit};
+      write_pointer <= push ? after(write_pointer) : write_pointer;
+      read_pointer <= take_hit ? after(read_pointer) : read_pointer;
       count <= count_next;
-      rsp_stall <= (count_next >= 3'd2);
+      rsp_stall <= (count_next >= 3'd3);
       fwd_credit <= take_fwd;
       lsu_valid <= take_hit | take_fwd;
     end
