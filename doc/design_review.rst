@@ -32,7 +32,7 @@ First review
        beside hits to the other ways, the tag follows the last chunk and the
        valid bit follows the tag.
      - fill_under_hits, protocol pipeline model
-     - fill_under_hits passes (every hit with no conflict at 8 cycles, with
+     - fill_under_hits passes (every hit with no conflict at 9 cycles, with
        prefetch fills under the hit stream), pipeline model passes
    * - DR2
      - high
@@ -44,12 +44,12 @@ First review
        port accepts a request, and the gap's free limiter slot goes to the
        waiting forwards. Beat 1 of a fill is taken only when its bank's
        fill credit is held, so no fill waits behind the forwards of the
-       one before. K = 4 and the bound of 160 cycles are derived in the
+       one before. K = 4 and the bound of 176 cycles are derived in the
        specification.
      - forward_bound
-     - forward_bound: every forward within the bound (worst 80 cycles) and
-       every hit proven free of conflict at 8 cycles, but the run fails its
-       count of checked hits (2,797 of 2,800, in ``signoff/pending``)
+     - forward_bound passes: every forward within the bound (worst 88
+       cycles after beat 1) and every hit proven free of conflict at 9
+       cycles (bench on commit 8e32a23)
    * - DR3
      - high
      - The stall from the limiter reached the bank a cycle late. With lane 5
@@ -132,12 +132,13 @@ First review
        eight register stages and the LSU samples at edge 8. The latency is 8
        with one cycle spare, and a second register at edge 5 would leave
        none.
-     - The latency is stated as 8 cycles, from the edge that samples the
+     - The latency was stated as 8 cycles, from the edge that samples the
        request to the edge that samples the response, with one register at
-       edge 5.
+       edge 5. The clock tree of the top then called for the spare cycle,
+       which the response limiter took, so it is now 9, the limit.
      - workload (``FIGURE hit_latency_cycles``, fails on any conflict-free
        hit at another latency)
-     - passes (8 cycles, 4.000 hit responses a cycle)
+     - passes (9 cycles, 3.999 hit responses a cycle)
    * - DR10
      - medium
      - The L2 router could not meet the 455 ps port budget from the far

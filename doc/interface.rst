@@ -593,8 +593,8 @@ enabled, so shift never writes a memory. In functional operation
 Ordering and latency
 --------------------
 
-A load hit or a store is answered exactly 8 cycles after it is accepted
-(a request accepted at edge 0 is on its lane at edge 8) when it meets no
+A load hit or a store is answered exactly 9 cycles after it is accepted
+(a request accepted at edge 0 is on its lane at edge 9) when it meets no
 conflict. A request meets a conflict when another port sends a request to
 the same bank in the same cycle, when an earlier request of its own port
 is still waiting in the port, when an earlier request to its bank from any
@@ -618,7 +618,7 @@ that is still waiting in a port or a bank then is answered one cycle
 later.
 
 A load miss is answered with the chunk forwarded from its line's fill.
-Every forwarded response is on its lane within 160 cycles of the edge
+Every forwarded response is on its lane within 176 cycles of the edge
 that takes beat 1 of the fill, whatever the other traffic is. A load that
 waits for a miss entry to retire is not forwarded. It looks up its line
 again afterwards and is answered as a hit or as a new miss, and no bound

@@ -468,7 +468,7 @@ holding ``l2_miss_ready`` low so that the bank's L2 request queue fills.
      - Every load is answered exactly once, with X's data.
    * - ``mutant-hits-before-forwards``
      - Hits stream to a bank while a forwarded response of that bank waits.
-     - Every hit keeps the fixed latency of 8 cycles.
+     - Every hit keeps the fixed latency of 9 cycles.
    * - ``mutant-fill-yields``
      - A miss fills way w of one set while hits stream at one a cycle to a
        line in way w of another set of the same bank.

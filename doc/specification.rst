@@ -5,7 +5,7 @@ Hyvinkaa-L1C is the 128 KB L1 data cache of one GPU compute unit, built in
 ASAP7 for a 909 ps core clock at the slow corner. It takes up to four 64-bit
 loads or stores a cycle from the LSU and answers each on the response lane
 of the bank that holds its line. A load that hits returns its 16-byte chunk
-8 cycles after it is accepted, unless it waits behind another request to
+9 cycles after it is accepted, unless it waits behind another request to
 its bank. Stores are written through to L2 without
 allocation and invalidate a line that they hit. Missing lines are read from
 L2 in two 256-bit beats. A stride prefetcher runs ahead of demand loads,
@@ -195,20 +195,31 @@ no bank conflict. The request is sampled at edge 0.
      - wire to the top
    * - 6
      - top
-     - return register of the lane
+     - return register of the lane, and the bank's ``rsp_valid`` in the
+       limiter
      - response limiter
    * - 7
      - top
+     - the limiter's choice
+     - lane select
+   * - 8
+     - top
      - port output register, driving ``lsu_rsp_``
      - wire to the LSU
-   * - 8
+   * - 9
      - LSU
      - samples the response
      -
 
-The latency is 8 cycles, counted from the edge that samples the request to
-the edge that samples the response, against the specification's limit of 9.
-The spare cycle stays unallocated until placed timing asks for it. Every
+The latency is 9 cycles, counted from the edge that samples the request to
+the edge that samples the response, which is the specification's limit.
+The plan of 8 cycles left one cycle spare until placed timing asked for it,
+and the clock tree of the top did. The far banks' ``rsp_valid`` crosses
+about half the die to the limiter in the central channel, about 240 ps of
+wire at SS, and with the limiter's choice in the same cycle the path missed
+setup by 133 ps. The limiter now registers ``rsp_valid`` and
+``rsp_forward`` of every bank as they arrive and chooses from the
+registered copy in the next cycle. Every
 bank has the same stage count, so the latency does not depend on where the
 bank is placed. A store takes the same stages and returns its
 acknowledgement at the same edge. Its data stage reads no SRAM, and the
@@ -320,8 +331,8 @@ dropping ready at the ports.
 A hit or store that meets a conflict as defined in Hyvinkaa-L1C interface,
 Ordering and latency (a same-cycle request to its bank, an earlier request
 still waiting in its port or its bank, or an earlier response of its bank
-still held back) is answered later than 8 cycles. Every other one is
-answered at 8.
+still held back) is answered later than 9 cycles. Every other one is
+answered at 9.
 
 Misses, fills and stores
 ------------------------
@@ -425,13 +436,14 @@ short bursts of four hits a cycle.
 Hit skid and stall
 ~~~~~~~~~~~~~~~~~~
 
-Each lane keeps its hits and store acknowledgements in a four-entry queue:
-the return register and a three-entry skid. ``rsp_stall`` is a register that
-is high while the queue holds more than one hit. A stall registered at edge
-t is captured by the bank at t+1, and the bank output register loaded at
-t+2 already holds no hit, so two more hits can arrive after the stall is
-raised. The skid therefore needs one entry for the hit that raised the
-stall plus two for the stall loop, and the queue never holds more than four.
+Each lane keeps its hits and store acknowledgements in a five-entry queue:
+the return register and a four-entry skid. A hit captured at edge t is
+seen by the limiter in the cycle after t and can leave at t+2 at the
+earliest, so a lane that receives one hit a cycle holds two. ``rsp_stall``
+is a register that is high while the queue holds three or more. A stall
+registered at edge t is captured by the bank at t+1, and the bank output
+register loaded at t+2 already holds no hit, so two more hits can arrive
+after the stall is raised. The queue therefore never holds more than five.
 
 While its captured stall is high, the bank puts the hits leaving its data
 stage into a two-entry response buffer beside the output register. Two
@@ -458,7 +470,7 @@ every bank. Each bank issues nothing from its queue in the cycle after it
 captures the marker, so in every bank the data SRAMs are free for one
 cycle and then the bank output register is free of hits for one cycle. A
 held chunk write, victim-tag read or forward takes the bank's free cycle.
-Two edges later the limiter sees no new hit for one cycle, the hole.
+Three edges later the limiter sees no new hit for one cycle, the hole.
 
 .. list-table::
    :header-rows: 1
@@ -485,9 +497,11 @@ Two edges later the limiter sees no new hit for one cycle, the hole.
    * - r+6
      - the bank output registers hold no hit and take held forwards
    * - r+7
-     - the return queues and forward registers capture, and the limiter
-       chooses for the hole
+     - the return queues, the forward registers and the limiter's copy of
+       the bank pins capture
    * - r+8
+     - the limiter registers its choice for the hole
+   * - r+9
      - the port output registers hold the hole's responses
 
 A request that was already waiting behind another request to its bank is
@@ -503,18 +517,19 @@ between its decision and its hole.
 Fill forward bound
 ~~~~~~~~~~~~~~~~~~
 
-Every forwarded response must reach its lane within 160 cycles of the edge
+Every forwarded response must reach its lane within 176 cycles of the edge
 that takes beat 1 of its fill (Hyvinkaa-L1C interface, Ordering and
 latency). Forwards of one lane leave the block one at a time, because the
-lane has one forward credit. A forward waits at most K + 18 = 22 cycles in
-its forward register: a hole follows a ripe request within K + 9 cycles,
-each hole passes the four oldest forwards, and at most seven are older, so
-a second hole nine cycles later passes it at the latest. Between one
+lane has one forward credit. A forward waits at most K + 21 = 25 cycles in
+its forward register. The limiter sees it a cycle after it is captured, and
+a hole follows a ripe request within K + 11 cycles. Each hole passes the
+four oldest forwards and at most seven are older, so a second hole ten
+cycles later passes it at the latest. Between one
 forward of a lane leaving and the next, the credit loop adds four cycles
 when the bank's output register is free. When it is taken by hits, the bank
 asks for a gap after two refused cycles, and the hole that frees the bank
-output register frees the limiter two edges later, so that wait overlaps
-the one at the top. Each forward of a lane therefore leaves at most c = 26
+output register frees the limiter three edges later, so that wait overlaps
+the one at the top. Each forward of a lane therefore leaves at most c = 29
 cycles after the one before it.
 
 .. list-table::
@@ -531,7 +546,7 @@ cycles after the one before it.
      - the next forward is in the bank output register, if it is free
    * - o+4
      - it is in the top's forward register
-   * - o+26 at the latest
+   * - o+29 at the latest
      - it is in its port output register
 
 A bank has one fill buffer, which it releases when its install is done and
@@ -540,7 +555,7 @@ point up to two forwards of the previous fill are still ahead in the lane:
 one in the top's forward register, holding the credit, and the last one in
 the bank's forward register. If beat 1 of a fill could be taken while the
 previous fill still held the buffer, all four of the previous fill's
-forwards would come first as well, ten forwards in series and about 256
+forwards would come first as well, ten forwards in series and about 290
 cycles. The fill router therefore takes beat 1 only when the fill's bank
 credit is held for it. At the edge at which it takes a beat 0 whose bank
 has no credit left for it, it loads ``l2_fill_ready`` low, and it raises it
@@ -552,21 +567,24 @@ again when that beat 0 has left for the bank.
    * - from the edge that takes beat 1
      - cycles
    * - the previous fill's forward in the top's forward register leaves
-     - 22
+     - 25
    * - the previous fill's last forward, in the bank's forward register,
        leaves
-     - 26
+     - 29
    * - the four forwards of this fill, c each
-     - 104
+     - 116
    * - last forward on its lane, at the latest
-     - 152
+     - 170
 
 Beat 1 reaches the bank two cycles after it is taken and its first target
 is staged a cycle later, well within the first two rows. The bound is met
-with 8 cycles to spare on these conservative figures. Releasing the fill
-buffer only when the last forward has left the bank would remove the second
-row and leave 34 cycles, at the cost of starting the next fill a little
-later. Holding ``l2_fill_ready`` low while a beat 0 waits for its bank stops
+with 6 cycles to spare on these conservative figures. It was 160 cycles
+while the limiter chose in the cycle of arrival, and it grew with the
+registered copy of the bank pins (Load hit pipeline). Keeping 160 would
+have taken K down to 2, which makes gaps during short bursts of hits.
+Releasing the fill buffer only when the last forward has left the bank
+would remove the second row and leave 35 cycles, at the cost of starting
+the next fill a little later. Holding ``l2_fill_ready`` low while a beat 0 waits for its bank stops
 fills to every bank, but only for as long as that bank's previous fill
 takes, which the same bound limits.
 
@@ -1212,7 +1230,7 @@ Targets
      - value
      - where it is derived
    * - load hit latency without bank conflicts
-     - at most 9 cycles (8 planned)
+     - at most 9 cycles (9, the spare cycle taken by the limiter)
      - Load hit pipeline
    * - hit responses per cycle in the workload
      - at least 3.9
@@ -1260,7 +1278,7 @@ Known risks
        clock offset, and every figure that rests on them is an estimate.
    * - Fills and forwards can be starved by a hit stream.
      - Hit reads and hits keep priority, and the bounded waits end in gaps.
-       The forward bound of 160 cycles holds with 8 to spare, provided that
+       The forward bound of 176 cycles holds with 6 to spare, provided that
        beat 1 of a fill is taken only when its bank's fill credit is held.
        The margin is thin on conservative figures, and releasing the fill
        buffer after the last forward has left the bank would widen it.

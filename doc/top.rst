@@ -95,7 +95,7 @@ Request path
 ------------
 
 A load hit moves through these registers. A request taken at edge 0 is
-in the port output register at edge 7 and is sampled by the LSU at edge 8.
+in the port output register at edge 8 and is sampled by the LSU at edge 9.
 
 .. list-table::
    :header-rows: 1
@@ -109,8 +109,10 @@ in the port output register at edge 7 and is sampled by the LSU at edge 8.
    * - 2 to 5
      - bank pipeline, ending in the bank output register
    * - 6
-     - return queue of the lane
+     - return queue of the lane, and the limiter's copy of ``rsp_valid``
    * - 7
+     - the limiter's choice
+   * - 8
      - port output register, driving ``lsu_rsp_``
 
 Port registers
@@ -206,18 +208,20 @@ Return path
 Return queue and stall
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each lane keeps its hits and store acknowledgements in a four-entry queue.
-The entry written at edge 6 is the return register, and the other three
-are the hit skid. ``rsp_stall`` is a register that is high while the queue
-holds more than one hit after an edge.
+Each lane keeps its hits and store acknowledgements in a five-entry queue.
+The entry written at edge 6 is the return register, and the other four
+are the hit skid. A hit leaves the queue two edges after it arrives at the
+earliest, so a lane that receives a hit every cycle holds two.
+``rsp_stall`` is a register that is high while the queue holds three or
+more hits after an edge.
 
 The stall loop has a length of two: a stall registered at edge ``t`` is
 captured by the bank at ``t+1``, and the bank output register loaded at
 ``t+2`` already holds no hit, so hits can still arrive at ``t+1`` and
 ``t+2``. A hit therefore reaches the queue at edge ``t`` only if the queue
-held at most one hit after ``t-3``. Three edges bring at most three hits,
-so the queue never holds more than four, which is the return register and
-a skid of one entry plus the stall-loop length. This relies on the bank
+held at most two hits after ``t-3``. Three edges bring at most three hits,
+so the queue never holds more than five, which is the return register and
+a skid of two entries plus the stall-loop length. This relies on the bank
 sending no hit from any output register loaded at the end of a cycle in
 which its captured stall is high.
 
@@ -240,7 +244,12 @@ own copy of the state that the choice reads: each lane's queue count, its
 forward valid bit and the line of demand requests sent to its bank. The
 copies are updated from the bank's ``rsp_valid`` and ``rsp_forward`` and
 from the limiter's own choices, exactly as the lanes update theirs, so the
-choice loop never leaves the limiter. The rules are, in order of priority:
+choice loop never leaves the limiter. The limiter registers ``rsp_valid``
+and ``rsp_forward`` of every bank at its inputs and works one cycle behind
+the lanes, because a far bank's pins are about 240 ps of wire away and
+the choice itself takes about 470 ps at SS. Its demand line is one stage
+longer and the gap control's hole one cycle later to match. The rules are,
+in order of priority:
 
 #. Outside a hole, hits and store acknowledgements go first. A lane whose
    crossbar register held a demand request five edges before the return
@@ -272,13 +281,14 @@ Forward bound
 
 A request registered at the edge at which a response reaches K waits at
 most one cycle for a decision, since a gap already in flight produces its
-own hole, and the hole comes eight cycles after the decision. A hole
-therefore follows a waiting response within K + 9 cycles. Each hole passes
-the four oldest forwards, and at most seven forwards are older than any
-one, so a forward leaves the forward register within K + 18 = 22 cycles
-of its arrival.
+own hole, and the hole comes nine cycles after the decision. The limiter
+sees a forward a cycle after the forward register takes it, so a hole
+follows a waiting response within K + 11 cycles. Each hole passes the four
+oldest forwards, and at most seven forwards are older than any one, so a
+forward leaves the forward register within K + 21 = 25 cycles of its
+arrival, the second hole coming ten cycles after the first.
 
-Of the 160 cycles that Hyvinkaa-L1C interface, Ordering and latency allows
+Of the 176 cycles that Hyvinkaa-L1C interface, Ordering and latency allows
 from beat 1 of a fill to its last forwarded response, the top uses:
 
 .. list-table::
@@ -290,13 +300,13 @@ from beat 1 of a fill to its last forwarded response, the top uses:
        fill credit held
      - 2
    * - each forward in the forward register
-     - at most 22
+     - at most 25
    * - each ``fwd_credit`` pulse to the bank
      - 1
    * - four merged targets in series
-     - 2 + 4 x 23 = 94
+     - 2 + 4 x 26 = 106
 
-The remaining 66 cycles belong to the bank: from beat 1 to its first
+The remaining 70 cycles belong to the bank: from beat 1 to its first
 forward, the output slots for four forwards and the reuse of each forward
 credit. Beat 1 is never taken while its beat 0 waits for the bank's fill
 credit (see Fill routing), so the wait for the previous fill of the bank

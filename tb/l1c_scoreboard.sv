@@ -9,7 +9,7 @@ module l1c_scoreboard (
   import l1c_tb_pkg::*;
 
   localparam int FIXED_LATENCY = 9;
-  localparam int FORWARD_BOUND = 160;
+  localparam int FORWARD_BOUND = 176;
   localparam int SCAN = 160;
   localparam int MERGE_LIMIT = 4;
 

@@ -12,7 +12,7 @@
   // A miss entry is taken as busy until this many cycles after beat 1 of
   // its fill. The interface states no retire time, and the forward bound is
   // the longest wait that it allows after beat 1.
-  localparam int ENTRY_HOLD = 160;
+  localparam int ENTRY_HOLD = 176;
 
   // stores since the last core reset, for the check against the L2 log
   request_t    stores_accepted [$];

@@ -8,7 +8,7 @@ two 64x64 tag SRAMs and one 32x46 shadow-directory SRAM) sit under a top
 prefetcher with its throttle, the L2 miss and fill router, the response
 return path, the registers and the thermal and droop sensor macro. The LSU
 sends up to four 64-bit requests a cycle, and a conflict-free load hit is
-answered 8 cycles after it is accepted.
+answered 9 cycles after it is accepted.
 
 ![routed bank partition](doc/images/l1c_bank_routed.png)
 
