@@ -76,6 +76,12 @@ expect fail trim_rising "FAIL trim   hold" run sensor-timing-slow TOP_STAGE=${st
 make_case l1c_bank bank_overfull.tcl 6_final_overfull
 make_case hyvinkaa_l1c top_wide_channel.tcl 6_final_wide_channel
 expect fail bank_overfull "utilization .* is above the target of 52%" run routed-check-bank BANK_STAGE=6_final_overfull
+
+# a signal wire above the bank's highest signal layer, on a copy of the routed bank
+run own-case-odb CASE_LEVEL=l1c_bank CASE_SCRIPT=route_above.tcl CASE_SOURCE=$routed.odb CASE_BAD=${routed}_above.odb \
+  CASE_ARGS=ABOVE_LAYER=M6 > $logs/make_${routed}_above.log 2>&1 || { echo "own_checks.sh: ${routed}_above not made"; status=1; }
+expect pass bank_routed_layers "floorplan_check: stage 6_final passes" run routed-check-bank BANK_STAGE=$routed
+expect fail bank_route_above "route_above_probe is routed on M6" run routed-check-bank BANK_STAGE=${routed}_above
 expect fail top_wide_channel "the channel west of u_bank1 is" run routed-check-top TOP_STAGE=6_final_wide_channel
 
 exit $status
