@@ -183,6 +183,9 @@ dict for {name cluster} $clusters {
   puts [format "clock_balance.tcl: %-55s %6.1f ps" $name [cluster_arrival $cluster]]
 }
 
+# shift links within a clock net where they can be
+source [file join [file dirname [info script]] scan_order.tcl]
+
 # port budgets and repair with the tree built
 detailed_placement
 estimate_parasitics -placement

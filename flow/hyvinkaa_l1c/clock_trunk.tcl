@@ -172,7 +172,9 @@ foreach inst [$block getInsts] {
     lappend tree_nets [$gated getName]
   }
 }
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+# No non-default rules on the tree: the global router took them off again
+# one net at a time (GRT-0273) while the strip overflowed (run R1).
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -apply_ndr none \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -clk_nets [join $tree_nets " "]]
 puts "clock_trunk.tcl: [llength $tree_nets] nets for the tree builder"
