@@ -870,7 +870,8 @@ and SRAMs took 52.4% at global route once the clock tree and the hold
 buffers were in, so the core was made 14 rows taller. It is now
 151.092 x 133.38 um (20,153 um2), inside a die of 151.2 x 133.92 um with
 one site and one row of margin, which gave 51.1% at global route and leaves
-about one point for routing repair.
+about one point for routing repair. The routed bank measures 51.3% (run
+B9), so this outline is the one fixed at RTL freeze (see RTL freeze).
 
 The four data SRAMs stand along the north edge, flush with it, in the
 orientations R180, MX, R180, MX from west to east. Each mirrored pair faces
@@ -1220,6 +1221,35 @@ edge on both sides, which leaves about 4.3 ns of setup slack and 4.5 ns of
 hold slack against the 0.5 ns requirements. The droop alert's latency is
 derived in Register block and sensor domain.
 
+RTL freeze
+----------
+
+The RTL is frozen at the commit that registers the banks' ``rsp_valid`` in
+the response limiter (8e32a23), the last change that a layout run called
+for (Load hit pipeline). A later RTL change needs a reason from a report, a
+review finding or a failing test, and is recorded with that reason.
+
+The outline is fixed with it. The bank core is 151.092 x 133.38 um inside a
+bank of 151.2 x 133.92 um, where the routed bank measures 51.3% against
+the 52% of Bank outline (run B9). The die is 672.2 x 341.8 um with plain
+channels of 11.66 um, against the limit of 12 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - width
+     - height
+     - measured on
+   * - bank (``l1c_bank``)
+     - 151.2 um
+     - 133.92 um
+     - routed bank, 51.3% utilization (run B9)
+   * - die (``hyvinkaa_l1c``)
+     - 672.2 um
+     - 341.8 um
+     - the bank outline and 11.66 um plain channels
+
 Targets
 -------
 
@@ -1311,8 +1341,8 @@ proceeds:
   area
   (3,000 um2 first estimated, 3,075 um2 at the first synthesis) and the
   factor of 1.3;
-- the bank outline of 150 x 130 um and the die of 668 x 322 um, until RTL
-  freeze;
+- the bank outline of 150 x 130 um and the die of 668 x 322 um, which RTL
+  freeze replaced with 151.2 x 133.92 um and 672.2 x 341.8 um;
 - every figure that rests on the abstract SRAM models: the 218 ps
   clock-to-output, the 50 ps setup and hold, the tag-stage margin and the
   SRAM clock offset;

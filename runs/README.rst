@@ -243,6 +243,66 @@ The figures of the last whole `signoff` run of each level are in
      - \-
      - \-
      - `top_south_strip`_
+   * - T9
+     - hyvinkaa_l1c, limiter registers the bank pins
+     - detailed placement
+     - +0.05
+     - 0
+     - \-
+     - \-
+     - \-
+     - 8,378
+     - `top_route`_
+   * - C5
+     - hyvinkaa_l1c T9, no NDR, chains by clock net
+     - clock tree and repair
+     - -58.4
+     - -139
+     - +4.63
+     - \-
+     - \-
+     - \-
+     - `top_route`_
+   * - R2
+     - hyvinkaa_l1c C5
+     - global route, crashed in the repair's incremental route
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - `top_route`_
+   * - C6
+     - hyvinkaa_l1c T9, HB delay cells for hold
+     - clock tree and repair
+     - -42.1
+     - -157
+     - -4.43
+     - \-
+     - \-
+     - \-
+     - `top_route`_
+   * - C8
+     - hyvinkaa_l1c C6, idle scan buffers removed
+     - clock tree and repair
+     - -42.1
+     - -116
+     - -5.39
+     - \-
+     - \-
+     - \-
+     - `top_route`_
+   * - R5
+     - hyvinkaa_l1c C8, no repair at global route
+     - global route
+     - -58.0
+     - -1,481
+     - -12.4
+     - 0
+     - \-
+     - \-
+     - `top_route`_
 
 .. _bank_placement: bank_placement.rst
 .. _bank_global_route: bank_global_route.rst
@@ -254,3 +314,4 @@ The figures of the last whole `signoff` run of each level are in
 .. _top_rtl_changes: top_rtl_changes.rst
 .. _top_clock_tree: top_clock_tree.rst
 .. _top_south_strip: top_south_strip.rst
+.. _top_route: top_route.rst

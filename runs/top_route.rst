@@ -1,0 +1,111 @@
+Top clock tree and routing on the registered limiter
+====================================================
+
+Run T9 placed the RTL in which the response limiter registers the banks'
+``rsp_valid`` and ``rsp_forward`` before its choice, which takes the
+pipeline's spare cycle (Hyvinkaa-L1C specification, Load hit pipeline).
+The lane queues grew by one entry, so the top gained about 1,100 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T8
+     - T9
+   * - cells after placement
+     - 46,586
+     - 49,191
+   * - standard-cell area
+     - 7,810 um2
+     - 8,378 um2
+   * - SLVT share
+     - 22.7%
+     - 21.2%
+   * - WNS / TNS at SS, placement
+     - +0.33 / 0 ps
+     - +0.05 / 0 ps
+
+Clock tree
+----------
+
+Run C5 built the tree on T9 without non-default rules on the tree nets,
+since the global route of run R1 took them off again one net at a time
+(GRT-0273). After the tree, each core_clk chain is stitched again with its
+flops grouped by the clock net that drives them, in the order in which the
+groups first appear on the chain. Links between flops on different clock
+nets fell from 10,419 to 1,767. The limiter's path from the far banks is
+gone from the worst paths::
+
+  scan_order.tcl: 8 core_clk chains stitched again, links across clock nets 10419 before and 1767 after
+  [INFO RSZ-0032] Inserted 5465 hold buffers.
+  worst slack max -58.36
+  worst slack min 4.63
+
+The hold buffers did not fall, and they had not been on the shift links.
+Counted by the pin that each chain of hold buffers ends on, about 90 end
+on scan inputs. The rest end at the input ports (761 on the port input
+buffers, 782 in the port registers), on the lane registers fed from the
+bank pins (916), in the L2 miss stages (359) and in the fill router (259).
+Inputs are budgeted with no minimum delay from the mean arrival of the
+top's registers, and registers far from their tap arrive up to 160 ps
+after it at FF (two long-wire buffers on leaf 5 to ``u_reg_block``), so
+an input bit needed up to a dozen BUFx2 of 12 ps each.
+
+Run C6 let the hold repair use the HB delay cells, which the platform bars
+with every other ``*xp*`` cell. The hold buffers fell to 651. Run C7 set
+SKIP_GATE_CLONING and came out identical to C6: the copies of lane 0's
+clock gates (``clone_1_*``) are made by the tree builder, not by the
+repair. The stock report at the end of the stage showed -665 ps on one
+copy's enable, but a fresh session reads that path at +75 ps, so the
+figure came from the stage's own session. Run C8 also removes the 368
+buffers that the chains' old links had left driving nothing, which the
+repair at global route had listed as one-pin nets (RSZ-0104).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - C4 (T8)
+     - C5
+     - C6
+     - C8
+   * - change
+     - \-
+     - no NDR, chains by clock net
+     - HB delay cells for hold
+     - idle scan buffers removed
+   * - hold buffers
+     - 5,532
+     - 5,465
+     - 651
+     - 663
+   * - WNS / TNS at SS after the repair
+     - -132.6 / -1,523 ps
+     - -58.4 / -139 ps
+     - -42.1 / -157 ps
+     - -42.1 / -116 ps
+   * - hold at FF after the repair
+     - +1.88 ps
+     - +4.63 ps
+     - -4.43 ps
+     - -5.39 ps
+
+Figures of these runs come from the repair's own session, with clock
+wires at the M5 resistance. A fresh session on the C8 database with the
+platform's clock wire resistance reads -103 ps at ``u_bank3/insert_lru``.
+
+Global route
+------------
+
+Run R2 routed C5 without overflow after 14 extra iterations, in
+23.6 minutes, against 9,415 overflows at the eighth iteration of R1::
+
+  M2   1817923   546284   30.05%   0 / 0 / 0
+  M4   1974822   620748   31.43%   0 / 0 / 0
+  M6   2495124   501157   20.09%   0 / 0 / 0
+  [INFO GRT-0018] Total wirelength: 1872423 um
+
+The repair that follows in the flow's global route stage crashed in its
+incremental route::
+
+  [ERROR GRT-0183] Net u_miss_router/_0630_: heap underflow during 3D maze routing.
