@@ -192,6 +192,11 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 source $::env(L1C_SDC)
 set_propagated_clock [all_clocks]
+
+# The platform bars the HB delay cells with every *xp* cell. Hold repair
+# may use them, since most of its buffers make up tens of picoseconds at
+# the input ports and the bank pins, where chains of BUFx2 crowd the strip.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 repair_timing_helper
 detailed_placement
 check_placement -verbose
