@@ -34,27 +34,31 @@ proc scan_loads {net} {
   return $loads
 }
 
-# buffers that drove only scan inputs and now drive nothing
-proc drop_idle_buffers {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [string match scan_*_buffer_* [$inst getName]]} continue
-    set output [[$inst findITerm Y] getNet]
-    if {$output ne "NULL"} {
-      drop_idle_buffers $output
-      if {[llength [$output getITerms]] == 1 && ![llength [$output getBTerms]]} {
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output
-      }
-    }
+# buffers that drove only scan inputs and now drive nothing, back to the flop
+proc drop_idle_driver {net} {
+  if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 1} {
+    return 0
   }
+  set iterm [lindex [$net getITerms] 0]
+  set inst [$iterm getInst]
+  if {![$iterm isOutputSignal] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+      || [string match scan_*_buffer_* [$inst getName]]} {
+    return 0
+  }
+  set input [[$inst findITerm A] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  if {$input eq "NULL"} {
+    return 1
+  }
+  return [expr {1 + [drop_idle_driver $input]}]
 }
 
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 puts $report "# chain, scan_in, scan_out, clock, length, 1 if scan_out is the inverse of the bit shifted in"
 puts $report "#   position, flop, edge, 1 if the flop holds the inverse of the bit shifted in"
 set moved 0
+set dropped 0
 set leaves_before 0
 set leaves_after 0
 for {set k 0} {[$block findBTerm "scan_in\[$k\]"] ne "NULL"} {incr k} {
@@ -127,11 +131,11 @@ for {set k 0} {[$block findBTerm "scan_in\[$k\]"] ne "NULL"} {incr k} {
     set old_nets {}
     foreach inst $chain {
       set si [$inst findITerm SI]
-      lappend old_nets [$si getNet]
+      lappend old_nets [[$si getNet] getName]
       $si disconnect
     }
     set out_input [[$block findInst scan_out_buffer_$k] findITerm A]
-    lappend old_nets [$out_input getNet]
+    lappend old_nets [[$out_input getNet] getName]
     $out_input disconnect
     set link [[$in_buffer findITerm Y] getNet]
     foreach inst $order {
@@ -139,8 +143,11 @@ for {set k 0} {[$block findBTerm "scan_in\[$k\]"] ne "NULL"} {incr k} {
       set link [[$inst findITerm QN] getNet]
     }
     $out_input connect $link
-    foreach net [lsort -unique $old_nets] {
-      drop_idle_buffers $net
+    foreach name [lsort -unique $old_nets] {
+      set net [$block findNet $name]
+      if {$net ne "NULL"} {
+        incr dropped [drop_idle_driver $net]
+      }
     }
     set chain $order
     incr moved
@@ -155,4 +162,4 @@ for {set k 0} {[$block findBTerm "scan_in\[$k\]"] ne "NULL"} {incr k} {
   }
 }
 close $report
-puts "scan_order.tcl: $moved core_clk chains stitched again, links across clock nets $leaves_before before and $leaves_after after"
+puts "scan_order.tcl: $moved core_clk chains stitched again, links across clock nets $leaves_before before and $leaves_after after, $dropped idle buffers removed"
