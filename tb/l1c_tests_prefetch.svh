@@ -130,6 +130,35 @@
     end
   endfunction
 
+  // A prefetch fill evicts one of four demand lines in an even set, and the
+  // four are loaded again. With second_eviction a fresh demand line is
+  // loaded first, so that the other entry of the shadow row is written
+  // before the first victim misses. Counts the prefetched line as kept
+  // when a load of it needs no line read.
+  task automatic polluting_round(int tag, int bank, int set, bit second_eviction, ref int kept_lines);
+    bit [41:0]   victims [$];
+    bit [41:0]   line;
+    longint      since;
+    int unsigned serial;
+    shadow_setup(tag, bank, set, victims);
+    if (second_eviction) begin
+      serial = load(1, line_at(tag + 8, set, bank));
+      wait_answer(serial);
+    end
+    foreach (victims[i]) begin
+      serial = load(0, victims[i]);
+      wait_answer(serial);
+    end
+    line = page_line(tag + 16, set / 8, 8 * (set % 8) + bank);
+    since = edge_number;
+    serial = load(0, line);
+    wait_answer(serial);
+    wait_quiet();
+    if (l2.reads_of(line, since) == 0) begin
+      kept_lines++;
+    end
+  endtask
+
   // one interval with exactly known events, between two checked interval ends
   task automatic exact_interval_start(bit [41:0] filler [$], string what);
     finish_interval(filler);
@@ -147,10 +176,12 @@
     int unsigned serial;
     int unsigned merged;
     longint      since;
+    longint      start;
     int          first_read;
     int          most;
     int          longest;
     int          kept_lines;
+    int          way_two_banks [5] = '{2, 3, 4, 5, 7};
 
     write_register(REG_PF_CTRL, PF_OFF);
     resident_pages(30'h0_9000, 0, filler);
@@ -205,7 +236,7 @@
     check_throttle("before the pollution interval");
     kept_lines = 0;
     for (int b = 0; b < 8; b++) begin
-      shadow_setup(30'h0_9300 + 32 * b, b, victims);
+      shadow_setup(30'h0_9300 + 32 * b, b, 12, victims);
       write_register(REG_PF_CTRL, pf_fixed(2, 1'b0));
       foreach (victims[i]) begin
         serial = load(0, victims[i]);
@@ -237,6 +268,64 @@
     end
     finish_interval(filler);
     check_throttle("one prefetched line evicted unused");
+
+    // pollution in shadow rows 15 and 31, the second after a demand
+    // eviction has written the other entry of its row
+    kept_lines = 0;
+    polluting_round(30'h0_9800, 2, 30, 1'b0, kept_lines);
+    polluting_round(30'h0_9840, 5, 62, 1'b1, kept_lines);
+    ref_model.expect_events(kept_lines, 2 - kept_lines, 2);
+    finish_interval(filler);
+    check_throttle("polluting prefetches in sets 30 and 62");
+
+    // way 2: a prefetched line in set 41 of bank 0 hit twice is used once,
+    // and demand lines in set 43 give no event when hit once or evicted
+    // unreferenced
+    ref_model.expect_events(1, 0, 0);
+    write_register(REG_PF_CTRL, PF_OFF);
+    for (int t = 0; t < 2; t++) begin
+      serial = load(t, line_at(30'h0_9900 + t, 41, 0));
+      wait_answer(serial);
+    end
+    wait_quiet();
+    write_register(REG_PF_CTRL, pf_fixed(1, 1'b0));
+    train(30'h0_9910, 5, '{32, 24, 16});
+    wait_quiet();
+    write_register(REG_PF_CTRL, PF_OFF);
+    line = page_line(30'h0_9910, 5, 8);
+    if (l2.reads_of(line, 0) != 1) begin
+      fail($sformatf("the negative stride did not prefetch %h into set 41", line));
+    end
+    for (int i = 0; i < 2; i++) begin
+      serial = load(i, random_word(line));
+      wait_answer(serial);
+      cycles(5);
+    end
+    foreach (way_two_banks[i]) begin
+      for (int t = 0; t < 3; t++) begin
+        serial = load(t, line_at(30'h0_9920 + t, 43, way_two_banks[i]));
+        wait_answer(serial);
+      end
+    end
+    wait_quiet();
+    start = edge_number + 2;
+    for (int i = 0; i < 3; i++) begin
+      void'(load(0, random_word(line_at(30'h0_9922, 43, way_two_banks[i])), 1'b0, start + i));
+    end
+    wait_quiet();
+
+    // with ways 0 to 3 filled in order, the fifth line replaces way 0 and
+    // the sixth way 2
+    for (int i = 3; i < 5; i++) begin
+      for (int t = 3; t < 6; t++) begin
+        serial = load(t % 4, line_at(30'h0_9920 + t, 43, way_two_banks[i]));
+        wait_answer(serial);
+      end
+    end
+    wait_quiet();
+    expect_reads(line, 0, 1, "prefetched line in way 2 of set 41");
+    finish_interval(filler);
+    check_throttle("way 2 of sets 41 and 43");
 
     // the throttle in force: degree falls to 0, rises from 0, rises with a zero
     // up threshold and stops at 4

@@ -171,9 +171,11 @@
     cycles(10);
   endtask
 
-  // four demand lines in even set 12 of one bank, then a stride of eight
-  // lines in that bank whose prefetch lands in set 12 and evicts one of them
-  task automatic shadow_setup(int tag, int bank, ref bit [41:0] victims [$]);
+  // Four demand lines in an even set of one bank, then a stride of eight
+  // lines in that bank whose prefetch lands in the set and evicts one of
+  // them. The stride starts four sets lower in the same page, so the set
+  // number modulo 8 must be 4 or 6.
+  task automatic shadow_setup(int tag, int bank, int set, ref bit [41:0] victims [$]);
     bit [41:0] prefetched;
     int unsigned serial;
     victims.delete();
@@ -181,19 +183,19 @@
     // the tags differ in their lowest and in their highest bits, whichever
     // 22 of the 30 bits the shadow directory keeps
     for (int t = 0; t < 4; t++) begin
-      victims.push_back(line_at(tag + t + (t << 23), 12, bank));
+      victims.push_back(line_at(tag + t + (t << 23), set, bank));
       serial = load(t, victims[t]);
       wait_answer(serial);
     end
     wait_quiet();
     for (int k = 0; k < 3; k++) begin
-      serial = load(0, page_line(tag + 16, 1, 8 * k + bank));
+      serial = load(0, page_line(tag + 16, set / 8, 8 * (set % 8 - 4 + k) + bank));
       wait_answer(serial);
     end
     wait_quiet();
-    prefetched = page_line(tag + 16, 1, 32 + bank);
+    prefetched = page_line(tag + 16, set / 8, 8 * (set % 8) + bank);
     if (l2.reads_of(prefetched, 0) != 1) begin
-      fail($sformatf("the stride in bank %0d did not prefetch %h into set 12", bank, prefetched));
+      fail($sformatf("the stride in bank %0d did not prefetch %h into set %0d", bank, prefetched, set));
     end
     write_register(REG_PF_CTRL, PF_OFF);
   endtask
@@ -207,7 +209,7 @@
     bit [3:0]    ready_ports;
 
     // shadow entries caused by a prefetch, which the reset must clear
-    shadow_setup(30'h0_7000, 3, victims);
+    shadow_setup(30'h0_7000, 3, 12, victims);
 
     // a reset in mid-traffic, during a trim transfer
     write_register(REG_SENSOR_TRIM, 32'h3C);
