@@ -216,6 +216,77 @@
     if (l2.read_log.size() != first_read) begin
       fail($sformatf("%0d filled lines were not installed", l2.read_log.size() - first_read));
     end
+
+    prefetch_under_stream();
+  endtask
+
+  // A prefetch fill, which has no target to forward, lands in the full even
+  // set 28 of bank 0 while bank 0 takes a demand request every cycle, so its
+  // read of the victim's tag finds no free issue cycle until its bank asks
+  // for a gap. The specification bounds the install at 47 cycles after beat
+  // 1 reaches the bank, two cycles after L2 hands it over. A load of the line
+  // accepted after that, in the same stream, must hit.
+  task automatic prefetch_under_stream();
+    localparam int INSTALL_BOUND = 49;
+    bit [41:0]   lines [$];
+    bit [41:0]   prefetched;
+    int unsigned serial;
+    int unsigned checked;
+    int          hits;
+    int          waited;
+    int          check_step;
+    longint      since;
+    longint      start;
+    longint      beat1;
+
+    for (int t = 0; t < 4; t++) begin
+      lines.push_back(line_at(30'h0_5300 + t, 28, 0));
+    end
+    for (int k = 1; k < 4; k++) begin
+      lines.push_back(page_line(30'h0_5400, 3, 8 * k));
+    end
+    warm_lines(lines);
+    l2.latency_min = 60;
+    l2.latency_max = 60;
+    write_register(REG_PF_CTRL, pf_fixed(1, 1'b0));
+    prefetched = page_line(30'h0_5400, 3, 32);
+    since = edge_number;
+    start = edge_number + 4;
+    for (int k = 1; k < 4; k++) begin
+      serial = load(0, page_line(30'h0_5400, 3, 8 * k), 1'b0, start + k);
+    end
+    wait_answer(serial);
+    for (waited = 0; waited < 100 && l2.reads_of(prefetched, since) == 0; waited++) begin
+      @(sampled);
+    end
+    write_register(REG_PF_CTRL, PF_OFF);
+
+    checked = scoreboard.fixed_checked;
+    hits = 0;
+    check_step = -1;
+    beat1 = -1;
+    start = edge_number + 2;
+    for (int step = 0; step < 400 && (check_step < 0 || step < check_step + 20); step++) begin
+      while (lsu.pending() > 4) begin
+        @(sampled);
+      end
+      beat1 = l2.last_fill(prefetched, since, NEVER);
+      if (check_step < 0 && beat1 >= 0 && start + step >= beat1 + INSTALL_BOUND) begin
+        check_step = step;
+        void'(load(0, random_word(prefetched), 1'b1, start + step));
+      end else begin
+        void'(load(0, resident_in_bank(30'h0_5000, 0, 0), 1'b1, start + step));
+      end
+      hits++;
+    end
+    wait_quiet();
+    expect_all_fixed(checked, hits, "a prefetch fill under a one-bank stream");
+    if (l2.reads_of(prefetched, since) != 1 || check_step < 0 || beat1 < start + 10) begin
+      fail($sformatf("prefetch of %h: %0d line reads, beat 1 at edge %0d, hit stream from edge %0d", prefetched,
+                     l2.reads_of(prefetched, since), beat1, start));
+    end
+    l2.latency_min = 14;
+    l2.latency_max = 40;
   endtask
 
   // four ports hitting banks 0 to 3 every cycle, one of them sending a miss
