@@ -134,7 +134,121 @@
     end
     l2.miss_ready_percent = 100;
 
+    merge_beside_fill(4);
+    l2.latency_min = 8;
+    l2.latency_max = 30;
+    victim_loads(1);
+    victim_loads(2);
+    victim_loads(7);
+
     replacement_sweep();
+  endtask
+
+  // Three misses of one bank take miss entries 0 to 2, and the fill of
+  // entry 0 comes long before the others. A load of entry 2's line after
+  // beat 0 of that fill merges, so the hits behind it in its bank keep the
+  // fixed latency.
+  task automatic merge_beside_fill(int bank);
+    bit [41:0]   resident [$];
+    bit [41:0]   lines [$];
+    int          entry [3];
+    int          waited;
+    int unsigned checked;
+    longint      since;
+    longint      start;
+
+    for (int k = 0; k < 4; k++) begin
+      resident.push_back(line_at(30'h0_2600 + k, 1, bank));
+    end
+    warm_lines(resident);
+    for (int k = 0; k < 3; k++) begin
+      lines.push_back(line_at(30'h0_2700 + k, 2 + k, bank));
+    end
+    since = edge_number;
+    l2.latency_min = 20;
+    l2.latency_max = 20;
+    void'(load(0, lines[0]));
+    for (waited = 0; waited < 100 && l2.reads_of(lines[0], since) == 0; waited++) begin
+      @(sampled);
+    end
+    l2.latency_min = 200;
+    l2.latency_max = 200;
+    void'(load(1, lines[1]));
+    void'(load(2, lines[2]));
+    for (waited = 0; waited < 100 && !(l2.beat0_edge.exists(lines[0]) && l2.beat0_edge[lines[0]] >= since); waited++) begin
+      @(sampled);
+    end
+
+    // the identifiers at L2 name the miss entries
+    for (int k = 0; k < 3; k++) begin
+      entry[k] = -1;
+      for (int i = l2.read_log.size() - 1; i >= 0 && l2.read_log[i].clock_edge >= since; i--) begin
+        if (l2.read_log[i].line == lines[k]) begin
+          entry[k] = int'(l2.read_log[i].id[1:0]);
+        end
+      end
+    end
+    if (entry[0] != 0 || entry[1] != 1 || entry[2] != 2 || l2.reads_of(lines[0], since) != 1
+        || l2.last_fill(lines[2], since, NEVER) >= 0) begin
+      fail($sformatf("merge beside a fill: entries %0d %0d %0d before beat 0 of entry 0's fill", entry[0], entry[1],
+                     entry[2]));
+    end
+
+    void'(load(0, lines[2] + 42'd3));
+    checked = scoreboard.fixed_checked;
+    start = edge_number + 4;
+    for (int step = 0; step < 24; step++) begin
+      void'(load(3, random_word(resident[step % 4]), 1'b1, start + 3 * step));
+    end
+    wait_quiet();
+    expect_all_fixed(checked, 24, "hits behind a load merged into entry 2 while entry 0 fills");
+    expect_reads(lines[2], since, 1, "a load merged into entry 2 while entry 0 fills");
+  endtask
+
+  // The four lines of a full set are loaded in turn, one a cycle, while the
+  // fill of a fifth line in that set is written. Whichever of them is the
+  // victim, its loads while the chunks are written must return its own
+  // data. Beat 1 of the fill is held until the loads are queued.
+  task automatic victim_loads(int bank);
+    bit [41:0]   lines [$];
+    bit [41:0]   fresh;
+    int unsigned serial;
+    int unsigned first;
+    int unsigned last;
+    int          waited;
+    longint      since;
+    longint      start;
+    longint      beat1;
+
+    for (int t = 0; t < 4; t++) begin
+      lines.push_back(line_at(30'h0_2800 + t, 19, bank));
+      serial = load(t, lines[t]);
+      wait_answer(serial);
+    end
+    wait_quiet();
+    fresh = line_at(30'h0_2804, 19, bank);
+    l2.hold_beat1[fresh] = 1'b1;
+    since = edge_number;
+    void'(load(1, fresh));
+    for (waited = 0; waited < 100 && !(l2.beat0_edge.exists(fresh) && l2.beat0_edge[fresh] >= since); waited++) begin
+      @(sampled);
+    end
+    start = edge_number + 2;
+    for (int k = 0; k < 20; k++) begin
+      serial = load(0, lines[k % 4] + 42'(k / 4 % 2), 1'b0, start + k);
+      if (k == 0) begin
+        first = serial;
+      end
+      last = serial;
+    end
+    cycles(6);
+    l2.hold_beat1.delete(fresh);
+    wait_quiet();
+    beat1 = l2.last_fill(fresh, since, NEVER);
+    if (beat1 < 0 || !done(first) || !done(last) || scoreboard.taken[first] > beat1 - 2
+        || scoreboard.taken[last] < beat1 + 8) begin
+      fail($sformatf("victim loads in bank %0d do not span beat 1 of the fill at edge %0d", bank, beat1));
+    end
   endtask
 
   // set s of bank s mod 8, so that every set number is filled once
