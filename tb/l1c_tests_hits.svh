@@ -61,11 +61,12 @@
     hit_stream(30'h0_1000, 1, length, start, serials);
     wait_quiet();
     $display("FIGURE workload_end_ns %0d",
-             int'($realtime / 1ns) - int'(edge_number - start - length - 8) * period_ps / 1000);
+             int'($realtime / 1ns) - int'(edge_number - start - length - scoreboard.FIXED_LATENCY) * period_ps / 1000);
 
     in_window = 0;
     foreach (serials[i]) begin
-      if (answer_edge(serials[i]) >= start + 8 && answer_edge(serials[i]) < start + 8 + length) begin
+      if (answer_edge(serials[i]) >= start + scoreboard.FIXED_LATENCY
+          && answer_edge(serials[i]) < start + scoreboard.FIXED_LATENCY + length) begin
         in_window++;
       end
     end
