@@ -202,14 +202,17 @@
 
   task automatic test_reset_core();
     bit [41:0]   victims [$];
+    bit [41:0]   more_victims [$];
     bit [41:0]   lines [$];
     bit [41:0]   word;
     int unsigned first [4];
     longint      ready_edge;
     bit [3:0]    ready_ports;
 
-    // shadow entries caused by a prefetch, which the reset must clear
+    // shadow entries caused by a prefetch in rows 6 and 15, which the reset
+    // must clear
     shadow_setup(30'h0_7000, 3, 12, victims);
+    shadow_setup(30'h0_7040, 3, 30, more_victims);
 
     // a reset in mid-traffic, during a trim transfer
     write_register(REG_SENSOR_TRIM, 32'h3C);
@@ -276,6 +279,9 @@
     write_register(REG_PF_CTRL, PF_OFF);
     ref_model.expect_events(0, 0, 0);
     lines = victims;
+    foreach (more_victims[i]) begin
+      lines.push_back(more_victims[i]);
+    end
     for (int b = 0; b < 8; b++) begin
       lines.push_back(line_at(30'h0_7400 + b, 20, b));
     end
