@@ -280,8 +280,9 @@
 
     // way 2: a prefetched line in set 41 of bank 0 hit twice is used once,
     // and demand lines in set 43 give no event when hit once or evicted
-    // unreferenced
-    ref_model.expect_events(1, 0, 0);
+    // unreferenced; a load merged into a prefetch whose read is out is that
+    // prefetch's one use
+    ref_model.expect_events(2, 0, 0);
     write_register(REG_PF_CTRL, PF_OFF);
     for (int t = 0; t < 2; t++) begin
       serial = load(t, line_at(30'h0_9900 + t, 41, 0));
@@ -324,6 +325,30 @@
     end
     wait_quiet();
     expect_reads(line, 0, 1, "prefetched line in way 2 of set 41");
+
+    lines.delete();
+    for (int i = 0; i < 3; i++) begin
+      lines.push_back(page_line(30'h0_9930, 4, i));
+    end
+    warm_lines(lines);
+    l2.latency_min = 150;
+    l2.latency_max = 150;
+    write_register(REG_PF_CTRL, pf_fixed(1, 1'b0));
+    since = edge_number;
+    train(30'h0_9930, 4, '{0, 1, 2});
+    write_register(REG_PF_CTRL, PF_OFF);
+    line = page_line(30'h0_9930, 4, 3);
+    for (int i = 0; i < 100 && l2.reads_of(line, since) == 0; i++) begin
+      @(sampled);
+    end
+    if (l2.reads_of(line, since) != 1 || l2.last_fill(line, since, NEVER) >= 0) begin
+      fail($sformatf("%h was not prefetched, or its fill came before the merge", line));
+    end
+    void'(load(0, random_word(line)));
+    wait_quiet();
+    expect_reads(line, since, 1, "a load merged into a prefetch");
+    l2.latency_min = 12;
+    l2.latency_max = 24;
     finish_interval(filler);
     check_throttle("way 2 of sets 41 and 43");
 
