@@ -204,6 +204,8 @@
     bit [41:0] lines [$];
     bit [41:0] word;
     int        low_cycles;
+    int        other_banks [5] = '{0, 1, 3, 4, 7};
+    longint    start;
 
     write_register(REG_PF_CTRL, PF_OFF);
     resident_pages(30'h0_4000, 2, lines);
@@ -260,4 +262,28 @@
     if (low_cycles < 20) begin
       fail($sformatf("a stalled bank held lsu_req_ready low on only %0d cycles", low_cycles));
     end
+
+    // Bank 5 is blocked by a fifth miss with four hits queued behind it,
+    // and it releases them while the four ports keep four other lanes busy
+    // with hits on time, so its own lane has to hold them back. The stores
+    // above have invalidated some lines of banks 2 and 6, which the hits
+    // therefore leave out.
+    l2.latency_min = 100;
+    l2.latency_max = 100;
+    for (int k = 0; k < 5; k++) begin
+      void'(load(0, line_at(30'h0_4200 + k, 48 + k, 5)));
+    end
+    for (int i = 0; i < 4; i++) begin
+      void'(load(0, resident_in_bank(30'h0_4000, 2, 5)));
+    end
+    start = edge_number + 8;
+    for (int step = 0; step < 300; step++) begin
+      while (lsu.pending() > 64) begin
+        @(sampled);
+      end
+      for (int p = 0; p < 4; p++) begin
+        void'(load(p, resident_in_bank(30'h0_4000, 2, other_banks[(step + p) % 5]), 1'b1, start + step));
+      end
+    end
+    wait_quiet();
   endtask
