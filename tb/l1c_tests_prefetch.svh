@@ -159,6 +159,57 @@
     end
   endtask
 
+  // Two polluting prefetches in an even set whose shadow row has seen no
+  // eviction yet, so that both victims are written into entry 0. Their
+  // partial tags are complements of each other, so every bit of the entry
+  // must be written for both misses to count. With ways 0 to 3 filled in
+  // order, the first prefetch replaces the first line, and once that line
+  // is back the second prefetch replaces the second.
+  task automatic pollution_twice(int tag, int bank, int set, ref int kept_lines);
+    bit [41:0]   victims [$];
+    bit [41:0]   prefetched [$];
+    bit [41:0]   line;
+    longint      since;
+    int unsigned serial;
+    victims.push_back(line_at(tag, set, bank));
+    victims.push_back(line_at(tag ^ 30'h3F_FFFF, set, bank));
+    victims.push_back(line_at(tag + 2, set, bank));
+    victims.push_back(line_at(tag + 3, set, bank));
+    foreach (victims[t]) begin
+      serial = load(t, victims[t]);
+      wait_answer(serial);
+    end
+    wait_quiet();
+    for (int round = 0; round < 2; round++) begin
+      write_register(REG_PF_CTRL, 32'h0000_0009);
+      for (int k = 0; k < 3; k++) begin
+        serial = load(0, page_line(tag + 16 + round, set / 8, 8 * (set % 8 - 4 + k) + bank));
+        wait_answer(serial);
+      end
+      wait_quiet();
+      write_register(REG_PF_CTRL, PF_OFF);
+      line = page_line(tag + 16 + round, set / 8, 8 * (set % 8) + bank);
+      if (l2.reads_of(line, 0) != 1) begin
+        fail($sformatf("the stride in bank %0d did not prefetch %h into set %0d", bank, line, set));
+      end
+      prefetched.push_back(line);
+      since = edge_number;
+      serial = load(0, victims[round]);
+      wait_answer(serial);
+      wait_quiet();
+      expect_reads(victims[round], since, 1, "the victim of a polluting prefetch");
+    end
+    foreach (prefetched[i]) begin
+      since = edge_number;
+      serial = load(0, prefetched[i]);
+      wait_answer(serial);
+      wait_quiet();
+      if (l2.reads_of(prefetched[i], since) == 0) begin
+        kept_lines++;
+      end
+    end
+  endtask
+
   // one interval with exactly known events, between two checked interval ends
   task automatic exact_interval_start(bit [41:0] filler [$], string what);
     finish_interval(filler);
@@ -270,13 +321,15 @@
     check_throttle("one prefetched line evicted unused");
 
     // pollution in shadow rows 15 and 31, the second after a demand
-    // eviction has written the other entry of its row
+    // eviction has written the other entry of its row, and twice in entry
+    // 0 of row 14
     kept_lines = 0;
     polluting_round(30'h0_9800, 2, 30, 1'b0, kept_lines);
     polluting_round(30'h0_9840, 5, 62, 1'b1, kept_lines);
-    ref_model.expect_events(kept_lines, 2 - kept_lines, 2);
+    pollution_twice(30'h0_9A00, 7, 28, kept_lines);
+    ref_model.expect_events(kept_lines, 4 - kept_lines, 4);
     finish_interval(filler);
-    check_throttle("polluting prefetches in sets 30 and 62");
+    check_throttle("polluting prefetches in sets 28, 30 and 62");
 
     // way 2: a prefetched line in set 41 of bank 0 hit twice is used once,
     // and demand lines in set 43 give no event when hit once or evicted
