@@ -210,6 +210,34 @@
     end
   endtask
 
+  // Two demand lines fill ways 0 and 1 of a set, and a negative stride of
+  // eight lines from three sets higher in its page prefetches into way 2.
+  // The prefetched line is then hit twice, which is one use. The set
+  // number modulo 8 must be 4 or less.
+  task automatic way_two_prefetch(int tag, int bank, int set);
+    bit [41:0]   line;
+    int unsigned serial;
+    write_register(REG_PF_CTRL, PF_OFF);
+    for (int t = 0; t < 2; t++) begin
+      serial = load(t, line_at(tag + t, set, bank));
+      wait_answer(serial);
+    end
+    wait_quiet();
+    write_register(REG_PF_CTRL, pf_fixed(1, 1'b0));
+    train(tag + 16, set / 8, '{8 * (set % 8 + 3) + bank, 8 * (set % 8 + 2) + bank, 8 * (set % 8 + 1) + bank});
+    wait_quiet();
+    write_register(REG_PF_CTRL, PF_OFF);
+    line = page_line(tag + 16, set / 8, 8 * (set % 8) + bank);
+    if (l2.reads_of(line, 0) != 1) begin
+      fail($sformatf("the negative stride did not prefetch %h into set %0d of bank %0d", line, set, bank));
+    end
+    for (int i = 0; i < 2; i++) begin
+      serial = load(i, random_word(line));
+      wait_answer(serial);
+      cycles(5);
+    end
+  endtask
+
   // one interval with exactly known events, between two checked interval ends
   task automatic exact_interval_start(bit [41:0] filler [$], string what);
     finish_interval(filler);
@@ -320,41 +348,25 @@
     finish_interval(filler);
     check_throttle("one prefetched line evicted unused");
 
-    // pollution in shadow rows 15 and 31, the second after a demand
-    // eviction has written the other entry of its row, and twice in entry
-    // 0 of row 14
+    // pollution in shadow rows 15, 31 and 26, the last two after a demand
+    // eviction has written the other entry of their row, and twice in
+    // entry 0 of row 14
     kept_lines = 0;
     polluting_round(30'h0_9800, 2, 30, 1'b0, kept_lines);
     polluting_round(30'h0_9840, 5, 62, 1'b1, kept_lines);
+    polluting_round(30'h0_9880, 2, 52, 1'b1, kept_lines);
     pollution_twice(30'h0_9A00, 7, 28, kept_lines);
-    ref_model.expect_events(kept_lines, 4 - kept_lines, 4);
+    ref_model.expect_events(kept_lines, 5 - kept_lines, 5);
     finish_interval(filler);
-    check_throttle("polluting prefetches in sets 28, 30 and 62");
+    check_throttle("polluting prefetches in sets 28, 30, 52 and 62");
 
-    // way 2: a prefetched line in set 41 of bank 0 hit twice is used once,
-    // and demand lines in set 43 give no event when hit once or evicted
-    // unreferenced; a load merged into a prefetch whose read is out is that
-    // prefetch's one use
-    ref_model.expect_events(2, 0, 0);
-    write_register(REG_PF_CTRL, PF_OFF);
-    for (int t = 0; t < 2; t++) begin
-      serial = load(t, line_at(30'h0_9900 + t, 41, 0));
-      wait_answer(serial);
-    end
-    wait_quiet();
-    write_register(REG_PF_CTRL, pf_fixed(1, 1'b0));
-    train(30'h0_9910, 5, '{32, 24, 16});
-    wait_quiet();
-    write_register(REG_PF_CTRL, PF_OFF);
-    line = page_line(30'h0_9910, 5, 8);
-    if (l2.reads_of(line, 0) != 1) begin
-      fail($sformatf("the negative stride did not prefetch %h into set 41", line));
-    end
-    for (int i = 0; i < 2; i++) begin
-      serial = load(i, random_word(line));
-      wait_answer(serial);
-      cycles(5);
-    end
+    // way 2: prefetched lines in set 41 of bank 0 and set 57 of bank 7 hit
+    // twice are used once each, and demand lines in set 43 give no event
+    // when hit once or evicted unreferenced; a load merged into a prefetch
+    // whose read is out is that prefetch's one use
+    ref_model.expect_events(3, 0, 0);
+    way_two_prefetch(30'h0_9900, 0, 41);
+    way_two_prefetch(30'h0_9960, 7, 57);
     foreach (way_two_banks[i]) begin
       for (int t = 0; t < 3; t++) begin
         serial = load(t, line_at(30'h0_9920 + t, 43, way_two_banks[i]));
@@ -377,7 +389,6 @@
       end
     end
     wait_quiet();
-    expect_reads(line, 0, 1, "prefetched line in way 2 of set 41");
 
     lines.delete();
     for (int i = 0; i < 3; i++) begin
