@@ -210,6 +210,53 @@
     end
   endtask
 
+  // A prefetch fill evicts one of four demand lines in an even set while
+  // the four are loaded in turn, one a cycle, so that the victim misses
+  // while the fill is still installing over it. Its eviction counts once.
+  // Beat 1 of the prefetch fill is held until the loads are queued.
+  task automatic pollution_during_fill(int tag, int bank, int set, ref int kept_lines);
+    bit [41:0]   victims [$];
+    bit [41:0]   line;
+    longint      since;
+    longint      start;
+    int unsigned serial;
+    int          waited;
+    for (int t = 0; t < 4; t++) begin
+      victims.push_back(line_at(tag + t + (t << 23), set, bank));
+      serial = load(t, victims[t]);
+      wait_answer(serial);
+    end
+    wait_quiet();
+    line = page_line(tag + 16, set / 8, 8 * (set % 8) + bank);
+    l2.hold_beat1[line] = 1'b1;
+    write_register(REG_PF_CTRL, 32'h0000_0009);
+    for (int k = 0; k < 3; k++) begin
+      serial = load(0, page_line(tag + 16, set / 8, 8 * (set % 8 - 4 + k) + bank));
+      wait_answer(serial);
+    end
+    write_register(REG_PF_CTRL, PF_OFF);
+    for (waited = 0; waited < 400 && !l2.beat0_edge.exists(line); waited++) begin
+      @(sampled);
+    end
+    start = edge_number + 2;
+    for (int k = 0; k < 24; k++) begin
+      void'(load(0, victims[k % 4] + 42'(k / 4 % 2), 1'b0, start + k));
+    end
+    cycles(6);
+    l2.hold_beat1.delete(line);
+    wait_quiet();
+    if (l2.reads_of(line, 0) != 1 || l2.last_fill(line, start, NEVER) < 0) begin
+      fail($sformatf("the prefetch of %h into set %0d did not land among the loads", line, set));
+    end
+    since = edge_number;
+    serial = load(0, line);
+    wait_answer(serial);
+    wait_quiet();
+    if (l2.reads_of(line, since) == 0) begin
+      kept_lines++;
+    end
+  endtask
+
   // Two demand lines fill ways 0 and 1 of a set, and a negative stride of
   // eight lines from three sets higher in its page prefetches into way 2.
   // The prefetched line is then hit twice, which is one use. The set
@@ -349,16 +396,17 @@
     check_throttle("one prefetched line evicted unused");
 
     // pollution in shadow rows 15, 31 and 26, the last two after a demand
-    // eviction has written the other entry of their row, and twice in
-    // entry 0 of row 14
+    // eviction has written the other entry of their row, twice in entry 0
+    // of row 14, and in row 18 while the prefetch fill installs
     kept_lines = 0;
     polluting_round(30'h0_9800, 2, 30, 1'b0, kept_lines);
     polluting_round(30'h0_9840, 5, 62, 1'b1, kept_lines);
     polluting_round(30'h0_9880, 2, 52, 1'b1, kept_lines);
     pollution_twice(30'h0_9A00, 7, 28, kept_lines);
-    ref_model.expect_events(kept_lines, 5 - kept_lines, 5);
+    pollution_during_fill(30'h0_9A40, 6, 36, kept_lines);
+    ref_model.expect_events(kept_lines, 6 - kept_lines, 6);
     finish_interval(filler);
-    check_throttle("polluting prefetches in sets 28, 30, 52 and 62");
+    check_throttle("polluting prefetches in sets 28, 30, 36, 52 and 62");
 
     // way 2: prefetched lines in set 41 of bank 0 and set 57 of bank 7 hit
     // twice are used once each, and demand lines in set 43 give no event
