@@ -81,7 +81,7 @@ Core edges are numbered. A request is accepted at the edge that samples
 ``lsu_req_valid`` and ``lsu_req_ready`` high, and a response is counted at
 the edge that samples it on its lane. The latency of a response is the
 difference of the two edge numbers, so a request accepted at edge 0 and
-answered at edge 8 has a latency of 8.
+answered at edge 9 has a latency of 9.
 
 Reference model
 ---------------
@@ -159,12 +159,12 @@ Checks in every run
    * - response lanes
      - at most four valid at once; each identifier matches an outstanding
        request of the lane's bank; every request is answered exactly once,
-       within 2,000 cycles, and never earlier than 8 cycles
+       within 2,000 cycles, and never earlier than 9 cycles
    * - data
      - loads against the reference model; store acknowledgements are zero
    * - fixed latency
      - a request that the test marks as a hit or store and that meets no
-       conflict by the rule below is answered after exactly 8 cycles
+       conflict by the rule below is answered after exactly 9 cycles
    * - forward bound
      - a load known to be a target of its line's fill is answered within
        160 cycles of the edge that takes beat 1 of that fill
@@ -221,7 +221,7 @@ judged. It meets a conflict when another port sent a request to its
 bank at the same edge, when the model does not pass it on at the next
 edge, or when a request ahead of it in its bank or its own port may have
 been later than the model says. A request ahead counts as on time when it
-was answered after exactly 8 cycles. Otherwise its latest turn and lookup
+was answered after exactly 9 cycles. Otherwise its latest turn and lookup
 come from the model, when nothing ahead of it was late and it cannot
 block, or from evidence: its own answer, the line read that it caused, or
 a later request of its bank answered on time. A load can block when the
@@ -266,7 +266,7 @@ run times are given under Sign-off results.
      - 256 lines made resident (all four ways of eight sets in every bank),
        then 3,000 cycles of four conflict-free load hits a cycle, port ``p``
        on bank (cycle + 2p) mod 8, so every bank and SRAM is busy; every hit
-       at 8 cycles; 12 droop alert changes at random phases. Prints the
+       at 9 cycles; 12 droop alert changes at random phases. Prints the
        figures below.
      - DR9, the specification's throughput and droop targets; power
        activity
@@ -280,9 +280,17 @@ run times are given under Sign-off results.
        filled (set s in bank s mod 8), then four rounds in which the two
        lines accessed last in a set (a line loaded again and a fresh line,
        then two fresh lines) must survive the next miss in it, checked by
-       line reads
+       line reads. Before the sweep, three misses of bank 4 take miss
+       entries 0 to 2 (seen in ``l2_miss_id``), entry 0's fill comes long
+       before the others, and a load of entry 2's line after beat 0 of
+       that fill must merge, so that 24 hits behind it are answered at 9
+       cycles and the line is read once. Then, in banks 1, 2 and 7, the
+       four lines of a full set 19 are loaded in turn, one a cycle from
+       one port, while a fill into that set is written, and each load must
+       return its own line's data.
      - fills in and out of order, fill back-pressure, the fill and
-       pseudo-LRU update of every set
+       pseudo-LRU update of every set, merges while another entry fills,
+       loads of a victim during its fill
    * - ``stores``
      - a store hit invalidates the line (the next load reads it again); a
        store miss allocates nothing; a store to a line with an outstanding
@@ -297,18 +305,26 @@ run times are given under Sign-off results.
        gets a turn in every 8 responses and the lane answers one request a
        cycle; two pairs of ports on two banks with stores among the loads;
        a bank stalled by a fifth miss fills its queue and ``lsu_req_ready``
-       falls; every identifier answered once
-     - rotating order, queue back-pressure, DR3
+       falls; every identifier answered once. Last, bank 5 is blocked by a
+       fifth miss with four hits queued behind it and releases them while
+       the four ports send hits on time to four other banks every cycle,
+       so that lane 5 holds its hits back, raises ``rsp_stall`` and bank 5
+       buffers its responses (59 stalled cycles, seen with a local probe)
+     - rotating order, queue back-pressure, DR3, the bank's response
+       buffer
    * - ``fill_under_hits``
      - a hit to bank 0 every cycle over all four ways of eight sets, the
        other ports on three other banks, while 17 demand fills land in
        other sets of bank 0; then four groups of three resident trigger
        loads, each followed by 150 cycles of three hits in four to bank 0
        while a stride of eight lines prefetches into it; every hit at
-       exactly 8 cycles; afterwards every filled line hits at 8 cycles with
-       its data and no new line read
+       exactly 9 cycles; afterwards every filled line hits at 9 cycles with
+       its data and no new line read. Last, a prefetch fill, which has no
+       target to forward, lands in the full even set 28 of bank 0 while
+       port 0 sends bank 0 a hit every cycle, and a load of the prefetched
+       line accepted 49 cycles after beat 1 must hit at 9 cycles.
      - DR1, a fill chunk write meeting a hit on the same way (DR13), DR15
-       in part
+       in part, the victim-tag read under a one-bank stream
    * - ``forward_bound``
      - four ports hitting banks 0 to 3 every cycle with a miss to banks 4
        to 7 every 16 cycles; then 128 forwards queued in all eight lanes
@@ -320,7 +336,7 @@ run times are given under Sign-off results.
        burst load may wait in its bank. Last, each bank in turn has one
        forward to send while four hits a cycle to four other banks fill
        the lanes, and all eight forwards must be checked against the
-       bound; every hit at 8 cycles, every
+       bound; every hit at 9 cycles, every
        forward within 160 cycles, at most four lanes valid, every
        identifier answered once
      - DR2, DR3, hits behind forwards and a forward starved by a one-bank
@@ -332,14 +348,25 @@ run times are given under Sign-off results.
        intervals of 1,024 accesses with exactly known used, unused and
        pollution counts, one of them with a polluting prefetch in every
        bank (pollution count 8) and one in which two used prefetched lines
-       are evicted (no event); the throttle in force driven down to 0 and up to 4
-       by its thresholds, ``PF_*`` checked at every interval end; 16
+       are evicted (no event); a polluting prefetch in set 30 of bank 2,
+       one each in set 62 of bank 5 and set 52 of bank 2 that a demand
+       eviction in the same set follows before the victim misses, and two
+       in set 28 of bank 7 whose victims, with complementary partial tags,
+       both go to entry 0 of the row, and one in set 36 of bank 6 whose
+       victim misses while the fill still installs (pollution count 6,
+       the last counted once); prefetched lines
+       in way 2 of set 41 in bank 0 and set 57 in bank 7, each hit twice
+       (one use each), demand lines in way 2 of set 43 in five banks, hit
+       once or evicted unreferenced (no event), and a load merged into a
+       prefetch whose line read is out (one use); the throttle in force
+       driven down to 0 and up to 4 by its thresholds, ``PF_*`` checked at every interval end; 16
        streams at degree 4 with a 200-cycle L2 latency (at most three
        prefetch reads per bank outstanding, demand reads within 40
        cycles); a load merged into a prefetch whose read waits behind a
        store, with stores to that line after it
      - DR5, a load merged into a queued prefetch followed by stores (DR14),
-       DR7 positive case
+       DR7 positive case, both entries of a shadow row, the victim compare
+       of an installing fill
    * - ``registers_sensor``
      - every register's reset value, read and write with unused bits set,
        degree and interval clamping, writes to read-only and unlisted
@@ -350,7 +377,8 @@ run times are given under Sign-off results.
        alert is high
      - DR4
    * - ``reset_core``
-     - prefetch-caused shadow entries made in bank 3, then a 4-cycle core
+     - prefetch-caused shadow entries made in sets 12 and 30 of bank 3
+       (shadow rows 6 and 15), then a 4-cycle core
        reset during misses, stores and a trim transfer; requests presented
        through the reset are accepted at the first edge with
        ``lsu_req_ready`` high and answered; registers at reset values; the
@@ -373,6 +401,16 @@ run times are given under Sign-off results.
        random register reads, trim writes and droop changes
      - all of the above together, DR3
 
+The prefetch fill of ``fill_under_hits`` is the one check that rests on
+internal behaviour. Hyvinkaa-L1C specification, Protocol models, states
+that a fill is installed within 47 cycles of beat 1 reaching its bank
+while hits stream at one a cycle, and beat 1 reaches the bank two cycles
+after L2 hands it over. The bench therefore sends the load of the
+prefetched line 49 cycles after the edge that takes beat 1, and judges it
+only by its latency on the lane. A bank that never asked for a gap for its
+victim-tag read would leave the line uninstalled for as long as the stream
+lasts, and the load would wait for its miss entry.
+
 Figures
 ~~~~~~~
 
@@ -386,12 +424,12 @@ The ``workload`` run prints:
      - bound
    * - ``hit_responses_per_cycle``
      - responses of the measured stream on its lanes in the 3,000 cycles
-       that start 8 cycles after its first accepting edge, per cycle
+       that start 9 cycles after its first accepting edge, per cycle
      - at least 3.9
    * - ``hit_latency_cycles``
      - the largest latency of the stream's hits; the run fails on any hit
-       at another latency than 8
-     - at most 9 (8 expected)
+       at another latency than 9
+     - at most 9
    * - ``droop_alert_latency_cycles``
      - the worst latency over 12 alert changes, from the sensor pin to
        ``sensor_droop_alert``, in core cycles rounded up
@@ -405,9 +443,10 @@ Sign-off results
 
 Sign-off builds the bench once with Verilator and runs the eleven runs
 for the bench check, again with coverage, and once for each mutant. The
-figures below come from ``signoff run`` with ``-j 3`` and ``--only
-lock,design,bench,coverage,mutants`` on commit 955375a. The bank is
-tested where it stands, so its bench runs are those of the top.
+figures below come from ``signoff run`` with ``-j 2`` and ``--only
+lock,design,bench,coverage,mutants`` on commit 41474fc, with the two
+levels run at the same time. The bank is tested where it stands, so its
+bench runs are those of the top.
 
 .. list-table::
    :header-rows: 1
@@ -417,28 +456,28 @@ tested where it stands, so its bench runs are those of the top.
      - bank (``l1c_bank``)
      - bound
    * - run time of the eleven runs together
+     - 10.5 s
      - 10.3 s
-     - 8.7 s
      - under 40 s
    * - lines covered
-     - 995 of 995 (100%)
+     - 1,003 of 1,003 (100%)
      - 414 of 414 (100%)
      - 90%
    * - branches covered
-     - 475 of 477 (99.6%)
-     - 224 of 224 (100%)
+     - 482 of 484 (99.6%)
+     - 223 of 224 (99.6%)
      - 90%
    * - mutants caught, all modules
-     - 27 of 30
-     - 23 of 30 (fails)
+     - 29 of 30
+     - 30 of 30
      - 26 of 30
    * - mutants caught, control logic
      - 17 of 20
-     - 17 of 20
+     - 18 of 20
      - 14 of 20
    * - wall time of the five checks
-     - 17 min 21 s
-     - 7 min 27 s
+     - 21 min 17 s
+     - 7 min 42 s
      -
 
 Before this work the runs took 240 s together under sign-off (commit
@@ -446,59 +485,156 @@ Before this work the runs took 240 s together under sign-off (commit
 optimization as part of the timed clock process. Moving the per-cycle work
 into plain processes gave 25 s (commit 3adbdf4), and flat per-request
 arrays, judging once an edge and bounds kept per edge gave 8.8 s (commit
-805d243). The set sweep and the per-bank forwards added since bring the
-runs to the times below.
+805d243). The set sweep, the per-bank forwards and the stimulus for the
+bank's mutants added since bring the runs to the times below, in seconds,
+from the bench check of each level.
 
 .. list-table::
    :header-rows: 1
 
    * - run
-     - seconds
+     - top
+     - bank
    * - ``workload``
-     - 0.76
+     - 0.73
+     - 0.73
    * - ``misses_fills``
-     - 2.27
+     - 2.66
+     - 2.45
    * - ``stores``
-     - 0.30
+     - 0.33
+     - 0.22
    * - ``conflicts``
-     - 0.90
+     - 0.79
+     - 0.77
    * - ``fill_under_hits``
-     - 0.59
+     - 0.86
+     - 0.76
    * - ``forward_bound``
-     - 1.69
+     - 1.10
+     - 1.00
    * - ``prefetch_throttle``
-     - 1.85
+     - 2.18
+     - 1.91
    * - ``registers_sensor``
-     - 0.35
+     - 0.21
+     - 0.20
    * - ``reset_core``
-     - 0.32
+     - 0.40
+     - 0.49
    * - ``reset_sensor``
-     - 0.34
+     - 0.38
+     - 0.50
    * - ``random``
-     - 0.97
+     - 0.92
+     - 1.26
 
 Most of the wall time of the mutants check goes to surviving mutants,
 which run all eleven runs, and to the proofs that sign-off tries on them.
 
 The two branches that no run reaches at the top are the saturation of a
 16-bit throttle count, which needs more than 65,535 events in one
-interval, and a hit that waits in its lane's queue long enough for its age
-counter to stop. Neither is excluded, since the bound is met without them.
+interval, and the drop of a shadow entry whose row pointer stood at 1
+before the commit. The second is also the one branch missed at the bank.
+Neither is excluded, since the bound is met without them. On the bench of
+commit 8e32a23 no run reached the victim compare of an installing fill,
+and the sign-off runs before commit 41474fc had bank lines at 99.5% and
+branches at 98.2%. The fill into set 36 in ``prefetch_throttle`` reaches
+it again.
 
-Mutants that survive
-~~~~~~~~~~~~~~~~~~~~
+Mutants
+~~~~~~~
 
-At the top the bench meets both bars. At the bank it catches 23 of the 30
-mutants drawn over all modules, below the 26 that sign-off asks for, and
-``l1c_bank:mutants`` stands in the pending list. A bank mutant changes all
-eight banks at once, so the survivors below are specific to one set, one
-shadow row or one miss entry, or are masked by another path.
+Both levels meet both bars. A mutant of the bank's own draw changes all
+eight banks at once, so the bank mutants that no run caught at first were
+specific to one set, one shadow row or one miss entry, or were masked by
+another path. Each of them now has stimulus of its own, listed below with
+three top mutants and a bank control mutant that the same kind of
+stimulus catches. Every new check was seen to fail on a local edit of the
+RTL that reproduces its mutant, built for that run only and then
+reverted. The counts seen are those of the interval as it stood then.
 
-The bench was seen to fail on the mutants it now catches. Examples are the
-pollution count of eight read back as zero (bit 3 of ``PF_POLLUTION``), a
-bank that never asks for a gap (a forward answered 211 cycles after beat
-1 of its fill, against the bound of 160), and a fresh line evicted by the
-next miss in its set.
+.. list-table::
+   :header-rows: 1
+
+   * - level, number
+     - change
+     - stimulus
+     - failure seen with the local edit
+   * - bank 3
+     - the valid bits of shadow row 15 lose their reset
+     - in ``reset_core``, prefetch-caused entries in set 30 of bank 3
+       before the core reset, and their victims loaded again after it
+     - pollution count 1 in the first interval after the reset, expected 0
+   * - bank 4
+     - chunk-write and victim-tag-read denials no longer ask for a gap
+     - in ``fill_under_hits``, a prefetch fill, which has no forward whose
+       gap could serve it, into a full even set under a one-bank stream
+     - the load of the prefetched line answered after 15 cycles, expected
+       9
+   * - bank 19
+     - the prefetched bit of way 2 in set 43 inverted in every cycle
+       without an install there
+     - in ``prefetch_throttle``, demand lines in way 2 of set 43 in five
+       banks, hit once or evicted unreferenced
+     - two used and one unused event too many
+   * - bank 20
+     - the entry pointer of shadow row 31 stuck at 0
+     - in ``prefetch_throttle``, a polluting prefetch in set 62, then a
+       demand eviction there before the victim misses
+     - one pollution event missing
+   * - bank 21
+     - the victim in set 19 stays valid during its fill
+     - in ``misses_fills``, loads of all four lines of set 19 around a
+       fill into it, in banks 1, 2 and 7
+     - wrong data in all three banks (the new line's chunk 0 returned for
+       the victim)
+   * - bank 22
+     - the referenced bit of way 2 in set 41 cleared in every cycle
+       without an install there
+     - in ``prefetch_throttle``, a prefetched line in way 2 of set 41 hit
+       twice
+     - one used event too many
+   * - bank 25
+     - miss entry 2 takes a fill of entry 0 as its own
+     - in ``misses_fills``, a load of entry 2's line after beat 0 of entry
+       0's fill, with hits behind it
+     - a hit behind the load answered after 218 cycles, expected 9
+   * - bank 102 (control)
+     - a merge into a prefetch entry no longer counts as its use
+     - in ``prefetch_throttle``, a load merged into a prefetch whose line
+       read is out
+     - one used event missing
+   * - top 2
+     - in bank 7, the prefetched bit of way 2 is lost at a lookup
+     - in ``prefetch_throttle``, a prefetched line in way 2 of set 57 in
+       bank 7, hit twice
+     - with the edit in every bank, both uses of prefetched lines in way
+       2 missing
+   * - top 19
+     - the entry pointer of shadow row 26 in bank 2 stuck at 0
+     - in ``prefetch_throttle``, a polluting prefetch in set 52 of bank 2,
+       then a demand eviction there before the victim misses
+     - one pollution event missing
+   * - top 29
+     - one write mask bit of shadow entry 0 in bank 7 stuck at 0
+     - in ``prefetch_throttle``, two polluting prefetches into entry 0 of
+       row 14, with complementary partial tags
+     - with the edit in every bank, one or three pollution events
+       missing, as the unwritten bit starts
+
+Top mutant 29 was caught by the pollution interval of eight banks in
+earlier sign-off runs, and it survives the bench of commit 8e32a23. Its
+unwritten bit keeps its initial value, so that interval fails only when
+the value differs from the victim's tag bit.
+
+The earlier list described bank mutant 3 as a row held in reset, whose
+entries never become valid. The polluting prefetch in set 30 of
+``prefetch_throttle`` was written for that reading and fails on such an
+edit with one pollution event missing. It stays, because it covers row 15
+in normal operation, but the drawn mutant only shows after a core reset.
+
+The mutants that survive are below.
 
 .. list-table::
    :header-rows: 1
@@ -506,20 +642,12 @@ next miss in its set.
    * - level, number
      - change
      - why no run fails
-   * - top 2
-     - in bank 7, the prefetched bit of way 2 is not corrected for a lookup
-       right after an install in the same set
-     - needs a hit to a prefetched way 2 in the cycle after an install in
-       its set, with exact event counts
    * - top 17
      - the hole line of the gap control held at reset
      - forwards lose their priority in the hole, and banks may ask for a
        gap again sooner; the interface allows more gaps, and the forwards
-       still meet their bound (worst 67 cycles in ``forward_bound``)
-   * - top 19
-     - the entry pointer of shadow row 26 in bank 2 stuck at 0
-     - needs two prefetch evictions in that row before the first victim is
-       loaded again
+       still meet their bound (worst 75 cycles in ``forward_bound`` with
+       the mutant, 88 without it)
    * - top 91 (control)
      - bank 7 asks for a gap after one denied cycle instead of two
      - more gaps, which the interface allows
@@ -530,32 +658,18 @@ next miss in its set.
    * - top 106 (control)
      - the clock gate of bank 4's probe register always enabled
      - the register only loads values that nothing uses
-   * - bank 3
-     - shadow row 15 held in reset, so its entries are never valid
-     - the polluting prefetches of ``prefetch_throttle`` land in row 6
-   * - bank 4
-     - chunk-write and victim-tag-read denials no longer ask for a gap
-     - the forward of the same fill is denied as well, and its gap lets
-       the chunk writes through
-   * - bank 19, bank 22
-     - the prefetched bit (set 43) or the referenced bit (set 41) of way 2
-       kept wrongly
-     - needs a prefetch fill into way 2 of that set with exact event
-       counts
-   * - bank 20
-     - the entry pointer of shadow row 31 stuck at 0
-     - as top 19
-   * - bank 21
-     - the victim in set 19 stays valid during its fill
-     - needs a load of the victim between the first chunk write and the
-       tag write
-   * - bank 25
-     - miss entry 2 takes a fill of entry 0 as its own
-     - no run has been seen to fail on it; not analysed further
-   * - bank 90, 102, 104 (control)
-     - a response buffer push, a merge into a prefetch entry, the reset
-       value of a response slot pointer
-     - not analysed; the control bar is met
+   * - bank 90 (control)
+     - the response buffer takes no push while it holds an entry and the
+       captured stall is low
+     - needs a captured stall of exactly one cycle while two responses
+       are past the issue stage; the stall in ``conflicts`` lasts 59
+       cycles
+   * - bank 104 (control)
+     - the response buffer's write pointer resets to 1
+     - a stall that buffers two responses then returns them in swapped
+       order, each with its own identifier and data, which the interface
+       allows; only a stall that buffers a single response would return a
+       stale entry, and no run creates one
 
 Not covered
 -----------
@@ -573,13 +687,16 @@ Not covered
 - Bank stalls are not seen at the ports. A request behind one that may
   have blocked is excused until an answer shows the blocking request gone,
   so some conflict-free requests are not checked. The runs that count
-  their checked hits (``workload``, ``fill_under_hits``,
+  their checked hits (``workload``, ``misses_fills``, ``fill_under_hits``,
   ``forward_bound``) are built so that none is excused.
 - The miss entry hold of 160 cycles after beat 1 is the bench's bound, not
   the interface's, which states no retire time.
 - The crossbar model assumes the rotating order of the specification. A
   different order would only change which of the requests that meet a
   conflict waits longer.
+- A bank's response buffer is filled by exactly one stall, in
+  ``conflicts``, which buffers two responses. A one-cycle stall and a stall
+  that buffers a single response are not created.
 - The open case of Hyvinkaa-L1C specification, Known risks (a hit with an
   empty bank queue while its lane still holds a refused hit), is not
   created by any run that checks the fixed latency.
