@@ -130,6 +130,161 @@
     end
   endfunction
 
+  // A prefetch fill evicts one of four demand lines in an even set, and the
+  // four are loaded again. With second_eviction a fresh demand line is
+  // loaded first, so that the other entry of the shadow row is written
+  // before the first victim misses. Counts the prefetched line as kept
+  // when a load of it needs no line read.
+  task automatic polluting_round(int tag, int bank, int set, bit second_eviction, ref int kept_lines);
+    bit [41:0]   victims [$];
+    bit [41:0]   line;
+    longint      since;
+    int unsigned serial;
+    shadow_setup(tag, bank, set, victims);
+    if (second_eviction) begin
+      serial = load(1, line_at(tag + 8, set, bank));
+      wait_answer(serial);
+    end
+    foreach (victims[i]) begin
+      serial = load(0, victims[i]);
+      wait_answer(serial);
+    end
+    line = page_line(tag + 16, set / 8, 8 * (set % 8) + bank);
+    since = edge_number;
+    serial = load(0, line);
+    wait_answer(serial);
+    wait_quiet();
+    if (l2.reads_of(line, since) == 0) begin
+      kept_lines++;
+    end
+  endtask
+
+  // Two polluting prefetches in an even set whose shadow row has seen no
+  // eviction yet, so that both victims are written into entry 0. Their
+  // partial tags are complements of each other, so every bit of the entry
+  // must be written for both misses to count. With ways 0 to 3 filled in
+  // order, the first prefetch replaces the first line, and once that line
+  // is back the second prefetch replaces the second.
+  task automatic pollution_twice(int tag, int bank, int set, ref int kept_lines);
+    bit [41:0]   victims [$];
+    bit [41:0]   prefetched [$];
+    bit [41:0]   line;
+    longint      since;
+    int unsigned serial;
+    victims.push_back(line_at(tag, set, bank));
+    victims.push_back(line_at(tag ^ 30'h3F_FFFF, set, bank));
+    victims.push_back(line_at(tag + 2, set, bank));
+    victims.push_back(line_at(tag + 3, set, bank));
+    foreach (victims[t]) begin
+      serial = load(t, victims[t]);
+      wait_answer(serial);
+    end
+    wait_quiet();
+    for (int round = 0; round < 2; round++) begin
+      write_register(REG_PF_CTRL, 32'h0000_0009);
+      for (int k = 0; k < 3; k++) begin
+        serial = load(0, page_line(tag + 16 + round, set / 8, 8 * (set % 8 - 4 + k) + bank));
+        wait_answer(serial);
+      end
+      wait_quiet();
+      write_register(REG_PF_CTRL, PF_OFF);
+      line = page_line(tag + 16 + round, set / 8, 8 * (set % 8) + bank);
+      if (l2.reads_of(line, 0) != 1) begin
+        fail($sformatf("the stride in bank %0d did not prefetch %h into set %0d", bank, line, set));
+      end
+      prefetched.push_back(line);
+      since = edge_number;
+      serial = load(0, victims[round]);
+      wait_answer(serial);
+      wait_quiet();
+      expect_reads(victims[round], since, 1, "the victim of a polluting prefetch");
+    end
+    foreach (prefetched[i]) begin
+      since = edge_number;
+      serial = load(0, prefetched[i]);
+      wait_answer(serial);
+      wait_quiet();
+      if (l2.reads_of(prefetched[i], since) == 0) begin
+        kept_lines++;
+      end
+    end
+  endtask
+
+  // A prefetch fill evicts one of four demand lines in an even set while
+  // the four are loaded in turn, one a cycle, so that the victim misses
+  // while the fill is still installing over it. Its eviction counts once.
+  // Beat 1 of the prefetch fill is held until the loads are queued.
+  task automatic pollution_during_fill(int tag, int bank, int set, ref int kept_lines);
+    bit [41:0]   victims [$];
+    bit [41:0]   line;
+    longint      since;
+    longint      start;
+    int unsigned serial;
+    int          waited;
+    for (int t = 0; t < 4; t++) begin
+      victims.push_back(line_at(tag + t + (t << 23), set, bank));
+      serial = load(t, victims[t]);
+      wait_answer(serial);
+    end
+    wait_quiet();
+    line = page_line(tag + 16, set / 8, 8 * (set % 8) + bank);
+    l2.hold_beat1[line] = 1'b1;
+    write_register(REG_PF_CTRL, 32'h0000_0009);
+    for (int k = 0; k < 3; k++) begin
+      serial = load(0, page_line(tag + 16, set / 8, 8 * (set % 8 - 4 + k) + bank));
+      wait_answer(serial);
+    end
+    write_register(REG_PF_CTRL, PF_OFF);
+    for (waited = 0; waited < 400 && !l2.beat0_edge.exists(line); waited++) begin
+      @(sampled);
+    end
+    start = edge_number + 2;
+    for (int k = 0; k < 24; k++) begin
+      void'(load(0, victims[k % 4] + 42'(k / 4 % 2), 1'b0, start + k));
+    end
+    cycles(6);
+    l2.hold_beat1.delete(line);
+    wait_quiet();
+    if (l2.reads_of(line, 0) != 1 || l2.last_fill(line, start, NEVER) < 0) begin
+      fail($sformatf("the prefetch of %h into set %0d did not land among the loads", line, set));
+    end
+    since = edge_number;
+    serial = load(0, line);
+    wait_answer(serial);
+    wait_quiet();
+    if (l2.reads_of(line, since) == 0) begin
+      kept_lines++;
+    end
+  endtask
+
+  // Two demand lines fill ways 0 and 1 of a set, and a negative stride of
+  // eight lines from three sets higher in its page prefetches into way 2.
+  // The prefetched line is then hit twice, which is one use. The set
+  // number modulo 8 must be 4 or less.
+  task automatic way_two_prefetch(int tag, int bank, int set);
+    bit [41:0]   line;
+    int unsigned serial;
+    write_register(REG_PF_CTRL, PF_OFF);
+    for (int t = 0; t < 2; t++) begin
+      serial = load(t, line_at(tag + t, set, bank));
+      wait_answer(serial);
+    end
+    wait_quiet();
+    write_register(REG_PF_CTRL, pf_fixed(1, 1'b0));
+    train(tag + 16, set / 8, '{8 * (set % 8 + 3) + bank, 8 * (set % 8 + 2) + bank, 8 * (set % 8 + 1) + bank});
+    wait_quiet();
+    write_register(REG_PF_CTRL, PF_OFF);
+    line = page_line(tag + 16, set / 8, 8 * (set % 8) + bank);
+    if (l2.reads_of(line, 0) != 1) begin
+      fail($sformatf("the negative stride did not prefetch %h into set %0d of bank %0d", line, set, bank));
+    end
+    for (int i = 0; i < 2; i++) begin
+      serial = load(i, random_word(line));
+      wait_answer(serial);
+      cycles(5);
+    end
+  endtask
+
   // one interval with exactly known events, between two checked interval ends
   task automatic exact_interval_start(bit [41:0] filler [$], string what);
     finish_interval(filler);
@@ -147,10 +302,12 @@
     int unsigned serial;
     int unsigned merged;
     longint      since;
+    longint      start;
     int          first_read;
     int          most;
     int          longest;
     int          kept_lines;
+    int          way_two_banks [5] = '{2, 3, 4, 5, 7};
 
     write_register(REG_PF_CTRL, PF_OFF);
     resident_pages(30'h0_9000, 0, filler);
@@ -205,7 +362,7 @@
     check_throttle("before the pollution interval");
     kept_lines = 0;
     for (int b = 0; b < 8; b++) begin
-      shadow_setup(30'h0_9300 + 32 * b, b, victims);
+      shadow_setup(30'h0_9300 + 32 * b, b, 12, victims);
       write_register(REG_PF_CTRL, pf_fixed(2, 1'b0));
       foreach (victims[i]) begin
         serial = load(0, victims[i]);
@@ -237,6 +394,75 @@
     end
     finish_interval(filler);
     check_throttle("one prefetched line evicted unused");
+
+    // pollution in shadow rows 15, 31 and 26, the last two after a demand
+    // eviction has written the other entry of their row, twice in entry 0
+    // of row 14, and in row 18 while the prefetch fill installs
+    kept_lines = 0;
+    polluting_round(30'h0_9800, 2, 30, 1'b0, kept_lines);
+    polluting_round(30'h0_9840, 5, 62, 1'b1, kept_lines);
+    polluting_round(30'h0_9880, 2, 52, 1'b1, kept_lines);
+    pollution_twice(30'h0_9A00, 7, 28, kept_lines);
+    pollution_during_fill(30'h0_9A40, 6, 36, kept_lines);
+    ref_model.expect_events(kept_lines, 6 - kept_lines, 6);
+    finish_interval(filler);
+    check_throttle("polluting prefetches in sets 28, 30, 36, 52 and 62");
+
+    // way 2: prefetched lines in set 41 of bank 0 and set 57 of bank 7 hit
+    // twice are used once each, and demand lines in set 43 give no event
+    // when hit once or evicted unreferenced; a load merged into a prefetch
+    // whose read is out is that prefetch's one use
+    ref_model.expect_events(3, 0, 0);
+    way_two_prefetch(30'h0_9900, 0, 41);
+    way_two_prefetch(30'h0_9960, 7, 57);
+    foreach (way_two_banks[i]) begin
+      for (int t = 0; t < 3; t++) begin
+        serial = load(t, line_at(30'h0_9920 + t, 43, way_two_banks[i]));
+        wait_answer(serial);
+      end
+    end
+    wait_quiet();
+    start = edge_number + 2;
+    for (int i = 0; i < 3; i++) begin
+      void'(load(0, random_word(line_at(30'h0_9922, 43, way_two_banks[i])), 1'b0, start + i));
+    end
+    wait_quiet();
+
+    // with ways 0 to 3 filled in order, the fifth line replaces way 0 and
+    // the sixth way 2
+    for (int i = 3; i < 5; i++) begin
+      for (int t = 3; t < 6; t++) begin
+        serial = load(t % 4, line_at(30'h0_9920 + t, 43, way_two_banks[i]));
+        wait_answer(serial);
+      end
+    end
+    wait_quiet();
+
+    lines.delete();
+    for (int i = 0; i < 3; i++) begin
+      lines.push_back(page_line(30'h0_9930, 4, i));
+    end
+    warm_lines(lines);
+    l2.latency_min = 150;
+    l2.latency_max = 150;
+    write_register(REG_PF_CTRL, pf_fixed(1, 1'b0));
+    since = edge_number;
+    train(30'h0_9930, 4, '{0, 1, 2});
+    write_register(REG_PF_CTRL, PF_OFF);
+    line = page_line(30'h0_9930, 4, 3);
+    for (int i = 0; i < 100 && l2.reads_of(line, since) == 0; i++) begin
+      @(sampled);
+    end
+    if (l2.reads_of(line, since) != 1 || l2.last_fill(line, since, NEVER) >= 0) begin
+      fail($sformatf("%h was not prefetched, or its fill came before the merge", line));
+    end
+    void'(load(0, random_word(line)));
+    wait_quiet();
+    expect_reads(line, since, 1, "a load merged into a prefetch");
+    l2.latency_min = 12;
+    l2.latency_max = 24;
+    finish_interval(filler);
+    check_throttle("way 2 of sets 41 and 43");
 
     // the throttle in force: degree falls to 0, rises from 0, rises with a zero
     // up threshold and stops at 4
