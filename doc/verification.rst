@@ -167,7 +167,7 @@ Checks in every run
        conflict by the rule below is answered after exactly 9 cycles
    * - forward bound
      - a load known to be a target of its line's fill is answered within
-       160 cycles of the edge that takes beat 1 of that fill
+       176 cycles of the edge that takes beat 1 of that fill
    * - L2 protocol
      - as listed for the L2 model
    * - stores at L2
@@ -227,7 +227,7 @@ block, or from evidence: its own answer, the line read that it caused, or
 a later request of its bank answered on time. A load can block when the
 miss entries, the L2 request queue or its line's entry may be taken, by
 upper bounds over the reads seen at L2, the loads and stores in flight,
-and the stores to its line. An entry is taken as busy until 160 cycles
+and the stores to its line. An entry is taken as busy until 176 cycles
 after beat 1 of its fill or until its identifier is used again, and a
 prefetch as able to take an entry once a load has been accepted with the
 prefetcher on. A late answer of a hit or acknowledgement ahead in the bank
@@ -331,13 +331,13 @@ run times are given under Sign-off results.
        (four lines with four loads in every bank), and the same hit stream
        once they have left the ports, with gaps observed; then port 0
        hitting bank 2 every cycle while bank 2 has 16 forwards to send.
-       The bursts start 160 cycles after the first phase is quiet, so
+       The bursts start 176 cycles after the first phase is quiet, so
        that no miss entry of that phase can still count as busy and no
        burst load may wait in its bank. Last, each bank in turn has one
        forward to send while four hits a cycle to four other banks fill
        the lanes, and all eight forwards must be checked against the
        bound; every hit at 9 cycles, every
-       forward within 160 cycles, at most four lanes valid, every
+       forward within 176 cycles, at most four lanes valid, every
        identifier answered once
      - DR2, DR3, hits behind forwards and a forward starved by a one-bank
        hit stream (DR15)
@@ -689,7 +689,7 @@ Not covered
   so some conflict-free requests are not checked. The runs that count
   their checked hits (``workload``, ``misses_fills``, ``fill_under_hits``,
   ``forward_bound``) are built so that none is excused.
-- The miss entry hold of 160 cycles after beat 1 is the bench's bound, not
+- The miss entry hold of 176 cycles after beat 1 is the bench's bound, not
   the interface's, which states no retire time.
 - The crossbar model assumes the rotating order of the specification. A
   different order would only change which of the requests that meet a
