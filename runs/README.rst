@@ -293,9 +293,19 @@ The figures of the last whole `signoff` run of each level are in
      - \-
      - \-
      - `top_route`_
+   * - R4
+     - hyvinkaa_l1c C8
+     - global route and repair
+     - -36.4
+     - -69.6
+     - +5.0
+     - 0
+     - \-
+     - \-
+     - `top_route`_
    * - R5
      - hyvinkaa_l1c C8, no repair at global route
-     - global route
+     - global route, stopped in detailed routing
      - -58.0
      - -1,481
      - -12.4

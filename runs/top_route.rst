@@ -109,3 +109,38 @@ The repair that follows in the flow's global route stage crashed in its
 incremental route::
 
   [ERROR GRT-0183] Net u_miss_router/_0630_: heap underflow during 3D maze routing.
+
+Run R4 is the flow's global route of C8, with its repair. The route
+needed 17 extra iterations to end without overflow (726 overflows at the
+fifth, 1 at the fifteenth), and the repair's incremental routes went
+through this time. The repair removed 85 buffers, resized 252 cells and
+inserted 228 hold buffers::
+
+  [INFO RSZ-0094] Found 105 endpoints with setup violations.
+  [INFO RSZ-0059] Removed 85 buffers.
+  [INFO RSZ-0051] Resized 252 instances: 150 up, 0 up match, 0 down, 102 VT
+  [INFO RSZ-0032] Inserted 228 hold buffers.
+  Took 520 seconds: repair_timing -setup_margin 0 -hold_margin 5 -repair_tns 100 -verbose
+
+Run R5 is the same route with SKIP_INCREMENTAL_REPAIR, started beside R4
+in case the crash of R2 came back. Its worst setup path shows what the
+hold repair with delay cells costs at SS: six HB4xp67 on one throttle
+count path, 94 to 142 ps each, to cover a capture clock that a long-wire
+buffer of the tree delays at FF. R4's repair took most of that back, and
+R5 was stopped in detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at global route
+     - R5 (no repair)
+     - R4 (repair)
+   * - overflow
+     - 0
+     - 0
+   * - WNS / TNS at SS
+     - -58.0 / -1,481 ps
+     - -36.4 / -69.6 ps
+   * - hold WNS / TNS at FF
+     - -12.4 / -248 ps
+     - +5.0 / 0 ps
