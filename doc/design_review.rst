@@ -150,7 +150,11 @@ First review
        ``l2_fill_``, and ready from flops on both.
      - placed timing of the top at SS with the port budgets (layout run),
        ``signoff run --early`` on the top
-     - early run of the top passes its checks, placed timing not run yet
+     - early run of the top passes its checks; placed timing of the top
+       with the port budgets meets at SS (runs T8 and T9, WNS +0.33 and
+       +0.05 ps, TNS 0). After the global route of run R4 the worst path
+       is the fill register to ``u_bank4`` (-36.4 ps at SS), the far-bank
+       fill that this finding named, so it stays open
    * - DR11
      - medium
      - The bank outline was sized from the synthesized area. Scan flops,

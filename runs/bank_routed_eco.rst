@@ -97,3 +97,18 @@ The whole ``signoff`` run of B9 passed every check but two. Bank-level
 mutants stay open (23 of 30 caught over all modules, 26 needed), and
 ``record`` failed only because the run table of sign-off figures did not
 exist yet. It was then made with ``--record``.
+
+Sign-off on the frozen RTL
+--------------------------
+
+The bank's database of run B9 was signed off again once the bench caught
+30 of its 30 mutants and took the hit latency of 9 cycles. The RTL of the
+bank did not change, so the layout is B9's. The whole run took 22 minutes
+at -j 4 and wrote its figures to ``signoff.csv``::
+
+  PASS  slack        36 of 36 items passed, 296 s
+  PASS  routing      6 of 6 items passed, 814 s
+  PASS  gatesim      22 of 22 items passed, 1179 s
+  PASS  drc          3 of 3 items passed, 1201 s
+  PASS  mutants      2 of 2 items passed, 1296 s
+  SIGNOFF PASS l1c_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
