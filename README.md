@@ -18,62 +18,66 @@ edge. Picture made by `make bank-picture PICTURE_WIDTH=500`.
 
 ## Targets and results
 
-Bank figures come from run B9, built on commit c49083f, and its whole
-`signoff` run. Top figures come from runs T8 and C4 of
-[runs/README.rst](runs/README.rst), built on commit 253fd60 with the routed
-bank's views. Testbench figures come from commit 7cc99a4. Figures that rest
-on the abstract SRAM models are estimates.
+Bank figures come from run B9 and its whole `signoff` run on commit
+ccb38ea, which gives SIGNOFF PASS. Top figures come from runs T9, C8 and R4
+of [runs/README.rst](runs/README.rst), built on the frozen RTL with the
+routed bank's views. Testbench figures come from commit 0487254. Figures
+that rest on the abstract SRAM models are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock at SS, bank routed | 909 ps | setup +7.3 ps, hold +6.4 ps at FF, TNS 0; `signoff` slack passes in both modes at SS, TT and FF | run B9 |
-| core clock at SS, top placed | 909 ps | WNS +0.33 ps, TNS 0 | run T8 |
-| core clock at SS, top after the clock tree | 909 ps | WNS -132.6 ps, TNS -1,523 ps, hold +1.9 ps | run C4 |
-| conflict-free load hit latency | at most 9 cycles | 8 | bench workload |
+| core clock at SS, bank routed | 909 ps | setup +7.8 ps, hold +6.4 ps at FF, TNS 0; `signoff` slack passes in both modes at SS, TT and FF | run B9 |
+| core clock at SS, top placed | 909 ps | WNS +0.05 ps, TNS 0 | run T9 |
+| core clock at SS, top after the clock tree | 909 ps | WNS -42.1 ps, TNS -116 ps, hold -5.4 ps (repair's own session) | run C8 |
+| core clock at SS, top at global route | 909 ps | WNS -36.4 ps, TNS -69.6 ps, hold +5.0 ps | run R4 |
+| conflict-free load hit latency | at most 9 cycles | 9 (the plan's spare cycle taken by the limiter) | bench workload |
 | hit responses per cycle, sustained | at least 3.9 | 4.0 | bench workload |
 | droop alert to the north-edge output | at most 4 cycles | 3 (RTL, wire not counted) | bench workload |
 | partition utilization (routed) | 52% | 51.3% | run B9, own routed check |
-| SLVT share | at most 28% | bank 20.8% (routed), top 21.6% (placed) | runs B9, T5 |
+| SLVT share | at most 28% | bank 20.8% (routed), top 21.2% (placed) | runs B9, T9 |
 | static IR drop, bank share | 0.5% | 0.33% | run B9, `make bank-ir` |
 | bank DRC, LVS, routing rules | none | 0; `signoff` drc, lvs and routing pass | run B9 |
 | cells per bank | about 20,000 | 29,592 once routed, taps, buffers and scan included, fill left out | run B9 |
-| top global route | no overflow | 22 (trial, placed); 9,415 after the clock tree, stopped | runs T8, R1 |
-| port budgets, flat timing with parasitics | met | not run: the top is not routed | |
+| top global route | no overflow | 0 after 17 extra iterations | run R4 |
+| mutants caught, all modules / control | 26 of 30 / 14 of 20 | bank 30 / 18, top 29 / 17 (commits 41474fc and 156f27a) | `signoff` mutants |
+| coverage, lines and branches | 90% | bank 100% and 99.6%, top 100% and 99.6% | `signoff` coverage |
+| port budgets, flat timing with parasitics | met | not run: the top is not yet detail-routed | |
 
 ## State
 
+RTL freeze is declared in the specification (section RTL freeze), at
+commit 8e32a23, the last RTL change that a layout run called for. The
+outline is fixed with it: the bank is 151.2 x 133.92 um (51.3% routed
+utilization), the die 672.2 x 341.8 um with plain channels of 11.66 um.
+
 Closed: the specification and interface documents, the protocol models
 (`make model`), the RTL of both levels at full size, the testbench with
-eleven runs and its reference model, coverage at both levels, the
-four-state reset check, the constraints for both modes at both levels, the
-bank from RTL to GDS and its views, and the project's own checks
-(`make own-checks`, each seen to fail on its bad input in `tests/cases`).
-The bank's whole `signoff` run passes every check but `mutants`, which is
-open in `signoff/pending`.
+eleven runs and its reference model, coverage and mutants at both levels,
+the four-state reset check, the constraints for both modes at both levels,
+the bank from RTL to GDS and its views, the bank's whole `signoff` run
+(SIGNOFF PASS), and the project's own checks (`make own-checks`, each seen
+to fail on its bad input in `tests/cases`, the routed-layer rule of the
+floorplan check included).
 
 Open:
-- Bank mutants: 23 of 30 are caught against 26 needed. The top passes
-  (27 of 30, 17 of 20). The verification plan lists the survivors.
-- The top is not routed. After the clock tree it is 133 ps short at SS on
-  the response limiter, which takes the eight banks' `rsp_valid` in the
-  same cycle as its choice, and its global route after the tree
-  overflowed in the south strip (9,415 at the eighth iteration, with 5,532
-  hold buffers, mostly on scan shift paths). The limiter needs an RTL
-  change, so RTL freeze is not declared and the outline is not fixed.
-- No whole `signoff` run, flat timing, routed own checks or GDS exist for
-  the top. `make signoff` is written but has not passed; the design is not
-  signed off.
+- The top is globally routed without overflow (run R4) and was in detailed
+  routing at this commit; it has no GDS yet. Its whole `signoff` run, flat
+  timing and the own checks on the routed top have therefore not been run,
+  and the design is not signed off. `make signoff` is written but has not
+  passed.
+- The top's timing at global route is 36.4 ps short at SS, worst on the
+  fill register to `u_bank4` (the far-bank fill of review finding DR10).
+  The top's clock tree leaves registers far from their tap up to 160 ps
+  after their cluster at FF, which costs hold repair at the input ports
+  and setup where delay cells land on long paths (runs C5 to C8).
 - `signoff` builds a bench with a long test process by moving that process
   to a file of its own with declarations of the other functions, which is
   invalid C++ for a function that Verilator keeps out of line, and compiles
   that file without optimization. The bench therefore calls no function
   recursively and does its per-cycle work outside the timed processes.
-- The routed-layer rule of the floorplan check (signal wires above the top
-  routing layer) was rewritten for routed databases and has not yet been
-  seen to fail on a bad input.
 - `duplicates` lists the round-robin pick function twice (crossbar and
   prefetcher) and the two register-file models of the testbench as near
-  copies.
+  copies. The RTL copy was left as it is, since the RTL is frozen.
 
 ## Use
 
