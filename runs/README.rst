@@ -303,6 +303,16 @@ The figures of the last whole `signoff` run of each level are in
      - \-
      - \-
      - `top_route`_
+   * - D1
+     - hyvinkaa_l1c R4
+     - detailed route, fill, final report, GDS
+     - -165.4 (routed)
+     - -41,613
+     - -38.5
+     - 0
+     - 0
+     - \-
+     - `top_route`_
    * - R5
      - hyvinkaa_l1c C8, no repair at global route
      - global route, stopped in detailed routing

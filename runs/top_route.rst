@@ -144,3 +144,44 @@ R5 was stopped in detailed routing.
    * - hold WNS / TNS at FF
      - -12.4 / -248 ps
      - +5.0 / 0 ps
+
+Detailed route
+--------------
+
+Run D1 is the detailed route of R4 at eight threads. It started from
+51,988 violations after the first pass and reached none at its 34th
+iteration, after about two and a half hours. Fill, the final report and
+the GDS with the banks' own followed. The floorplan check passes on the
+routed top (13,468 scan flops, 75.7% utilization).
+
+The final report reads the extracted parasitics of each corner, and the
+routed top is far worse than the global route had estimated::
+
+  slow  setup worst  -165.42 ps  total negative  -41613.08 ps
+  fast  hold  worst   -38.49 ps  total negative   -1568.04 ps
+  slow  hold  worst   -16.09 ps  total negative    -178.56 ps
+
+The worst setup path is again the fill register to ``u_bank4``, now
+-165.4 ps, and the worst hold path a lane's queue register to its port
+output register. The electrical report lists 1,115 violations, led by
+slew on the placement buffers of long nets (611 ps against 320 ps at
+``place21481/A``) and on inputs of crossbar column 0. The detailed route
+took these nets on other layers and paths than the global route had, so
+the repair at global route did not see them. No ECO has been run on the
+routed top, and its whole ``signoff`` run has not been made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R4 (global route)
+     - D1 (routed, extracted)
+   * - WNS / TNS at SS
+     - -36.4 / -69.6 ps
+     - -165.4 / -41,613 ps
+   * - hold WNS at FF
+     - +5.0 ps
+     - -38.5 ps
+   * - DRT violations
+     - \-
+     - 0

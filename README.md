@@ -12,9 +12,14 @@ answered 9 cycles after it is accepted.
 
 ![routed bank partition](doc/images/l1c_bank_routed.png)
 
+![routed top, M6 and M7](doc/images/hyvinkaa_l1c_routed.png)
+
 The routed bank (run B9): data SRAMs along the north edge in mirrored
 pairs, tag and shadow SRAMs in the southern strip, signal pins on the south
 edge. Picture made by `make bank-picture PICTURE_WIDTH=500`.
+The routed top (run D1, M6 and M7 only): the eight banks in two rows, the
+sensor in the central channel and the south strip with the ports and the
+crossbar. Picture made by `make top-picture-final`.
 
 ## Targets and results
 
@@ -39,6 +44,8 @@ that rest on the abstract SRAM models are estimates.
 | bank DRC, LVS, routing rules | none | 0; `signoff` drc, lvs and routing pass | run B9 |
 | cells per bank | about 20,000 | 29,592 once routed, taps, buffers and scan included, fill left out | run B9 |
 | top global route | no overflow | 0 after 17 extra iterations | run R4 |
+| core clock at SS, top routed | 909 ps | WNS -165.4 ps, TNS -41.6 ns, hold -38.5 ps at FF (flow's final report, extracted) | run D1 |
+| top DRT violations | none | 0 | run D1 |
 | mutants caught, all modules / control | 26 of 30 / 14 of 20 | bank 30 / 18, top 29 / 17 (commits 41474fc and 156f27a) | `signoff` mutants |
 | coverage, lines and branches | 90% | bank 100% and 99.6%, top 100% and 99.6% | `signoff` coverage |
 | port budgets, flat timing with parasitics | met | not run: the top is not yet detail-routed | |
@@ -60,13 +67,16 @@ to fail on its bad input in `tests/cases`, the routed-layer rule of the
 floorplan check included).
 
 Open:
-- The top is globally routed without overflow (run R4) and was in detailed
-  routing at this commit; it has no GDS yet. Its whole `signoff` run, flat
-  timing and the own checks on the routed top have therefore not been run,
-  and the design is not signed off. `make signoff` is written but has not
-  passed.
-- The top's timing at global route is 36.4 ps short at SS, worst on the
-  fill register to `u_bank4` (the far-bank fill of review finding DR10).
+- The top is routed with no DRT violation and has a GDS (run D1), but its
+  extracted timing is far off: WNS -165.4 ps and TNS -41.6 ns at SS, hold
+  -38.5 ps at FF, and 1,115 electrical violations (slew on long nets).
+  The worst path is the fill register to `u_bank4`, the far-bank fill of
+  review finding DR10. No ECO has been run on it. Its whole `signoff`
+  run, flat timing and the own checks on the routed top have not been
+  run, so the design is not signed off, and `make signoff` has not passed.
+- The global route of the top estimated -36.4 ps (run R4); the detailed
+  route took long nets elsewhere, which the repair at global route did not
+  see.
   The top's clock tree leaves registers far from their tap up to 160 ps
   after their cluster at FF, which costs hold repair at the input ports
   and setup where delay cells land on long paths (runs C5 to C8).
