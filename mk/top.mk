@@ -5,7 +5,7 @@ top-%: ORFS_CORES = 8
 BANK_VIEW_DIR = build/l1c_bank/results/asap7/l1c_bank/base
 
 .PHONY: top-synth top-floorplan top-place top-check top-gate top-picture top-trial-route top-clean
-.PHONY: top-cts top-route top-final top-clock-report top-picture-final
+.PHONY: top-cts top-route top-eco top-final top-clock-report top-picture-final
 
 # The top is built on the bank views, which follow the placed bank.
 $(BANK_VIEW_DIR)/l1c_bank.lef: $(BANK_VIEW_DIR)/$(BANK_VIEW_SOURCE)
@@ -58,11 +58,33 @@ top-cts: top-place
 top-clock-report:
 	$(call orfs_run,hyvinkaa_l1c,flow/hyvinkaa_l1c/clock_report.tcl,CLOCK_ODB=$(or $(CLOCK_ODB),4_cts.odb))
 
-# global and detailed routing, then fill, the final report and the GDS
+# global and detailed routing, then the ECO on the routed database, fill, the final
+# report and the GDS
 top-route: top-cts
-	$(call orfs,hyvinkaa_l1c,route)
+	$(call orfs,hyvinkaa_l1c,$(CURDIR)/$(TOP_RESULTS)/5_2_route.odb)
 
-top-final: top-route
+# The ECO keeps the detailed route as 5_2_route_pre_eco.odb and puts its own database in
+# place of 5_2_route.odb with the same time, so that the fill follows it. A detailed route
+# newer than the ECO's database is a new one and gets the ECO again, as does a change of
+# the ECO's scripts.
+TOP_ECO_SCRIPTS = flow/hyvinkaa_l1c/eco_extract.tcl flow/hyvinkaa_l1c/eco_repair.tcl flow/hyvinkaa_l1c/eco_route.tcl
+top-eco: top-route
+	@key=$$(cat $(TOP_ECO_SCRIPTS) | sha1sum | cut -c1-40); \
+	if [ "$$(cat build/hyvinkaa_l1c/keys/eco 2>/dev/null)" != "$$key" ] && [ -f $(TOP_RESULTS)/5_2_route_pre_eco.odb ]; then \
+	  echo "stage key of eco changed: the ECO runs again on the detailed route"; \
+	  cp -p $(TOP_RESULTS)/5_2_route_pre_eco.odb $(TOP_RESULTS)/5_2_route.odb; \
+	  rm -f $(addprefix $(TOP_RESULTS)/,5_2_route_eco_grt.odb 5_2_route_eco.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc 6_*); \
+	fi; \
+	mkdir -p build/hyvinkaa_l1c/keys; echo $$key > build/hyvinkaa_l1c/keys/eco
+	if [ ! -f $(TOP_RESULTS)/5_2_route_eco.odb ] || [ $(TOP_RESULTS)/5_2_route.odb -nt $(TOP_RESULTS)/5_2_route_eco.odb ]; then \
+	  cp -p $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_pre_eco.odb && \
+	  $(call orfs_run,hyvinkaa_l1c,flow/hyvinkaa_l1c/eco_extract.tcl,) && \
+	  $(call orfs_run,hyvinkaa_l1c,flow/hyvinkaa_l1c/eco_repair.tcl,) && \
+	  $(call orfs_run,hyvinkaa_l1c,flow/hyvinkaa_l1c/eco_route.tcl,) && \
+	  cp -p $(TOP_RESULTS)/5_2_route_eco.odb $(TOP_RESULTS)/5_2_route.odb; \
+	fi
+
+top-final: top-eco
 	$(call orfs,hyvinkaa_l1c,finish)
 	$(call orfs_run,hyvinkaa_l1c,flow/common/cell_report.tcl,REPORT_ODB=6_final.odb)
 

@@ -37,20 +37,12 @@ read_verilog $bank_netlist
 read_verilog $top_netlist
 link_design hyvinkaa_l1c
 
-# SIGNOFF_MODE holds scan_en as signoff does in each mode.
-set ::env(SIGNOFF_MODE) $mode
-read_sdc $sdc
-
 # The SRAM views exist at the typical corner only, so their arcs take 10% as in the
 # bank's own constraints.
 set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64 */fakeregfile_32x46}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
-# A placed database has no clock tree, so FLAT_CLOCKS=ideal keeps its clocks ideal.
-if {$::env(FLAT_CLOCKS) ne "ideal"} {
-  set_propagated_clock [all_clocks]
-}
 read_spef $top_spef
 set banks [lsort [lmap cell [get_cells u_bank*] {get_full_name $cell}]]
 if {[llength $banks] != 8} {
@@ -60,6 +52,20 @@ foreach bank $banks {
   read_spef -path $bank $bank_spef
 }
 report_parasitic_annotation -report_unannotated
+
+# The port budgets count from the mean clock arrival of the registers, which the SDC
+# measures when it is read. The parasitics are therefore read first, and a built tree
+# is declared. A placed database has no tree, so FLAT_CLOCKS=ideal keeps its clocks
+# ideal. SIGNOFF_MODE holds scan_en as signoff does in each mode.
+set ::clock_tree_built [expr {$::env(FLAT_CLOCKS) ne "ideal"}]
+set ::env(SIGNOFF_MODE) $mode
+read_sdc $sdc
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+foreach name [array names ::clock_arrival::chosen] {
+  puts "flat_timing: port budgets of [lindex [split $name ,] 0] count from [lindex [split $name ,] 1]"
+}
 
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded

@@ -1,0 +1,149 @@
+# The global route reads the long buses along the bank row lighter than the extraction
+# does, so their slew and setup misses show only once the top is routed. They are
+# repaired here with the parasitics that eco_extract.tcl wrote in its own session.
+set flow_dir [file dirname [info script]]
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route_pre_eco.odb 5_1_grt.sdc
+set_thread_count $::env(NUM_CORES)
+source $flow_dir/eco_names.tcl
+
+set block [ord::get_db_block]
+set hold_margin [expr {[info exists ::env(L1C_ECO_HOLD_MARGIN)] ? $::env(L1C_ECO_HOLD_MARGIN) : 5}]
+set setup_margin [expr {[info exists ::env(L1C_ECO_SETUP_MARGIN)] ? $::env(L1C_ECO_SETUP_MARGIN) : 5}]
+
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_eco.spef
+}
+set_propagated_clock [all_clocks]
+if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+
+proc eco_figures {label} {
+  set viol [sta::max_slew_violation_count]
+  puts [format "eco_repair.tcl: %s: setup %.1f ps (TNS %.1f ns) at SS, hold %.1f ps at FF, %.1f ps at SS, %d slew misses" \
+    $label [sta::worst_slack -corner slow -max] [expr {[sta::total_negative_slack -corner slow -max] / 1000.0}] \
+    [sta::worst_slack -corner fast -min] [sta::worst_slack -corner slow -min] $viol]
+}
+eco_figures before
+
+# the database before the repair: each cell's footprint and place, each net's pins
+proc inst_key {inst} {
+  # the kit's threshold flavours share footprint and pins: a swap between them
+  # keeps the wires
+  regsub {_75t_(L|R|SL)$} [[$inst getMaster] getName] {} footprint
+  return [list $footprint {*}[$inst getLocation] [$inst getOrient]]
+}
+proc net_key {net} {
+  set pins {}
+  foreach it [$net getITerms] {
+    set inst [$it getInst]
+    lappend pins [list [$inst getName] [[$it getMTerm] getName] {*}[inst_key $inst]]
+  }
+  foreach bt [$net getBTerms] {
+    lappend pins [list port [$bt getName]]
+  }
+  return [lsort $pins]
+}
+proc signal_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+set inst_before [dict create]
+foreach inst [$block getInsts] {
+  dict set inst_before [$inst getName] [inst_key $inst]
+}
+set net_before [dict create]
+foreach net [signal_nets $block] {
+  dict set net_before [$net getName] [net_key $net]
+}
+
+# repairs: the clock first, then electrical, setup and hold at both corners
+global_route -start_incremental
+source $flow_dir/eco_clock.tcl
+eco_figures "after the clock repairs"
+repair_design
+eco_figures "after repair_design"
+repair_timing -setup -setup_margin $setup_margin
+eco_figures "after setup repair"
+repair_timing -hold -hold_margin $hold_margin
+eco_figures "after hold repair"
+
+# legalise the new and resized cells only: the others are locked meanwhile
+set locked {}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $inst_before $name] && [dict get $inst_before $name] eq [inst_key $inst]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    incr changed
+  }
+}
+puts "eco_repair.tcl: [llength [$block getInsts]] cells (was [dict size $inst_before]), $changed new or changed"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+eco_figures "after legalisation"
+
+# Nets whose pins changed, moved or were resized lose their wires, and so do the nets
+# of each cell that abuts a new or moved one. The router takes pin access again beside
+# the new cells, and an untouched net there stopped it with DRT-1231 (a pin without
+# access point) ten minutes into the first ECO run.
+set changed_cells {}
+set rows [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  set name [$inst getName]
+  if {![dict exists $inst_before $name] || [dict get $inst_before $name] ne [inst_key $inst]} {
+    lappend changed_cells $inst
+  }
+}
+set gap 1000
+set touched [dict create]
+foreach inst $changed_cells {
+  set box [$inst getBBox]
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry x_min x_max other
+    if {$x_max >= [$box xMin] - $gap && $x_min <= [$box xMax] + $gap} {
+      dict set touched [$other getName] $other
+    }
+  }
+}
+set destroyed 0
+foreach net [signal_nets $block] {
+  set name [$net getName]
+  set redo [expr {![dict exists $net_before $name] || [dict get $net_before $name] ne [net_key $net]}]
+  if {!$redo} {
+    foreach it [$net getITerms] {
+      if {[dict exists $touched [[$it getInst] getName]]} {
+        set redo 1
+        break
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$redo && $wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco_repair.tcl: [llength $changed_cells] new or moved cells, [dict size $touched] with their neighbours; wires of $destroyed nets removed"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# The detailed route runs in a session of its own (eco_route.tcl), so that it can be
+# run again without the repair.
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_eco_grt.odb
+puts "eco_repair.tcl: 5_2_route_eco_grt.odb written"
