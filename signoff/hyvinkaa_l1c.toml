@@ -44,3 +44,44 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis"
+
+# register map
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[17]", "reg_rdata[18]", "reg_rdata[19]", "reg_rdata[22]", "reg_rdata[23]", "reg_rdata[24]", "reg_rdata[25]", "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[31]"]
+reason = "read data bits that are zero in every register, the identifier included"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no writable field reaches above bit 15, and writes to other bits are ignored"
+
+# clock domain crossings, as listed in the specification (Clocks and resets)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sensor.droop_alert", "u_sensor_bridge.core_link", "u_sensor_bridge.sample_ack", "u_sensor_bridge.trim_request", "u_sensor_domain.link_echo", "u_sensor_domain.sample_request", "u_sensor_domain.trim_ack"]
+reason = "handshake levels, the link and its echo, and the droop alert, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_sensor_domain.u_reset_sync.stage2"]
+reason = "the sensor domain's synchronized reset, seen by the core through its own synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sensor_bridge.trim_hold"]
+to = ["u_sensor_domain.trim"]
+reason = "held trim value, taken only after the synchronized trim request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sensor_domain.sample_hold"]
+to = ["u_sensor_bridge.temp_code"]
+reason = "held temperature sample, taken only after the synchronized sample request"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_bank*.scan_in"]
+modes = ["func"]
+reason = "bank chain inputs, which the bank takes only with scan_en high in shift mode"
