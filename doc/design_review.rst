@@ -110,8 +110,8 @@ First review
      - four-state simulation (script), reset_core (pollution counts after
        a core reset in mid-traffic), prefetch_throttle (exact pollution
        counts)
-     - reset_core and prefetch_throttle pass, four-state simulation not run
-       yet
+     - reset_core, prefetch_throttle and the four-state simulation of the
+       RTL pass (the last in CI)
    * - DR8
      - medium
      - The sensor domain's chain mixed edges. As SDFH the falling-edge trim
@@ -166,8 +166,8 @@ First review
      - routed-bank utilization script, outline goal on die area at RTL
        freeze
      - 51.3% on the routed bank of run B9 (151.2 x 133.92 um die), by the
-       routed floorplan check; the outline is not fixed, since RTL freeze
-       waits on the top
+       routed floorplan check; the outline was fixed at RTL freeze with
+       that bank and a die of 672.2 x 341.8 um
    * - DR12
      - medium
      - The sensor pins' 1% comes from the top grid alone, at the array

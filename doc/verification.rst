@@ -807,9 +807,17 @@ OpenSTA reads the cell and SRAM libraries of one corner, the sensor view,
 both netlists and the top's constraints of one mode, with
 ``SIGNOFF_MODE`` set so that ``scan_en`` is held as in sign-off. The SRAM
 arcs take the 10% derate of the bank's constraints, because their views
-exist at the typical corner only. Clocks are propagated. The top's SPEF is
-read once and the bank's SPEF once for each of ``u_bank0`` to ``u_bank7``
-with ``-path``. Nets left without parasitics are listed in the log. Note
+exist at the typical corner only. The top's SPEF is read once and the
+bank's SPEF once for each of ``u_bank0`` to ``u_bank7`` with ``-path``, and
+nets left without parasitics are listed in the log. The constraints are
+read after the parasitics with the tree declared built, because the port
+budgets count from the register nearest the mean clock arrival, which the
+constraints measure when they are read. Flat, that mean covers the banks'
+registers too, while the top's sign-off counts the top's own registers
+only. On the routed levels of run D1 the reference at FF was a bank
+register clocked at 309 ps, about 40 ps before the mean of the top's
+registers, so an input that meets hold in the top's sign-off can miss it
+flat. Note also
 that hold inside a bank reads a few picoseconds worse flat than in the
 bank's own sign-off.
 
