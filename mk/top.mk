@@ -1,4 +1,5 @@
 TOP_REPORTS = build/hyvinkaa_l1c/reports/asap7/hyvinkaa_l1c/base
+TOP_LOGS = build/hyvinkaa_l1c/logs/asap7/hyvinkaa_l1c/base
 
 # The top's runs repeat exactly only at a fixed thread count.
 top-%: ORFS_CORES = 8
@@ -73,14 +74,20 @@ top-eco: top-route
 	if [ "$$(cat build/hyvinkaa_l1c/keys/eco 2>/dev/null)" != "$$key" ] && [ -f $(TOP_RESULTS)/5_2_route_pre_eco.odb ]; then \
 	  echo "stage key of eco changed: the ECO runs again on the detailed route"; \
 	  cp -p $(TOP_RESULTS)/5_2_route_pre_eco.odb $(TOP_RESULTS)/5_2_route.odb; \
-	  rm -f $(addprefix $(TOP_RESULTS)/,5_2_route_eco_grt.odb 5_2_route_eco.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc 6_*); \
+	  rm -f $(addprefix $(TOP_RESULTS)/,5_2_route_eco_grt.odb 5_2_route_eco_unroute.txt 5_2_route_eco.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc 6_*); \
 	fi; \
 	mkdir -p build/hyvinkaa_l1c/keys; echo $$key > build/hyvinkaa_l1c/keys/eco
 	if [ ! -f $(TOP_RESULTS)/5_2_route_eco.odb ] || [ $(TOP_RESULTS)/5_2_route.odb -nt $(TOP_RESULTS)/5_2_route_eco.odb ]; then \
 	  cp -p $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_pre_eco.odb && \
 	  $(call orfs_run,hyvinkaa_l1c,flow/hyvinkaa_l1c/eco_extract.tcl,) && \
 	  $(call orfs_run,hyvinkaa_l1c,flow/hyvinkaa_l1c/eco_repair.tcl,) && \
-	  $(call orfs_run,hyvinkaa_l1c,flow/hyvinkaa_l1c/eco_route.tcl,) && \
+	  rm -f $(TOP_RESULTS)/5_2_route_eco_unroute.txt && \
+	  for attempt in 1 2 3 4 5 6; do \
+	    $(call orfs_run,hyvinkaa_l1c,flow/hyvinkaa_l1c/eco_route.tcl,) && break; \
+	    pin=$$(grep -oP 'DRT-1231\] Pin \K\S+' $(TOP_LOGS)/eco_route.log | tail -1); \
+	    [ -n "$$pin" ] && [ $$attempt -lt 6 ] || exit 1; \
+	    echo "$$pin" >> $(TOP_RESULTS)/5_2_route_eco_unroute.txt; \
+	  done && \
 	  cp -p $(TOP_RESULTS)/5_2_route_eco.odb $(TOP_RESULTS)/5_2_route.odb; \
 	fi
 
