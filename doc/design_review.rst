@@ -125,7 +125,8 @@ First review
        scan check in CI (script)
      - On the placed top the sensor chain shifts 40 flops exactly, falling
        edge first, and a chain with a rising-edge flop ahead of the last
-       falling-edge one reads 39 and fails. Not yet run on the routed top.
+       falling-edge one reads 39 and fails. On the routed top of run D1 all
+       41 chains shift exactly, the sensor chain with its 40 flops.
    * - DR9
      - medium
      - The plan counted 7 cycles for the hit path, but edges 0 to 7 are
@@ -153,8 +154,11 @@ First review
      - early run of the top passes its checks; placed timing of the top
        with the port budgets meets at SS (runs T8 and T9, WNS +0.33 and
        +0.05 ps, TNS 0). After the global route of run R4 the worst path
-       is the fill register to ``u_bank4`` (-36.4 ps at SS), the far-bank
-       fill that this finding named, so it stays open
+       is the fill register to ``u_bank4`` (-36.4 ps at SS), and on the
+       routed top of run D1 the same path misses by 165.4 ps, its nets
+       along the bank row slewing at up to 612 ps. The ECO on the routed
+       top repairs it in its session, but is not yet routed, so this
+       finding stays open
    * - DR11
      - medium
      - The bank outline was sized from the synthesized area. Scan flops,
@@ -179,7 +183,9 @@ First review
        analysed with those feed points.
      - sensor-pin IR script (reads the sign-off voltage map at the sensor's
        supply pins), top IR run with the stated feed points (layout run)
-     - not run yet
+     - On the routed top of run D1, with the bumps of the feed model as the
+       only sources, ``signoff`` reads 0.81% on VDD and 0.74% on VSS
+       (limit 2.5%), and the sensor's VDD pin sees 0.224% (limit 1%)
 
 Second review
 -------------

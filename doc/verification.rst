@@ -863,32 +863,48 @@ State of the checks
 ~~~~~~~~~~~~~~~~~~~
 
 Every check and every bad input has been run on the placed levels, with
-parasitics estimated from placement where timing is read. The case runner
+parasitics estimated from placement where timing is read, and every check
+on the routed levels of runs B9 and D1 (commit 9197b6d). The case runner
 takes the heavy SPEF from the routed bank, so on the placed levels it was
-made by hand from the estimated parasitics. These figures are estimates.
+made by hand from the estimated parasitics. Figures on the placed levels
+are estimates. The top's SPEF of run D1 has no parasitics on the nets of
+lane 0's copied clock gates, whose names the SPEF reader takes for
+hierarchy, so flat timing reads those few clock nets as ideal wires.
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - placed levels
+     - routed levels (runs B9 and D1)
    * - scan shift
      - bank 4 chains (1,067 to 1,068 flops) and top 41 chains (bank chains
        through the top, 1,412 to 1,413 flops in the top chains, 40 in the
        ``sensor_clk`` chain) pass
-   * - flat timing, ideal clocks
-     - setup -209 ps (``func``, slow), hold -5.9 ps at a tag SRAM input
-       of ``u_bank0`` (fast), and -127 ps of shift setup from
+     - bank 4 chains and top 41 chains pass (top chains 1,678 to 1,679
+       flops after the tree, sensor chain 40)
+   * - flat timing
+     - ideal clocks: setup -209 ps (``func``, slow), hold -5.9 ps at a tag
+       SRAM input of ``u_bank0`` (fast), and -127 ps of shift setup from
        ``scan_in[40]`` to the first falling-edge flop of the
        ``sensor_clk`` chain
+     - propagated clocks, fails: ``func`` setup -316.0 ps at SS (fill bus
+       into ``u_bank4``) and +53.9 ps at FF, hold -16.4 ps at SS (an LSU
+       input register) and -39.8 ps at FF (``scan_in[39]`` to a miss
+       stage); ``shift`` setup +657.7 ps at SS, hold +8.4 ps at SS and
+       -2.7 ps at FF (``scan_in[40]`` to the first trim flop)
    * - SLVT share
      - bank 23.1%, top 22.3%
+     - bank 20.8%, top 20.6%
    * - droop alert latency
      - 3.27 core cycles at the slow corner
+     - 3.46 core cycles at the slow corner
    * - sensor interface
      - worst slack 694 ps (sample hold, fast corner)
+     - passes at the slow and the fast corner
    * - IR drop at the sensor
      - not run, no sign-off voltage maps yet
-
-The checks judge the design only on the routed databases of both levels,
-with their SPEF and the top's sign-off run, which are still to come.
+     - 0.224% at the VDD pin, 0.220% at the VSS pin
+   * - routed utilization and channels
+     - \-
+     - bank 51.3%, top channels 11.66 um, both pass

@@ -323,6 +323,27 @@ The figures of the last whole `signoff` run of each level are in
      - \-
      - \-
      - `top_route`_
+   * - E1
+     - hyvinkaa_l1c D1, ECO: repair with extracted parasitics
+     - repair and global route of the touched nets; detailed route stopped
+       (DRT-1231 twice)
+     - -16.1 (in the repair session)
+     - above -50
+     - +5.0
+     - \-
+     - \-
+     - \-
+     - `top_eco`_
+   * - E2
+     - hyvinkaa_l1c D1, ECO with clock slew and port skew repair first
+     - repair; global route of the touched nets not finished in the session
+     - +1.4 (in the repair session)
+     - 0
+     - +5.0
+     - \-
+     - \-
+     - \-
+     - `top_eco`_
 
 .. _bank_placement: bank_placement.rst
 .. _bank_global_route: bank_global_route.rst
@@ -335,3 +356,4 @@ The figures of the last whole `signoff` run of each level are in
 .. _top_clock_tree: top_clock_tree.rst
 .. _top_south_strip: top_south_strip.rst
 .. _top_route: top_route.rst
+.. _top_eco: top_eco.rst

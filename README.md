@@ -24,31 +24,39 @@ crossbar. Picture made by `make top-picture-final`.
 ## Targets and results
 
 Bank figures come from run B9 and its whole `signoff` run on commit
-ccb38ea, which gives SIGNOFF PASS. Top figures come from runs T9, C8 and R4
-of [runs/README.rst](runs/README.rst), built on the frozen RTL with the
-routed bank's views. Testbench figures come from commit 0487254. Figures
-that rest on the abstract SRAM models are estimates.
+ccb38ea, which gives SIGNOFF PASS. Top figures come from runs T9, C8, R4
+and D1 of [runs/README.rst](runs/README.rst), built on the frozen RTL with
+the routed bank's views, and from the `signoff` run and the own checks on
+the routed top of run D1 (commit 9197b6d, record
+[runs/top_eco.rst](runs/top_eco.rst)). Testbench figures come from commit
+0487254. Figures that rest on the abstract SRAM models are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | core clock at SS, bank routed | 909 ps | setup +7.8 ps, hold +6.4 ps at FF, TNS 0; `signoff` slack passes in both modes at SS, TT and FF | run B9 |
 | core clock at SS, top placed | 909 ps | WNS +0.05 ps, TNS 0 | run T9 |
-| core clock at SS, top after the clock tree | 909 ps | WNS -42.1 ps, TNS -116 ps, hold -5.4 ps (repair's own session) | run C8 |
 | core clock at SS, top at global route | 909 ps | WNS -36.4 ps, TNS -69.6 ps, hold +5.0 ps | run R4 |
+| setup, top routed (`signoff`, both modes) | 0 | func: -165.4 ps at SS (816 endpoints, TNS -40.8 ns), +33.0 ps at TT, +147.1 ps at FF; shift: +658 ps at SS | run D1 |
+| hold, top routed (`signoff`, both modes) | 0 | -16.1 ps at SS, -26.5 ps at TT, -38.5 ps at FF (150 endpoints) | run D1 |
+| slew, top routed | 320 ps | 1,097 pins over at SS, worst 612 ps | run D1 |
+| port skew at the top's port registers | 45.5 ps | 99.3 ps at SS (159 of 2,791 registers over) | run D1 |
+| clock slew at TT | 60 ps | 151.5 ps on lane 0's copied clock gates (201 pins over) | run D1 |
+| flat timing with parasitics, both levels | met | func: setup -316.0 ps at SS (fill bus into `u_bank4`), +53.9 ps at FF; hold -16.4 ps at SS, -39.8 ps at FF. shift: setup +657.7 ps at SS; hold +8.4 ps at SS, -2.7 ps at FF | run D1, own check |
 | conflict-free load hit latency | at most 9 cycles | 9 (the plan's spare cycle taken by the limiter) | bench workload |
 | hit responses per cycle, sustained | at least 3.9 | 4.0 | bench workload |
-| droop alert to the north-edge output | at most 4 cycles | 3 (RTL, wire not counted) | bench workload |
+| droop alert to the north-edge output | at most 4 cycles | 3 in RTL; 3.46 with the routed wire at SS | bench workload, run D1 own check |
 | partition utilization (routed) | 52% | 51.3% | run B9, own routed check |
-| SLVT share | at most 28% | bank 20.8% (routed), top 21.2% (placed) | runs B9, T9 |
-| static IR drop, bank share | 0.5% | 0.33% | run B9, `make bank-ir` |
-| bank DRC, LVS, routing rules | none | 0; `signoff` drc, lvs and routing pass | run B9 |
+| plain top channels | at most 12 um | 11.66 um; the routed top passes its floorplan check | run D1, own routed check |
+| SLVT share | at most 28% | bank 20.8%, top 20.6% (both routed) | runs B9, D1 |
+| static IR drop | bank 0.5%, top 2.5% | bank 0.33%, top 0.81% (VDD) and 0.74% (VSS) from the bump feed model | run B9, run D1 `signoff` ir |
+| IR drop at the sensor's supply pins | 1% | 0.224% | run D1, own check on `signoff`'s voltage map |
+| sensor interface timing | met | capture and trim pass at SS and FF | run D1, own check |
+| DRC, LVS, routing rules | none | bank 0 and clean; top LVS and routing pass, top drc not finished | runs B9, D1 |
 | cells per bank | about 20,000 | 29,592 once routed, taps, buffers and scan included, fill left out | run B9 |
 | top global route | no overflow | 0 after 17 extra iterations | run R4 |
-| core clock at SS, top routed | 909 ps | WNS -165.4 ps, TNS -41.6 ns, hold -38.5 ps at FF (flow's final report, extracted) | run D1 |
 | top DRT violations | none | 0 | run D1 |
 | mutants caught, all modules / control | 26 of 30 / 14 of 20 | bank 30 / 18, top 29 / 17 (commits 41474fc and 156f27a) | `signoff` mutants |
 | coverage, lines and branches | 90% | bank 100% and 99.6%, top 100% and 99.6% | `signoff` coverage |
-| port budgets, flat timing with parasitics | met | not run: the top is not yet detail-routed | |
 
 ## State
 
@@ -62,24 +70,31 @@ Closed: the specification and interface documents, the protocol models
 eleven runs and its reference model, coverage and mutants at both levels,
 the four-state reset check, the constraints for both modes at both levels,
 the bank from RTL to GDS and its views, the bank's whole `signoff` run
-(SIGNOFF PASS), and the project's own checks (`make own-checks`, each seen
-to fail on its bad input in `tests/cases`, the routed-layer rule of the
-floorplan check included).
+(SIGNOFF PASS), the top from RTL to a routed GDS with no DRT violation, the
+top's `signoff` run on it, and the project's own checks (`make
+own-checks`, each seen to fail on its bad input in `tests/cases`, the
+routed-layer rule of the floorplan check included).
 
 Open:
-- The top is routed with no DRT violation and has a GDS (run D1), but its
-  extracted timing is far off: WNS -165.4 ps and TNS -41.6 ns at SS, hold
-  -38.5 ps at FF, and 1,115 electrical violations (slew on long nets).
-  The worst path is the fill register to `u_bank4`, the far-bank fill of
-  review finding DR10. No ECO has been run on it. Its whole `signoff`
-  run, flat timing and the own checks on the routed top have not been
-  run, so the design is not signed off, and `make signoff` has not passed.
-- The global route of the top estimated -36.4 ps (run R4); the detailed
-  route took long nets elsewhere, which the repair at global route did not
-  see.
-  The top's clock tree leaves registers far from their tap up to 160 ps
-  after their cluster at FF, which costs hold repair at the input ports
-  and setup where delay cells land on long paths (runs C5 to C8).
+- The routed top is not signed off, and `make signoff` has not passed.
+  On run D1 `signoff` fails on setup and hold, slew, the port skew and the
+  clock slew (the pending list gives each figure), and flat timing fails.
+  Every other check that ran passes. Its drc was started separately and
+  had not finished when these figures were written; at a top, drc takes
+  about an hour on ten cores.
+- The ECO stage on the routed top (`make top-eco`) is scripted and its
+  repair reaches +1.4 ps of setup and +5.0 ps of hold in its own session,
+  but its detailed route has not been run to the end: the router takes up
+  every region again, which costs about as much as the top's first route
+  (2.5 hours), and twice stopped with DRT-1231 on pins that the ECO had not
+  touched (runs E1 and E2).
+- The top's clock tree clocks lane 6's output registers and two miss
+  stages up to 88 ps after the mean, and the sensor bridge and register
+  block up to 105 ps before it. The ECO's clock repair brings every port
+  register but four within 40 ps in its session.
+- The flat run counts the port budgets from the mean clock arrival of all
+  registers, the banks' included, which lies about 40 ps before the top's
+  own mean at FF; the top's `signoff` counts from the top's own.
 - `signoff` builds a bench with a long test process by moving that process
   to a file of its own with declarations of the other functions, which is
   invalid C++ for a function that Verilator keeps out of line, and compiles
@@ -98,6 +113,7 @@ Open:
 | `make model` | the protocol models (needs `rumur`) |
 | `make bank-place` | the bank from RTL through detailed placement |
 | `make bank-gds`, `make bank-views` | the bank to GDS, and its LEF and Liberty views from the routed database |
+| `make top-final`, `make top-eco` | the top to GDS, through the ECO on its routed database |
 | `make signoff` | every level to GDS, `signoff` at the bank and then the top, and the own checks |
 | `make own-checks` | the project's own checks on the routed databases (scan shift, flat timing, SLVT share, sensor IR, droop latency, sensor timing, routed utilization and channels) |
 | `make four-state`, `make four-state-netlist` | the four-state reset check on RTL or on the synthesized netlists |
