@@ -55,8 +55,7 @@ from ``scan_in[39]`` at FF. In shift mode setup passes by 657.7 ps, and
 hold misses by 2.7 ps at FF from ``scan_in[40]`` to the first trim flop.
 The flat run counts the port budgets from a bank register, since its mean
 covers the banks' registers, which lie about 40 ps before the top's own
-mean at FF. These flat figures come from the script as now committed,
-and the slack check of the top's sign-off judges the same layout as above.
+mean at FF. These flat figures come from the script as now committed.
 
 The ECO stage
 -------------
@@ -138,6 +137,13 @@ The first pass of the ECO route also showed about as many violations as the
 first pass of run D1's whole route (40,326 against 31,184 at half way), so
 the router takes up every region again, and the ECO's route costs about as
 much as run D1's 2.5 hours.
+
+One cause that was not tested: the 1,101 to 1,164 new and moved cells were
+legalized onto sites that the routed wires of other nets cross on the low
+layers, and only the nets of the cells themselves and of their row
+neighbours lost their wires, so the router may start from those overlaps
+in every region. Unrouting the nets with shapes over each new cell is the
+next change to try.
 
 The stage now answers a DRT-1231 stop in a new session, with the pin's net
 unrouted first. The global route of run E2 ran for over an hour and had
