@@ -1,6 +1,14 @@
 SHELL = /bin/bash
 .DEFAULT_GOAL = help
 
+# A build folder kept from an earlier checkout: tracked files take their commit times,
+# so that a stage runs again only where its inputs have changed since.
+ifeq ($(MAKELEVEL),0)
+ifneq ($(wildcard build/l1c_bank/results build/hyvinkaa_l1c/results),)
+RESTORE_TIMES := $(shell scripts/restore_times.sh)
+endif
+endif
+
 include mk/flow.mk
 -include flow/hyvinkaa_l1c/top.mk
 

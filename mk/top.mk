@@ -68,7 +68,7 @@ top-route: top-cts
 # place of 5_2_route.odb with the same time, so that the fill follows it. A detailed route
 # newer than the ECO's database is a new one and gets the ECO again, as does a change of
 # the ECO's scripts.
-TOP_ECO_SCRIPTS = $(addprefix flow/hyvinkaa_l1c/,eco_names.tcl eco_extract.tcl eco_clock.tcl eco_repair.tcl eco_route.tcl)
+TOP_ECO_SCRIPTS = $(addprefix flow/hyvinkaa_l1c/,copy_names.tcl clock_common.tcl eco_extract.tcl eco_clock.tcl eco_repair.tcl eco_route.tcl)
 top-eco: top-route
 	@key=$$(cat $(TOP_ECO_SCRIPTS) | sha1sum | cut -c1-40); \
 	if [ "$$(cat build/hyvinkaa_l1c/keys/eco 2>/dev/null)" != "$$key" ] && [ -f $(TOP_RESULTS)/5_2_route_pre_eco.odb ]; then \

@@ -11,7 +11,15 @@ set insertion [clock::bank_insertion_ps $::env(L1C_BANK_SLOW_LIB)]
 puts [format "clock_balance.tcl: bank insertion delay %.1f ps from its slow view" $insertion]
 
 set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] copy_names.tcl]
 estimate_parasitics -placement
+
+# clock slew
+# Sign-off allows 60 ps at TT. The placement estimate reads clock wires lighter than
+# the extraction, which found 151 ps at TT on lane 0's gate copies in run D1, so the
+# drivers are sized for 50 ps at SS here.
+set sized [clock::size_for_slew 50.0 {estimate_parasitics -placement}]
+puts "clock_balance.tcl: $sized clock drivers sized up for slew"
 
 # clusters
 # Each cluster is adjusted at one input pin: the bank buffer, the leaf
@@ -182,6 +190,19 @@ puts "clock_balance.tcl: $added delay buffers"
 dict for {name cluster} $clusters {
   puts [format "clock_balance.tcl: %-55s %6.1f ps" $name [cluster_arrival $cluster]]
 }
+
+# port skew
+# The clusters are balanced on their means, but within a cluster the port registers
+# spread, and in run D1 159 of them were more than 5% of the period from the mean
+# after routing. They are brought within 35 ps here, which leaves 10 ps for routing.
+lassign [clock::port_registers] registers port_pins
+lassign [clock::skew_misses $port_pins [clock::mean_arrival $registers] 35.0] late early
+puts [format "clock_balance.tcl: %d port registers of %d, %d late and %d early" \
+  [llength $port_pins] [llength $registers] [llength $late] [llength $early]]
+lassign [clock::repair_port_skew $registers $port_pins 35.0 clock_port_ {estimate_parasitics -placement}] swapped inserted
+lassign [clock::skew_misses $port_pins [clock::mean_arrival $registers] 35.0] late early
+puts [format "clock_balance.tcl: %d clock cells to SLVT, %d skew buffers, %d late and %d early left" \
+  $swapped $inserted [llength $late] [llength $early]]
 
 # shift links within a clock net where they can be
 source [file join [file dirname [info script]] scan_order.tcl]

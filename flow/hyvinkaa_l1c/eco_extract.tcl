@@ -3,7 +3,7 @@
 set flow_dir [file dirname [info script]]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_pre_eco.odb 5_1_grt.sdc
-source $flow_dir/eco_names.tcl
+source $flow_dir/copy_names.tcl
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)

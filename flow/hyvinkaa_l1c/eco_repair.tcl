@@ -5,7 +5,7 @@ set flow_dir [file dirname [info script]]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_pre_eco.odb 5_1_grt.sdc
 set_thread_count $::env(NUM_CORES)
-source $flow_dir/eco_names.tcl
+source $flow_dir/copy_names.tcl
 
 set block [ord::get_db_block]
 set hold_margin [expr {[info exists ::env(L1C_ECO_HOLD_MARGIN)] ? $::env(L1C_ECO_HOLD_MARGIN) : 5}]

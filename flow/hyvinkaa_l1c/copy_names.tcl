@@ -1,7 +1,8 @@
 # The tree builder's copies of lane 0's clock gates carry '/' in their flat names
 # (clone_1_g_lane[0].u_lane/...). The SPEF reader takes it for hierarchy, so their nets
 # were left without parasitics (STA-1650), and their clock slew went unseen in the flow.
-# Every ECO session renames them the same way before it extracts or reads parasitics.
+# The flow renames them after the tree, and every ECO session again before it extracts or
+# reads parasitics.
 set renamed 0
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
@@ -17,4 +18,4 @@ foreach net [[ord::get_db_block] getNets] {
     incr renamed
   }
 }
-puts "eco_names.tcl: $renamed cells and nets of the tree's gate copies renamed"
+puts "copy_names.tcl: $renamed cells and nets of the tree's gate copies renamed"
