@@ -199,10 +199,10 @@ lassign [clock::port_registers] registers port_pins
 lassign [clock::skew_misses $port_pins [clock::mean_arrival $registers] 35.0] late early
 puts [format "clock_balance.tcl: %d port registers of %d, %d late and %d early" \
   [llength $port_pins] [llength $registers] [llength $late] [llength $early]]
-lassign [clock::repair_port_skew $registers $port_pins 35.0 clock_port_ {estimate_parasitics -placement}] swapped inserted
+lassign [clock::repair_port_skew $registers $port_pins 35.0 clock_port_ {estimate_parasitics -placement}] swapped lifted inserted
 lassign [clock::skew_misses $port_pins [clock::mean_arrival $registers] 35.0] late early
-puts [format "clock_balance.tcl: %d clock cells to SLVT, %d skew buffers, %d late and %d early left" \
-  $swapped $inserted [llength $late] [llength $early]]
+puts [format "clock_balance.tcl: %d clock cells to SLVT, %d clock gates fed earlier, %d skew buffers, %d late and %d early left" \
+  $swapped $lifted $inserted [llength $late] [llength $early]]
 
 # shift links within a clock net where they can be
 source [file join [file dirname [info script]] scan_order.tcl]

@@ -258,7 +258,7 @@ proc clock::skew_misses {pins mean limit} {
 # Port registers must sit within 5% of the period of the mean arrival. A late one gets
 # its clock cells below the trunk in SLVT. An early one is moved behind a new buffer on
 # its leaf net, one more for each pass while it is still early. Returns the counts of
-# swapped cells and new buffers.
+# swapped cells, moved clock gates and new buffers.
 proc clock::repair_port_skew {registers port_pins limit prefix {refresh ""}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -274,6 +274,41 @@ proc clock::repair_port_skew {registers port_pins limit prefix {refresh ""}} {
     }
   }
   uplevel #0 $refresh
+
+  # A late register whose clock cells are SLVT already has its clock gate fed from the
+  # net above the gate's driver, one level a pass. The lanes' output registers sit
+  # three buffer levels below their gate, which sits two levels below its tap, and
+  # arrived up to 120 ps after the mean in run D2.
+  set lifted 0
+  foreach pass {1 2 3} {
+    lassign [skew_misses $port_pins [mean_arrival $registers] $limit] late early
+    set gates [dict create]
+    foreach pin $late {
+      foreach inst [clock_path [db_iterm $pin]] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+          dict set gates [$inst getName] $inst
+          break
+        }
+      }
+    }
+    set moved 0
+    dict for {name gate} $gates {
+      set input [$gate findITerm CLK]
+      set driver [[$input getNet] getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set driver_inst [$driver getInst]
+      if {[trunk_cell $driver_inst] || ![regexp {^BUF} [[$driver_inst getMaster] getName]]} continue
+      set upper [[$driver_inst findITerm A] getNet]
+      $input disconnect
+      $input connect $upper
+      incr moved
+    }
+    if {!$moved} {
+      break
+    }
+    incr lifted $moved
+    uplevel #0 $refresh
+  }
 
   set inserted 0
   foreach pass {1 2 3} {
@@ -301,5 +336,5 @@ proc clock::repair_port_skew {registers port_pins limit prefix {refresh ""}} {
     }
     uplevel #0 $refresh
   }
-  list $swapped $inserted
+  list $swapped $lifted $inserted
 }

@@ -12,8 +12,8 @@ set skew_limit 40.0
 lassign [clock::skew_misses $port_pins [clock::mean_arrival $registers] $skew_limit] late early
 puts [format "eco_clock.tcl: %d port registers of %d, mean arrival %.1f ps at SS, %d late and %d early" \
   [llength $port_pins] [llength $registers] [clock::mean_arrival $registers] [llength $late] [llength $early]]
-lassign [clock::repair_port_skew $registers $port_pins $skew_limit clock_skew_] swapped inserted
+lassign [clock::repair_port_skew $registers $port_pins $skew_limit clock_skew_] swapped lifted inserted
 set mean [clock::mean_arrival $registers]
 lassign [clock::skew_misses $port_pins $mean $skew_limit] late early
-puts [format "eco_clock.tcl: %d clock cells to SLVT, %d skew buffers; mean arrival %.1f ps, %d late and %d early left" \
-  $swapped $inserted $mean [llength $late] [llength $early]]
+puts [format "eco_clock.tcl: %d clock cells to SLVT, %d clock gates fed earlier, %d skew buffers; mean arrival %.1f ps, %d late and %d early left" \
+  $swapped $lifted $inserted $mean [llength $late] [llength $early]]
