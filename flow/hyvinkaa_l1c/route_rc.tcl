@@ -7,3 +7,9 @@
 # showed only once D1 was routed, are repaired before detailed routing.
 set_layer_rc -layer M6 -capacitance 0.26
 set_layer_rc -layer M7 -capacitance 0.27
+
+# Setup repair here may take buffers out. In run D2 it removed 364, among them those
+# that repair_design had just put on the long buses for slew, and the stage ended
+# with 562 slew misses (715 ps at worst) and -115 ps of setup after the incremental
+# route, against none and +0.3 ps in the repair's own view.
+set ::env(SKIP_BUFFER_REMOVAL) 1
