@@ -344,6 +344,46 @@ The figures of the last whole `signoff` run of each level are in
      - \-
      - \-
      - `top_eco`_
+   * - B10
+     - l1c_bank, B9 rebuilt from an empty build folder on a new machine
+     - final report, GDS, views, signoff
+     - +7.81 (routed)
+     - 0
+     - +6.36
+     - 0
+     - 0 (signoff drc, routing and lvs pass)
+     - \-
+     - `top_pre_route_repair`_
+   * - C9
+     - hyvinkaa_l1c T9, gate copies renamed, clock drivers sized for slew, port registers within 35 ps
+     - clock tree and repair
+     - -28.8
+     - -95.8
+     - -5.75
+     - \-
+     - \-
+     - \-
+     - `top_pre_route_repair`_
+   * - D2
+     - hyvinkaa_l1c C9, bus capacitance on M6 and M7 at global route
+     - global route and repair; detailed route started
+     - -115.2
+     - -3,409
+     - +5.1 (in the repair)
+     - 0
+     - \-
+     - \-
+     - `top_pre_route_repair`_
+   * - D3
+     - hyvinkaa_l1c T9, as D2 with clock gates fed earlier for port skew and no buffer removal at global route
+     - clock tree and global route started
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `top_pre_route_repair`_
 
 .. _bank_placement: bank_placement.rst
 .. _bank_global_route: bank_global_route.rst
@@ -357,3 +397,4 @@ The figures of the last whole `signoff` run of each level are in
 .. _top_south_strip: top_south_strip.rst
 .. _top_route: top_route.rst
 .. _top_eco: top_eco.rst
+.. _top_pre_route_repair: top_pre_route_repair.rst

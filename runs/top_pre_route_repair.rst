@@ -1,0 +1,110 @@
+Repairs before the top's detailed route
+=======================================
+
+The build folder of runs B9 and D1 was lost with its machine, so both levels
+were built again from an empty folder. The top's drc check on run D1 had
+reached 405 of its 476 windows and left no result.
+
+Bank rebuilt
+------------
+
+Run B10 is run B9 built again from the committed files (commit c3a6d29,
+6 threads). Its whole ``signoff`` run gives the figures of B9's record
+(``signoff.csv``) to the digits that its summary line prints, so the bank flow repeats exactly at its
+pinned thread count::
+
+  figures: ... setup_slack_ns=0.007809 hold_slack_ns=0.006364 timed_endpoints=19532 ...
+  SIGNOFF PASS l1c_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Changes to the top flow
+-----------------------
+
+Run D1's misses after routing had three causes that the flow could see
+before detailed routing, so the top was not built again as D1 but with these
+changes.
+
+- The tree builder's copies of lane 0's clock gates are renamed right after
+  the tree, so that later sessions read their parasitics.
+- Each clock driver whose registers see more than 50 ps at SS with the
+  placement estimate is sized up (sign-off allows 60 ps at TT, and
+  extraction read the copies' nets at 151 ps).
+- Port registers more than 35 ps from the mean arrival are repaired after
+  the clusters are balanced: clock cells to SLVT for a late one, a buffer on
+  its leaf net for an early one.
+- Global route repairs with 0.26 and 0.27 fF/um on M6 and M7 in place of the
+  platform's 0.176 and 0.147. The extraction rules give those figures for a
+  wire with a neighbour at minimum spacing on each side, which is how the
+  buses cross the bank rows, and D1's extraction read a 190 um fill net at
+  62 fF.
+
+Run C9 and run D2
+-----------------
+
+The tree step of run C9 logged::
+
+  copy_names.tcl: 6 cells and nets of the tree's gate copies renamed
+  clock_balance.tcl: 201 clock drivers sized up for slew
+  clock_balance.tcl: 2791 port registers of 13428, 140 late and 12 early
+  clock_balance.tcl: 24 clock cells to SLVT, 7 skew buffers, 91 late and 0 early left
+
+The late registers left are the output registers of lanes 4 and 6 (72 to
+124 ps after the mean). They sit three buffer levels below their lane's
+output gate, and lane 6's gate sits two levels below its tap, all in SLVT
+already. Feeding such a gate from the net above its driver was added after
+this run. In a separate session on C9's database it moved one gate (lane 6's
+output gate) and left none of the 2,791 port registers more than 35 ps from
+the mean.
+
+With the bus capacitance the global route's estimate reads the fill path
+into ``u_bank4`` at -172 ps before repair, close to D1's extracted -165 ps,
+where D1's estimate had read -36 ps after repair. The stage then went as
+follows::
+
+  [INFO RSZ-0034] Found 729 slew violations.
+  [INFO RSZ-0038] Inserted 475 buffers in 584 nets.        (0 remaining)
+  [INFO RSZ-0059] Removed 364 buffers.
+  [INFO RSZ-0051] Resized 1067 instances: 479 up, 0 up match, 0 down, 588 VT
+  [INFO RSZ-0032] Inserted 312 hold buffers.
+  final |     364 |    1067 |       85 |      0 |     7 |    +0.0% |    0.264 | ...
+
+and after the incremental route of the repaired nets the stage's report
+read -115.2 ps (TNS -3.41 ns) and 562 slew misses, the worst 715 ps at a
+placement buffer on the fill bus. The setup repair had taken out buffers,
+among them the slew buffers that repair_design had just put on the buses,
+and it does not judge slew. Run D3 therefore keeps every buffer in the setup
+repair at global route (SKIP_BUFFER_REMOVAL).
+
+.. list-table:: Figures of the top before detailed routing, at SS, with hold at FF
+   :header-rows: 1
+
+   * - figure
+     - C8 / R4 (run D1)
+     - C9 / D2
+   * - setup after the tree and its repair
+     - -42.1 ps, TNS -116 ps
+     - -28.8 ps, TNS -95.8 ps
+   * - hold after the tree and its repair
+     - -5.39 ps
+     - -5.75 ps
+   * - port registers outside the limit after the tree
+     - not measured
+     - 91 of 2,791 beyond 35 ps
+   * - setup at the end of global route
+     - -36.4 ps, TNS -69.6 ps
+     - -115.2 ps, TNS -3.41 ns
+   * - slew misses at the end of global route
+     - not read
+     - 562
+   * - global route overflow
+     - 0
+     - 0
+
+Run D2's detailed route was started on this database, and run D3 (the tree
+with the gate feeding and global route without buffer removal) was started
+beside it from the same placement.
+
+Not run
+-------
+
+The detailed route, fill, GDS, ``signoff`` and own checks of runs D2 and D3,
+and the drc check of any routed top.

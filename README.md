@@ -24,7 +24,8 @@ crossbar. Picture made by `make top-picture-final`.
 ## Targets and results
 
 Bank figures come from run B9 and its whole `signoff` run on commit
-ccb38ea, which gives SIGNOFF PASS. Top figures come from runs T9, C8, R4
+ccb38ea, which gives SIGNOFF PASS, and again, with the same figures,
+when rebuilt from an empty build folder on commit c3a6d29 (run B10). Top figures come from runs T9, C8, R4
 and D1 of [runs/README.rst](runs/README.rst), built on the frozen RTL with
 the routed bank's views, and from the `signoff` run and the own checks on
 the routed top of run D1 (commit 9197b6d, record
@@ -51,7 +52,7 @@ the routed top of run D1 (commit 9197b6d, record
 | static IR drop | bank 0.5%, top 2.5% | bank 0.33%, top 0.81% (VDD) and 0.74% (VSS) from the bump feed model | run B9, run D1 `signoff` ir |
 | IR drop at the sensor's supply pins | 1% | 0.224% | run D1, own check on `signoff`'s voltage map |
 | sensor interface timing | met | capture and trim pass at SS and FF | run D1, own check |
-| DRC, LVS, routing rules | none | bank 0 and clean; top LVS and routing pass, top drc not finished | runs B9, D1 |
+| DRC, LVS, routing rules | none | bank 0 and clean; top LVS and routing pass, top drc without a result (its run was cut off at 405 of 476 windows) | runs B9, D1 |
 | cells per bank | about 20,000 | 29,592 once routed, taps, buffers and scan included, fill left out | run B9 |
 | top global route | no overflow | 0 after 17 extra iterations | run R4 |
 | top DRT violations | none | 0 | run D1 |
@@ -79,9 +80,16 @@ Open:
 - The routed top is not signed off, and `make signoff` has not passed.
   On run D1 `signoff` fails on setup and hold, slew, the port skew and the
   clock slew (the pending list gives each figure), and flat timing fails.
-  Every other check that ran passes. Its drc was started separately and
-  had not finished when these figures were written; at a top, drc takes
-  about an hour on ten cores.
+  Every other check that ran passes. Its drc was run separately and
+  stopped at 405 of 476 windows when the build machine was replaced, so the
+  top has no drc result.
+- The top is being built again with repairs before detailed routing
+  (record [runs/top_pre_route_repair.rst](runs/top_pre_route_repair.rst)):
+  the tree's gate copies renamed, clock drivers sized for slew, port
+  registers brought within 35 ps, and the bus capacitance of M6 and M7 at
+  global route. Run D2 ended its global route at -115.2 ps with 562 slew
+  misses, because the setup repair took out the slew buffers; run D3 keeps
+  them. Neither has been routed in detail yet.
 - The ECO stage on the routed top (`make top-eco`) is scripted and its
   repair reaches +1.4 ps of setup and +5.0 ps of hold in its own session,
   but its detailed route has not been run to the end: the router takes up
@@ -117,6 +125,11 @@ Open:
 | `make signoff` | every level to GDS, `signoff` at the bank and then the top, and the own checks |
 | `make own-checks` | the project's own checks on the routed databases (scan shift, flat timing, SLVT share, sensor IR, droop latency, sensor timing, routed utilization and channels) |
 | `make four-state`, `make four-state-netlist` | the four-state reset check on RTL or on the synthesized netlists |
+
+A build folder kept from an earlier checkout is used again: each make first
+sets every tracked file that is unchanged since its last commit to that
+commit's time (`scripts/restore_times.sh`), so that a stage runs again only
+where one of its inputs has changed.
 
 Tools: the machine's `signoff` command (the project's sign-off), OpenROAD
 and OpenROAD-flow-scripts with the ASAP7 platform, Yosys, Verilator 5,
