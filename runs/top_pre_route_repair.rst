@@ -101,7 +101,12 @@ repair at global route (SKIP_BUFFER_REMOVAL).
 
 Run D2's detailed route was started on this database, and run D3 (the tree
 with the gate feeding and global route without buffer removal) was started
-beside it from the same placement.
+beside it from the same placement. D3's tree step ended with every port
+register within 35 ps and the same slack as C9::
+
+  clock_balance.tcl: 24 clock cells to SLVT, 1 clock gates fed earlier, 7 skew buffers, 0 late and 0 early left
+  worst slack max -28.75
+  worst slack min -5.75
 
 Not run
 -------
