@@ -83,6 +83,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(flow_dir)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(flow_dir)/route_rc.tcl
+export POST_GLOBAL_ROUTE_TCL = $(flow_dir)/route_repair.tcl
 
 # Global routing puts the timing-critical nets on the upper layers, which
 # keeps the long buses across the banks on M6 and M7. On the placed top it
