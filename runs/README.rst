@@ -376,7 +376,17 @@ The figures of the last whole `signoff` run of each level are in
      - `top_pre_route_repair`_
    * - D3
      - hyvinkaa_l1c T9, as D2 with clock gates fed earlier for port skew and no buffer removal at global route
-     - clock tree and global route started
+     - global route and repair
+     - -84.1
+     - -1,578
+     - -7.3 (in the repair)
+     - 0
+     - \-
+     - \-
+     - `top_pre_route_repair`_
+   * - D4
+     - hyvinkaa_l1c D3's tree, two more rounds of slew and timing repair after global route
+     - global route started
      - \-
      - \-
      - \-

@@ -108,8 +108,37 @@ register within 35 ps and the same slack as C9::
   worst slack max -28.75
   worst slack min -5.75
 
+Run D3 and the last repair rounds
+---------------------------------
+
+Without buffer removal the stage ended better but still with slew misses::
+
+  [INFO RSZ-0034] Found 714 slew violations.
+  [INFO RSZ-0038] Inserted 444 buffers in 561 nets.        (0 remaining)
+  [INFO RSZ-0051] Resized 1066 instances: 320 up, 0 up match, 0 down, 746 VT
+  global route report_wns: -84.07, report_tns: -1577.65, 470 slew misses
+
+The stage repairs slew before the incremental route of the repaired nets and
+setup after it, and never slew again. The misses lie on long nets (crossbar
+column inputs, scan links, placement buffers on the fill bus), at the far
+pins, while repair_design judges each net at its driver. Further rounds of
+repair_design and repair_timing, each followed by the incremental route, were
+tried in a session of their own on D3's global route::
+
+  route_repair.tcl: before: setup -84.1 ps (TNS -1.6 ns) at SS, hold -7.1 ps at FF, 468 slew misses
+  at the limit:    round 2, after repair_timing: setup 0.2 ps (TNS 0.0 ns) at SS, hold 5.0 ps at FF, 294 slew misses
+  30% below it:    round 1, after repair_design: setup -99.3 ps (TNS -1.1 ns) at SS, hold -4.5 ps at FF, 0 slew misses
+                   round 2, after repair_timing: setup 0.0 ps (TNS 0.0 ns) at SS, hold 4.6 ps at FF, 0 slew misses
+
+At the limit repair_design reported every net repaired while 294 pins stayed
+over it; aimed 30% below, 1,475 buffers took every miss out. The two rounds
+with the margin are now the end of the global route stage
+(POST_GLOBAL_ROUTE_TCL), and run D4 runs that stage on D3's tree.
+
 Not run
 -------
 
-The detailed route, fill, GDS, ``signoff`` and own checks of runs D2 and D3,
-and the drc check of any routed top.
+The detailed route of runs D3 and D4, the fill, GDS, ``signoff`` and own
+checks of runs D2 to D4, and the drc check of any routed top. The correlation
+of the bus capacitance with the extraction has been read on one net of D1
+only.
