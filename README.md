@@ -88,8 +88,12 @@ Open:
   the tree's gate copies renamed, clock drivers sized for slew, port
   registers brought within 35 ps, and the bus capacitance of M6 and M7 at
   global route. Run D2 ended its global route at -115.2 ps with 562 slew
-  misses, because the setup repair took out the slew buffers; run D3 keeps
-  them. Neither has been routed in detail yet.
+  misses, because the setup repair took out the slew buffers; run D3 kept
+  them and ended at -84.1 ps with 470, on long nets that repair_design
+  judges at their drivers. Two more repair rounds at the end of the stage,
+  slew aimed 30% below the limit, took D3's global route to 0.0 ps of setup,
+  +4.6 ps of hold and no slew miss in a session of their own; run D4 has
+  them in the stage. None of D3 and D4 has been routed in detail yet.
 - The ECO stage on the routed top (`make top-eco`) is scripted and its
   repair reaches +1.4 ps of setup and +5.0 ps of hold in its own session,
   but its detailed route has not been run to the end: the router takes up
