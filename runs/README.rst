@@ -366,12 +366,22 @@ The figures of the last whole `signoff` run of each level are in
      - `top_pre_route_repair`_
    * - D2
      - hyvinkaa_l1c C9, bus capacitance on M6 and M7 at global route
-     - global route and repair; detailed route started
+     - global route and repair
      - -115.2
      - -3,409
      - +5.1 (in the repair)
      - 0
      - \-
+     - \-
+     - `top_pre_route_repair`_
+   * - D2
+     - hyvinkaa_l1c C9, bus capacitance on M6 and M7 at global route
+     - detailed route, fill, final report
+     - -180.2 (routed)
+     - -36,166
+     - -14.1
+     - 0
+     - 0
      - \-
      - `top_pre_route_repair`_
    * - D3

@@ -108,6 +108,27 @@ register within 35 ps and the same slack as C9::
   worst slack max -28.75
   worst slack min -5.75
 
+Run D2 routed
+-------------
+
+D2's detailed route ended with no violation after 2 hours 8 minutes on 8
+threads. Its fill and final report (parasitics extracted and read at each
+corner, which gave sign-off's figures on D1) read::
+
+  slow  setup worst  -180.21 ps  total negative  -36166.29 ps
+  fast  hold  worst   -14.11 ps  total negative    -464.75 ps
+  slow  hold  worst    -1.84 ps  total negative      -2.82 ps
+  fast  setup worst    86.21 ps  total negative       0.00 ps
+  max slew violation count 1042      (place22911/A 873.63 ps, limit 320)
+
+Against D1 (-165.4 ps, TNS -40.8 ns, hold -38.5 ps at FF, 1,097 slew
+misses) hold is much better and setup and slew are not: the worst path is
+again the fill bus into ``u_bank4``, through the placement buffers whose
+inputs the global route's repair had left over the limit. The estimate with
+the bus capacitance (-115.2 ps, 562 misses) is still lighter than the
+extraction, though far less than D1's (-36.4 ps). D2 has neither the gate
+feeding nor the two repair rounds, and no sign-off run was made on it.
+
 Run D3 and the last repair rounds
 ---------------------------------
 
@@ -139,6 +160,6 @@ Not run
 -------
 
 The detailed route of runs D3 and D4, the fill, GDS, ``signoff`` and own
-checks of runs D2 to D4, and the drc check of any routed top. The correlation
-of the bus capacitance with the extraction has been read on one net of D1
-only.
+checks of runs D3 and D4, sign-off and own checks of D2, and the drc check of
+any routed top. The bus capacitance has been compared with the extraction
+on one net of D1 and on D2's totals only, not net by net.
