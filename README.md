@@ -93,7 +93,10 @@ Open:
   judges at their drivers. Two more repair rounds at the end of the stage,
   slew aimed 30% below the limit, took D3's global route to 0.0 ps of setup,
   +4.6 ps of hold and no slew miss in a session of their own; run D4 has
-  them in the stage. None of D3 and D4 has been routed in detail yet.
+  them in the stage. D2 was routed with no violation and reads -180.2 ps
+  of setup, -14.1 ps of hold at FF and 1,042 slew misses in the flow's
+  extracted report, without a `signoff` run; D3 and D4 have not been routed
+  yet.
 - The ECO stage on the routed top (`make top-eco`) is scripted and its
   repair reaches +1.4 ps of setup and +5.0 ps of hold in its own session,
   but its detailed route has not been run to the end: the router takes up
