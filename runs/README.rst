@@ -396,11 +396,11 @@ The figures of the last whole `signoff` run of each level are in
      - `top_pre_route_repair`_
    * - D4
      - hyvinkaa_l1c D3's tree, two more rounds of slew and timing repair after global route
-     - global route started
-     - \-
-     - \-
-     - \-
-     - \-
+     - global route and repair
+     - -52.9
+     - -500
+     - +2.7 (in the repair)
+     - 0
      - \-
      - \-
      - `top_pre_route_repair`_

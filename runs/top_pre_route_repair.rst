@@ -154,12 +154,22 @@ tried in a session of their own on D3's global route::
 At the limit repair_design reported every net repaired while 294 pins stayed
 over it; aimed 30% below, 1,475 buffers took every miss out. The two rounds
 with the margin are now the end of the global route stage
-(POST_GLOBAL_ROUTE_TCL), and run D4 runs that stage on D3's tree.
+(POST_GLOBAL_ROUTE_TCL), and run D4 runs that stage on D3's tree. Inside
+the stage they did less, and took 49 minutes against 8 in the separate
+session::
+
+  route_repair.tcl: round 1, after repair_design: setup -105.1 ps (TNS -6.9 ns) at SS, hold -4.4 ps at FF, 177 slew misses
+  route_repair.tcl: round 2, after repair_timing: setup -52.9 ps (TNS -0.5 ns) at SS, hold 2.7 ps at FF, 57 slew misses
+
+The separate session started from D3's written database, the stage from its
+own state after the stage's repairs, so the two do not see the same global
+route. Why they differ has not been found.
 
 Not run
 -------
 
-The detailed route of runs D3 and D4, the fill, GDS, ``signoff`` and own
+The detailed route of runs D3 and D4 (D4's global route is kept as the top's
+current one), the fill, GDS, ``signoff`` and own
 checks of runs D3 and D4, sign-off and own checks of D2, and the drc check of
 any routed top. The bus capacitance has been compared with the extraction
 on one net of D1 and on D2's totals only, not net by net.

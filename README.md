@@ -92,8 +92,8 @@ Open:
   them and ended at -84.1 ps with 470, on long nets that repair_design
   judges at their drivers. Two more repair rounds at the end of the stage,
   slew aimed 30% below the limit, took D3's global route to 0.0 ps of setup,
-  +4.6 ps of hold and no slew miss in a session of their own; run D4 has
-  them in the stage. D2 was routed with no violation and reads -180.2 ps
+  +4.6 ps of hold and no slew miss in a session of their own; inside the
+  stage (run D4) they ended at -52.9 ps, +2.7 ps and 57 slew misses. D2 was routed with no violation and reads -180.2 ps
   of setup, -14.1 ps of hold at FF and 1,042 slew misses in the flow's
   extracted report, without a `signoff` run; D3 and D4 have not been routed
   yet.
