@@ -161,9 +161,17 @@ session::
   route_repair.tcl: round 1, after repair_design: setup -105.1 ps (TNS -6.9 ns) at SS, hold -4.4 ps at FF, 177 slew misses
   route_repair.tcl: round 2, after repair_timing: setup -52.9 ps (TNS -0.5 ns) at SS, hold 2.7 ps at FF, 57 slew misses
 
-The separate session started from D3's written database, the stage from its
-own state after the stage's repairs, so the two do not see the same global
-route. Why they differ has not been found.
+The cause is in the two logs. The separate session read D3's written
+database, whose route guides give the estimate (its first figures equal the
+stage's), but it held no global route of its own: its
+``global_route -start_incremental`` and ``-end_incremental`` printed no GRT
+message at all and routed nothing. The nets of the buffers that its repairs
+inserted or moved therefore kept no route, and their parasitics were not the
+global route's, so its 0.0 ps, +4.6 ps and zero misses were judged on lighter
+wires. Inside the stage the incremental route was live: each repair move
+rerouted its nets, which made repair_design take 1,978 s against 144 s, and
+its figures count the routed wires. The stage's figures (run D4) are the
+ones to judge; the separate session's are not a measure of the rounds.
 
 Not run
 -------

@@ -1,12 +1,14 @@
-# M6 and M7 carry the long buses across the bank rows side by side at the minimum
-# pitch. The platform's layer capacitance is a correlation over blocks of ordinary
-# wire density (0.176 and 0.147 fF/um), while the extraction rules give about 0.26
-# and 0.27 fF/um for a wire with a neighbour at minimum spacing on each side, and
-# run D1's extraction read 62 fF on a 190 um fill net. The repair at global route
-# takes the bus figures, so that the slew and setup misses on those nets, which
-# showed only once D1 was routed, are repaired before detailed routing.
-set_layer_rc -layer M6 -capacitance 0.26
-set_layer_rc -layer M7 -capacitance 0.27
+# M6 and M7 carry the long buses across the bank rows. The platform's figures for
+# them (11.9 and 12.5 ohm/um, 0.176 and 0.147 fF/um) are a correlation over other
+# blocks. A least-squares fit of run D2's extraction (11,515 routed nets of 50 um and
+# more, total resistance and capacitance of each against its routed length on each
+# layer and its via count) gave 10.9 and 12.1 ohm/um, and 0.220 and 0.151 fF/um, so
+# M6's capacitance is set to the fit and the resistance stays the platform's. Both
+# figures are given: set_layer_rc with -capacitance alone sets the layer's resistance
+# to zero, which made runs D2 to D4 read the buses' far pins 4 to 5 times faster than
+# extraction (54 ps against 285 ps of wire delay on one fill net).
+set_layer_rc -layer M6 -resistance 1.18619E-02 -capacitance 0.220
+set_layer_rc -layer M7 -resistance 1.25311E-02 -capacitance 0.151
 
 # Setup repair here may take buffers out. In run D2 it removed 364, among them those
 # that repair_design had just put on the long buses for slew, and the stage ended
