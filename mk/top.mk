@@ -98,3 +98,11 @@ top-final: top-eco
 top-picture-final:
 	$(call orfs_run,hyvinkaa_l1c,flow/common/picture.tcl,PICTURE_ODB=6_final.odb PICTURE_LAYERS='M6 M7')
 	$(PYTHON_EXE) flow/common/picture.py $(TOP_REPORTS)/6_final_boxes.txt build/hyvinkaa_l1c/hyvinkaa_l1c_routed.png 500
+
+# Fit of the extraction's resistance and capacitance per layer over a routed top's nets,
+# which gave the M6 and M7 figures of route_rc.tcl (from run D2's results folder).
+RC_FIT_RESULTS ?= $(TOP_RESULTS)
+.PHONY: rc-fit
+rc-fit:
+	openroad -python -no_init scripts/net_lengths.py $(RC_FIT_RESULTS)/6_final.odb build/hyvinkaa_l1c/net_lengths.txt
+	python3 scripts/rc_fit.py build/hyvinkaa_l1c/net_lengths.txt $(RC_FIT_RESULTS)/6_final.spef

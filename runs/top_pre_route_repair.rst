@@ -173,11 +173,46 @@ rerouted its nets, which made repair_design take 1,978 s against 144 s, and
 its figures count the routed wires. The stage's figures (run D4) are the
 ones to judge; the separate session's are not a measure of the rounds.
 
+Estimate against extraction (run D2)
+------------------------------------
+
+D2's routed top reads -180.2 ps and 1,042 slew misses extracted, against
+-115.2 ps and 562 at its global route. Net by net (``make rc-fit`` on D2's
+results folder: ``scripts/net_lengths.py`` for each net's routed length on
+each layer and its vias, ``scripts/rc_fit.py`` for a least-squares fit of the
+flow's extraction in ``6_final.spef``, 11,515 nets of 50 um and more)::
+
+  rc_fit.py: capacitance fF/um: M2=0.1672 M3=0.1441 M4=0.2031 M5=0.1796 M6=0.2197 M7=0.1509 via=0.0209
+  rc_fit.py: resistance ohm/um: M2=30.5045 M3=32.1184 M4=18.0860 M5=18.5209 M6=10.9022 M7=12.1306 via=15.6837
+
+The estimate read the capacitance of long nets higher than extraction (median
+ratio 0.68 for nets estimated over 40 fF), not lower. The slew misses come
+from the resistance. On the worst one, the fill net ``net22909`` (driver at
+x = 611 um, loads at 477, 294 and 248 um; 361 um on M6 and 177 um on M7 both
+in the guides and in the routed wire), the two sessions read::
+
+                          global route estimate   extraction
+  wire capacitance        151.9 fF                92.9 fF
+  slew at the driver      345.9 ps                161.7 ps (fall 75.7)
+  wire delay to far pin   54.3 ps                 285.3 ps
+  slew at the far pin     373.4 ps                873.6 ps
+
+and the extraction's path resistance to that pin is 7.4 kOhm. In a session
+that prints ``est::layer_resistance`` before and after ``route_rc.tcl``, M6
+and M7 read 11.86 and 12.53 ohm/um before and 0.0 after:
+``set_layer_rc -layer M6 -capacitance 0.26`` without ``-resistance`` sets
+the layer's resistance to zero. So from run D2 on, the global route and its
+repairs saw every M6 and M7 wire without resistance, which is why they read
+the bus's far pins fast and left slew misses there that extraction shows.
+``route_rc.tcl`` now gives both figures: the platform's resistance (the fit
+agrees within 10%) and the fit's 0.220 fF/um on M6 (0.151 on M7, the
+platform's 0.147 kept). Run D5 repeats D4's global route on D3's tree with
+that file; runs D2 to D4 were all made with the zero resistance.
+
 Not run
 -------
 
 The detailed route of runs D3 and D4 (D4's global route is kept as the top's
 current one), the fill, GDS, ``signoff`` and own
 checks of runs D3 and D4, sign-off and own checks of D2, and the drc check of
-any routed top. The bus capacitance has been compared with the extraction
-on one net of D1 and on D2's totals only, not net by net.
+any routed top.
