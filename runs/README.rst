@@ -404,6 +404,26 @@ The figures of the last whole `signoff` run of each level are in
      - \-
      - \-
      - `top_pre_route_repair`_
+   * - D4
+     - hyvinkaa_l1c D3's tree, two more rounds of slew and timing repair after global route
+     - detailed route, stopped at its 14th iteration (2 h 45 min, 1,021 violations, not converging)
+     - \-
+     - \-
+     - \-
+     - 0
+     - 1,021 (stopped)
+     - \-
+     - `top_pre_route_repair`_
+   * - D5
+     - hyvinkaa_l1c D3's tree, as D4 with M6 and M7 resistance given back and M6 at 0.220 fF/um at global route
+     - global route and repair
+     - 0.0
+     - 0
+     - +5.0 (in the repair)
+     - 0
+     - \-
+     - \-
+     - `top_pre_route_repair`_
 
 .. _bank_placement: bank_placement.rst
 .. _bank_global_route: bank_global_route.rst

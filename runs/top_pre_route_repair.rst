@@ -209,6 +209,44 @@ agrees within 10%) and the fit's 0.220 fF/um on M6 (0.151 on M7, the
 platform's 0.147 kept). Run D5 repeats D4's global route on D3's tree with
 that file; runs D2 to D4 were all made with the zero resistance.
 
+Run D4's detailed route stopped
+-------------------------------
+
+D4's detailed route (8 threads, on the global route with the zero M6 and M7
+resistance and the 1,475 margin buffers) converged far more slowly than
+D2's: 1,021 violations at its 13th iteration against D2's 74, with
+iterations of 15 to 23 minutes. It was stopped after 2 hours 45 minutes in
+its 14th iteration, since its global route rests on the zero resistance
+anyway. Violations after each iteration::
+
+  D2: 50835 17441 14703 4152 2127 1190 822 591 421 314 131 124 74 43 ... 1 0   (40 iterations)
+  D4: 60861 22454 18551 8325 5867 4662 3937 3210 2977 2235 1662 1419 1111 1021 (stopped)
+
+Run D5: global route with the resistance
+----------------------------------------
+
+Run D5 is D4's global route stage again on D3's tree (commit 85a66f9), with
+``route_rc.tcl`` giving M6 and M7 their resistance and M6 0.220 fF/um. The
+stage and its two margin rounds logged::
+
+  [INFO RSZ-0034] Found 241 slew violations.             (D4: 714)
+  [INFO RSZ-0038] Inserted 379 buffers in 238 nets.
+  [INFO RSZ-0032] Inserted 92 hold buffers.
+  route_repair.tcl: before: setup -11.8 ps (TNS -0.0 ns) at SS, hold 5.0 ps at FF, 8 slew misses
+  route_repair.tcl: round 1, after repair_design: setup -27.7 ps (TNS -0.5 ns) at SS, hold -18.5 ps at FF, 4 slew misses
+  route_repair.tcl: round 1, after repair_timing: setup 0.0 ps (TNS 0.0 ns) at SS, hold 4.9 ps at FF, 4 slew misses
+  route_repair.tcl: round 2, after repair_design: setup -2.9 ps (TNS -0.0 ns) at SS, hold 4.5 ps at FF, 0 slew misses
+  route_repair.tcl: round 2, after repair_timing: setup 0.0 ps (TNS 0.0 ns) at SS, hold 5.0 ps at FF, 0 slew misses
+
+with no overflow on any layer (1,840,332 um of wire) and 74 minutes for the
+stage. The margin rounds inserted 1,307 buffers (1,276 and 31). The stage's
+own repair found a third of D4's slew misses, which fits the lower
+capacitance (M7 at 0.151 fF/um against 0.27, M6 at 0.220 against 0.26): in
+the zero-resistance estimate the whole bus load sat on the driver, and the
+drivers' slews were the misses (net22909's driver read 345.9 ps there
+against 161.7 ps extracted). The slack before the margin rounds was
+-11.8 ps against D4's -84.1 ps. D5's detailed route was started on this database.
+
 Not run
 -------
 
