@@ -384,6 +384,16 @@ The figures of the last whole `signoff` run of each level are in
      - 0
      - \-
      - `top_pre_route_repair`_
+   * - D2
+     - hyvinkaa_l1c C9, bus capacitance on M6 and M7 at global route
+     - GDS, whole ``signoff`` (drc passes) and own checks
+     - -180.2 (``signoff``)
+     - -36,200
+     - -14.1
+     - 0
+     - 0
+     - \-
+     - `top_pre_route_repair`_
    * - D3
      - hyvinkaa_l1c T9, as D2 with clock gates fed earlier for port skew and no buffer removal at global route
      - global route and repair
@@ -420,6 +430,16 @@ The figures of the last whole `signoff` run of each level are in
      - 0.0
      - 0
      - +5.0 (in the repair)
+     - 0
+     - \-
+     - \-
+     - `top_pre_route_repair`_
+   * - D5
+     - hyvinkaa_l1c D3's tree, as D4 with M6 and M7 resistance given back and M6 at 0.220 fF/um at global route
+     - detailed route, stopped after its first iteration (21,958 violations, 72 min beside sign-off)
+     - \-
+     - \-
+     - \-
      - 0
      - \-
      - \-

@@ -247,10 +247,59 @@ drivers' slews were the misses (net22909's driver read 345.9 ps there
 against 161.7 ps extracted). The slack before the margin rounds was
 -11.8 ps against D4's -84.1 ps. D5's detailed route was started on this database.
 
+Run D2's whole sign-off
+-----------------------
+
+D4's and D5's detailed routes could not end in this session's time, so the
+routed top of run D2 (flow of commit bcbcb05: renamed gate copies, sized
+clock drivers, repaired port registers, bus capacitance with the zero
+resistance, no margin rounds) was given its GDS and a whole ``signoff`` run
+(7 cores, about 90 minutes, beside a detailed route), drc included::
+
+  SIGNOFF FAIL hyvinkaa_l1c (not signed off): 25 passed; failed: drc, record; open: slack, clocks, electrical;
+    not applicable: frozen, antenna, rebuilt, faults
+  fail setup/func/SS: -0.18021 ns, u_fill_router/route[34]$_DFF_P_/QN to u_bank4/fill_data[34]; 750 of 30175 endpoints miss, by 36.2 ns in all
+  fail hold/func/FF: -0.014107 ns, u_bank6/rsp_data[52] to g_lane[6].u_lane/g_entry[3].data[52]$_DFF_P_/D; 140 of 30216 endpoints miss
+  fail hold/func/SS: -0.001845 ns (1 endpoint); hold/func/TT: -0.003016 ns (5 endpoints)
+  fail slew/func/SS: 1042 pins over; worst place22911/A 0.8736 ns (at most 0.32)   (TT 490, FF 470)
+  fail capacitance/func/SS: 1 pins over; worst place22938/Y 92.24 fF (at most 92.16)
+  fail port_skew/func/SS/core_clk: 0.067245 ns (at most 0.04545), u_sensor_bridge/temp_code[6]$_SDFFE_PN0P_/CLK; 11 of 2791 port registers over
+  fail port_skew/func/TT/core_clk: 0.046794 ns; 4 of 2791 port registers over
+  fail slew/func/TT (clocks): 141.25 ps (at most 60), g_lane[7].u_lane/g_entry[4].data[119]$_DFF_P_/CLK; 177 of 13468 pins over
+  fail drc pending/*: nothing fails under the pending row hyvinkaa_l1c:drc: remove the row
+  PASS  drc  (the deck ran on 476 of the die's 2380 windows)
+  PASS  lvs 7 of 7, ir 2 of 2, power, parasitics, corners, sdc, exceptions, crossings, gatesim, bench, mutants, coverage
+
+Shift mode gives the same hold misses (141 endpoints at FF) and no setup
+miss. The top's drc check passed on its first complete run, so its pending
+row was removed; ``record`` failed because the run was not made with
+``--record``, and a second whole run with ``--record`` was started on the
+same database. The slack and slew misses are those of D2's flow report, to
+the tenth of a picosecond, and lie where the zero resistance hid them: the
+placement buffers of the fill nets along the bank row.
+
+The own checks (``make own-checks``) on D2 and bank B10::
+
+  scan_shift.sh: bank passes, 4 chains; top passes, 41 chains
+  flat_timing: FAIL func  slow setup worst slack   -405.0 ps at u_bank4/u_fill/beat_low[34]$_DFF_P_/D
+  flat_timing: FAIL func  slow hold  worst slack    -12.1 ps at g_port[0].u_port/skid_entry[102]$_DFF_P_/D
+  flat_timing: FAIL func  fast setup worst slack    -39.1 ps at u_bank4/u_fill/beat_low[34]$_DFF_P_/D
+  flat_timing: FAIL func  fast hold  worst slack    -19.9 ps at g_lane[6].u_lane/g_entry[3].data[52]$_DFF_P_/D
+  flat_timing: shift slow setup 660.5 ps, hold 1.8 ps; shift fast setup 780.0 ps, FAIL hold -9.0 ps at u_reg_block/insert_in_force$_SDFF_PN0_/D
+  slvt_check: hyvinkaa_l1c 6_final.odb: 11604 of 54541 cells are SLVT (21.3%, at most 28%)
+  sensor_ir: worst 0.224% (1.57 mV of 0.70 V) on VDD, at most 1%
+  droop_latency: slow: 3185.0 ps, 3.50 core cycles (at most 4)
+  sensor_timing: slow corner passes; fast corner passes
+  floorplan_check: l1c_bank stage 6_final passes (51.3% utilization); hyvinkaa_l1c stage 6_final passes (75.7%)
+  3 of 14 own checks failed
+
+Run D5's detailed route was started beside the sign-off run and stopped
+after its first iteration (21,958 violations, 72 minutes on 8 threads
+shared with sign-off), since it could not end in the session; its global
+route is kept for the next one.
+
 Not run
 -------
 
-The detailed route of runs D3 and D4 (D4's global route is kept as the top's
-current one), the fill, GDS, ``signoff`` and own
-checks of runs D3 and D4, sign-off and own checks of D2, and the drc check of
-any routed top.
+The detailed route of runs D3 and D5 to the end (D4's stopped), and the
+sign-off and own checks of any routed top after D2. No ECO was run on D2.

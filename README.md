@@ -17,7 +17,7 @@ answered 9 cycles after it is accepted.
 The routed bank (run B9): data SRAMs along the north edge in mirrored
 pairs, tag and shadow SRAMs in the southern strip, signal pins on the south
 edge. Picture made by `make bank-picture PICTURE_WIDTH=500`.
-The routed top (run D1, M6 and M7 only): the eight banks in two rows, the
+The routed top (run D2, M6 and M7 only): the eight banks in two rows, the
 sensor in the central channel and the south strip with the ports and the
 crossbar. Picture made by `make top-picture-final`.
 
@@ -25,37 +25,38 @@ crossbar. Picture made by `make top-picture-final`.
 
 Bank figures come from run B9 and its whole `signoff` run on commit
 ccb38ea, which gives SIGNOFF PASS, and again, with the same figures,
-when rebuilt from an empty build folder on commit c3a6d29 (run B10). Top figures come from runs T9, C8, R4
-and D1 of [runs/README.rst](runs/README.rst), built on the frozen RTL with
-the routed bank's views, and from the `signoff` run and the own checks on
-the routed top of run D1 (commit 9197b6d, record
-[runs/top_eco.rst](runs/top_eco.rst)). Testbench figures come from commit
+when rebuilt from an empty build folder on commit c3a6d29 (run B10). Top figures come from runs T9, C8, R4,
+D1, D2 and D5 of [runs/README.rst](runs/README.rst), built on the frozen RTL with
+the routed bank's views, and from the whole `signoff` run and the own checks on
+the routed top of run D2 (database of commit bcbcb05's flow, run on commit
+e711712; record
+[runs/top_pre_route_repair.rst](runs/top_pre_route_repair.rst)). Testbench figures come from commit
 0487254. Figures that rest on the abstract SRAM models are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | core clock at SS, bank routed | 909 ps | setup +7.8 ps, hold +6.4 ps at FF, TNS 0; `signoff` slack passes in both modes at SS, TT and FF | run B9 |
 | core clock at SS, top placed | 909 ps | WNS +0.05 ps, TNS 0 | run T9 |
-| core clock at SS, top at global route | 909 ps | WNS -36.4 ps, TNS -69.6 ps, hold +5.0 ps | run R4 |
-| setup, top routed (`signoff`, both modes) | 0 | func: -165.4 ps at SS (816 endpoints, TNS -40.8 ns), +33.0 ps at TT, +147.1 ps at FF; shift: +658 ps at SS | run D1 |
-| hold, top routed (`signoff`, both modes) | 0 | -16.1 ps at SS, -26.5 ps at TT, -38.5 ps at FF (150 endpoints) | run D1 |
-| slew, top routed | 320 ps | 1,097 pins over at SS, worst 612 ps | run D1 |
-| port skew at the top's port registers | 45.5 ps | 99.3 ps at SS (159 of 2,791 registers over) | run D1 |
-| clock slew at TT | 60 ps | 151.5 ps on lane 0's copied clock gates (201 pins over) | run D1 |
-| flat timing with parasitics, both levels | met | func: setup -316.0 ps at SS (fill bus into `u_bank4`), +53.9 ps at FF; hold -16.4 ps at SS, -39.8 ps at FF. shift: setup +657.7 ps at SS; hold +8.4 ps at SS, -2.7 ps at FF | run D1, own check |
+| core clock at SS, top at global route | 909 ps | WNS 0.0 ps, TNS 0, hold +5.0 ps, no slew miss (M6 and M7 with their resistance) | run D5 |
+| setup, top routed (`signoff`, both modes) | 0 | func: -180.2 ps at SS (750 endpoints, TNS -36.2 ns); shift: no miss | run D2 |
+| hold, top routed (`signoff`, both modes) | 0 | -1.8 ps at SS, -3.0 ps at TT, -14.1 ps at FF (140 endpoints) | run D2 |
+| slew, top routed | 320 ps | 1,042 pins over at SS, worst 874 ps | run D2 |
+| port skew at the top's port registers | 45.5 ps | 67.2 ps at SS (11 of 2,791 registers over) | run D2 |
+| clock slew at TT | 60 ps | 141.3 ps (177 pins over) | run D2 |
+| flat timing with parasitics, both levels | met | func: setup -405.0 ps at SS and -39.1 ps at FF (fill bus into `u_bank4`); hold -12.1 ps at SS, -19.9 ps at FF. shift: setup +660.5 ps at SS; hold +1.8 ps at SS, -9.0 ps at FF | runs B9 and D2, own check |
 | conflict-free load hit latency | at most 9 cycles | 9 (the plan's spare cycle taken by the limiter) | bench workload |
 | hit responses per cycle, sustained | at least 3.9 | 4.0 | bench workload |
-| droop alert to the north-edge output | at most 4 cycles | 3 in RTL; 3.46 with the routed wire at SS | bench workload, run D1 own check |
+| droop alert to the north-edge output | at most 4 cycles | 3 in RTL; 3.50 with the routed wire at SS | bench workload, run D2 own check |
 | partition utilization (routed) | 52% | 51.3% | run B9, own routed check |
-| plain top channels | at most 12 um | 11.66 um; the routed top passes its floorplan check | run D1, own routed check |
-| SLVT share | at most 28% | bank 20.8%, top 20.6% (both routed) | runs B9, D1 |
+| plain top channels | at most 12 um | 11.66 um; the routed top passes its floorplan check | run D2, own routed check |
+| SLVT share | at most 28% | bank 20.8%, top 21.3% (both routed) | runs B9, D2 |
 | static IR drop | bank 0.5%, top 2.5% | bank 0.33%, top 0.81% (VDD) and 0.74% (VSS) from the bump feed model | run B9, run D1 `signoff` ir |
-| IR drop at the sensor's supply pins | 1% | 0.224% | run D1, own check on `signoff`'s voltage map |
-| sensor interface timing | met | capture and trim pass at SS and FF | run D1, own check |
-| DRC, LVS, routing rules | none | bank 0 and clean; top LVS and routing pass, top drc without a result (its run was cut off at 405 of 476 windows) | runs B9, D1 |
+| IR drop at the sensor's supply pins | 1% | 0.224% | run D2, own check on `signoff`'s voltage map |
+| sensor interface timing | met | capture and trim pass at SS and FF | run D2, own check |
+| DRC, LVS, routing rules | none | bank 0 and clean; top drc passes (476 of the die's 2,380 windows, as `signoff` draws them), LVS 7 of 7 and routing pass | runs B9, D2 |
 | cells per bank | about 20,000 | 29,592 once routed, taps, buffers and scan included, fill left out | run B9 |
 | top global route | no overflow | 0 after 17 extra iterations | run R4 |
-| top DRT violations | none | 0 | run D1 |
+| top DRT violations | none | 0 | runs D1, D2 |
 | mutants caught, all modules / control | 26 of 30 / 14 of 20 | bank 30 / 18, top 29 / 17 (commits 41474fc and 156f27a) | `signoff` mutants |
 | coverage, lines and branches | 90% | bank 100% and 99.6%, top 100% and 99.6% | `signoff` coverage |
 
@@ -72,41 +73,43 @@ eleven runs and its reference model, coverage and mutants at both levels,
 the four-state reset check, the constraints for both modes at both levels,
 the bank from RTL to GDS and its views, the bank's whole `signoff` run
 (SIGNOFF PASS), the top from RTL to a routed GDS with no DRT violation, the
-top's `signoff` run on it, and the project's own checks (`make
+top's whole `signoff` run on it (drc included), and the project's own checks (`make
 own-checks`, each seen to fail on its bad input in `tests/cases`, the
 routed-layer rule of the floorplan check included).
 
 Open:
 - The routed top is not signed off, and `make signoff` has not passed.
-  On run D1 `signoff` fails on setup and hold, slew, the port skew and the
-  clock slew (the pending list gives each figure), and flat timing fails.
-  Every other check that ran passes. Its drc was run separately and
-  stopped at 405 of 476 windows when the build machine was replaced, so the
-  top has no drc result.
-- The top is being built again with repairs before detailed routing
-  (record [runs/top_pre_route_repair.rst](runs/top_pre_route_repair.rst)):
-  the tree's gate copies renamed, clock drivers sized for slew, port
-  registers brought within 35 ps, and the bus capacitance of M6 and M7 at
-  global route. Run D2 ended its global route at -115.2 ps with 562 slew
-  misses, because the setup repair took out the slew buffers; run D3 kept
-  them and ended at -84.1 ps with 470, on long nets that repair_design
-  judges at their drivers. Two more repair rounds at the end of the stage,
-  slew aimed 30% below the limit, took D3's global route to 0.0 ps of setup,
-  +4.6 ps of hold and no slew miss in a session of their own; inside the
-  stage (run D4) they ended at -52.9 ps, +2.7 ps and 57 slew misses. D2 was routed with no violation and reads -180.2 ps
-  of setup, -14.1 ps of hold at FF and 1,042 slew misses in the flow's
-  extracted report, without a `signoff` run; D3 and D4 have not been routed
-  yet.
+  The whole `signoff` run on run D2 (drc included, which passes) fails on
+  setup (-180.2 ps at SS), hold (-14.1 ps at FF), slew (1,042 pins), one
+  output's capacitance, port skew (67.2 ps) and clock slew (141.3 ps at TT),
+  each with its pending row, and flat timing fails; every other check
+  passes. The top's first whole run was made without `--record`, so its
+  `record` item failed, and a second one with `--record` followed on the
+  same database (see the record for whether it ended in the session).
+- Cause of D2's misses: from run D2 on, the global route's estimate gave M6
+  and M7 no resistance, because `set_layer_rc` with a capacitance alone sets
+  the layer's resistance to zero. The buses' far pins read 4 to 5 times
+  faster than extraction, so the repair before detailed routing left them
+  over the limits. A fit of D2's extraction over 11,515 nets (`make
+  rc-fit`) confirmed the platform's resistance and gave M6 0.220 fF/um,
+  and `route_rc.tcl` now sets both. Run D5, the global route with them on
+  D3's tree, ends at 0.0 ps of setup, +5.0 ps of hold and no slew miss
+  with no overflow; its detailed route has not been run to the end. Run D4
+  (the zero resistance and 1,475 margin buffers) was stopped in detailed
+  routing after 2 h 45 min at 1,021 violations, converging too slowly.
+- The separate session in which the margin rounds read 0.0 ps on D3 held
+  no global route of its own, so its repaired nets were never routed and
+  its figures were not a measure; the stage's figures (D4, D5) are.
 - The ECO stage on the routed top (`make top-eco`) is scripted and its
   repair reaches +1.4 ps of setup and +5.0 ps of hold in its own session,
   but its detailed route has not been run to the end: the router takes up
   every region again, which costs about as much as the top's first route
   (2.5 hours), and twice stopped with DRT-1231 on pins that the ECO had not
   touched (runs E1 and E2).
-- The top's clock tree clocks lane 6's output registers and two miss
-  stages up to 88 ps after the mean, and the sensor bridge and register
-  block up to 105 ps before it. The ECO's clock repair brings every port
-  register but four within 40 ps in its session.
+- On D2 the port skew is down to 11 registers over at SS (the sensor
+  bridge's temperature code early), against D1's 159; D3 to D5 add the
+  clock-gate feeding that left none over at the tree. The clock slew at TT
+  (177 pins, lane 7's entries at worst) has not been traced yet.
 - The flat run counts the port budgets from the mean clock arrival of all
   registers, the banks' included, which lies about 40 ps before the top's
   own mean at FF; the top's `signoff` counts from the top's own.
@@ -131,6 +134,7 @@ Open:
 | `make top-final`, `make top-eco` | the top to GDS, through the ECO on its routed database |
 | `make signoff` | every level to GDS, `signoff` at the bank and then the top, and the own checks |
 | `make own-checks` | the project's own checks on the routed databases (scan shift, flat timing, SLVT share, sensor IR, droop latency, sensor timing, routed utilization and channels) |
+| `make rc-fit` | least-squares fit of the extraction's resistance and capacitance per layer over a routed top's nets (`RC_FIT_RESULTS` names another results folder) |
 | `make four-state`, `make four-state-netlist` | the four-state reset check on RTL or on the synthesized netlists |
 
 A build folder kept from an earlier checkout is used again: each make first
