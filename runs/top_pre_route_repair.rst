@@ -293,6 +293,17 @@ The own checks (``make own-checks``) on D2 and bank B10::
   floorplan_check: l1c_bank stage 6_final passes (51.3% utilization); hyvinkaa_l1c stage 6_final passes (75.7%)
   3 of 14 own checks failed
 
+The worst clock slew pin, lane 7's ``g_entry[4].data[119]``, hangs on the
+leaf net ``clknet_4_15__leaf_g_lane[7].u_lane/g_entry[4].entry_clk``: its
+BUFx12f driver (and its sibling ``clkbuf_4_14``) stands at (512, 123) um,
+while all 13 registers lie near (580, 185) um, so the leaf wire reads
+34.6 fF after extraction. The entry's clock gate
+(``g_lane[7].u_lane/g_entry[4].u_gate/u_icg``) was placed at (511.8, 123.7)
+um, in the placement and unchanged since, and the tree under it keeps its
+buffers beside the gate instead of beside the registers. Why placement puts
+the gate there, and whether other lanes' entries look the same, has not been
+read.
+
 Run D5's detailed route was started beside the sign-off run and stopped
 after its first iteration (21,958 violations, 72 minutes on 8 threads
 shared with sign-off), since it could not end in the session; its global

@@ -109,7 +109,9 @@ Open:
 - On D2 the port skew is down to 11 registers over at SS (the sensor
   bridge's temperature code early), against D1's 159; D3 to D5 add the
   clock-gate feeding that left none over at the tree. The clock slew at TT
-  (177 pins, lane 7's entries at worst) has not been traced yet.
+  (177 pins) is worst where a leaf buffer stands about 130 um from its
+  registers (lane 7's entry 4): the entry's clock gate was placed there,
+  and the tree under the gate keeps its buffers beside it.
 - The flat run counts the port budgets from the mean clock arrival of all
   registers, the banks' included, which lies about 40 ps before the top's
   own mean at FF; the top's `signoff` counts from the top's own.
