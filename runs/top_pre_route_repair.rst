@@ -273,8 +273,11 @@ resistance, no margin rounds) was given its GDS and a whole ``signoff`` run
 Shift mode gives the same hold misses (141 endpoints at FF) and no setup
 miss. The top's drc check passed on its first complete run, so its pending
 row was removed; ``record`` failed because the run was not made with
-``--record``, and a second whole run with ``--record`` was started on the
-same database. The slack and slew misses are those of D2's flow report, to
+``--record``, and a second whole run with ``--record`` (12 cores, 75
+minutes) on the same database ended::
+
+  SIGNOFF OPEN hyvinkaa_l1c (not signed off): 26 passed; open: slack, clocks, electrical;
+    not applicable: frozen, antenna, rebuilt, faults, record The slack and slew misses are those of D2's flow report, to
 the tenth of a picosecond, and lie where the zero resistance hid them: the
 placement buffers of the fill nets along the bank row.
 

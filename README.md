@@ -50,7 +50,7 @@ e711712; record
 | partition utilization (routed) | 52% | 51.3% | run B9, own routed check |
 | plain top channels | at most 12 um | 11.66 um; the routed top passes its floorplan check | run D2, own routed check |
 | SLVT share | at most 28% | bank 20.8%, top 21.3% (both routed) | runs B9, D2 |
-| static IR drop | bank 0.5%, top 2.5% | bank 0.33%, top 0.81% (VDD) and 0.74% (VSS) from the bump feed model | run B9, run D1 `signoff` ir |
+| static IR drop | bank 0.5%, top 2.5% | bank 0.33%, top 0.81% (VDD) and 0.74% (VSS) from the bump feed model | run B9, run D2 `signoff` ir |
 | IR drop at the sensor's supply pins | 1% | 0.224% | run D2, own check on `signoff`'s voltage map |
 | sensor interface timing | met | capture and trim pass at SS and FF | run D2, own check |
 | DRC, LVS, routing rules | none | bank 0 and clean; top drc passes (476 of the die's 2,380 windows, as `signoff` draws them), LVS 7 of 7 and routing pass | runs B9, D2 |
@@ -83,9 +83,9 @@ Open:
   setup (-180.2 ps at SS), hold (-14.1 ps at FF), slew (1,042 pins), one
   output's capacitance, port skew (67.2 ps) and clock slew (141.3 ps at TT),
   each with its pending row, and flat timing fails; every other check
-  passes. The top's first whole run was made without `--record`, so its
-  `record` item failed, and a second one with `--record` followed on the
-  same database (see the record for whether it ended in the session).
+  passes. A second whole run with `--record` on the same database gives
+  SIGNOFF OPEN (26 passed; open: slack, clocks, electrical), and its
+  figures are in `runs/signoff.csv`.
 - Cause of D2's misses: from run D2 on, the global route's estimate gave M6
   and M7 no resistance, because `set_layer_rc` with a capacitance alone sets
   the layer's resistance to zero. The buses' far pins read 4 to 5 times
