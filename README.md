@@ -28,8 +28,8 @@ ccb38ea, which gives SIGNOFF PASS, and again, with the same figures,
 when rebuilt from an empty build folder on commit c3a6d29 (run B10). Top figures come from runs T9, C8, R4,
 D1, D2 and D5 of [runs/README.rst](runs/README.rst), built on the frozen RTL with
 the routed bank's views, and from the whole `signoff` run and the own checks on
-the routed top of run D2 (database of commit bcbcb05's flow, run on commit
-e711712; record
+the routed top of run D2 (database of commit bcbcb05's flow, signed off on
+commit 93ba06c; record
 [runs/top_pre_route_repair.rst](runs/top_pre_route_repair.rst)). Testbench figures come from commit
 0487254. Figures that rest on the abstract SRAM models are estimates.
 
