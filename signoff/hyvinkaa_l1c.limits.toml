@@ -83,3 +83,8 @@ max = 9
 [[goal]]
 figure = "bench_droop_alert_latency_cycles"
 max = 4
+
+# outline fixed at RTL freeze: 672.192 x 341.82 um
+[[goal]]
+figure = "die_area_um2"
+max = 229770

@@ -25,3 +25,8 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline fixed at RTL freeze: 151.2 x 133.92 um, for 52% routed utilization
+[[goal]]
+figure = "die_area_um2"
+max = 20249
