@@ -97,33 +97,43 @@ ci-top-early:
 	@$(call ci_step,$@,$(MAKE) --no-print-directory -j1 top-netlist && $(SIGNOFF) signoff/hyvinkaa_l1c.toml -j 2 --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/hyvinkaa_l1c.early)
 
 # Every level from the sources to GDS, then signoff at each level, bank
-# first, and the project's own checks on the routed databases. Each step is
-# run even after an earlier one has failed, so that one run shows every
-# miss; the target fails if any step does.
+# first, and the project's own checks on the routed databases. The bank's
+# signoff runs beside the top's flow, which needs only the bank's views.
+# Each step is run even after an earlier one has failed, so that one run
+# shows every miss; the target fails if any step does.
 SIGNOFF_LOGS = build/signoff_logs
 SIGNOFF_STEPS = bank-gds bank-views bank-signoff top-final top-signoff own-checks
+signoff_step = start=$$(date +%s); \
+  if $(MAKE) --no-print-directory -j1 $(1) > $(SIGNOFF_LOGS)/$(1).log 2>&1; then \
+    echo "PASS $(1) ($$(( ($$(date +%s) - start) / 60 )) min)"; \
+  else \
+    echo "FAIL $(1) ($$(( ($$(date +%s) - start) / 60 )) min, log: $(SIGNOFF_LOGS)/$(1).log)"; echo $(1) >> $(SIGNOFF_LOGS)/failed; \
+  fi; \
+  grep -h "^SIGNOFF " $(SIGNOFF_LOGS)/$(1).log | tail -1 || true
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
-	@failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  if $(MAKE) --no-print-directory -j1 $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
-	    echo "PASS $$step"; \
-	  else \
-	    failed=$$((failed + 1)); echo "FAIL $$step (log: $(SIGNOFF_LOGS)/$$step.log)"; \
-	  fi; \
-	  grep -h "^SIGNOFF " $(SIGNOFF_LOGS)/$$step.log | tail -1; \
-	done; \
+	@rm -f $(SIGNOFF_LOGS)/failed
+	@$(call signoff_step,bank-gds)
+	@$(call signoff_step,bank-views)
+	@($(call signoff_step,bank-signoff)) & \
+	$(call signoff_step,top-final); \
+	wait
+	@$(call signoff_step,top-signoff)
+	@$(call signoff_step,own-checks)
+	@failed=$$(cat $(SIGNOFF_LOGS)/failed 2>/dev/null | wc -l); \
 	echo "$$failed of $(words $(SIGNOFF_STEPS)) steps failed"; \
 	[ $$failed = 0 ]
 
-# whole signoff runs; the top's levels check reads the bank's run from build/signoff/l1c_bank
+# Whole signoff runs, each recorded in runs/signoff.csv. The bank's runs beside the
+# top's flow on four threads, the top's alone on twelve. The top's levels check
+# reads the bank's run from build/signoff/l1c_bank.
 .PHONY: bank-signoff top-signoff
 bank-signoff:
-	$(SIGNOFF) signoff/l1c_bank.toml -j 4 --out build/signoff/l1c_bank
+	$(SIGNOFF) signoff/l1c_bank.toml -j 4 --record --out build/signoff/l1c_bank
 
 top-signoff:
-	$(SIGNOFF) signoff/hyvinkaa_l1c.toml -j 4 --out build/signoff/hyvinkaa_l1c
+	$(SIGNOFF) signoff/hyvinkaa_l1c.toml -j 12 --record --out build/signoff/hyvinkaa_l1c
 
 clean:
 	rm -rf build/l1c_bank build/hyvinkaa_l1c build/signoff

@@ -6,7 +6,7 @@ top-%: ORFS_CORES = 8
 BANK_VIEW_DIR = build/l1c_bank/results/asap7/l1c_bank/base
 
 .PHONY: top-synth top-floorplan top-place top-check top-gate top-picture top-trial-route top-clean
-.PHONY: top-cts top-route top-eco top-final top-clock-report top-picture-final
+.PHONY: top-cts top-grt top-route top-eco top-final top-clock-report top-picture-final
 
 # The top is built on the bank views, which follow the placed bank.
 $(BANK_VIEW_DIR)/l1c_bank.lef: $(BANK_VIEW_DIR)/$(BANK_VIEW_SOURCE)
@@ -61,8 +61,13 @@ top-clock-report:
 
 # global and detailed routing, then the ECO on the routed database, fill, the final
 # report and the GDS
-top-route: top-cts
-	$(call orfs,hyvinkaa_l1c,$(CURDIR)/$(TOP_RESULTS)/5_2_route.odb)
+# Detailed routing runs alone on the machine, at a thread count of its own.
+TOP_ROUTE_CORES = 12
+top-grt: top-cts
+	$(call orfs,hyvinkaa_l1c,$(CURDIR)/$(TOP_RESULTS)/5_1_grt.odb)
+
+top-route: top-grt
+	$(call orfs,hyvinkaa_l1c,NUM_CORES=$(TOP_ROUTE_CORES) $(CURDIR)/$(TOP_RESULTS)/5_2_route.odb)
 
 # The ECO keeps the detailed route as 5_2_route_pre_eco.odb and puts its own database in
 # place of 5_2_route.odb with the same time, so that the fill follows it. A detailed route

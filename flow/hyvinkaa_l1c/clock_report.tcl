@@ -86,5 +86,57 @@ if {![catch {[ord::get_db_block] findInst clock_leaf0}]} {
     summary $out "bank $bank" [list [get_pins u_bank$bank/core_clk]] $bank_offset
   }
 }
+
+# every clock gate: distance to the centroid of its registers and the
+# capacitance of the nets below it, wire and pins, at the slow corner
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set scene [sta::find_scene slow]
+puts $out [format "\n%-60s %5s %9s %9s" "clock gate" regs "dist um" "leaf fF"]
+set worst_distance 0.0
+set worst_capacitance 0.0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set top_net [[$inst findITerm GCLK] getNet]
+  if {$top_net eq "NULL"} continue
+  set nets [list $top_net]
+  set registers {}
+  set capacitance 0.0
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} continue
+      set sta_net [sta::find_net [$net getName]]
+      set capacitance [expr {$capacitance + [$sta_net wire_capacitance $scene max] + [$sta_net pin_capacitance $scene max]}]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[regexp {^(BUF|INV|HB)} $master]} {
+          lappend next [[[$iterm getInst] findITerm Y] getNet]
+        } else {
+          lappend registers $iterm
+        }
+      }
+    }
+    set nets $next
+  }
+  if {![llength $registers]} continue
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $registers]
+  set box [$inst getBBox]
+  set distance [expr {(abs([$box xCenter] - $sum_x / $count) + abs([$box yCenter] - $sum_y / $count)) / double($dbu)}]
+  set capacitance [expr {$capacitance * 1e15}]
+  set worst_distance [expr {max($worst_distance, $distance)}]
+  set worst_capacitance [expr {max($worst_capacitance, $capacitance)}]
+  puts $out [format "%-60s %5d %9.1f %9.1f" [$inst getName] $count $distance $capacitance]
+}
+puts $out [format "clock gates: at most %.1f um from their registers' centroid, at most %.1f fF below a gate" \
+  $worst_distance $worst_capacitance]
 close $out
 puts [exec cat $::env(REPORTS_DIR)/[file rootname $::env(CLOCK_ODB)]_clock.txt]

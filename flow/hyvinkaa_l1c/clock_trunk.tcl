@@ -5,6 +5,9 @@
 # drives the bank pin, one the clock gates and one the other registers of
 # the top nearest to it, each through a tree that the tree builder makes on
 # that net alone.
+# clock gates beside their registers first
+source [file join [file dirname [info script]] gate_place.tcl]
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
