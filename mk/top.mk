@@ -31,6 +31,12 @@ top-check:
 top-gate:
 	$(call orfs_run,hyvinkaa_l1c,flow/common/gate.tcl,GATE_ODB=$(or $(GATE_ODB),3_place.odb))
 
+# the top's pins along each edge with their interface and lane, from any stage
+.PHONY: pin-order
+pin-order:
+	$(call orfs_run,hyvinkaa_l1c,scripts/pin_order.tcl,PIN_ORDER_ODB=$(or $(PIN_ORDER_ODB),6_final.odb) \
+	  PIN_ORDER_FILE=$(CURDIR)/build/hyvinkaa_l1c/pin_order.csv)
+
 top-picture:
 	$(call orfs_run,hyvinkaa_l1c,flow/common/picture.tcl,PICTURE_ODB=3_place.odb)
 	$(PYTHON_EXE) flow/common/picture.py $(TOP_REPORTS)/3_place_boxes.txt build/hyvinkaa_l1c/hyvinkaa_l1c_placed.png
@@ -103,6 +109,14 @@ top-final: top-eco
 top-picture-final:
 	$(call orfs_run,hyvinkaa_l1c,flow/common/picture.tcl,PICTURE_ODB=6_final.odb PICTURE_LAYERS='M6 M7')
 	$(PYTHON_EXE) flow/common/picture.py $(TOP_REPORTS)/6_final_boxes.txt build/hyvinkaa_l1c/hyvinkaa_l1c_routed.png 500
+
+# The global route's worst endpoints against the routed top's extraction, and the
+# routed top's worst endpoints against the global route's estimate (of its worst 200).
+.PHONY: top-correlation
+top-correlation:
+	$(call orfs_run,hyvinkaa_l1c,flow/hyvinkaa_l1c/correlation.tcl,)
+	python3 scripts/correlation.py $(TOP_REPORTS)/5_1_grt_endpoints.txt $(TOP_REPORTS)/6_final_endpoints.txt \
+	  | tee build/hyvinkaa_l1c/correlation.txt
 
 # Fit of the extraction's resistance and capacitance per layer over a routed top's nets,
 # which gave the M6 and M7 figures of route_rc.tcl (from run D2's results folder).

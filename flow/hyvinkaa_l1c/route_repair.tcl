@@ -32,3 +32,8 @@ foreach round {1 2} {
   estimate_parasitics -global_routing
   route_figures "round $round, after repair_timing"
 }
+
+# worst endpoints as the global route sees them, for the correlation with
+# the routed top's extraction
+source [file join [file dirname [info script]] endpoint_dump.tcl]
+endpoint_dump $::env(REPORTS_DIR)/5_1_grt_endpoints.txt 200
