@@ -10,7 +10,9 @@ endif
 endif
 
 include mk/flow.mk
+include mk/eco.mk
 -include flow/hyvinkaa_l1c/top.mk
+include mk/handoff.mk
 
 SIGNOFF = signoff run
 BANK_RESULTS = build/l1c_bank/results/asap7/l1c_bank/base
@@ -132,8 +134,13 @@ signoff:
 bank-signoff:
 	$(SIGNOFF) signoff/l1c_bank.toml -j 4 --record --out build/signoff/l1c_bank
 
-top-signoff:
+top-signoff: sensor-views
 	$(SIGNOFF) signoff/hyvinkaa_l1c.toml -j 12 --record --out build/signoff/hyvinkaa_l1c
+
+# the sensor's views from their generator, which signoff holds the committed ones to
+.PHONY: sensor-views
+sensor-views:
+	tclsh views/thermal_droop_sensor.tcl build/views
 
 clean:
 	rm -rf build/l1c_bank build/hyvinkaa_l1c build/signoff

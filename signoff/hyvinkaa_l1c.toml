@@ -39,6 +39,15 @@ lef = "views/thermal_droop_sensor.lef"
 lib = { slow = "views/thermal_droop_sensor_SS.lib", typical = "views/thermal_droop_sensor_TT.lib", fast = "views/thermal_droop_sensor_FF.lib" }
 model = ["tb/l1c_sensor_pkg.sv", "tb/thermal_droop_sensor_model.v"]
 
+# the sensor's committed views against their generator's output (make sensor-views)
+[[rebuilt]]
+committed = "views/thermal_droop_sensor.lef"
+built = "build/views/thermal_droop_sensor.lef"
+
+[[rebuilt]]
+committed = "views/thermal_droop_sensor_*.lib"
+built = "build/views/thermal_droop_sensor_*.lib"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
