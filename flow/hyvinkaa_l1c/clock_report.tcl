@@ -130,7 +130,7 @@ foreach inst [$block getInsts] {
   }
   set count [llength $registers]
   set box [$inst getBBox]
-  set distance [expr {(abs([$box xCenter] - $sum_x / $count) + abs([$box yCenter] - $sum_y / $count)) / double($dbu)}]
+  set distance [expr {(abs((([$box xMin] + [$box xMax]) / 2) - $sum_x / $count) + abs((([$box yMin] + [$box yMax]) / 2) - $sum_y / $count)) / double($dbu)}]
   set capacitance [expr {$capacitance * 1e15}]
   set worst_distance [expr {max($worst_distance, $distance)}]
   set worst_capacitance [expr {max($worst_capacitance, $capacitance)}]

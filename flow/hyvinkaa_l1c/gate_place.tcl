@@ -35,7 +35,7 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set width [$box getDX]
   set height [$box getDY]
-  set distance [expr {(abs([$box xCenter] - $target_x) + abs([$box yCenter] - $target_y)) / double($dbu)}]
+  set distance [expr {(abs((([$box xMin] + [$box xMax]) / 2) - $target_x) + abs((([$box yMin] + [$box yMax]) / 2) - $target_y)) / double($dbu)}]
   set total_distance [expr {$total_distance + $distance}]
   if {$distance > $worst_distance} {
     set worst_distance $distance
