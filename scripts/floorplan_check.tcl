@@ -123,18 +123,73 @@ foreach net [$block getNets] {
   }
 }
 
+proc pin_names {name low count} {
+  set names {}
+  for {set i $low} {$i < $low + $count} {incr i} {
+    lappend names "$name\[$i\]"
+  }
+  return $names
+}
+
+# pin groups of the top, west to east along each edge; on the north edge the bank chains
+# stand above their columns, apart from that order
+set south_groups {}
+set north_groups {}
+set column_chains {}
+set pin_edges {}
+if {$design eq "hyvinkaa_l1c"} {
+  for {set port 0} {$port < 4} {incr port} {
+    set names [list "lsu_req_valid\[$port\]" "lsu_req_ready\[$port\]" "lsu_req_write\[$port\]"]
+    lappend names {*}[pin_names lsu_req_addr [expr {42 * $port}] 42] {*}[pin_names lsu_req_byte_en [expr {8 * $port}] 8]
+    lappend names {*}[pin_names lsu_req_wdata [expr {64 * $port}] 64] {*}[pin_names lsu_req_id [expr {12 * $port}] 12]
+    lappend south_groups "request port $port" $names
+  }
+  foreach lane {0 4 1 5 2 6 3 7} {
+    set names [list "lsu_rsp_valid\[$lane\]"]
+    lappend names {*}[pin_names lsu_rsp_id [expr {12 * $lane}] 12] {*}[pin_names lsu_rsp_data [expr {128 * $lane}] 128]
+    lappend south_groups "response lane $lane" $names
+  }
+  lappend south_groups "L2 miss" [list l2_miss_valid l2_miss_ready l2_miss_write {*}[pin_names l2_miss_addr 0 42] \
+    {*}[pin_names l2_miss_byte_en 0 8] {*}[pin_names l2_miss_wdata 0 64] {*}[pin_names l2_miss_id 0 5]]
+  lappend south_groups "L2 fill" [list l2_fill_valid l2_fill_ready {*}[pin_names l2_fill_id 0 5] l2_fill_beat \
+    {*}[pin_names l2_fill_data 0 256]]
+
+  for {set column 0} {$column < 4} {incr column} {
+    set names {}
+    foreach bank [list $column [expr {$column + 4}]] {
+      lappend names {*}[pin_names scan_in [expr {4 * $bank}] 4] {*}[pin_names scan_out [expr {4 * $bank}] 4]
+    }
+    lappend column_chains $column $names
+  }
+  lappend north_groups "the register port" [list reg_req reg_write {*}[pin_names reg_addr 0 8] {*}[pin_names reg_wdata 0 32] \
+    reg_ack {*}[pin_names reg_rdata 0 32]]
+  lappend north_groups "the sensor group" [list sensor_clk sensor_rst_n {*}[pin_names sensor_temp_code 0 10] sensor_temp_valid \
+    sensor_droop_alert scan_en scan_in\[40\] scan_out\[40\]]
+  lappend north_groups "the top chains" [list {*}[pin_names scan_in 32 8] {*}[pin_names scan_out 32 8]]
+
+  foreach {edge groups} [list south $south_groups north $north_groups north $column_chains] {
+    foreach name [concat {*}[dict values $groups]] {
+      dict set pin_edges $name $edge
+    }
+  }
+  dict set pin_edges core_clk south
+  dict set pin_edges core_rst_n south
+}
+
 # pins: layers, and the edge of each signal pin
 lassign [dict get $target pins] signal_pin_layer supply_pin_layer
-proc pin_edge {name} {
-  if {$::design eq "l1c_bank" || [regexp {^(lsu_|l2_|core_clk$|core_rst_n$)} $name]} {
-    return south
-  }
-  return north
-}
 set pin_x [dict create]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+  set edge south
+  if {$design ne "l1c_bank" && !$supply} {
+    if {![dict exists $pin_edges $name]} {
+      fail "pin $name is in none of the pin groups of $level"
+      continue
+    }
+    set edge [dict get $pin_edges $name]
+  }
   set bpins [$bterm getBPins]
   if {![llength $bpins]} {
     fail "pin $name is not placed"
@@ -151,7 +206,6 @@ foreach bterm [$block getBTerms] {
       if {$layer ne $signal_pin_layer} {
         fail "pin $name is on $layer"
       }
-      set edge [pin_edge $name]
       if {$edge eq "south" && [$box yMin] != [$die yMin]} {
         fail "pin $name is not on the south edge (y [um [$box yMin]])"
       }
@@ -161,14 +215,6 @@ foreach bterm [$block getBTerms] {
       dict set pin_x $name [expr {([$box xMin] + [$box xMax]) / 2}]
     }
   }
-}
-
-proc pin_names {name low count} {
-  set names {}
-  for {set i $low} {$i < $low + $count} {incr i} {
-    lappend names "$name\[$i\]"
-  }
-  return $names
 }
 
 # Whether every pin of FIRST lies west of every pin of SECOND; a missing pin fails.
@@ -184,32 +230,61 @@ proc west_of {first second} {
   return [expr {[tcl::mathfunc::max {*}$first_x] < [tcl::mathfunc::min {*}$second_x]}]
 }
 
-# south edge of the top in the neighbours' order: request ports 0 to 3, response lanes
-# 0, 4, 1, 5, 2, 6, 3, 7, then L2 miss and L2 fill; clock and reset at the centre
-if {$design eq "hyvinkaa_l1c"} {
-  set groups {}
-  for {set port 0} {$port < 4} {incr port} {
-    set names [list "lsu_req_valid\[$port\]" "lsu_req_ready\[$port\]" "lsu_req_write\[$port\]"]
-    lappend names {*}[pin_names lsu_req_addr [expr {42 * $port}] 42] {*}[pin_names lsu_req_byte_en [expr {8 * $port}] 8]
-    lappend names {*}[pin_names lsu_req_wdata [expr {64 * $port}] 64] {*}[pin_names lsu_req_id [expr {12 * $port}] 12]
-    lappend groups "request port $port" $names
-  }
-  foreach lane {0 4 1 5 2 6 3 7} {
-    set names [list "lsu_rsp_valid\[$lane\]"]
-    lappend names {*}[pin_names lsu_rsp_id [expr {12 * $lane}] 12] {*}[pin_names lsu_rsp_data [expr {128 * $lane}] 128]
-    lappend groups "response lane $lane" $names
-  }
-  lappend groups "L2 miss" [dict keys [dict filter $pin_x key l2_miss_*]]
-  lappend groups "L2 fill" [dict keys [dict filter $pin_x key l2_fill_*]]
-  foreach {name names} [lrange $groups 0 end-2] {next next_names} [lrange $groups 2 end] {
-    if {![west_of $names $next_names]} {
-      fail "pins of $name are not all west of the pins of $next"
+# The first pin of NAMES whose x lies outside LOW to HIGH, or nothing; a missing pin fails.
+proc pin_outside {names low high} {
+  foreach name $names {
+    if {![dict exists $::pin_x $name]} {
+      fail "no placed pin $name"
+      return $name
+    }
+    set x [dict get $::pin_x $name]
+    if {$x < $low || $x > $high} {
+      return "$name at [um $x] um"
     }
   }
+  return ""
+}
+
+# order along the edges
+if {$design eq "hyvinkaa_l1c"} {
+  foreach groups [list $south_groups $north_groups] {
+    foreach {name names} [lrange $groups 0 end-2] {next next_names} [lrange $groups 2 end] {
+      if {![west_of $names $next_names]} {
+        fail "pins of $name are not all west of the pins of $next"
+      }
+    }
+  }
+
+  # core pins at the centre of the south edge, among the pins of lane 5
   set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+  set lane [dict get $south_groups "response lane 5"]
   foreach name {core_clk core_rst_n} {
     if {![dict exists $pin_x $name] || abs([dict get $pin_x $name] - $middle) > 2 * $dbu} {
       fail "pin $name is not at the centre of the south edge"
+    } elseif {[west_of [list $name] $lane] || [west_of $lane [list $name]]} {
+      fail "pin $name is not among the pins of response lane 5"
+    }
+  }
+
+  # chain pins above the column of their banks, the sensor group in the central channel
+  set columns {}
+  for {set column 0} {$column < 4} {incr column} {
+    set bank [$block findInst u_bank$column]
+    if {$bank eq "NULL"} {
+      fail "no u_bank$column below the chain pins of column $column"
+      continue
+    }
+    set box [$bank getBBox]
+    dict set columns $column $box
+    set outside [pin_outside [dict get $column_chains $column] [$box xMin] [$box xMax]]
+    if {$outside ne ""} {
+      fail "the chain pins of column $column are not all above it ($outside)"
+    }
+  }
+  if {[dict exists $columns 1] && [dict exists $columns 2]} {
+    set outside [pin_outside [dict get $north_groups "the sensor group"] [[dict get $columns 1] xMax] [[dict get $columns 2] xMin]]
+    if {$outside ne ""} {
+      fail "the sensor group is not all in the central channel ($outside)"
     }
   }
 }
