@@ -35,7 +35,7 @@ top-gate:
 .PHONY: pin-order
 pin-order:
 	$(call orfs_run,hyvinkaa_l1c,scripts/pin_order.tcl,PIN_ORDER_ODB=$(or $(PIN_ORDER_ODB),6_final.odb) \
-	  PIN_ORDER_FILE=$(CURDIR)/build/hyvinkaa_l1c/pin_order.csv)
+	  PIN_ORDER_FILE=$(abspath $(or $(PIN_ORDER_FILE),build/hyvinkaa_l1c/pin_order.csv)))
 
 top-picture:
 	$(call orfs_run,hyvinkaa_l1c,flow/common/picture.tcl,PICTURE_ODB=3_place.odb)
@@ -79,7 +79,7 @@ top-route: top-grt
 # place of 5_2_route.odb with the same time, so that the fill follows it. A detailed route
 # newer than the ECO's database is a new one and gets the ECO again, as does a change of
 # the ECO's scripts.
-TOP_ECO_SCRIPTS = $(addprefix flow/hyvinkaa_l1c/,copy_names.tcl clock_common.tcl eco_extract.tcl eco_clock.tcl eco_repair.tcl eco_route.tcl)
+TOP_ECO_SCRIPTS = $(addprefix flow/hyvinkaa_l1c/,copy_names.tcl clock_common.tcl eco_extract.tcl eco_clock.tcl eco_repair.tcl eco_unroute.tcl eco_route.tcl eco_route_scratch.tcl)
 top-eco: top-route
 	@key=$$(cat $(TOP_ECO_SCRIPTS) | sha1sum | cut -c1-40); \
 	if [ "$$(cat build/hyvinkaa_l1c/keys/eco 2>/dev/null)" != "$$key" ] && [ -f $(TOP_RESULTS)/5_2_route_pre_eco.odb ]; then \

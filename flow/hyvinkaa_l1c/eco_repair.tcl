@@ -28,41 +28,9 @@ proc eco_figures {label} {
 }
 eco_figures before
 
-# the database before the repair: each cell's footprint and place, each net's pins
-proc inst_key {inst} {
-  # the kit's threshold flavours share footprint and pins: a swap between them
-  # keeps the wires
-  regsub {_75t_(L|R|SL)$} [[$inst getMaster] getName] {} footprint
-  return [list $footprint {*}[$inst getLocation] [$inst getOrient]]
-}
-proc net_key {net} {
-  set pins {}
-  foreach it [$net getITerms] {
-    set inst [$it getInst]
-    lappend pins [list [$inst getName] [[$it getMTerm] getName] {*}[inst_key $inst]]
-  }
-  foreach bt [$net getBTerms] {
-    lappend pins [list port [$bt getName]]
-  }
-  return [lsort $pins]
-}
-proc signal_nets {block} {
-  set nets {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
-      lappend nets $net
-    }
-  }
-  return $nets
-}
-set inst_before [dict create]
-foreach inst [$block getInsts] {
-  dict set inst_before [$inst getName] [inst_key $inst]
-}
-set net_before [dict create]
-foreach net [signal_nets $block] {
-  dict set net_before [$net getName] [net_key $net]
-}
+# the database before the repair
+source $flow_dir/eco_unroute.tcl
+eco::snapshot $block
 
 # repairs: the clock first, then electrical, setup and hold at both corners
 global_route -start_incremental
@@ -80,7 +48,7 @@ set locked {}
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $inst_before $name] && [dict get $inst_before $name] eq [inst_key $inst]} {
+  if {[dict exists $eco::inst_before $name] && [dict get $eco::inst_before $name] eq [eco::inst_key $inst]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -89,7 +57,7 @@ foreach inst [$block getInsts] {
     incr changed
   }
 }
-puts "eco_repair.tcl: [llength [$block getInsts]] cells (was [dict size $inst_before]), $changed new or changed"
+puts "eco_repair.tcl: [llength [$block getInsts]] cells (was [dict size $eco::inst_before]), $changed new or changed"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -97,50 +65,8 @@ foreach inst $locked {
 check_placement -verbose
 eco_figures "after legalisation"
 
-# Nets whose pins changed, moved or were resized lose their wires, and so do the nets
-# of each cell that abuts a new or moved one. The router takes pin access again beside
-# the new cells, and an untouched net there stopped it with DRT-1231 (a pin without
-# access point) ten minutes into the first ECO run.
-set changed_cells {}
-set rows [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-  set name [$inst getName]
-  if {![dict exists $inst_before $name] || [dict get $inst_before $name] ne [inst_key $inst]} {
-    lappend changed_cells $inst
-  }
-}
-set gap 1000
-set touched [dict create]
-foreach inst $changed_cells {
-  set box [$inst getBBox]
-  foreach entry [dict get $rows [$box yMin]] {
-    lassign $entry x_min x_max other
-    if {$x_max >= [$box xMin] - $gap && $x_min <= [$box xMax] + $gap} {
-      dict set touched [$other getName] $other
-    }
-  }
-}
-set destroyed 0
-foreach net [signal_nets $block] {
-  set name [$net getName]
-  set redo [expr {![dict exists $net_before $name] || [dict get $net_before $name] ne [net_key $net]}]
-  if {!$redo} {
-    foreach it [$net getITerms] {
-      if {[dict exists $touched [[$it getInst] getName]]} {
-        set redo 1
-        break
-      }
-    }
-  }
-  set wire [$net getWire]
-  if {$redo && $wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-puts "eco_repair.tcl: [llength $changed_cells] new or moved cells, [dict size $touched] with their neighbours; wires of $destroyed nets removed"
+# wires off the changed nets and off the nets over new or moved cells
+eco::unroute $block
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # The detailed route runs in a session of its own (eco_route.tcl), so that it can be
