@@ -809,17 +809,29 @@ both netlists and the top's constraints of one mode, with
 arcs take the 10% derate of the bank's constraints, because their views
 exist at the typical corner only. The top's SPEF is read once and the
 bank's SPEF once for each of ``u_bank0`` to ``u_bank7`` with ``-path``, and
-nets left without parasitics are listed in the log. The constraints are
-read after the parasitics with the tree declared built, because the port
-budgets count from the register nearest the mean clock arrival, which the
-constraints measure when they are read. Flat, that mean covers the banks'
-registers too, while the top's sign-off counts the top's own registers
-only. On the routed levels of run D1 the reference at FF was a bank
-register clocked at 309 ps, about 40 ps before the mean of the top's
-registers, so an input that meets hold in the top's sign-off can miss it
-flat. Note also
-that hold inside a bank reads a few picoseconds worse flat than in the
-bank's own sign-off.
+nets left without parasitics are listed in the log. Note also that hold
+inside a bank reads a few picoseconds worse flat than in the bank's own
+sign-off.
+
+The top's port budgets count from the clock at the top's own port
+registers, which sample and drive every port on ``core_clk`` (Hyvinkaa-L1C
+interface, Clocks and resets, and Hyvinkaa-L1C specification, Partition
+budgets). The constraints take as that reference the register nearest the
+mean clock arrival, measured when they are read, so they are read after the
+parasitics with the tree declared built. In the top's sign-off the banks and
+the sensor are macros and the mean covers the top's registers alone. Flat,
+it would also cover the sensor's clock pin and the registers and SRAMs
+inside the banks, which moved the
+reference at FF to a bank register about 40 ps before the top's mean on the
+routed levels of run D1. While the flat run reads the constraints, it
+therefore holds the clock at 0 by case analysis at the sensor's ``clk`` pin
+and at every cell pin inside a bank that takes the bank's ``core_clk``, and
+it releases them before any path is timed. The reference is then the
+register that a session of the top alone, with the banks as macros, chooses
+from the same parasitics. This was checked for both clocks at the slow and
+the fast corner on the top's clock tree with parasitics estimated from
+placement. The log names the reference of each clock with its late arrival,
+and the run fails if the reference lies inside a bank or at the sensor.
 
 Droop alert latency
 ~~~~~~~~~~~~~~~~~~~

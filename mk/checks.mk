@@ -7,12 +7,13 @@ OWN_LOGS = build/own_checks
 SCAN_WORK = build/scan_shift
 FLAT_RUNS = flat-timing-func-slow flat-timing-func-fast flat-timing-shift-slow flat-timing-shift-fast
 
-OWN_CHECKS = scan-shift-bank scan-shift-top $(FLAT_RUNS) slvt-check-bank slvt-check-top sensor-ir \
+OWN_CHECKS = scan-shift-bank scan-shift-top $(FLAT_RUNS) partition-budgets slvt-check-bank slvt-check-top sensor-ir \
   droop-latency sensor-timing-slow sensor-timing-fast routed-check-bank routed-check-top
 
 .PHONY: own-checks own-checks-cases scan-shift scan-shift-bank scan-shift-top scan-netlist-bank
 .PHONY: scan-netlist-top flat-timing $(FLAT_RUNS) slvt-check slvt-check-bank slvt-check-top sensor-ir
 .PHONY: droop-latency sensor-timing sensor-timing-slow sensor-timing-fast routed-check-bank routed-check-top
+.PHONY: partition-budgets
 
 # every check in turn, each with its log; fails when one fails
 own-checks:
@@ -24,7 +25,7 @@ own-checks:
 	  else \
 	    failed=$$((failed + 1)); echo "FAIL $$check (log: $(OWN_LOGS)/$$check.log)"; \
 	  fi; \
-	  grep -hE "^(scan_shift.sh|flat_timing|slvt_check|sensor_ir|droop_latency|sensor_timing|floorplan_check):" $(OWN_LOGS)/$$check.log | tail -4; \
+	  grep -hE "^(scan_shift.sh|flat_timing|partition_budgets|slvt_check|sensor_ir|droop_latency|sensor_timing|floorplan_check):" $(OWN_LOGS)/$$check.log | tail -4; \
 	done; \
 	echo "$$failed of $(words $(OWN_CHECKS)) own checks failed"; \
 	[ $$failed = 0 ]
@@ -65,6 +66,24 @@ $(FLAT_RUNS): flat-timing-%:
 	  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_BANK_SPEF=$(FLAT_BANK_SPEF) FLAT_CLOCKS=$(FLAT_CLOCKS))
 
 flat-timing: $(FLAT_RUNS)
+
+# Partition budgets at the slow corner: the bank side on the bank alone, then the top
+# side on the top with the bank views, whose session prints the table of both. The bank's
+# session may fail and the top's still runs, since it judges the bank's rows as well.
+# BUDGET_BANK_SPEF or BUDGET_TOP_SPEF=placement estimates the parasitics of a level that
+# has a clock tree but no extraction yet.
+BUDGET_WORK = build/partition_budgets
+BUDGET_BANK_SPEF ?= $(BANK_STAGE).spef
+BUDGET_TOP_SPEF ?= $(TOP_STAGE).spef
+
+partition-budgets:
+	@mkdir -p $(BUDGET_WORK)
+	rm -f $(BUDGET_WORK)/bank.rows $(BUDGET_WORK)/top.rows
+	-$(call orfs_run,l1c_bank,scripts/partition_budgets.tcl,BUDGET_SIDE=bank BUDGET_ODB=$(BANK_STAGE).odb \
+	  BUDGET_SPEF=$(BUDGET_BANK_SPEF) BUDGET_ROWS=$(abspath $(BUDGET_WORK))/bank.rows)
+	$(call orfs_run,hyvinkaa_l1c,scripts/partition_budgets.tcl,BUDGET_SIDE=top BUDGET_ODB=$(TOP_STAGE).odb \
+	  BUDGET_SPEF=$(BUDGET_TOP_SPEF) BUDGET_ROWS=$(abspath $(BUDGET_WORK))/top.rows \
+	  BUDGET_BANK_ROWS=$(abspath $(BUDGET_WORK))/bank.rows)
 
 # SLVT share of each level
 slvt-check-bank:
@@ -111,3 +130,12 @@ routed-check-top:
 .PHONY: own-case-odb
 own-case-odb:
 	$(call orfs_run,$(CASE_LEVEL),tests/cases/$(CASE_SCRIPT),SOURCE_ODB=$(CASE_SOURCE) BAD_ODB=$(CASE_BAD) $(CASE_ARGS))
+
+# synthesized cells by unit at both levels, from the hierarchical netlists of the flow's
+# synthesis; the table is copied into the specification (Organization, Synthesized cells)
+CELL_TABLE ?= build/cell_table.rst
+
+.PHONY: cell-table
+cell-table:
+	$(PYTHON_EXE) scripts/cell_table.py --out $(CELL_TABLE) \
+	  l1c_bank=$(BANK_RESULTS)/1_2_yosys.v hyvinkaa_l1c=$(TOP_RESULTS)/1_2_yosys.v

@@ -53,22 +53,56 @@ foreach bank $banks {
 }
 report_parasitic_annotation -report_unannotated
 
-# The port budgets count from the mean clock arrival of the registers, which the SDC
-# measures when it is read. The parasitics are therefore read first, and a built tree
-# is declared. A placed database has no tree, so FLAT_CLOCKS=ideal keeps its clocks
+# The port budgets count from the register nearest the mean clock arrival, which the
+# SDC measures when it is read. The parasitics are therefore read first, and a built
+# tree is declared. A placed database has no tree, so FLAT_CLOCKS=ideal keeps its clocks
 # ideal. SIGNOFF_MODE holds scan_en as signoff does in each mode.
 set ::clock_tree_built [expr {$::env(FLAT_CLOCKS) ne "ideal"}]
 set ::env(SIGNOFF_MODE) $mode
+
+# In the top's own sign-off the banks and the sensor are macros, so the mean covers the
+# top's registers alone. Flat, it would take in the banks' registers and SRAMs and the
+# sensor too. Their clock is therefore held at 0 while the SDC is read, at the sensor's
+# pin and at every cell inside a bank that takes the bank's clock pin, and set free
+# afterwards. Disabling those pins instead would leave the sensor's clock in place.
+set cut [get_pins u_sensor/clk]
+foreach bank $banks {
+  set entry {}
+  foreach pin [get_pins -quiet -of_objects [get_nets $bank/core_clk]] {
+    if {[$pin is_leaf] && [string match $bank/* [get_full_name $pin]] && [get_property $pin direction] eq "input"} {
+      lappend entry $pin
+    }
+  }
+  if {![llength $entry]} {
+    fail "no cell inside $bank takes its core_clk"
+  }
+  lappend cut {*}$entry
+}
+set_case_analysis 0 $cut
 read_sdc $sdc
+unset_case_analysis $cut
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 foreach name [array names ::clock_arrival::chosen] {
-  puts "flat_timing: port budgets of [lindex [split $name ,] 0] count from [lindex [split $name ,] 1]"
+  lassign [split $name ,] clock label
+  if {[string match u_bank* $label] || [string match u_sensor/* $label]} {
+    fail "port budgets of $clock count from $label, which the top's sign-off does not see"
+  }
 }
 
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
+
+foreach name [array names ::clock_arrival::chosen] {
+  lassign [split $name ,] clock label
+  set arrival [sta::vertex_worst_arrival_path_rf [lindex [$::clock_arrival::chosen($name) vertices] 0] rise max]
+  if {$arrival eq "NULL"} {
+    fail "no $clock arrives at $label"
+  }
+  puts [format "flat_timing: port budgets of %s count from %s, late arrival %.1f ps" $clock $label \
+    [expr {[$arrival arrival] * 1e12}]]
+}
 
 set failed 0
 foreach {kind delay} {setup max hold min} {

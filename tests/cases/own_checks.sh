@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Each own check fails on its bad inputs, for the reason given. The bad databases are
-# made from the placed levels (CASE_STAGE), the flat timing case from the routed
-# parasitics (ROUTED_STAGE), and a few checks are run on the placed levels as they are.
+# made from the placed levels (CASE_STAGE), the flat timing and partition budget cases
+# from the routed parasitics (ROUTED_STAGE), and a few checks are run on the placed
+# levels as they are.
 set -u
 cd "$(dirname "$0")/../.."
 stage=${CASE_STAGE:-3_place}
@@ -55,6 +56,19 @@ heavy=build/own_checks/cases/l1c_bank_heavy.spef
 awk -f tests/cases/flat_heavy_spef.awk build/l1c_bank/results/asap7/l1c_bank/base/$routed.spef > $heavy \
   || echo "own_checks.sh: no routed bank parasitics for the heavy case"
 expect fail flat_heavy "FAIL func  slow setup" run flat-timing-func-slow OWN_STAGE=$routed FLAT_BANK_SPEF=$PWD/$heavy
+
+# partition budgets: no parasitics, and the boundary nets of each level's routed
+# parasitics ten times too heavy, the bank's ports on the bank and the bank pins at the top
+expect fail budget_missing "FAIL missing .*$stage.spef" run partition-budgets OWN_STAGE=$stage
+for level in l1c_bank:bank hyvinkaa_l1c:top; do
+  awk -v side=${level#*:} -v scale=10 -f tests/cases/budget_boundary_spef.awk \
+    build/${level%:*}/results/asap7/${level%:*}/base/$routed.spef > $logs/${level%:*}_boundary.spef \
+    || { echo "own_checks.sh: no routed ${level%:*} parasitics for the boundary case"; status=1; }
+done
+expect fail budget_bank_boundary "l1c_bank .* MISS" run partition-budgets OWN_STAGE=$routed \
+  BUDGET_BANK_SPEF=$PWD/$logs/l1c_bank_boundary.spef
+expect fail budget_top_boundary "u_bank[0-7] .* MISS" run partition-budgets OWN_STAGE=$routed \
+  BUDGET_TOP_SPEF=$PWD/$logs/hyvinkaa_l1c_boundary.spef
 
 # SLVT share
 make_case l1c_bank slvt_swap.tcl ${stage}_slvt
