@@ -112,7 +112,6 @@ proc new_buffer {master name x y} {
 set early_master [$db findMaster BUFx8_ASAP7_75t_SL]
 set tolerance 8.0
 set root_net [[$block findBTerm core_clk] getNet]
-set fed {}
 for {set round 0} {$round < 4} {incr round} {
   set moved 0
   dict for {name cluster} $clusters {
@@ -137,7 +136,6 @@ for {set round 0} {$round < 4} {incr round} {
       continue
     }
     puts [format "clock_balance.tcl: %-55s %6.1f ps, fed earlier" $name $arrival]
-    dict set fed $name 1
     incr moved
   }
   if {!$moved} break
@@ -157,10 +155,12 @@ dict for {name cluster} $clusters {
 set target [lindex [lsort -real $samples] [expr {[llength $samples] / 2}]]
 puts [format "clock_balance.tcl: target %.1f ps after the moves" $target]
 
-# A cluster that is early and was not fed earlier gets one delay buffer a
-# round in front of its input, an RVT one while it lacks 30 ps or more and an SLVT one below
-# that, until it is within the tolerance. One at a time, because a buffer
-# takes 15 to 40 ps with the load and wire that it finds.
+# A cluster that is early gets one delay buffer a round in front of its
+# input, an RVT one while it lacks 30 ps or more and an SLVT one below that,
+# until it is within the tolerance. One at a time, because a buffer takes 15
+# to 40 ps with the load and wire that it finds. Clusters fed earlier are
+# included, because a bank fed from one trunk level higher can land far
+# ahead of the new target (run D6: banks 0 and 2 at 458 ps against 559).
 set long_master [$db findMaster BUFx2_ASAP7_75t_R]
 set short_master [$db findMaster BUFx2_ASAP7_75t_SL]
 proc delay_input {input master} {
@@ -176,7 +176,6 @@ set added 0
 for {set round 0} {$round < 12} {incr round} {
   set moved 0
   dict for {name cluster} $clusters {
-    if {[dict exists $fed $name]} continue
     set lack [expr {$target - [cluster_arrival $cluster]}]
     if {$lack <= $tolerance} continue
     delay_input [dict get $cluster input] [expr {$lack >= 30.0 ? $long_master : $short_master}]
