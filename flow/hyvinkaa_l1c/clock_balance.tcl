@@ -160,7 +160,10 @@ puts [format "clock_balance.tcl: target %.1f ps after the moves" $target]
 # until it is within the tolerance. One at a time, because a buffer takes 15
 # to 40 ps with the load and wire that it finds. Clusters fed earlier are
 # included, because a bank fed from one trunk level higher can land far
-# ahead of the new target (run D6: banks 0 and 2 at 458 ps against 559).
+# ahead of the new target (run D6: banks 0 and 2 at 458 ps against 559). A
+# buffer that leaves its cluster further from the target than before is taken
+# out again and the cluster left as it was, since in front of a bank buffer
+# one SLVT buffer added 54 ps to a bank that lacked 9.
 set long_master [$db findMaster BUFx2_ASAP7_75t_R]
 set short_master [$db findMaster BUFx2_ASAP7_75t_SL]
 proc delay_input {input master} {
@@ -170,20 +173,46 @@ proc delay_input {input master} {
   $input disconnect
   [$delay findITerm A] connect $net
   $input connect [[$delay findITerm Y] getNet]
+  return $delay
+}
+
+proc undo_delay {input delay} {
+  set net [[$delay findITerm A] getNet]
+  set out [[$delay findITerm Y] getNet]
+  $input disconnect
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $out
+  $input connect $net
 }
 
 set added 0
+set settled {}
 for {set round 0} {$round < 12} {incr round} {
-  set moved 0
+  set inserted {}
   dict for {name cluster} $clusters {
+    if {[dict exists $settled $name]} continue
     set lack [expr {$target - [cluster_arrival $cluster]}]
     if {$lack <= $tolerance} continue
-    delay_input [dict get $cluster input] [expr {$lack >= 30.0 ? $long_master : $short_master}]
-    incr added
-    incr moved
+    set delay [delay_input [dict get $cluster input] [expr {$lack >= 30.0 ? $long_master : $short_master}]]
+    lappend inserted $name $lack $delay
   }
-  if {!$moved} break
+  if {![llength $inserted]} break
   estimate_parasitics -placement
+
+  set undone 0
+  foreach {name lack delay} $inserted {
+    set cluster [dict get $clusters $name]
+    if {abs($target - [cluster_arrival $cluster]) >= $lack} {
+      undo_delay [dict get $cluster input] $delay
+      dict set settled $name 1
+      incr undone
+    } else {
+      incr added
+    }
+  }
+  if {$undone} {
+    estimate_parasitics -placement
+  }
 }
 puts "clock_balance.tcl: $added delay buffers"
 dict for {name cluster} $clusters {
