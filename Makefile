@@ -100,11 +100,13 @@ ci-top-early:
 
 # Every level from the sources to GDS, then signoff at each level, bank
 # first, and the project's own checks on the routed databases. The bank's
-# signoff runs beside the top's flow, which needs only the bank's views.
+# signoff runs beside the top's flow, which needs only the bank's views, and
+# the own checks beside the top's signoff, except the sensor's IR, which
+# reads the voltage map of the top's signoff.
 # Each step is run even after an earlier one has failed, so that one run
 # shows every miss; the target fails if any step does.
 SIGNOFF_LOGS = build/signoff_logs
-SIGNOFF_STEPS = bank-gds bank-views bank-signoff top-final top-signoff own-checks
+SIGNOFF_STEPS = bank-gds bank-views bank-signoff top-final top-signoff own-checks-routed sensor-ir
 signoff_step = start=$$(date +%s); \
   if $(MAKE) --no-print-directory -j1 $(1) > $(SIGNOFF_LOGS)/$(1).log 2>&1; then \
     echo "PASS $(1) ($$(( ($$(date +%s) - start) / 60 )) min)"; \
@@ -121,8 +123,10 @@ signoff:
 	@($(call signoff_step,bank-signoff)) & \
 	$(call signoff_step,top-final); \
 	wait
-	@$(call signoff_step,top-signoff)
-	@$(call signoff_step,own-checks)
+	@($(call signoff_step,own-checks-routed)) & \
+	$(call signoff_step,top-signoff); \
+	wait
+	@$(call signoff_step,sensor-ir)
 	@failed=$$(cat $(SIGNOFF_LOGS)/failed 2>/dev/null | wc -l); \
 	echo "$$failed of $(words $(SIGNOFF_STEPS)) steps failed"; \
 	[ $$failed = 0 ]
@@ -136,6 +140,10 @@ bank-signoff:
 
 top-signoff: sensor-views
 	$(SIGNOFF) signoff/hyvinkaa_l1c.toml -j 12 --record --out build/signoff/hyvinkaa_l1c
+
+.PHONY: own-checks-routed
+own-checks-routed:
+	$(MAKE) --no-print-directory own-checks OWN_CHECKS='$(filter-out sensor-ir,$(OWN_CHECKS))'
 
 # the sensor's views from their generator, which signoff holds the committed ones to
 .PHONY: sensor-views
