@@ -156,16 +156,18 @@ set target [lindex [lsort -real $samples] [expr {[llength $samples] / 2}]]
 puts [format "clock_balance.tcl: target %.1f ps after the moves" $target]
 
 # A cluster that is early gets one delay buffer a round in front of its
-# input, an RVT one while it lacks 30 ps or more and an SLVT one below that,
-# until it is within the tolerance. One at a time, because a buffer takes 15
-# to 40 ps with the load and wire that it finds. Clusters fed earlier are
-# included, because a bank fed from one trunk level higher can land far
-# ahead of the new target (run D6: banks 0 and 2 at 458 ps against 559). A
-# buffer that leaves its cluster further from the target than before is taken
-# out again and the cluster left as it was, since in front of a bank buffer
-# one SLVT buffer added 54 ps to a bank that lacked 9.
-set long_master [$db findMaster BUFx2_ASAP7_75t_R]
-set short_master [$db findMaster BUFx2_ASAP7_75t_SL]
+# input until it is within the tolerance. One at a time, because a buffer
+# takes 15 to 95 ps with the load and wire that it finds. Clusters fed earlier
+# are included, because a bank fed from one trunk level higher can land far
+# ahead of the new target (run D6: banks 0 and 2 at 458 ps against 559). The
+# buffers are tried from the slowest to the fastest: one that leaves its
+# cluster further from the target than before is taken out again and the
+# next one tried in the following round, because in front of a bank buffer a
+# BUFx2 added 94 ps to a bank that lacked 46 (run D6).
+set ladder {}
+foreach name {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL} {
+  lappend ladder [$db findMaster $name]
+}
 proc delay_input {input master} {
   set net [$input getNet]
   lassign [[$input getInst] getLocation] x y
@@ -186,14 +188,18 @@ proc undo_delay {input delay} {
 }
 
 set added 0
-set settled {}
-for {set round 0} {$round < 12} {incr round} {
+set step {}
+for {set round 0} {$round < 16} {incr round} {
   set inserted {}
   dict for {name cluster} $clusters {
-    if {[dict exists $settled $name]} continue
     set lack [expr {$target - [cluster_arrival $cluster]}]
     if {$lack <= $tolerance} continue
-    set delay [delay_input [dict get $cluster input] [expr {$lack >= 30.0 ? $long_master : $short_master}]]
+    if {![dict exists $step $name]} {
+      dict set step $name [expr {$lack >= 30.0 ? 0 : 1}]
+    }
+    set index [dict get $step $name]
+    if {$index >= [llength $ladder]} continue
+    set delay [delay_input [dict get $cluster input] [lindex $ladder $index]]
     lappend inserted $name $lack $delay
   }
   if {![llength $inserted]} break
@@ -204,9 +210,10 @@ for {set round 0} {$round < 12} {incr round} {
     set cluster [dict get $clusters $name]
     if {abs($target - [cluster_arrival $cluster]) >= $lack} {
       undo_delay [dict get $cluster input] $delay
-      dict set settled $name 1
+      dict incr step $name
       incr undone
     } else {
+      dict unset step $name
       incr added
     }
   }
