@@ -160,10 +160,10 @@ puts [format "clock_balance.tcl: target %.1f ps after the moves" $target]
 # takes 15 to 95 ps with the load and wire that it finds. Clusters fed earlier
 # are included, because a bank fed from one trunk level higher can land far
 # ahead of the new target (run D6: banks 0 and 2 at 458 ps against 559). The
-# buffers are tried from the slowest to the fastest: one that leaves its
-# cluster further from the target than before is taken out again and the
-# next one tried in the following round, because in front of a bank buffer a
-# BUFx2 added 94 ps to a bank that lacked 46 (run D6).
+# buffers are tried from the slowest to the fastest: one that makes its
+# cluster late is taken out again and the next one tried in the following
+# round, because in front of a bank buffer a BUFx2 added 94 ps to a bank
+# that lacked 46 (run D6).
 set ladder {}
 foreach name {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL} {
   lappend ladder [$db findMaster $name]
@@ -208,7 +208,7 @@ for {set round 0} {$round < 16} {incr round} {
   set undone 0
   foreach {name lack delay} $inserted {
     set cluster [dict get $clusters $name]
-    if {abs($target - [cluster_arrival $cluster]) >= $lack} {
+    if {[cluster_arrival $cluster] > $target + $tolerance} {
       undo_delay [dict get $cluster input] $delay
       dict incr step $name
       incr undone
