@@ -243,3 +243,91 @@ Second review
        too.
      - reset_core
      - passes
+
+Review of the routed top
+------------------------
+
+The routed top of run D2 and its whole ``signoff`` run were reviewed
+against the specification's targets. Each finding below has a failing case
+from that run, and the fix went into the flow or the own checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - DR17
+     - high
+     - The flat run counted the top's port budgets from the register nearest
+       the mean clock arrival of all registers, the banks' included, while
+       the top's ``signoff`` counts from the top's own registers. On run D1
+       the flat reference was a bank register 40 ps before the top's mean
+       at FF, so the two analyses disagreed by construction.
+     - The flat run holds the banks' and the sensor's clock pins out of
+       the reference while it reads the top's constraints, so both count
+       from the top's own port register, as Hyvinkaa-L1C interface
+       specifies. It fails when the reference lands inside a bank or the
+       sensor.
+     - flat timing (script)
+     - on run D6's clock tree with estimated parasitics, the flat reference
+       is the same register as the top's own at SS and FF for both clocks;
+       not yet run on a routed top
+   * - DR18
+     - high
+     - The same fill path into ``u_bank4`` failed setup by 180 ps in the
+       top's ``signoff`` and by 405 ps flat, and by 39 ps flat even at FF,
+       more than a wire explains.
+     - Not fixed yet. Both ends' clock paths and the slew at the bank pin
+       are to be read in the flat run against the bank view's arcs and
+       clock latency on a routed top built with the corrected parasitics.
+     - flat timing (script), partition budgets (script)
+     - not run yet on a routed top
+   * - DR19
+     - high
+     - The specification's partition budget gives the fill bus to a
+       far-row bank about 485 of its 500 ps, with no repeater over the near
+       row. Run D2 missed it by 180 ps after routing.
+     - The global route's estimate now carries the M6 and M7 resistance
+       (run D5: 0.0 ps at global route). Each bank port group is measured
+       on both sides against its budget by an own check.
+     - partition budgets (script), ``signoff`` slack on the routed top
+     - bank side passes on run B11 (13 of 13 groups); top side fails on run
+       D6's clock tree with estimated parasitics (29 of 101 groups);
+       not yet run on a routed top
+   * - DR20
+     - medium
+     - The ECO stage's detailed route took up the whole top again (runs E1
+       and E2), about as long as the top's first route, and twice stopped
+       with DRT-1231 on pins that the ECO had not touched.
+     - The ECO route runs in a scratch session with every other net held
+       as special wiring, and only the changed nets' wires are copied back
+       and compared shape by shape.
+     - ECO trial on the routed bank (``make eco-trial``)
+     - passes: 30,257 of 30,257 held nets keep every shape, 0 violations;
+       not yet run on the top
+   * - DR21
+     - medium
+     - Lane 7 entry 4's clock gate was placed 130 um from its registers in
+       run D2, with the tree under it beside the gate, and 177 register
+       clock pins missed the 60 ps clock slew at TT.
+     - Every clock gate is moved to the median of its registers' clock pins
+       before the tree is built, and the clock report gives each gate's
+       distance to its registers' centroid and its leaf capacitance.
+     - clock report of each tree, ``signoff`` clocks on the routed top
+     - on run D6's placement 101 gates moved, 44.7 um on average and
+       182.1 um at most; not yet measured on a routed top
+   * - DR22
+     - medium
+     - ``make signoff`` ran the bank's ``signoff`` before the top's flow and
+       the top's detailed route at 8 threads (2 h 10 min in run D2), so
+       one run from an empty build folder took well over six hours.
+     - The bank's ``signoff`` runs beside the top's flow, the own checks
+       beside the top's ``signoff``, and the top's detailed route runs alone
+       at 12 threads, its own pinned count.
+     - ``make signoff`` from an empty build folder, stage times in the runs
+       table
+     - not run yet
