@@ -84,6 +84,10 @@ export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(flow_dir)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(flow_dir)/route_rc.tcl
 export POST_GLOBAL_ROUTE_TCL = $(flow_dir)/route_repair.tcl
+# The stock repair after global routing is left out, since route_repair.tcl repeats it
+# with the slew margin that the long buses need. In run D6 the stock round stopped the
+# stage with GRT-0183 (heap underflow in the incremental route of a net it had buffered).
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Global routing puts the timing-critical nets on the upper layers, which
 # keeps the long buses across the banks on M6 and M7. On the placed top it
