@@ -379,6 +379,10 @@ Views
 - SPEF;
 - SDC for ``func`` and ``shift``.
 
+``make handoff-check`` reads them back into OpenROAD and OpenSTA and
+compares the views with the netlist at the ports. How each view is written,
+the tolerances and the results are given in Hyvinkaa-L1C hand-off views.
+
 Estimates
 ---------
 

@@ -444,6 +444,46 @@ The figures of the last whole `signoff` run of each level are in
      - \-
      - \-
      - `top_pre_route_repair`_
+   * - B11
+     - l1c_bank, B10 rebuilt from an empty build folder, limits with the outline goal
+     - final report, GDS, views, signoff (SIGNOFF PASS, 95 min to views, signoff 23 min)
+     - +7.81 (routed)
+     - 0
+     - +6.36
+     - 0
+     - 0 (signoff drc, routing and lvs pass)
+     - \-
+     - `top_rebuild_d6`_
+   * - D6
+     - hyvinkaa_l1c, D5's flow with clock gates at their registers' median and the clock balance fixed for banks fed early
+     - clock tree and repair (banks 0 to 3 within 3 ps of the target, 4 to 7 45 ps late)
+     - -24.5
+     - -64
+     - -28.3
+     - \-
+     - \-
+     - \-
+     - `top_rebuild_d6`_
+   * - D6
+     - as above
+     - global route, stopped by GRT-0183 in the stock repair after 34 min
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `top_rebuild_d6`_
+   * - E3
+     - l1c_bank B11's detailed route, 8 buffers inserted, ECO route with every other net held (trial)
+     - ECO route (13 min at 3 threads): 30,257 of 30,257 held nets keep every shape
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - `eco_trial`_
 
 .. _bank_placement: bank_placement.rst
 .. _bank_global_route: bank_global_route.rst
@@ -458,3 +498,5 @@ The figures of the last whole `signoff` run of each level are in
 .. _top_route: top_route.rst
 .. _top_eco: top_eco.rst
 .. _top_pre_route_repair: top_pre_route_repair.rst
+.. _top_rebuild_d6: top_rebuild_d6.rst
+.. _eco_trial: eco_trial.rst

@@ -1,5 +1,5 @@
-Hand-off views
-==============
+Hyvinkaa-L1C hand-off views
+===========================
 
 Each level is handed to its integrator as a set of views written from its
 routed database: the GDS, a LEF abstract, Liberty timing views at the SS, TT
@@ -210,8 +210,7 @@ its own reason, and the bank's views as written pass it.
 Results
 -------
 
-The bank's hand-off was written from its routed database built from commit
-6adbebb, and ``make handoff-check-bank`` passes on it. The netlist is
+The bank's hand-off was written from its routed database of run B11, and ``make handoff-check-bank`` passes on it. The netlist is
 identical to the flow's ``6_final.v``, and the LEF and the three Liberty
 views are identical to those that the bank's flow wrote for the top. The
 GDS holds 191 child cells, and its only empty cells are the three SRAM
@@ -262,7 +261,7 @@ on them.
 
 The top's hand-off has not been written from a routed top, so no top figure
 here is one to integrate with. It was tried on a copy of the top's
-``4_cts.odb`` built from commit 6adbebb, with its tree built and its
+``4_cts.odb`` of run D6 (its first clock tree), with its tree built and its
 parasitics estimated from placement. ``make handoff-top`` wrote every view
 but the GDS and then failed for the missing GDS, as intended, and every
 step of the check ran, the later ones of the typical corner and those of

@@ -25,7 +25,8 @@ crossbar. Picture made by `make top-picture-final`.
 
 Bank figures come from run B9 and its whole `signoff` run on commit
 ccb38ea, which gives SIGNOFF PASS, and again, with the same figures,
-when rebuilt from an empty build folder on commit c3a6d29 (run B10). Top figures come from runs T9, C8, R4,
+when rebuilt from an empty build folder on commit c3a6d29 (run B10) and on
+commit 2075d8e with the outline goal (run B11). Top figures come from runs T9, C8, R4,
 D1, D2 and D5 of [runs/README.rst](runs/README.rst), built on the frozen RTL with
 the routed bank's views, and from the whole `signoff` run and the own checks on
 the routed top of run D2 (database of commit bcbcb05's flow, signed off on
@@ -47,6 +48,8 @@ commit 93ba06c; record
 | conflict-free load hit latency | at most 9 cycles | 9 (the plan's spare cycle taken by the limiter) | bench workload |
 | hit responses per cycle, sustained | at least 3.9 | 4.0 | bench workload |
 | droop alert to the north-edge output | at most 4 cycles | 3 in RTL; 3.50 with the routed wire at SS | bench workload, run D2 own check |
+| per-partition port budgets, bank side | 382 ps after the uncertainty | 13 of 13 port groups within; fill the tightest at 368.3 ps | run B11, own check |
+| per-partition port budgets, top side | 500 ps | 29 of 101 groups over on the clock tree with estimated parasitics; not measured routed | run D6, own check |
 | partition utilization (routed) | 52% | 51.3% | run B9, own routed check |
 | plain top channels | at most 12 um | 11.66 um; the routed top passes its floorplan check | run D2, own routed check |
 | SLVT share | at most 28% | bank 20.8%, top 21.3% (both routed) | runs B9, D2 |
@@ -75,46 +78,53 @@ the bank from RTL to GDS and its views, the bank's whole `signoff` run
 (SIGNOFF PASS), the top from RTL to a routed GDS with no DRT violation, the
 top's whole `signoff` run on it (drc included), and the project's own checks (`make
 own-checks`, each seen to fail on its bad input in `tests/cases`, the
-routed-layer rule of the floorplan check included).
+routed-layer rule of the floorplan check included). Added since: the
+top's pin order as a table and as a rule of the floorplan check, the
+per-partition port budget check, one clock reference in the flat run and
+the top's signoff, the hand-off views of both levels with their read-back
+(run on the bank), the ECO route that touches only the changed nets (tried
+on the bank), the integration notes, the timing budgets document, the
+synthesized cells by unit, and the sensor views held to their generator by
+`signoff`'s rebuilt check.
 
 Open:
 - The routed top is not signed off, and `make signoff` has not passed.
-  The whole `signoff` run on run D2 (drc included, which passes) fails on
-  setup (-180.2 ps at SS), hold (-14.1 ps at FF), slew (1,042 pins), one
-  output's capacitance, port skew (67.2 ps) and clock slew (141.3 ps at TT),
-  each with its pending row, and flat timing fails; every other check
-  passes. A second whole run with `--record` on the same database gives
+  The last whole `signoff` run of the top is on run D2 (drc included,
+  which passes): it fails on setup (-180.2 ps at SS), hold (-14.1 ps at
+  FF), slew (1,042 pins), one output's capacitance, port skew (67.2 ps) and
+  clock slew (141.3 ps at TT), each with its pending row, and flat timing
+  fails. A second whole run with `--record` on the same database gives
   SIGNOFF OPEN (26 passed; open: slack, clocks, electrical), and its
   figures are in `runs/signoff.csv`.
-- Cause of D2's misses: from run D2 on, the global route's estimate gave M6
-  and M7 no resistance, because `set_layer_rc` with a capacitance alone sets
-  the layer's resistance to zero. The buses' far pins read 4 to 5 times
-  faster than extraction, so the repair before detailed routing left them
-  over the limits. A fit of D2's extraction over 11,515 nets (`make
-  rc-fit`) confirmed the platform's resistance and gave M6 0.220 fF/um,
-  and `route_rc.tcl` now sets both. Run D5, the global route with them on
-  D3's tree, ends at 0.0 ps of setup, +5.0 ps of hold and no slew miss
-  with no overflow; its detailed route has not been run to the end. Run D4
-  (the zero resistance and 1,475 margin buffers) was stopped in detailed
-  routing after 2 h 45 min at 1,021 violations, converging too slowly.
-- The separate session in which the margin rounds read 0.0 ps on D3 held
-  no global route of its own, so its repaired nets were never routed and
-  its figures were not a measure; the stage's figures (D4, D5) are.
-- The ECO stage on the routed top (`make top-eco`) is scripted and its
-  repair reaches +1.4 ps of setup and +5.0 ps of hold in its own session,
-  but its detailed route has not been run to the end: the router takes up
-  every region again, which costs about as much as the top's first route
-  (2.5 hours), and twice stopped with DRT-1231 on pins that the ECO had not
-  touched (runs E1 and E2).
-- On D2 the port skew is down to 11 registers over at SS (the sensor
-  bridge's temperature code early), against D1's 159; D3 to D5 add the
-  clock-gate feeding that left none over at the tree. The clock slew at TT
-  (177 pins) is worst where a leaf buffer stands about 130 um from its
-  registers (lane 7's entry 4): the entry's clock gate was placed there,
-  and the tree under the gate keeps its buffers beside it.
-- The flat run counts the port budgets from the mean clock arrival of all
-  registers, the banks' included, which lies about 40 ps before the top's
-  own mean at FF; the top's `signoff` counts from the top's own.
+- Cause of D2's slew and setup misses: the global route's estimate gave M6
+  and M7 no resistance (`set_layer_rc` with a capacitance alone sets it to
+  zero). `route_rc.tcl` now sets both figures from a fit of D2's
+  extraction (`make rc-fit`). Run D5, the global route with them, ended at
+  0.0 ps of setup, +5.0 ps of hold and no slew miss; it was not routed in
+  detail.
+- Run D6 rebuilt both levels from an empty build folder (record
+  [runs/top_rebuild_d6.rst](runs/top_rebuild_d6.rst)). The bank (B11)
+  gives SIGNOFF PASS again, with the outline goal. The top's clock gates
+  now go to their registers before the tree (101 gates, 44.7 um on
+  average), and the clock balance no longer leaves banks fed from a higher
+  trunk level 100 ps early, but banks 4 to 7 still end 45 ps after the
+  target, because all bank buffers hang on shared upper trunk nets. D6's
+  first global route stopped with GRT-0183 (heap underflow) in the stock
+  repair, which is now skipped; the top has not been routed in detail on
+  this flow.
+- Flat timing against the bank's views: `write_timing_model` writes none
+  of the bank's derates, so the bank's views are optimistic at SS by about
+  21 ps of setup and 22 ps of hold at the bank's inputs and 19 ps at the
+  earliest clock-to-output (Hyvinkaa-L1C hand-off views, Results). This is
+  part of why flat timing and the top's `signoff` differ (review finding
+  DR18); the fill path's 225 ps difference is not yet explained.
+- The top side of the partition budgets fails on D6's clock tree with
+  estimated parasitics (29 of 101 groups); it has not been measured on a
+  routed top.
+- The ECO stage's route now touches only the changed nets, shown on the
+  routed bank (`make eco-trial`), but it has not been run on the top.
+- The top's pin-order rule is checked from the floorplan on, in the top's
+  flow; CI does not build the top's floorplan, so CI does not check it.
 - `signoff` builds a bench with a long test process by moving that process
   to a file of its own with declarations of the other functions, which is
   invalid C++ for a function that Verilator keeps out of line, and compiles
@@ -134,8 +144,15 @@ Open:
 | `make bank-place` | the bank from RTL through detailed placement |
 | `make bank-gds`, `make bank-views` | the bank to GDS, and its LEF and Liberty views from the routed database |
 | `make top-final`, `make top-eco` | the top to GDS, through the ECO on its routed database |
-| `make signoff` | every level to GDS, `signoff` at the bank and then the top, and the own checks |
+| `make signoff` | every level to GDS, `signoff` at the bank beside the top's flow, then the top's `signoff` beside the own checks, each recorded in `runs/signoff.csv` |
 | `make own-checks` | the project's own checks on the routed databases (scan shift, flat timing, SLVT share, sensor IR, droop latency, sensor timing, routed utilization and channels) |
+| `make top-correlation` | the global route's worst endpoints against the routed top's extraction, and the reverse |
+| `make partition-budgets` | each bank port group's worst delay against 382 ps in the bank and 500 ps at each bank instance of the top (also in `make own-checks`) |
+| `make pin-order` | the top's pin table (pin, edge, layer, position, interface, lane) in `build/hyvinkaa_l1c/pin_order.csv` |
+| `make handoff`, `make handoff-check` | the hand-off views of both levels under `build/handoff`, and their read-back and comparison with the netlists |
+| `make eco-trial` | the ECO route tried on a copy of the routed bank, with the wire comparison of every other net |
+| `make cell-table` | synthesized cells by unit at both levels |
+| `make sensor-views` | the sensor's LEF and Liberty from their generator into `build/views`, which `signoff` compares with the committed ones |
 | `make rc-fit` | least-squares fit of the extraction's resistance and capacitance per layer over a routed top's nets (`RC_FIT_RESULTS` names another results folder) |
 | `make four-state`, `make four-state-netlist` | the four-state reset check on RTL or on the synthesized netlists |
 
