@@ -474,6 +474,16 @@ The figures of the last whole `signoff` run of each level are in
      - \-
      - \-
      - `top_rebuild_d6`_
+   * - D6
+     - as above, stock repair after global routing skipped
+     - global route (no overflow) and the first slew repair round; stopped before its timing repair
+     - -78.1
+     - -7,800
+     - -18.9
+     - 0
+     - \-
+     - \-
+     - `top_rebuild_d6`_
    * - E3
      - l1c_bank B11's detailed route, 8 buffers inserted, ECO route with every other net held (trial)
      - ECO route (13 min at 3 threads): 30,257 of 30,257 held nets keep every shape

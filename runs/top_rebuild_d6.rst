@@ -54,7 +54,7 @@ Wall times on this machine, from the flow's logs.
    * - global route and its repair
      - 6 / 8
      - 12.4 min
-     - not finished (see below); run D5 took 74 min
+     - global route 32.5 min, repair not finished (see below); run D5 took 74 min in all
    * - detailed route
      - 6 / 12
      - 65.7 min
@@ -133,7 +133,15 @@ buffered::
 The stock repair is the same repair_design and repair_timing that
 ``route_repair.tcl`` repeats twice with the buses' slew margin, so it is now
 skipped (``SKIP_INCREMENTAL_REPAIR``), and the stage was started again on
-the same tree.
+the same tree. Its global route took 32.5 min with no overflow, and the
+repair rounds read, before the run was stopped
+::
+
+  route_repair.tcl: before: setup -111.5 ps (TNS -10.2 ns) at SS, hold -16.5 ps at FF, 1170 slew misses
+  route_repair.tcl: round 1, after repair_design: setup -78.1 ps (TNS -7.8 ns) at SS, hold -18.9 ps at FF, 3 slew misses
+
+Round 1's timing repair and round 2 did not run, so the stage has no end
+figures to set against run D5's (0.0 ps, +5.0 ps, no slew miss).
 
 Not checked
 -----------

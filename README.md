@@ -110,8 +110,10 @@ Open:
   trunk level 100 ps early, but banks 4 to 7 still end 45 ps after the
   target, because all bank buffers hang on shared upper trunk nets. D6's
   first global route stopped with GRT-0183 (heap underflow) in the stock
-  repair, which is now skipped; the top has not been routed in detail on
-  this flow.
+  repair, which is now skipped. The restarted global route has no
+  overflow and read -78.1 ps of setup, -18.9 ps of hold and 3 slew misses
+  after its first slew repair round, when it was stopped; the top has not
+  been routed in detail on this flow.
 - Flat timing against the bank's views: `write_timing_model` writes none
   of the bank's derates, so the bank's views are optimistic at SS by about
   21 ps of setup and 22 ps of hold at the bank's inputs and 19 ps at the
