@@ -134,8 +134,7 @@ The stock repair is the same repair_design and repair_timing that
 ``route_repair.tcl`` repeats twice with the buses' slew margin, so it is now
 skipped (``SKIP_INCREMENTAL_REPAIR``), and the stage was started again on
 the same tree. Its global route took 32.5 min with no overflow, and the
-repair rounds read, before the run was stopped
-::
+repair rounds read, before the run was stopped::
 
   route_repair.tcl: before: setup -111.5 ps (TNS -10.2 ns) at SS, hold -16.5 ps at FF, 1170 slew misses
   route_repair.tcl: round 1, after repair_design: setup -78.1 ps (TNS -7.8 ns) at SS, hold -18.9 ps at FF, 3 slew misses
