@@ -81,19 +81,21 @@ proc cluster_arrival {cluster} {
   return [expr {$sum / [llength $members] + [dict get $cluster offset]}]
 }
 
-# The target is the median arrival of the top's registers, so that as few
-# of them as possible are moved.
-set samples {}
-dict for {name cluster} $clusters {
-  if {[dict get $cluster kind] eq "bank"} continue
-  set arrival [cluster_arrival $cluster]
-  foreach pin [dict get $cluster members] {
-    lappend samples $arrival
+# The target is the latest bank. Delay can only be added in front of a bank,
+# so the top's clusters are brought up to the banks. Banks fed from a higher
+# trunk level hung on shared upper nets, where every delay buffer moved the
+# others (run D6: banks 4 to 7 left 45 ps late).
+proc bank_target {clusters} {
+  set target 0.0
+  dict for {name cluster} $clusters {
+    if {[dict get $cluster kind] eq "bank"} {
+      set target [expr {max($target, [cluster_arrival $cluster])}]
+    }
   }
+  return $target
 }
-set samples [lsort -real $samples]
-set target [lindex $samples [expr {[llength $samples] / 2}]]
-puts [format "clock_balance.tcl: target %.1f ps, the median of %d registers" $target [llength $samples]]
+set target [bank_target $clusters]
+puts [format "clock_balance.tcl: target %.1f ps, the latest bank" $target]
 
 proc new_buffer {master name x y} {
   set block [ord::get_db_block]
@@ -106,60 +108,37 @@ proc new_buffer {master name x y} {
   return $inst
 }
 
-# A cluster that is late is fed from an earlier point: a bank or leaf
-# buffer from the trunk net above, one level a round, a clock gate once from
-# its tap's net through a buffer of its own beside it.
+# A clock gate that is late is fed from its tap's net through a buffer of
+# its own beside it.
 set early_master [$db findMaster BUFx8_ASAP7_75t_SL]
 set tolerance 8.0
-set root_net [[$block findBTerm core_clk] getNet]
-for {set round 0} {$round < 4} {incr round} {
-  set moved 0
-  dict for {name cluster} $clusters {
-    set arrival [cluster_arrival $cluster]
-    if {$arrival <= $target + $tolerance} continue
-    set input [dict get $cluster input]
-    if {[dict get $cluster kind] ne "gate"} {
-      set driver [[$input getNet] getFirstOutput]
-      if {$driver eq "NULL" || [$driver getNet] eq $root_net} continue
-      set upper [[[$driver getInst] findITerm A] getNet]
-      if {$upper eq $root_net} continue
-      $input disconnect
-      $input connect $upper
-    } elseif {$round == 0} {
-      set tap [$block findInst clock_tap_bank[dict get $cluster tap]]
-      lassign [[$input getInst] getLocation] x y
-      set feed [new_buffer $early_master clock_early[clock::next_index] $x $y]
-      [$feed findITerm A] connect [[$tap findITerm Y] getNet]
-      $input disconnect
-      $input connect [[$feed findITerm Y] getNet]
-    } else {
-      continue
-    }
-    puts [format "clock_balance.tcl: %-55s %6.1f ps, fed earlier" $name $arrival]
-    incr moved
-  }
-  if {!$moved} break
+set moved 0
+dict for {name cluster} $clusters {
+  if {[dict get $cluster kind] ne "gate"} continue
+  set arrival [cluster_arrival $cluster]
+  if {$arrival <= $target + $tolerance} continue
+  set input [dict get $cluster input]
+  set tap [$block findInst clock_tap_bank[dict get $cluster tap]]
+  lassign [[$input getInst] getLocation] x y
+  set feed [new_buffer $early_master clock_early[clock::next_index] $x $y]
+  [$feed findITerm A] connect [[$tap findITerm Y] getNet]
+  $input disconnect
+  $input connect [[$feed findITerm Y] getNet]
+  puts [format "clock_balance.tcl: %-55s %6.1f ps, fed from its tap" $name $arrival]
+  incr moved
+}
+if {$moved} {
   estimate_parasitics -placement
 }
 
-# The moves load the trunk and the taps, which delays every cluster a
-# little, so the target is taken again.
-set samples {}
-dict for {name cluster} $clusters {
-  if {[dict get $cluster kind] eq "bank"} continue
-  set arrival [cluster_arrival $cluster]
-  foreach pin [dict get $cluster members] {
-    lappend samples $arrival
-  }
-}
-set target [lindex [lsort -real $samples] [expr {[llength $samples] / 2}]]
-puts [format "clock_balance.tcl: target %.1f ps after the moves" $target]
+# The feeds load the taps, which delays every cluster a little, so the
+# target is taken again.
+set target [bank_target $clusters]
+puts [format "clock_balance.tcl: target %.1f ps after %d gates were fed from their taps" $target $moved]
 
 # A cluster that is early gets one delay buffer a round in front of its
 # input until it is within the tolerance. One at a time, because a buffer
-# takes 15 to 95 ps with the load and wire that it finds. Clusters fed earlier
-# are included, because a bank fed from one trunk level higher can land far
-# ahead of the new target (run D6: banks 0 and 2 at 458 ps against 559). The
+# takes 15 to 95 ps with the load and wire that it finds. The
 # buffers are tried from the slowest to the fastest: one that makes its
 # cluster late is taken out again and the next one tried in the following
 # round, because in front of a bank buffer a BUFx2 added 94 ps to a bank

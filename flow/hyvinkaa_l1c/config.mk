@@ -73,6 +73,8 @@ export TNS_END_PERCENT = 100
 export PRE_CTS_TCL = $(flow_dir)/clock_trunk.tcl
 export POST_CTS_TCL = $(flow_dir)/clock_balance.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# the tree before the balance, from which clock_balance.tcl can be run again
+export CTS_SNAPSHOTS = 1
 export L1C_SDC = $(SDC_FILE)
 export L1C_BANK_SLOW_LIB = $(BANK_SLOW_LIB)
 export L1C_BANK_FAST_LIB = $(BANK_FAST_LIB)
