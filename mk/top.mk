@@ -12,7 +12,33 @@ BANK_VIEW_DIR = build/l1c_bank/results/asap7/l1c_bank/base
 $(BANK_VIEW_DIR)/l1c_bank.lef: $(BANK_VIEW_DIR)/$(BANK_VIEW_SOURCE)
 	$(MAKE) --no-print-directory bank-views
 
-top-synth: $(BANK_VIEW_DIR)/l1c_bank.lef
+# stage keys, as in the bank: the hash of the files and configuration lines that a stage
+# reads, and a changed key removes that stage's results and every later one
+TOP_CONFIG = flow/hyvinkaa_l1c/config.mk
+TOP_FLOW = flow/hyvinkaa_l1c
+TOP_KEYS = build/hyvinkaa_l1c/keys
+TOP_BACK_END_VARIABLES = PRE_CTS_TCL|POST_CTS_TCL|SKIP_CTS_REPAIR_TIMING|CTS_[A-Z_]*|L1C_SDC|L1C_BANK_[A-Z_]*|HOLD_SLACK_MARGIN|MIN_ROUTING_LAYER|MAX_ROUTING_LAYER|FASTROUTE_TCL|[A-Z_]*GLOBAL_ROUTE[A-Z_]*|SKIP_INCREMENTAL_REPAIR|ENABLE_RESISTANCE_AWARE|[A-Z_]*DETAIL_ROUTE[A-Z_]*|FILL_CELLS|[A-Z_]*FINAL_REPORT_TCL|ADDITIONAL_GDS|GDS_ALLOW_EMPTY
+# $(call top_key,STAGE,FILES,CONFIGURATION LINES,RESULTS)
+top_key = key=$$( (cat $(2); grep -hP '$(3)' $(TOP_CONFIG)) | sha1sum | cut -c1-40); \
+  if [ "$$(cat $(TOP_KEYS)/$(1) 2>/dev/null)" != "$$key" ]; then \
+    echo "stage key of $(1) changed: removing $(4)"; \
+    (cd $(TOP_RESULTS) 2>/dev/null && rm -f $(4)); \
+    mkdir -p $(TOP_KEYS); echo $$key > $(TOP_KEYS)/$(1); \
+  fi
+.PHONY: top-keys
+top-keys:
+	@$(call top_key,front,$(sort $(wildcard rtl/top/*.v)) rtl/common/l1c_clock_gate.v rtl/common/l1c_sync.v \
+	  constraints/hyvinkaa_l1c.func.sdc flow/common/orfs.mk flow/common/synth_check.tcl flow/common/scan_swap.tcl \
+	  flow/common/scan_stitch.tcl $(addprefix $(TOP_FLOW)/,outline.tcl pins.tcl macros.tcl supply.tcl pdn.tcl \
+	  bumps.tcl anchors.tcl release_anchors.tcl place_repair.tcl),^export (?!($(TOP_BACK_END_VARIABLES)) ),1_* 2_* 3_* 4_* 5_* 6_* clock_period.txt mem.json route.guide)
+	@$(call top_key,cts,$(addprefix $(TOP_FLOW)/,gate_place.tcl clock_trunk.tcl clock_common.tcl copy_names.tcl \
+	  clock_balance.tcl scan_order.tcl),^export (PRE_CTS_TCL|POST_CTS_TCL|SKIP_CTS_REPAIR_TIMING|CTS_[A-Z_]*|L1C_SDC|L1C_BANK_[A-Z_]*|HOLD_SLACK_MARGIN) ,4_* 5_* 6_* route.guide)
+	@$(call top_key,grt,$(addprefix $(TOP_FLOW)/,fastroute.tcl route_rc.tcl route_repair.tcl endpoint_dump.tcl), \
+	  ^export (MIN_ROUTING_LAYER|MAX_ROUTING_LAYER|FASTROUTE_TCL|[A-Z_]*GLOBAL_ROUTE[A-Z_]*|SKIP_INCREMENTAL_REPAIR|ENABLE_RESISTANCE_AWARE) ,5_* 6_* route.guide)
+	@$(call top_key,route,/dev/null,^export ([A-Z_]*DETAIL_ROUTE[A-Z_]*) ,5_2_* 5_3_* 5_route* 6_*)
+	@$(call top_key,final,$(addprefix $(TOP_FLOW)/,final_rc.tcl final_report.tcl),^export (FILL_CELLS|[A-Z_]*FINAL_REPORT_TCL|ADDITIONAL_GDS|GDS_ALLOW_EMPTY) ,5_3_* 5_route* 6_*)
+
+top-synth: $(BANK_VIEW_DIR)/l1c_bank.lef top-keys
 	$(call orfs,hyvinkaa_l1c,synth)
 	$(call orfs_run,hyvinkaa_l1c,flow/common/cell_report.tcl,REPORT_ODB=1_synth.odb)
 

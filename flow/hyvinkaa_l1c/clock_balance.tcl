@@ -168,6 +168,7 @@ proc undo_delay {input delay} {
 
 set added 0
 set step {}
+set delays {}
 for {set round 0} {$round < 16} {incr round} {
   set inserted {}
   dict for {name cluster} $clusters {
@@ -193,12 +194,33 @@ for {set round 0} {$round < 16} {incr round} {
       incr undone
     } else {
       dict unset step $name
+      dict lappend delays $name $delay
       incr added
     }
   }
   if {$undone} {
     estimate_parasitics -placement
   }
+}
+
+# A buffer kept in one round can be made late by those of later rounds on the
+# same nets (run D7: a gate of lane 5 at 621 ps against 559). The last buffer
+# of every late cluster is taken out again until none is late.
+for {set round 0} {$round < 4} {incr round} {
+  set undone 0
+  dict for {name cluster} $clusters {
+    if {![dict exists $delays $name] || ![llength [dict get $delays $name]]} continue
+    set arrival [cluster_arrival $cluster]
+    if {$arrival <= $target + $tolerance} continue
+    set delay [lindex [dict get $delays $name] end]
+    undo_delay [dict get $cluster input] $delay
+    dict set delays $name [lrange [dict get $delays $name] 0 end-1]
+    puts [format "clock_balance.tcl: %-55s %6.1f ps, last delay buffer taken out" $name $arrival]
+    incr added -1
+    incr undone
+  }
+  if {!$undone} break
+  estimate_parasitics -placement
 }
 puts "clock_balance.tcl: $added delay buffers"
 dict for {name cluster} $clusters {
