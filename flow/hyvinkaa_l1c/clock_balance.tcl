@@ -45,6 +45,11 @@ for {set bank 0} {$bank < 8} {incr bank} {
   set leaf [$block findInst clock_leaf$bank]
   dict set clusters leaf$bank [list kind buffer tap $bank input [$leaf findITerm A] \
     members [members_below [[$leaf findITerm Y] getNet] $pins] offset 0.0]
+  set north [$block findInst clock_north$bank]
+  if {$north ne "NULL"} {
+    dict set clusters north$bank [list kind buffer tap $bank input [$north findITerm A] \
+      members [members_below [[$north findITerm Y] getNet] $pins] offset 0.0]
+  }
 
   # clock gates below the tap's gate buffer, through the builder's buffers
   set nets [list [[[$block findInst clock_gate$bank] findITerm Y] getNet]]

@@ -3,8 +3,9 @@
 # the south strip, one branch up each plain channel, and from its middle
 # four equal branches to the pins of the column pair. At each tap one buffer
 # drives the bank pin, one the clock gates and one the other registers of
-# the top nearest to it, each through a tree that the tree builder makes on
-# that net alone.
+# the top nearest to it, and at the far row one more the registers of the
+# north strip, each through a tree that the tree builder makes on that net
+# alone.
 # clock gates beside their registers first
 source [file join [file dirname [info script]] gate_place.tcl]
 
@@ -132,6 +133,18 @@ dict for {bank tap} $taps {
   dict set gate_nets $bank [[$gate_buffer findITerm Y] getNet]
 }
 
+# The registers of the north strip (register block, throttle) get a leaf of
+# their own at each tap of the far row. On one leaf with the registers beside
+# the tap, the tree builder spread them from 460 to 640 ps (run D7).
+set north_y [expr {[[[$block findInst u_bank4] getBBox] yMax] / double($dbu)}]
+set north_nets {}
+foreach bank {4 5 6 7} {
+  lassign [dict get $taps $bank] x y net
+  set north_buffer [new_buffer clock_north$bank $tap_master [expr {$x + 4.0}] [expr {$y - 2.0}]]
+  [$north_buffer findITerm A] connect $net
+  dict set north_nets $bank [[$north_buffer findITerm Y] getNet]
+}
+
 # each of the top's clock sinks goes to the nearest tap
 set counts {}
 foreach iterm $sinks {
@@ -151,13 +164,30 @@ foreach iterm $sinks {
   }
   if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
     $iterm connect [dict get $gate_nets $best]
+    set leaf "gated $best"
+  } elseif {$y > $north_y && [dict exists $north_nets $best]} {
+    $iterm connect [dict get $north_nets $best]
+    set leaf "north $best"
   } else {
     $iterm connect [dict get $leaf_nets $best]
+    set leaf "leaf $best"
   }
-  dict incr counts $best
+  dict incr counts $leaf
 }
-dict for {bank count} $counts {
-  puts "clock_trunk.tcl: leaf $bank takes $count sinks of the top"
+foreach leaf [lsort [dict keys $counts]] {
+  puts "clock_trunk.tcl: $leaf takes [dict get $counts $leaf] sinks of the top"
+}
+
+# a north leaf without sinks is taken out again
+dict for {bank net} $north_nets {
+  if {[llength [$net getITerms]] == 0} {
+    set buffer [$block findInst clock_north$bank]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm Y] disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    dict unset north_nets $bank
+  }
 }
 puts "clock_trunk.tcl: $::trunk::count trunk buffers, 8 bank taps"
 
@@ -167,6 +197,9 @@ puts "clock_trunk.tcl: $::trunk::count trunk buffers, 8 bank taps"
 set tree_nets [list sensor_clk]
 dict for {bank net} $leaf_nets {
   lappend tree_nets [$net getName] [[dict get $gate_nets $bank] getName]
+}
+dict for {bank net} $north_nets {
+  lappend tree_nets [$net getName]
 }
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
