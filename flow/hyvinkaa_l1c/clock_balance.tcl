@@ -46,7 +46,7 @@ for {set bank 0} {$bank < 8} {incr bank} {
   dict set clusters leaf$bank [list kind buffer tap $bank input [$leaf findITerm A] \
     members [members_below [[$leaf findITerm Y] getNet] $pins] offset 0.0]
   set north [$block findInst clock_north$bank]
-  if {$north ne "NULL"} {
+  if {$north ne "NULL" && [llength [members_below [[$north findITerm Y] getNet] $pins]]} {
     dict set clusters north$bank [list kind buffer tap $bank input [$north findITerm A] \
       members [members_below [[$north findITerm Y] getNet] $pins] offset 0.0]
   }

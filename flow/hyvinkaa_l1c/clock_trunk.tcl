@@ -180,7 +180,7 @@ foreach leaf [lsort [dict keys $counts]] {
 
 # a north leaf without sinks is taken out again
 dict for {bank net} $north_nets {
-  if {[llength [$net getITerms]] == 0} {
+  if {[llength [$net getITerms]] == 1} {
     set buffer [$block findInst clock_north$bank]
     [$buffer findITerm A] disconnect
     [$buffer findITerm Y] disconnect
