@@ -45,10 +45,10 @@ for {set bank 0} {$bank < 8} {incr bank} {
   set leaf [$block findInst clock_leaf$bank]
   dict set clusters leaf$bank [list kind buffer tap $bank input [$leaf findITerm A] \
     members [members_below [[$leaf findITerm Y] getNet] $pins] offset 0.0]
-  set north [$block findInst clock_north$bank]
-  if {$north ne "NULL" && [llength [members_below [[$north findITerm Y] getNet] $pins]]} {
-    dict set clusters north$bank [list kind buffer tap $bank input [$north findITerm A] \
-      members [members_below [[$north findITerm Y] getNet] $pins] offset 0.0]
+  set far [$block findInst clock_far$bank]
+  if {$far ne "NULL" && [llength [members_below [[$far findITerm Y] getNet] $pins]]} {
+    dict set clusters far$bank [list kind buffer tap $bank input [$far findITerm A] \
+      members [members_below [[$far findITerm Y] getNet] $pins] offset 0.0]
   }
 
   # clock gates below the tap's gate buffer, through the builder's buffers

@@ -77,7 +77,7 @@ proc clock::cluster_arrivals {insertion} {
   if {![llength $clusters]} {
     set pins [register_pins]
     for {set bank 0} {$bank < 8} {incr bank} {
-      foreach tap [list clock_leaf$bank clock_north$bank clock_gate$bank] {
+      foreach tap [list clock_leaf$bank clock_far$bank clock_gate$bank] {
         if {[$block findInst $tap] eq "NULL"} continue
         set members {}
         foreach iterm [sinks_below [[[$block findInst $tap] findITerm Y] getNet]] {
