@@ -37,22 +37,44 @@ proc members_below {net pins} {
   return $members
 }
 
+# The tree builder may copy a tap's leaf buffer to split its registers by place
+# (clone_1_clock_far5 in run D7, whose registers were then in no cluster, 200 ps
+# off). Every copy is a cluster of its own.
+set copies {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clone_[0-9]+_(clock_(leaf|far|gate)[0-7])$} [$inst getName] -> original]} {
+    dict lappend copies $original $inst
+  }
+}
+proc tap_buffers {block copies name} {
+  set buffers {}
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    lappend buffers $inst
+  }
+  if {[dict exists $copies $name]} {
+    lappend buffers {*}[dict get $copies $name]
+  }
+  return $buffers
+}
+
 for {set bank 0} {$bank < 8} {incr bank} {
   set tap [$block findInst clock_tap_bank$bank]
   set tap_net [[$tap findITerm Y] getNet]
   dict set clusters bank$bank [list kind bank tap $bank input [[$block findInst clock_bank$bank] findITerm A] \
     members [get_pins u_bank$bank/core_clk] offset $insertion]
-  set leaf [$block findInst clock_leaf$bank]
-  dict set clusters leaf$bank [list kind buffer tap $bank input [$leaf findITerm A] \
-    members [members_below [[$leaf findITerm Y] getNet] $pins] offset 0.0]
-  set far [$block findInst clock_far$bank]
-  if {$far ne "NULL" && [llength [members_below [[$far findITerm Y] getNet] $pins]]} {
-    dict set clusters far$bank [list kind buffer tap $bank input [$far findITerm A] \
-      members [members_below [[$far findITerm Y] getNet] $pins] offset 0.0]
+  foreach kind {leaf far} {
+    foreach buffer [tap_buffers $block $copies clock_$kind$bank] {
+      set members [members_below [[$buffer findITerm Y] getNet] $pins]
+      if {[llength $members]} {
+        dict set clusters [regsub {^clock_} [$buffer getName] ""] [list kind buffer tap $bank \
+          input [$buffer findITerm A] members $members offset 0.0]
+      }
+    }
   }
 
   # clock gates below the tap's gate buffer, through the builder's buffers
-  set nets [list [[[$block findInst clock_gate$bank] findITerm Y] getNet]]
+  set nets [lmap buffer [tap_buffers $block $copies clock_gate$bank] {[$buffer findITerm Y] getNet}]
   while {[llength $nets]} {
     set next {}
     foreach net $nets {

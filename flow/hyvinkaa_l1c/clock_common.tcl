@@ -76,18 +76,22 @@ proc clock::cluster_arrivals {insertion} {
   set block [ord::get_db_block]
   if {![llength $clusters]} {
     set pins [register_pins]
-    for {set bank 0} {$bank < 8} {incr bank} {
-      foreach tap [list clock_leaf$bank clock_far$bank clock_gate$bank] {
-        if {[$block findInst $tap] eq "NULL"} continue
-        set members {}
-        foreach iterm [sinks_below [[[$block findInst $tap] findITerm Y] getNet]] {
-          if {[dict exists $pins [$iterm getInst]]} {
-            lappend members [dict get $pins [$iterm getInst]]
-          }
+    # the tap buffers and the tree builder's copies of them
+    set taps {}
+    foreach inst [$block getInsts] {
+      if {[regexp {^(clone_[0-9]+_)?clock_(leaf|far|gate)[0-7]$} [$inst getName]]} {
+        lappend taps [$inst getName]
+      }
+    }
+    foreach tap [lsort $taps] {
+      set members {}
+      foreach iterm [sinks_below [[[$block findInst $tap] findITerm Y] getNet]] {
+        if {[dict exists $pins [$iterm getInst]]} {
+          lappend members [dict get $pins [$iterm getInst]]
         }
-        if {[llength $members]} {
-          dict set clusters $tap $members
-        }
+      }
+      if {[llength $members]} {
+        dict set clusters $tap $members
       }
     }
   }
