@@ -37,12 +37,12 @@ proc members_below {net pins} {
   return $members
 }
 
-# The tree builder may copy a tap's leaf buffer to split its registers by place
-# (clone_1_clock_far5 in run D7, whose registers were then in no cluster, 200 ps
-# off). Every copy is a cluster of its own.
+# The tree builder may copy a tap's buffer to split its registers by place
+# (clone_1_clock_far5 in one tree of run D7, whose registers were then in no
+# cluster, 200 ps off). Every copy is a cluster of its own.
 set copies {}
 foreach inst [$block getInsts] {
-  if {[regexp {^clone_[0-9]+_(clock_(leaf|far|gate)[0-7])$} [$inst getName] -> original]} {
+  if {[regexp {^clone_[0-9]+_(clock_(leaf|north|gate)[0-7])$} [$inst getName] -> original]} {
     dict lappend copies $original $inst
   }
 }
@@ -63,7 +63,7 @@ for {set bank 0} {$bank < 8} {incr bank} {
   set tap_net [[$tap findITerm Y] getNet]
   dict set clusters bank$bank [list kind bank tap $bank input [[$block findInst clock_bank$bank] findITerm A] \
     members [get_pins u_bank$bank/core_clk] offset $insertion]
-  foreach kind {leaf far} {
+  foreach kind {leaf north} {
     foreach buffer [tap_buffers $block $copies clock_$kind$bank] {
       set members [members_below [[$buffer findITerm Y] getNet] $pins]
       if {[llength $members]} {
@@ -136,16 +136,25 @@ proc new_buffer {master name x y} {
 }
 
 # A clock gate that is late is fed from its tap's net through a buffer of
-# its own beside it.
+# its own beside it. A late leaf buffer (the tree builder's copy of a leaf
+# at 586 ps against 561 in run D7) is fed from the trunk net above its tap.
 set early_master [$db findMaster BUFx8_ASAP7_75t_SL]
 set tolerance 8.0
 set moved 0
 dict for {name cluster} $clusters {
-  if {[dict get $cluster kind] ne "gate"} continue
+  set kind [dict get $cluster kind]
+  if {$kind eq "bank"} continue
   set arrival [cluster_arrival $cluster]
   if {$arrival <= $target + $tolerance} continue
   set input [dict get $cluster input]
   set tap [$block findInst clock_tap_bank[dict get $cluster tap]]
+  if {$kind eq "buffer"} {
+    $input disconnect
+    $input connect [[$tap findITerm A] getNet]
+    puts [format "clock_balance.tcl: %-55s %6.1f ps, fed from above its tap" $name $arrival]
+    incr moved
+    continue
+  }
   lassign [[$input getInst] getLocation] x y
   set feed [new_buffer $early_master clock_early[clock::next_index] $x $y]
   [$feed findITerm A] connect [[$tap findITerm Y] getNet]
@@ -161,7 +170,7 @@ if {$moved} {
 # The feeds load the taps, which delays every cluster a little, so the
 # target is taken again.
 set target [bank_target $clusters]
-puts [format "clock_balance.tcl: target %.1f ps after %d gates were fed from their taps" $target $moved]
+puts [format "clock_balance.tcl: target %.1f ps after %d clusters were fed earlier" $target $moved]
 
 # A cluster that is early gets one delay buffer a round in front of its
 # input until it is within the tolerance. One at a time, because a buffer

@@ -79,7 +79,7 @@ proc clock::cluster_arrivals {insertion} {
     # the tap buffers and the tree builder's copies of them
     set taps {}
     foreach inst [$block getInsts] {
-      if {[regexp {^(clone_[0-9]+_)?clock_(leaf|far|gate)[0-7]$} [$inst getName]]} {
+      if {[regexp {^(clone_[0-9]+_)?clock_(leaf|north|gate)[0-7]$} [$inst getName]]} {
         lappend taps [$inst getName]
       }
     }

@@ -72,7 +72,7 @@ if {![catch {[ord::get_db_block] findInst clock_leaf0}]} {
   set block [ord::get_db_block]
   set pins [clock::register_pins]
   for {set bank 0} {$bank < 8} {incr bank} {
-    foreach {tap label} [list clock_leaf$bank "registers $bank" clock_far$bank "far $bank" clock_gate$bank "gated $bank"] {
+    foreach {tap label} [list clock_leaf$bank "registers $bank" clock_north$bank "north $bank" clock_gate$bank "gated $bank"] {
       set buffer [$block findInst $tap]
       if {$buffer eq "NULL"} continue
       set members {}

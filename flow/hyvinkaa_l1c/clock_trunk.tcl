@@ -3,8 +3,9 @@
 # the south strip, one branch up each plain channel, and from its middle
 # four equal branches to the pins of the column pair. At each tap one buffer
 # drives the bank pin, one the clock gates and one the other registers of
-# the top nearest to it, and one more those of them that lie far from it,
-# each through a tree that the tree builder makes on that net alone.
+# the top nearest to it, and at the far row one more the registers of the
+# north strip, each through a tree that the tree builder makes on that net
+# alone.
 # clock gates beside their registers first
 source [file join [file dirname [info script]] gate_place.tcl]
 
@@ -132,17 +133,16 @@ dict for {bank tap} $taps {
   dict set gate_nets $bank [[$gate_buffer findITerm Y] getNet]
 }
 
-# Registers more than far_distance from their tap (the register block and the
-# throttle above the sensor, some fill router registers) get a leaf of their
-# own at the tap. On one leaf with the registers beside the tap, the tree
-# builder spread them from 460 to 660 ps (run D7).
-set far_distance 60.0
-set far_nets {}
-dict for {bank tap} $taps {
-  lassign $tap x y net
-  set far_buffer [new_buffer clock_far$bank $tap_master [expr {$x + 4.0}] [expr {$y - 2.0}]]
-  [$far_buffer findITerm A] connect $net
-  dict set far_nets $bank [[$far_buffer findITerm Y] getNet]
+# The registers of the north strip (register block, throttle) get a leaf of
+# their own at each tap of the far row. On one leaf with the registers beside
+# the tap, the tree builder spread them from 460 to 640 ps (run D7).
+set north_y [expr {[[[$block findInst u_bank4] getBBox] yMax] / double($dbu)}]
+set north_nets {}
+foreach bank {4 5 6 7} {
+  lassign [dict get $taps $bank] x y net
+  set north_buffer [new_buffer clock_north$bank $tap_master [expr {$x + 4.0}] [expr {$y - 2.0}]]
+  [$north_buffer findITerm A] connect $net
+  dict set north_nets $bank [[$north_buffer findITerm Y] getNet]
 }
 
 # each of the top's clock sinks goes to the nearest tap
@@ -165,9 +165,9 @@ foreach iterm $sinks {
   if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
     $iterm connect [dict get $gate_nets $best]
     set leaf "gated $best"
-  } elseif {$best_distance > $far_distance} {
-    $iterm connect [dict get $far_nets $best]
-    set leaf "far $best"
+  } elseif {$y > $north_y && [dict exists $north_nets $best]} {
+    $iterm connect [dict get $north_nets $best]
+    set leaf "north $best"
   } else {
     $iterm connect [dict get $leaf_nets $best]
     set leaf "leaf $best"
@@ -178,15 +178,15 @@ foreach leaf [lsort [dict keys $counts]] {
   puts "clock_trunk.tcl: $leaf takes [dict get $counts $leaf] sinks of the top"
 }
 
-# a far leaf without sinks is taken out again
-dict for {bank net} $far_nets {
+# a north leaf without sinks is taken out again
+dict for {bank net} $north_nets {
   if {[llength [$net getITerms]] == 1} {
-    set buffer [$block findInst clock_far$bank]
+    set buffer [$block findInst clock_north$bank]
     [$buffer findITerm A] disconnect
     [$buffer findITerm Y] disconnect
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $net
-    dict unset far_nets $bank
+    dict unset north_nets $bank
   }
 }
 puts "clock_trunk.tcl: $::trunk::count trunk buffers, 8 bank taps"
@@ -198,7 +198,7 @@ set tree_nets [list sensor_clk]
 dict for {bank net} $leaf_nets {
   lappend tree_nets [$net getName] [[dict get $gate_nets $bank] getName]
 }
-dict for {bank net} $far_nets {
+dict for {bank net} $north_nets {
   lappend tree_nets [$net getName]
 }
 foreach inst [$block getInsts] {
