@@ -484,6 +484,16 @@ The figures of the last whole `signoff` run of each level are in
      - \-
      - \-
      - `top_rebuild_d6`_
+   * - D7
+     - hyvinkaa_l1c, D6's placed top; banks on their own taps set the balance target, north-strip leaf, late delay buffers taken out
+     - clock tree and repair (clusters 572 to 587 ps, banks 576 to 588 ps at SS)
+     - -19.7
+     - -109
+     - -33.3
+     - \-
+     - \-
+     - \-
+     - `top_clock_d7`_
    * - E3
      - l1c_bank B11's detailed route, 8 buffers inserted, ECO route with every other net held (trial)
      - ECO route (13 min at 3 threads): 30,257 of 30,257 held nets keep every shape
@@ -509,4 +519,5 @@ The figures of the last whole `signoff` run of each level are in
 .. _top_eco: top_eco.rst
 .. _top_pre_route_repair: top_pre_route_repair.rst
 .. _top_rebuild_d6: top_rebuild_d6.rst
+.. _top_clock_d7: top_clock_d7.rst
 .. _eco_trial: eco_trial.rst
