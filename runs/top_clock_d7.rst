@@ -112,3 +112,11 @@ SS (576.0 to 587.9 ps with the bank insertion).
 
 The target rose from 559 ps to 580 ps once the north leaves were in, since the
 latest bank set it, and the balance then needed 390 delay buffers against 234.
+
+A balance of each tree's last buffers was tried on D7's tree before the
+stage's timing repair, outside the flow. Of 1,579 such branches, 206 were
+more than 8 ps ahead of the target. 249 delay buffers left 11 of them early,
+and the registers then lay between 571.7 ps (1st percentile) and 628.1 ps
+(99th) at SS, with the latest at 662.4 ps. The late tail is behind the
+builder's repeaters and is not touched by delay buffers. This balance is not
+in the flow of D7.
