@@ -494,6 +494,16 @@ The figures of the last whole `signoff` run of each level are in
      - \-
      - \-
      - `top_clock_d7`_
+   * - D7
+     - as above
+     - global route (no overflow) and two rounds of repair
+     - -5.9
+     - -0.0
+     - +4.5
+     - 0
+     - \-
+     - \-
+     - `top_clock_d7`_
    * - E3
      - l1c_bank B11's detailed route, 8 buffers inserted, ECO route with every other net held (trial)
      - ECO route (13 min at 3 threads): 30,257 of 30,257 held nets keep every shape

@@ -120,3 +120,22 @@ and the registers then lay between 571.7 ps (1st percentile) and 628.1 ps
 (99th) at SS, with the latest at 662.4 ps. The late tail is behind the
 builder's repeaters and is not touched by delay buffers. This balance is not
 in the flow of D7.
+
+Global route
+------------
+
+D7's global route has no overflow on any layer (usage 19.5% in all, 30.5%
+on M4 at most) and took 24.4 min at 8 threads. The repair after it
+(``route_repair.tcl``, two rounds of slew and then timing repair, each
+followed by the incremental route) took 53 min, 37 of them in the first
+slew round, which buffered 1,176 nets (1,750 buffers)::
+
+  route_repair.tcl: before: setup -71.3 ps (TNS -8.9 ns) at SS, hold -6.6 ps at FF, 1176 slew misses
+  route_repair.tcl: round 1, after repair_design: setup -205.1 ps (TNS -8.7 ns) at SS, hold -7.0 ps at FF, 0 slew misses
+  route_repair.tcl: round 1, after repair_timing: setup -7.2 ps (TNS -0.0 ns) at SS, hold 5.0 ps at FF, 0 slew misses
+  route_repair.tcl: round 2, after repair_design: setup -16.5 ps (TNS -0.1 ns) at SS, hold -1.0 ps at FF, 0 slew misses
+  route_repair.tcl: round 2, after repair_timing: setup -5.9 ps (TNS -0.0 ns) at SS, hold 4.5 ps at FF, 1 slew misses
+
+Against D6's global route before repair (-111.5 ps, -16.5 ps, 1,170 slew
+misses) the balanced banks took 40 ps off the worst setup path. The stage
+took 83 min in all, the detailed route then started at 12 threads.
