@@ -498,7 +498,7 @@ The figures of the last whole `signoff` run of each level are in
      - as above
      - global route (no overflow) and two rounds of repair
      - -5.9
-     - -0.0
+     - above -50 (printed as -0.0 ns)
      - +4.5
      - 0
      - \-
