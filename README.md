@@ -106,14 +106,18 @@ Open:
   [runs/top_rebuild_d6.rst](runs/top_rebuild_d6.rst)). The bank (B11)
   gives SIGNOFF PASS again, with the outline goal. The top's clock gates
   now go to their registers before the tree (101 gates, 44.7 um on
-  average), and the clock balance no longer leaves banks fed from a higher
-  trunk level 100 ps early, but banks 4 to 7 still end 45 ps after the
-  target, because all bank buffers hang on shared upper trunk nets. D6's
-  first global route stopped with GRT-0183 (heap underflow) in the stock
-  repair, which is now skipped. The restarted global route has no
-  overflow and read -78.1 ps of setup, -18.9 ps of hold and 3 slew misses
-  after its first slew repair round, when it was stopped; the top has not
-  been routed in detail on this flow.
+  average). D6's first global route stopped with GRT-0183 (heap underflow)
+  in the stock repair, which is now skipped.
+- Run D7 (record [runs/top_clock_d7.rst](runs/top_clock_d7.rst)) keeps
+  every bank on its own tap and delays the top's clusters up to the latest
+  bank. The registers of the north strip have a leaf of their own, and the
+  tree builder's copies of a tap's buffers are clusters of their own. The
+  clusters end between 572 and 587 ps at SS and the banks within 11.9 ps of
+  each other. Inside the leaves of taps 5 and 6 the tree builder's trees
+  still spread their registers by 140 and 176 ps. D7's global route has no
+  overflow and ends at -5.9 ps of setup, +4.5 ps of hold at FF and one slew
+  miss after its repair. Its detailed route, ECO, fill and `signoff` had
+  not finished when these figures were written.
 - Flat timing against the bank's views: `write_timing_model` writes none
   of the bank's derates, so the bank's views are optimistic at SS by about
   21 ps of setup and 22 ps of hold at the bank's inputs and 19 ps at the
@@ -161,7 +165,9 @@ Open:
 A build folder kept from an earlier checkout is used again: each make first
 sets every tracked file that is unchanged since its last commit to that
 commit's time (`scripts/restore_times.sh`), so that a stage runs again only
-where one of its inputs has changed.
+where one of its inputs has changed. Each stage of both levels also has a
+key, the hash of the scripts and configuration lines that it reads, and a
+changed key removes that stage's results and every later one.
 
 Tools: the machine's `signoff` command (the project's sign-off), OpenROAD
 and OpenROAD-flow-scripts with the ASAP7 platform, Yosys, Verilator 5,
