@@ -296,8 +296,9 @@ from that run, and the fix went into the flow or the own checks.
        on both sides against its budget by an own check.
      - partition budgets (script), ``signoff`` slack on the routed top
      - bank side passes on run B11 (13 of 13 groups); top side fails on run
-       D6's clock tree with estimated parasitics (29 of 101 groups);
-       not yet run on a routed top
+       D6's clock tree with estimated parasitics (29 of 101 groups); run
+       D7's global route ends at -5.9 ps of setup; not yet run on a routed
+       top
    * - DR20
      - medium
      - The ECO stage's detailed route took up the whole top again (runs E1
@@ -319,7 +320,9 @@ from that run, and the fix went into the flow or the own checks.
        distance to its registers' centroid and its leaf capacitance.
      - clock report of each tree, ``signoff`` clocks on the routed top
      - on run D6's placement 101 gates moved, 44.7 um on average and
-       182.1 um at most; not yet measured on a routed top
+       182.1 um at most; on run D7's tree every gate lies within 61.5 um of
+       its registers' centroid, with at most 386.4 fF below it; clock slew
+       not yet measured on a routed top
    * - DR22
      - medium
      - ``make signoff`` ran the bank's ``signoff`` before the top's flow and
