@@ -8,3 +8,15 @@ foreach inst [[ord::get_db_block] getInsts] {
   incr released
 }
 puts "release_anchors.tcl: $released anchored flops released"
+
+# The strip held to a lower density (anchors.tcl) is for global placement
+# alone: legalization takes any partial blockage as a full one.
+set removed 0
+foreach blockage [[ord::get_db_block] getBlockages] {
+  set density [$blockage getMaxDensity]
+  if {$density > 0 && $density < 100} {
+    odb::dbBlockage_destroy $blockage
+    incr removed
+  }
+}
+puts "release_anchors.tcl: $removed partial placement blockages removed"
