@@ -202,66 +202,109 @@ proc undo_delay {input delay} {
   $input connect $net
 }
 
-set added 0
-set step {}
-set delays {}
-for {set round 0} {$round < 16} {incr round} {
-  set inserted {}
-  dict for {name cluster} $clusters {
-    set lack [expr {$target - [cluster_arrival $cluster]}]
-    if {$lack <= $tolerance} continue
-    if {![dict exists $step $name]} {
-      dict set step $name [expr {$lack >= 30.0 ? 0 : 1}]
+# The rounds work on any set of clusters and return the number of buffers
+# that stay in.
+proc balance_clusters {clusters target tolerance ladder} {
+  set added 0
+  set step {}
+  set delays {}
+  for {set round 0} {$round < 16} {incr round} {
+    set inserted {}
+    dict for {name cluster} $clusters {
+      set lack [expr {$target - [cluster_arrival $cluster]}]
+      if {$lack <= $tolerance} continue
+      if {![dict exists $step $name]} {
+        dict set step $name [expr {$lack >= 30.0 ? 0 : 1}]
+      }
+      set index [dict get $step $name]
+      if {$index >= [llength $ladder]} continue
+      set delay [delay_input [dict get $cluster input] [lindex $ladder $index]]
+      lappend inserted $name $lack $delay
     }
-    set index [dict get $step $name]
-    if {$index >= [llength $ladder]} continue
-    set delay [delay_input [dict get $cluster input] [lindex $ladder $index]]
-    lappend inserted $name $lack $delay
-  }
-  if {![llength $inserted]} break
-  estimate_parasitics -placement
+    if {![llength $inserted]} break
+    estimate_parasitics -placement
 
-  set undone 0
-  foreach {name lack delay} $inserted {
-    set cluster [dict get $clusters $name]
-    if {[cluster_arrival $cluster] > $target + $tolerance} {
-      undo_delay [dict get $cluster input] $delay
-      dict incr step $name
-      incr undone
-    } else {
-      dict unset step $name
-      dict lappend delays $name $delay
-      incr added
+    set undone 0
+    foreach {name lack delay} $inserted {
+      set cluster [dict get $clusters $name]
+      if {[cluster_arrival $cluster] > $target + $tolerance} {
+        undo_delay [dict get $cluster input] $delay
+        dict incr step $name
+        incr undone
+      } else {
+        dict unset step $name
+        dict lappend delays $name $delay
+        incr added
+      }
+    }
+    if {$undone} {
+      estimate_parasitics -placement
     }
   }
-  if {$undone} {
+
+  # A buffer kept in one round can be made late by those of later rounds on the
+  # same nets (run D7: a gate of lane 5 at 621 ps against 559). The last buffer
+  # of every late cluster is taken out again until none is late.
+  for {set round 0} {$round < 4} {incr round} {
+    set undone 0
+    dict for {name cluster} $clusters {
+      if {![dict exists $delays $name] || ![llength [dict get $delays $name]]} continue
+      set arrival [cluster_arrival $cluster]
+      if {$arrival <= $target + $tolerance} continue
+      set delay [lindex [dict get $delays $name] end]
+      undo_delay [dict get $cluster input] $delay
+      dict set delays $name [lrange [dict get $delays $name] 0 end-1]
+      puts [format "clock_balance.tcl: %-55s %6.1f ps, last delay buffer taken out" $name $arrival]
+      incr added -1
+      incr undone
+    }
+    if {!$undone} break
     estimate_parasitics -placement
   }
+  return $added
 }
-
-# A buffer kept in one round can be made late by those of later rounds on the
-# same nets (run D7: a gate of lane 5 at 621 ps against 559). The last buffer
-# of every late cluster is taken out again until none is late.
-for {set round 0} {$round < 4} {incr round} {
-  set undone 0
-  dict for {name cluster} $clusters {
-    if {![dict exists $delays $name] || ![llength [dict get $delays $name]]} continue
-    set arrival [cluster_arrival $cluster]
-    if {$arrival <= $target + $tolerance} continue
-    set delay [lindex [dict get $delays $name] end]
-    undo_delay [dict get $cluster input] $delay
-    dict set delays $name [lrange [dict get $delays $name] 0 end-1]
-    puts [format "clock_balance.tcl: %-55s %6.1f ps, last delay buffer taken out" $name $arrival]
-    incr added -1
-    incr undone
-  }
-  if {!$undone} break
-  estimate_parasitics -placement
-}
+set added [balance_clusters $clusters $target $tolerance $ladder]
 puts "clock_balance.tcl: $added delay buffers"
 dict for {name cluster} $clusters {
   puts [format "clock_balance.tcl: %-55s %6.1f ps" $name [cluster_arrival $cluster]]
 }
+
+# branches
+# The tree builder's trees spread their registers by up to 176 ps at SS (run D7,
+# leaf 6): branches beside the tap come early. Every last buffer of a tree is a
+# cluster of its own, and the early ones are delayed like the clusters above.
+set branches {}
+dict for {name cluster} $clusters {
+  if {[dict get $cluster kind] eq "bank"} continue
+  set root [[dict get $cluster input] getInst]
+  foreach pin [dict get $cluster members] {
+    set driver [[[clock::db_iterm $pin] getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {$inst eq $root || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set key [$inst getName]
+    if {![dict exists $branches $key]} {
+      dict set branches $key [list kind branch tap [dict get $cluster tap] input [$inst findITerm A] \
+        members {} offset 0.0]
+    }
+    dict set branches $key members [concat [dict get $branches $key members] [list $pin]]
+  }
+}
+set early 0
+dict for {name branch} $branches {
+  if {[cluster_arrival $branch] < $target - $tolerance} {
+    incr early
+  }
+}
+puts [format "clock_balance.tcl: %d branches, %d more than %.0f ps early" [dict size $branches] $early $tolerance]
+set added_branches [balance_clusters $branches $target $tolerance $ladder]
+set early 0
+dict for {name branch} $branches {
+  if {[cluster_arrival $branch] < $target - $tolerance} {
+    incr early
+  }
+}
+puts "clock_balance.tcl: $added_branches delay buffers in the branches, $early branches still early"
 
 # port skew
 # The clusters are balanced on their means, but within a cluster the port registers
