@@ -504,6 +504,26 @@ The figures of the last whole `signoff` run of each level are in
      - \-
      - \-
      - `top_clock_d7`_
+   * - D7
+     - as above
+     - detailed route at 12 threads, stopped twice at iterations 14 and 10 (1,000 violations after the 10th, 99% in the south strip at x = 160 to 240 um)
+     - \-
+     - \-
+     - \-
+     - 0
+     - 1,000 (stopped)
+     - \-
+     - `top_route_d7`_
+   * - D8a
+     - hyvinkaa_l1c trial at 3 threads from D7's floorplan: south strip at x = 159 to 259 um held to 35% density in global placement, each tree's last buffers balanced
+     - clock tree and repair (banks 561 to 569 ps at SS, 14 of 1,595 branches early)
+     - -1.34
+     - -1
+     - +2.66
+     - \-
+     - \-
+     - \-
+     - `top_route_d7`_
    * - E3
      - l1c_bank B11's detailed route, 8 buffers inserted, ECO route with every other net held (trial)
      - ECO route (13 min at 3 threads): 30,257 of 30,257 held nets keep every shape
@@ -531,3 +551,4 @@ The figures of the last whole `signoff` run of each level are in
 .. _top_rebuild_d6: top_rebuild_d6.rst
 .. _top_clock_d7: top_clock_d7.rst
 .. _eco_trial: eco_trial.rst
+.. _top_route_d7: top_route_d7.rst
