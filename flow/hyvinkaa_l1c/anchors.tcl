@@ -255,16 +255,19 @@ set rows [rows_between 0 [[[$block findInst u_bank0] getBBox] yMin] $left increa
 set count [place_in_rows $flops $rows $left [expr {$pins_right + round(15.0 * $dbu)}]]
 puts "anchors.tcl: [llength $flops] L2 miss queue flops in $count rows above the l2_miss_ pins"
 
-# The south strip beneath the west half of u_bank1 carries the return data of
-# lanes 0 and 4 from the banks of the west column to their pins (the pin order
-# puts them there), besides the requests of ports 2 and 3. Cells there are held
-# to a lower density, so that the wires crossing the strip find tracks.
+# The south strip beneath u_bank1 carries the return data of lanes 0 and 4
+# from the banks of the west column to their pins (the pin order puts them
+# there), besides the request heads and the fill bus along the strip. Cells
+# there are held to a lower density, so that the wires crossing the strip find
+# tracks. Holding only the west half of the bank (run D8a) moved the
+# prefetcher to the east half at 55% to 61% of its area, and the global
+# route's overflow with it.
 set bank1 [[$block findInst u_bank1] getBBox]
 set strip_density 35
 set strip [odb::dbBlockage_create $block \
   [expr {[$bank1 xMin] - round(10.0 * $dbu)}] 0 \
-  [expr {[$bank1 xMin] + round(90.0 * $dbu)}] [$bank1 yMin]]
+  [expr {[$bank1 xMax] + round(10.0 * $dbu)}] [$bank1 yMin]]
 $strip setMaxDensity $strip_density
 puts [format "anchors.tcl: cells held to %d%% density in x %.1f to %.1f um of the south strip" \
   $strip_density [expr {([$bank1 xMin] - round(10.0 * $dbu)) / double($dbu)}] \
-  [expr {([$bank1 xMin] + round(90.0 * $dbu)) / double($dbu)}]]
+  [expr {([$bank1 xMax] + round(10.0 * $dbu)) / double($dbu)}]]
