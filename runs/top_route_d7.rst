@@ -187,3 +187,36 @@ The clock report (``make top-clock-report``) at SS::
 D7 had 140.5, 175.9 and 90.1 ps for the same three clusters and 11.9 ps
 between the banks. The late tail (622.5 ps in leaf 5) is still behind the
 builder's repeaters, which the balance does not touch.
+
+Global route of D8a
+-------------------
+
+D8a's global route moved the overflow instead of removing it. Overflowed
+cells in its congestion reports, by 20 um square as above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - report
+     - D7
+     - D8a
+   * - after congestion iteration 5
+     - 608, 494 of them in x = 170 to 230 um
+     - 442: x 260, y 0 (292), x 260, y 20 (67), x 240, y 0 (36)
+   * - after congestion iteration 10
+     - 22
+     - 57, 46 of them in x = 240 to 280 um
+   * - after the extra iterations
+     - 0
+     - 0
+
+The held strip itself has none. The prefetcher's cells that left it
+(1,324 of them between x = 260 and 300 um, on 44% to 61% of a 10 um
+square) took the congestion with them, at the strip's east edge where the
+same wires cross. Its repair started from -83.8 ps of setup at SS, -20.0 ps
+of hold at FF and 1,123 slew misses (D7: -71.3 ps, -6.6 ps, 1,176), and D8a
+was stopped there.
+
+The held strip now spans the whole of ``u_bank1`` and 10 um on each side
+(x = 158.9 to 330.1 um), so that the prefetcher can only spread along the
+strip, not gather at one edge of it.
