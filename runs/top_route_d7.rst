@@ -220,3 +220,46 @@ was stopped there.
 The held strip now spans the whole of ``u_bank1`` and 10 um on each side
 (x = 158.9 to 330.1 um), so that the prefetcher can only spread along the
 strip, not gather at one edge of it.
+
+Run D8
+------
+
+Run D8 is the flow of commit 4087c76, with the strip widened
+(``make top-route`` from synthesis, 8 threads, the bank views of run B11).
+Placement took 18 min, the clock tree 14.5 min. On the resized placement the
+held strip (x = 158.9 to 330.1 um) has cells on 12% to 22% of each 10 um
+square between y = 10 and 40 um. The prefetcher moved west: 879 of its
+2,681 cells lie between x = 120 and 160 um, where the strip under
+``u_bank0`` now holds 44% to 58% in the same rows (D7: 29% to 50%).
+
+The tree stage logged::
+
+  clock_balance.tcl: target 555.4 ps after 3 clusters were fed earlier
+  clock_balance.tcl: 252 delay buffers
+  clock_balance.tcl: 1588 branches, 329 more than 8 ps early
+  clock_balance.tcl: 438 delay buffers in the branches, 31 branches still early
+  clock_balance.tcl: 2791 port registers of 13428, 3 late and 0 early
+  worst slack max -23.26
+  worst slack min -0.06
+
+with the banks at 548.2 to 562.5 ps at SS (14.3 ps) and the widest
+register groups of the clock report at 102.0 ps (registers 2, its late
+end behind the builder's repeaters) and 95.3 ps (registers 5).
+
+Its global route's congestion reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - report
+     - D7
+     - D8a
+     - D8
+   * - after congestion iteration 5
+     - 608
+     - 442
+     - 34 (25 of them in the central channel beside the sensor, 4 in the strip)
+   * - after congestion iteration 10
+     - 22
+     - 57
+     - 1
