@@ -524,6 +524,36 @@ The figures of the last whole `signoff` run of each level are in
      - \-
      - \-
      - `top_route_d7`_
+   * - D8
+     - hyvinkaa_l1c from synthesis, flow of commit 4087c76: strip under u_bank1 held to 35% density in global placement, each tree's last buffers balanced
+     - clock tree and repair (18 min placement, 14.5 min tree; banks 548 to 563 ps at SS)
+     - -23.3
+     - \-
+     - -0.06
+     - \-
+     - \-
+     - \-
+     - `top_route_d7`_
+   * - D8
+     - as above
+     - global route (no overflow, 20.6 min) and two rounds of repair (43.6 min)
+     - -24.3
+     - above -50 (printed as -0.0 ns)
+     - +5.1
+     - 0
+     - \-
+     - \-
+     - `top_route_d7`_
+   * - D8
+     - as above
+     - detailed route at 12 threads (70 min), then the ECO's repair on the extraction
+     - -142.8 routed; -47.2 after the ECO's repair, before its route
+     - -28,100 routed; -200 after the repair
+     - -9.9 routed; +5.0 after the repair
+     - 0
+     - 0
+     - \-
+     - `top_route_d7`_
    * - E3
      - l1c_bank B11's detailed route, 8 buffers inserted, ECO route with every other net held (trial)
      - ECO route (13 min at 3 threads): 30,257 of 30,257 held nets keep every shape

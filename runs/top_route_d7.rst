@@ -263,3 +263,36 @@ Its global route's congestion reports:
      - 22
      - 57
      - 1
+
+D8's global route then had no overflow (20.6 min) and its repair
+(``route_repair.tcl``, 43.6 min) logged::
+
+  route_repair.tcl: before: setup -70.1 ps (TNS -9.6 ns) at SS, hold -14.7 ps at FF, 997 slew misses
+  route_repair.tcl: round 1, after repair_timing: setup -24.3 ps (TNS -0.1 ns) at SS, hold 4.3 ps at FF, 2 slew misses
+  route_repair.tcl: round 2, after repair_timing: setup -24.3 ps (TNS -0.0 ns) at SS, hold 5.1 ps at FF, 0 slew misses
+
+The stage took 72 min in all.
+
+D8 routed
+---------
+
+D8's detailed route (12 threads) ended with no violation after 70 min
+13 s, against D7's 1,000 violations after two hours. It logged, after its
+iterations::
+
+  45875 13965 11787 2290 1000 571 459 328 309 199 66 54 57 39 28 25 24 ... 0
+
+The ECO stage (``make top-eco``) then read the routed top with extracted
+parasitics. Its repair logged::
+
+  eco_repair.tcl: before: setup -142.8 ps (TNS -28.1 ns) at SS, hold -9.9 ps at FF, -8.8 ps at SS, 77 slew misses
+  eco_repair.tcl: after setup repair: setup -47.2 ps (TNS -0.2 ns) at SS, hold -10.2 ps at FF, -8.8 ps at SS, 35 slew misses
+  eco_repair.tcl: after hold repair: setup -47.2 ps (TNS -0.2 ns) at SS, hold 5.0 ps at FF, 6.5 ps at SS, 35 slew misses
+  eco_repair.tcl: 70635 cells (was 70361), 739 new or changed
+
+The global route's -24.3 ps became -142.8 ps once routed and extracted,
+so the estimate at global route is still lighter than the extraction; the
+correlation table (``make top-correlation``) is to be made on D8's final
+database. These figures are the ECO's own estimate before its route. The
+ECO's route of the changed nets, the fill, the final report and the top's
+``signoff`` had not ended when this record was written.
