@@ -333,4 +333,6 @@ from that run, and the fix went into the flow or the own checks.
        at 12 threads, its own pinned count.
      - ``make signoff`` from an empty build folder, stage times in the runs
        table
-     - not run yet
+     - not run yet; run D8's top took 18 min to placement, 14.5 min for the
+       tree, 72 min for global route and repair and 70 min for the detailed
+       route at 12 threads (D7's did not converge in two hours)

@@ -110,14 +110,21 @@ Open:
   in the stock repair, which is now skipped.
 - Run D7 (record [runs/top_clock_d7.rst](runs/top_clock_d7.rst)) keeps
   every bank on its own tap and delays the top's clusters up to the latest
-  bank. The registers of the north strip have a leaf of their own, and the
-  tree builder's copies of a tap's buffers are clusters of their own. The
-  clusters end between 572 and 587 ps at SS and the banks within 11.9 ps of
-  each other. Inside the leaves of taps 5 and 6 the tree builder's trees
-  still spread their registers by 140 and 176 ps. D7's global route has no
-  overflow and ends at -5.9 ps of setup, +4.5 ps of hold at FF and one slew
-  miss after its repair. Its detailed route, ECO, fill and `signoff` had
-  not finished when these figures were written.
+  bank. Its detailed route did not converge: 1,000 violations after two
+  hours, 99% of them in the south strip at x = 160 to 240 um, where the
+  crossing wires of the strip meet the prefetcher (record
+  [runs/top_route_d7.rst](runs/top_route_d7.rst)). It was stopped.
+- Run D8 (same record) holds the strip under `u_bank1` to 35% cell
+  density during global placement and balances each clock tree's last
+  buffers. Its global route has no overflow (34 overflowed cells after 5
+  congestion iterations against D7's 608) and ends at -24.3 ps of setup,
+  +5.1 ps of hold and no slew miss after its repair. Its detailed route is
+  clean after 70 min at 12 threads. Extracted, the routed top reads
+  -142.8 ps of setup at SS (TNS -28.1 ns), -9.9 ps of hold at FF and 77 slew
+  misses; the ECO's repair brings its estimate to -47.2 ps, +5.0 ps and 35
+  slew misses. The ECO's route, fill, final report and the top's `signoff`
+  on D8 had not ended when these figures were written, so the routed top
+  is still not signed off and the pending rows keep run D2's figures.
 - Flat timing against the bank's views: `write_timing_model` writes none
   of the bank's derates, so the bank's views are optimistic at SS by about
   21 ps of setup and 22 ps of hold at the bank's inputs and 19 ps at the
