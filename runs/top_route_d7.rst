@@ -296,3 +296,9 @@ correlation table (``make top-correlation``) is to be made on D8's final
 database. These figures are the ECO's own estimate before its route. The
 ECO's route of the changed nets, the fill, the final report and the top's
 ``signoff`` had not ended when this record was written.
+
+The ECO's route of the changed nets (``eco_route.tcl``, in a session that
+holds every other net as special wiring) reported 68,103 and then 59,642
+violations after its first two iterations on D8, where the trial on the
+routed bank reported none. This is its first run on the top; until its
+end and its shape comparison are read, its result is not trusted.
