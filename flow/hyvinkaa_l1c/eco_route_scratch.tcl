@@ -19,19 +19,22 @@ foreach name [split [string trim [read $channel]] \n] {
 }
 close $channel
 
-# Held in a session read from the DEF: with the nets made special in a session read
-# from the database, the router crashed (sign-off's closing notes, section ECOs).
-set held [eco::hold $block $route]
-puts "eco_route_scratch.tcl: $held nets held, [dict size $route] to route"
-
-# global and detailed route of the listed nets
+# Global route before the hold. The global router routes only the nets without wires
+# and counts the others' wires as used tracks, but it sees no special wiring, so after
+# the hold it would lead the new nets through full regions (60,000 violations on the top).
 if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
   source $::env(FASTROUTE_TCL)
 } else {
   source $::env(PLATFORM_DIR)/fastroute.tcl
 }
-global_route -allow_congestion -congestion_report_file $scratch/congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $scratch/congestion.rpt
 
+# Held in a session read from the DEF: with the nets made special in a session read
+# from the database, the router crashed (sign-off's closing notes, section ECOs).
+set held [eco::hold $block $route]
+puts "eco_route_scratch.tcl: $held nets held, [dict size $route] to route"
+
+# detailed route of the listed nets
 set drt_args [list -output_drc $scratch/drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} {
   lappend drt_args -or_seed $::env(OR_SEED)
