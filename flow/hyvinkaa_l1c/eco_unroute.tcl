@@ -152,8 +152,10 @@ proc eco::nets_over {block boxes layers} {
 }
 
 # Nets whose pins changed, moved or were resized lose their wires, and so do the nets
-# with a wire on M1 or V1 over a new or moved cell, which the cell's pins and blockages
-# would short. Every other wire stays, and the route that follows holds it.
+# with a wire on M1, V1 or M2 over a new or moved cell. On M1 and V1 the cell's pins and
+# blockages would short them, and on M2 they take the tracks that reach its pins: with
+# M2 held, run D8's ECO route kept 105 to 372 violations, mostly M2 shorts, from its
+# 17th to its 44th iteration. Every other wire stays, and the route that follows holds it.
 proc eco::unroute {block} {
   variable net_before
   set cells [eco::changed_cells $block]
@@ -169,7 +171,7 @@ proc eco::unroute {block} {
       dict set redo $name pins
     }
   }
-  foreach name [eco::nets_over $block $boxes {M1 V1}] {
+  foreach name [eco::nets_over $block $boxes {M1 V1 M2}] {
     if {![dict exists $redo $name]} {
       dict set redo $name over
     }
