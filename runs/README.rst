@@ -554,6 +554,36 @@ The figures of the last whole `signoff` run of each level are in
      - 0
      - \-
      - `top_route_d7`_
+   * - D8
+     - as above, ECO route of commits 9b06a2a and 3a8af92 (global route of the changed nets before the hold; M2 over changed cells taken up)
+     - ECO route: 105 violations after 17 iterations, stalled (9b06a2a); 2, 3 and then 51 after rounds 1 to 3 (3a8af92)
+     - \-
+     - \-
+     - \-
+     - 0 (scratch global route)
+     - 2 to 105
+     - \-
+     - `top_eco_d8`_
+   * - D8
+     - as above, finished without the ECO (fill, final report, GDS), then the top's whole ``signoff`` and the own checks
+     - GDS
+     - -142.8
+     - -28,118
+     - -9.9
+     - \-
+     - 0
+     - \-
+     - `top_eco_d8`_
+   * - D9
+     - D8's tree; estimate with every layer's capacitance 1.2 and resistance 1.1 times the platform's (commit 496f6c5)
+     - global route repair, stopped twice by GRT-0183 in the first incremental route (89 and 93 min)
+     - -177.0 before the repair
+     - -81,500 before the repair
+     - -25.2 before the repair
+     - 0
+     - \-
+     - \-
+     - `top_eco_d8`_
    * - E3
      - l1c_bank B11's detailed route, 8 buffers inserted, ECO route with every other net held (trial)
      - ECO route (13 min at 3 threads): 30,257 of 30,257 held nets keep every shape
@@ -582,3 +612,4 @@ The figures of the last whole `signoff` run of each level are in
 .. _top_clock_d7: top_clock_d7.rst
 .. _eco_trial: eco_trial.rst
 .. _top_route_d7: top_route_d7.rst
+.. _top_eco_d8: top_eco_d8.rst

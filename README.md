@@ -17,21 +17,21 @@ answered 9 cycles after it is accepted.
 The routed bank (run B9): data SRAMs along the north edge in mirrored
 pairs, tag and shadow SRAMs in the southern strip, signal pins on the south
 edge. Picture made by `make bank-picture PICTURE_WIDTH=500`.
-The routed top (run D2, M6 and M7 only): the eight banks in two rows, the
-sensor in the central channel and the south strip with the ports and the
-crossbar. Picture made by `make top-picture-final`.
+The routed top (run D8, finished without its ECO, M6 and M7 only): the
+eight banks in two rows, the sensor in the central channel and the south
+strip with the ports and the crossbar. Picture made by `make top-picture-final`.
 
 ## Targets and results
 
 Bank figures come from run B9 and its whole `signoff` run on commit
 ccb38ea, which gives SIGNOFF PASS, and again, with the same figures,
 when rebuilt from an empty build folder on commit c3a6d29 (run B10) and on
-commit 2075d8e with the outline goal (run B11). Top figures come from runs T9, C8, R4,
-D1, D2 and D5 of [runs/README.rst](runs/README.rst), built on the frozen RTL with
+commit 2075d8e with the outline goal (run B11). Top figures come from runs T9, R4,
+D5 and D8 of [runs/README.rst](runs/README.rst), built on the frozen RTL with
 the routed bank's views, and from the whole `signoff` run and the own checks on
-the routed top of run D2 (database of commit bcbcb05's flow, signed off on
-commit 93ba06c; record
-[runs/top_pre_route_repair.rst](runs/top_pre_route_repair.rst)). Testbench figures come from commit
+the routed top of run D8, finished without its ECO (flow of commit 4087c76 with
+fcf20a0, signed off on commit 3a8af92; record
+[runs/top_eco_d8.rst](runs/top_eco_d8.rst)). Testbench figures come from commit
 0487254. Figures that rest on the abstract SRAM models are estimates.
 
 | target | limit | measured | source |
@@ -39,27 +39,27 @@ commit 93ba06c; record
 | core clock at SS, bank routed | 909 ps | setup +7.8 ps, hold +6.4 ps at FF, TNS 0; `signoff` slack passes in both modes at SS, TT and FF | run B9 |
 | core clock at SS, top placed | 909 ps | WNS +0.05 ps, TNS 0 | run T9 |
 | core clock at SS, top at global route | 909 ps | WNS 0.0 ps, TNS 0, hold +5.0 ps, no slew miss (M6 and M7 with their resistance) | run D5 |
-| setup, top routed (`signoff`, both modes) | 0 | func: -180.2 ps at SS (750 endpoints, TNS -36.2 ns); shift: no miss | run D2 |
-| hold, top routed (`signoff`, both modes) | 0 | -1.8 ps at SS, -3.0 ps at TT, -14.1 ps at FF (140 endpoints) | run D2 |
-| slew, top routed | 320 ps | 1,042 pins over at SS, worst 874 ps | run D2 |
+| setup, top routed (`signoff`, both modes) | 0 | func: -142.8 ps at SS (687 endpoints, TNS -28.1 ns); shift: no miss | run D8 |
+| hold, top routed (`signoff`, both modes) | 0 | -8.8 ps at SS (1 endpoint), -6.1 ps at TT (28), -14.5 ps at FF (234) | run D8 |
+| slew, top routed | 320 ps | 77 pins over at SS, worst 387 ps; 11 at TT, 8 at FF | run D8 |
 | port skew at the top's port registers | 45.5 ps | 67.2 ps at SS (11 of 2,791 registers over) | run D2 |
 | clock slew at TT | 60 ps | 141.3 ps (177 pins over) | run D2 |
-| flat timing with parasitics, both levels | met | func: setup -405.0 ps at SS and -39.1 ps at FF (fill bus into `u_bank4`); hold -12.1 ps at SS, -19.9 ps at FF. shift: setup +660.5 ps at SS; hold +1.8 ps at SS, -9.0 ps at FF | runs B9 and D2, own check |
+| flat timing with parasitics, both levels | met | func: setup -185.7 ps at SS (fill data into `u_bank4`) and +159.4 ps at FF; hold -8.8 ps at SS, -14.5 ps at FF. shift: setup +683.4 ps at SS; hold -9.6 ps at SS, -9.9 ps at FF | runs B11 and D8, own check |
 | conflict-free load hit latency | at most 9 cycles | 9 (the plan's spare cycle taken by the limiter) | bench workload |
 | hit responses per cycle, sustained | at least 3.9 | 4.0 | bench workload |
-| droop alert to the north-edge output | at most 4 cycles | 3 in RTL; 3.50 with the routed wire at SS | bench workload, run D2 own check |
+| droop alert to the north-edge output | at most 4 cycles | 3 in RTL; 3.32 with the routed wire at SS | bench workload, run D8 own check |
 | per-partition port budgets, bank side | 382 ps after the uncertainty | 13 of 13 port groups within; fill the tightest at 368.3 ps | run B11, own check |
-| per-partition port budgets, top side | 500 ps | 29 of 101 groups over on the clock tree with estimated parasitics; not measured routed | run D6, own check |
+| per-partition port budgets, top side | 500 ps | 27 of 101 groups over, worst the fill inputs of `u_bank4` at 781.1 ps | run D8, own check |
 | partition utilization (routed) | 52% | 51.3% | run B9, own routed check |
-| plain top channels | at most 12 um | 11.66 um; the routed top passes its floorplan check | run D2, own routed check |
-| SLVT share | at most 28% | bank 20.8%, top 21.3% (both routed) | runs B9, D2 |
+| plain top channels | at most 12 um | 11.66 um; the routed top passes its floorplan check | run D8, own routed check |
+| SLVT share | at most 28% | bank 20.8%, top 21.2% (both routed) | runs B9, D8 |
 | static IR drop | bank 0.5%, top 2.5% | bank 0.33%, top 0.81% (VDD) and 0.74% (VSS) from the bump feed model | run B9, run D2 `signoff` ir |
 | IR drop at the sensor's supply pins | 1% | 0.224% | run D2, own check on `signoff`'s voltage map |
-| sensor interface timing | met | capture and trim pass at SS and FF | run D2, own check |
+| sensor interface timing | met | capture and trim pass at SS and FF | run D8, own check |
 | DRC, LVS, routing rules | none | bank 0 and clean; top drc passes (476 of the die's 2,380 windows, as `signoff` draws them), LVS 7 of 7 and routing pass | runs B9, D2 |
 | cells per bank | about 20,000 | 29,592 once routed, taps, buffers and scan included, fill left out | run B9 |
 | top global route | no overflow | 0 after 17 extra iterations | run R4 |
-| top DRT violations | none | 0 | runs D1, D2 |
+| top DRT violations | none | 0 (70 min at 12 threads) | runs D1, D2, D8 |
 | mutants caught, all modules / control | 26 of 30 / 14 of 20 | bank 30 / 18, top 29 / 17 (commits 41474fc and 156f27a) | `signoff` mutants |
 | coverage, lines and branches | 90% | bank 100% and 99.6%, top 100% and 99.6% | `signoff` coverage |
 
@@ -89,13 +89,12 @@ synthesized cells by unit, and the sensor views held to their generator by
 
 Open:
 - The routed top is not signed off, and `make signoff` has not passed.
-  The last whole `signoff` run of the top is on run D2 (drc included,
-  which passes): it fails on setup (-180.2 ps at SS), hold (-14.1 ps at
-  FF), slew (1,042 pins), one output's capacitance, port skew (67.2 ps) and
-  clock slew (141.3 ps at TT), each with its pending row, and flat timing
-  fails. A second whole run with `--record` on the same database gives
-  SIGNOFF OPEN (26 passed; open: slack, clocks, electrical), and its
-  figures are in `runs/signoff.csv`.
+  The last whole `signoff` run of the top is on run D8, finished without
+  its ECO (record [runs/top_eco_d8.rst](runs/top_eco_d8.rst)): SIGNOFF_D8_LINE
+  It fails on setup (-142.8 ps at SS), hold (-14.5 ps at FF), slew (77
+  pins at SS)CLOCKS_D8, each with its pending row, and flat timing and the
+  top side of the partition budgets fail. Its figures are in
+  `runs/signoff.csv`.
 - Cause of D2's slew and setup misses: the global route's estimate gave M6
   and M7 no resistance (`set_layer_rc` with a capacitance alone sets it to
   zero). `route_rc.tcl` now sets both figures from a fit of D2's
@@ -119,23 +118,35 @@ Open:
   buffers. Its global route has no overflow (34 overflowed cells after 5
   congestion iterations against D7's 608) and ends at -24.3 ps of setup,
   +5.1 ps of hold and no slew miss after its repair. Its detailed route is
-  clean after 70 min at 12 threads. Extracted, the routed top reads
-  -142.8 ps of setup at SS (TNS -28.1 ns), -9.9 ps of hold at FF and 77 slew
-  misses; the ECO's repair brings its estimate to -47.2 ps, +5.0 ps and 35
-  slew misses. The ECO's route, fill, final report and the top's `signoff`
-  on D8 had not ended when these figures were written, so the routed top
-  is still not signed off and the pending rows keep run D2's figures.
+  clean after 70 min at 12 threads. Extracted, it reads -142.8 ps of setup
+  at SS, -9.9 ps of hold at FF and 77 slew misses.
+- The global route's estimate is still lighter than the extraction on the
+  nets that matter: on D8's worst path the data path takes 116.6 ps and the
+  launch clock 36.6 ps more once routed, mostly on long M6 nets of the
+  centre rows, whose capacitance is 20% to 25% over the estimate while the
+  mean over all nets is close to it. Run D9 sets the estimate to the 90th
+  percentile (1.2 times the capacitance, 1.1 times the resistance). Its
+  repair started from -177.0 ps, near D8's routed figure, but its first
+  incremental route stopped twice with GRT-0183 (heap underflow in the 3D
+  maze route) on the same net. The repair now routes every net again when
+  that happens; D9 was started again with it and has no result yet.
+- The ECO stage does not end on the top. Its route of the changed nets
+  now works in principle (the global route of those nets runs before the
+  other nets are held, and the nets with M2 over a changed cell are taken
+  up), but each round routes every changed net again and leaves a few new
+  violations: 2, 3 and then 51 after rounds 1 to 3 on D8, 35 to 45 min a
+  round. The rounds must keep the clean wires of the round before. The
+  ECO's repair on D8 (-47.2 ps of setup in its own estimate) is optimistic
+  besides, since its new nets have no parasitics.
 - Flat timing against the bank's views: `write_timing_model` writes none
   of the bank's derates, so the bank's views are optimistic at SS by about
   21 ps of setup and 22 ps of hold at the bank's inputs and 19 ps at the
   earliest clock-to-output (Hyvinkaa-L1C hand-off views, Results). This is
   part of why flat timing and the top's `signoff` differ (review finding
-  DR18); the fill path's 225 ps difference is not yet explained.
-- The top side of the partition budgets fails on D6's clock tree with
-  estimated parasitics (29 of 101 groups); it has not been measured on a
-  routed top.
-- The ECO stage's route now touches only the changed nets, shown on the
-  routed bank (`make eco-trial`), but it has not been run on the top.
+  DR18); the fill path's difference (225 ps on D2) is not yet explained.
+- The top side of the partition budgets fails on the routed top of D8
+  (27 of 101 groups, worst the fill inputs of `u_bank4` at 781.1 ps
+  against 500 ps).
 - The top's pin-order rule is checked from the floorplan on, in the top's
   flow; CI does not build the top's floorplan, so CI does not check it.
 - `signoff` builds a bench with a long test process by moving that process
