@@ -6,7 +6,10 @@
 # aim at 30% below the limit. On D3's global route that left no slew miss, with
 # 0.0 ps of setup and +4.6 ps of hold, for 1,475 more buffers.
 set ::env(SLEW_MARGIN) 30
-set res_aware [expr {[env_var_equals ENABLE_RESISTANCE_AWARE 1] ? "-resistance_aware" : ""}]
+# The incremental routes are not resistance aware. With the estimate's heavier wires of
+# run D9, the first of them stopped with GRT-0183 (heap underflow in the 3D maze route)
+# after repair_design had put in 1,978 buffers. The first global route stays resistance
+# aware.
 proc route_figures {label} {
   puts [format "route_repair.tcl: %s: setup %.1f ps (TNS %.1f ns) at SS, hold %.1f ps at FF, %d slew misses" $label \
     [sta::worst_slack -corner slow -max] [expr {[sta::total_negative_slack -corner slow -max] / 1000.0}] \
@@ -19,7 +22,7 @@ foreach round {1 2} {
   global_route -start_incremental
   repair_design_helper
   detailed_placement
-  global_route -end_incremental {*}$res_aware \
+  global_route -end_incremental \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_route_repair_$round.rpt
   estimate_parasitics -global_routing
   route_figures "round $round, after repair_design"
@@ -27,7 +30,7 @@ foreach round {1 2} {
   global_route -start_incremental
   repair_timing_helper
   detailed_placement
-  global_route -end_incremental {*}$res_aware \
+  global_route -end_incremental \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_route_repair_$round.rpt
   estimate_parasitics -global_routing
   route_figures "round $round, after repair_timing"
