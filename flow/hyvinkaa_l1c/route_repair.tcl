@@ -6,14 +6,23 @@
 # aim at 30% below the limit. On D3's global route that left no slew miss, with
 # 0.0 ps of setup and +4.6 ps of hold, for 1,475 more buffers.
 set ::env(SLEW_MARGIN) 30
-# The incremental routes are not resistance aware. With the estimate's heavier wires of
-# run D9, the first of them stopped with GRT-0183 (heap underflow in the 3D maze route)
-# after repair_design had put in 1,978 buffers. The first global route stays resistance
-# aware.
+set ::route_repair_res_aware [expr {[env_var_equals ENABLE_RESISTANCE_AWARE 1] ? "-resistance_aware" : ""}]
+
 proc route_figures {label} {
   puts [format "route_repair.tcl: %s: setup %.1f ps (TNS %.1f ns) at SS, hold %.1f ps at FF, %d slew misses" $label \
     [sta::worst_slack -corner slow -max] [expr {[sta::total_negative_slack -corner slow -max] / 1000.0}] \
     [sta::worst_slack -corner fast -min] [sta::max_slew_violation_count]]
+}
+
+# An incremental route can stop with GRT-0183 (heap underflow in the 3D maze route).
+# Run D9's first one did so twice, on the same net, after repair_design had put in 1,978
+# buffers. The nets are then routed again in full, with the stage's own settings.
+proc route_repaired {round} {
+  set report $::env(REPORTS_DIR)/congestion_post_route_repair_$round.rpt
+  if {[catch {global_route -end_incremental {*}$::route_repair_res_aware -congestion_report_file $report} message]} {
+    puts "route_repair.tcl: incremental route failed ($message), every net routed again"
+    global_route -congestion_report_file $report {*}$::env(GLOBAL_ROUTE_ARGS) {*}$::route_repair_res_aware
+  }
 }
 
 estimate_parasitics -global_routing
@@ -22,16 +31,14 @@ foreach round {1 2} {
   global_route -start_incremental
   repair_design_helper
   detailed_placement
-  global_route -end_incremental \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_route_repair_$round.rpt
+  route_repaired $round
   estimate_parasitics -global_routing
   route_figures "round $round, after repair_design"
 
   global_route -start_incremental
   repair_timing_helper
   detailed_placement
-  global_route -end_incremental \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_route_repair_$round.rpt
+  route_repaired $round
   estimate_parasitics -global_routing
   route_figures "round $round, after repair_timing"
 }
