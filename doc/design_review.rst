@@ -336,6 +336,6 @@ from that run, and the fix went into the flow or the own checks.
      - not run yet; run D8's top took 18 min to placement, 14.5 min for the
        tree, 72 min for global route and repair and 70 min for the detailed
        route at 12 threads (D7's did not converge in two hours); its finish
-       took 14 min and the top's whole ``signoff`` SIGNOFF_MIN min at 12 threads. The
+       took 14 min and the top's whole ``signoff`` 92 min at 12 threads beside the ECO's route. The
        ECO's route did not end on the top (2 to 51 violations after each of
-       three rounds of 35 to 45 min)
+       four rounds of 35 to 45 min)

@@ -259,18 +259,15 @@ slack in ``func`` (at a data SRAM's address) and 24.1 ps of hold, and at FF
 estimates. Of the port figures above only the setup at ``scan_en`` rests
 on them.
 
-The top's hand-off has not been written from a routed top, so no top figure
-here is one to integrate with. It was tried on a copy of the top's
-``4_cts.odb`` of run D6 (its first clock tree), with its tree built and its
-parasitics estimated from placement. ``make handoff-top`` wrote every view
-but the GDS and then failed for the missing GDS, as intended, and every
-step of the check ran, the later ones of the typical corner and those of
-the fast corner by the same scripts and settings outside make. The views
-matched the netlist within the tolerance at every port and corner, and the
-only ports without arcs were the 26 unread inputs and constant outputs of
-the register port that sign-off's configuration lists. The latest
-clock-to-output lagged the netlist's by up to 26.3 ps, on ``scan_out`` nets
-whose own delay at that stage reaches 212 ps. The view left out up to 70 ps
-of setup and 72 ps of hold at the top's inputs (worst ``scan_in[35]``) and
-39 ps of the earliest clock-to-output after the 5% early derate, at SS.
-These figures rest on the placement estimate and are estimates.
+The top's hand-off was written from the routed top of run D8, finished
+without its ECO (``6_final.odb``, its extraction and its GDS with the banks
+and the sensor merged), with the bank's views from run B11's routed
+database. ``make handoff-check`` read every view back and passed at both
+levels and every corner. At the top, 2,204 signal pins are in both the
+LEF and the Liberty, and 2,202 ports were timed on the view and on the
+netlist with its SPEF. Left out of the view, at SS, were up to 53.2 ps of
+setup and 46.5 ps of hold at the inputs and 59.5 ps of the latest and
+91.4 ps of the earliest clock-to-output, each at a scan port. That top is
+not signed off (its setup, hold, slew and clock misses are listed in
+sign-off's pending list), so its views serve integration trials, not tape-out.
+Its figures rest on the abstract SRAM models of the banks and are estimates.

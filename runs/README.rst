@@ -556,7 +556,7 @@ The figures of the last whole `signoff` run of each level are in
      - `top_route_d7`_
    * - D8
      - as above, ECO route of commits 9b06a2a and 3a8af92 (global route of the changed nets before the hold; M2 over changed cells taken up)
-     - ECO route: 105 violations after 17 iterations, stalled (9b06a2a); 2, 3 and then 51 after rounds 1 to 3 (3a8af92)
+     - ECO route: 105 violations after 17 iterations, stalled (9b06a2a); 2, 3, 51 and 3 after rounds 1 to 4, then the stage stops (3a8af92)
      - \-
      - \-
      - \-

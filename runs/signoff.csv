@@ -4,19 +4,19 @@ hyvinkaa_l1c,bench_hit_latency_cycles,9
 hyvinkaa_l1c,bench_hit_responses_per_cycle,4
 hyvinkaa_l1c,bench_workload_end_ns,3605
 hyvinkaa_l1c,bench_workload_start_ns,869
-hyvinkaa_l1c,cell_area_um2,9274.79
+hyvinkaa_l1c,cell_area_um2,9679.47
 hyvinkaa_l1c,core_area_um2,227583
 hyvinkaa_l1c,die_area_um2,229769
 hyvinkaa_l1c,excepted_endpoints,182
 hyvinkaa_l1c,exceptions,12
-hyvinkaa_l1c,hold_slack_ns,-0.014107
+hyvinkaa_l1c,hold_slack_ns,-0.014451
 hyvinkaa_l1c,max_delays_ns,0.909
 hyvinkaa_l1c,period_ns,0.909
-hyvinkaa_l1c,power_mw,459.541
-hyvinkaa_l1c,setup_slack_ns,-0.180211
+hyvinkaa_l1c,power_mw,459.765
+hyvinkaa_l1c,setup_slack_ns,-0.142773
 hyvinkaa_l1c,synth_cells,41060
-hyvinkaa_l1c,timed_endpoints,63010
-hyvinkaa_l1c,wire_length_um,1.73334e+06
+hyvinkaa_l1c,timed_endpoints,63004
+hyvinkaa_l1c,wire_length_um,1.68731e+06
 l1c_bank,bench_droop_alert_latency_cycles,3
 l1c_bank,bench_hit_latency_cycles,9
 l1c_bank,bench_hit_responses_per_cycle,4

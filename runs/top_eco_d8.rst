@@ -40,7 +40,11 @@ wiring. On the routed bank this gave no violation (record
    * - 3, round 3
      - 3,835 / 54,658
      - 20,090, ... 52, 51 (20th)
-     - 51 left; round 4, the last, was cut off by the end of the session
+     - 51 left; three more held nets taken up
+   * - 3, round 4
+     - 3,838 / 54,655
+     - 19,362, ... 8, 6, 3 (20th)
+     - 3 left; the stage stops after its fourth round
 
 Attempt 1. The scratch session held the nets first and then ran the global
 route of the changed nets. Its congestion report showed what went wrong::
@@ -233,3 +237,20 @@ It did so again, on the same net, with the incremental routes not
 resistance aware. ``route_repair.tcl`` now routes every net again in full
 when an incremental route stops this way; run D9 was started again with
 that at the end of this session.
+
+Hand-off views from D8
+----------------------
+
+``make handoff`` and ``make handoff-check`` ran on the same finished D8
+top (with the bank's views from run B11's routed database), and the
+read-back passed at both levels::
+
+  handoff_check: 2204 signal pins in both hyvinkaa_l1c.lef and hyvinkaa_l1c_slow.lib
+  handoff_check: 2202 ports timed into .../hyvinkaa_l1c/check/view_slow.txt
+  handoff_check: left out of the view, setup: up to +53.15 ps (scan_ at slow)
+  handoff_check: left out of the view, hold: up to +46.52 ps (scan_ at slow)
+  handoff_check: left out of the view, output_max: up to +59.50 ps (scan_ at slow)
+  handoff_check: left out of the view, output_min: up to +91.39 ps (scan_ at slow)
+  handoff_check: hyvinkaa_l1c PASS
+
+These views come from a top that is not signed off.

@@ -42,8 +42,8 @@ fcf20a0, signed off on commit 3a8af92; record
 | setup, top routed (`signoff`, both modes) | 0 | func: -142.8 ps at SS (687 endpoints, TNS -28.1 ns); shift: no miss | run D8 |
 | hold, top routed (`signoff`, both modes) | 0 | -8.8 ps at SS (1 endpoint), -6.1 ps at TT (28), -14.5 ps at FF (234) | run D8 |
 | slew, top routed | 320 ps | 77 pins over at SS, worst 387 ps; 11 at TT, 8 at FF | run D8 |
-| port skew at the top's port registers | 45.5 ps | 67.2 ps at SS (11 of 2,791 registers over) | run D2 |
-| clock slew at TT | 60 ps | 141.3 ps (177 pins over) | run D2 |
+| port skew at the top's port registers | 45.5 ps | 84.0 ps at SS (9 of 2,791 registers over), 51.8 ps at TT | run D8 |
+| clock slew at TT | 60 ps | 112.1 ps (281 pins over) | run D8 |
 | flat timing with parasitics, both levels | met | func: setup -185.7 ps at SS (fill data into `u_bank4`) and +159.4 ps at FF; hold -8.8 ps at SS, -14.5 ps at FF. shift: setup +683.4 ps at SS; hold -9.6 ps at SS, -9.9 ps at FF | runs B11 and D8, own check |
 | conflict-free load hit latency | at most 9 cycles | 9 (the plan's spare cycle taken by the limiter) | bench workload |
 | hit responses per cycle, sustained | at least 3.9 | 4.0 | bench workload |
@@ -53,10 +53,10 @@ fcf20a0, signed off on commit 3a8af92; record
 | partition utilization (routed) | 52% | 51.3% | run B9, own routed check |
 | plain top channels | at most 12 um | 11.66 um; the routed top passes its floorplan check | run D8, own routed check |
 | SLVT share | at most 28% | bank 20.8%, top 21.2% (both routed) | runs B9, D8 |
-| static IR drop | bank 0.5%, top 2.5% | bank 0.33%, top 0.81% (VDD) and 0.74% (VSS) from the bump feed model | run B9, run D2 `signoff` ir |
-| IR drop at the sensor's supply pins | 1% | 0.224% | run D2, own check on `signoff`'s voltage map |
+| static IR drop | bank 0.5%, top 2.5% | bank 0.33%, top 0.81% (VDD) and 0.74% (VSS) from the bump feed model | run B9, run D8 `signoff` ir |
+| IR drop at the sensor's supply pins | 1% | 0.225% | run D8, own check on `signoff`'s voltage map |
 | sensor interface timing | met | capture and trim pass at SS and FF | run D8, own check |
-| DRC, LVS, routing rules | none | bank 0 and clean; top drc passes (476 of the die's 2,380 windows, as `signoff` draws them), LVS 7 of 7 and routing pass | runs B9, D2 |
+| DRC, LVS, routing rules | none | bank 0 and clean; top drc passes (476 of the die's 2,380 windows, as `signoff` draws them), LVS 7 of 7 and routing pass | runs B9, D8 |
 | cells per bank | about 20,000 | 29,592 once routed, taps, buffers and scan included, fill left out | run B9 |
 | top global route | no overflow | 0 after 17 extra iterations | run R4 |
 | top DRT violations | none | 0 (70 min at 12 threads) | runs D1, D2, D8 |
@@ -82,7 +82,7 @@ routed-layer rule of the floorplan check included). Added since: the
 top's pin order as a table and as a rule of the floorplan check, the
 per-partition port budget check, one clock reference in the flat run and
 the top's signoff, the hand-off views of both levels with their read-back
-(run on the bank), the ECO route that touches only the changed nets (tried
+(built and read back from the routed bank and from D8's routed top), the ECO route that touches only the changed nets (tried
 on the bank), the integration notes, the timing budgets document, the
 synthesized cells by unit, and the sensor views held to their generator by
 `signoff`'s rebuilt check.
@@ -90,9 +90,10 @@ synthesized cells by unit, and the sensor views held to their generator by
 Open:
 - The routed top is not signed off, and `make signoff` has not passed.
   The last whole `signoff` run of the top is on run D8, finished without
-  its ECO (record [runs/top_eco_d8.rst](runs/top_eco_d8.rst)): SIGNOFF_D8_LINE
+  its ECO (record [runs/top_eco_d8.rst](runs/top_eco_d8.rst)), with SIGNOFF OPEN
+  (27 passed; open: slack, clocks, electrical; drc, LVS, IR and routing pass).
   It fails on setup (-142.8 ps at SS), hold (-14.5 ps at FF), slew (77
-  pins at SS)CLOCKS_D8, each with its pending row, and flat timing and the
+  pins at SS), port skew (84.0 ps at SS) and clock slew (112.1 ps at TT), each with its pending row, and flat timing and the
   top side of the partition budgets fail. Its figures are in
   `runs/signoff.csv`.
 - Cause of D2's slew and setup misses: the global route's estimate gave M6
@@ -134,8 +135,8 @@ Open:
   now works in principle (the global route of those nets runs before the
   other nets are held, and the nets with M2 over a changed cell are taken
   up), but each round routes every changed net again and leaves a few new
-  violations: 2, 3 and then 51 after rounds 1 to 3 on D8, 35 to 45 min a
-  round. The rounds must keep the clean wires of the round before. The
+  violations: 2, 3, 51 and 3 after its four rounds on D8, 35 to 45 min a
+  round, so the stage stopped. The rounds must keep the clean wires of the round before. The
   ECO's repair on D8 (-47.2 ps of setup in its own estimate) is optimistic
   besides, since its new nets have no parasitics.
 - Flat timing against the bank's views: `write_timing_model` writes none
