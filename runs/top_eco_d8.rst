@@ -220,6 +220,16 @@ The ECO's repair on the same extraction had brought its estimate to
 -47.2 ps of setup, +5.0 ps of hold at FF and 35 slew misses, but with no
 parasitics for its new nets, so that figure is optimistic.
 
+A trial of the ECO's clock repairs on the same database put a buffer in
+front of the clock pin of every register or clock gate that missed setup
+while its registers were clocked more than 30 ps before the mean, where
+their outputs kept 30 ps of slack (5 buffers, mostly on the crossbar's row
+0). The ECO's repair then ended at -55.8 ps instead of -47.2 ps, and the
+timing right after the buffers read -1,957.6 ps (TNS -4,386 ns) until
+repair_design ran, which was not explained. The trial was dropped; the
+skew on the worst path (capture clock 122 ps before the launch clock)
+stays open.
+
 Run D9
 ------
 
