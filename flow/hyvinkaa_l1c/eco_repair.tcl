@@ -11,9 +11,18 @@ set block [ord::get_db_block]
 set hold_margin [expr {[info exists ::env(L1C_ECO_HOLD_MARGIN)] ? $::env(L1C_ECO_HOLD_MARGIN) : 5}]
 set setup_margin [expr {[info exists ::env(L1C_ECO_SETUP_MARGIN)] ? $::env(L1C_ECO_SETUP_MARGIN) : 5}]
 
+# The placement estimate is made first, so that the repair estimates the nets that it
+# makes or changes. The extraction then replaces it on every net that it has. Without
+# it the repair saw its new nets without wires (EST-0027, wire load models, of which
+# the kit has none): on run D8 it read -47.2 ps of setup after its repair.
+# The estimate's wires are the platform's times 1.2 for capacitance and 1.1 for
+# resistance, as at the global route (route_rc.tcl).
+set_wire_rc -signal -resistance 3.5547E-02 -capacitance 0.2080
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_eco.spef
 }
+report_parasitic_annotation
 set_propagated_clock [all_clocks]
 if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
   set_dont_use $::env(DONT_USE_CELLS)
@@ -64,6 +73,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 eco_figures "after legalisation"
+report_parasitic_annotation
 
 # wires off the changed nets and off the nets over new or moved cells
 eco::unroute $block

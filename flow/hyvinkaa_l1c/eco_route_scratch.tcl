@@ -35,17 +35,19 @@ set held [eco::hold $block $route]
 puts "eco_route_scratch.tcl: $held nets held, [dict size $route] to route"
 
 # detailed route of the listed nets
-# A route that stalls ends after 20 iterations, and eco_route.tcl takes up the held nets
-# in its violations for the next round. D8's first ECO route fell to 105 violations by
+# A route that stalls ends after 20 iterations, and eco_route.tcl routes the nets in its
+# violations again in the next round. D8's first ECO route fell to 105 violations by
 # its 17th iteration and then ran 27 more, 70 minutes, between 105 and 372.
 set drt_args [list -output_drc $scratch/drc.rpt -verbose 1 -droute_end_iter 20]
 if {[env_var_exists_and_non_empty OR_SEED]} {
   lappend drt_args -or_seed $::env(OR_SEED)
 }
 detailed_route {*}$drt_args
+# The database is written with violations as well: eco_route.tcl keeps the wires of
+# the nets that are not named in them.
 set violations [drt::detailed_route_num_drvs]
+write_db $scratch/routed.odb
 if {$violations > 0} {
   error "eco_route_scratch.tcl: $violations violations left (see $scratch/drc.rpt)"
 }
-write_db $scratch/routed.odb
 puts "eco_route_scratch.tcl: [dict size $route] nets routed without violations"
