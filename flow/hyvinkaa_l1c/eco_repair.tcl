@@ -11,18 +11,9 @@ set block [ord::get_db_block]
 set hold_margin [expr {[info exists ::env(L1C_ECO_HOLD_MARGIN)] ? $::env(L1C_ECO_HOLD_MARGIN) : 5}]
 set setup_margin [expr {[info exists ::env(L1C_ECO_SETUP_MARGIN)] ? $::env(L1C_ECO_SETUP_MARGIN) : 5}]
 
-# The placement estimate is made first, so that the repair estimates the nets that it
-# makes or changes. The extraction then replaces it on every net that it has. Without
-# it the repair saw its new nets without wires (EST-0027, wire load models, of which
-# the kit has none): on run D8 it read -47.2 ps of setup after its repair.
-# The estimate's wires are the platform's times 1.2 for capacitance and 1.1 for
-# resistance, as at the global route (route_rc.tcl).
-set_wire_rc -signal -resistance 3.5547E-02 -capacitance 0.2080
-estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_eco.spef
 }
-report_parasitic_annotation
 set_propagated_clock [all_clocks]
 if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
   set_dont_use $::env(DONT_USE_CELLS)
@@ -45,6 +36,21 @@ eco::snapshot $block
 global_route -start_incremental
 source $flow_dir/eco_clock.tcl
 eco_figures "after the clock repairs"
+
+# The repair below estimates the nets that it makes or changes. Without an estimate it
+# saw its new nets without wires (EST-0027, wire load models, of which the kit has
+# none): on run D8 it read -47.2 ps of setup after its repair. The placement estimate,
+# with wires 1.2 times the platform's capacitance and 1.1 times its resistance as at
+# the global route (route_rc.tcl), is made here, after the clock repairs, which edit
+# the netlist outside the repair and stop with EST-0104 once an estimate is kept. The
+# extraction is then read again and replaces the estimate on every net that it has.
+set_wire_rc -signal -resistance 3.5547E-02 -capacitance 0.2080
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_eco.spef
+}
+report_parasitic_annotation
+eco_figures "with the new nets estimated"
 repair_design
 eco_figures "after repair_design"
 repair_timing -setup -setup_margin $setup_margin
