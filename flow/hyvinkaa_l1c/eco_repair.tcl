@@ -33,7 +33,9 @@ source $flow_dir/eco_unroute.tcl
 eco::snapshot $block
 
 # repairs: the clock first, then electrical, setup and hold at both corners
-global_route -start_incremental
+# No incremental global route is kept open here: with the placement estimate kept,
+# setup repair then asked the global router for the routes of its nets and stopped
+# with GRT-0703. The route's scratch session makes its own global route.
 source $flow_dir/eco_clock.tcl
 eco_figures "after the clock repairs"
 
@@ -83,7 +85,6 @@ report_parasitic_annotation
 
 # wires off the changed nets and off the nets over new or moved cells
 eco::unroute $block
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # The detailed route runs in a session of its own (eco_route.tcl), so that it can be
 # run again without the repair.
