@@ -55,8 +55,24 @@ report_parasitic_annotation
 eco_figures "with the new nets estimated"
 repair_design
 eco_figures "after repair_design"
+# Setup repair ends each call after one walk over the violating endpoints. On D8 with
+# the new nets estimated the first call left -78.4 ps, with weak buffers still on the
+# long fill buses to u_bank4 (a BUFx2 at 164 ps of slew). It is called again while it
+# gains at least 1 ps, and the slew that it leaves is repaired before its last call.
+set worst [sta::worst_slack -corner slow -max]
+for {set call 1} {$call <= 4} {incr call} {
+  repair_timing -setup -setup_margin $setup_margin
+  eco_figures "after setup repair $call"
+  set gained [expr {[sta::worst_slack -corner slow -max] - $worst}]
+  set worst [sta::worst_slack -corner slow -max]
+  if {$worst >= 0 || $gained < 1.0} {
+    break
+  }
+}
+repair_design
+eco_figures "after the second repair_design"
 repair_timing -setup -setup_margin $setup_margin
-eco_figures "after setup repair"
+eco_figures "after the last setup repair"
 repair_timing -hold -hold_margin $hold_margin
 eco_figures "after hold repair"
 
