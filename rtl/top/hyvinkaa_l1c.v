@@ -98,7 +98,7 @@ module hyvinkaa_l1c (
   endgenerate
 
   // gaps
-  wire       gap_slot;
+  wire       gap_slot_next;
   wire       hole_next;
   wire       limiter_gap_request;
   wire [7:0] gap_request;
@@ -109,7 +109,7 @@ module hyvinkaa_l1c (
     .bank_gap_request    (gap_request),
     .limiter_gap_request (limiter_gap_request),
     .gap_decide          (gap_decide),
-    .gap_slot            (gap_slot),
+    .gap_slot_next       (gap_slot_next),
     .hole_next           (hole_next)
   );
 
@@ -154,7 +154,7 @@ module hyvinkaa_l1c (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
     .scan_en         (scan_en),
-    .gap_slot        (gap_slot),
+    .gap_slot_next   (gap_slot_next),
     .head_valid      (head_valid),
     .head_write      (head_write),
     .head_addr       (head_addr),
@@ -283,9 +283,9 @@ module hyvinkaa_l1c (
   );
 
   wire [7:0]   fill_valid;
-  wire [1:0]   fill_mshr;
-  wire         fill_beat;
-  wire [255:0] fill_data;
+  wire [7:0]   fill_mshr;
+  wire [3:0]   fill_beat;
+  wire [1023:0] fill_data;
   wire [7:0]   fill_credit;
 
   l1c_fill_router u_fill_router (
@@ -478,9 +478,9 @@ module hyvinkaa_l1c (
     .l2_mshr      (l2_mshr[1:0]),
     .l2_grant     (l2_grant[0]),
     .fill_valid   (fill_valid[0]),
-    .fill_mshr    (fill_mshr),
-    .fill_beat    (fill_beat),
-    .fill_data    (fill_data),
+    .fill_mshr    (fill_mshr[1:0]),
+    .fill_beat    (fill_beat[0]),
+    .fill_data    (fill_data[255:0]),
     .fill_credit  (fill_credit[0]),
     .ev_used      (ev_used[0]),
     .ev_unused    (ev_unused[0]),
@@ -522,9 +522,9 @@ module hyvinkaa_l1c (
     .l2_mshr      (l2_mshr[3:2]),
     .l2_grant     (l2_grant[1]),
     .fill_valid   (fill_valid[1]),
-    .fill_mshr    (fill_mshr),
-    .fill_beat    (fill_beat),
-    .fill_data    (fill_data),
+    .fill_mshr    (fill_mshr[3:2]),
+    .fill_beat    (fill_beat[1]),
+    .fill_data    (fill_data[511:256]),
     .fill_credit  (fill_credit[1]),
     .ev_used      (ev_used[1]),
     .ev_unused    (ev_unused[1]),
@@ -566,9 +566,9 @@ module hyvinkaa_l1c (
     .l2_mshr      (l2_mshr[5:4]),
     .l2_grant     (l2_grant[2]),
     .fill_valid   (fill_valid[2]),
-    .fill_mshr    (fill_mshr),
-    .fill_beat    (fill_beat),
-    .fill_data    (fill_data),
+    .fill_mshr    (fill_mshr[5:4]),
+    .fill_beat    (fill_beat[2]),
+    .fill_data    (fill_data[767:512]),
     .fill_credit  (fill_credit[2]),
     .ev_used      (ev_used[2]),
     .ev_unused    (ev_unused[2]),
@@ -610,9 +610,9 @@ module hyvinkaa_l1c (
     .l2_mshr      (l2_mshr[7:6]),
     .l2_grant     (l2_grant[3]),
     .fill_valid   (fill_valid[3]),
-    .fill_mshr    (fill_mshr),
-    .fill_beat    (fill_beat),
-    .fill_data    (fill_data),
+    .fill_mshr    (fill_mshr[7:6]),
+    .fill_beat    (fill_beat[3]),
+    .fill_data    (fill_data[1023:768]),
     .fill_credit  (fill_credit[3]),
     .ev_used      (ev_used[3]),
     .ev_unused    (ev_unused[3]),
@@ -654,9 +654,9 @@ module hyvinkaa_l1c (
     .l2_mshr      (l2_mshr[9:8]),
     .l2_grant     (l2_grant[4]),
     .fill_valid   (fill_valid[4]),
-    .fill_mshr    (fill_mshr),
-    .fill_beat    (fill_beat),
-    .fill_data    (fill_data),
+    .fill_mshr    (fill_mshr[1:0]),
+    .fill_beat    (fill_beat[0]),
+    .fill_data    (fill_data[255:0]),
     .fill_credit  (fill_credit[4]),
     .ev_used      (ev_used[4]),
     .ev_unused    (ev_unused[4]),
@@ -698,9 +698,9 @@ module hyvinkaa_l1c (
     .l2_mshr      (l2_mshr[11:10]),
     .l2_grant     (l2_grant[5]),
     .fill_valid   (fill_valid[5]),
-    .fill_mshr    (fill_mshr),
-    .fill_beat    (fill_beat),
-    .fill_data    (fill_data),
+    .fill_mshr    (fill_mshr[3:2]),
+    .fill_beat    (fill_beat[1]),
+    .fill_data    (fill_data[511:256]),
     .fill_credit  (fill_credit[5]),
     .ev_used      (ev_used[5]),
     .ev_unused    (ev_unused[5]),
@@ -742,9 +742,9 @@ module hyvinkaa_l1c (
     .l2_mshr      (l2_mshr[13:12]),
     .l2_grant     (l2_grant[6]),
     .fill_valid   (fill_valid[6]),
-    .fill_mshr    (fill_mshr),
-    .fill_beat    (fill_beat),
-    .fill_data    (fill_data),
+    .fill_mshr    (fill_mshr[5:4]),
+    .fill_beat    (fill_beat[2]),
+    .fill_data    (fill_data[767:512]),
     .fill_credit  (fill_credit[6]),
     .ev_used      (ev_used[6]),
     .ev_unused    (ev_unused[6]),
@@ -786,9 +786,9 @@ module hyvinkaa_l1c (
     .l2_mshr      (l2_mshr[15:14]),
     .l2_grant     (l2_grant[7]),
     .fill_valid   (fill_valid[7]),
-    .fill_mshr    (fill_mshr),
-    .fill_beat    (fill_beat),
-    .fill_data    (fill_data),
+    .fill_mshr    (fill_mshr[7:6]),
+    .fill_beat    (fill_beat[3]),
+    .fill_data    (fill_data[1023:768]),
     .fill_credit  (fill_credit[7]),
     .ev_used      (ev_used[7]),
     .ev_unused    (ev_unused[7]),

@@ -2,7 +2,7 @@ module l1c_crossbar (
   input  wire         clk,
   input  wire         rst_n,
   input  wire         scan_en,
-  input  wire         gap_slot,
+  input  wire         gap_slot_next,
   input  wire [3:0]   head_valid,
   input  wire [3:0]   head_write,
   // verilator lint_off UNUSEDSIGNAL
@@ -69,6 +69,12 @@ module l1c_crossbar (
   endgenerate
 
   // arbitration and credits of every bank, kept beside the ports
+  // Each bank's arbitration has a copy of the gap slot register, loaded from the
+  // gap control's next slot, so that the slot is not one register broadcast to
+  // every bank and column: from the one register it took 260 ps to reach bank 3's
+  // arbitration on the routed top. Each copy is a module of its own, so that
+  // synthesis does not merge them.
+  wire [7:0] gap_slot;
   wire [3:0] grant [0:7];
   wire [7:0] probe_here;
   wire [7:0] started;
@@ -83,6 +89,13 @@ module l1c_crossbar (
       wire [3:0]   wanted;
       wire         won;
 
+      l1c_gap_copy u_gap (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .next  (gap_slot_next),
+        .slot  (gap_slot[bank])
+      );
+
       assign wanted[0] = head_valid[0] & head_bank[bank];
       assign wanted[1] = head_valid[1] & head_bank[8+bank];
       assign wanted[2] = head_valid[2] & head_bank[16+bank];
@@ -94,9 +107,9 @@ module l1c_crossbar (
       // and a four-entry bank queue could no longer take one request a cycle.
       wire [4:0] credits_next = credits + {4'd0, bank_req_credit[bank]} - {4'd0, won};
 
-      assign grant[bank] = (gap_slot || !has_credit) ? 4'b0000 : rotate_pick(wanted, pointer);
-      assign won = (|wanted) & has_credit & ~gap_slot;
-      assign probe_here[bank] = probe_valid & (probe_bank == bank) & ~gap_slot & ~won;
+      assign grant[bank] = (gap_slot[bank] || !has_credit) ? 4'b0000 : rotate_pick(wanted, pointer);
+      assign won = (|wanted) & has_credit & ~gap_slot[bank];
+      assign probe_here[bank] = probe_valid & (probe_bank == bank) & ~gap_slot[bank] & ~won;
 
       always @(posedge clk) begin
         if (!rst_n) begin
@@ -146,7 +159,7 @@ module l1c_crossbar (
         .probe_set     (probe_set),
         .grant         ({grant[FAR], grant[NEAR]}),
         .probe_here    ({probe_here[FAR], probe_here[NEAR]}),
-        .gap_slot      (gap_slot),
+        .gap_slot      ({gap_slot[FAR], gap_slot[NEAR]}),
         .req_valid     ({req_valid[FAR], req_valid[NEAR]}),
         .req_prefetch  ({req_prefetch[FAR], req_prefetch[NEAR]}),
         .req_write     ({req_write[FAR], req_write[NEAR]}),
@@ -174,6 +187,26 @@ module l1c_crossbar (
       open <= 1'b0;
     end else begin
       open <= &started;
+    end
+  end
+
+endmodule
+
+// one copy of the gap slot register: high in the cycle after the gap control
+// decides a gap
+(* keep_hierarchy *)
+module l1c_gap_copy (
+  input  wire clk,
+  input  wire rst_n,
+  input  wire next,
+  output reg  slot
+);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      slot <= 1'b0;
+    end else begin
+      slot <= next;
     end
   end
 

@@ -7,7 +7,7 @@ module l1c_crossbar_column (
   input  wire [5:0]   probe_set,
   input  wire [7:0]   grant,
   input  wire [1:0]   probe_here,
-  input  wire         gap_slot,
+  input  wire [1:0]   gap_slot,
   output wire [1:0]   req_valid,
   output wire [1:0]   req_prefetch,
   output wire [1:0]   req_write,
@@ -54,7 +54,7 @@ module l1c_crossbar_column (
         end else begin
           valid <= load;
           prefetch <= probe_here[row];
-          gap <= gap_slot;
+          gap <= gap_slot[row];
         end
       end
 

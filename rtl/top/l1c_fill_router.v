@@ -9,9 +9,9 @@ module l1c_fill_router (
   input  wire [255:0] l2_fill_data,
   input  wire [7:0]   bank_fill_credit,
   output reg  [7:0]   fill_valid,
-  output wire [1:0]   fill_mshr,
-  output wire         fill_beat,
-  output wire [255:0] fill_data
+  output wire [7:0]   fill_mshr,
+  output wire [3:0]   fill_beat,
+  output wire [1023:0] fill_data
 );
 
   // input register
@@ -72,23 +72,56 @@ module l1c_fill_router (
     entry <= incoming;
   end
 
-  // one fill bus for every bank, with a valid for each
-  reg  [258:0] route;
-  wire         route_clk;
+  // The fill bus has a copy of its register for each bank column (banks c and
+  // c + 4), so that each copy sits by its column and the wire from the input
+  // register, which has the whole cycle, takes most of the way. With one register
+  // in the south strip by the fill pins, the bus to u_bank4 ran 660 um and missed
+  // setup by 142 ps on the routed top. The copies load the same beat in the same
+  // cycle; each is a module of its own, so that synthesis does not merge them.
+  genvar column;
+  generate
+    for (column = 0; column < 4; column = column + 1) begin : g_copy
+      wire [258:0] route;
+
+      l1c_fill_copy u_copy (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .load    (send),
+        .beat    (entry[258:0]),
+        .route   (route)
+      );
+
+      assign fill_mshr[2*column+1:2*column] = route[258:257];
+      assign fill_beat[column] = route[256];
+      assign fill_data[256*column+255:256*column] = route[255:0];
+    end
+  endgenerate
+
+endmodule
+
+// one copy of the fill bus register, loaded with each beat that leaves
+(* keep_hierarchy *)
+module l1c_fill_copy (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         scan_en,
+  input  wire         load,
+  input  wire [258:0] beat,
+  output reg  [258:0] route
+);
+
+  wire route_clk;
 
   l1c_clock_gate u_route_gate (
     .clk         (clk),
-    .enable      (send | ~rst_n),
+    .enable      (load | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (route_clk)
   );
 
   always @(posedge route_clk) begin
-    route <= entry[258:0];
+    route <= beat;
   end
-
-  assign fill_mshr = route[258:257];
-  assign fill_beat = route[256];
-  assign fill_data = route[255:0];
 
 endmodule

@@ -4,7 +4,7 @@ module l1c_gap_control (
   input  wire [7:0] bank_gap_request,
   input  wire       limiter_gap_request,
   output wire       gap_decide,
-  output reg        gap_slot,
+  output wire       gap_slot_next,
   output wire       hole_next
 );
 
@@ -12,6 +12,7 @@ module l1c_gap_control (
   reg       ready_off;
   reg       marker;
   reg [5:0] hole_line;
+  reg       gap_slot;
 
   // a bank request captured within five cycles of a decision predates the
   // bank's sight of that gap's marker, so it is not served again
@@ -20,6 +21,8 @@ module l1c_gap_control (
 
   assign gap_decide = ((|bank_request) & ~bank_blocked) | (limiter_gap_request & ~in_flight);
   assign hole_next = hole_line[4];
+  // the crossbar keeps its own copies of the gap slot, one for each bank
+  assign gap_slot_next = ready_off;
 
   always @(posedge clk) begin
     if (!rst_n) begin
