@@ -176,7 +176,7 @@ the edge ``r`` that registers the decision, is:
    * - ``r``
      - ``lsu_req_ready`` falls on all four ports
    * - ``r+1``
-     - no port takes a request; the gap slot register is set
+     - no port takes a request; the gap slot registers are set
    * - ``r+2``
      - the crossbar registers hold no request and ``req_gap`` high
    * - ``r+3``
@@ -191,6 +191,13 @@ the edge ``r`` that registers the decision, is:
        first
    * - ``r+8``
      - the port output registers hold the responses of the hole
+
+The gap slot register of ``u_gap_control`` has a copy beside each bank's
+arbitration in the crossbar (``g_bank[b].u_gap``, module ``l1c_gap_copy``,
+kept in synthesis), loaded at the same edge from the same decision. The
+arbitration of bank b and the column registers of bank b read that bank's
+copy. With the one register driving all eight arbiters and four columns,
+the slot took 260 ps to reach bank 3's arbitration on routed run D8.
 
 A bank is expected to keep ``gap_request`` high until it captures
 ``req_gap``. The top registers the bank requests and does not act on them
@@ -348,8 +355,15 @@ Fill routing
 the bank named by ``l2_fill_id[4:2]`` only while the top holds that bank's
 fill credit, and spends it. Beat 1 follows to the same bank. A one-bit
 credit per bank is set by the captured ``fill_credit`` pulse. The fill bus
-(``fill_mshr``, ``fill_beat``, ``fill_data``) is one register that drives
-all banks, with ``fill_valid`` one-hot.
+(``fill_mshr``, ``fill_beat``, ``fill_data``) is one register with a copy
+for each bank column (``g_copy[c].u_copy`` drives banks c and c + 4), each
+copy with its own clock gate, and ``fill_valid`` is one-hot. The copies load
+the same beat at the same edge. They let each copy sit by its column, so
+that the wire from the input register, which has the whole cycle, takes
+most of the way to a far bank. With one register by the fill pins, routed
+run D8 ran the bus 660 um to ``u_bank4`` and missed setup there by up to
+99.3 ps. Each copy is a module of its own (``l1c_fill_copy``, kept in
+synthesis), since synthesis merges identical registers of one module.
 
 ``l2_fill_ready`` is a register. It is loaded low at an edge that leaves a
 beat 0 in the input register without its bank's credit, and high at every
