@@ -14,33 +14,41 @@ proc route_figures {label} {
     [sta::worst_slack -corner fast -min] [sta::max_slew_violation_count]]
 }
 
-# An incremental route can stop with GRT-0183 (heap underflow in the 3D maze route).
-# Run D9's first one did so twice, on the same net, after repair_design had put in 1,978
-# buffers. The nets are then routed again in full, with the stage's own settings.
-proc route_repaired {round} {
-  set report $::env(REPORTS_DIR)/congestion_post_route_repair_$round.rpt
-  if {[catch {global_route -end_incremental {*}$::route_repair_res_aware -congestion_report_file $report} message]} {
-    puts "route_repair.tcl: incremental route failed ($message), every net routed again"
-    global_route -congestion_report_file $report {*}$::env(GLOBAL_ROUTE_ARGS) {*}$::route_repair_res_aware
+# The global router can stop with GRT-0183 (heap underflow in the 3D maze route) on
+# an incremental route, and so inside a repair, which routes the nets it changes to
+# estimate them. Run D9 stopped so three times on the same net after repair_design
+# had put in 1,978 buffers, the third time in the repair itself. A step that stops
+# this way is followed by a full global route of every net, with the stage's own
+# settings.
+proc route_full {round} {
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_route_repair_$round.rpt \
+    {*}$::env(GLOBAL_ROUTE_ARGS) {*}$::route_repair_res_aware
+}
+
+proc route_repair_step {round label command} {
+  global_route -start_incremental
+  if {[catch {uplevel #0 $command} message]} {
+    puts "route_repair.tcl: $label in round $round stopped ($message), every net routed again"
+    detailed_placement
+    catch {global_route -end_incremental}
+    route_full $round
+  } else {
+    detailed_placement
+    set report $::env(REPORTS_DIR)/congestion_post_route_repair_$round.rpt
+    if {[catch {global_route -end_incremental {*}$::route_repair_res_aware -congestion_report_file $report} message]} {
+      puts "route_repair.tcl: incremental route after $label in round $round failed ($message), every net routed again"
+      route_full $round
+    }
   }
+  estimate_parasitics -global_routing
+  route_figures "round $round, after $label"
 }
 
 estimate_parasitics -global_routing
 route_figures "before"
 foreach round {1 2} {
-  global_route -start_incremental
-  repair_design_helper
-  detailed_placement
-  route_repaired $round
-  estimate_parasitics -global_routing
-  route_figures "round $round, after repair_design"
-
-  global_route -start_incremental
-  repair_timing_helper
-  detailed_placement
-  route_repaired $round
-  estimate_parasitics -global_routing
-  route_figures "round $round, after repair_timing"
+  route_repair_step $round repair_design repair_design_helper
+  route_repair_step $round repair_timing repair_timing_helper
 }
 
 # worst endpoints as the global route sees them, for the correlation with
