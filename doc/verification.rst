@@ -634,7 +634,10 @@ entries never become valid. The polluting prefetch in set 30 of
 edit with one pollution event missing. It stays, because it covers row 15
 in normal operation, but the drawn mutant only shows after a core reset.
 
-The mutants that survive are below.
+The mutants that survive are below. After the register copies of commit
+dfc9886 the top's check (``make ci`` on commit 9e98de5) caught the same
+counts, 29 of 30 and 17 of 20, with the same four survivors; the first is
+drawn as number 18 since the netlist changed.
 
 .. list-table::
    :header-rows: 1
@@ -642,7 +645,7 @@ The mutants that survive are below.
    * - level, number
      - change
      - why no run fails
-   * - top 17
+   * - top 18 (17 before the register copies of commit dfc9886)
      - the hole line of the gap control held at reset
      - forwards lose their priority in the hole, and banks may ask for a
        gap again sooner; the interface allows more gaps, and the forwards
