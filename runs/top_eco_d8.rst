@@ -244,9 +244,14 @@ incremental route, after repair_design had put in 1,978 buffers, stopped::
   [ERROR GRT-0183] Net net33247: heap underflow during 3D maze routing.
 
 It did so again, on the same net, with the incremental routes not
-resistance aware. ``route_repair.tcl`` now routes every net again in full
-when an incremental route stops this way; run D9 was started again with
-that at the end of this session.
+resistance aware. ``route_repair.tcl`` then routed every net again in full
+when an incremental route stopped this way. The third attempt stopped on
+the same net after 1 h 48 min, with the error raised inside repair_design
+itself, which routes the nets that it changes to estimate them, so outside
+the guarded incremental route. A repair step that stops is now followed by
+a full global route as well (``route_repair_step``). D9 was not run a
+fourth time, since run D10 (record ``top_copies_d10``) uses the same flow on
+the changed RTL.
 
 Hand-off views from D8
 ----------------------
