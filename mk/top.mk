@@ -104,8 +104,9 @@ top-route: top-grt
 # The ECO keeps the detailed route as 5_2_route_pre_eco.odb and puts its own database in
 # place of 5_2_route.odb with the same time, so that the fill follows it. A detailed route
 # newer than the ECO's database is a new one and gets the ECO again, as does a change of
-# the ECO's scripts.
-TOP_ECO_SCRIPTS = $(addprefix flow/hyvinkaa_l1c/,copy_names.tcl clock_common.tcl eco_extract.tcl eco_clock.tcl eco_repair.tcl eco_unroute.tcl eco_route.tcl eco_route_scratch.tcl)
+# the ECO's scripts. A routed ECO that eco_check.tcl rejects leaves the detailed route in
+# place.
+TOP_ECO_SCRIPTS = $(addprefix flow/hyvinkaa_l1c/,copy_names.tcl clock_common.tcl eco_extract.tcl eco_clock.tcl eco_repair.tcl eco_unroute.tcl eco_route.tcl eco_route_scratch.tcl eco_check.tcl)
 top-eco: top-route
 	@key=$$(cat $(TOP_ECO_SCRIPTS) | sha1sum | cut -c1-40); \
 	if [ "$$(cat build/hyvinkaa_l1c/keys/eco 2>/dev/null)" != "$$key" ] && [ -f $(TOP_RESULTS)/5_2_route_pre_eco.odb ]; then \
@@ -125,7 +126,17 @@ top-eco: top-route
 	    [ -n "$$pin" ] && [ $$attempt -lt 6 ] || exit 1; \
 	    echo "$$pin" >> $(TOP_RESULTS)/5_2_route_eco_unroute.txt; \
 	  done && \
-	  cp -p $(TOP_RESULTS)/5_2_route_eco.odb $(TOP_RESULTS)/5_2_route.odb; \
+	  rm -f $(TOP_RESULTS)/5_2_route_eco_verdict.txt && \
+	  $(call orfs_run,hyvinkaa_l1c,flow/hyvinkaa_l1c/eco_check.tcl,) && \
+	  verdict=$$(cat $(TOP_RESULTS)/5_2_route_eco_verdict.txt) && \
+	  if [ "$$verdict" = accepted ]; then \
+	    cp -p $(TOP_RESULTS)/5_2_route_eco.odb $(TOP_RESULTS)/5_2_route.odb; \
+	  elif [ "$$verdict" = rejected ]; then \
+	    echo "top-eco: the routed ECO is worse than the detailed route (eco_check.log); the detailed route goes on"; \
+	    touch $(TOP_RESULTS)/5_2_route_eco.odb; \
+	  else \
+	    exit 1; \
+	  fi; \
 	fi
 
 top-final: top-eco

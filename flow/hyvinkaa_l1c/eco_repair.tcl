@@ -27,6 +27,9 @@ proc eco_figures {label} {
     [sta::worst_slack -corner fast -min] [sta::worst_slack -corner slow -min] $viol]
 }
 eco_figures before
+set channel [open $::env(RESULTS_DIR)/5_2_route_eco_before.txt w]
+puts $channel [list [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min] [sta::max_slew_violation_count]]
+close $channel
 
 # the database before the repair
 source $flow_dir/eco_unroute.tcl
