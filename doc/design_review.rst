@@ -308,8 +308,11 @@ from that run, and the fix went into the flow or the own checks.
        as special wiring, and only the changed nets' wires are copied back
        and compared shape by shape.
      - ECO trial on the routed bank (``make eco-trial``)
-     - passes: 30,257 of 30,257 held nets keep every shape, 0 violations;
-       not yet run on the top
+     - passes on the bank: 30,257 of 30,257 held nets keep every shape, 0
+       violations. On the top (run E4) the route ends clean after three
+       rounds, but the rerouted nets detour around the held wires and the
+       routed ECO is worse than the detailed route (setup -281.2 ps against
+       -142.8 ps at SS); ``eco_check.tcl`` now rejects such a result
    * - DR21
      - medium
      - Lane 7 entry 4's clock gate was placed 130 um from its registers in

@@ -594,6 +594,56 @@ The figures of the last whole `signoff` run of each level are in
      - 0
      - \-
      - `eco_trial`_
+   * - D9
+     - as above, a full global route after a failed incremental route (commit 6a6903a)
+     - global route repair, stopped a third time by GRT-0183 on the same net, inside repair_design (1 h 48 min); not run again
+     - -177.0 before the repair
+     - -81,500 before the repair
+     - -25.2 before the repair
+     - 0
+     - \-
+     - \-
+     - `top_eco_d8`_
+   * - E4
+     - hyvinkaa_l1c D8, ECO with its new nets estimated (repair e1) and routed in rounds that keep the clean wires of the round before
+     - ECO route clean after 3 rounds (2,231, 12 and 4 nets, 71 min at 6 threads), fill, final report, GDS; rejected by ``eco_check.tcl``
+     - -78.4 after the repair; -281.2 routed
+     - -5,100 after the repair; -68,609 routed
+     - +5.0 after the repair; -34.8 routed
+     - \-
+     - 0 (ECO route)
+     - \-
+     - `top_eco_e4`_
+   * - D10
+     - hyvinkaa_l1c from synthesis, fill bus and gap slot registers copied (commit dfc9886), D9's estimate, repair steps that stop routed again in full (commit 5252cb8), 6 threads
+     - placement (ideal clocks)
+     - +0.53
+     - 0
+     - \-
+     - \-
+     - \-
+     - \-
+     - `top_copies_d10`_
+   * - D10
+     - as above
+     - clock tree and repair (banks 550.7 to 564.3 ps at SS, 17 branches early)
+     - -51.0
+     - -757.5
+     - +4.4
+     - \-
+     - \-
+     - \-
+     - `top_copies_d10`_
+   * - D10
+     - as above
+     - global route (no overflow, 32.6 min), before its repair
+     - -133.3
+     - -23,800
+     - -8.5
+     - 0
+     - \-
+     - \-
+     - `top_copies_d10`_
 
 .. _bank_placement: bank_placement.rst
 .. _bank_global_route: bank_global_route.rst
@@ -613,3 +663,5 @@ The figures of the last whole `signoff` run of each level are in
 .. _eco_trial: eco_trial.rst
 .. _top_route_d7: top_route_d7.rst
 .. _top_eco_d8: top_eco_d8.rst
+.. _top_eco_e4: top_eco_e4.rst
+.. _top_copies_d10: top_copies_d10.rst

@@ -1,5 +1,5 @@
 Top E4: the ECO on D8 with its new nets estimated, routed in rounds
-=================================================================
+===================================================================
 
 Run E4 is the ECO stage on run D8's detailed route (record ``top_eco_d8``),
 with two changes: the repair estimates the nets that it makes, and the route

@@ -1,0 +1,77 @@
+Top D10: the fill bus and gap slot registers copied
+===================================================
+
+Run D10 builds the top from synthesis on RTL that copies two registers
+whose wires limited routed run D8, with run D9's heavier global route
+estimate and the repair of ``route_repair_step``. It ran at 6 threads beside
+other runs, so its figures repeat only at that thread count.
+
+Cause
+-----
+
+On D8's routed top and in the ECO's repair on its extraction (record
+``top_eco_e4``), two families of endpoints stayed short once sizing had
+done what it could:
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - on D8
+     - cause
+   * - fill bus into ``u_bank4``
+     - -99.3 ps routed, up to -81.8 ps after the ECO's repair; top side of
+       the fill budget 781.1 ps against 500 ps
+     - the one fill bus register sat by the fill pins at x = 513 to 632 um,
+       y = 13 to 40 um, 660 um from ``u_bank4``'s fill pins at (105, 191) um
+   * - crossbar request gates and registers
+     - -142.8 ps routed, -89.9 ps after the ECO's repair
+     - the one gap slot register, at (328, 68) um, fed the arbitration of
+       all eight banks and the four columns; it took 260 ps to reach bank
+       3's arbitration
+
+The fill bus register is a plain copy of the fill input register, loaded
+when a beat leaves, so the wire in front of it has the whole cycle while
+the wire behind it has the top's 500 ps of the fill budget. The gap slot
+register is loaded from the decision register a cycle before.
+
+Change
+------
+
+``l1c_fill_router`` now has a copy of the fill bus register for each bank
+column (``g_copy[c].u_copy``, banks c and c + 4), each with its own clock
+gate, and ``l1c_crossbar`` a copy of the gap slot register beside each
+bank's arbitration (``g_bank[b].u_gap``). Each copy is a module of its
+own with ``keep_hierarchy``, because synthesis merges identical registers of
+one module, as a trial with four flops of one module showed (one flop
+left, with or without ``keep`` on the register). The synthesized netlist
+keeps the four fill copies with 259 flops each and the eight gap copies.
+The bench passes (15 of 15 items), and ``make ci`` passes with the same
+mutant counts as before.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - D8 (one register each)
+     - D10 (copies)
+   * - placement, ideal clocks
+     - -
+     - +0.53 ps, TNS 0, 75.4% utilization, floorplan check passes
+   * - clock tree and its repair
+     - -23.3 ps
+     - -51.0 ps (TNS -757.5 ps), hold +4.4 ps; banks 550.7 to 564.3 ps at
+       SS, 17 branches still early
+   * - global route, before its repair
+     - -177.0 ps, TNS -81.5 ns (D8's tree with D9's estimate)
+     - -133.3 ps, TNS -23.8 ns, 2,517 slew misses; no overflow after 15
+       extra iterations (32.6 min)
+
+D10's global route starts with 57.7 ns less total negative slack than
+D9's on the same estimate. The clock tree came out 28 ps worse than D8's on
+the changed netlist, and 17 of its branches stay early after the balance.
+The repair after the global route and the detailed route had not ended
+when these figures were taken.
