@@ -66,7 +66,9 @@ fcf20a0, signed off on commit 3a8af92; record
 ## State
 
 RTL freeze is declared in the specification (section RTL freeze), at
-commit 8e32a23, the last RTL change that a layout run called for. The
+commit 8e32a23. One RTL change followed it, with its reason in the same
+section: the fill bus register and the gap slot register each have copies
+beside the logic that they drive (commit dfc9886, run D10). The
 outline is fixed with it: the bank is 151.2 x 133.92 um (51.3% routed
 utilization), the die 672.2 x 341.8 um with plain channels of 11.66 um.
 
@@ -83,7 +85,9 @@ top's pin order as a table and as a rule of the floorplan check, the
 per-partition port budget check, one clock reference in the flat run and
 the top's signoff, the hand-off views of both levels with their read-back
 (built and read back from the routed bank and from D8's routed top), the ECO route that touches only the changed nets (tried
-on the bank), the integration notes, the timing budgets document, the
+on the bank, and clean on the top in three rounds), the ECO's check that
+rejects a routed ECO worse than the detailed route (seen to reject run E4),
+the integration notes, the timing budgets document, the
 synthesized cells by unit, and the sensor views held to their generator by
 `signoff`'s rebuilt check.
 
@@ -125,20 +129,35 @@ Open:
   nets that matter: on D8's worst path the data path takes 116.6 ps and the
   launch clock 36.6 ps more once routed, mostly on long M6 nets of the
   centre rows, whose capacitance is 20% to 25% over the estimate while the
-  mean over all nets is close to it. Run D9 sets the estimate to the 90th
+  mean over all nets is close to it. Run D9 set the estimate to the 90th
   percentile (1.2 times the capacitance, 1.1 times the resistance). Its
-  repair started from -177.0 ps, near D8's routed figure, but its first
-  incremental route stopped twice with GRT-0183 (heap underflow in the 3D
-  maze route) on the same net. The repair now routes every net again when
-  that happens; D9 was started again with it and has no result yet.
-- The ECO stage does not end on the top. Its route of the changed nets
-  now works in principle (the global route of those nets runs before the
-  other nets are held, and the nets with M2 over a changed cell are taken
-  up), but each round routes every changed net again and leaves a few new
-  violations: 2, 3, 51 and 3 after its four rounds on D8, 35 to 45 min a
-  round, so the stage stopped. The rounds must keep the clean wires of the round before. The
-  ECO's repair on D8 (-47.2 ps of setup in its own estimate) is optimistic
-  besides, since its new nets have no parasitics.
+  repair started from -177.0 ps, near D8's routed figure, and stopped three
+  times with GRT-0183 (heap underflow in the 3D maze route) on the same
+  net, the third time inside repair_design. A repair step that stops this
+  way is now followed by a full global route.
+- Run D10 (record [runs/top_copies_d10.rst](runs/top_copies_d10.rst))
+  builds the top from synthesis with copies of the fill bus register for
+  each bank column and of the gap slot register for each bank's
+  arbitration, the two registers whose wires limited D8. On D9's estimate
+  its global route starts at -133.3 ps (TNS -23.8 ns) against D9's -177.0
+  ps (TNS -81.5 ns). Its repair and detailed route had not ended when
+  this commit was made; its clock tree came out 28 ps worse than D8's.
+- The ECO stage does not improve the top. Its repair now estimates the
+  nets that it makes (D8: -78.4 ps in its own view instead of an optimistic
+  -47.2 ps), and its route keeps the clean wires of each round and ended
+  clean after three rounds (run E4, record
+  [runs/top_eco_e4.rst](runs/top_eco_e4.rst)). But with every other wire
+  held, the rerouted nets detour (median 1.50 times the pins' half-perimeter
+  against 1.19 before), and the routed ECO read -281.2 ps of setup and 459
+  slew misses against D8's -142.8 ps and 77. `eco_check.tcl` now rejects a
+  routed ECO that is worse than the detailed route, and the flow then goes
+  on with the detailed route.
+- The clock tree's trunk splits at its root, and the top's registers sit
+  about 585 ps after the clock pin on average, to match the banks' internal
+  insertion. With the 5% derate on about 540 ps of unshared clock path,
+  the derate alone costs about 54 ps on a register-to-register path
+  between the halves of the die (record E4). A delayed trunk shared by the
+  top's registers is not built.
 - Flat timing against the bank's views: `write_timing_model` writes none
   of the bank's derates, so the bank's views are optimistic at SS by about
   21 ps of setup and 22 ps of hold at the bank's inputs and 19 ps at the
@@ -168,7 +187,7 @@ Open:
 | `make model` | the protocol models (needs `rumur`) |
 | `make bank-place` | the bank from RTL through detailed placement |
 | `make bank-gds`, `make bank-views` | the bank to GDS, and its LEF and Liberty views from the routed database |
-| `make top-final`, `make top-eco` | the top to GDS, through the ECO on its routed database |
+| `make top-final`, `make top-eco` | the top to GDS, through the ECO on its routed database, which is kept only if its extraction is no worse than the detailed route's |
 | `make signoff` | every level to GDS, `signoff` at the bank beside the top's flow, then the top's `signoff` beside the own checks, each recorded in `runs/signoff.csv` |
 | `make own-checks` | the project's own checks on the routed databases (scan shift, flat timing, SLVT share, sensor IR, droop latency, sensor timing, routed utilization and channels) |
 | `make top-correlation` | the global route's worst endpoints against the routed top's extraction, and the reverse |
