@@ -62,6 +62,12 @@ eco_figures "after repair_design"
 # the new nets estimated the first call left -78.4 ps, with weak buffers still on the
 # long fill buses to u_bank4 (a BUFx2 at 164 ps of slew). It is called again while it
 # gains at least 1 ps, and the slew that it leaves is repaired before its last call.
+# Threshold swaps first: they keep each cell's footprint and pins, so its
+# wires stay. On D8 they alone took setup from -140.7 ps to -82.6 ps (TNS
+# -2.8 ns); the other moves change footprints, and every net on or over
+# such a cell is routed again, with detours around the held wires (run E4).
+repair_timing -setup -setup_margin $setup_margin -sequence vt_swap
+eco_figures "after threshold swaps"
 set worst [sta::worst_slack -corner slow -max]
 for {set call 1} {$call <= 4} {incr call} {
   repair_timing -setup -setup_margin $setup_margin
