@@ -66,6 +66,22 @@ register) and the crossbar's request paths from the gap slot register
 of run D10 (record ``top_copies_d10``) address both. Repair e2 was not
 routed.
 
+A trial on the same database limited setup repair to threshold swaps
+(``-sequence vt_swap``), which keep each cell's footprint and so its wires,
+and then added size-ups with ``-match_cell_footprint``::
+
+  eco_repair.tcl: with the new nets estimated: setup -140.7 ps (TNS -27.1 ns) at SS
+  eco_repair.tcl: after vt_swap only: setup -82.6 ps (TNS -2.8 ns) at SS, 70 slew misses
+  eco_repair.tcl: after vt_swap and matched sizeup: setup -77.2 ps (TNS -0.4 ns) at SS, 64 slew misses
+  vt trial: SLVT cells 13158 of 70381
+
+The swaps alone come within 4 ps of the full repair without changing a
+wire. The kit's libraries have no footprint attribute, so the matched
+size-ups still change cell widths. ``eco_repair.tcl`` now makes the swaps
+before the other setup moves (run E5). The same trial without the estimate
+stopped with a segmentation fault in the global router's callback on the
+first swap and was not used.
+
 Route in rounds
 ---------------
 
