@@ -75,3 +75,26 @@ D9's on the same estimate. The clock tree came out 28 ps worse than D8's on
 the changed netlist, and 17 of its branches stay early after the balance.
 The repair after the global route and the detailed route had not ended
 when these figures were taken.
+
+Trial D11: a second clock trunk for the top's registers
+-------------------------------------------------------
+
+Record ``top_eco_e4`` puts about 54 ps of D8's crossbar path on the 5%
+derate over the unshared clock path. Trial D11 built the tree on D10's
+placement with a second trunk of the same shape for the top's registers,
+the bank trunk feeding only the bank pins, so that a delay in front of the
+register trunk's root could bring all of the top's clusters towards the
+banks at once, shared by every pair of registers::
+
+  clock_trunk.tcl: 42 trunk buffers, 8 bank taps and 8 register taps
+  clock_balance.tcl: target 547.7 ps, the latest bank
+  clock_balance.tcl: target 547.7 ps after 7 clusters were fed earlier
+  clock_balance.tcl: 0 shared delay buffers in front of the register trunk, the earliest cluster -18.3 ps early
+  worst slack max -49.68   (D10: -50.96)
+  tns max -736.08          (D10: -757.54)
+
+No delay could be shared. The top's clusters reach the banks' 547.7 ps
+through their own trees and the balance buffers in front of them, and the
+latest cluster is already 18 ps late, so the unshared part is the trees
+themselves, not a common delay. The trial gained 1.3 ps at the clock tree
+and was not kept.
