@@ -178,7 +178,7 @@ that they do not share, and the trunk splits at its root. With about 540
 ps unshared, the derate alone costs about 54 ps on a register-to-register
 path between the two halves of the die. On the crossbar path above, the
 capture clock reads 88 ps before the launch clock, about 34 ps of it
-nominal and the rest derate. A tree whose delay to the top's registers is
-shared (one delayed trunk for the registers beside the banks' trunk)
-would give back about half of that on register-to-register paths. It is
-not built.
+nominal and the rest derate. A second trunk for the top's registers with
+a shared delay in front of it was tried on run D10's placement (trial D11,
+record ``top_copies_d10``). No delay could be shared, since the clusters'
+own trees make up their latency, and it was not kept.

@@ -156,8 +156,9 @@ Open:
   about 585 ps after the clock pin on average, to match the banks' internal
   insertion. With the 5% derate on about 540 ps of unshared clock path,
   the derate alone costs about 54 ps on a register-to-register path
-  between the halves of the die (record E4). A delayed trunk shared by the
-  top's registers is not built.
+  between the halves of the die (record E4). A second trunk for the top's
+  registers with a shared delay gained nothing (trial D11): the clusters'
+  own trees make up their latency, so the unshared part remains.
 - Flat timing against the bank's views: `write_timing_model` writes none
   of the bank's derates, so the bank's views are optimistic at SS by about
   21 ps of setup and 22 ps of hold at the bank's inputs and 19 ps at the
