@@ -14,41 +14,37 @@ proc route_figures {label} {
     [sta::worst_slack -corner fast -min] [sta::max_slew_violation_count]]
 }
 
-# The global router can stop with GRT-0183 (heap underflow in the 3D maze route) on
-# an incremental route, and so inside a repair, which routes the nets it changes to
-# estimate them. Run D9 stopped so three times on the same net after repair_design
-# had put in 1,978 buffers, the third time in the repair itself. A step that stops
-# this way is followed by a full global route of every net, with the stage's own
-# settings.
-proc route_full {round} {
+# The repairs keep no incremental global route open. The global router stopped with
+# GRT-0183 (heap underflow in the 3D maze route) in incremental routes and inside the
+# repairs, which route the nets that they change to estimate them: run D9 three times
+# on the same net, run D10 once, and the full route after D10's stop then failed with
+# GRT-0172. Each round here reads the global route's parasitics of every net as SPEF
+# over a placement estimate, so that the nets the repair changes are estimated from
+# placement, with wires as heavy as in route_rc.tcl, and a full global route follows.
+set_wire_rc -signal -resistance 3.5547E-02 -capacitance 0.2080
+
+proc repair_round {round} {
+  set spef $::env(RESULTS_DIR)/route_repair_$round.spef
+  estimate_parasitics -global_routing -spef_file $spef
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner [file rootname $spef]_$corner.spef
+  }
+  repair_design_helper
+  route_figures "round $round, after repair_design, changed nets estimated from placement"
+  repair_timing_helper
+  route_figures "round $round, after repair_timing, changed nets estimated from placement"
+  detailed_placement
   global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_route_repair_$round.rpt \
     {*}$::env(GLOBAL_ROUTE_ARGS) {*}$::route_repair_res_aware
-}
-
-proc route_repair_step {round label command} {
-  global_route -start_incremental
-  if {[catch {uplevel #0 $command} message]} {
-    puts "route_repair.tcl: $label in round $round stopped ($message), every net routed again"
-    detailed_placement
-    catch {global_route -end_incremental}
-    route_full $round
-  } else {
-    detailed_placement
-    set report $::env(REPORTS_DIR)/congestion_post_route_repair_$round.rpt
-    if {[catch {global_route -end_incremental {*}$::route_repair_res_aware -congestion_report_file $report} message]} {
-      puts "route_repair.tcl: incremental route after $label in round $round failed ($message), every net routed again"
-      route_full $round
-    }
-  }
   estimate_parasitics -global_routing
-  route_figures "round $round, after $label"
+  route_figures "round $round, after its global route"
 }
 
 estimate_parasitics -global_routing
 route_figures "before"
 foreach round {1 2} {
-  route_repair_step $round repair_design repair_design_helper
-  route_repair_step $round repair_timing repair_timing_helper
+  repair_round $round
 }
 
 # worst endpoints as the global route sees them, for the correlation with
