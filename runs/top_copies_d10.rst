@@ -73,8 +73,21 @@ Results
 D10's global route starts with 57.7 ns less total negative slack than
 D9's on the same estimate. The clock tree came out 28 ps worse than D8's on
 the changed netlist, and 17 of its branches stay early after the balance.
-The repair after the global route and the detailed route had not ended
-when these figures were taken.
+
+The repair after the global route stopped as D9's had, and the full route
+that ``route_repair_step`` then ran failed in its extra iterations::
+
+  route_repair.tcl: repair_design in round 1 stopped (GRT-0183), every net routed again
+  [ERROR GRT-0172] Invalid index for position (615, 325).
+  Elapsed time: 1:08:02
+
+The repair after the global route now keeps no incremental route open
+(``route_repair.tcl``, commit e94ad82). Each round writes the global
+route's parasitics of every net as SPEF, makes a placement estimate, reads
+the SPEF over it, repairs, and ends with a full global route, so the nets
+that the repair changes are estimated from placement with wires 1.2 times
+the platform's capacitance. Run D10b restarted D10's global route with it
+from D10's clock tree, and had no result when this record was written.
 
 Trial D11: a second clock trunk for the top's registers
 -------------------------------------------------------

@@ -133,15 +133,19 @@ Open:
   percentile (1.2 times the capacitance, 1.1 times the resistance). Its
   repair started from -177.0 ps, near D8's routed figure, and stopped three
   times with GRT-0183 (heap underflow in the 3D maze route) on the same
-  net, the third time inside repair_design. A repair step that stops this
-  way is now followed by a full global route.
+  net, the third time inside repair_design.
 - Run D10 (record [runs/top_copies_d10.rst](runs/top_copies_d10.rst))
   builds the top from synthesis with copies of the fill bus register for
   each bank column and of the gap slot register for each bank's
   arbitration, the two registers whose wires limited D8. On D9's estimate
   its global route starts at -133.3 ps (TNS -23.8 ns) against D9's -177.0
-  ps (TNS -81.5 ns). Its repair and detailed route had not ended when
-  this commit was made; its clock tree came out 28 ps worse than D8's.
+  ps (TNS -81.5 ns); its clock tree came out 28 ps worse than D8's. Its
+  repair stopped with GRT-0183 inside repair_design, and the full route
+  that followed failed with GRT-0172. The repair after the global route
+  now keeps no incremental route open: it repairs on the global route's
+  parasitics, read as SPEF over a placement estimate, and ends each round
+  with a full global route. Run D10b, D10's global route again with it,
+  had no result when this commit was made.
 - The ECO stage does not improve the top. Its repair now estimates the
   nets that it makes (D8: -78.4 ps in its own view instead of an optimistic
   -47.2 ps), and its route keeps the clean wires of each round and ended
