@@ -644,6 +644,16 @@ The figures of the last whole `signoff` run of each level are in
      - \-
      - \-
      - `top_copies_d10`_
+   * - D10
+     - as above
+     - global route repair, stopped by GRT-0183 inside repair_design; the full route after it failed with GRT-0172 (1 h 8 min)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `top_copies_d10`_
 
 .. _bank_placement: bank_placement.rst
 .. _bank_global_route: bank_global_route.rst

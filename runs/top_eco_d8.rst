@@ -249,7 +249,8 @@ when an incremental route stopped this way. The third attempt stopped on
 the same net after 1 h 48 min, with the error raised inside repair_design
 itself, which routes the nets that it changes to estimate them, so outside
 the guarded incremental route. A repair step that stops is now followed by
-a full global route as well (``route_repair_step``). D9 was not run a
+a full global route as well (``route_repair_step``, which failed in run
+D10 with GRT-0172 and was replaced, record ``top_copies_d10``). D9 was not run a
 fourth time, since run D10 (record ``top_copies_d10``) uses the same flow on
 the changed RTL.
 
