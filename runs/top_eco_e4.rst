@@ -182,3 +182,63 @@ nominal and the rest derate. A second trunk for the top's registers with
 a shared delay in front of it was tried on run D10's placement (trial D11,
 record ``top_copies_d10``). No delay could be shared, since the clusters'
 own trees make up their latency, and it was not kept.
+
+Run E5: threshold swaps first
+-----------------------------
+
+Run E5 is the ECO of commit af7309c on D8, with the threshold swaps before
+the other setup moves::
+
+  eco_repair.tcl: after repair_design: setup -140.7 ps (TNS -26.8 ns) at SS, hold -12.3 ps at FF, 32 slew misses
+  eco_repair.tcl: after threshold swaps: setup -82.5 ps (TNS -2.7 ns) at SS, hold -12.3 ps at FF, 33 slew misses
+  eco_repair.tcl: after setup repair 1: setup -60.5 ps (TNS -0.9 ns) at SS
+  eco_repair.tcl: after hold repair: setup -59.1 ps (TNS -0.5 ns) at SS, hold 5.0 ps at FF, 12.3 ps at SS, 33 slew misses
+  eco_unroute.tcl: 641 new or moved cells; wires of 2298 nets removed, 1497 of them over a new or moved cell
+  eco_route.tcl: 2751 nets routed in 2 rounds
+  eco_check.tcl: routed ECO:     setup -323.5 ps at SS, hold -34.6 ps at FF, 471 slew misses
+  eco_check.tcl: ECO rejected
+
+The repair's own view improved by 19 ps over E4, and its route took 42 min
+in two rounds, but the routed result is worse again. The slew misses sit
+on the crossbar's long select nets, whose pins did not change, and which
+the route took up because they cross a changed cell on M2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net (driver)
+     - routed before the ECO
+     - routed by E5
+     - slew at the far pin, E5
+   * - ``u_crossbar/net24704`` (``place24712``, BUFx5, 6 pins)
+     - 178.8 um
+     - 302.5 um
+     - 777.9 ps
+   * - ``u_crossbar/g_column[2].u_column/net20857`` (``place20865``, BUFx10, 17 pins)
+     - 191.3 um
+     - 329.2 um
+     - 762.2 ps
+   * - ``net22884`` (``place22892``, BUFx5, 4 pins)
+     - 215.3 um
+     - 345.0 um
+     - 654.2 ps
+
+Over E5's 2,638 changed nets the routed length is 1.47 times the pins'
+half-perimeter at the median and 2.26 times at the 90th percentile,
+against 1.19 and 1.79 for the 2,238 of them that had a wire before.
+Routing thousands of nets again against held wires in the crossbar's
+region makes the long nets 1.6 to 1.7 times longer, which no repair
+before the route can foresee. The ECO needs far fewer rerouted nets: the
+nets over a changed cell made up 1,497 of E5's 2,298.
+
+Trial E6: threshold swaps alone
+-------------------------------
+
+A swap-only ECO touches no wire and needs no route. ``eco_swap.tcl`` made
+the placement estimate, read the extraction over it and called setup
+repair with ``-sequence vt_swap`` on D8. It stopped with the same
+segmentation fault as the first trial, in the global router's callback
+(``GlobalRouter::addDirtyNet`` from ``dbInst::swapMaster``) on the first
+swap. In ``eco_repair.tcl`` the same swaps run after the clock repairs and
+repair_design and do not stop. The script was taken out again, so no
+swap-only ECO is in the flow.
