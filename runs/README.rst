@@ -614,6 +614,16 @@ The figures of the last whole `signoff` run of each level are in
      - 0 (ECO route)
      - \-
      - `top_eco_e4`_
+   * - E5
+     - hyvinkaa_l1c D8, ECO with threshold swaps before the other setup moves (commit af7309c)
+     - ECO route clean after 2 rounds (2,748 and 7 nets, 42 min at 8 threads); rejected by ``eco_check.tcl``
+     - -59.1 after the repair; -323.5 routed
+     - -500 after the repair
+     - +5.0 after the repair; -34.6 routed
+     - \-
+     - 0 (ECO route)
+     - \-
+     - `top_eco_e4`_
    * - D10
      - hyvinkaa_l1c from synthesis, fill bus and gap slot registers copied (commit dfc9886), D9's estimate, repair steps that stop routed again in full (commit 5252cb8), 6 threads
      - placement (ideal clocks)

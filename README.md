@@ -153,9 +153,14 @@ Open:
   [runs/top_eco_e4.rst](runs/top_eco_e4.rst)). But with every other wire
   held, the rerouted nets detour (median 1.50 times the pins' half-perimeter
   against 1.19 before), and the routed ECO read -281.2 ps of setup and 459
-  slew misses against D8's -142.8 ps and 77. `eco_check.tcl` now rejects a
-  routed ECO that is worse than the detailed route, and the flow then goes
-  on with the detailed route.
+  slew misses against D8's -142.8 ps and 77. With threshold swaps first
+  (run E5) the repair reached -59.1 ps in its own view and the route was
+  clean in two rounds, but the routed ECO read -323.5 ps: long crossbar
+  nets that cross a changed cell on M2 were taken up and came back 1.6 to
+  1.7 times longer. `eco_check.tcl` rejects a routed ECO that is worse than
+  the detailed route, and the flow then goes on with the detailed route. A
+  swap-only ECO, which would touch no wire, stopped with a segmentation
+  fault in the global router's callback (trial E6) and is not in the flow.
 - The clock tree's trunk splits at its root, and the top's registers sit
   about 585 ps after the clock pin on average, to match the banks' internal
   insertion. With the 5% derate on about 540 ps of unshared clock path,
