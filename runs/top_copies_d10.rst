@@ -87,7 +87,14 @@ route's parasitics of every net as SPEF, makes a placement estimate, reads
 the SPEF over it, repairs, and ends with a full global route, so the nets
 that the repair changes are estimated from placement with wires 1.2 times
 the platform's capacitance. Run D10b restarted D10's global route with it
-from D10's clock tree, and had no result when this record was written.
+from D10's clock tree. Its first round ran without a stop::
+
+  route_repair.tcl: before: setup -133.3 ps (TNS -23.8 ns) at SS, hold -8.5 ps at FF, 2517 slew misses
+  route_repair.tcl: round 1, after repair_design, changed nets estimated from placement: setup -108.2 ps (TNS -14.0 ns) at SS, hold -24.2 ps at FF, 2 slew misses
+  route_repair.tcl: round 1, after repair_timing, changed nets estimated from placement: setup -47.0 ps (TNS -0.6 ns) at SS, hold 5.0 ps at FF, 4 slew misses
+
+Its full global route after the round, its second round and its detailed
+route had not ended when this record was written.
 
 Trial D11: a second clock trunk for the top's registers
 -------------------------------------------------------
