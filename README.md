@@ -32,7 +32,8 @@ the routed bank's views, and from the whole `signoff` run and the own checks on
 the routed top of run D8, finished without its ECO (flow of commit 4087c76 with
 fcf20a0, signed off on commit 3a8af92; record
 [runs/top_eco_d8.rst](runs/top_eco_d8.rst)). Testbench figures come from commit
-0487254. Figures that rest on the abstract SRAM models are estimates.
+0487254, and `make ci` gave the same on commit 9e98de5 with the register
+copies. Figures that rest on the abstract SRAM models are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
