@@ -92,9 +92,17 @@ from D10's clock tree. Its first round ran without a stop::
   route_repair.tcl: before: setup -133.3 ps (TNS -23.8 ns) at SS, hold -8.5 ps at FF, 2517 slew misses
   route_repair.tcl: round 1, after repair_design, changed nets estimated from placement: setup -108.2 ps (TNS -14.0 ns) at SS, hold -24.2 ps at FF, 2 slew misses
   route_repair.tcl: round 1, after repair_timing, changed nets estimated from placement: setup -47.0 ps (TNS -0.6 ns) at SS, hold 5.0 ps at FF, 4 slew misses
+  route_repair.tcl: round 1, after its global route: setup -210.3 ps (TNS -18.3 ns) at SS, hold -0.7 ps at FF, 349 slew misses
+  route_repair.tcl: round 2, after repair_design, changed nets estimated from placement: setup -131.8 ps (TNS -7.1 ns) at SS, hold -0.9 ps at FF, 7 slew misses
+  route_repair.tcl: round 2, after repair_timing, changed nets estimated from placement: setup -23.4 ps (TNS -0.0 ns) at SS, hold 5.0 ps at FF, 4 slew misses
 
-Its full global route after the round, its second round and its detailed
-route had not ended when this record was written.
+The global route after the first round read the repaired top 163 ps and
+345 slew misses worse than the repair's own view, so the placement
+estimate of the changed nets is far from their global routes, and the
+full route of every net may also have moved nets that the repair did not
+touch. Which of the two it is was not measured. The global route after the
+second round and the detailed route had not ended when this record was
+written.
 
 Trial D11: a second clock trunk for the top's registers
 -------------------------------------------------------

@@ -146,10 +146,11 @@ Open:
   now keeps no incremental route open: it repairs on the global route's
   parasitics, read as SPEF over a placement estimate, and ends each round
   with a full global route. Run D10b, D10's global route again with it,
-  ran its first repair round without a stop (-47.0 ps, TNS -0.6 ns, hold
-  +5.0 ps with the changed nets estimated from placement); its global
-  routes after the repair and its detailed route had not ended when this
-  commit was made.
+  ran its repair rounds without a stop, but the global route after its
+  first round read -210.3 ps and 349 slew misses where the repair's own
+  view, with the changed nets estimated from placement, read -47.0 ps. Its
+  second round reached -23.4 ps in that view; its last global route and
+  its detailed route had not ended when this commit was made.
 - The ECO stage does not improve the top. Its repair now estimates the
   nets that it makes (D8: -78.4 ps in its own view instead of an optimistic
   -47.2 ps), and its route keeps the clean wires of each round and ended
