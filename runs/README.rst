@@ -664,6 +664,16 @@ The figures of the last whole `signoff` run of each level are in
      - \-
      - \-
      - `top_copies_d10`_
+   * - D10b
+     - D10's clock tree, repair after the global route without incremental routes (commit e94ad82), 6 threads
+     - global route, first repair round and its full global route, second round's repair (the rest not ended at this commit)
+     - -210.3 after the first round's global route; -23.4 in the second round's own view
+     - -18,300 after the first round's global route
+     - -0.7 after the first round's global route
+     - \-
+     - \-
+     - \-
+     - `top_copies_d10`_
 
 .. _bank_placement: bank_placement.rst
 .. _bank_global_route: bank_global_route.rst
