@@ -6,6 +6,7 @@
 # aim at 30% below the limit. On D3's global route that left no slew miss, with
 # 0.0 ps of setup and +4.6 ps of hold, for 1,475 more buffers.
 set ::env(SLEW_MARGIN) 30
+source [file join [file dirname [info script]] clock_common.tcl]
 set ::route_repair_res_aware [expr {[env_var_equals ENABLE_RESISTANCE_AWARE 1] ? "-resistance_aware" : ""}]
 
 proc route_figures {label} {
@@ -23,6 +24,51 @@ proc route_figures {label} {
 # placement, with wires as heavy as in route_rc.tcl, and a full global route follows.
 set_wire_rc -signal -resistance 3.5547E-02 -capacitance 0.2080
 
+# The repairs place their buffers along each net's Steiner tree, over the banks too,
+# and detailed placement then moves them to the nearest free row: in run D10b's first
+# round it moved 7,806 cells, 1,374 of them more than 5 um and the farthest 64 um.
+# Moving a cell does not estimate its nets again, so the repair's own view kept the
+# positions before legalization (-47.0 ps), while the global route after it read
+# -210.3 ps. Each repair is therefore legalized at once, the nets of every cell that
+# moved are estimated again from their legal positions, and setup is repaired a second
+# time on them.
+proc route_positions {} {
+  array unset ::route_pos
+  foreach inst [[ord::get_db_block] getInsts] {
+    set ::route_pos([$inst getName]) [$inst getLocation]
+  }
+}
+
+proc route_legalize {} {
+  route_positions
+  detailed_placement
+  array unset moved_nets
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[info exists ::route_pos($name)] && $::route_pos($name) eq [$inst getLocation]} {
+      continue
+    }
+    incr moved
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        set moved_nets([$net getName]) 1
+      }
+    }
+  }
+  set count 0
+  foreach net [get_nets -hierarchical *] {
+    if {[info exists moved_nets([[sta::sta_to_db_net $net] getName])]} {
+      est::estimate_parasitic_net $net
+      incr count
+    }
+  }
+  # A net estimated this way does not mark its delays as stale by itself.
+  sta::delays_invalid
+  puts "route_repair.tcl: detailed placement moved $moved cells; $count nets estimated again"
+}
+
 proc repair_round {round} {
   set spef $::env(RESULTS_DIR)/route_repair_$round.spef
   estimate_parasitics -global_routing -spef_file $spef
@@ -30,11 +76,26 @@ proc repair_round {round} {
   foreach corner {slow fast} {
     read_spef -corner $corner [file rootname $spef]_$corner.spef
   }
+  if {$round == 1} {
+    # Clock drivers are sized on the global route's wires, which the placement
+    # estimate of the clock tree stage did not see (run D8's routed top had 281 clock
+    # pins over 60 ps at TT). 60 ps at SS on these wires is within the limit at TT.
+    set sized [clock::size_for_slew 60.0]
+    puts "route_repair.tcl: $sized clock drivers sized up for slew"
+  }
   repair_design_helper
-  route_figures "round $round, after repair_design, changed nets estimated from placement"
+  route_legalize
+  route_figures "round $round, after repair_design, legalized"
   repair_timing_helper
-  route_figures "round $round, after repair_timing, changed nets estimated from placement"
-  detailed_placement
+  route_legalize
+  route_figures "round $round, after repair_timing, legalized"
+  # setup again on the legal positions, then slew on them
+  repair_timing_helper
+  route_legalize
+  route_figures "round $round, after the second repair_timing, legalized"
+  repair_design_helper
+  route_legalize
+  route_figures "round $round, after the second repair_design, legalized"
   global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_route_repair_$round.rpt \
     {*}$::env(GLOBAL_ROUTE_ARGS) {*}$::route_repair_res_aware
   estimate_parasitics -global_routing
@@ -43,7 +104,7 @@ proc repair_round {round} {
 
 estimate_parasitics -global_routing
 route_figures "before"
-foreach round {1 2} {
+foreach round {1} {
   repair_round $round
 }
 
