@@ -72,16 +72,18 @@ proc route_legalize {} {
 proc repair_round {round} {
   set spef $::env(RESULTS_DIR)/route_repair_$round.spef
   estimate_parasitics -global_routing -spef_file $spef
-  estimate_parasitics -placement
-  foreach corner {slow fast} {
-    read_spef -corner $corner [file rootname $spef]_$corner.spef
-  }
   if {$round == 1} {
     # Clock drivers are sized on the global route's wires, which the placement
     # estimate of the clock tree stage did not see (run D8's routed top had 281 clock
     # pins over 60 ps at TT). 60 ps at SS on these wires is within the limit at TT.
+    # The sizes change before the placement estimate below: swapped after it, they
+    # leave the estimate inconsistent for the repairs (EST-0104).
     set sized [clock::size_for_slew 60.0]
     puts "route_repair.tcl: $sized clock drivers sized up for slew"
+  }
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner [file rootname $spef]_$corner.spef
   }
   repair_design_helper
   route_legalize
