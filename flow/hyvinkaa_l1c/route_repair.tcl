@@ -6,6 +6,12 @@
 # aim at 30% below the limit. On D3's global route that left no slew miss, with
 # 0.0 ps of setup and +4.6 ps of hold, for 1,475 more buffers.
 set ::env(SLEW_MARGIN) 30
+# Setup repair may take buffers out here (route_rc.tcl keeps them for the stock
+# repair), since every pass is followed by a slew repair on legal positions. Without
+# it, buffers that each pass put over a bank end in a row at its edge once legalized:
+# seven in series within 1 um on g_miss[4]'s take (replay R2), 14 ps each, and the
+# figure stopped near -120 ps.
+set ::env(SKIP_BUFFER_REMOVAL) 0
 source [file join [file dirname [info script]] clock_common.tcl]
 set ::route_repair_res_aware [expr {[env_var_equals ENABLE_RESISTANCE_AWARE 1] ? "-resistance_aware" : ""}]
 
@@ -88,16 +94,23 @@ proc repair_round {round} {
   repair_design_helper
   route_legalize
   route_figures "round $round, after repair_design, legalized"
-  repair_timing_helper
-  route_legalize
-  route_figures "round $round, after repair_timing, legalized"
-  # setup again on the legal positions, then slew on them
-  repair_timing_helper
-  route_legalize
-  route_figures "round $round, after the second repair_timing, legalized"
+  # Setup is repaired on legal positions pass by pass, and slew after every second
+  # pass and last. On D10's clock tree the figure went from -206.3 ps after the
+  # first legalized slew repair to -70.2 ps (TNS -0.9 ns) and one slew miss after five
+  # passes (replay R3), against -141.3 ps after two (run D12).
+  foreach pass [lrange {1 2 3 4 5} 0 [expr {$round == 1 ? 4 : 2}]] {
+    repair_timing_helper
+    route_legalize
+    route_figures "round $round, after repair_timing pass $pass, legalized"
+    if {$pass % 2 == 0} {
+      repair_design_helper
+      route_legalize
+      route_figures "round $round, after repair_design (pass $pass), legalized"
+    }
+  }
   repair_design_helper
   route_legalize
-  route_figures "round $round, after the second repair_design, legalized"
+  route_figures "round $round, after the last repair_design, legalized"
   global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_route_repair_$round.rpt \
     {*}$::env(GLOBAL_ROUTE_ARGS) {*}$::route_repair_res_aware
   estimate_parasitics -global_routing
@@ -106,7 +119,7 @@ proc repair_round {round} {
 
 estimate_parasitics -global_routing
 route_figures "before"
-foreach round {1} {
+foreach round {1 2} {
   repair_round $round
 }
 
