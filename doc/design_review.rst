@@ -342,3 +342,22 @@ from that run, and the fix went into the flow or the own checks.
        took 14 min and the top's whole ``signoff`` 92 min at 12 threads beside the ECO's route. The
        ECO's route did not end on the top (2 to 51 violations after each of
        four rounds of 35 to 45 min)
+   * - DR23
+     - high
+     - The repair after the global route judged the buffers that it put in
+       at the positions that it gave them, many of them over the banks.
+       Detailed placement then moved 7,806 cells, 1,374 of them more than
+       5 um, and moving a cell does not estimate its nets again, so run
+       D10b's repair read -47.0 ps in its own view and the global route
+       after it -210.3 ps.
+     - Each repair is legalized at once, the nets of every moved cell are
+       estimated again and the delays marked stale before the next step
+       (``route_repair.tcl``). Setup is repaired in five passes on legal
+       positions with buffer removal allowed, slew after every second pass
+       and last, in two rounds.
+     - replay G1, runs D12, D12b and D14 (layout runs; record
+       ``top_route_repair_d12``)
+     - the repair's last view on D10's clock tree went from -47.0 ps at
+       positions over the banks to -70.2 ps on legal ones (replay R3); D12's
+       global route read 40 ps worse than its last legal view, against
+       163 ps for D10b

@@ -666,7 +666,7 @@ The figures of the last whole `signoff` run of each level are in
      - `top_copies_d10`_
    * - D10b
      - D10's clock tree, repair after the global route without incremental routes (commit e94ad82), 6 threads
-     - global route, first repair round and its full global route, second round's repair (the rest not ended at this commit)
+     - global route, first repair round and its full global route, second round's repair (the rest stopped with the session)
      - -210.3 after the first round's global route; -23.4 in the second round's own view
      - -18,300 after the first round's global route
      - -0.7 after the first round's global route
@@ -674,6 +674,66 @@ The figures of the last whole `signoff` run of each level are in
      - \-
      - \-
      - `top_copies_d10`_
+   * - G1
+     - replay of D10b's first repair round from D10's clock tree and D10b's first global route's SPEF, 8 threads
+     - repair (own view), detailed placement (7,806 cells moved, 1,374 over 5 um), full global route without pin access or ``-resistance_aware``
+     - -47.0 in the repair's view; -450.3 after the global route
+     - -600 in the repair's view; -176,400 after the global route
+     - +5.0; -157.9 after the global route
+     - \-
+     - \-
+     - \-
+     - `top_route_repair_d12`_
+   * - D12
+     - D10's clock tree, repair on legal positions, two setup passes without buffer removal, one round (commit e66235a), 8 threads
+     - global route (no overflow), repair and full global route; detailed route stopped at its start
+     - -141.3 in the repair's last view; -181.6 after the global route
+     - -9,900; -30,500 after the global route
+     - +4.0; +0.6 after the global route
+     - 0
+     - \-
+     - \-
+     - `top_route_repair_d12`_
+   * - R2
+     - replay of D12's repair with five setup passes, no buffer removal, 6 threads
+     - repair on legal positions (own view)
+     - -128.1
+     - -13,700
+     - +5.0
+     - \-
+     - \-
+     - \-
+     - `top_route_repair_d12`_
+   * - R3
+     - R2 with buffer removal in the setup passes
+     - repair on legal positions (own view, 1 slew miss)
+     - -70.2
+     - -900
+     - +5.0
+     - \-
+     - \-
+     - \-
+     - `top_route_repair_d12`_
+   * - D13
+     - hyvinkaa_l1c from synthesis, gap slot copies anchored beneath their columns (trial), 6 threads
+     - clock tree and repair; stopped at the start of its global route
+     - -124.6
+     - -1,867
+     - +4.7
+     - \-
+     - \-
+     - \-
+     - `top_route_repair_d12`_
+   * - D12b
+     - D12's global route with the second round of commit f04b141 (five setup passes in the first round, three here, buffer removal), 6 threads; detailed route at 12 threads, no ECO
+     - second repair round and its full global route (no overflow after 30 extra iterations, 86 min)
+     - -84.6 in the repair's last view; -59.4 after the global route
+     - -400; -2,500 after the global route
+     - +5.0; +0.8 after the global route
+     - 0
+     - \-
+     - \-
+     - `top_route_repair_d12`_
 
 .. _bank_placement: bank_placement.rst
 .. _bank_global_route: bank_global_route.rst
@@ -695,3 +755,4 @@ The figures of the last whole `signoff` run of each level are in
 .. _top_eco_d8: top_eco_d8.rst
 .. _top_eco_e4: top_eco_e4.rst
 .. _top_copies_d10: top_copies_d10.rst
+.. _top_route_repair_d12: top_route_repair_d12.rst

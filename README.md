@@ -150,7 +150,28 @@ Open:
   first round read -210.3 ps and 349 slew misses where the repair's own
   view, with the changed nets estimated from placement, read -47.0 ps. Its
   second round reached -23.4 ps in that view; its last global route and
-  its detailed route had not ended when this commit was made.
+  its detailed route stopped with the session.
+- The cause of D10b's gap (record
+  [runs/top_route_repair_d12.rst](runs/top_route_repair_d12.rst)): the
+  repair judged its buffers at the positions that it gave them, many over
+  the banks. Detailed placement moved 7,806 cells, 1,374 of them more than
+  5 um, and moving a cell does not estimate its nets again. The repair now
+  legalizes after each step and estimates the moved cells' nets again.
+  On legal positions, D10's first slew repair reads -206.3 ps, not
+  -108.2 ps. Run D12 (two setup passes) ended its repair at -141.3 ps and
+  its global route at -181.6 ps and 296 slew misses. With buffer removal
+  allowed in five setup passes (replay R3) the repair's last view reaches
+  -70.2 ps; without it, buffers stack in series in the channels (seven
+  within 1 um on one path of replay R2). The flow now repairs this way in
+  two rounds (commit f04b141). Run D12b is D12's global route with the new
+  second round: -84.6 ps (TNS -0.4 ns) and 9 slew misses in its last view,
+  and its global route, with no overflow after all 30 extra iterations,
+  reads -59.4 ps (TNS -2.5 ns), hold +0.8 ps and 51 slew misses, the best
+  global route of the top on a legal view so far.
+- Trial D13 anchored each bank's gap slot copy beneath its column. The
+  bank's arbitration stayed beside the request ports (the pin order puts
+  them at x = 42 to 190 um), so the copy added a hop and the clock tree's
+  repair ended at -124.6 ps against D10's -51.0 ps. It was not kept.
 - The ECO stage does not improve the top. Its repair now estimates the
   nets that it makes (D8: -78.4 ps in its own view instead of an optimistic
   -47.2 ps), and its route keeps the clean wires of each round and ended
