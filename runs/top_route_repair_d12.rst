@@ -171,3 +171,25 @@ and 5 of replay R3 did (-40.2 ps, then -94.2 ps after the slew repair).
 Each setup pass moves cells that legalization then moves again, and each
 slew repair on the legal positions costs setup. The stage keeps the last
 state, not the best one; keeping the best is not yet tried.
+
+Run D14: both rounds as the flow runs them
+------------------------------------------
+
+Run D14 is the flow's global route stage of commit f04b141 on D10's
+clock tree (``make top-grt``, 8 threads). Its first round repeats replay
+R3 to the tenth; its first global route and second round read::
+
+  route_repair.tcl: round 1, after the last repair_design, legalized: setup -70.2 ps (TNS -0.9 ns) at SS, hold 5.0 ps at FF, 1 slew misses
+  route_repair.tcl: round 1, after its global route: setup -135.0 ps (TNS -15.9 ns) at SS, hold 0.1 ps at FF, 302 slew misses
+  route_repair.tcl: round 2, after repair_design, legalized: setup -121.4 ps (TNS -3.6 ns) at SS, hold -1.9 ps at FF, 11 slew misses
+  route_repair.tcl: round 2, after repair_timing pass 1, legalized: setup -27.5 ps (TNS -0.1 ns) at SS, hold 5.0 ps at FF, 14 slew misses
+  route_repair.tcl: round 2, after repair_timing pass 2, legalized: setup -27.5 ps (TNS -0.1 ns) at SS, hold 5.0 ps at FF, 14 slew misses
+  route_repair.tcl: round 2, after repair_design (pass 2), legalized: setup -27.5 ps (TNS -0.1 ns) at SS, hold 5.0 ps at FF, 11 slew misses
+  route_repair.tcl: round 2, after repair_timing pass 3, legalized: setup -27.5 ps (TNS -0.1 ns) at SS, hold 5.0 ps at FF, 11 slew misses
+  route_repair.tcl: round 2, after the last repair_design, legalized: setup -27.5 ps (TNS -0.1 ns) at SS, hold 5.0 ps at FF, 11 slew misses
+
+The first round's global route read 65 ps worse than its last legal view
+and found 301 more slew misses. The gap between the two views is not
+steady (D12: 40 ps worse, D12b: 25 ps better), so the placement estimate
+of the repaired nets is still not the global route's; the 11 slew misses
+that repair_design leaves in the second round were not looked at.
