@@ -88,6 +88,8 @@ the top's signoff, the hand-off views of both levels with their read-back
 (built and read back from the routed bank and from D8's routed top), the ECO route that touches only the changed nets (tried
 on the bank, and clean on the top in three rounds), the ECO's check that
 rejects a routed ECO worse than the detailed route (seen to reject run E4),
+the repair after the global route on legal positions (record
+top_route_repair_d12),
 the integration notes, the timing budgets document, the
 synthesized cells by unit, and the sensor views held to their generator by
 `signoff`'s rebuilt check.
@@ -167,7 +169,15 @@ Open:
   second round: -84.6 ps (TNS -0.4 ns) and 9 slew misses in its last view,
   and its global route, with no overflow after all 30 extra iterations,
   reads -59.4 ps (TNS -2.5 ns), hold +0.8 ps and 51 slew misses, the best
-  global route of the top on a legal view so far.
+  global route of the top on a legal view so far. Its detailed route had
+  not ended when this commit was made. Run D14, the flow's own stage with
+  both rounds, read -135.0 ps and 302 slew misses after its first round's
+  global route and -27.5 ps (TNS -0.1 ns) with 11 slew misses in its
+  second round's last view; its last global route had not ended either.
+  The stage now takes far longer: D12b's one round took 86 min, 75 of
+  them in its global route, and D14 took over two hours to reach its last
+  global route, so `make signoff` from an empty build folder would not
+  end within six hours.
 - Trial D13 anchored each bank's gap slot copy beneath its column. The
   bank's arbitration stayed beside the request ports (the pin order puts
   them at x = 42 to 190 um), so the copy added a hop and the clock tree's
