@@ -341,7 +341,9 @@ from that run, and the fix went into the flow or the own checks.
        route at 12 threads (D7's did not converge in two hours); its finish
        took 14 min and the top's whole ``signoff`` 92 min at 12 threads beside the ECO's route. The
        ECO's route did not end on the top (2 to 51 violations after each of
-       four rounds of 35 to 45 min)
+       four rounds of 35 to 45 min); the repair after the global route on
+       legal positions (run D14) took over two hours before its last global
+       route, against 72 min for D8's whole stage
    * - DR23
      - high
      - The repair after the global route judged the buffers that it put in
