@@ -1,5 +1,5 @@
-Top: the repair after the global route on legal positions (replay G1, runs D12 and D13)
-=====================================================================================
+Top: the repair after the global route on legal positions (runs D12 to D14)
+===========================================================================
 
 Run D10b's repair after the global route read -47.0 ps in its own view,
 and the full global route after it read -210.3 ps and 349 slew misses
