@@ -88,8 +88,6 @@ the top's signoff, the hand-off views of both levels with their read-back
 (built and read back from the routed bank and from D8's routed top), the ECO route that touches only the changed nets (tried
 on the bank, and clean on the top in three rounds), the ECO's check that
 rejects a routed ECO worse than the detailed route (seen to reject run E4),
-the repair after the global route on legal positions (record
-top_route_repair_d12),
 the integration notes, the timing budgets document, the
 synthesized cells by unit, and the sensor views held to their generator by
 `signoff`'s rebuilt check.
