@@ -342,8 +342,8 @@ from that run, and the fix went into the flow or the own checks.
        took 14 min and the top's whole ``signoff`` 92 min at 12 threads beside the ECO's route. The
        ECO's route did not end on the top (2 to 51 violations after each of
        four rounds of 35 to 45 min); the repair after the global route on
-       legal positions (run D14) took over two hours before its last global
-       route, against 72 min for D8's whole stage
+       legal positions (run D14) took 2 h 26 min for the global route
+       stage, against 72 min for D8's
    * - DR23
      - high
      - The repair after the global route judged the buffers that it put in
@@ -362,4 +362,5 @@ from that run, and the fix went into the flow or the own checks.
      - the repair's last view on D10's clock tree went from -47.0 ps at
        positions over the banks to -70.2 ps on legal ones (replay R3); D12's
        global route read 40 ps worse than its last legal view, against
-       163 ps for D10b
+       163 ps for D10b, but D14's last global route read 132.5 ps worse
+       than its last legal view (-160.0 ps), so the finding stays open

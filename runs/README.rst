@@ -736,10 +736,10 @@ The figures of the last whole `signoff` run of each level are in
      - `top_route_repair_d12`_
    * - D14
      - D10's clock tree, the flow's global route stage of commit f04b141 (two rounds), 8 threads
-     - global route, first round and its global route, second round's repair (its last global route not ended at this commit)
-     - -70.2 in the first round's last view; -135.0 after its global route; -27.5 in the second round's last view
-     - -900; -15,900; -100
-     - +5.0; +0.1; +5.0
+     - global route stage (2 h 26 min): first round and its global route, second round and its global route (no overflow)
+     - -70.2 in the first round's last view; -135.0 after its global route; -27.5 in the second round's last view; -160.0 after its global route
+     - -900; -15,900; -100; -15,100
+     - +5.0; +0.1; +5.0; +3.8
      - 0
      - \-
      - \-

@@ -188,8 +188,19 @@ R3 to the tenth; its first global route and second round read::
   route_repair.tcl: round 2, after repair_timing pass 3, legalized: setup -27.5 ps (TNS -0.1 ns) at SS, hold 5.0 ps at FF, 11 slew misses
   route_repair.tcl: round 2, after the last repair_design, legalized: setup -27.5 ps (TNS -0.1 ns) at SS, hold 5.0 ps at FF, 11 slew misses
 
-The first round's global route read 65 ps worse than its last legal view
-and found 301 more slew misses. The gap between the two views is not
-steady (D12: 40 ps worse, D12b: 25 ps better), so the placement estimate
+  route_repair.tcl: round 2, after its global route: setup -160.0 ps (TNS -15.1 ns) at SS, hold 3.8 ps at FF, 49 slew misses
+
+The global route has no overflow. The stage took 8,752 s (2 h 26 min)
+against 72 min for D8's. The last global route read 132.5 ps worse than
+the second round's last legal view, and worse than D12b's -59.4 ps, which
+started its second round from a worse first round. The first round's
+global route read 65 ps worse than its last legal view and found 301 more
+slew misses. The gap between the two views is not
+steady (D12: 40 ps worse, D12b: 25 ps better, D14's second round 132.5 ps
+worse), so the placement estimate
 of the repaired nets is still not the global route's; the 11 slew misses
 that repair_design leaves in the second round were not looked at.
+
+So the flow's own stage ends at -160.0 ps, no better than D10b, and only
+the mixed run D12b reached -59.4 ps. Which nets make the gap of D14's last
+route was not measured; D14 was not routed in detail.

@@ -171,10 +171,12 @@ Open:
   not ended when this commit was made. Run D14, the flow's own stage with
   both rounds, read -135.0 ps and 302 slew misses after its first round's
   global route and -27.5 ps (TNS -0.1 ns) with 11 slew misses in its
-  second round's last view; its last global route had not ended either.
+  second round's last view, but -160.0 ps (TNS -15.1 ns) and 49 slew misses
+  after its last global route, so the placement estimate of the repaired
+  nets is still far from their route and the flow's own stage is no better
+  than D10b's.
   The stage now takes far longer: D12b's one round took 86 min, 75 of
-  them in its global route, and D14 took over two hours to reach its last
-  global route, so `make signoff` from an empty build folder would not
+  them in its global route, and D14's stage took 2 h 26 min, so `make signoff` from an empty build folder would not
   end within six hours.
 - Trial D13 anchored each bank's gap slot copy beneath its column. The
   bank's arbitration stayed beside the request ports (the pin order puts
