@@ -174,10 +174,10 @@ Open:
   second round's last view, but -160.0 ps (TNS -15.1 ns) and 49 slew misses
   after its last global route, so the placement estimate of the repaired
   nets is still far from their route and the flow's own stage is no better
-  than D10b's.
-  The stage now takes far longer: D12b's one round took 86 min, 75 of
-  them in its global route, and D14's stage took 2 h 26 min, so `make signoff` from an empty build folder would not
-  end within six hours.
+  than D10b's. The stage now takes far longer: D12b's one round took
+  86 min, 75 of them in its global route, and D14's stage took 2 h 26 min,
+  so `make signoff` from an empty build folder would not end within six
+  hours.
 - Trial D13 anchored each bank's gap slot copy beneath its column. The
   bank's arbitration stayed beside the request ports (the pin order puts
   them at x = 42 to 190 um), so the copy added a hop and the clock tree's
