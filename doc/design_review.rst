@@ -363,4 +363,24 @@ from that run, and the fix went into the flow or the own checks.
        positions over the banks to -70.2 ps on legal ones (replay R3); D12's
        global route read 40 ps worse than its last legal view, against
        163 ps for D10b, but D14's last global route read 132.5 ps worse
-       than its last legal view (-160.0 ps), so the finding stays open
+       than its last legal view (-160.0 ps), so the finding stays open;
+       most of that gap is the route's layers and detours (DR24)
+   * - DR24
+     - high
+     - The global route after each repair put the nets that the repair had
+       just timed on M2 and M3 and on detours through the south strip. On
+       run D14's last route the nets of 40 um and more on the 80 worst
+       paths ran 1.17 times their pin box at the median (2.05 at the 90th
+       percentile), 41% of each on M2 and M3 at the median, and their data
+       paths were 67 to 225 ps slower than estimated; one 106 um net of
+       lane 7 ran 115 um on M2.
+     - Every global route of the stage counts the 10% of nets with the
+       worst slack as critical (``-critical_nets_percentage 10``), which
+       its congestion iterations prefer.
+     - replay X1 and run D15 (layout runs; record
+       ``top_route_critical_x1``)
+     - replay X1 routed D14's netlist again with the option alone: -56.5 ps
+       (TNS -2.6 ns) and 23 slew misses against -160.0 ps and 49, no
+       overflow, and the same nets' M2 and M3 share fell to 5% at the
+       median; not yet extracted, and the flow's stage with it (D15) had
+       not ended when this was written

@@ -744,6 +744,26 @@ The figures of the last whole `signoff` run of each level are in
      - \-
      - \-
      - `top_route_repair_d12`_
+   * - X1
+     - D14's last global route database (same netlist and placement), routed again with ``-critical_nets_percentage 10`` added, 1 thread (replay)
+     - one global route (29.5 min, no overflow)
+     - -56.5
+     - -2,600
+     - +3.6
+     - 0
+     - \-
+     - \-
+     - `top_route_critical_x1`_
+   * - X1b
+     - as X1 with ``-critical_nets_percentage 30``, 1 thread (replay)
+     - one global route (40.7 min, no overflow)
+     - -50.2
+     - -2,600
+     - +1.8
+     - 0
+     - \-
+     - \-
+     - `top_route_critical_x1`_
 
 .. _bank_placement: bank_placement.rst
 .. _bank_global_route: bank_global_route.rst
@@ -758,6 +778,7 @@ The figures of the last whole `signoff` run of each level are in
 .. _top_route: top_route.rst
 .. _top_eco: top_eco.rst
 .. _top_pre_route_repair: top_pre_route_repair.rst
+.. _top_route_critical_x1: top_route_critical_x1.rst
 .. _top_rebuild_d6: top_rebuild_d6.rst
 .. _top_clock_d7: top_clock_d7.rst
 .. _eco_trial: eco_trial.rst

@@ -172,6 +172,20 @@ Each setup pass moves cells that legalization then moves again, and each
 slew repair on the legal positions costs setup. The stage keeps the last
 state, not the best one; keeping the best is not yet tried.
 
+D12b's detailed route (12 threads) did not converge. Its violations after
+iterations 0 to 6 were 58,433, 25,302, 22,882, 8,599, 6,314, 5,590 and
+5,023, against D8's 45,875, 13,965, 11,787, 2,290, 1,000, 571 and 459, at
+about 8.5 min an iteration. The report after iteration 5 puts 5,568 of its
+5,590 violations in x = 340 to 420 um, y = 20 to 40 um, in the south strip
+under the west half of ``u_bank2`` and the central channel: M2 to M4
+shorts, end-of-line keep-outs and spacing. There the repair rounds had
+added about 100 BUFx12f and 40 BUFx16f among the crossbar's columns 2 and 3
+and the response limiter, at 40% to 61% cell density per 10 um tile
+(D8: up to 52%). The route stopped with the session after iteration 6,
+and a second start was stopped after iteration 1 in favour of replay X1's
+route (record top_route_critical_x1). No database of D12b's detailed
+route was written.
+
 Run D14: both rounds as the flow runs them
 ------------------------------------------
 
