@@ -33,7 +33,7 @@ top-keys:
 	  bumps.tcl anchors.tcl release_anchors.tcl place_repair.tcl),^export (?!($(TOP_BACK_END_VARIABLES)) ),1_* 2_* 3_* 4_* 5_* 6_* clock_period.txt mem.json route.guide)
 	@$(call top_key,cts,$(addprefix $(TOP_FLOW)/,gate_place.tcl clock_trunk.tcl clock_common.tcl copy_names.tcl \
 	  clock_balance.tcl scan_order.tcl),^export (PRE_CTS_TCL|POST_CTS_TCL|SKIP_CTS_REPAIR_TIMING|CTS_[A-Z_]*|L1C_SDC|L1C_BANK_[A-Z_]*|HOLD_SLACK_MARGIN) ,4_* 5_* 6_* route.guide)
-	@$(call top_key,grt,$(addprefix $(TOP_FLOW)/,fastroute.tcl route_rc.tcl route_repair.tcl endpoint_dump.tcl), \
+	@$(call top_key,grt,$(addprefix $(TOP_FLOW)/,fastroute.tcl route_rc.tcl route_repair.tcl route_round.tcl endpoint_dump.tcl), \
 	  ^export (MIN_ROUTING_LAYER|MAX_ROUTING_LAYER|FASTROUTE_TCL|[A-Z_]*GLOBAL_ROUTE[A-Z_]*|SKIP_INCREMENTAL_REPAIR|ENABLE_RESISTANCE_AWARE) ,5_* 6_* route.guide)
 	@$(call top_key,route,/dev/null,^export ([A-Z_]*DETAIL_ROUTE[A-Z_]*) ,5_2_* 5_3_* 5_route* 6_*)
 	@$(call top_key,final,$(addprefix $(TOP_FLOW)/,final_rc.tcl final_report.tcl),^export (FILL_CELLS|[A-Z_]*FINAL_REPORT_TCL|ADDITIONAL_GDS|GDS_ALLOW_EMPTY) ,5_3_* 5_route* 6_*)
@@ -95,8 +95,21 @@ top-clock-report:
 # report and the GDS
 # Detailed routing runs alone on the machine, at a thread count of its own.
 TOP_ROUTE_CORES = 12
+# The stage's first route and repair round 1 run in ORFS's session. Round 2 and the
+# last route each run after a global route in a session of their own
+# (route_round.tcl), and the last one's database replaces 5_1_grt.odb; a marker newer
+# than it says that the rounds are done, so that a stop between them starts again
+# from round 2.
+TOP_GRT_DONE = $(TOP_RESULTS)/5_1_grt_rounds.done
 top-grt: top-cts
 	$(call orfs,hyvinkaa_l1c,$(CURDIR)/$(TOP_RESULTS)/5_1_grt.odb)
+	@if [ ! -f $(TOP_GRT_DONE) ] || [ $(TOP_GRT_DONE) -ot $(TOP_RESULTS)/5_1_grt.odb ]; then \
+	  $(call orfs_run,hyvinkaa_l1c,flow/hyvinkaa_l1c/route_round.tcl,ROUTE_INPUT=5_1_grt.odb \
+	    ROUTE_OUTPUT=5_1_grt_round2.odb ROUTE_REPAIR_ROUND=2) && \
+	  $(call orfs_run,hyvinkaa_l1c,flow/hyvinkaa_l1c/route_round.tcl,ROUTE_INPUT=5_1_grt_round2.odb \
+	    ROUTE_OUTPUT=5_1_grt_last.odb RUN_LOG_NAME_STEM=route_last) && \
+	  mv $(TOP_RESULTS)/5_1_grt_last.odb $(TOP_RESULTS)/5_1_grt.odb && touch $(TOP_GRT_DONE); \
+	fi
 
 top-route: top-grt
 	$(call orfs,hyvinkaa_l1c,NUM_CORES=$(TOP_ROUTE_CORES) $(CURDIR)/$(TOP_RESULTS)/5_2_route.odb)

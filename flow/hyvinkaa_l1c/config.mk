@@ -96,17 +96,6 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # took the trial route's slack from -304 to -90 ps at the same overflow.
 export ENABLE_RESISTANCE_AWARE = 1
 
-# Every global route, the stage's first and the repair's, counts the 10% of nets
-# with the worst slack as critical, which its congestion iterations prefer over the
-# others. Without it the routes that the repair had just timed were detoured in
-# the south strip and put on M2 and M3: on run D14's last route the nets of the 80 worst paths ran 1.17 times their
-# pin box at the median, 40% of it on M2 and M3, and one 106 um net of lane 7 ran
-# 115 um on M2, 8.6 kOhm. Routed again with this option alone (replay X1, same
-# netlist and placement), D14 went from -160.0 ps (TNS -15.1 ns) and 49 slew misses
-# to -56.5 ps (TNS -2.6 ns) and 23, with no overflow, in 29.5 min; 30% gave
-# -50.2 ps with 45 slew misses in 40.7 min.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -critical_nets_percentage 10
-
 # finish: fill without decaps, drop analysis with resistance on M8 and M9,
 # timing of each corner from its own reading of the SPEF, and the GDS with
 # the bank's own; the sensor is a black box without a layout

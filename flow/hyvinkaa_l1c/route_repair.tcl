@@ -1,3 +1,15 @@
+# One repair round on the global route in this session. The global route stage
+# runs round 1 here, as the hook after the stage's first route, and round 2 in a
+# session of its own after a new global route (route_round.tcl), which then routes
+# once more, in a third session, for the detailed route. A global route after a
+# repair in the same session read far worse than the same netlist and placement
+# routed in a new session: run D14's last route, made after round 2 in the stage's
+# session, read -160.0 ps (TNS -15.1 ns) and 49 slew misses, while replay X0 routed
+# D14's database again in a new session with the same arguments and read -56.5 ps
+# (TNS -2.6 ns) and 23; X0's route, detailed-routed and extracted (replay X1),
+# read -74.0 ps. In the stage's session the router had put the repaired nets on
+# M2 and M3 and on detours (record top_route_critical_x1).
+#
 # The stage repairs slew before the incremental route of the repaired nets and
 # setup after it, and never slew again, so run D3 left 470 slew misses once its
 # repaired nets were routed. One more round of each, on the final global route,
@@ -13,7 +25,6 @@ set ::env(SLEW_MARGIN) 30
 # figure stopped near -120 ps.
 set ::env(SKIP_BUFFER_REMOVAL) 0
 source [file join [file dirname [info script]] clock_common.tcl]
-set ::route_repair_res_aware [expr {[env_var_equals ENABLE_RESISTANCE_AWARE 1] ? "-resistance_aware" : ""}]
 
 proc route_figures {label} {
   puts [format "route_repair.tcl: %s: setup %.1f ps (TNS %.1f ns) at SS, hold %.1f ps at FF, %d slew misses" $label \
@@ -27,7 +38,8 @@ proc route_figures {label} {
 # on the same net, run D10 once, and the full route after D10's stop then failed with
 # GRT-0172. Each round here reads the global route's parasitics of every net as SPEF
 # over a placement estimate, so that the nets the repair changes are estimated from
-# placement, with wires as heavy as in route_rc.tcl, and a full global route follows.
+# placement, with wires as heavy as in route_rc.tcl, and the next global route runs
+# in a session of its own (route_round.tcl).
 set_wire_rc -signal -resistance 3.5547E-02 -capacitance 0.2080
 
 # The repairs place their buffers along each net's Steiner tree, over the banks too,
@@ -111,19 +123,9 @@ proc repair_round {round} {
   repair_design_helper
   route_legalize
   route_figures "round $round, after the last repair_design, legalized"
-  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_route_repair_$round.rpt \
-    {*}$::env(GLOBAL_ROUTE_ARGS) {*}$::route_repair_res_aware
-  estimate_parasitics -global_routing
-  route_figures "round $round, after its global route"
 }
 
+set ::route_repair_round [expr {[env_var_exists_and_non_empty ROUTE_REPAIR_ROUND] ? $::env(ROUTE_REPAIR_ROUND) : 1}]
 estimate_parasitics -global_routing
-route_figures "before"
-foreach round {1 2} {
-  repair_round $round
-}
-
-# worst endpoints as the global route sees them, for the correlation with
-# the routed top's extraction
-source [file join [file dirname [info script]] endpoint_dump.tcl]
-endpoint_dump $::env(REPORTS_DIR)/5_1_grt_endpoints.txt 200
+route_figures "round $::route_repair_round, before"
+repair_round $::route_repair_round
