@@ -16,7 +16,12 @@ proc endpoint_dump {file {count 20} {listed_file ""}} {
       if {![regexp {^worst (setup|hold) (\S+) } $line -> class pin]} continue
       set delay [expr {$class eq "setup" ? "max" : "min"}]
       set corner [expr {$class eq "setup" ? "slow" : "fast"}]
-      set path [lindex [find_timing_paths -path_delay $delay -corner $corner -to [get_pins $pin]] 0]
+      # an endpoint is a register pin or an output port
+      set to [get_pins -quiet $pin]
+      if {$to eq ""} {
+        set to [get_ports $pin]
+      }
+      set path [lindex [find_timing_paths -path_delay $delay -corner $corner -to $to] 0]
       set slack [expr {$path eq "" ? "unconstrained" : [format %.1f [get_property $path slack]]}]
       puts $out "listed $class $pin $slack"
     }
