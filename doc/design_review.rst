@@ -367,20 +367,23 @@ from that run, and the fix went into the flow or the own checks.
        most of that gap is the route's layers and detours (DR24)
    * - DR24
      - high
-     - The global route after each repair put the nets that the repair had
-       just timed on M2 and M3 and on detours through the south strip. On
-       run D14's last route the nets of 40 um and more on the 80 worst
-       paths ran 1.17 times their pin box at the median (2.05 at the 90th
-       percentile), 41% of each on M2 and M3 at the median, and their data
-       paths were 67 to 225 ps slower than estimated; one 106 um net of
-       lane 7 ran 115 um on M2.
-     - Every global route of the stage counts the 10% of nets with the
-       worst slack as critical (``-critical_nets_percentage 10``), which
-       its congestion iterations prefer.
-     - replay X1 and run D15 (layout runs; record
-       ``top_route_critical_x1``)
-     - replay X1 routed D14's netlist again with the option alone: -56.5 ps
-       (TNS -2.6 ns) and 23 slew misses against -160.0 ps and 49, no
-       overflow, and the same nets' M2 and M3 share fell to 5% at the
-       median; not yet extracted, and the flow's stage with it (D15) had
-       not ended when this was written
+     - The global route after each repair, run in the repair's own
+       session, put the nets that the repair had just timed on M2 and M3
+       and on detours through the south strip. On run D14's last route the
+       nets of 40 um and more on the 80 worst paths ran 1.17 times their
+       pin box at the median (2.05 at the 90th percentile), 41% of each on
+       M2 and M3 at the median, and their data paths were 67 to 225 ps
+       slower than estimated; one 106 um net of lane 7 ran 115 um on M2.
+     - Round 2 of the repair and the stage's last global route each run
+       after a global route in an OpenROAD session of their own
+       (``route_round.tcl``). The critical-nets option of the router, tried
+       first, changed nothing at 10% and was taken out.
+     - replays X0 to X4, trial D16 (layout runs; record
+       ``top_route_sessions``)
+     - D14's netlist routed in a new session (replay X0): -56.5 ps (TNS
+       -2.6 ns) and 23 slew misses against -160.0 ps and 49, no overflow,
+       and the same nets' M2 and M3 share fell to 5% at the median; that
+       route, detailed-routed with 2,349 violations left and extracted
+       (replay X1), reads -74.0 ps, TNS -3.1 ns and 11 slew misses. The
+       flow's stage with the change (trial D16) had not ended when this
+       was written

@@ -744,18 +744,28 @@ The figures of the last whole `signoff` run of each level are in
      - \-
      - \-
      - `top_route_repair_d12`_
-   * - X1
-     - D14's last global route database (same netlist and placement), routed again with ``-critical_nets_percentage 10`` added, 1 thread (replay)
-     - one global route (29.5 min, no overflow)
+   * - X0
+     - D14's last global route database (same netlist and placement), routed again in a new session with the stage's arguments, 1 thread (replay)
+     - one global route (31.3 min, no overflow)
      - -56.5
      - -2,600
      - +3.6
      - 0
      - \-
      - \-
-     - `top_route_critical_x1`_
+     - `top_route_sessions`_
+   * - X1
+     - as X0 with ``-critical_nets_percentage 10`` (replay); detailed route at 12 threads capped at 10 iterations, then ORFS's finish
+     - global route (29.5 min, no overflow); detailed route (1 h 54 min, 2,349 violations left, not clean); extracted
+     - -56.5 on the global route; -74.0 extracted (11 slew misses)
+     - -2,600; -3,061 extracted
+     - +3.6; -20.2 extracted
+     - 0
+     - 2,349
+     - \-
+     - `top_route_sessions`_
    * - X1b
-     - as X1 with ``-critical_nets_percentage 30``, 1 thread (replay)
+     - as X0 with ``-critical_nets_percentage 30``, 1 thread (replay)
      - one global route (40.7 min, no overflow)
      - -50.2
      - -2,600
@@ -763,7 +773,27 @@ The figures of the last whole `signoff` run of each level are in
      - 0
      - \-
      - \-
-     - `top_route_critical_x1`_
+     - `top_route_sessions`_
+   * - X2
+     - D10's clock tree, the stage's first global route in a new session with ``-critical_nets_percentage 10`` and a placement estimate loaded, 1 thread (replay)
+     - one global route (36.0 min)
+     - -133.3 (D10's first route to the tenth)
+     - -23,800
+     - -8.5
+     - \-
+     - \-
+     - \-
+     - `top_route_sessions`_
+   * - D15
+     - D10's clock tree, the flow's global route stage of commit 76a0fa0 (``-critical_nets_percentage 10`` in every route), 8 threads
+     - stopped in its second round: D14's figures to the tenth through its first round's global route (-135.0 ps, 302 slew misses)
+     - -135.0 after the first round's global route
+     - -15,900
+     - +0.1
+     - 0
+     - \-
+     - \-
+     - `top_route_sessions`_
 
 .. _bank_placement: bank_placement.rst
 .. _bank_global_route: bank_global_route.rst
@@ -778,7 +808,7 @@ The figures of the last whole `signoff` run of each level are in
 .. _top_route: top_route.rst
 .. _top_eco: top_eco.rst
 .. _top_pre_route_repair: top_pre_route_repair.rst
-.. _top_route_critical_x1: top_route_critical_x1.rst
+.. _top_route_sessions: top_route_sessions.rst
 .. _top_rebuild_d6: top_rebuild_d6.rst
 .. _top_clock_d7: top_clock_d7.rst
 .. _eco_trial: eco_trial.rst

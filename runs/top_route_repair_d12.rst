@@ -183,7 +183,7 @@ added about 100 BUFx12f and 40 BUFx16f among the crossbar's columns 2 and 3
 and the response limiter, at 40% to 61% cell density per 10 um tile
 (D8: up to 52%). The route stopped with the session after iteration 6,
 and a second start was stopped after iteration 1 in favour of replay X1's
-route (record top_route_critical_x1). No database of D12b's detailed
+route (record top_route_sessions). No database of D12b's detailed
 route was written.
 
 Run D14: both rounds as the flow runs them

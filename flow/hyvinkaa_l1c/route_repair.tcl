@@ -8,7 +8,7 @@
 # D14's database again in a new session with the same arguments and read -56.5 ps
 # (TNS -2.6 ns) and 23; X0's route, detailed-routed and extracted (replay X1),
 # read -74.0 ps. In the stage's session the router had put the repaired nets on
-# M2 and M3 and on detours (record top_route_critical_x1).
+# M2 and M3 and on detours (record top_route_sessions).
 #
 # The stage repairs slew before the incremental route of the repaired nets and
 # setup after it, and never slew again, so run D3 left 470 slew misses once its

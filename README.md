@@ -167,8 +167,8 @@ Open:
   second round: -84.6 ps (TNS -0.4 ns) and 9 slew misses in its last view,
   and its global route, with no overflow after all 30 extra iterations,
   reads -59.4 ps (TNS -2.5 ns), hold +0.8 ps and 51 slew misses, the best
-  global route of the top on a legal view so far. Its detailed route had
-  not ended when this commit was made. Run D14, the flow's own stage with
+  global route of the top on a legal view so far. Its detailed route did
+  not converge (below). Run D14, the flow's own stage with
   both rounds, read -135.0 ps and 302 slew misses after its first round's
   global route and -27.5 ps (TNS -0.1 ns) with 11 slew misses in its
   second round's last view, but -160.0 ps (TNS -15.1 ns) and 49 slew misses
@@ -178,6 +178,33 @@ Open:
   86 min, 75 of them in its global route, and D14's stage took 2 h 26 min,
   so `make signoff` from an empty build folder would not end within six
   hours.
+- Why D14's last route read so much worse than its repair's view (record
+  [runs/top_route_sessions.rst](runs/top_route_sessions.rst)): routed in
+  the repair's own session, it put the nets that the repair had just timed
+  on M2 and M3 and on detours through the south strip (41% of each
+  critical net on M2 and M3 at the median; one 106 um net of lane 7 ran
+  115 um on M2). The same netlist and placement routed in a new session
+  with the same arguments (replay X0) reads -56.5 ps (TNS -2.6 ns) and 23
+  slew misses instead of -160.0 ps and 49. Routed in detail (12 threads,
+  capped at 10 iterations, 2,349 violations left) and extracted, that
+  route (replay X1) reads -74.0 ps (TNS -3.1 ns), 11 slew misses and
+  -20.2 ps of hold at FF: the global route now predicts the extraction
+  within about 18 ps, against D8's -24.3 ps estimate and -142.8 ps routed.
+  The router's critical-nets option, tried first, changed nothing at 10%
+  (run D15 repeated D14 to the tenth) and was taken out. The stage now
+  runs round 2 and its last route each after a global route in a session
+  of its own. Which part of the session matters was not found.
+- The detailed routes of D12b and X1 did not converge: about 5,000
+  violations after five iterations, 97% of them in x = 340 to 420 um,
+  y = 20 to 45 um of the south strip, where the response limiter moved
+  with the gap slot copies (its centroid from y = 86 um on D8 to 54 um)
+  beside column 2's crossbar registers, and where the repairs added about
+  150 more large buffers than on D8. Trial D16 (branch `trial16`) holds
+  that part of the strip to 35% during global placement as under
+  `u_bank1`; its clock tree stage reads -7.4 ps against D10's -51.0 ps
+  and the limiter is back in the central channel (y = 91 um). Its global
+  route stage, the first with the new sessions, had not ended when this
+  commit was made, and it has not been routed in detail.
 - Trial D13 anchored each bank's gap slot copy beneath its column. The
   bank's arbitration stayed beside the request ports (the pin order puts
   them at x = 42 to 190 um), so the copy added a hop and the clock tree's
