@@ -794,6 +794,16 @@ The figures of the last whole `signoff` run of each level are in
      - \-
      - \-
      - `top_route_sessions`_
+   * - D16
+     - hyvinkaa_l1c from synthesis (trial): the south strip's 35% hold reaches 70 um under ``u_bank2``; the global route stage of commit e4583f1 (round 2 and the last route in sessions of their own), 8 threads
+     - clock tree and its repair; global route stage running when this table was written
+     - -7.4 after the clock tree (D10: -51.0)
+     - \-
+     - +4.9
+     - \-
+     - \-
+     - \-
+     - `top_route_sessions`_
 
 .. _bank_placement: bank_placement.rst
 .. _bank_global_route: bank_global_route.rst

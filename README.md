@@ -199,9 +199,10 @@ Open:
   y = 20 to 45 um of the south strip, where the response limiter moved
   with the gap slot copies (its centroid from y = 86 um on D8 to 54 um)
   beside column 2's crossbar registers, and where the repairs added about
-  150 more large buffers than on D8. Trial D16 (branch `trial16`) holds
-  that part of the strip to 35% during global placement as under
-  `u_bank1`; its clock tree stage reads -7.4 ps against D10's -51.0 ps
+  150 more large buffers than on D8. Trial D16 holds that part of the
+  strip to 35% during global placement as under `u_bank1` (a change of
+  `anchors.tcl` that is not in this commit until its route is judged);
+  its clock tree stage reads -7.4 ps against D10's -51.0 ps
   and the limiter is back in the central channel (y = 91 um). Its global
   route stage, the first with the new sessions, had not ended when this
   commit was made, and it has not been routed in detail.
