@@ -384,6 +384,8 @@ from that run, and the fix went into the flow or the own checks.
        -2.6 ns) and 23 slew misses against -160.0 ps and 49, no overflow,
        and the same nets' M2 and M3 share fell to 5% at the median; that
        route, detailed-routed with 2,349 violations left and extracted
-       (replay X1), reads -74.0 ps, TNS -3.1 ns and 11 slew misses. The
-       flow's stage with the change (trial D16) had not ended when this
-       was written
+       (replay X1), reads -74.0 ps, TNS -3.1 ns and 11 slew misses. In
+       the flow's stage with the change (trial D16) the route in its own
+       session after round 1 reads -44.3 ps against -54.7 ps in the
+       round's last view; its last route had not ended when this was
+       written, and no top routed in detail with the change exists

@@ -784,6 +784,26 @@ The figures of the last whole `signoff` run of each level are in
      - \-
      - \-
      - `top_route_sessions`_
+   * - X3
+     - as X0 with the repair's placement estimate loaded before the route instead of the guides' parasitics, 1 thread (replay)
+     - one global route
+     - -56.5
+     - -2,600
+     - +3.6
+     - \-
+     - \-
+     - \-
+     - `top_route_sessions`_
+   * - X4
+     - as X0, routed twice in the same new session, 1 thread (replay)
+     - two global routes
+     - -56.5 after the first; -62.9 after the second (59 slew misses)
+     - -2,600; -2,600
+     - +3.6; -3.7
+     - \-
+     - \-
+     - \-
+     - `top_route_sessions`_
    * - D15
      - D10's clock tree, the flow's global route stage of commit 76a0fa0 (``-critical_nets_percentage 10`` in every route), 8 threads
      - stopped in its second round: D14's figures to the tenth through its first round's global route (-135.0 ps, 302 slew misses)
@@ -796,10 +816,10 @@ The figures of the last whole `signoff` run of each level are in
      - `top_route_sessions`_
    * - D16
      - hyvinkaa_l1c from synthesis (trial): the south strip's 35% hold reaches 70 um under ``u_bank2``; the global route stage of commit e4583f1 (round 2 and the last route in sessions of their own), 8 threads
-     - clock tree and its repair; global route stage running when this table was written
-     - -7.4 after the clock tree (D10: -51.0)
-     - \-
-     - +4.9
+     - clock tree and its repair; global route stage: first route (19.8 min), round 1 (28.6 min), route in its own session (18.0 min), round 2; its last route running when this table was written
+     - -7.4 after the clock tree (D10: -51.0); -221.1 after the first route; -54.7 in round 1's last view; -44.3 after the route in its own session; -43.1 after round 2's first pass
+     - \-; -33,100; -1,600; -2,400; -100
+     - +4.9; -8.8; +5.0; -6.5; +5.0
      - \-
      - \-
      - \-

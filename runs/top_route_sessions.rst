@@ -85,8 +85,17 @@ Two more replays were run to find which part of the session matters:
   of the guides' parasitics before the route;
 - X4: a new session that routes the same database twice.
 
-Their results are in the runs table; they were not finished when the flow
-change below was made.
+::
+
+  X3, new session, placement view loaded:  setup -56.5 ps (TNS -2.6 ns), hold  3.6 ps, 23 slew misses
+  X4, first route of the session:          setup -56.5 ps (TNS -2.6 ns), hold  3.6 ps, 23 slew misses
+  X4, second route of the same session:    setup -62.9 ps (TNS -2.6 ns), hold -3.7 ps, 59 slew misses
+
+The timing view before the route does not matter (X3). A second route of
+the same database in the same session does not repeat the first (X4): the
+router keeps state from one route to the next. X4's second route is far
+from D14's -160.0 ps, so the repairs between D14's routes, with their
+legalization, add to it; which state that is was not found.
 
 The flow change
 ---------------
@@ -97,6 +106,20 @@ own, then the last global route in a third session, whose database
 replaces ``5_1_grt.odb`` (``route_round.tcl``, ``mk/top.mk``). The number
 of routes is the same as before (three). Trial D16 is the first run of
 it.
+
+Trial D16 (below, and the runs table) ran the new stage on a placement of
+its own. Its figures, in order::
+
+  route_repair.tcl: round 1, before: setup -221.1 ps (TNS -33.1 ns) at SS, hold -8.8 ps at FF, 2665 slew misses
+  route_repair.tcl: round 1, after the last repair_design, legalized: setup -54.7 ps (TNS -1.6 ns) at SS, hold 5.0 ps at FF, 10 slew misses
+  route_round.tcl: global route in its own session: setup -44.3 ps (TNS -2.4 ns) at SS, hold -6.5 ps at FF, 93 slew misses
+  route_repair.tcl: round 2, after repair_timing pass 1, legalized: setup -43.1 ps (TNS -0.1 ns) at SS, hold 5.0 ps at FF, 8 slew misses
+
+The first route took 19.8 min and round 1 28.6 min; the route in its own
+session took 18.0 min. For the first time the flow's own route after a
+repair reads as well as the repair's last view (10 ps better), where D14's
+read 65 ps worse after its first round and 132.5 ps after its second. The
+stage's last route had not ended when this record was written.
 
 X0's route detailed-routed and extracted (replay X1)
 ----------------------------------------------------
@@ -131,10 +154,11 @@ What this does not show
 -----------------------
 
 - X0 and X1 are replays on a fixed netlist; the flow's stage with the
-  change (trial D16) had not ended when this record was written.
+  change (trial D16) had not ended its last route when this record was
+  written, and D16 has not been routed in detail.
 - The detailed route of X1 is not clean, so X1 is not a candidate for
   sign-off. The hotspot is addressed in trial D16's placement (the south
   strip's partial blockage reaches 70 um under ``u_bank2``), which had
   not been routed.
-- Why the session matters was not found: X3 and X4 above are to tell
-  whether it is the timing view before the route or the router's state.
+- Which state of the router carries over between routes of one session
+  was not found (X3, X4).

@@ -191,9 +191,14 @@ Open:
   -20.2 ps of hold at FF: the global route now predicts the extraction
   within about 18 ps, against D8's -24.3 ps estimate and -142.8 ps routed.
   The router's critical-nets option, tried first, changed nothing at 10%
-  (run D15 repeated D14 to the tenth) and was taken out. The stage now
-  runs round 2 and its last route each after a global route in a session
-  of its own. Which part of the session matters was not found.
+  (run D15 repeated D14 to the tenth) and was taken out. The timing view loaded before the route does
+  not matter (replay X3), but a second route in one session does not repeat
+  the first (replay X4: -62.9 ps and 59 slew misses), so the router carries
+  state between routes; which state was not found. The stage now runs round
+  2 and its last route each after a global route in a session of its own.
+  On trial D16's placement (below) the route in its own session after round
+  1 reads -44.3 ps (TNS -2.4 ns), 10 ps better than round 1's last view,
+  where D14's read 65 ps worse.
 - The detailed routes of D12b and X1 did not converge: about 5,000
   violations after five iterations, 97% of them in x = 340 to 420 um,
   y = 20 to 45 um of the south strip, where the response limiter moved
@@ -204,8 +209,8 @@ Open:
   `anchors.tcl` that is not in this commit until its route is judged);
   its clock tree stage reads -7.4 ps against D10's -51.0 ps
   and the limiter is back in the central channel (y = 91 um). Its global
-  route stage, the first with the new sessions, had not ended when this
-  commit was made, and it has not been routed in detail.
+  route stage, the first with the new sessions, was in its last route when
+  this commit was made, and it has not been routed in detail.
 - Trial D13 anchored each bank's gap slot copy beneath its column. The
   bank's arbitration stayed beside the request ports (the pin order puts
   them at x = 42 to 190 um), so the copy added a hop and the clock tree's
