@@ -114,6 +114,7 @@ its own. Its figures, in order::
   route_repair.tcl: round 1, after the last repair_design, legalized: setup -54.7 ps (TNS -1.6 ns) at SS, hold 5.0 ps at FF, 10 slew misses
   route_round.tcl: global route in its own session: setup -44.3 ps (TNS -2.4 ns) at SS, hold -6.5 ps at FF, 93 slew misses
   route_repair.tcl: round 2, after repair_timing pass 1, legalized: setup -43.1 ps (TNS -0.1 ns) at SS, hold 5.0 ps at FF, 8 slew misses
+  route_repair.tcl: round 2, after the last repair_design, legalized: setup -47.6 ps (TNS -0.1 ns) at SS, hold 5.0 ps at FF, 1 slew misses
 
 The first route took 19.8 min and round 1 28.6 min; the route in its own
 session took 18.0 min. For the first time the flow's own route after a
