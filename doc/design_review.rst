@@ -387,5 +387,5 @@ from that run, and the fix went into the flow or the own checks.
        (replay X1), reads -74.0 ps, TNS -3.1 ns and 11 slew misses. In
        the flow's stage with the change (trial D16) the route in its own
        session after round 1 reads -44.3 ps against -54.7 ps in the
-       round's last view; its last route had not ended when this was
-       written, and no top routed in detail with the change exists
+       round's last view, and its last route -29.4 ps (TNS -1.0 ns) and
+       21 slew misses; no top routed in detail with the change exists yet

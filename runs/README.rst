@@ -816,11 +816,11 @@ The figures of the last whole `signoff` run of each level are in
      - `top_route_sessions`_
    * - D16
      - hyvinkaa_l1c from synthesis (trial): the south strip's 35% hold reaches 70 um under ``u_bank2``; the global route stage of commit e4583f1 (round 2 and the last route in sessions of their own), 8 threads
-     - clock tree and its repair; global route stage: first route (19.8 min), round 1 (28.6 min), route in its own session (18.0 min), round 2; its last route running when this table was written
-     - -7.4 after the clock tree (D10: -51.0); -221.1 after the first route; -54.7 in round 1's last view; -44.3 after the route in its own session; -47.6 in round 2's last view
-     - \-; -33,100; -1,600; -2,400; -100
-     - +4.9; -8.8; +5.0; -6.5; +5.0
-     - \-
+     - clock tree and its repair; global route stage (about 96 min): first route (19.8 min), round 1 (28.6 min), route in its own session (18.0 min), round 2, last route in its own session (no overflow)
+     - -7.4 after the clock tree (D10: -51.0); -221.1 after the first route; -54.7 in round 1's last view; -44.3 after the route in its own session; -47.6 in round 2's last view; -29.4 after the last route
+     - \-; -33,100; -1,600; -2,400; -100; -1,000
+     - +4.9; -8.8; +5.0; -6.5; +5.0; -1.8
+     - 0
      - \-
      - \-
      - `top_route_sessions`_

@@ -115,12 +115,18 @@ its own. Its figures, in order::
   route_round.tcl: global route in its own session: setup -44.3 ps (TNS -2.4 ns) at SS, hold -6.5 ps at FF, 93 slew misses
   route_repair.tcl: round 2, after repair_timing pass 1, legalized: setup -43.1 ps (TNS -0.1 ns) at SS, hold 5.0 ps at FF, 8 slew misses
   route_repair.tcl: round 2, after the last repair_design, legalized: setup -47.6 ps (TNS -0.1 ns) at SS, hold 5.0 ps at FF, 1 slew misses
+  route_round.tcl: global route in its own session: setup -29.4 ps (TNS -1.0 ns) at SS, hold -1.8 ps at FF, 21 slew misses
 
 The first route took 19.8 min and round 1 28.6 min; the route in its own
 session took 18.0 min. For the first time the flow's own route after a
-repair reads as well as the repair's last view (10 ps better), where D14's
-read 65 ps worse after its first round and 132.5 ps after its second. The
-stage's last route had not ended when this record was written.
+repair reads as well as the repair's last view (10 ps better after round
+1, 18 ps better after round 2), where D14's read 65 ps worse after its
+first round and 132.5 ps after its second. The last route, -29.4 ps (TNS
+-1.0 ns) with 21 slew misses and no overflow, is the best global route of
+the top so far. The stage took about 96 min (52.5 min in ORFS's session,
+about 24 min for round 2's session and 20 min for the last), against
+2 h 26 min for D14's. Its detailed route started as this record was
+written.
 
 X0's route detailed-routed and extracted (replay X1)
 ----------------------------------------------------
@@ -154,9 +160,8 @@ registers and the request ports' skid registers.
 What this does not show
 -----------------------
 
-- X0 and X1 are replays on a fixed netlist; the flow's stage with the
-  change (trial D16) had not ended its last route when this record was
-  written, and D16 has not been routed in detail.
+- X0 and X1 are replays on a fixed netlist; D16, the flow's stage with
+  the change, has not been routed in detail yet.
 - The detailed route of X1 is not clean, so X1 is not a candidate for
   sign-off. The hotspot is addressed in trial D16's placement (the south
   strip's partial blockage reaches 70 um under ``u_bank2``), which had

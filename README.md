@@ -209,8 +209,10 @@ Open:
   `anchors.tcl` that is not in this commit until its route is judged);
   its clock tree stage reads -7.4 ps against D10's -51.0 ps
   and the limiter is back in the central channel (y = 91 um). Its global
-  route stage, the first with the new sessions, was in its last route when
-  this commit was made, and it has not been routed in detail.
+  route stage, the first with the new sessions, took about 96 min (D14's:
+  2 h 26 min) and its last route reads -29.4 ps (TNS -1.0 ns), -1.8 ps of
+  hold at FF and 21 slew misses with no overflow, the best global route of
+  the top so far. It has not been routed in detail.
 - Trial D13 anchored each bank's gap slot copy beneath its column. The
   bank's arbitration stayed beside the request ports (the pin order puts
   them at x = 42 to 190 um), so the copy added a hop and the clock tree's
