@@ -262,12 +262,21 @@ puts "anchors.tcl: [llength $flops] L2 miss queue flops in $count rows above the
 # tracks. Holding only the west half of the bank (run D8a) moved the
 # prefetcher to the east half at 55% to 61% of its area, and the global
 # route's overflow with it.
+#
+# The hold reaches on across the foot of the central channel to 70 um into
+# the strip beneath u_bank2. With the gap slot copies (run D10) the response
+# limiter left the central channel (centroid y = 86 um on D8, 54 um on D14)
+# for the strip beside column 2's crossbar registers, and the repairs added
+# about 150 more BUFx12f and BUFx16f there: the detailed routes of D12b and
+# of replay X1 kept over 5,000 violations after five iterations, 97% of them
+# in x = 340 to 420 um, y = 20 to 45 um, while the strip under the east half
+# of u_bank2 held 1% to 17% of its area in cells.
 set bank1 [[$block findInst u_bank1] getBBox]
+set bank2 [[$block findInst u_bank2] getBBox]
 set strip_density 35
-set strip [odb::dbBlockage_create $block \
-  [expr {[$bank1 xMin] - round(10.0 * $dbu)}] 0 \
-  [expr {[$bank1 xMax] + round(10.0 * $dbu)}] [$bank1 yMin]]
+set strip_left [expr {[$bank1 xMin] - round(10.0 * $dbu)}]
+set strip_right [expr {[$bank2 xMin] + round(70.0 * $dbu)}]
+set strip [odb::dbBlockage_create $block $strip_left 0 $strip_right [$bank1 yMin]]
 $strip setMaxDensity $strip_density
 puts [format "anchors.tcl: cells held to %d%% density in x %.1f to %.1f um of the south strip" \
-  $strip_density [expr {([$bank1 xMin] - round(10.0 * $dbu)) / double($dbu)}] \
-  [expr {([$bank1 xMax] + round(10.0 * $dbu)) / double($dbu)}]]
+  $strip_density [expr {$strip_left / double($dbu)}] [expr {$strip_right / double($dbu)}]]
