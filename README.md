@@ -205,8 +205,9 @@ Open:
   with the gap slot copies (its centroid from y = 86 um on D8 to 54 um)
   beside column 2's crossbar registers, and where the repairs added about
   150 more large buffers than on D8. Trial D16 holds that part of the
-  strip to 35% during global placement as under `u_bank1` (a change of
-  `anchors.tcl` that is not in this commit until its route is judged);
+  strip to 35% during global placement as under `u_bank1` (`anchors.tcl`,
+  now the flow's; judged at the clock tree and the global route, not yet
+  by a detailed route);
   its clock tree stage reads -7.4 ps against D10's -51.0 ps
   and the limiter is back in the central channel (y = 91 um). Its global
   route stage, the first with the new sessions, took about 96 min (D14's:
