@@ -25,6 +25,7 @@
     "rtl/top/l1c_miss_router.v",
     "rtl/top/l1c_miss_stage.v",
     "rtl/top/l1c_prefetcher.v",
+    "rtl/top/l1c_pulse_sync.v",
     "rtl/top/l1c_reg_block.v",
     "rtl/top/l1c_req_port.v",
     "rtl/top/l1c_response_limiter.v",
@@ -85,6 +86,7 @@
       "+test=forward_bound",
       "+test=prefetch_throttle",
       "+test=registers_sensor",
+      "+test=droop_pulses",
       "+test=reset_core",
       "+test=reset_sensor",
       "+test=random"

@@ -42,6 +42,7 @@
       "rtl/top/l1c_gap_control.v",
       "rtl/top/l1c_miss_router.v",
       "rtl/top/l1c_prefetcher.v",
+      "rtl/top/l1c_pulse_sync.v",
       "rtl/top/l1c_reg_block.v",
       "rtl/top/l1c_req_port.v",
       "rtl/top/l1c_response_limiter.v",

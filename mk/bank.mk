@@ -25,7 +25,7 @@ bank_key = key=$$( (cat $(2); grep -hP '$(3)' $(BANK_CONFIG)) | sha1sum | cut -c
   fi
 bank-keys:
 	@$(call bank_key,front,$(sort $(wildcard rtl/bank/*.v)) rtl/common/l1c_clock_gate.v rtl/common/l1c_sync.v \
-	  constraints/l1c_bank.func.sdc flow/common/orfs.mk flow/common/synth_check.tcl flow/common/scan_swap.tcl \
+	  constraints/l1c_bank.func.sdc flow/common/orfs.mk flow/common/synth_check.tcl flow/common/unscanned.tcl flow/common/scan_swap.tcl \
 	  flow/common/scan_stitch.tcl flow/l1c_bank/pins.tcl flow/l1c_bank/macros.tcl flow/l1c_bank/pdn.tcl,^export (?!($(BANK_BACK_END_VARIABLES)) ),1_* 2_* 3_* 4_* 5_* 6_* clock_period.txt mem.json route.guide)
 	@$(call bank_key,cts,flow/l1c_bank/pre_cts.tcl flow/l1c_bank/post_cts.tcl,^export (PRE_CTS_TCL|POST_CTS_TCL|SKIP_CTS_REPAIR_TIMING|CTS_[A-Z_]*|L1C_SRAM_CLOCK_OFFSET|HOLD_SLACK_MARGIN|SETUP_SLACK_MARGIN) ,4_* 5_* 6_* route.guide)
 	@$(call bank_key,grt,/dev/null,^export [A-Z_]*GLOBAL_ROUTE[A-Z_]* ,5_* 6_* route.guide)

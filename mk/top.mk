@@ -28,7 +28,7 @@ top_key = key=$$( (cat $(2); grep -hP '$(3)' $(TOP_CONFIG)) | sha1sum | cut -c1-
 .PHONY: top-keys
 top-keys:
 	@$(call top_key,front,$(sort $(wildcard rtl/top/*.v)) rtl/common/l1c_clock_gate.v rtl/common/l1c_sync.v \
-	  constraints/hyvinkaa_l1c.func.sdc flow/common/orfs.mk flow/common/synth_check.tcl flow/common/scan_swap.tcl \
+	  constraints/hyvinkaa_l1c.func.sdc flow/common/orfs.mk flow/common/synth_check.tcl flow/common/unscanned.tcl flow/common/scan_swap.tcl \
 	  flow/common/scan_stitch.tcl $(addprefix $(TOP_FLOW)/,outline.tcl pins.tcl macros.tcl supply.tcl pdn.tcl \
 	  bumps.tcl anchors.tcl release_anchors.tcl place_repair.tcl),^export (?!($(TOP_BACK_END_VARIABLES)) ),1_* 2_* 3_* 4_* 5_* 6_* clock_period.txt mem.json route.guide)
 	@$(call top_key,cts,$(addprefix $(TOP_FLOW)/,gate_place.tcl clock_trunk.tcl clock_common.tcl copy_names.tcl \

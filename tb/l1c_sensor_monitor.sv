@@ -12,6 +12,10 @@ module l1c_sensor_monitor (
   localparam realtime SENSOR_PERIOD = 10.0ns;
   localparam int      SAMPLE_LIMIT = 12;
   localparam int      DROOP_LIMIT = 4;
+  // Without wire and cell delays the synchronizer and the output register take
+  // three edges, and the port shows every alert for at least two cycles.
+  localparam int      DROOP_EDGES = 3;
+  localparam int      DROOP_HELD = 2;
 
   realtime core_period = 0.909ns;
 
@@ -177,6 +181,7 @@ module l1c_sensor_monitor (
   function automatic void droop_check(bit final_check);
     realtime now;
     int      latency;
+    real     held;
     now = $realtime;
     if (!watching) begin
       return;
@@ -197,13 +202,24 @@ module l1c_sensor_monitor (
         continue;
       end
       latency = int'($ceil((alert_time[alert_first] - droop_time[droop_first]) / core_period));
+      if (alert_value[alert_first] == 1'b0 && alert_first > 0) begin
+        held = (alert_time[alert_first] - alert_time[alert_first - 1]) / core_period;
+        if (held < DROOP_HELD - 0.25) begin
+          fail($sformatf("sensor_droop_alert fell at %0t, %0.2f core cycles after it rose (at least %0d)",
+                         alert_time[alert_first], held, DROOP_HELD));
+        end
+        // a fall that the port's two cycles hide is not counted as latency
+        if (held <= DROOP_HELD + 0.25) begin
+          latency = 0;
+        end
+      end
       if (latency > droop_worst) begin
         droop_worst = latency;
       end
       droop_measured++;
-      if (latency > DROOP_LIMIT) begin
-        fail($sformatf("droop alert change at %0t reached sensor_droop_alert after %0d core cycles (limit %0d)",
-                       droop_time[droop_first], latency, DROOP_LIMIT));
+      if (latency > DROOP_EDGES) begin
+        fail($sformatf("droop alert change at %0t reached sensor_droop_alert after %0d core cycles (%0d without delays, limit %0d)",
+                       droop_time[droop_first], latency, DROOP_EDGES, DROOP_LIMIT));
       end
       droop_first++;
       alert_first++;

@@ -240,6 +240,7 @@ module l1c_tb;
       "forward_bound":     test_forward_bound();
       "prefetch_throttle": test_prefetch_throttle();
       "registers_sensor":  test_registers_sensor();
+      "droop_pulses":      test_droop_pulses();
       "reset_core":        test_reset_core();
       "reset_sensor":      test_reset_sensor();
       "random":            test_random();

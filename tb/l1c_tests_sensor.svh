@@ -132,6 +132,38 @@
     cycles(20);
   endtask
 
+  // Alert pulses that rise and fall between two rising edges of core_clk, then
+  // pulses across one edge. Each must show at the port and set droop_seen.
+  task automatic test_droop_pulses();
+    bit [31:0] value;
+    int        starts [$] = '{476, 100, 55, 300, 150, 476, 200, 350, 800, 700};
+    int        widths [$] = '{118, 600, 800, 115, 250, 400, 400, 300, 200, 1000};
+    int        shown_before;
+    read_register(REG_SENSOR_STATUS, value);
+    expect_register(REG_SENSOR_STATUS, value, 32'h0, "SENSOR_STATUS before any alert");
+    foreach (starts[i]) begin
+      shown_before = sensor_monitor.droop_measured;
+      @(posedge core_clk);
+      #(starts[i] * 1ps);
+      l1c_sensor_pkg::droop_level = 1'b1;
+      #(widths[i] * 1ps);
+      l1c_sensor_pkg::droop_level = 1'b0;
+      cycles(12);
+      sensor_monitor.droop_check(1'b0);
+      if (sensor_monitor.droop_measured != shown_before + 2) begin
+        fail($sformatf("a droop alert of %0d ps, %0d ps after an edge, made %0d changes of sensor_droop_alert, not 2",
+                       widths[i], starts[i], sensor_monitor.droop_measured - shown_before));
+      end
+      read_register(REG_SENSOR_STATUS, value);
+      expect_register(REG_SENSOR_STATUS, value, 32'h2,
+                      $sformatf("SENSOR_STATUS after a droop alert of %0d ps, %0d ps after an edge", widths[i], starts[i]));
+      write_register(REG_SENSOR_STATUS, 32'h2);
+      read_register(REG_SENSOR_STATUS, value);
+      expect_register(REG_SENSOR_STATUS, value, 32'h0, "SENSOR_STATUS after W1C");
+    end
+    $display("FIGURE droop_pulses_shown %0d", starts.size());
+  endtask
+
   // throttle registers after an interval end, against the rule
   task automatic check_throttle(string what);
     bit [31:0] status;

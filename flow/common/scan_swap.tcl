@@ -44,9 +44,15 @@ foreach inst [$block getInsts] {
   dict incr swapped SDF$edge
 }
 
-# Nothing else may hold state: no other flop or latch.
+# Nothing else may hold state: no other flop or latch, except those that
+# L1C_UNSCANNED_FLOPS names.
+source [file join [file dirname [info script]] unscanned.tcl]
+set unscanned [unscanned_flops]
 foreach register [all_registers -cells] {
   if {[[[sta::sta_to_db_inst $register] getMaster] isBlock]} {
+    continue
+  }
+  if {[get_full_name $register] in $unscanned} {
     continue
   }
   set cell_name [get_property [get_property $register liberty_cell] name]
@@ -55,3 +61,6 @@ foreach register [all_registers -cells] {
   }
 }
 puts "scan_swap.tcl: [dict get $swapped SDFH] flops swapped to SDFH and [dict get $swapped SDFL] to SDFL, SE on scan_en"
+foreach name $unscanned {
+  puts "scan_swap.tcl: $name left off the chains"
+}

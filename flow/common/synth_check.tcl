@@ -1,8 +1,13 @@
 # After synthesis every register is a plain flop that the scan swap knows (DFFHQN on
-# the rising edge, DFFLQN on the falling edge), and every clock gate is still the
-# wrapper's ICGx1_ASAP7_75t_R.
+# the rising edge, DFFLQN on the falling edge), one that L1C_UNSCANNED_FLOPS names,
+# or the wrapper's ICGx1_ASAP7_75t_R clock gate.
+source [file join [file dirname [info script]] unscanned.tcl]
+set unscanned [unscanned_flops]
 foreach register [all_registers -cells] {
   if {[[[sta::sta_to_db_inst $register] getMaster] isBlock]} {
+    continue
+  }
+  if {[get_full_name $register] in $unscanned} {
     continue
   }
   set cell_name [get_property [get_property $register liberty_cell] name]

@@ -59,6 +59,8 @@ export POST_PDN_TCL = $(flow_dir)/bumps.tcl
 export POST_FLOORPLAN_TCL = $(project)/flow/common/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(project)/flow/common/scan_stitch.tcl
 export L1C_SCAN_CHAINS = core_clk 32 8 sensor_clk 40 1
+# the droop alert's catch flop has an asynchronous set, which no ASAP7 scan flop has
+export L1C_UNSCANNED_FLOPS = u_sensor_bridge/u_droop_sync/caught*
 
 # placement: crossbar registers beneath their columns first, then setup
 # repair after detailed placement

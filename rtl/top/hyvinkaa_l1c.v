@@ -394,6 +394,7 @@ module hyvinkaa_l1c (
   l1c_sensor_bridge u_sensor_bridge (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
     .sensor_reset_n (sensor_reset_n),
     .link_echo      (link_echo),
     .trim_ack       (trim_ack),

@@ -1,6 +1,7 @@
 module l1c_sensor_bridge (
   input  wire       clk,
   input  wire       rst_n,
+  input  wire       scan_en,
   input  wire       sensor_reset_n,
   input  wire       link_echo,
   input  wire       trim_ack,
@@ -51,11 +52,12 @@ module l1c_sensor_bridge (
     .q     ({ack_seen, request_seen})
   );
 
-  l1c_sync u_droop_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (droop_alert),
-    .q     (droop_seen)
+  l1c_pulse_sync u_droop_sync (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (scan_en),
+    .d           (droop_alert),
+    .q           (droop_seen)
   );
 
   assign sensor_reset = ~sensor_up;
