@@ -91,9 +91,9 @@ set_false_path -setup -from [get_ports {scan_in[*]}]
 
 # The droop alert is asynchronous and has no arc in the sensor's Liberty,
 # so no path starts at its pin and no constraint here can bound its wire.
-# Its only load is the first stage of the core_clk synchronizer, which the
-# placer keeps beside the pin, and the droop-latency check measures the
-# routed wire within the 4-cycle latency.
+# It loads only the first stage of the core_clk synchronizer and the set of
+# the catch flop beside it, which the placer keeps beside the pin, and the
+# droop-latency check measures the routed wire within the 4-cycle latency.
 
 # clock-domain crossings
 # core_clk and sensor_clk are asynchronous. Their crossings are level

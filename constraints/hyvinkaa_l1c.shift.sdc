@@ -48,9 +48,8 @@ set_output_delay {*}$sensor_outside -min 0 $sensor_outputs
 # sensor macro
 # The droop alert is asynchronous and has no arc in the sensor's Liberty,
 # so no path starts at its pin and no constraint here can bound its wire.
-# Its only load is the first stage of the core_clk synchronizer, which the
-# placer keeps beside the pin, and the droop-latency check measures the
-# routed wire within the 4-cycle latency.
+# It loads only the first stage of the core_clk synchronizer and the set of
+# the catch flop beside it, which scan_en holds off in this mode.
 
 # clock-domain crossings
 # The clocks stay asynchronous in shift. No chain crosses between them, and

@@ -346,8 +346,8 @@ Three waits can be denied by hits: a chunk write (the victim way is read by
 a hit), the victim-tag read (the issue cycle is used by a demand request)
 and a forward (the bank output register is loaded with a hit, and the bank
 holds the forward credit). ``gap_request`` rises after two consecutive
-denied cycles and stays high while the denial lasts, until the bank
-captures ``req_gap``. The gap marker keeps demand requests out of the next
+denied cycles and falls at the first cycle without a denial or when the
+bank captures ``req_gap``. The gap marker keeps demand requests out of the next
 issue cycle, which frees that issue cycle, the data SRAMs one cycle later
 and the bank output register two cycles later. Denials in the cycle of the
 captured marker and in the two cycles after it are therefore not counted.
@@ -370,7 +370,7 @@ edge at which the bank captures ``fwd_credit``, the bank guarantees:
      - G + 9
    * - the next forward, after the previous one entered the bank output
        register
-     - R + 1, plus the forward bound when it is denied
+     - R + 2, plus the forward bound when it is denied
    * - a forward, from beat 1, when nothing is denied and the credit is
        held
      - 3 (edge F + 3)

@@ -109,7 +109,8 @@ Top ports in ``func``
 ``scan_en`` is 0, so its setup is timed in ``shift`` alone. ``scan_out`` is
 undefined in functional operation. The sensor's own pins are timed by its
 Liberty view inside the block, and the droop alert, which has no arc, by
-the droop-latency check (3.50 core cycles at SS against 4, run D2).
+the droop-latency check, whose figure against its 4 core cycles the
+README's table of targets gives with its run.
 
 Top ports in ``shift``
 ----------------------

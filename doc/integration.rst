@@ -318,7 +318,8 @@ own clock, with both clocks running.
        samples ``core_rst_n`` low, every core-domain output is at its reset
        value; after the first edge that samples ``core_rst_n`` high,
        ``l2_fill_ready`` rises at the third edge and ``lsu_req_ready`` at
-       the seventh (Top-level microarchitecture, Resets); the sensor domain
+       the sixth, so that the seventh edge can take a request (Top-level
+       microarchitecture, Resets); the sensor domain
        keeps running, and the trim at the sensor equals ``SENSOR_TRIM``
        within 40 ``sensor_clk`` cycles after the reset ends
    * - sensor reset alone
@@ -359,10 +360,10 @@ in the central channel, its signal pins on M5 along its north edge.
    * - supply
      - through the macro's own M5 straps, reached from the top's M6 straps
    * - droop alert
-     - the first synchronizer stage beside the pin; the wire from the pin
-       must stay under 0.5 ns, and the routed alert reaches
-       ``sensor_droop_alert`` in 3.50 core cycles at SS against 4 (run D2,
-       own check)
+     - the first synchronizer stage and its catch flop beside the pin; the
+       wire from the pin must stay under 0.5 ns, and the routed latency to
+       ``sensor_droop_alert`` against its 4 core cycles is given, with its
+       run, in the README's table of targets
 
 No document states a rule for chip-level wires over the sensor. Since the
 block uses every layer up to M9 over its area, none is planned.

@@ -511,7 +511,10 @@ pollution:
 The counts are then copied to ``PF_USED``, ``PF_UNUSED`` and
 ``PF_POLLUTION``, and ``PF_INTERVALS`` counts up. The throttle runs when
 ``PF_CTRL.throttle`` is 0 too, but its results are then not in force.
-A write of ``PF_INTERVAL`` takes effect at the next interval.
+A write of ``PF_INTERVAL`` takes effect at the next interval. A write
+whose transfer starts before the edge that accepts the access ending the
+current interval sets the length of the next interval, and one that starts
+at that edge or later sets the length of the one after.
 
 Prefetcher
 ~~~~~~~~~~
@@ -559,7 +562,13 @@ with a ``sensor_temp_valid`` pulse, unless a newer sample replaces it
 first. A sample reaches the port within 12 ``sensor_clk`` cycles. No
 sample is lost while samples come at most once every 16 ``sensor_clk``
 cycles, and no sample is ever shown torn. A change of the droop alert
-reaches ``sensor_droop_alert`` within 4 ``core_clk`` cycles.
+reaches ``sensor_droop_alert`` within 4 ``core_clk`` cycles. Once
+``sensor_droop_alert`` rises it stays high for at least two cycles, so an
+alert of any width is shown and sets ``SENSOR_STATUS.droop_seen``, even
+one that rises and falls between two rising edges of ``core_clk``. Its fall
+then comes at the later of the edge that the alert's fall reaches and the
+second edge after its rise. An alert that rises while the port is still
+high from an earlier one can be shown merged with it.
 
 Scan
 ----

@@ -88,8 +88,9 @@ After a core reset the request ports stay closed until every bank has
 returned its first request credit, so that a request taken in the first
 cycle of ``lsu_req_ready`` finds a credit in its bank and keeps the fixed
 latency. With a bank that pulses its first credit in the first cycle after
-its own reset, the ports open at the seventh edge after the first edge that
-samples ``core_rst_n`` high. ``l2_fill_ready`` rises at the third edge.
+its own reset, after the first edge that samples ``core_rst_n`` high,
+``l2_fill_ready`` rises at the third edge and ``lsu_req_ready`` at the
+sixth, so that the seventh edge can take a request.
 
 Request path
 ------------
@@ -199,8 +200,8 @@ arbitration of bank b and the column registers of bank b read that bank's
 copy. With the one register driving all eight arbiters and four columns,
 the slot took 260 ps to reach bank 3's arbitration on routed run D8.
 
-A bank is expected to keep ``gap_request`` high until it captures
-``req_gap``. The top registers the bank requests and does not act on them
+A bank lowers ``gap_request`` at the first cycle without a denial or when
+it captures ``req_gap``. The top registers the bank requests and does not act on them
 in the five cycles after a decision, because the registered value then
 still predates the bank's sight of the marker. Gaps for banks are
 therefore at least six cycles apart. A limiter request is served only when
@@ -562,11 +563,23 @@ that come at most once every 16 cycles are never replaced.
 Droop alert
 ~~~~~~~~~~~
 
-``droop_alert`` passes a two-stage ``l1c_sync`` on ``core_clk`` beside the
-sensor and one register near the north edge, which drives
-``sensor_droop_alert`` and ``SENSOR_STATUS.droop``. A change reaches the pin
-within three ``core_clk`` cycles plus the wire from the sensor to the first
-stage, which the constraints bound.
+``droop_alert`` passes ``l1c_pulse_sync`` on ``core_clk`` beside the sensor
+and one register near the north edge, which drives ``sensor_droop_alert``
+and ``SENSOR_STATUS.droop``. ``l1c_pulse_sync`` is a two-stage ``l1c_sync``
+with a catch flop. The alert sets the catch flop asynchronously, and the
+first edge at which the synchronized value is high clears it. While that
+value is low, the catch flop is ORed into the first stage, so an alert that
+falls before any edge has sampled it still reaches the port, where it
+stays high for two cycles. A change reaches the pin within three
+``core_clk`` cycles plus the wire from the sensor to the first stage. No
+constraint bounds that wire, because the alert has no arc in the sensor's
+Liberty (specification, Register block and sensor domain), so the
+droop-latency check measures the routed wire.
+
+The catch flop (``u_sensor_bridge.u_droop_sync.caught``) is a DFFASRHQN,
+the one flop with an asynchronous input. Its set is held off while
+``scan_en`` is high, and it stays off the scan chains, because no ASAP7
+scan flop has an asynchronous set.
 
 Clock gating
 ------------

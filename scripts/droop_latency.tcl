@@ -26,16 +26,25 @@ proc flop_of {pin} {
 # of 0 against core_clk makes it one for this measure.
 set_input_delay 0 -clock core_clk [get_pins u_sensor/droop_alert]
 
-# first stage
+# first stage; the alert also reaches the catch flop beside it, whose set arc is
+# part of the worst path to the first stage
 set ends [find_timing_paths -from [get_pins u_sensor/droop_alert] -path_delay max -group_path_count 10 \
   -endpoint_path_count 1]
-if {[llength $ends] != 1} {
-  fail "droop_alert reaches [llength $ends] endpoints, not the first synchronizer stage alone"
+set first ""
+foreach candidate $ends {
+  set inst [flop_of [$candidate pin]]
+  if {[regexp {^(.*/)stage1} [get_full_name $inst] -> synchronizer]} {
+    if {$first ne ""} {
+      fail "droop_alert reaches two first stages, [get_full_name $first] and [get_full_name $inst]"
+    }
+    set first $inst
+    set end $candidate
+  } elseif {![regexp {/caught} [get_full_name $inst]]} {
+    fail "droop_alert reaches [get_full_name [$candidate pin]], neither a first stage nor the catch flop"
+  }
 }
-set end [lindex $ends 0]
-set first [flop_of [$end pin]]
-if {![regexp {^(.*/)stage1} [get_full_name $first] -> synchronizer]} {
-  fail "droop_alert is captured by [get_full_name $first], not by a synchronizer first stage"
+if {$first eq ""} {
+  fail "droop_alert reaches no synchronizer first stage"
 }
 set wire [ps [$end data_arrival_time]]
 set setup [ps [$end margin]]

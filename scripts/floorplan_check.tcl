@@ -18,6 +18,7 @@ set notes {}
 #   bank_chains  scan_in and scan_out bits that pass through the bank macros
 #   channel      widest plain channel between banks, in um
 #   halo         keep-out around the sensor, in um
+#   unscanned    flops left off the chains, which have no ASAP7 scan twin
 set targets {
   l1c_bank {
     utilization 52
@@ -25,6 +26,7 @@ set targets {
     pins {M5 M5}
     chains {core_clk 0 4}
     bank_chains {}
+    unscanned {}
     level "the bank"
   }
   hyvinkaa_l1c {
@@ -35,6 +37,7 @@ set targets {
     bank_chains 32
     channel 12.0
     halo 4.0
+    unscanned {u_sensor_bridge/u_droop_sync/caught*}
     level "the top"
   }
 }
@@ -621,9 +624,23 @@ proc source_port {net} {
 }
 
 set scan_flops {}
+set unscanned [dict create]
+foreach pattern [dict get $target unscanned] {
+  dict set unscanned $pattern {}
+}
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {![regexp {^(DFF|SDF|DHL|DLL|ASYNC)} $name]} {
+    continue
+  }
+  set listed ""
+  dict for {pattern found} $unscanned {
+    if {[string match $pattern [$inst getName]]} {
+      set listed $pattern
+    }
+  }
+  if {$listed ne "" && [regexp {^DFFASRHQN} $name]} {
+    dict lappend unscanned $listed [$inst getName]
     continue
   }
   if {![regexp {^SDF[HL]} $name]} {
@@ -638,6 +655,13 @@ foreach inst [$block getInsts] {
 }
 if {![llength $scan_flops]} {
   fail "no scan flop"
+}
+dict for {pattern found} $unscanned {
+  if {[llength $found] != 1} {
+    fail "[llength $found] DFFASRHQN flops match $pattern, which the targets leave off the chains, not one"
+  } else {
+    puts "off the chains: [lindex $found 0]"
+  }
 }
 
 # chains from scan_in[k] to scan_out[k]

@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
-foreach {pattern y} [list {u_sensor_bridge/u_droop_sync/stage1*} [expr {[$core yMax] - 2 * $row_height}] \
+foreach {pattern y} [list {u_sensor_bridge/u_droop_sync/u_sync/stage1*} [expr {[$core yMax] - 2 * $row_height}] \
                           {u_sensor_bridge/droop$*} [expr {[$core yMin] + $row_height}]] {
   set moved ""
   foreach inst [$block getInsts] {
