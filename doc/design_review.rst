@@ -389,3 +389,20 @@ from that run, and the fix went into the flow or the own checks.
        session after round 1 reads -44.3 ps against -54.7 ps in the
        round's last view, and its last route -29.4 ps (TNS -1.0 ns) and
        21 slew misses; no top routed in detail with the change exists yet
+   * - DR25
+     - high
+     - A droop alert that rises 476 ps after a rising edge of ``core_clk``
+       and falls 118 ps later is never sampled by the synchronizer's first
+       stage. ``sensor_droop_alert`` stays low and ``SENSOR_STATUS``
+       reads 0, although the interface asks for every change of the alert
+       at the port and gives the alert no least width.
+     - ``l1c_pulse_sync``: a catch flop that the alert sets asynchronously
+       and the synchronized value clears, ORed into the first stage while
+       the synchronized value is low. The port then stays high two cycles
+       for any alert, and a long alert's fall keeps its latency.
+     - ``droop_pulses``; the droop-latency check (script) on the routed
+       top
+     - on the RTL before the catch flop, ``droop_pulses`` fails (every
+       alert between two edges is never shown, ``droop_seen`` reads 0);
+       with it, all twelve runs pass; no top with the catch flop is routed
+       yet

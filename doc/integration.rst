@@ -297,6 +297,17 @@ constraints assume. A link from a rising-edge flop to a falling-edge one
 would pass a bit through two flops in one cycle, which is why the order
 must not be changed.
 
+L2 fill order
+-------------
+
+Each bank has one fill buffer, and a beat 0 for a bank whose previous fill
+still holds it stops fills to every bank. A bank can take beat 0 of its
+next fill 12 ``core_clk`` cycles after the edge that takes beat 1 of its
+previous one, when no hit delays that install and no target waits for the
+forward register. An L2 that gives each fill to a bank not among the last
+six filled keeps the fill channel at one line every two cycles
+(specification, Miss entries). Other orders are correct but slower.
+
 Resets
 ------
 

@@ -72,6 +72,12 @@ from = ["u_sensor.droop_alert", "u_sensor_bridge.core_link", "u_sensor_bridge.sa
 reason = "handshake levels, the link and its echo, and the droop alert, each into a two-stage synchronizer"
 
 [[crossing]]
+scheme = "other"
+from = ["u_sensor.droop_alert"]
+to = ["u_sensor_bridge.u_droop_sync.caught"]
+reason = "asynchronous set of the droop alert's catch flop, which holds a pulse that no core_clk edge sampled until the synchronizer that it feeds shows the alert; the bench run droop_pulses tests it"
+
+[[crossing]]
 scheme = "reset"
 from = ["u_sensor_domain.u_reset_sync.stage2"]
 reason = "the sensor domain's synchronized reset, seen by the core through its own synchronizer"
