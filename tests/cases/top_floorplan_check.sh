@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # The floorplan check passes on the placed top and fails on a copy with a mirrored bank,
-# a sensor off the array centre and a sensor_clk chain out of edge order, on a copy with
+# a sensor off the array centre, a sensor_clk chain out of edge order and a second flop
+# that matches the unscanned catch flop's name, on a copy with
 # pins out of order on both edges and a port of no interface, and on a flow configuration
 # that routes above M7. The pin table is written from the placed top and refused on the
 # copy with the stray port.
@@ -41,6 +42,7 @@ expect pass "passes" top-check CHECK_ODB=3_place.odb
 expect fail "u_bank5 is MX, not R0" top-check CHECK_ODB=3_place_misplaced.odb
 expect fail "u_sensor is not at the centre of the bank array" top-check CHECK_ODB=3_place_misplaced.odb
 expect fail "chain 40 has a falling-edge flop after a rising-edge one" top-check CHECK_ODB=3_place_misplaced.odb
+expect fail "2 DFFASRHQN flops match u_sensor_bridge/u_droop_sync/caught\*" top-check CHECK_ODB=3_place_misplaced.odb
 expect fail "MAX_ROUTING_LAYER is M8, the top routes up to M7" top-check CHECK_ODB=3_place.odb ORFS_ARGS=MAX_ROUTING_LAYER=M8
 
 make --no-print-directory own-case-odb CASE_LEVEL=hyvinkaa_l1c CASE_SCRIPT=top_pin_swap.tcl CASE_SOURCE=3_place.odb \

@@ -1,6 +1,7 @@
 # Writes BAD_ODB: SOURCE_ODB with u_bank5 mirrored to MX, the sensor 10 um east of the
-# array centre, and the last falling-edge flop of the sensor_clk chain stitched after
-# the first rising-edge one.
+# array centre, the last falling-edge flop of the sensor_clk chain stitched after
+# the first rising-edge one, and a second unscanned flop beside the droop alert's catch
+# flop.
 read_db $::env(RESULTS_DIR)/$::env(SOURCE_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -40,6 +41,13 @@ set out [[$first_rise findITerm QN] getNet]
 [$first_rise findITerm SI] connect $into
 [$last_fall findITerm SI] connect $out
 [$after findITerm SI] connect $between
+
+set caught [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] \
+  u_sensor_bridge/u_droop_sync/caught*] 0]
+set copy [odb::dbInst_create $block [[$block findInst $caught] getMaster] u_sensor_bridge/u_droop_sync/caught_copy]
+lassign [[$block findInst $caught] getLocation] x y
+$copy setLocation $x $y
+$copy setPlacementStatus PLACED
 
 write_db $::env(RESULTS_DIR)/$::env(BAD_ODB)
 puts "top_misplace.tcl: u_bank5 MX, u_sensor 10 um east, [$first_rise getName] before [$last_fall getName] in $::env(BAD_ODB)"
