@@ -453,10 +453,13 @@ Sign-off results
 
 Sign-off builds the bench once with Verilator and runs the twelve runs
 for the bench check, again with coverage, and once for each mutant. The
-figures below come from ``signoff run`` with ``-j 2`` and ``--only
+bank's figures below come from ``signoff run`` with ``-j 2`` and ``--only
 lock,design,bench,coverage,mutants`` on commit 41474fc, with the two
-levels run at the same time. The bank is tested where it stands, so its
-bench runs are those of the top.
+levels run at the same time, and the top's from the same checks with
+``-j 3`` on commit 94b7e94, which added ``droop_pulses``, while the bank's
+flow ran beside them. The top's run time is that of its twelve runs one
+after another on that build. The bank is tested where it stands, so its
+bench runs are those of the top, without ``droop_pulses``.
 
 .. list-table::
    :header-rows: 1
@@ -466,15 +469,15 @@ bench runs are those of the top.
      - bank (``l1c_bank``)
      - bound
    * - run time of the runs together
-     - 10.5 s
+     - 18.4 s
      - 10.3 s
      - under 40 s
    * - lines covered
-     - 1,003 of 1,003 (100%)
+     - 1,013 of 1,013 (100%)
      - 414 of 414 (100%)
      - 90%
    * - branches covered
-     - 482 of 484 (99.6%)
+     - 487 of 489 (99.6%)
      - 223 of 224 (99.6%)
      - 90%
    * - mutants caught, all modules
@@ -486,7 +489,7 @@ bench runs are those of the top.
      - 18 of 20
      - 14 of 20
    * - wall time of the five checks
-     - 21 min 17 s
+     - 19 min
      - 7 min 42 s
      -
 
@@ -529,6 +532,9 @@ from the bench check of each level.
    * - ``registers_sensor``
      - 0.21
      - 0.20
+   * - ``droop_pulses``
+     - 0.11 (alone, on commit 94b7e94)
+     - \-
    * - ``reset_core``
      - 0.40
      - 0.49
@@ -647,7 +653,8 @@ in normal operation, but the drawn mutant only shows after a core reset.
 The mutants that survive are below. After the register copies of commit
 dfc9886 the top's check (``make ci`` on commit 9e98de5) caught the same
 counts, 29 of 30 and 17 of 20, with the same four survivors; the first is
-drawn as number 18 since the netlist changed.
+drawn as number 18 since the netlist changed. With the droop alert's catch
+flop (commit 94b7e94) the counts and the four survivors are the same.
 
 .. list-table::
    :header-rows: 1
