@@ -88,9 +88,9 @@ After a core reset the request ports stay closed until every bank has
 returned its first request credit, so that a request taken in the first
 cycle of ``lsu_req_ready`` finds a credit in its bank and keeps the fixed
 latency. With a bank that pulses its first credit in the first cycle after
-its own reset, after the first edge that samples ``core_rst_n`` high,
-``l2_fill_ready`` rises at the third edge and ``lsu_req_ready`` at the
-sixth, so that the seventh edge can take a request.
+its own reset, ``l2_fill_ready`` rises at the third edge after the first
+edge that samples ``core_rst_n`` high and ``lsu_req_ready`` at the sixth,
+so that the seventh edge can take a request.
 
 Request path
 ------------

@@ -33,7 +33,10 @@ the routed top of run D8, finished without its ECO (flow of commit 4087c76 with
 fcf20a0, signed off on commit 3a8af92; record
 [runs/top_eco_d8.rst](runs/top_eco_d8.rst)). Testbench figures come from commit
 0487254, and `make ci` gave the same on commit 9e98de5 with the register
-copies. Figures that rest on the abstract SRAM models are estimates.
+copies; the droop alert's catch flop (commit a8ec657) came after every layout
+run above, so the top's layout figures are of the sensor bridge before it,
+and its bench, coverage and mutant figures are from commit 94b7e94. Figures
+that rest on the abstract SRAM models are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -48,7 +51,7 @@ copies. Figures that rest on the abstract SRAM models are estimates.
 | flat timing with parasitics, both levels | met | func: setup -185.7 ps at SS (fill data into `u_bank4`) and +159.4 ps at FF; hold -8.8 ps at SS, -14.5 ps at FF. shift: setup +683.4 ps at SS; hold -9.6 ps at SS, -9.9 ps at FF | runs B11 and D8, own check |
 | conflict-free load hit latency | at most 9 cycles | 9 (the plan's spare cycle taken by the limiter) | bench workload |
 | hit responses per cycle, sustained | at least 3.9 | 4.0 | bench workload |
-| droop alert to the north-edge output | at most 4 cycles | 3 in RTL; 3.32 with the routed wire at SS | bench workload, run D8 own check |
+| droop alert to the north-edge output | at most 4 cycles | 3 in RTL, and an alert of any width shown for two cycles; 3.32 with the routed wire at SS, before the catch flop | bench workload and droop_pulses, run D8 own check |
 | per-partition port budgets, bank side | 382 ps after the uncertainty | 13 of 13 port groups within; fill the tightest at 368.3 ps | run B11, own check |
 | per-partition port budgets, top side | 500 ps | 27 of 101 groups over, worst the fill inputs of `u_bank4` at 781.1 ps | run D8, own check |
 | partition utilization (routed) | 52% | 51.3% | run B9, own routed check |
@@ -61,21 +64,24 @@ copies. Figures that rest on the abstract SRAM models are estimates.
 | cells per bank | about 20,000 | 29,592 once routed, taps, buffers and scan included, fill left out | run B9 |
 | top global route | no overflow | 0 after 17 extra iterations | run R4 |
 | top DRT violations | none | 0 (70 min at 12 threads) | runs D1, D2, D8 |
-| mutants caught, all modules / control | 26 of 30 / 14 of 20 | bank 30 / 18, top 29 / 17 (commits 41474fc and 156f27a) | `signoff` mutants |
-| coverage, lines and branches | 90% | bank 100% and 99.6%, top 100% and 99.6% | `signoff` coverage |
+| mutants caught, all modules / control | 26 of 30 / 14 of 20 | bank 30 / 18 (commit 41474fc), top 29 / 17 (commit 94b7e94) | `signoff` mutants |
+| coverage, lines and branches | 90% | bank 100% and 99.6%, top 100% (1,013 lines) and 99.6% (487 of 489) | `signoff` coverage |
 
 ## State
 
 RTL freeze is declared in the specification (section RTL freeze), at
-commit 8e32a23. One RTL change followed it, with its reason in the same
+commit 8e32a23. Two RTL changes followed it, with their reasons in the same
 section: the fill bus register and the gap slot register each have copies
-beside the logic that they drive (commit dfc9886, run D10). The
+beside the logic that they drive (commit dfc9886, run D10), and the droop
+alert's synchronizer has a catch flop, so that an alert shorter than a core
+cycle is shown (commit a8ec657, review finding DR25, bench run
+`droop_pulses`, record [runs/sensor_droop_catch.rst](runs/sensor_droop_catch.rst)). The
 outline is fixed with it: the bank is 151.2 x 133.92 um (51.3% routed
 utilization), the die 672.2 x 341.8 um with plain channels of 11.66 um.
 
 Closed: the specification and interface documents, the protocol models
 (`make model`), the RTL of both levels at full size, the testbench with
-eleven runs and its reference model, coverage and mutants at both levels,
+twelve runs and its reference model, coverage and mutants at both levels,
 the four-state reset check, the constraints for both modes at both levels,
 the bank from RTL to GDS and its views, the bank's whole `signoff` run
 (SIGNOFF PASS), the top from RTL to a routed GDS with no DRT violation, the
