@@ -23,7 +23,10 @@ proc flop_of {pin} {
 }
 
 # The sensor's Liberty gives droop_alert no arc, so it is no startpoint. An input delay
-# of 0 against core_clk makes it one for this measure.
+# of 0 against core_clk makes it one for this measure. A pulse that falls before an
+# edge reaches the first stage through the catch flop's set and output, arcs that STA
+# leaves out unless asked.
+sta::set_preset_clr_arcs_enabled 1
 set_input_delay 0 -clock core_clk [get_pins u_sensor/droop_alert]
 
 # first stage; the alert also reaches the catch flop beside it, whose set arc is
@@ -82,7 +85,7 @@ set latency [expr {$wire + $setup + 3 * $period + $out}]
 set cycles [expr {$latency / $period}]
 puts [format "droop_latency: %s corner, %s" $corner $parasitics]
 puts [format "  stages      %s, %s, %s" [get_full_name $first] [get_full_name $second] [get_full_name $output]]
-puts [format "  d           %8.1f ps  droop_alert to the first stage" $wire]
+puts [format "  d           %8.1f ps  droop_alert to the first stage, through the catch flop where later" $wire]
 puts [format "  s           %8.1f ps  setup of the first stage" $setup]
 puts [format "  3T          %8.1f ps" [expr {3 * $period}]]
 puts [format "  q           %8.1f ps  output register to sensor_droop_alert, less the first stage's clock" $out]

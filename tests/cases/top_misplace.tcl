@@ -42,10 +42,14 @@ set out [[$first_rise findITerm QN] getNet]
 [$last_fall findITerm SI] connect $out
 [$after findITerm SI] connect $between
 
-set caught [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] \
-  u_sensor_bridge/u_droop_sync/caught*] 0]
-set copy [odb::dbInst_create $block [[$block findInst $caught] getMaster] u_sensor_bridge/u_droop_sync/caught_copy]
-lassign [[$block findInst $caught] getLocation] x y
+foreach inst [$block getInsts] {
+  if {[string match u_sensor_bridge/u_droop_sync/caught* [$inst getName]] &&
+      [string match DFFASRHQN* [[$inst getMaster] getName]]} {
+    set caught $inst
+  }
+}
+set copy [odb::dbInst_create $block [$caught getMaster] u_sensor_bridge/u_droop_sync/caught_copy]
+lassign [$caught getLocation] x y
 $copy setLocation $x $y
 $copy setPlacementStatus PLACED
 
