@@ -68,6 +68,39 @@ the set off and no crossing into the catch flop is found. The probe's
 other failure, ``static/scan_in``, comes from the synthesized netlist,
 which has no chains yet.
 
+Placed top on early bank views
+------------------------------
+
+To try the flow's checks before the routed bank existed, the top was
+built through placement (8 threads) on views of bank B12's global route
+(``write_views.tcl`` on its ``5_1_grt.odb``), in a folder of its own. Its
+figures are of that trial only.
+
+- The floorplan stage stopped in the scan swap: the pattern of the catch
+  flop matched two instances, because the floorplan's tie fanout repair
+  names the flop's RESETN tie cell after it. ``unscanned.tcl`` now counts
+  only DFFASRHQN flops (commit aee9d17); the swap then reads
+  ``14249 flops swapped to SDFH and 8 to SDFL`` and
+  ``u_sensor_bridge/u_droop_sync/caught$_DFFE_PP1P_ left off the chains``,
+  and the stitch builds chains 32 to 39 of 1,777 or 1,778 flops and chain
+  40 of 40.
+- The floorplan check passes on the placed top (14,257 scan flops, the
+  catch flop off the chains) and fails on the misplaced copy with
+  ``2 DFFASRHQN flops match u_sensor_bridge/u_droop_sync/caught*``, beside
+  its earlier failures.
+- STA leaves preset and clear arcs out by default, so the droop-latency
+  check first timed only the alert's direct path through the OR (40.0 ps to
+  the first stage, 3.28 cycles). With those arcs on, a pulse that falls
+  before the edge reaches the first stage through the NAND, the flop's SETN
+  to QN arc and the NOR in 116.4 ps on its rise, and the check reads
+  131.1 ps and 3.38 core cycles at SS against 4::
+
+    d              131.1 ps  droop_alert to the first stage, through the catch flop where later
+    s               23.1 ps  setup of the first stage
+    3T            2727.0 ps
+    q              189.9 ps  output register to sensor_droop_alert, less the first stage's clock
+    droop_latency: slow: 3071.0 ps, 3.38 core cycles (at most 4)
+
 Not checked
 -----------
 

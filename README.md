@@ -99,6 +99,15 @@ synthesized cells by unit, and the sensor views held to their generator by
 `signoff`'s rebuilt check.
 
 Open:
+- The droop alert's catch flop (commit a8ec657) is not yet in a routed top.
+  Its bench run, coverage and mutants pass, a probe of `signoff`'s crossings
+  check on the synthesized top passes the alert's synchronizer and takes the
+  catch flop's set on its listed reason, and on a top placed on the bank's
+  global-route views the droop-latency check reads 3.38 core cycles at SS
+  (131.1 ps to the first stage through the catch flop). Gate-level
+  simulation, equivalence, the crossings check on a final netlist, the scan
+  shift simulation and the routed droop latency with the flop have not been
+  run (record [runs/sensor_droop_catch.rst](runs/sensor_droop_catch.rst)).
 - The routed top is not signed off, and `make signoff` has not passed.
   The last whole `signoff` run of the top is on run D8, finished without
   its ECO (record [runs/top_eco_d8.rst](runs/top_eco_d8.rst)), with SIGNOFF OPEN
