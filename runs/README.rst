@@ -824,6 +824,26 @@ The figures of the last whole `signoff` run of each level are in
      - \-
      - \-
      - `top_route_sessions`_
+   * - B12
+     - l1c_bank, rebuilt from an empty build folder on another machine (bank flow of commit a8ec657, the same as B11's but for the unscanned-flop check, which holds no bank flop); 6 threads
+     - routed, final, GDS, views; whole ``signoff`` (4 threads, 37 min): SIGNOFF PASS, and ``--record`` wrote the same figures as B11 to ``signoff.csv``; to the views 203 min (detailed route 2 h 28 min against B11's 65.7 min, with CI and a trial top beside it)
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0
+     - \-
+     - `sensor_droop_catch`_
+   * - D17
+     - hyvinkaa_l1c from synthesis with the droop alert's catch flop (commit a8ec657) on B12's views, flow of commit 87a8609, 8 threads
+     - placement (synthesis 0.9 min, floorplan 1.0 min, global placement 13.8 min, resizing 3.6 min, detailed placement 6.0 min); gate and floorplan check pass, the catch flop off the chains; droop latency 3.42 core cycles at SS with placement parasitics
+     - +0.50 after placement
+     - 0
+     - \-
+     - \-
+     - \-
+     - \-
+     - `sensor_droop_catch`_
 
 .. _bank_placement: bank_placement.rst
 .. _bank_global_route: bank_global_route.rst
@@ -839,6 +859,7 @@ The figures of the last whole `signoff` run of each level are in
 .. _top_eco: top_eco.rst
 .. _top_pre_route_repair: top_pre_route_repair.rst
 .. _top_route_sessions: top_route_sessions.rst
+.. _sensor_droop_catch: sensor_droop_catch.rst
 .. _top_rebuild_d6: top_rebuild_d6.rst
 .. _top_clock_d7: top_clock_d7.rst
 .. _eco_trial: eco_trial.rst
