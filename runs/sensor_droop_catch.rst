@@ -101,6 +101,29 @@ figures are of that trial only.
     q              189.9 ps  output register to sensor_droop_alert, less the first stage's clock
     droop_latency: slow: 3071.0 ps, 3.38 core cycles (at most 4)
 
+Runs B12 and D17
+----------------
+
+The build folder did not survive the move to another machine, so both
+levels were built again from the committed files. Bank B12 (the bank
+flow of commit a8ec657 at 6 threads) took 203 min to its views, the
+detailed route 2 h 28 min against B11's 65.7 min, with CI and the trial
+top above running beside it for part of that time. Its whole ``signoff``
+(4 threads, 37 min) gives::
+
+  SIGNOFF PASS l1c_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and ``--record`` wrote the same figures as B11's to ``signoff.csv``.
+
+Top D17 (commit 87a8609, 8 threads) is the first top with the catch
+flop, on B12's views. Its placement ends at +0.50 ps (TNS 0), the gate
+and the floorplan check pass with the catch flop off the chains, and the
+droop-latency check reads 3.42 core cycles at SS on placement parasitics
+(d 129.4 ps, q 225.2 ps). Its clock tree stage took 24.1 min and ends at
+-10.7 ps (TNS -69 ps) and +3.2 ps of hold, against trial D16's -7.4 ps
+and +4.9 ps. Its global route stage was started as this record was
+written.
+
 Not checked
 -----------
 
