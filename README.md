@@ -25,8 +25,9 @@ strip with the ports and the crossbar. Picture made by `make top-picture-final`.
 
 Bank figures come from run B9 and its whole `signoff` run on commit
 ccb38ea, which gives SIGNOFF PASS, and again, with the same figures,
-when rebuilt from an empty build folder on commit c3a6d29 (run B10) and on
-commit 2075d8e with the outline goal (run B11). Top figures come from runs T9, R4,
+when rebuilt from an empty build folder on commit c3a6d29 (run B10), on
+commit 2075d8e with the outline goal (run B11), and on another machine with
+the bank flow of commit a8ec657 (run B12, same figures). Top figures come from runs T9, R4,
 D5 and D8 of [runs/README.rst](runs/README.rst), built on the frozen RTL with
 the routed bank's views, and from the whole `signoff` run and the own checks on
 the routed top of run D8, finished without its ECO (flow of commit 4087c76 with
@@ -100,6 +101,9 @@ synthesized cells by unit, and the sensor views held to their generator by
 
 Open:
 - The droop alert's catch flop (commit a8ec657) is not yet in a routed top.
+  Run D17, the first top with it, reached its clock tree (-10.7 ps, hold
+  +3.2 ps) and its global route stage was started; the build folder of the
+  earlier top runs did not survive a change of machine.
   Its bench run, coverage and mutants pass, a probe of `signoff`'s crossings
   check on the synthesized top passes the alert's synchronizer and takes the
   catch flop's set on its listed reason, and on a top placed on the bank's
