@@ -836,7 +836,7 @@ The figures of the last whole `signoff` run of each level are in
      - `sensor_droop_catch`_
    * - D17
      - hyvinkaa_l1c from synthesis with the droop alert's catch flop (commit a8ec657) on B12's views, flow of commit 87a8609, 8 threads
-     - clock tree and its repair (24.1 min; placement: synthesis 0.9 min, floorplan 1.0 min, global placement 13.8 min, resizing 3.6 min, detailed placement 6.0 min); gate and floorplan check pass, the catch flop off the chains; droop latency 3.42 core cycles at SS with placement parasitics; global route stage started, not finished in this record
+     - clock tree and its repair (24.1 min; placement: synthesis 0.9 min, floorplan 1.0 min, global placement 13.8 min, resizing 3.6 min, detailed placement 6.0 min); gate and floorplan check pass, the catch flop off the chains; droop latency 3.42 core cycles at SS with placement parasitics; global route stage: first route with no overflow (31.1 min), then repair round 1 running, not finished in this record
      - +0.50 after placement; -10.7 after the clock tree (D16: -7.4)
      - 0; -69
      - +3.2

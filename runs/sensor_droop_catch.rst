@@ -121,8 +121,8 @@ and the floorplan check pass with the catch flop off the chains, and the
 droop-latency check reads 3.42 core cycles at SS on placement parasitics
 (d 129.4 ps, q 225.2 ps). Its clock tree stage took 24.1 min and ends at
 -10.7 ps (TNS -69 ps) and +3.2 ps of hold, against trial D16's -7.4 ps
-and +4.9 ps. Its global route stage was started as this record was
-written.
+and +4.9 ps. The first global route of its stage took 31.1 min and ends
+with no overflow; repair round 1 was running as this record was written.
 
 Not checked
 -----------

@@ -102,7 +102,7 @@ synthesized cells by unit, and the sensor views held to their generator by
 Open:
 - The droop alert's catch flop (commit a8ec657) is not yet in a routed top.
   Run D17, the first top with it, reached its clock tree (-10.7 ps, hold
-  +3.2 ps) and its global route stage was started; the build folder of the
+  +3.2 ps) and a first global route with no overflow; the build folder of the
   earlier top runs did not survive a change of machine.
   Its bench run, coverage and mutants pass, a probe of `signoff`'s crossings
   check on the synthesized top passes the alert's synchronizer and takes the
