@@ -1,5 +1,5 @@
 Droop alert: the catch flop (bench, crossings probe, runs B12 and D17)
-=====================================================================
+======================================================================
 
 An alert of the sensor's ``droop_alert`` that rises and falls between two
 rising edges of ``core_clk`` never reached ``sensor_droop_alert`` or
