@@ -565,10 +565,11 @@ cycles, and no sample is ever shown torn. A change of the droop alert
 reaches ``sensor_droop_alert`` within 4 ``core_clk`` cycles. Once
 ``sensor_droop_alert`` rises it stays high for at least two cycles, so an
 alert of any width is shown and sets ``SENSOR_STATUS.droop_seen``, even
-one that rises and falls between two rising edges of ``core_clk``. Its fall
-then comes at the later of the edge that the alert's fall reaches and the
-second edge after its rise. An alert that rises while the port is still
-high from an earlier one can be shown merged with it.
+one that rises and falls between two rising edges of ``core_clk``. Its
+fall then comes at the later of the edge that the alert's fall reaches and
+the second edge after its rise. An alert that rises before
+``sensor_droop_alert`` has shown the fall of an earlier one can be shown
+merged with it.
 
 Scan
 ----

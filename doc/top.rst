@@ -563,14 +563,15 @@ that come at most once every 16 cycles are never replaced.
 Droop alert
 ~~~~~~~~~~~
 
-``droop_alert`` passes ``l1c_pulse_sync`` on ``core_clk`` beside the sensor
-and one register near the north edge, which drives ``sensor_droop_alert``
-and ``SENSOR_STATUS.droop``. ``l1c_pulse_sync`` is a two-stage ``l1c_sync``
-with a catch flop. The alert sets the catch flop asynchronously, and the
-first edge at which the synchronized value is high clears it. While that
-value is low, the catch flop is ORed into the first stage, so an alert that
-falls before any edge has sampled it still reaches the port, where it
-stays high for two cycles. A change reaches the pin within three
+``droop_alert`` passes ``l1c_pulse_sync`` on ``core_clk`` beside the
+sensor and one register near the north edge, which drives
+``sensor_droop_alert`` and ``SENSOR_STATUS.droop``. ``l1c_pulse_sync`` is
+a two-stage ``l1c_sync`` with a catch flop. The alert sets the catch flop
+asynchronously, and the first edge at which the synchronized value is high
+clears it. While that value is low, the catch flop is ORed into the first
+stage, so an alert that falls before any edge has sampled it still reaches
+the port, where it stays high for two cycles. A rise, and a fall that the
+two-cycle minimum does not hold back, reaches the pin within three
 ``core_clk`` cycles plus the wire from the sensor to the first stage. No
 constraint bounds that wire, because the alert has no arc in the sensor's
 Liberty (specification, Register block and sensor domain), so the
