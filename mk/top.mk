@@ -114,11 +114,13 @@ top-grt: top-cts
 top-route: top-grt
 	$(call orfs,hyvinkaa_l1c,NUM_CORES=$(TOP_ROUTE_CORES) $(CURDIR)/$(TOP_RESULTS)/5_2_route.odb)
 
-# The ECO keeps the detailed route as 5_2_route_pre_eco.odb and puts its own database in
-# place of 5_2_route.odb with the same time, so that the fill follows it. A detailed route
-# newer than the ECO's database is a new one and gets the ECO again, as does a change of
-# the ECO's scripts. A routed ECO that eco_check.tcl rejects leaves the detailed route in
-# place.
+# The ECO on the routed top is not part of the build. On run D8 its routed repair was
+# worse than the detailed route twice (runs E4 and E5), and the top is finished from
+# the detailed route. The stage stays here, run by hand: it keeps the detailed route as
+# 5_2_route_pre_eco.odb and puts its own database in place of 5_2_route.odb with the
+# same time, so that a later finish follows it. A detailed route newer than the ECO's
+# database is a new one and gets the ECO again, as does a change of the ECO's scripts.
+# A routed ECO that eco_check.tcl rejects leaves the detailed route in place.
 TOP_ECO_SCRIPTS = $(addprefix flow/hyvinkaa_l1c/,copy_names.tcl clock_common.tcl eco_extract.tcl eco_clock.tcl eco_repair.tcl eco_unroute.tcl eco_route.tcl eco_route_scratch.tcl eco_check.tcl)
 top-eco: top-route
 	@key=$$(cat $(TOP_ECO_SCRIPTS) | sha1sum | cut -c1-40); \
@@ -152,7 +154,7 @@ top-eco: top-route
 	  fi; \
 	fi
 
-top-final: top-eco
+top-final: top-route
 	$(call orfs,hyvinkaa_l1c,finish)
 	$(call orfs_run,hyvinkaa_l1c,flow/common/cell_report.tcl,REPORT_ODB=6_final.odb)
 
