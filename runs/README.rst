@@ -844,7 +844,36 @@ The figures of the last whole `signoff` run of each level are in
      - \-
      - \-
      - `sensor_droop_catch`_
-
+   * - D17
+     - as above, the global route stage run again from the clock tree in a new session (the first stopped with its session)
+     - global route stage (2 h 32 min): first route (33.1 min), round 1 (29.9 min), route in its own session and round 2 (37 min), last route in its own session (36 min); no overflow in any route
+     - -159.3 after the first route; -92.7 in round 1's last view; -69.3 after the route in its own session; -29.1 in round 2's last view; -53.1 after the last route
+     - -21,400; -2,100; -2,400; above -50 (printed as -0.0 ns); -1,500
+     - -8.4; +5.1; -0.4; +5.0; -0.2
+     - 0
+     - \-
+     - \-
+     - `top_route_d17`_
+   * - D17
+     - as above
+     - detailed route at 12 threads: no violation after 17 iterations (2 h 33 min)
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0
+     - \-
+     - `top_route_d17`_
+   * - D17
+     - as above
+     - fill, final report (each corner on its own reading of the extraction), GDS (about 28 min)
+     - -71.0 (routed)
+     - -755
+     - -18.9 (-4.8 at SS)
+     - 0
+     - 0
+     - \-
+     - `top_route_d17`_
 .. _bank_placement: bank_placement.rst
 .. _bank_global_route: bank_global_route.rst
 .. _top_placement: top_placement.rst
@@ -868,3 +897,4 @@ The figures of the last whole `signoff` run of each level are in
 .. _top_eco_e4: top_eco_e4.rst
 .. _top_copies_d10: top_copies_d10.rst
 .. _top_route_repair_d12: top_route_repair_d12.rst
+.. _top_route_d17: top_route_d17.rst
