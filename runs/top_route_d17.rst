@@ -106,11 +106,20 @@ Run D8, before the catch flop, read 3.32 cycles; at D17's placement the
 check read 3.42 cycles (d 129.4 ps, q 225.2 ps). The output register's
 path to the north-edge pin is 48 ps longer once routed.
 
+Own checks on the routed top
+----------------------------
+
+::
+
+  slvt_check: hyvinkaa_l1c 6_final.odb: 13413 of 60269 cells are SLVT (22.3%, at most 28%)
+  floorplan_check: stage 6_final passes (14257 scan flops, 76.3% utilization)
+  sensor_timing: slow corner passes
+  sensor_timing: fast corner passes
+
 Not run
 -------
 
 The top's whole ``signoff`` run on D17, and the own checks on the routed
-top other than the droop latency: scan shift, flat timing, partition
-budgets, SLVT share, sensor IR and timing, and the routed floorplan check.
+top for scan shift, flat timing, partition budgets and sensor IR.
 Gate-level simulation, equivalence and the crossings check with the catch
 flop therefore still wait for that run.

@@ -17,33 +17,38 @@ answered 9 cycles after it is accepted.
 The routed bank (run B9): data SRAMs along the north edge in mirrored
 pairs, tag and shadow SRAMs in the southern strip, signal pins on the south
 edge. Picture made by `make bank-picture PICTURE_WIDTH=500`.
-The routed top (run D8, finished without its ECO, M6 and M7 only): the
-eight banks in two rows, the sensor in the central channel and the south
-strip with the ports and the crossbar. Picture made by `make top-picture-final`.
+The routed top (run D17, M6 and M7 only): the eight banks in two rows, the
+sensor in the central channel and the south strip with the ports and the
+crossbar. Picture made by `make top-picture-final`.
 
 ## Targets and results
 
 Bank figures come from run B9 and its whole `signoff` run on commit
-ccb38ea, which gives SIGNOFF PASS, and again, with the same figures,
-when rebuilt from an empty build folder on commit c3a6d29 (run B10), on
-commit 2075d8e with the outline goal (run B11), and on another machine with
-the bank flow of commit a8ec657 (run B12, same figures). Top figures come from runs T9, R4,
-D5 and D8 of [runs/README.rst](runs/README.rst), built on the frozen RTL with
-the routed bank's views, and from the whole `signoff` run and the own checks on
-the routed top of run D8, finished without its ECO (flow of commit 4087c76 with
-fcf20a0, signed off on commit 3a8af92; record
-[runs/top_eco_d8.rst](runs/top_eco_d8.rst)). Testbench figures come from commit
-0487254, and `make ci` gave the same on commit 9e98de5 with the register
-copies; the droop alert's catch flop (commit a8ec657) came after every layout
-run above, so the top's layout figures are of the sensor bridge before it,
-and its bench, coverage and mutant figures are from commit 94b7e94. Figures
-that rest on the abstract SRAM models are estimates.
+ccb38ea, which gives SIGNOFF PASS, and again, with the same figures, when
+rebuilt from an empty build folder (runs B10 and B11) and on another
+machine with the bank flow of commit a8ec657 (run B12). Top figures come
+from the runs of [runs/README.rst](runs/README.rst) named in each row. The
+droop alert's catch flop (commit a8ec657) is in run D17 and in no earlier
+top. Run D17 (flow of commit 87a8609 and, for its finish, 52a2b06; record
+[runs/top_route_d17.rst](runs/top_route_d17.rst)) is routed with no DRT
+violation, extracted and finished to GDS, and its figures here are from
+the flow's final report and the own checks of commit 52a2b06; its
+`signoff` run has not been made. The last whole `signoff` run of the top
+is on run D8, the bridge before the catch flop, finished without its ECO
+(flow of commit 4087c76 with fcf20a0, signed off on commit 3a8af92; record
+[runs/top_eco_d8.rst](runs/top_eco_d8.rst)), and the rows of `signoff`
+figures are D8's. Testbench figures come from commit 0487254, and `make ci`
+gave the same on commit 9e98de5 with the register copies; the bench,
+coverage and mutant figures with the catch flop are from commit 94b7e94.
+Figures that rest on the abstract SRAM models are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | core clock at SS, bank routed | 909 ps | setup +7.8 ps, hold +6.4 ps at FF, TNS 0; `signoff` slack passes in both modes at SS, TT and FF | run B9 |
-| core clock at SS, top placed | 909 ps | WNS +0.05 ps, TNS 0 | run T9 |
-| core clock at SS, top at global route | 909 ps | WNS 0.0 ps, TNS 0, hold +5.0 ps, no slew miss (M6 and M7 with their resistance) | run D5 |
+| core clock at SS, top placed | 909 ps | WNS +0.50 ps, TNS 0 | run D17 |
+| core clock at SS, top at global route | 909 ps | WNS -53.1 ps, TNS -1.5 ns, hold -0.2 ps at FF, 36 slew misses | run D17 |
+| setup, top routed (final report, each corner from its own reading of the extraction) | 0 | -71.0 ps at SS (TNS -0.76 ns), +164.5 ps at FF | run D17 |
+| hold, top routed (final report) | 0 | -18.9 ps at FF (TNS -1.54 ns), -4.8 ps at SS | run D17 |
 | setup, top routed (`signoff`, both modes) | 0 | func: -142.8 ps at SS (687 endpoints, TNS -28.1 ns); shift: no miss | run D8 |
 | hold, top routed (`signoff`, both modes) | 0 | -8.8 ps at SS (1 endpoint), -6.1 ps at TT (28), -14.5 ps at FF (234) | run D8 |
 | slew, top routed | 320 ps | 77 pins over at SS, worst 387 ps; 11 at TT, 8 at FF | run D8 |
@@ -52,19 +57,19 @@ that rest on the abstract SRAM models are estimates.
 | flat timing with parasitics, both levels | met | func: setup -185.7 ps at SS (fill data into `u_bank4`) and +159.4 ps at FF; hold -8.8 ps at SS, -14.5 ps at FF. shift: setup +683.4 ps at SS; hold -9.6 ps at SS, -9.9 ps at FF | runs B11 and D8, own check |
 | conflict-free load hit latency | at most 9 cycles | 9 (the plan's spare cycle taken by the limiter) | bench workload |
 | hit responses per cycle, sustained | at least 3.9 | 4.0 | bench workload |
-| droop alert to the north-edge output | at most 4 cycles | 3 in RTL, and an alert of any width shown for two cycles; 3.32 with the routed wire at SS, before the catch flop | bench workload and droop_pulses, run D8 own check |
+| droop alert to the north-edge output | at most 4 cycles | 3 in RTL, and an alert of any width shown for two cycles; 3.46 with the routed wire at SS (3,143 ps, 123.6 ps to the first stage through the catch flop) | bench workload and droop_pulses, run D17 own check |
 | per-partition port budgets, bank side | 382 ps after the uncertainty | 13 of 13 port groups within; fill the tightest at 368.3 ps | run B11, own check |
 | per-partition port budgets, top side | 500 ps | 27 of 101 groups over, worst the fill inputs of `u_bank4` at 781.1 ps | run D8, own check |
 | partition utilization (routed) | 52% | 51.3% | run B9, own routed check |
-| plain top channels | at most 12 um | 11.66 um; the routed top passes its floorplan check | run D8, own routed check |
-| SLVT share | at most 28% | bank 20.8%, top 21.2% (both routed) | runs B9, D8 |
+| plain top channels | at most 12 um | 11.66 um; the routed top passes its floorplan check | run D17, own routed check |
+| SLVT share | at most 28% | bank 20.8%, top 22.3% (both routed) | runs B9, D17 |
 | static IR drop | bank 0.5%, top 2.5% | bank 0.33%, top 0.81% (VDD) and 0.74% (VSS) from the bump feed model | run B9, run D8 `signoff` ir |
 | IR drop at the sensor's supply pins | 1% | 0.225% | run D8, own check on `signoff`'s voltage map |
-| sensor interface timing | met | capture and trim pass at SS and FF | run D8, own check |
+| sensor interface timing | met | capture and trim pass at SS and FF | run D17, own check |
 | DRC, LVS, routing rules | none | bank 0 and clean; top drc passes (476 of the die's 2,380 windows, as `signoff` draws them), LVS 7 of 7 and routing pass | runs B9, D8 |
 | cells per bank | about 20,000 | 29,592 once routed, taps, buffers and scan included, fill left out | run B9 |
-| top global route | no overflow | 0 after 17 extra iterations | run R4 |
-| top DRT violations | none | 0 (70 min at 12 threads) | runs D1, D2, D8 |
+| top global route | no overflow | 0 | run D17 |
+| top DRT violations | none | 0 (17 iterations, 2 h 33 min at 12 threads) | run D17 |
 | mutants caught, all modules / control | 26 of 30 / 14 of 20 | bank 30 / 18 (commit 41474fc), top 29 / 17 (commit 94b7e94) | `signoff` mutants |
 | coverage, lines and branches | 90% | bank 100% and 99.6%, top 100% (1,013 lines) and 99.6% (487 of 489) | `signoff` coverage |
 
@@ -76,198 +81,68 @@ section: the fill bus register and the gap slot register each have copies
 beside the logic that they drive (commit dfc9886, run D10), and the droop
 alert's synchronizer has a catch flop, so that an alert shorter than a core
 cycle is shown (commit a8ec657, review finding DR25, bench run
-`droop_pulses`, record [runs/sensor_droop_catch.rst](runs/sensor_droop_catch.rst)). The
-outline is fixed with it: the bank is 151.2 x 133.92 um (51.3% routed
+`droop_pulses`, record [runs/sensor_droop_catch.rst](runs/sensor_droop_catch.rst)).
+The outline is fixed with it: the bank is 151.2 x 133.92 um (51.3% routed
 utilization), the die 672.2 x 341.8 um with plain channels of 11.66 um.
 
 Closed: the specification and interface documents, the protocol models
 (`make model`), the RTL of both levels at full size, the testbench with
 twelve runs and its reference model, coverage and mutants at both levels,
 the four-state reset check, the constraints for both modes at both levels,
-the bank from RTL to GDS and its views, the bank's whole `signoff` run
-(SIGNOFF PASS), the top from RTL to a routed GDS with no DRT violation, the
-top's whole `signoff` run on it (drc included), and the project's own checks (`make
-own-checks`, each seen to fail on its bad input in `tests/cases`, the
-routed-layer rule of the floorplan check included). Added since: the
-top's pin order as a table and as a rule of the floorplan check, the
-per-partition port budget check, one clock reference in the flat run and
-the top's signoff, the hand-off views of both levels with their read-back
-(built and read back from the routed bank and from D8's routed top), the ECO route that touches only the changed nets (tried
-on the bank, and clean on the top in three rounds), the ECO's check that
-rejects a routed ECO worse than the detailed route (seen to reject run E4),
-the integration notes, the timing budgets document, the
-synthesized cells by unit, and the sensor views held to their generator by
-`signoff`'s rebuilt check.
+the bank from RTL to GDS with its views and its whole `signoff` run
+(SIGNOFF PASS), the top's flow from RTL to a routed GDS, the project's own
+checks (`make own-checks`, each seen to fail on its bad input in
+`tests/cases`), the top's pin order as a table and as a rule of the
+floorplan check, the per-partition port budget check, the hand-off views of
+both levels with their read-back (from the routed bank and from D8's routed
+top), the integration notes, the timing budgets document, the synthesized
+cells by unit, and the sensor views held to their generator by `signoff`'s
+rebuilt check.
 
 Open:
-- The droop alert's catch flop (commit a8ec657) is not yet in a routed top.
-  Run D17, the first top with it, reached its clock tree (-10.7 ps, hold
-  +3.2 ps) and a first global route with no overflow; the build folder of the
-  earlier top runs did not survive a change of machine.
-  Its bench run, coverage and mutants pass, a probe of `signoff`'s crossings
-  check on the synthesized top passes the alert's synchronizer and takes the
-  catch flop's set on its listed reason, and on a top placed on the bank's
-  global-route views the droop-latency check reads 3.38 core cycles at SS
-  (131.1 ps to the first stage through the catch flop). Gate-level
-  simulation, equivalence, the crossings check on a final netlist, the scan
-  shift simulation and the routed droop latency with the flop have not been
-  run (record [runs/sensor_droop_catch.rst](runs/sensor_droop_catch.rst)).
-- The routed top is not signed off, and `make signoff` has not passed.
-  The last whole `signoff` run of the top is on run D8, finished without
-  its ECO (record [runs/top_eco_d8.rst](runs/top_eco_d8.rst)), with SIGNOFF OPEN
-  (27 passed; open: slack, clocks, electrical; drc, LVS, IR and routing pass).
-  It fails on setup (-142.8 ps at SS), hold (-14.5 ps at FF), slew (77
-  pins at SS), port skew (84.0 ps at SS) and clock slew (112.1 ps at TT), each with its pending row, and flat timing and the
-  top side of the partition budgets fail. Its figures are in
-  `runs/signoff.csv`.
-- Cause of D2's slew and setup misses: the global route's estimate gave M6
-  and M7 no resistance (`set_layer_rc` with a capacitance alone sets it to
-  zero). `route_rc.tcl` now sets both figures from a fit of D2's
-  extraction (`make rc-fit`). Run D5, the global route with them, ended at
-  0.0 ps of setup, +5.0 ps of hold and no slew miss; it was not routed in
-  detail.
-- Run D6 rebuilt both levels from an empty build folder (record
-  [runs/top_rebuild_d6.rst](runs/top_rebuild_d6.rst)). The bank (B11)
-  gives SIGNOFF PASS again, with the outline goal. The top's clock gates
-  now go to their registers before the tree (101 gates, 44.7 um on
-  average). D6's first global route stopped with GRT-0183 (heap underflow)
-  in the stock repair, which is now skipped.
-- Run D7 (record [runs/top_clock_d7.rst](runs/top_clock_d7.rst)) keeps
-  every bank on its own tap and delays the top's clusters up to the latest
-  bank. Its detailed route did not converge: 1,000 violations after two
-  hours, 99% of them in the south strip at x = 160 to 240 um, where the
-  crossing wires of the strip meet the prefetcher (record
-  [runs/top_route_d7.rst](runs/top_route_d7.rst)). It was stopped.
-- Run D8 (same record) holds the strip under `u_bank1` to 35% cell
-  density during global placement and balances each clock tree's last
-  buffers. Its global route has no overflow (34 overflowed cells after 5
-  congestion iterations against D7's 608) and ends at -24.3 ps of setup,
-  +5.1 ps of hold and no slew miss after its repair. Its detailed route is
-  clean after 70 min at 12 threads. Extracted, it reads -142.8 ps of setup
-  at SS, -9.9 ps of hold at FF and 77 slew misses.
-- The global route's estimate is still lighter than the extraction on the
-  nets that matter: on D8's worst path the data path takes 116.6 ps and the
-  launch clock 36.6 ps more once routed, mostly on long M6 nets of the
-  centre rows, whose capacitance is 20% to 25% over the estimate while the
-  mean over all nets is close to it. Run D9 set the estimate to the 90th
-  percentile (1.2 times the capacitance, 1.1 times the resistance). Its
-  repair started from -177.0 ps, near D8's routed figure, and stopped three
-  times with GRT-0183 (heap underflow in the 3D maze route) on the same
-  net, the third time inside repair_design.
-- Run D10 (record [runs/top_copies_d10.rst](runs/top_copies_d10.rst))
-  builds the top from synthesis with copies of the fill bus register for
-  each bank column and of the gap slot register for each bank's
-  arbitration, the two registers whose wires limited D8. On D9's estimate
-  its global route starts at -133.3 ps (TNS -23.8 ns) against D9's -177.0
-  ps (TNS -81.5 ns); its clock tree came out 28 ps worse than D8's. Its
-  repair stopped with GRT-0183 inside repair_design, and the full route
-  that followed failed with GRT-0172. The repair after the global route
-  now keeps no incremental route open: it repairs on the global route's
-  parasitics, read as SPEF over a placement estimate, and ends each round
-  with a full global route. Run D10b, D10's global route again with it,
-  ran its repair rounds without a stop, but the global route after its
-  first round read -210.3 ps and 349 slew misses where the repair's own
-  view, with the changed nets estimated from placement, read -47.0 ps. Its
-  second round reached -23.4 ps in that view; its last global route and
-  its detailed route stopped with the session.
-- The cause of D10b's gap (record
-  [runs/top_route_repair_d12.rst](runs/top_route_repair_d12.rst)): the
-  repair judged its buffers at the positions that it gave them, many over
-  the banks. Detailed placement moved 7,806 cells, 1,374 of them more than
-  5 um, and moving a cell does not estimate its nets again. The repair now
-  legalizes after each step and estimates the moved cells' nets again.
-  On legal positions, D10's first slew repair reads -206.3 ps, not
-  -108.2 ps. Run D12 (two setup passes) ended its repair at -141.3 ps and
-  its global route at -181.6 ps and 296 slew misses. With buffer removal
-  allowed in five setup passes (replay R3) the repair's last view reaches
-  -70.2 ps; without it, buffers stack in series in the channels (seven
-  within 1 um on one path of replay R2). The flow now repairs this way in
-  two rounds (commit f04b141). Run D12b is D12's global route with the new
-  second round: -84.6 ps (TNS -0.4 ns) and 9 slew misses in its last view,
-  and its global route, with no overflow after all 30 extra iterations,
-  reads -59.4 ps (TNS -2.5 ns), hold +0.8 ps and 51 slew misses, the best
-  global route of the top on a legal view so far. Its detailed route did
-  not converge (below). Run D14, the flow's own stage with
-  both rounds, read -135.0 ps and 302 slew misses after its first round's
-  global route and -27.5 ps (TNS -0.1 ns) with 11 slew misses in its
-  second round's last view, but -160.0 ps (TNS -15.1 ns) and 49 slew misses
-  after its last global route, so the placement estimate of the repaired
-  nets is still far from their route and the flow's own stage is no better
-  than D10b's. The stage now takes far longer: D12b's one round took
-  86 min, 75 of them in its global route, and D14's stage took 2 h 26 min,
-  so `make signoff` from an empty build folder would not end within six
-  hours.
-- Why D14's last route read so much worse than its repair's view (record
-  [runs/top_route_sessions.rst](runs/top_route_sessions.rst)): routed in
-  the repair's own session, it put the nets that the repair had just timed
-  on M2 and M3 and on detours through the south strip (41% of each
-  critical net on M2 and M3 at the median; one 106 um net of lane 7 ran
-  115 um on M2). The same netlist and placement routed in a new session
-  with the same arguments (replay X0) reads -56.5 ps (TNS -2.6 ns) and 23
-  slew misses instead of -160.0 ps and 49. Routed in detail (12 threads,
-  capped at 10 iterations, 2,349 violations left) and extracted, that
-  route (replay X1) reads -74.0 ps (TNS -3.1 ns), 11 slew misses and
-  -20.2 ps of hold at FF: the global route now predicts the extraction
-  within about 18 ps, against D8's -24.3 ps estimate and -142.8 ps routed.
-  The router's critical-nets option, tried first, changed nothing at 10%
-  (run D15 repeated D14 to the tenth) and was taken out. The timing view loaded before the route does
-  not matter (replay X3), but a second route in one session does not repeat
-  the first (replay X4: -62.9 ps and 59 slew misses), so the router carries
-  state between routes; which state was not found. The stage now runs round
-  2 and its last route each after a global route in a session of its own.
-  On trial D16's placement (below) the route in its own session after round
-  1 reads -44.3 ps (TNS -2.4 ns), 10 ps better than round 1's last view,
-  where D14's read 65 ps worse.
-- The detailed routes of D12b and X1 did not converge: about 5,000
-  violations after five iterations, 97% of them in x = 340 to 420 um,
-  y = 20 to 45 um of the south strip, where the response limiter moved
-  with the gap slot copies (its centroid from y = 86 um on D8 to 54 um)
-  beside column 2's crossbar registers, and where the repairs added about
-  150 more large buffers than on D8. Trial D16 holds that part of the
-  strip to 35% during global placement as under `u_bank1` (`anchors.tcl`,
-  now the flow's; judged at the clock tree and the global route, not yet
-  by a detailed route);
-  its clock tree stage reads -7.4 ps against D10's -51.0 ps
-  and the limiter is back in the central channel (y = 91 um). Its global
-  route stage, the first with the new sessions, took about 96 min (D14's:
-  2 h 26 min) and its last route reads -29.4 ps (TNS -1.0 ns), -1.8 ps of
-  hold at FF and 21 slew misses with no overflow, the best global route of
-  the top so far. It has not been routed in detail.
-- Trial D13 anchored each bank's gap slot copy beneath its column. The
-  bank's arbitration stayed beside the request ports (the pin order puts
-  them at x = 42 to 190 um), so the copy added a hop and the clock tree's
-  repair ended at -124.6 ps against D10's -51.0 ps. It was not kept.
-- The ECO stage does not improve the top. Its repair now estimates the
-  nets that it makes (D8: -78.4 ps in its own view instead of an optimistic
-  -47.2 ps), and its route keeps the clean wires of each round and ended
-  clean after three rounds (run E4, record
-  [runs/top_eco_e4.rst](runs/top_eco_e4.rst)). But with every other wire
-  held, the rerouted nets detour (median 1.50 times the pins' half-perimeter
-  against 1.19 before), and the routed ECO read -281.2 ps of setup and 459
-  slew misses against D8's -142.8 ps and 77. With threshold swaps first
-  (run E5) the repair reached -59.1 ps in its own view and the route was
-  clean in two rounds, but the routed ECO read -323.5 ps: long crossbar
-  nets that cross a changed cell on M2 were taken up and came back 1.6 to
-  1.7 times longer. `eco_check.tcl` rejects a routed ECO that is worse than
-  the detailed route, and the flow then goes on with the detailed route. A
-  swap-only ECO, which would touch no wire, stopped with a segmentation
-  fault in the global router's callback (trial E6) and is not in the flow.
-- The clock tree's trunk splits at its root, and the top's registers sit
-  about 585 ps after the clock pin on average, to match the banks' internal
-  insertion. With the 5% derate on about 540 ps of unshared clock path,
-  the derate alone costs about 54 ps on a register-to-register path
-  between the halves of the die (record E4). A second trunk for the top's
-  registers with a shared delay gained nothing (trial D11): the clusters'
-  own trees make up their latency, so the unshared part remains.
-- Flat timing against the bank's views: `write_timing_model` writes none
-  of the bank's derates, so the bank's views are optimistic at SS by about
-  21 ps of setup and 22 ps of hold at the bank's inputs and 19 ps at the
-  earliest clock-to-output (Hyvinkaa-L1C hand-off views, Results). This is
-  part of why flat timing and the top's `signoff` differ (review finding
-  DR18); the fill path's difference (225 ps on D2) is not yet explained.
-- The top side of the partition budgets fails on the routed top of D8
-  (27 of 101 groups, worst the fill inputs of `u_bank4` at 781.1 ps
-  against 500 ps).
+- Run D17, the first top with the catch flop, is routed with no DRT
+  violation and finished to GDS, but its whole `signoff` run has not been
+  made. Its final report reads -71.0 ps of setup at SS and -18.9 ps of hold
+  at FF (D8's: -142.8 ps and -9.9 ps). Gate-level simulation, equivalence
+  and the crossings check on its final netlist, and slew, port skew, clock
+  slew, DRC, LVS and IR by `signoff`, have not been run on it, nor the own
+  checks for scan shift, flat timing, partition budgets and sensor IR on
+  the routed top. The scan shift simulation passes on its placed netlist
+  (41 chains, the catch flop off them), and the droop latency, SLVT share,
+  sensor timing and routed floorplan checks pass on the routed top.
+- The top is not signed off, and `make signoff` has not passed. The
+  top's last whole `signoff` run (run D8, the bridge before the catch flop)
+  gives SIGNOFF OPEN (27 passed; open: slack, clocks, electrical; drc, LVS,
+  IR and routing pass), with a pending row for each miss in the table
+  above, and flat timing and the top side of the partition budgets fail.
+  Its figures are in `runs/signoff.csv`.
+- The global route's estimate is lighter than the extraction on the long
+  M6 nets of the centre rows and on nets that the repair changes, so a top
+  that meets timing at global route misses it once routed (D8: -24.3 ps
+  at global route, -142.8 ps extracted; replay X1, routed in a session of
+  its own: -56.5 ps and -74.0 ps). The flow therefore routes after each
+  repair round in a session of its own (records
+  [runs/top_route_sessions.rst](runs/top_route_sessions.rst) and
+  [runs/top_route_repair_d12.rst](runs/top_route_repair_d12.rst)).
+- The ECO on the routed top is not part of the build. On run D8 the
+  routed ECO read worse than the detailed route (runs E4 and E5: -281.2 ps
+  and -323.5 ps against -142.8 ps), because with every other wire held the
+  rerouted nets detour (record [runs/top_eco_e4.rst](runs/top_eco_e4.rst)).
+  Its scripts (`flow/hyvinkaa_l1c/eco_*.tcl`) and `make top-eco` stay in the tree and run at commit 52a2b06; the
+  bank's threshold-swap ECO is part of the bank's flow.
+- The clock trunk splits at its root, and the top's registers sit about
+  585 ps after the clock pin to match the banks' insertion. The 5% derate
+  on about 540 ps of unshared clock path costs about 54 ps on a path
+  between the halves of the die (run E4).
+- `write_timing_model` writes none of the bank's derates, so the bank's
+  views are optimistic at SS by about 21 ps of setup and 22 ps of hold at
+  the bank's inputs (Hyvinkaa-L1C hand-off views, Results). This is part of
+  why flat timing and the top's `signoff` differ (review finding DR18).
+- Run time: on this machine the top's global route stage took 2 h 32 min
+  and its detailed route 2 h 33 min at 12 threads (run D17), so `make
+  signoff` from an empty build folder takes well over six hours.
+- A release of the catch flop's set within its recovery window is argued
+  in the specification (Register block and sensor domain), not simulated.
 - The top's pin-order rule is checked from the floorplan on, in the top's
   flow; CI does not build the top's floorplan, so CI does not check it.
 - `signoff` builds a bench with a long test process by moving that process
@@ -288,7 +163,8 @@ Open:
 | `make model` | the protocol models (needs `rumur`) |
 | `make bank-place` | the bank from RTL through detailed placement |
 | `make bank-gds`, `make bank-views` | the bank to GDS, and its LEF and Liberty views from the routed database |
-| `make top-final`, `make top-eco` | the top to GDS, through the ECO on its routed database, which is kept only if its extraction is no worse than the detailed route's |
+| `make top-final` | the top from RTL to GDS, finished from its detailed route |
+| `make top-eco` | the ECO on the routed top, run by hand and outside `make signoff`; its result is kept only if its extraction is no worse than the detailed route's |
 | `make signoff` | every level to GDS, `signoff` at the bank beside the top's flow, then the top's `signoff` beside the own checks, each recorded in `runs/signoff.csv` |
 | `make own-checks` | the project's own checks on the routed databases (scan shift, flat timing, SLVT share, sensor IR, droop latency, sensor timing, routed utilization and channels) |
 | `make top-correlation` | the global route's worst endpoints against the routed top's extraction, and the reverse |
