@@ -404,5 +404,5 @@ from that run, and the fix went into the flow or the own checks.
        top
      - on the RTL before the catch flop, ``droop_pulses`` fails (every
        alert between two edges is never shown, ``droop_seen`` reads 0);
-       with it, all twelve runs pass; no top with the catch flop is routed
-       yet
+       with it, all twelve runs pass; on routed run D17 the droop-latency
+       check reads 3.46 core cycles at SS

@@ -128,8 +128,9 @@ Open:
   routed ECO read worse than the detailed route (runs E4 and E5: -281.2 ps
   and -323.5 ps against -142.8 ps), because with every other wire held the
   rerouted nets detour (record [runs/top_eco_e4.rst](runs/top_eco_e4.rst)).
-  Its scripts (`flow/hyvinkaa_l1c/eco_*.tcl`) and `make top-eco` stay in the tree and run at commit 52a2b06; the
-  bank's threshold-swap ECO is part of the bank's flow.
+  Its scripts (`flow/hyvinkaa_l1c/eco_*.tcl`) and `make top-eco` stay in
+  the tree and run at commit 52a2b06; the bank's threshold-swap ECO is
+  part of the bank's flow.
 - The clock trunk splits at its root, and the top's registers sit about
   585 ps after the clock pin to match the banks' insertion. The 5% derate
   on about 540 ps of unshared clock path costs about 54 ps on a path
