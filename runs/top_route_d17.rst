@@ -1,5 +1,5 @@
 Top: run D17 routed, the first top with the droop alert's catch flop
-===================================================================
+====================================================================
 
 Run D17 builds the top from synthesis with the catch flop of the droop
 alert's synchronizer (commit a8ec657) on bank B12's views, with the flow of
