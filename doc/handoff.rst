@@ -210,12 +210,12 @@ its own reason, and the bank's views as written pass it.
 Results
 -------
 
-The bank's hand-off was written from its routed database of run B11, and ``make handoff-check-bank`` passes on it. The netlist is
-identical to the flow's ``6_final.v``, and the LEF and the three Liberty
-views are identical to those that the bank's flow wrote for the top. The
-GDS holds 191 child cells, and its only empty cells are the three SRAM
-macros. Every one of the 664 signal ports (the clock aside) has arcs at
-every corner.
+The bank's hand-off is written from its routed database of run B12, and
+``make handoff-check-bank`` passes on it. The netlist is identical to the
+flow's ``6_final.v``, and the LEF and the three Liberty views are identical
+to those that the bank's flow wrote for the top. The GDS holds 191 child
+cells, and its only empty cells are the three SRAM macros. Every one of the
+664 signal ports (the clock aside) has arcs at every corner.
 
 At every corner the views' setup and hold equal the netlist's to 0.01 ps.
 The latest clock-to-output of the view is 0.13 to 2.20 ps earlier than the
@@ -259,15 +259,16 @@ slack in ``func`` (at a data SRAM's address) and 24.1 ps of hold, and at FF
 estimates. Of the port figures above only the setup at ``scan_en`` rests
 on them.
 
-The top's hand-off was written from the routed top of run D8, finished
-without its ECO (``6_final.odb``, its extraction and its GDS with the banks
-and the sensor merged), with the bank's views from run B11's routed
-database. ``make handoff-check`` read every view back and passed at both
-levels and every corner. At the top, 2,204 signal pins are in both the
-LEF and the Liberty, and 2,202 ports were timed on the view and on the
-netlist with its SPEF. Left out of the view, at SS, were up to 53.2 ps of
-setup and 46.5 ps of hold at the inputs and 59.5 ps of the latest and
-91.4 ps of the earliest clock-to-output, each at a scan port. That top is
-not signed off (its setup, hold, slew and clock misses are listed in
-sign-off's pending list), so its views serve integration trials, not tape-out.
+The top's hand-off is written from the routed top of run D17, which
+carries the droop alert's catch flop (``6_final.odb``, its extraction and
+its GDS with the banks and the sensor merged), with the bank's views from
+run B12's routed database. ``make handoff-check`` read every view back and
+passed at both levels and every corner. At the top, 2,204 signal pins are
+in both the LEF and the Liberty, and 2,202 ports were timed on the view and
+on the netlist with its SPEF. Left out of the view, at SS, were up to
+58.9 ps of setup and 47.3 ps of hold at the inputs and 58.2 ps of the
+latest and 90.4 ps of the earliest clock-to-output, each at a scan port.
+That top is not signed off (its setup, hold, slew and clock misses are
+listed in sign-off's pending list), so its views serve integration trials,
+not tape-out.
 Its figures rest on the abstract SRAM models of the banks and are estimates.
