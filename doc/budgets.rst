@@ -9,12 +9,14 @@ external delay counts from the mean clock arrival at the level's registers,
 and each minimum delay is 0, so an input is taken to change no earlier than
 that arrival. Setup is checked with 27 ps of uncertainty and hold with 8 ps.
 
-The measured column gives the worst slack that a run recorded for the
-group, from the last whole ``signoff`` runs and the own checks (runs D2 for
-the top, B9 and B10 for the bank). A run that recorded only its level's
-worst path gives no figure for another group, which therefore reads "not
-measured", or "met" where the level has no miss at all. Flat figures time both levels together, and their port budgets
-count from the mean arrival of all registers, the banks' included.
+The measured column of the top's port tables gives the worst slack that run
+D2 recorded for the group in its ``signoff`` run and the own checks, with
+the bank of runs B9 and B10; no later run records the top's ports by group.
+The partition ports are measured on runs D17 and B12. A run that recorded
+only its level's worst path gives no figure for another group, which
+therefore reads "not measured", or "met" where the level has no miss at
+all. Flat figures time both levels together, and their port budgets count
+from the top's own registers, as the top's ``signoff`` does.
 
 Port environment
 ----------------
@@ -165,11 +167,11 @@ or launches it inside the bank. In ``shift`` each side has 5,000 ps of the
 10 ns period, 4,973 ps after the uncertainty.
 
 The top times its side with the bank's Liberty view, and the bank times
-its side against 500 ps of external delay at every pin. The bank's
-``signoff`` on runs B9 and B10 passes slack in both modes at SS, TT and FF.
-It records only the level's worst, +7.8 ps of setup at SS and +6.4 ps of
-hold at FF, so every bank-side group is met and none has a figure of its
-own.
+its side against 500 ps of external delay at every pin. The partition
+budget check measures each group's worst path delay on both sides at SS
+with the routed extractions, on the top at each of the eight bank
+instances. The table gives the worst instance of the top side against
+500 ps and the bank side against 382 ps.
 
 .. list-table::
    :header-rows: 1
@@ -177,85 +179,76 @@ own.
    * - group
      - pins
      - direction at the bank
-     - top side, measured (D2)
-     - bank side, measured (B9, B10)
+     - top side, worst instance (D17)
+     - bank side (B12)
    * - request
      - ``req_valid``, ``req_prefetch``, ``req_write``, ``req_tag``,
        ``req_set``, ``req_offset``, ``req_byte_en``, ``req_wdata``,
        ``req_id``, ``req_gap``
      - in
-     - not measured
-     - met
+     - 378.1 ps (``u_bank6``)
+     - 255.3 ps
    * - request credit
      - ``req_credit``
      - out
-     - not measured
-     - met
-   * - response
-     - ``rsp_valid``, ``rsp_forward``, ``rsp_id``, ``rsp_data``
+     - 670.7 ps (``u_bank3``), 5 of 8 over
+     - 160.7 ps
+   * - response and gap request
+     - ``rsp_valid``, ``rsp_forward``, ``rsp_id``, ``rsp_data``,
+       ``gap_request``
      - out
-     - hold -14.1 ps at FF into lane 6's entry 3 from ``u_bank6``, -19.9 ps
-       flat; setup not measured
-     - met
+     - 623.9 ps (``u_bank4``), 7 of 8 over
+     - 203.5 ps
    * - response flow control
      - ``rsp_stall``, ``fwd_credit``
      - in
-     - not measured
-     - met
-   * - gap request
-     - ``gap_request``
-     - out
-     - not measured
-     - met
+     - 270.1 ps (``u_bank3``)
+     - 221.5 ps
    * - L2 request
      - ``l2_valid``, ``l2_write``, ``l2_tag``, ``l2_set``, ``l2_offset``,
        ``l2_byte_en``, ``l2_wdata``, ``l2_mshr``
      - out
-     - not measured
-     - met
+     - 510.7 ps (``u_bank0``), 1 of 8 over
+     - 150.2 ps
    * - L2 grant
      - ``l2_grant``
      - in
-     - not measured
-     - met
+     - 394.2 ps (``u_bank0``)
+     - 185.3 ps
    * - fill
      - ``fill_valid``, ``fill_mshr``, ``fill_beat``, ``fill_data``
      - in
-     - setup -180.2 ps at SS from the fill register into ``u_bank4``,
-       -405.0 ps flat; hold not measured
-     - met
+     - 478.7 ps (``u_bank4``)
+     - 368.3 ps
    * - fill credit
      - ``fill_credit``
      - out
-     - not measured
-     - met
+     - 465.9 ps (``u_bank4``)
+     - 207.3 ps
    * - events
      - ``ev_used``, ``ev_unused``, ``ev_pollution``
      - out
-     - not measured
-     - met
+     - 679.2 ps (``u_bank3``), 7 of 8 over
+     - 177.8 ps
    * - insertion position
      - ``insert_lru``
      - in
-     - not measured
-     - met
+     - 498.3 ps (``u_bank0``)
+     - 191.8 ps
    * - reset
      - ``core_rst_n``
      - in
-     - not measured
-     - met
+     - 504.1 ps (``u_bank0``), 1 of 8 over
+     - 187.5 ps
    * - scan
      - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
-     - not measured
-     - met
+     - not timed, wired to the top's scan ports alone
+     - 203.9 ps in, 263.0 ps out
 
-The fill path's -180.2 ps is the worst setup path of run D2 (750 endpoints
-miss, -36.2 ns in all). The fill nets along the bank row slew at up to
-874 ps there, because D2's global route saw M6 and M7 without resistance
-and its repair left their far pins over the limit. The flat run reads the
-path worse, because the bank's Liberty view does not carry that slew into
-the bank. The hold miss of the response group is the worst of D2's 140 at
-FF. These misses stand open in the pending list. Run D5's global route,
-with the resistance given back, ends at 0.0 ps of setup, +5.0 ps of hold
-and no slew miss, and has not been routed in detail.
+Every bank-side group is within its budget, the fill inputs the tightest
+with 13.7 ps to spare. On the top side 21 of the 101 groups are over, all
+but one of them outputs of the banks (events, request credit, responses and
+L2 requests), and the other the reset of ``u_bank0``. These misses stand
+open in the pending list. The level's worst setup path on run D17 is not at
+a bank pin but from a request port to the crossbar.

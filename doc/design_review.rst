@@ -273,9 +273,9 @@ from that run, and the fix went into the flow or the own checks.
        specifies. It fails when the reference lands inside a bank or the
        sensor.
      - flat timing (script)
-     - on run D6's clock tree with estimated parasitics, the flat reference
-       is the same register as the top's own at SS and FF for both clocks;
-       not yet run on a routed top
+     - on routed runs B12 and D17 the flat reference is a top register in
+       every mode and corner, at SS in ``func`` the same register as the
+       partition budgets' (lane 7's entry 2)
    * - DR18
      - high
      - The same fill path into ``u_bank4`` failed setup by 180 ps in the
@@ -285,7 +285,10 @@ from that run, and the fix went into the flow or the own checks.
        are to be read in the flat run against the bank view's arcs and
        clock latency on a routed top built with the corrected parasitics.
      - flat timing (script), partition budgets (script)
-     - not run yet on a routed top
+     - on routed runs B12 and D17, flat timing and the top's ``signoff``
+       read the same worst setup (-71.0 ps at SS) and hold at FF
+       (-18.9 ps), and the fill inputs of ``u_bank4`` read 478.7 ps
+       against 500 ps in the partition budgets, with the fill bus copies
    * - DR19
      - high
      - The specification's partition budget gives the fill bus to a
@@ -295,10 +298,9 @@ from that run, and the fix went into the flow or the own checks.
        (run D5: 0.0 ps at global route). Each bank port group is measured
        on both sides against its budget by an own check.
      - partition budgets (script), ``signoff`` slack on the routed top
-     - bank side passes on run B11 (13 of 13 groups); top side fails on run
-       D6's clock tree with estimated parasitics (29 of 101 groups); run
-       D7's global route ends at -5.9 ps of setup; not yet run on a routed
-       top
+     - bank side passes on run B12 (13 of 13 groups); top side fails on
+       routed run D17 (21 of 101 groups, worst ``u_bank3``'s event outputs
+       at 679.2 ps)
    * - DR20
      - medium
      - The ECO stage's detailed route took up the whole top again (runs E1
@@ -322,10 +324,9 @@ from that run, and the fix went into the flow or the own checks.
        before the tree is built, and the clock report gives each gate's
        distance to its registers' centroid and its leaf capacitance.
      - clock report of each tree, ``signoff`` clocks on the routed top
-     - on run D6's placement 101 gates moved, 44.7 um on average and
-       182.1 um at most; on run D7's tree every gate lies within 61.5 um of
-       its registers' centroid, with at most 386.4 fF below it; clock slew
-       not yet measured on a routed top
+     - on run D7's tree every gate lies within 61.5 um of its registers'
+       centroid, with at most 386.4 fF below it; on routed run D17 the
+       clock slew at TT reads 79.4 ps, with 51 of 14,258 pins over 60 ps
    * - DR22
      - medium
      - ``make signoff`` ran the bank's ``signoff`` before the top's flow and
@@ -336,14 +337,9 @@ from that run, and the fix went into the flow or the own checks.
        at 12 threads, its own pinned count.
      - ``make signoff`` from an empty build folder, stage times in the runs
        table
-     - not run yet; run D8's top took 18 min to placement, 14.5 min for the
-       tree, 72 min for global route and repair and 70 min for the detailed
-       route at 12 threads (D7's did not converge in two hours); its finish
-       took 14 min and the top's whole ``signoff`` 92 min at 12 threads beside the ECO's route. The
-       ECO's route did not end on the top (2 to 51 violations after each of
-       four rounds of 35 to 45 min); the repair after the global route on
-       legal positions (run D14) took 2 h 26 min for the global route
-       stage, against 72 min for D8's
+     - not run yet; on this machine run D17's global route stage and its
+       detailed route at 12 threads each took about 2.5 h, its finish
+       28 min and the top's whole ``signoff`` 168 min at 12 jobs
    * - DR23
      - high
      - The repair after the global route judged the buffers that it put in
@@ -359,12 +355,10 @@ from that run, and the fix went into the flow or the own checks.
        and last, in two rounds.
      - replay G1, runs D12, D12b and D14 (layout runs; record
        ``top_route_repair_d12``)
-     - the repair's last view on D10's clock tree went from -47.0 ps at
-       positions over the banks to -70.2 ps on legal ones (replay R3); D12's
-       global route read 40 ps worse than its last legal view, against
-       163 ps for D10b, but D14's last global route read 132.5 ps worse
-       than its last legal view (-160.0 ps), so the finding stays open;
-       most of that gap is the route's layers and detours (DR24)
+     - on run D17 round 2's last legal view reads -29.1 ps, the last
+       global route -53.1 ps and the routed extraction -71.0 ps at SS, so
+       the route and the extraction still add about 42 ps (in
+       ``signoff/pending``)
    * - DR24
      - high
      - The global route after each repair, run in the repair's own
@@ -380,15 +374,11 @@ from that run, and the fix went into the flow or the own checks.
        first, changed nothing at 10% and was taken out.
      - replays X0 to X4, trial D16 (layout runs; record
        ``top_route_sessions``)
-     - D14's netlist routed in a new session (replay X0): -56.5 ps (TNS
-       -2.6 ns) and 23 slew misses against -160.0 ps and 49, no overflow,
-       and the same nets' M2 and M3 share fell to 5% at the median; that
-       route, detailed-routed with 2,349 violations left and extracted
-       (replay X1), reads -74.0 ps, TNS -3.1 ns and 11 slew misses. In
-       the flow's stage with the change (trial D16) the route in its own
-       session after round 1 reads -44.3 ps against -54.7 ps in the
-       round's last view, and its last route -29.4 ps (TNS -1.0 ns) and
-       21 slew misses; no top routed in detail with the change exists yet
+     - run D17, with the change: the route in its own session after
+       round 1 reads -69.3 ps against -92.7 ps in the round's last view,
+       the last route -53.1 ps with 36 slew misses and no overflow, and
+       the detailed route ends clean; its extraction reads -71.0 ps (TNS
+       -0.75 ns) and 8 slew misses at SS
    * - DR25
      - high
      - A droop alert that rises 476 ps after a rising edge of ``core_clk``
@@ -404,5 +394,7 @@ from that run, and the fix went into the flow or the own checks.
        top
      - on the RTL before the catch flop, ``droop_pulses`` fails (every
        alert between two edges is never shown, ``droop_seen`` reads 0);
-       with it, all twelve runs pass; on routed run D17 the droop-latency
-       check reads 3.46 core cycles at SS
+       with it, all twelve runs pass; on routed run D17 the gate-level
+       simulation of the final netlist passes ``droop_pulses`` in
+       ``signoff``, and the droop-latency check reads 3.46 core cycles at
+       SS

@@ -85,15 +85,15 @@ Static IR drop
    * - top grid, from the bumps to the bank pins and the top's rails
      - 2.5%
      - 0.81% on VDD, 0.74% on VSS
-     - D2, ``signoff`` ir
+     - D17, ``signoff`` ir
    * - sensor supply pins, top grid only
      - 1%
-     - 0.224% at the VDD pin
-     - D2, own check
+     - 0.225% at the VDD pin
+     - D17, own check
    * - sensor ground pin
      - 1%
-     - 0.220% at the VSS pin
-     - D1, own check
+     - 0.222% at the VSS pin
+     - D17, own check
    * - bank grid, from its M5 pins to its cells and SRAMs
      - 0.5%
      - 0.33%
@@ -104,7 +104,7 @@ Hyvinkaa-L1C specification, Power. All of these figures rest on the SRAM
 power of that section (3.0, 1.0 and 0.7 mW per macro, 117.6 mW for the 56
 SRAMs) and on the sensor's 1.5 mW, and are therefore estimates. Cell power
 comes from the activity of the testbench's workload run. The power that
-``signoff`` reports for that workload is 459.5 mW for the top (run D2) and
+``signoff`` reports for that workload is 461.3 mW for the top (run D17) and
 53.6 mW for one bank (runs B9 and B10).
 
 Grid and routing layers
@@ -187,41 +187,28 @@ finds at the top's ports against 45.5 ps.
      - FF
      - run
    * - ``core_clk`` port skew over the 2,791 port registers
-     - 67.2 ps (11 over 45.5 ps)
-     - 46.8 ps (4 over)
-     - not measured
-     - D2, ``signoff``
-   * - ``core_clk`` port skew, earlier tree
-     - 99.3 ps (159 over)
-     - not measured
-     - not measured
-     - D1, ``signoff``
+     - 47.8 ps (15 over 45.5 ps)
+     - 31.2 ps
+     - 41.6 ps
+     - D17, ``signoff``
    * - ``core_clk`` mean arrival at the port registers
-     - 523 ps
-     - not measured
-     - not measured
-     - D1, ``signoff``
-   * - ``core_clk`` mean arrival at the port registers, extracted
-       parasitics
-     - 559.2 ps
-     - not measured
-     - not measured
-     - E2, repair session on D1
+     - 528.3 ps
+     - 406.9 ps
+     - 340.8 ps
+     - D17, ``signoff``
    * - ``core_clk`` slew at register clock pins (limit 60 ps at TT)
-     - not measured
-     - 141.3 ps (177 pins over)
-     - not measured
-     - D2, ``signoff``
-   * - ``sensor_clk`` arrival at its 41 sinks, placement parasitics
-     - 117.9 to 142.0 ps, skew 24.2 ps
-     - not measured
-     - not measured
-     - C4
+     - not judged
+     - 79.4 ps (51 of 14,258 pins over)
+     - not judged
+     - D17, ``signoff``
+   * - ``sensor_clk`` arrival at its reset synchronizer's first stage
+     - 124.1 ps
+     - 92.4 ps
+     - 74.7 ps
+     - D17, ``signoff``
 
-No run records the mean arrival of run D2's registers, and ``sensor_clk``
-has not been measured on a routed top. At FF, run D1's flat timing found
-a bank register clocked at 309 ps, about 40 ps before the mean of the
-top's own registers.
+The earliest port register at SS is the register block's write data, at
+480.5 ps. The figures are of the routed top with its extraction.
 
 Inside a bank the tree starts at its clock pin. The routed bank's views
 used for the top's tree (runs C3 and C4) give an insertion delay of
@@ -265,18 +252,17 @@ is needed.
      - 4b to 4b+3 for bank b
      - ``core_clk``
      - 1,067 to 1,068
-     - scan shift check on the placed bank; the routed bank of run B9
-       passes it
+     - scan shift check on the routed bank of run B12
    * - eight of the top
      - 32 to 39
      - ``core_clk``
      - 1,678 to 1,679
-     - scan shift check on the routed top of run D1; run D2 passes it
+     - scan shift check on the routed top of run D17
    * - one of the sensor domain
      - 40
      - ``sensor_clk``
      - 40
-     - runs D1 and D2
+     - run D17
 
 Every link of every chain inverts (SDFH and SDFL have only QN), so a chain
 of odd length shows the inverse of the bit shifted in. The scan ports are
@@ -410,31 +396,28 @@ SRAM clock offset. Every figure that rests on them is an estimate:
   models.
 
 The top is timed with the bank's Liberty view, which does not carry an
-input's slew into the bank. On the fill bus into ``u_bank4`` the top's
-``signoff`` reads -180.2 ps while the flat timing of both levels reads
--405.0 ps (runs D2 and B10), so the flat run is the closer measure of
-the partition crossings. The sensor's views are the project's own, written by
+input's slew into the bank, so flat timing of both levels is the closer
+measure of the partition crossings. On runs D17 and B12 both read the same
+worst setup (-71.0 ps at SS) and hold at FF (-18.9 ps), on paths inside the
+top. The sensor's views are the project's own, written by
 its generator from the figures of Hyvinkaa-L1C specification, Sensor
 integration.
 
 What was run
 ------------
 
-The bank of run B9 passes its whole ``signoff`` run, and run B10 rebuilt it
-from an empty build folder with the same figures. The routed top of run D2
-went through a whole ``signoff`` run, which ends open on setup
-(-180.2 ps at SS), hold (-14.1 ps at FF), slew (1,042 pins), one output's
-capacitance, port skew (67.2 ps) and clock slew (141.3 ps at TT). Its drc,
-lvs and ir checks and every other check pass or do not apply. The own
-checks on runs D2 and B10 pass but for flat timing.
+The bank of run B9 passes its whole ``signoff`` run, and runs B10 to B12
+rebuilt it with the same figures. The routed top of run D17 went through a
+whole ``signoff`` run, which ends open on setup (-71.0 ps at SS), hold
+(-18.9 ps at FF), slew (8 pins at SS), port skew (47.8 ps at SS) and clock
+slew (79.4 ps at TT). Its gate-level simulation, equivalence, crossings,
+drc, lvs and ir checks and every other check pass or do not apply. The own
+checks on runs D17 and B12 pass but for flat timing and the top side of the
+partition budgets. The hand-off views of both levels were written from
+runs B12 and D17 and read back by ``make handoff-check``.
 
 Not run or not measured:
 
-- sign-off of any routed top after run D2, since the detailed routes of
-  runs D3 to D5 and of the ECO have not been run to the end;
-- the port skew at FF, the mean clock arrival of run D2 and ``sensor_clk``
-  on a routed top;
 - the bank's insertion delay at TT;
 - the IR analysis with the chip's bump map;
-- chip-level routing over the block;
-- the hand-off views, which no tool has yet read back.
+- chip-level routing over the block.

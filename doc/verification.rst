@@ -654,7 +654,8 @@ The mutants that survive are below. After the register copies of commit
 dfc9886 the top's check (``make ci`` on commit 9e98de5) caught the same
 counts, 29 of 30 and 17 of 20, with the same four survivors; the first is
 drawn as number 18 since the netlist changed. With the droop alert's catch
-flop (commit 94b7e94) the counts and the four survivors are the same.
+flop (commit 94b7e94), and in the top's whole ``signoff`` run on routed
+run D17 (commit bb0256d), the counts and the four survivors are the same.
 
 .. list-table::
    :header-rows: 1

@@ -8,7 +8,7 @@ flops and clock gates in. Hold is at the fast corner. Area is standard-cell area
 without taps. A dash means that the figure was not measured in that run.
 Records of the runs that decided something are beside this table.
 The figures of the last whole `signoff` run of each level are in
-`signoff.csv`, written by `signoff run --record` (bank: run B9).
+`signoff.csv`, written by `signoff run --record` (bank: run B9, top: run D17).
 
 .. list-table::
    :header-rows: 1
@@ -873,6 +873,16 @@ The figures of the last whole `signoff` run of each level are in
      - 0
      - 0
      - \-
+     - `top_route_d17`_
+   * - D17
+     - as above, whole ``signoff`` on commit bb0256d (12 jobs, 168 min) and the own checks on the routed top
+     - SIGNOFF OPEN (27 passed; open: slack, clocks, electrical); gate-level simulation with ``droop_pulses``, equivalence, crossings, DRC, LVS, routing and IR pass; scan shift passes (41 chains), flat timing and the top side of the partition budgets fail, sensor IR 0.225%
+     - -71.0 (61 endpoints)
+     - -753
+     - -18.9 at FF (88 endpoints), -6.3 at TT, -4.8 at SS
+     - 0
+     - 0
+     - 10,616 (top cells)
      - `top_route_d17`_
 .. _bank_placement: bank_placement.rst
 .. _bank_global_route: bank_global_route.rst

@@ -84,12 +84,7 @@ SS), setup is half as far out and its total 37 times smaller, while hold at
 FF is 9 ps worse. The global route's last reading (-53.1 ps) is 18 ps
 lighter than the extraction, as in replay X1 (-56.5 ps and -74.0 ps).
 The flow's own drop analysis reads 0.74% and 1.37% for its two supply
-nets; `signoff`'s IR check with the bump feed model has not been run on
-this top.
-
-The scan shift simulation (``make scan-shift-top TOP_STAGE=3_place``, with
-the routed bank B12) passes on D17's placed netlist: 41 chains of the
-expected length and inversion, the catch flop on none of them.
+nets.
 
 Droop alert latency
 -------------------
@@ -116,10 +111,89 @@ Own checks on the routed top
   sensor_timing: slow corner passes
   sensor_timing: fast corner passes
 
+Sign-off
+--------
+
+The top's whole ``signoff`` run (``make top-signoff``, 12 jobs, 168 min,
+on commit bb0256d) gives::
+
+  SIGNOFF OPEN hyvinkaa_l1c (not signed off): 27 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, faults, record
+
+Gate-level simulation of the final netlist passes every bench run,
+``droop_pulses`` among them (``FIGURE droop_pulses_shown 10``), with the
+catch flop in it as a flop with an asynchronous set. Equivalence and the
+crossings check pass, as do DRC (476 of the die's 2,380 windows), LVS (7 of
+7), routing, the power grid and IR (0.81% on VDD and 0.74% on VSS). The
+open items::
+
+  fail setup/func/SS: -0.070993 ns, g_port[0].u_port/main_entry[129]$_DFF_P_/QN to u_crossbar/g_column[2].u_column/g_row[0].u_request_gate/u_icg/ENA; 61 of 31754 endpoints miss, by 0.7534 ns in all
+  fail hold/func/SS: -0.004803 ns, u_sensor_bridge/u_handshake_sync/stage2[0]$_SDFF_PN0_/QN to u_sensor_bridge/u_handshake_sync/stage1[1]$_SDFF_PN0_/SI; 2 of 31795 endpoints miss
+  fail hold/func/TT: -0.006303 ns, g_lane[4].u_lane/forward[65]$_DFF_P_/QN to g_lane[4].u_lane/lsu_data[65]$_DFF_P_/D; 6 of 31795 endpoints miss
+  fail hold/func/FF: -0.01888 ns, g_lane[6].u_lane/forward[16]$_DFF_P_/QN to g_lane[6].u_lane/lsu_data[16]$_DFF_P_/D; 88 of 31795 endpoints miss, by 0.356 ns in all
+  fail slew/func/SS: 8 pins over; worst place25981/A 0.3841 ns (at most 0.32)
+  fail port_skew/func/SS/core_clk: 0.047834 ns (at most 0.04545), u_reg_block/wdata[2]$_DFFE_PP_/CLK at 0.4805, mean 0.5283; 15 of 2791 port registers over
+  fail slew/func/TT: 79.44 ps (at most 60), g_lane[7].u_lane/write_pointer[2]$_SDFFE_PN0P_/CLK; 51 of 14258 pins over
+
+The shift mode has the same hold and slew misses and no setup miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``signoff`` figure
+     - D8
+     - D17
+   * - setup at SS
+     - -142.8 ps (687 endpoints)
+     - -71.0 ps (61)
+   * - hold at SS, TT, FF
+     - -8.8, -6.1, -14.5 ps
+     - -4.8, -6.3, -18.9 ps
+   * - hold misses at FF
+     - 234
+     - 88
+   * - slew misses at SS, TT, FF
+     - 77, 11, 8
+     - 8, 4, 4
+   * - port skew at SS
+     - 84.0 ps (9 over)
+     - 47.8 ps (15 over)
+   * - clock slew at TT
+     - 112.1 ps (281 pins)
+     - 79.4 ps (51 pins)
+   * - IR, VDD and VSS
+     - 0.81%, 0.74%
+     - 0.81%, 0.74%
+
+Own checks on the routed top, after sign-off
+--------------------------------------------
+
+::
+
+  scan_shift.sh: top passes, 41 chains
+  flat_timing: FAIL func  slow setup worst slack    -71.0 ps at u_crossbar/g_column[2].u_column/g_row[0].u_request_gate/u_icg/ENA (propagated clocks)
+  flat_timing: FAIL func  slow hold  worst slack     -4.8 ps at u_sensor_bridge/u_handshake_sync/stage1[1]$_SDFF_PN0_/SI (propagated clocks)
+  flat_timing: func  fast setup worst slack    155.9 ps at u_miss_router/out_entry[65]$_DFF_P_/D (propagated clocks)
+  flat_timing: FAIL func  fast hold  worst slack    -18.9 ps at g_lane[6].u_lane/lsu_data[16]$_DFF_P_/D (propagated clocks)
+  flat_timing: shift slow setup worst slack    642.9 ps at u_sensor_bridge/u_sensor_reset_sync/stage1$_SDFF_PN1_/D (propagated clocks)
+  flat_timing: FAIL shift slow hold  worst slack     -4.8 ps at u_sensor_bridge/u_handshake_sync/stage1[1]$_SDFF_PN0_/SI (propagated clocks)
+  flat_timing: shift fast setup worst slack    773.7 ps at u_sensor_bridge/u_sensor_reset_sync/stage1$_SDFF_PN1_/D (propagated clocks)
+  flat_timing: FAIL shift fast hold  worst slack     -0.8 ps at u_sensor_bridge/u_handshake_sync/stage1[1]$_SDFF_PN0_/SI (propagated clocks)
+  partition_budgets: FAIL 21 of 101 groups over their budget or without a timed path
+  sensor_ir: worst 0.225% (1.57 mV of 0.70 V) on VDD at (334.5720, 184.6800), at most 1%
+
+The scan shift simulation runs on the routed netlists of D17 and B12, with
+the catch flop on no chain. Flat timing with both levels' netlists and
+extractions gives the same worst setup and FF hold as ``signoff`` on the
+bank's views. The partition budgets at the top now miss worst at
+``u_bank3``'s event outputs (679.2 ps) and request credit (670.7 ps); the
+fill inputs of ``u_bank4``, D8's worst at 781.1 ps, read 478.7 ps with the
+fill bus copies. The hand-off views of both levels were written from D17
+and B12 and read back (``make handoff handoff-check``, both levels pass).
+
 Not run
 -------
 
-The top's whole ``signoff`` run on D17, and the own checks on the routed
-top for scan shift, flat timing, partition budgets and sensor IR.
-Gate-level simulation, equivalence and the crossings check with the catch
-flop therefore still wait for that run.
+``make signoff`` from an empty build folder, which on this machine would
+take well over six hours (global route stage and detailed route each about
+2.5 h). The release of the catch flop's set within its recovery window is
+argued, not simulated.

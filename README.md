@@ -27,50 +27,44 @@ Bank figures come from run B9 and its whole `signoff` run on commit
 ccb38ea, which gives SIGNOFF PASS, and again, with the same figures, when
 rebuilt from an empty build folder (runs B10 and B11) and on another
 machine with the bank flow of commit a8ec657 (run B12). Top figures come
-from the runs of [runs/README.rst](runs/README.rst) named in each row. The
-droop alert's catch flop (commit a8ec657) is in run D17 and in no earlier
-top. Run D17 (flow of commit 87a8609 and, for its finish, 52a2b06; record
-[runs/top_route_d17.rst](runs/top_route_d17.rst)) is routed with no DRT
-violation, extracted and finished to GDS, and its figures here are from
-the flow's final report and the own checks of commit 52a2b06; its
-`signoff` run has not been made. The last whole `signoff` run of the top
-is on run D8, the bridge before the catch flop, finished without its ECO
-(flow of commit 4087c76 with fcf20a0, signed off on commit 3a8af92; record
-[runs/top_eco_d8.rst](runs/top_eco_d8.rst)), and the rows of `signoff`
-figures are D8's. Testbench figures come from commit 0487254, and `make ci`
-gave the same on commit 9e98de5 with the register copies; the bench,
-coverage and mutant figures with the catch flop are from commit 94b7e94.
-Figures that rest on the abstract SRAM models are estimates.
+from run D17, the first top with the droop alert's catch flop (flow of
+commit 87a8609 and, for its finish, 52a2b06), and from its whole `signoff`
+run and the own checks on commit bb0256d (record
+[runs/top_route_d17.rst](runs/top_route_d17.rst)), unless a row names
+another run of [runs/README.rst](runs/README.rst). Testbench figures come
+from commit 0487254, and `make ci` gave the same on commit 9e98de5 with the
+register copies; the bench, coverage and mutant figures with the catch flop
+are from commit 94b7e94. Figures that rest on the abstract SRAM models are
+estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | core clock at SS, bank routed | 909 ps | setup +7.8 ps, hold +6.4 ps at FF, TNS 0; `signoff` slack passes in both modes at SS, TT and FF | run B9 |
 | core clock at SS, top placed | 909 ps | WNS +0.50 ps, TNS 0 | run D17 |
 | core clock at SS, top at global route | 909 ps | WNS -53.1 ps, TNS -1.5 ns, hold -0.2 ps at FF, 36 slew misses | run D17 |
-| setup, top routed (final report, each corner from its own reading of the extraction) | 0 | -71.0 ps at SS (TNS -0.76 ns), +164.5 ps at FF | run D17 |
-| hold, top routed (final report) | 0 | -18.9 ps at FF (TNS -1.54 ns), -4.8 ps at SS | run D17 |
-| setup, top routed (`signoff`, both modes) | 0 | func: -142.8 ps at SS (687 endpoints, TNS -28.1 ns); shift: no miss | run D8 |
-| hold, top routed (`signoff`, both modes) | 0 | -8.8 ps at SS (1 endpoint), -6.1 ps at TT (28), -14.5 ps at FF (234) | run D8 |
-| slew, top routed | 320 ps | 77 pins over at SS, worst 387 ps; 11 at TT, 8 at FF | run D8 |
-| port skew at the top's port registers | 45.5 ps | 84.0 ps at SS (9 of 2,791 registers over), 51.8 ps at TT | run D8 |
-| clock slew at TT | 60 ps | 112.1 ps (281 pins over) | run D8 |
-| flat timing with parasitics, both levels | met | func: setup -185.7 ps at SS (fill data into `u_bank4`) and +159.4 ps at FF; hold -8.8 ps at SS, -14.5 ps at FF. shift: setup +683.4 ps at SS; hold -9.6 ps at SS, -9.9 ps at FF | runs B11 and D8, own check |
+| setup, top routed (`signoff`, both modes) | 0 | func: -71.0 ps at SS (61 of 31,754 endpoints, TNS -0.75 ns); shift: no miss | run D17 |
+| hold, top routed (`signoff`, both modes) | 0 | -4.8 ps at SS (2 endpoints), -6.3 ps at TT (6), -18.9 ps at FF (88) | run D17 |
+| slew, top routed | 320 ps | 8 pins over at SS, worst 384 ps; 4 at TT, 4 at FF | run D17 |
+| port skew at the top's port registers | 45.5 ps | 47.8 ps at SS (15 of 2,791 registers over); TT passes | run D17 |
+| clock slew at TT | 60 ps | 79.4 ps (51 of 14,258 pins over) | run D17 |
+| flat timing with parasitics, both levels | met | func: setup -71.0 ps at SS (crossbar column 2's request gate) and +155.9 ps at FF; hold -4.8 ps at SS, -18.9 ps at FF. shift: setup +642.9 ps at SS; hold -4.8 ps at SS, -0.8 ps at FF | runs B12 and D17, own check |
 | conflict-free load hit latency | at most 9 cycles | 9 (the plan's spare cycle taken by the limiter) | bench workload |
 | hit responses per cycle, sustained | at least 3.9 | 4.0 | bench workload |
-| droop alert to the north-edge output | at most 4 cycles | 3 in RTL, and an alert of any width shown for two cycles; 3.46 with the routed wire at SS (3,143 ps, 123.6 ps to the first stage through the catch flop) | bench workload and droop_pulses, run D17 own check |
-| per-partition port budgets, bank side | 382 ps after the uncertainty | 13 of 13 port groups within; fill the tightest at 368.3 ps | run B11, own check |
-| per-partition port budgets, top side | 500 ps | 27 of 101 groups over, worst the fill inputs of `u_bank4` at 781.1 ps | run D8, own check |
+| droop alert to the north-edge output | at most 4 cycles | 3 in RTL, and an alert of any width shown for two cycles (also on D17's final netlist); 3.46 with the routed wire at SS (3,143 ps, 123.6 ps to the first stage through the catch flop) | bench workload and droop_pulses, run D17 own check |
+| per-partition port budgets, bank side | 382 ps after the uncertainty | 13 of 13 port groups within; fill the tightest at 368.3 ps | run B12, own check |
+| per-partition port budgets, top side | 500 ps | 21 of 101 groups over, worst the event outputs of `u_bank3` at 679.2 ps | run D17, own check |
 | partition utilization (routed) | 52% | 51.3% | run B9, own routed check |
 | plain top channels | at most 12 um | 11.66 um; the routed top passes its floorplan check | run D17, own routed check |
 | SLVT share | at most 28% | bank 20.8%, top 22.3% (both routed) | runs B9, D17 |
-| static IR drop | bank 0.5%, top 2.5% | bank 0.33%, top 0.81% (VDD) and 0.74% (VSS) from the bump feed model | run B9, run D8 `signoff` ir |
-| IR drop at the sensor's supply pins | 1% | 0.225% | run D8, own check on `signoff`'s voltage map |
+| static IR drop | bank 0.5%, top 2.5% | bank 0.33%, top 0.81% (VDD) and 0.74% (VSS) from the bump feed model | runs B9, D17 `signoff` ir |
+| IR drop at the sensor's supply pins | 1% | 0.225% | run D17, own check on `signoff`'s voltage map |
 | sensor interface timing | met | capture and trim pass at SS and FF | run D17, own check |
-| DRC, LVS, routing rules | none | bank 0 and clean; top drc passes (476 of the die's 2,380 windows, as `signoff` draws them), LVS 7 of 7 and routing pass | runs B9, D8 |
+| scan shift through every chain | passes | bank 4 chains, top 41 chains (routed netlists), the catch flop on none | runs B12, D17, own check |
+| DRC, LVS, routing rules | none | bank 0 and clean; top drc passes (476 of the die's 2,380 windows, as `signoff` draws them), LVS 7 of 7 and routing pass | runs B9, D17 |
 | cells per bank | about 20,000 | 29,592 once routed, taps, buffers and scan included, fill left out | run B9 |
 | top global route | no overflow | 0 | run D17 |
 | top DRT violations | none | 0 (17 iterations, 2 h 33 min at 12 threads) | run D17 |
-| mutants caught, all modules / control | 26 of 30 / 14 of 20 | bank 30 / 18 (commit 41474fc), top 29 / 17 (commit 94b7e94) | `signoff` mutants |
+| mutants caught, all modules / control | 26 of 30 / 14 of 20 | bank 30 / 18 (commit 41474fc), top 29 / 17 (commit 94b7e94, and again in D17's `signoff`) | `signoff` mutants |
 | coverage, lines and branches | 90% | bank 100% and 99.6%, top 100% (1,013 lines) and 99.6% (487 of 489) | `signoff` coverage |
 
 ## State
@@ -94,34 +88,25 @@ the bank from RTL to GDS with its views and its whole `signoff` run
 checks (`make own-checks`, each seen to fail on its bad input in
 `tests/cases`), the top's pin order as a table and as a rule of the
 floorplan check, the per-partition port budget check, the hand-off views of
-both levels with their read-back (from the routed bank and from D8's routed
-top), the integration notes, the timing budgets document, the synthesized
+both levels with their read-back (from routed runs B12 and D17), the
+integration notes, the timing budgets document, the synthesized
 cells by unit, and the sensor views held to their generator by `signoff`'s
 rebuilt check.
 
 Open:
-- Run D17, the first top with the catch flop, is routed with no DRT
-  violation and finished to GDS, but its whole `signoff` run has not been
-  made. Its final report reads -71.0 ps of setup at SS and -18.9 ps of hold
-  at FF (D8's: -142.8 ps and -9.9 ps). Gate-level simulation, equivalence
-  and the crossings check on its final netlist, and slew, port skew, clock
-  slew, DRC, LVS and IR by `signoff`, have not been run on it, nor the own
-  checks for scan shift, flat timing, partition budgets and sensor IR on
-  the routed top. The scan shift simulation passes on its placed netlist
-  (41 chains, the catch flop off them), and the droop latency, SLVT share,
-  sensor timing and routed floorplan checks pass on the routed top.
-- The top is not signed off, and `make signoff` has not passed. The
-  top's last whole `signoff` run (run D8, the bridge before the catch flop)
-  gives SIGNOFF OPEN (27 passed; open: slack, clocks, electrical; drc, LVS,
-  IR and routing pass), with a pending row for each miss in the table
-  above, and flat timing and the top side of the partition budgets fail.
-  Its figures are in `runs/signoff.csv`.
+- The top is not signed off, and `make signoff` has not passed. The whole
+  `signoff` run on run D17 gives SIGNOFF OPEN (27 passed; open: slack,
+  clocks, electrical). Gate-level simulation of the final netlist (with
+  `droop_pulses`), equivalence, crossings, DRC, LVS, routing and IR pass.
+  Setup, hold, slew, port skew and clock slew miss as the table shows,
+  each with its row in `signoff/pending`, and flat timing and the top side
+  of the partition budgets fail. Its figures are in `runs/signoff.csv`.
 - The global route's estimate is lighter than the extraction on the long
   M6 nets of the centre rows and on nets that the repair changes, so a top
-  that meets timing at global route misses it once routed (D8: -24.3 ps
-  at global route, -142.8 ps extracted; replay X1, routed in a session of
-  its own: -56.5 ps and -74.0 ps). The flow therefore routes after each
-  repair round in a session of its own (records
+  that nearly meets timing at global route misses it once routed (D17:
+  -53.1 ps at global route, -71.0 ps extracted; hold at FF -0.2 ps and
+  -18.9 ps). The flow therefore routes after each repair round in a
+  session of its own (records
   [runs/top_route_sessions.rst](runs/top_route_sessions.rst) and
   [runs/top_route_repair_d12.rst](runs/top_route_repair_d12.rst)).
 - The ECO on the routed top is not part of the build. On run D8 the
@@ -137,8 +122,12 @@ Open:
   between the halves of the die (run E4).
 - `write_timing_model` writes none of the bank's derates, so the bank's
   views are optimistic at SS by about 21 ps of setup and 22 ps of hold at
-  the bank's inputs (Hyvinkaa-L1C hand-off views, Results). This is part of
-  why flat timing and the top's `signoff` differ (review finding DR18).
+  the bank's inputs (Hyvinkaa-L1C hand-off views, Results; review finding
+  DR18). On run D17 the worst setup and hold paths lie in the top, and
+  flat timing and the top's `signoff` read them alike.
+- The top's port tables in Hyvinkaa-L1C timing budgets give run D2's
+  figures by port group, since no later run records the top's ports by
+  group; its partition ports table is from runs D17 and B12.
 - Run time: on this machine the top's global route stage took 2 h 32 min
   and its detailed route 2 h 33 min at 12 threads (run D17), so `make
   signoff` from an empty build folder takes well over six hours.
