@@ -876,7 +876,7 @@ The figures of the last whole `signoff` run of each level are in
      - `top_route_d17`_
    * - D17
      - as above, whole ``signoff`` on commit bb0256d (12 jobs, 168 min) and the own checks on the routed top
-     - SIGNOFF OPEN (27 passed; open: slack, clocks, electrical); gate-level simulation with ``droop_pulses``, equivalence, crossings, DRC, LVS, routing and IR pass; scan shift passes (41 chains), flat timing and the top side of the partition budgets fail, sensor IR 0.225%
+     - SIGNOFF OPEN (27 passed; open: slack, clocks, electrical); gate-level simulation with ``droop_pulses``, equivalence, crossings, DRC, LVS, routing and IR pass; own checks 9 of 14 pass (flat timing and the partition budgets fail), sensor IR 0.225%; hand-off views written and read back
      - -71.0 (61 endpoints)
      - -753
      - -18.9 at FF (88 endpoints), -6.3 at TT, -4.8 at SS

@@ -181,8 +181,12 @@ Own checks on the routed top, after sign-off
   partition_budgets: FAIL 21 of 101 groups over their budget or without a timed path
   sensor_ir: worst 0.225% (1.57 mV of 0.70 V) on VDD at (334.5720, 184.6800), at most 1%
 
-The scan shift simulation runs on the routed netlists of D17 and B12, with
-the catch flop on no chain. Flat timing with both levels' netlists and
+``make own-checks-routed``, as ``make signoff`` runs it beside the top's
+``signoff``, ends with ``5 of 14 own checks failed``: the four flat timing
+runs and the partition budgets. Scan shift at both levels, SLVT share,
+droop latency, sensor timing at SS and FF and the routed floorplan checks
+of both levels pass. The scan shift simulation runs on the routed netlists
+of D17 and B12, with the catch flop on no chain. Flat timing with both levels' netlists and
 extractions gives the same worst setup and FF hold as ``signoff`` on the
 bank's views. The partition budgets at the top now miss worst at
 ``u_bank3``'s event outputs (679.2 ps) and request credit (670.7 ps); the
