@@ -548,5 +548,70 @@
     wait_quiet();
     expect_word(merged, word, old_value, "load merged into a queued prefetch, stores after it");
     expect_reads(line, 0, 2, "load merged into a queued prefetch, stores after it");
+
+    // intervals of 1,024 accesses from each port alone
+    write_register(REG_PF_CTRL, PF_OFF);
+    interval_ports(filler);
     write_register(REG_PF_CTRL, PF_ON);
+  endtask
+
+  // Demand accesses from one port alone, so that each port's accepts must
+  // count once each: on each port in turn, accesses up to one short of the
+  // interval's end leave PF_INTERVALS where it was, and one more ends the
+  // interval. Every eighth access is a store to a line that is not
+  // resident, so stores count as well, and the access that ends the
+  // interval is a store on ports 1 and 3.
+  task automatic interval_from_port(int port, bit [41:0] filler [$], int tag);
+    int        left;
+    int        ends_at_start;
+    bit [31:0] value;
+    bit [41:0] word;
+    left = ref_model.interval_length - ref_model.access_count;
+    ends_at_start = ref_model.intervals;
+    for (int i = 0; i < left; i++) begin
+      while (lsu.pending() > 16) begin
+        @(sampled);
+      end
+      if (i == left - 1) begin
+        wait_quiet();
+        cycles(10);
+        if (ref_model.intervals != ends_at_start || ref_model.access_count != ref_model.interval_length - 1) begin
+          fail($sformatf("port %0d alone: the bench reached %0d of %0d accesses in interval %0d", port,
+                         ref_model.access_count, ref_model.interval_length, ref_model.intervals));
+        end
+        read_register(REG_PF_INTERVALS, value);
+        if (value != 32'(ends_at_start)) begin
+          fail($sformatf("port %0d alone: PF_INTERVALS is %0d one access before the interval's end, expected %0d",
+                         port, value, ends_at_start));
+        end
+      end
+      if (i % 8 == 7 || (i == left - 1 && port % 2 == 1)) begin
+        word = word_address(tag + i / 512, (i / 8) % 64, $urandom_range(7, 0), $urandom_range(3, 0),
+                            $urandom_range(1, 0));
+        void'(store(port, word, 8'($urandom), {$urandom, $urandom}));
+      end else begin
+        void'(load(port, random_word(filler[$urandom_range(filler.size() - 1, 0)])));
+      end
+    end
+    wait_quiet();
+    cycles(10);
+    if (ref_model.intervals != ends_at_start + 1) begin
+      fail($sformatf("port %0d alone: the bench counted %0d interval ends, expected 1", port,
+                     ref_model.intervals - ends_at_start));
+    end
+    read_register(REG_PF_INTERVALS, value);
+    if (value != 32'(ends_at_start + 1)) begin
+      fail($sformatf("port %0d alone: PF_INTERVALS is %0d after the interval's last access, expected %0d", port,
+                     value, ends_at_start + 1));
+    end
+    check_throttle($sformatf("an interval ended by port %0d alone", port));
+  endtask
+
+  // port 3 ends the running interval from where it stands; each later
+  // interval is a whole one from one port
+  task automatic interval_ports(bit [41:0] filler [$]);
+    int ports [4] = '{3, 2, 1, 0};
+    foreach (ports[i]) begin
+      interval_from_port(ports[i], filler, 30'h0_9B00 + 4 * i);
+    end
   endtask
