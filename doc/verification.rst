@@ -366,7 +366,10 @@ run times are given under Sign-off results.
        streams at degree 4 with a 200-cycle L2 latency (at most three
        prefetch reads per bank outstanding, demand reads within 40
        cycles); a load merged into a prefetch whose read waits behind a
-       store, with stores to that line after it
+       store, with stores to that line after it; four intervals of 1,024
+       demand accesses from one port alone (ports 3, 2, 1 and 0, every
+       eighth access a store), ``PF_INTERVALS`` checked one access before
+       each end and after it
      - DR5, a load merged into a queued prefetch followed by stores (DR14),
        DR7 positive case, both entries of a shadow row, the victim compare
        of an installing fill
@@ -545,6 +548,14 @@ from the bench check of each level.
      - 0.92
      - 1.26
 
+The four intervals from one port alone at the end of
+``prefetch_throttle`` (commit 0a31e0a) lengthen that run to 2.70 s at the
+top, and the top's twelve runs to 18.1 s together, in the top's bench
+check alone with ``-j 4``. Under ``make ci`` in a clean clone on that
+commit, with the other jobs beside it, the run took 3.15 s at the top and
+3.80 s at the bank, and the twelve and eleven runs 22.3 s and 21.5 s
+together.
+
 Most of the wall time of the mutants check goes to surviving mutants,
 which run every run, and to the proofs that sign-off tries on them.
 
@@ -639,6 +650,21 @@ reverted. The counts seen are those of the interval as it stood then.
      - with the edit in every bank, one or three pollution events
        missing, as the unwritten bit starts
 
+One fault outside the draw passed every run of the bench of commit
+1143d19: the throttle's access count (``l1c_throttle``, ``accept_count``)
+adding port 2's accept twice and port 3's not at all. Every interval end
+that those runs read (in ``prefetch_throttle`` and ``reset_core``; the
+3,200 accesses of ``random`` end none) comes in traffic that
+``finish_interval`` issues to the ports in the order 0 to 3. Port 2's
+accepts are then at least port 3's, so the faulty count ends an interval
+at the model's edge or a few accesses before it, and the register reads
+after each end find the same ``PF_INTERVALS``. The four
+intervals from one port alone at the end of ``prefetch_throttle`` fail on
+a local edit that reproduces it, built for that run only and then
+reverted: with port 3 alone ``PF_INTERVALS`` reads 18 after the
+interval's last access, expected 19, and with port 2 alone it reads 20
+one access before the end, expected 19.
+
 Top mutant 29 was caught by the pollution interval of eight banks in
 earlier sign-off runs, and it survives the bench of commit 8e32a23. Its
 unwritten bit keeps its initial value, so that interval fails only when
@@ -655,7 +681,10 @@ dfc9886 the top's check (``make ci`` on commit 9e98de5) caught the same
 counts, 29 of 30 and 17 of 20, with the same four survivors; the first is
 drawn as number 18 since the netlist changed. With the droop alert's catch
 flop (commit 94b7e94), and in the top's whole ``signoff`` run on routed
-run D17 (commit bb0256d), the counts and the four survivors are the same.
+run D17 (commit bb0256d), the counts and the four survivors are the same,
+and again with the intervals from one port alone (``make ci`` on commit
+0a31e0a, which also gave the bank 30 of 30 and 18 of 20 with its two
+survivors, and the same coverage at both levels).
 
 .. list-table::
    :header-rows: 1

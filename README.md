@@ -34,7 +34,8 @@ run and the own checks on commit bb0256d (record
 another run of [runs/README.rst](runs/README.rst). Testbench figures come
 from commit 0487254, and `make ci` gave the same on commit 9e98de5 with the
 register copies; the bench, coverage and mutant figures with the catch flop
-are from commit 94b7e94. Figures that rest on the abstract SRAM models are
+are from commit 94b7e94, and `make ci` gave the same on commit 0a31e0a,
+whose `prefetch_throttle` adds intervals from one port alone. Figures that rest on the abstract SRAM models are
 estimates.
 
 | target | limit | measured | source |
@@ -64,7 +65,7 @@ estimates.
 | cells per bank | about 20,000 | 29,592 once routed, taps, buffers and scan included, fill left out | run B9 |
 | top global route | no overflow | 0 | run D17 |
 | top DRT violations | none | 0 (17 iterations, 2 h 33 min at 12 threads) | run D17 |
-| mutants caught, all modules / control | 26 of 30 / 14 of 20 | bank 30 / 18 (commit 41474fc), top 29 / 17 (commit 94b7e94, and again in D17's `signoff`) | `signoff` mutants |
+| mutants caught, all modules / control | 26 of 30 / 14 of 20 | bank 30 / 18 (commit 41474fc), top 29 / 17 (commit 94b7e94, again in D17's `signoff` and on commit 0a31e0a) | `signoff` mutants |
 | coverage, lines and branches | 90% | bank 100% and 99.6%, top 100% (1,013 lines) and 99.6% (487 of 489) | `signoff` coverage |
 
 ## State
@@ -98,6 +99,9 @@ Open:
   `signoff` run on run D17 gives SIGNOFF OPEN (27 passed; open: slack,
   clocks, electrical). Gate-level simulation of the final netlist (with
   `droop_pulses`), equivalence, crossings, DRC, LVS, routing and IR pass.
+  That gate-level simulation ran the bench of commit bb0256d; the
+  intervals from one port alone that `prefetch_throttle` gained since
+  have run on the RTL only, not on the final netlist.
   Setup, hold, slew, port skew and clock slew miss as the table shows,
   each with its row in `signoff/pending`, and flat timing and the top side
   of the partition budgets fail. Its figures are in `runs/signoff.csv`.
